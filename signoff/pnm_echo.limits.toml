@@ -59,3 +59,8 @@ against = "pin"
 [[goal]]
 figure = "bench_echo_cycles"
 max = 45000
+
+# outline frozen with the RTL: 2,272 x 1,632 um die, 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3707904
