@@ -116,3 +116,13 @@ scheme = "qualified"
 from = ["u_fifo_out.mem"]
 to = ["u_port_out.pkt_out_data", "u_port_out.pkt_out_last"]
 reason = "FIFO words written on core_clk and read on host_clk only at read pointers below the write pointer that came through u_fifo_out.u_wr_gray_sync, so a word is stable while it is read"
+
+# The same testbench with checks bound to the clock gate and SRAM cells: every
+# gated clock is quiet while the block is idle, and no SRAM is selected in
+# scan mode. The main bench may not reach inside the design, so these stand
+# in a bench of their own, which a release does not count.
+[[extra_bench]]
+top = "pnm_echo_tb"
+files = ["tb/port_checks.sv", "tb/unit_checks.sv", "tb/pnm_echo_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=both_reset +case=phases"]

@@ -48,6 +48,18 @@ module pnm_echo_tb;
   // Shortest long back-pressure stretch, in host_clk cycles
   localparam int LONG_STALL = 4000;
 
+  // Outbound stall in the packets run, in host_clk cycles: until the job
+  // fills the outbound FIFO (symbol wait, copy, transform and three echoes),
+  // and between single words (more than one echo)
+  localparam int FILL_CYCLES = 10_000;
+  localparam int ECHO_CYCLES = 1_200;
+
+  // Longest wait for a status reply on an idle block, in host_clk cycles
+  localparam int REPLY_LIMIT = 200;
+
+  // host_clk cycles from the end of a case until every unit is idle
+  localparam int QUIET_SETTLE = 100;
+
   // Longest quiet time on pkt_out while words are expected
   localparam realtime STALL_LIMIT_NS = 1_000_000.0;
 
@@ -162,6 +174,11 @@ module pnm_echo_tb;
   int          inbound_words;
   int          inbound_position;
 
+  // Scan mode and clock gate windows
+  bit          scan_idle_watch;
+  bit          quiet_window;
+  int          unit_violations;
+
   // Copy windows and job timing
   int          copy_windows;
   int          copy_start [$];
@@ -215,7 +232,7 @@ module pnm_echo_tb;
 
   task automatic finish_run();
     int total;
-    total = errors + port_violations;
+    total = errors + port_violations + unit_violations;
     if (total == 0) begin
       $display("%0t: run %s finished with no errors", $time, test_name);
       $display("BENCH PASS");
@@ -227,8 +244,8 @@ module pnm_echo_tb;
   endtask
 
   always @(posedge host_clk) begin
-    if (errors + port_violations >= ERROR_LIMIT) begin
-      $display("%0t: stopping after %0d errors", $time, errors + port_violations);
+    if (errors + port_violations + unit_violations >= ERROR_LIMIT) begin
+      $display("%0t: stopping after %0d errors", $time, errors + port_violations + unit_violations);
       $display("BENCH FAIL");
       $finish;
     end
@@ -391,6 +408,14 @@ module pnm_echo_tb;
       inbound_position = pkt_in_last ? 0 : inbound_position + 1;
     end
     if (host_rst_n === 1'b0) inbound_position = 0;
+  end
+
+  // Ports stay open while scan_mode is raised on an idle block
+  always @(posedge host_clk) begin
+    if (scan_idle_watch && (dmd_ready !== 1'b1 || pkt_in_ready !== 1'b1)) begin
+      fail($sformatf("a port closed after scan_mode was raised on the idle block (dmd_ready %b, pkt_in_ready %b)", dmd_ready, pkt_in_ready));
+      scan_idle_watch = 1'b0;
+    end
   end
 
   // Copy windows
@@ -712,10 +737,15 @@ module pnm_echo_tb;
   endtask
 
   // Wait for the case to end, then watch for stray words
+  // The block is then idle, so after a settling time every gated clock must
+  // be quiet. Only the bound checks of unit_checks.sv read quiet_window.
   task automatic finish_case();
     wait (!demod_running && !host_running);
     wait_expected({"case ", case_name});
-    host_cycles(400);
+    host_cycles(QUIET_SETTLE);
+    quiet_window = 1'b1;
+    host_cycles(400 - QUIET_SETTLE);
+    quiet_window = 1'b0;
   endtask
 
   task automatic expect_status(input logic [7:0] flags, input logic [7:0] job);
@@ -787,6 +817,21 @@ module pnm_echo_tb;
       pkt_out_ready = 1'b1;
       repeat (1 + int'(state[13:8])) @(posedge host_clk);
     end
+  endtask
+
+  // Let exactly one outbound word go, with pkt_out_valid high
+  task automatic take_one_word();
+    int taken;
+    taken = words_received;
+    at_host_edge();
+    #(DRIVE_DELAY);
+    pkt_out_ready = 1'b1;
+    do begin
+      @(posedge host_clk);
+      #(DRIVE_DELAY);
+    end while (words_received == taken);
+    pkt_out_ready = 1'b0;
+    $display("%0t: one outbound word taken from the full FIFO", $time);
   endtask
 
   // Errors, status, registers and held packets, with made-up tables and symbols
@@ -923,8 +968,27 @@ module pnm_echo_tb;
       expect_word({1'b1, ZERO_ANGLE + table_word(8'd1, 16)[31:16], 16'h0});
     end
     expect_word(job_end_word(8'd3, 8'd16, 1'b0));
+
+    // Ask for status while the outbound FIFO is full
+    // The job fills the FIFO and waits, then gets room for one word at a
+    // time. A request at each step meets the waiting report at its header,
+    // its second and its third word. The reply must come between two
+    // reports, and every report must still go out whole.
+    at_host_edge();
+    #(DRIVE_DELAY);
+    pkt_out_ready = 1'b0;
     send_single(TYPE_START);
     send_idle(0);
+    host_cycles(FILL_CYCLES);
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0) take_one_word();
+      host_cycles(ECHO_CYCLES);
+      expect_between_packets(status_word(FLAG_BUSY | FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd3));
+      send_single(TYPE_STATUS_REQUEST);
+      send_idle(0);
+    end
+    #(DRIVE_DELAY);
+    pkt_out_ready = 1'b1;
     wait_expected("job 3");
     expect_status(FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd4);
 
@@ -1141,12 +1205,44 @@ module pnm_echo_tb;
     finish_case();
   endtask
 
+  // Pulse host_rst_n, after a first reset of first_cycles if that is
+  // positive, with a status request held on pkt_in from the last fall
+  // Every reset, however short or close to the one before, must run its own
+  // flush before the port opens, so the request is taken and answered.
+  task automatic pulse_host_reset(input int first_cycles, input realtime gap, input realtime width, input logic [7:0] flags);
+    at_host_edge();
+    #(4.6);
+    if (first_cycles > 0) begin
+      host_rst_n = 1'b0;
+      host_cycles(first_cycles);
+      #(4.6);
+      host_rst_n = 1'b1;
+      #(gap);
+    end
+    host_rst_n = 1'b0;
+    hold_request({TYPE_STATUS_REQUEST, 24'h0});
+    expect_word(status_word(flags, 8'd0));
+    #(width);
+    host_rst_n = 1'b1;
+    release_request("host");
+    for (int count = 0; expect_value.size() > 0; count++) begin
+      if (count == REPLY_LIMIT) begin
+        fail($sformatf("no status reply %0d host_clk cycles after the request held through the host reset was taken", REPLY_LIMIT));
+        break;
+      end
+      @(posedge host_clk);
+    end
+    wait_expected("status after the host reset");
+  endtask
+
   // Host reset alone, in mid table load and in mid report
   task automatic run_host_reset();
     realtime phases [5];
     realtime report_phases [3];
     int report_indices [3];
+    realtime pulses [4];
     phases = '{0.4, 3.4, 6.6, 9.7, 12.1};
+    pulses = '{1.6, 7.3, 13.9, 27.2};
     report_phases = '{1.1, 6.2, 11.8};
     report_indices = '{1, 4, 7};
     load_case();
@@ -1173,6 +1269,19 @@ module pnm_echo_tb;
       release_request("host");
       wait_expected("status after the host reset");
     end
+
+    // Host resets shorter than the flush handshake
+    foreach (pulses[index]) begin
+      $display("%0t: host reset of %0.1f ns", $time, pulses[index]);
+      pulse_host_reset(0, 0.0, pulses[index], FLAG_KERNEL);
+    end
+
+    // A second host reset while the first one's flush is still closing
+    for (int gap = 0; gap < 10; gap++) begin
+      $display("%0t: host reset of 5 cycles, then one of 3.1 ns after %0d cycles", $time, gap);
+      pulse_host_reset(5, 20.0 * gap + 7.9, 3.1, FLAG_KERNEL);
+    end
+
     send_table(8'd0, 256, 255, 32'h0);
     expect_status(FLAG_TWIDDLE | FLAG_KERNEL, 8'd0);
 
@@ -1294,9 +1403,62 @@ module pnm_echo_tb;
     wait_expected("status after both resets");
     report_trigger_index = -1;
 
+    // Run the job on in scan mode, then reset both domains
+    // Every SRAM select is held off, so the subtraction and search after
+    // report 4 reach no bank and the job's figures are lost. pkt_out_ready
+    // stays low, so none of them comes out before the resets. scan_mode
+    // falls before the resets, which would otherwise reach the ports between
+    // clock edges.
+    $display("%0t: job 0 started, scan_mode raised after report 4, then both resets", $time);
+    report_trigger_index = 4;
+    report_triggered = 1'b0;
+    start_case(0);
+    wait (report_triggered);
+    #(DRIVE_DELAY);
+    pkt_out_ready = 1'b0;
+    scan_mode = 1'b1;
+    core_cycles(200);
+    #(2.1);
+    scan_mode = 1'b0;
+    core_cycles(2);
+    #(5.5);
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    clear_expectations();
+    out_position = 0;
+    stop_programs();
+    hold_request({TYPE_STATUS_REQUEST, 24'h0});
+    expect_word(status_word(8'h00, 8'd0));
+    pkt_out_ready = 1'b1;
+    core_cycles(12);
+    #(3.3);
+    core_rst_n = 1'b1;
+    host_cycles(3);
+    #(7.9);
+    host_rst_n = 1'b1;
+    release_request("both");
+    wait_expected("status after both resets in scan mode");
+    report_trigger_index = -1;
+
     $display("%0t: case %s again in full", $time, case_name);
     start_case(0);
     finish_case();
+
+    // Raise scan_mode with both resets high and the block idle
+    // In scan mode the reset pins follow the reset ports (design plan, section
+    // Scan), which are high, and no SRAM is in use, so the block must keep its
+    // tables, snapshot, job number and open ports.
+    $display("%0t: scan_mode raised for 12 host_clk cycles with the block idle", $time);
+    at_host_edge();
+    #(6.2);
+    scan_idle_watch = 1'b1;
+    scan_mode = 1'b1;
+    host_cycles(12);
+    #(6.2);
+    scan_mode = 1'b0;
+    host_cycles(40);
+    scan_idle_watch = 1'b0;
+    expect_status(FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'(job_ends));
   endtask
 
   // Table reloads behind a start, then a reload cut by a host reset
@@ -1325,7 +1487,7 @@ module pnm_echo_tb;
 
   // Stop soon after the first error, and when the outbound stream stalls
   initial begin
-    wait (errors + port_violations > 0);
+    wait (errors + port_violations + unit_violations > 0);
     #(50_000.0);
     $display("%0t: stopping 50 us after the first error", $time);
     $display("BENCH FAIL");
@@ -1367,6 +1529,9 @@ module pnm_echo_tb;
     job_ends = 0;
     inbound_words = 0;
     inbound_position = 0;
+    scan_idle_watch = 1'b0;
+    quiet_window = 1'b0;
+    unit_violations = 0;
     copy_windows = 0;
     copy_low_count = 0;
     echo_cycles_worst = 0;
