@@ -6,6 +6,7 @@ CELLS := build/cells
 MACROS := build/macros
 SRAM_LIB := $(MACROS)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(MACROS)/$(SRAM).lef
+SRAM_ANTENNA := $(MACROS)/$(SRAM)_antenna.tsv
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 NETLIST := $(BUILD)/synth/$(TOP).v
 LOGS := $(BUILD)/logs
@@ -35,9 +36,11 @@ cells: $(CELLS)/dont_use.txt
 $(CELLS)/dont_use.txt $(CELLS)/flow_dont_use.txt &: flow/cell_list.tcl $(SLOW_LIB)
 	tclsh flow/cell_list.tcl $(SLOW_LIB) $(CELLS)
 
-macros: $(SRAM_LIB)
-$(SRAM_LIB) $(SRAM_LEF) &: flow/macro_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF)
-	tclsh flow/macro_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(MACROS)
+macros: $(SRAM_LIB) $(SRAM_LEF)
+$(SRAM_ANTENNA): flow/sram_antenna.tcl $(SRAM_KIT_SPICE) $(SRAM_KIT_LEF)
+	tclsh flow/sram_antenna.tcl $(SRAM_KIT_SPICE) $(SRAM_KIT_LEF) $@
+$(SRAM_LIB) $(SRAM_LEF) &: flow/macro_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(SRAM_ANTENNA)
+	tclsh flow/macro_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(SRAM_ANTENNA) $(MACROS)
 
 # Synthesis
 synth: $(NETLIST)
@@ -89,6 +92,17 @@ check_routed: $(BUILD)/11_eco.odb
 	$(PNR_RUN) scripts/audit_cells.tcl 2>&1 | tee $(LOGS)/audit_cells.log
 	$(PNR_RUN) scripts/check_hold_area.tcl 2>&1 | tee $(LOGS)/check_hold_area.log
 	CHECK_ODB=$(BUILD)/11_eco.odb $(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree_routed.log
+
+# Cell-list audit of a routed database, written as a document for hand-off.
+# The database is no prerequisite, so that a missing one fails the audit
+# rather than starting the flow.
+.PHONY: audit
+AUDIT_ODB ?= $(BUILD)/11_eco.odb
+AUDIT_DIR ?= $(BUILD)/audit
+audit: $(CELLS)/dont_use.txt
+	mkdir -p $(AUDIT_DIR)
+	CHECK_ODB=$(AUDIT_ODB) AUDIT_DIR=$(AUDIT_DIR) $(PNR_RUN) scripts/audit_cells.tcl 2>&1 | tee $(AUDIT_DIR)/audit_cells.log
+	test -s $(AUDIT_DIR)/cell_audit.rst
 
 # Own check of the core tree's insertion and skew at the slow corner
 check_clock_tree: $(BUILD)/7_clock_tree.odb

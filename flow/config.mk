@@ -21,6 +21,7 @@ RC_MIN_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_KIT_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_KIT_SPICE := $(KIT)/sky130_sram_macros/spice/$(SRAM).spice
 
 # Clock gate that synthesis infers
 CLOCK_GATE := sky130_fd_sc_hd__sdlclkp_2

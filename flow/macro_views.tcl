@@ -5,8 +5,11 @@ proc fail {message} {
     exit 1
 }
 
-lassign $argv liberty lef outdir
-foreach path [list $liberty $lef] {
+if {[llength $argv] != 4} {
+    fail "usage: tclsh flow/macro_views.tcl LIBERTY LEF ANTENNA_TABLE OUTDIR"
+}
+lassign $argv liberty lef antenna outdir
+foreach path [list $liberty $lef $antenna] {
     if {![file readable $path]} { fail "cannot read $path" }
 }
 file mkdir $outdir
@@ -24,23 +27,52 @@ puts -nonewline $channel $text
 close $channel
 puts "macro_views: removed $removed slew limits from [file tail $liberty]"
 
-# Copy the LEF with a gate area on each input pin
-# The kit's view has none, so antenna repair would leave the nets into the
-# macro unprotected.
+# Read the antenna areas of each pin, from flow/sram_antenna.tcl
+set channel [open $antenna]
+set rows [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+set areas {}
+foreach row $rows {
+    lassign [split $row \t] pin direction gate gates diffusion
+    if {![string is double -strict $gate] || ![string is double -strict $diffusion]} {
+        fail "row '$row' of $antenna not understood"
+    }
+    dict set areas $pin [list $gate $diffusion]
+}
+if {![dict size $areas]} { fail "no pin in $antenna" }
+
+# Copy the LEF with the gate area of each input and the diffusion area of
+# each output
+# The kit's view has neither, so the antenna check would leave the nets into
+# the macro unchecked. The pin models default to OXIDE1, the only model of
+# the technology LEF.
 set channel [open $lef]
 set lines [split [read $channel] \n]
 close $channel
 set result {}
-set added 0
+set pin ""
+set gates 0
+set diffusions 0
+set unused $areas
 foreach line $lines {
     lappend result $line
-    if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
-        lappend result "      ANTENNAGATEAREA 0.06 ;"
-        incr added
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {![regexp {^\s*DIRECTION\s+(INPUT|OUTPUT)\s*;} $line]} continue
+    if {![dict exists $areas $pin]} { fail "no antenna areas for pin $pin in $antenna" }
+    lassign [dict get $areas $pin] gate diffusion
+    if {$gate > 0} {
+        lappend result "      ANTENNAGATEAREA $gate ;"
+        incr gates
     }
+    if {$diffusion > 0} {
+        lappend result "      ANTENNADIFFAREA $diffusion ;"
+        incr diffusions
+    }
+    dict unset unused $pin
 }
-if {$added == 0} { fail "no input pin found in $lef" }
+if {$gates == 0} { fail "no input pin found in $lef" }
+if {[dict size $unused]} { fail "pins [dict keys $unused] of $antenna not found in $lef" }
 set channel [open [file join $outdir [file tail $lef]] w]
 puts -nonewline $channel [join $result \n]
 close $channel
-puts "macro_views: added a gate area to $added input pins of [file tail $lef]"
+puts "macro_views: added gate areas to $gates pins and diffusion areas to $diffusions pins of [file tail $lef]"
