@@ -2,6 +2,7 @@
 
 module capture (
   input  logic         clk,
+  input  logic         root_clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         dmd_valid,
@@ -157,8 +158,9 @@ module capture (
   assign hold_start   = boundary & (copy_req | short_symbol);
   assign advance      = in_full & ~hold;
 
+  // Gate from the root clock: accept implies active
   clock_gate u_in_gate (
-    .clk     (clk),
+    .clk     (root_clk),
     .en      (accept),
     .test_en (scan_en),
     .gclk    (in_clk)

@@ -4,6 +4,7 @@ module fft_ctrl #(
   parameter int LANES = 2
 ) (
   input  logic          clk,
+  input  logic          root_clk,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          job_start,
@@ -570,8 +571,9 @@ module fft_ctrl #(
     if (l < LANES) begin : g_on
       logic lane_clk;
 
+      // Gate from the root clock: lane_run implies active
       clock_gate u_cg (
-        .clk     (clk),
+        .clk     (root_clk),
         .en      (lane_run),
         .test_en (scan_en),
         .gclk    (lane_clk)
@@ -600,8 +602,9 @@ module fft_ctrl #(
   assign search_run = (state == ISSUE || state == DRAIN) && op == OP_SEARCH;
   assign search_start = state == ISSUE && op == OP_SEARCH && count == 11'd0;
 
+  // Gate from the root clock: search_run implies active
   clock_gate u_cg_search (
-    .clk     (clk),
+    .clk     (root_clk),
     .en      (search_run),
     .test_en (scan_en),
     .gclk    (search_clk)

@@ -203,6 +203,7 @@ module pnm_echo #(
 
   capture u_capture (
     .clk            (gclk_capture),
+    .root_clk       (core_clk),
     .rst_n          (core_unit_rst_n),
     .scan_en        (scan_en),
     .dmd_valid      (dmd_valid),
@@ -227,6 +228,7 @@ module pnm_echo #(
 
   fft_ctrl #(.LANES(LANES)) u_fft_ctrl (
     .clk           (gclk_fft),
+    .root_clk      (core_clk),
     .rst_n         (core_unit_rst_n),
     .scan_en       (scan_en),
     .job_start     (job_start),
