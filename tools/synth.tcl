@@ -27,8 +27,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Infer clock gates beside the ones that the wrappers hold
-set_clock_gating -cells $::env(CLOCK_GATE)
+# No inferred clock gates
+# Every register already sits behind a unit gate, so an inferred gate would
+# be a second gate level in series on the clock path; enables stay as
+# multiplexers.
+set_clock_gating -off
 
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
