@@ -1,20 +1,28 @@
 #!/usr/bin/env bash
-# Equivalence of the placed netlist against the RTL
+# Equivalence of a layout netlist against the RTL
 set -euo pipefail
+
+# Check name and netlist (layout database or Verilog), by default the placed one
+name=${1:-placed}
+source=${2:-$BUILD_DIR/6_detail_place.odb}
+if [[ ! -s $source ]]; then
+    echo "equivalence: FAIL, $source is missing or empty"
+    exit 1
+fi
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
-work=$(realpath -m "$BUILD_DIR")/equivalence
+work=$(realpath -m "$BUILD_DIR")/equivalence_$name
 rm -rf "$work"
 mkdir -p "$work/in"
-echo "equivalence: working in $work"
+echo "equivalence: checking $source in $work"
 
 # Reference from the RTL, without the scan outputs that only the netlist drives
 gatesyn ref --top "$TOP" --lib "$SLOW_LIB" --lib "$SRAM_LIB" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES
 
-# Placed netlist without the scan outputs
-EQUIV_ODB=$(realpath "$BUILD_DIR/6_detail_place.odb") EQUIV_NETLIST="$work/in/net.v" \
+# Netlist copy without the scan outputs and the physical-only cells
+EQUIV_SOURCE=$(realpath "$source") EQUIV_NETLIST="$work/in/net.v" \
     laypnr -exit tools/equivalence_netlist.tcl
 
 cp "$SLOW_LIB" "$work/in/cells.lib"
@@ -22,6 +30,8 @@ cp "$SRAM_LIB" "$work/in/sram.lib"
 cp -r "$(realpath "$BUILD_DIR/synth/stages")" "$work/in/stages"
 
 # Job: scan enable held low, both clocks, crossings left to the constraints
+# no_guess stops the checker from dropping or guessing anything on its own,
+# so every cell that the netlist copy still holds takes part in the proof.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -35,6 +45,7 @@ coarse_cells: true
 clock: [core_clk, host_clk]
 control_rule: off
 constants: {scan_en: 0}
+no_guess: true
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 1200
@@ -44,9 +55,11 @@ JOB
 
 cd "$work"
 status=0
+start=$SECONDS
 eqcheck --config job.yaml || status=$?
+echo "equivalence: checker ran $((SECONDS - start)) s"
 case $status in
-    0) echo "equivalence: PASS, the placed netlist equals the RTL" ;;
+    0) echo "equivalence: PASS, the $name netlist equals the RTL" ;;
     1) echo "equivalence: FAIL, the netlists differ (see $work/eqcheck.log)" ;;
     2) echo "equivalence: FAIL, no answer within the budget" ;;
     *) echo "equivalence: FAIL, the checker stopped with status $status" ;;

@@ -17,8 +17,9 @@ PNR_RUN = laypnr -exit
 # Pictures need the open tool, built with its GUI
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -gui
 
-# Equivalence of the last netlist against the RTL
-EQUIV_RUN = bash tools/equivalence.sh
+# Equivalence against the RTL of netlist $(2) (layout database or Verilog),
+# worked on in $(BUILD)/equivalence_$(1)
+EQUIV_RUN = bash tools/equivalence.sh $(1) $(2)
 
 # Simulation runs four-state, from unknown values, and exits 1 on $error or
 # $fatal. Cell models are the kit's functional ones, with the SRAM's own model.
