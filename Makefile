@@ -25,8 +25,8 @@ export DONT_USE_FILE SYNTH_DIR SYNTH_NETLIST SYNTH_SDC
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
-        placed picture check_floorplan equivalence early ci power_sources clean \
+.PHONY: congestion_picture signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
+        placed picture check_floorplan equivalence equivalence_routed early ci power_sources clean \
         clock_tree repair_hold global_route detail_route eco gds routed_picture check_clock_tree check_routed
 
 all: placed
@@ -122,7 +122,22 @@ check_floorplan: $(BUILD)/6_detail_place.odb
 
 # Equivalence of the stitched netlist against the RTL
 equivalence: $(BUILD)/6_detail_place.odb
-	$(EQUIV_RUN)
+	mkdir -p $(LOGS)
+	$(call EQUIV_RUN,placed,$<) 2>&1 | tee $(LOGS)/equivalence.log
+
+# Netlist of the routed design
+$(BUILD)/11_eco.v: $(BUILD)/11_eco.odb flow/routed_netlist.tcl
+	mkdir -p $(LOGS)
+	$(PNR_RUN) flow/routed_netlist.tcl 2>&1 | tee $(LOGS)/routed_netlist.log
+	scripts/check_log.sh $(LOGS)/routed_netlist.log
+	test -s $@
+
+# Equivalence of the routed netlist against the RTL. Point
+# EQUIV_ROUTED_NETLIST at the sign-off run's final netlist to check that one.
+EQUIV_ROUTED_NETLIST ?= $(BUILD)/11_eco.v
+equivalence_routed: $(EQUIV_ROUTED_NETLIST)
+	mkdir -p $(LOGS)
+	$(call EQUIV_RUN,routed,$(EQUIV_ROUTED_NETLIST)) 2>&1 | tee $(LOGS)/equivalence_routed.log
 
 # Constraints and taps of the placed design
 early: $(BUILD)/6_detail_place.odb
