@@ -208,3 +208,14 @@ reset_sim_netlist:
 	$(call SIM_NETLIST_RUN,$(SIM_NETLIST) tb/reset_x_tb.sv,reset_x_tb) $(RESET_SIM_ARGS) \
 	  2>&1 | tee $(LOGS)/reset_sim_netlist.log
 	grep -qx 'RESET X PASS' $(LOGS)/reset_sim_netlist.log
+
+# Run a script of one's own in the flow's settings, for trials
+.PHONY: pnr_script
+pnr_script:
+	$(PNR_RUN) $(SCRIPT)
+
+# Congestion map of the last global route
+congestion_picture: $(BUILD)/9_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/9_global_route.def $(LOGS)/9_global_route_congestion.rpt \
+	  $(BUILD)/congestion.png
+include flow/views.mk
