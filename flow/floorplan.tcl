@@ -30,7 +30,6 @@ puts [format "floorplan: %.0f um2 of cells after the scan swap, %d flip-flops" $
 set utilization 0.45
 set aspect 1.4
 set halo 10.0
-set margin 30.0
 set sram [$db findMaster $sram_master]
 set macro_width [expr {double([$sram getWidth]) / $dbu}]
 set macro_height [expr {double([$sram getHeight]) / $dbu}]
@@ -39,8 +38,14 @@ set keepout [expr {[llength $macros] * ($macro_width + 2 * $halo) * ($macro_heig
 set core_area [expr {$cell_area / $utilization + $keepout}]
 set site_width 0.46
 set row_height 2.72
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set derived_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+puts [format "floorplan: %.2f um of core width from the starting utilization" $derived_width]
+
+# Core frozen with the RTL
+# The outline was fixed from the netlist of the RTL freeze; later netlists
+# are held to it, which the starting utilization check then measures.
+set core_width 2251.70
+set core_height 1610.24
 puts [format "floorplan: core %.2f x %.2f um, %d macros" $core_width $core_height [llength $macros]]
 
 # Die with a ring for the pins, whole sites and rows wide
@@ -53,11 +58,16 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -site unithd
 make_tracks
 
+set margin 30.0
+
 # Channels
 # Columns share the spare width evenly. Rows share the spare height by the
-# logic that each row channel holds: capture and the butterfly lanes between
-# rows 1 and 2, peak search and extraction between rows 2 and 3.
-set lower_share [expr {250.0 / (250.0 + 155.0)}]
+# logic that each row channel holds: capture (about 30% of the cells) between
+# rows 1 and 2, and the lanes, crossbar, peak search and extraction, which
+# the working banks' read ports draw to the channel between rows 2 and 3.
+# Of lower shares from 90 to 130 in 300, 110 and 120 left the least
+# overflow at global routing.
+set lower_share 0.4
 set column_gap [expr {($core_width - 2 * $margin - 3 * $macro_width) / 2}]
 set row_spare [expr {$core_height - 2 * $margin - 3 * $macro_height}]
 set row_gaps [list [expr {$row_spare * $lower_share}] [expr {$row_spare * (1 - $lower_share)}]]
@@ -85,12 +95,12 @@ proc snap {value step {direction down}} {
 # Macro table: row, column, orientation by wrapper instance
 set places {
     u_snap0 1 1 R180
-    u_snap1 1 2 MY
-    u_snap2 1 3 MY
+    u_snap1 1 2 MX
+    u_snap2 1 3 MX
     u_work0 2 1 R0
-    u_work2 2 2 MX
+    u_work2 2 2 MY
     u_snap3 2 3 R0
-    u_work1 3 1 MY
+    u_work1 3 1 MX
     u_work3 3 2 R180
     u_coef  3 3 R180
 }
@@ -153,17 +163,13 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # Pins by edge
-# The stream and core_clk enter at the channel between rows 1 and 2, the
-# packet port and host_clk over the channel between columns 2 and 3, and the
-# test pins along the south edge under the two column channels.
+# The stream and core_clk enter at the channel between rows 1 and 2, and the
+# test pins lie along the south edge under the two column channels.
 set west_low [expr {[lindex $grid_y 0] + $macro_height + $halo}]
 set west_high [expr {[lindex $grid_y 1] - $halo}]
-set north_low [expr {[lindex $grid_x 1] + $macro_width}]
-set north_high [lindex $grid_x 2]
 set south_first [list [expr {[lindex $grid_x 0] + $macro_width}] [lindex $grid_x 1]]
-set south_second [list $north_low $north_high]
+set south_second [list [expr {[lindex $grid_x 1] + $macro_width}] [lindex $grid_x 2]]
 set west_pins [get_ports {core_clk core_rst_n dmd_*}]
-set north_pins [get_ports {host_clk host_rst_n pkt_*}]
 set south_first_pins [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6] scan_out[7]}]
@@ -171,9 +177,32 @@ set south_second_pins [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] 
     scan_in[14] scan_in[15] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
     scan_out[14] scan_out[15]}]
 set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" $west_low $west_high]
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $north_low $north_high]
 set_io_pin_constraint -pin_names $south_first_pins -region [format "bottom:%.2f-%.2f" {*}$south_first]
 set_io_pin_constraint -pin_names $south_second_pins -region [format "bottom:%.2f-%.2f" {*}$south_second]
+
+# Packet pins along the north edge
+# They spread over the north strip on both sides of the channel between
+# columns 2 and 3, 30 met2 tracks apart, inbound pins to the west, outbound
+# to the east and host_clk between them. Packed into the 71 um over the
+# channel, their port buffers left 3,080 router violations there.
+set north_names {pkt_in_valid pkt_in_last}
+for {set bit 0} {$bit < 32} {incr bit} { lappend north_names "pkt_in_data\[$bit\]" }
+lappend north_names pkt_in_ready host_rst_n host_clk pkt_out_ready pkt_out_valid pkt_out_last
+for {set bit 0} {$bit < 32} {incr bit} { lappend north_names "pkt_out_data\[$bit\]" }
+if {[llength [get_ports {host_* pkt_*}]] != [llength $north_names]} {
+    stop_flow "[llength [get_ports {host_* pkt_*}]] packet and host ports, [llength $north_names] in the pin order"
+}
+set pin_pitch [expr {30 * 0.46}]
+set centre [expr {[lindex $grid_x 1] + $macro_width + $column_gap / 2}]
+set first [snap [expr {$centre - $pin_pitch * ([llength $north_names] - 1) / 2}] 0.46]
+set index 0
+foreach name $north_names {
+    place_pin -pin_name $name -layer met2 -location [list [expr {$first + 0.23 + $index * $pin_pitch}] $die_height] \
+        -force_to_die_boundary
+    incr index
+}
+puts [format "floorplan: %d north pins from x %.2f to %.2f um" [llength $north_names] $first \
+          [expr {$first + ([llength $north_names] - 1) * $pin_pitch}]]
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
 # Report the figures that the floorplan check reads

@@ -12,35 +12,17 @@ if {[file size $report] > 0} {
 }
 puts "global_place: check_setup clean"
 
-# Keep the column channels beside macro rows 1 and 2 free for routing
-# Every net between the row channels passes through these 71 um channels,
-# and cells placed there take the met1 and met2 tracks that those nets need.
-# Soft blockages bind global placement alone, so repair and legalizing can
-# still set a buffer there. Row 3 keeps its cells, because the lanes and the
-# coefficient reads sit in its channels and blocking them overflowed more.
-set channel_rows {1 2}
 set block [ord::get_db_block]
-set macros [find_macros]
-set row_bottoms [lsort -integer -unique [lmap inst $macros {[$inst getBBox] yMin}]]
-set halo_dbu [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
-foreach row $channel_rows {
-    set in_row [lsort -integer -index 0 [lmap inst $macros {
-        set box [$inst getBBox]
-        expr {[$box yMin] == [lindex $row_bottoms $row-1] ? [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] : [continue]}
-    }]]
-    for {set index 0} {$index < [llength $in_row] - 1} {incr index} {
-        lassign [lindex $in_row $index] - left_edge bottom top
-        set right_edge [lindex $in_row $index+1 0]
-        set blockage [odb::dbBlockage_create $block [expr {$left_edge + $halo_dbu}] $bottom [expr {$right_edge - $halo_dbu}] $top]
-        $blockage setSoft
-        puts "global_place: soft blockage in the channel beside row $row, x [expr {($left_edge + $halo_dbu) / 1000.0}] to [expr {($right_edge - $halo_dbu) / 1000.0}] um"
-    }
-}
+
+routing_resources
 
 # Place for timing and routability
-# The target density is the 55% that no region may start above; the placer
-# raises it where the cells and their padding need more room.
-global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+# The target density stays under the 55% that no region may start above, and
+# cells get no padding, which took the whole placement to 56% and let the
+# edge strips fill to the limit. Cells swell more where the routes crowd,
+# so that the lanes do not pack the column channels.
+global_placement -timing_driven -routability_driven -density 0.52 \
+    -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3
 
 # Timing with wires estimated from the placement
 estimate_parasitics -placement

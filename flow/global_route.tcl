@@ -5,17 +5,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 load_stage $build/8_repair_hold.odb
 
-# Signals and clocks on met1 to met4; met5 carries supply alone
-set_routing_layers -signal met1-met4 -clock met1-met4
-
-# Capacity held back on the lower layers
-# Pin access crowds met1 and met2 under the rows, so the global router
-# leaves them room for the detailed router. The adjustments are set here,
-# after placement, because the placer reads them too.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+routing_resources
 
 # Route, stopping on overflow unless ALLOW_CONGESTION asks for a measured
 # run of a layout that is known not to fit
@@ -37,7 +27,7 @@ report_tns -min -digits 3
 # detailed router and its antenna repeaters, which left 99 pins over a limit
 # after the route with none kept in hand.
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 500 -case_ports
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -37,6 +37,21 @@ if {[info exists ::env(PNR_ESTIMATES)] && $::env(PNR_ESTIMATES) ne ""} {
 
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
+# Routing layers and the capacity that global routing may fill
+# Signals and clocks use met1 to met4, since met5 carries supply alone. A
+# fifth of met1 and met2 stays for pin access and the detailed router, as
+# the platform holds back; the 45% and 35% of route-1 to route-5 counted
+# overflow where the detailed route closed (runs/closure.rst). Global
+# placement reads the same figures, so that its view of congestion is the
+# router's.
+proc routing_resources {} {
+    set_routing_layers -signal met1-met4 -clock met1-met4
+    set_global_routing_layer_adjustment met1 0.2
+    set_global_routing_layer_adjustment met2 0.2
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+}
+
 # Stop the run with a message
 proc stop_flow {message} {
     puts "FLOW FAIL: $message"
@@ -77,8 +92,9 @@ proc scan_master {name} {
     stop_flow "no approved scan flip-flop for $name"
 }
 
-# Functional constraints; FLOW_SDC names another file for a trial
-set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+# Constraints of the layout flow, the functional clocks with the test
+# controls free; FLOW_SDC names another file for a trial
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/layout.sdc"}]
 
 # Load a checkpoint with the functional constraints
 # The tie cell and and2_0 get a site of room on each side in every

@@ -139,9 +139,9 @@ check {abs($aspect - 1.4) <= 0.01} [format "core aspect %.3f, target 1.4" $aspec
 
 # Macros: orientation by place in the grid, halos kept clear
 set expected {
-    u_snap0 {1 1 R180} u_snap1 {1 2 MY} u_snap2 {1 3 MY}
-    u_work0 {2 1 R0} u_work2 {2 2 MX} u_snap3 {2 3 R0}
-    u_work1 {3 1 MY} u_work3 {3 2 R180} u_coef {3 3 R180}
+    u_snap0 {1 1 R180} u_snap1 {1 2 MX} u_snap2 {1 3 MX}
+    u_work0 {2 1 R0} u_work2 {2 2 MY} u_snap3 {2 3 R0}
+    u_work1 {3 1 MX} u_work3 {3 2 R180} u_coef {3 3 R180}
 }
 check {[llength $macros] == 9} "[llength $macros] SRAM macros"
 set columns [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
