@@ -24,40 +24,53 @@ proc macro_edge {edge key value} {
     return $found
 }
 
-# Root point at the cross of the channel between rows 1 and 2 and the
-# channel between columns 2 and 3
-set channel_bottom [tcl::mathfunc::max {*}[macro_edge yMax yMin [lindex $row_bottoms 0]]]
-set channel_top [lindex $row_bottoms 1]
-set channel_left [tcl::mathfunc::max {*}[macro_edge xMax xMin [lindex $column_lefts 1]]]
-set channel_right [lindex $column_lefts 2]
-set root_x [expr {($channel_left + $channel_right) / 2}]
-set root_y [expr {($channel_bottom + $channel_top) / 2}]
-puts [format "clock_tree: root point (%.1f, %.1f) um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
-
 # Clock port and its net
 set clock_port [$block findBTerm core_clk]
 set port_net [$clock_port getNet]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set channel_bottom [tcl::mathfunc::max {*}[macro_edge yMax yMin [lindex $row_bottoms 0]]]
+set channel_top [lindex $row_bottoms 1]
 if {$pin_y < $channel_bottom || $pin_y > $channel_top} {
     stop_flow "core_clk enters outside the channel between rows 1 and 2"
 }
 
-# Trunk stations from the west edge to the root point
-# A clkbuf_16 drives the whole channel with a slew far under the tree's aim,
-# so the trunk holds one buffer at the edge and one at the root. Each further
-# station added about 0.27 ns of insertion at the slow corner.
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set step [expr {1600.0 * $dbu}]
-set first_x [expr {[$core xMin] + round(5.0 * $dbu)}]
-set span [expr {$root_x - $first_x}]
-set count [expr {int(ceil($span / $step)) + 1}]
-set stations {}
-for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$first_x + round($span * $index / ($count - 1.0))}]
-    set y [expr {$index == 0 ? $pin_y : $root_y}]
-    lappend stations [list [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]]
+# Sinks of the core clock: every register and SRAM clock pin, each seen
+# through the clock gates in front of it
+set sink_points {}
+proc collect_sinks {net} {
+    global sink_points
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set gated [[$iterm getInst] findITerm GCLK]
+        if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+            collect_sinks [$gated getNet]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend sink_points [list $x $y] }
+    }
 }
+collect_sinks $port_net
+puts "clock_tree: [llength $sink_points] core_clk sinks"
+
+# Longest path from the port to a sink
+# The tree is balanced to its longest branch, and any root away from the
+# port lengthens the branches that turn back towards it, so the tree starts
+# at the port. A root at the cross of the channels (route-5) put 1.5 mm of
+# trunk and a second clkbuf_16 in front of every sink.
+set farthest 0
+foreach point $sink_points {
+    set farthest [expr {max($farthest, abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - $pin_y))}]
+}
+puts [format "clock_tree: longest port-to-sink path %.0f um" [expr {double($farthest) / $dbu}]]
+
+# One clkbuf_16 at the pin drives the tree
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set first_x [expr {[$core xMin] + round(5.0 * $dbu)}]
+set stations [list [list [expr {$first_x - [$trunk_master getWidth] / 2}] [expr {$pin_y - [$trunk_master getHeight] / 2}]]]
+set count 1
 
 # Build the trunk: the port feeds the first buffer, each buffer the next,
 # and the last one drives the root net, which takes every former load
@@ -84,7 +97,7 @@ foreach iterm $sinks {
     $iterm connect $root_net
 }
 global_connect
-puts "clock_tree: trunk of $count clkbuf_16, [llength $sinks] loads moved to the root net"
+puts "clock_tree: clkbuf_16 at the pin, [llength $sinks] loads moved to the root net"
 
 # Legalize the trunk and fix it in place
 detailed_placement
@@ -118,11 +131,18 @@ set deepest [tcl::mathfunc::max {*}[lmap entry $levels {lindex $entry 0}]]
 # skew bound and -no_tree_balance stop both, and the hold stage pads what is
 # left. The slew aim of 0.18 ns at the slow corner keeps the typical
 # clock-pin slew near 0.1 ns. With these the skew went from 0.55 to 0.45 ns.
+# Tree cells
+# Left to choose, the tree builder also took buf_2, buf_4 and bufinv_8,
+# which at the slow corner cost about 0.5 ns a stage on the long nets near
+# the root; strong clock cells alone took the extracted insertion from 4.82
+# to 4.16 ns.
+set tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 estimate_parasitics -placement
 for {set level $deepest} {$level >= 0} {incr level -1} {
     set nets [lmap entry $levels {expr {[lindex $entry 0] == $level ? [[lindex $entry 1] getName] : [continue]}}]
     puts "clock_tree: level $level, [llength $nets] nets"
-    clock_tree_synthesis -clk_nets $nets -max_skew 0.15 -max_slew 0.18 -no_tree_balance
+    clock_tree_synthesis -clk_nets $nets -max_skew 0.15 -max_slew 0.18 -no_tree_balance \
+        -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16
 }
 
 # Port budgets follow the tree
