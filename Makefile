@@ -3,6 +3,7 @@
 include flow/config.mk
 
 CELLS := build/cells
+CELL_LEF := $(CELLS)/sky130_fd_sc_hd.lef
 MACROS := build/macros
 SRAM_LIB := $(MACROS)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(MACROS)/$(SRAM).lef
@@ -32,9 +33,11 @@ SHELL := bash
 all: placed
 
 # Approved cells and run-time SRAM views
-cells: $(CELLS)/dont_use.txt
+cells: $(CELLS)/dont_use.txt $(CELL_LEF)
 $(CELLS)/dont_use.txt $(CELLS)/flow_dont_use.txt &: flow/cell_list.tcl $(SLOW_LIB)
 	tclsh flow/cell_list.tcl $(SLOW_LIB) $(CELLS)
+$(CELL_LEF): flow/cell_views.tcl $(CELL_KIT_LEF)
+	tclsh flow/cell_views.tcl $(CELL_KIT_LEF) $(CELLS)
 
 macros: $(SRAM_LIB) $(SRAM_LEF)
 $(SRAM_ANTENNA): flow/sram_antenna.tcl $(SRAM_KIT_SPICE) $(SRAM_KIT_LEF)
@@ -44,7 +47,7 @@ $(SRAM_LIB) $(SRAM_LEF) &: flow/macro_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) 
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(CELLS)/flow_dont_use.txt $(SRAM_LIB) $(SRAM_LEF)
+$(NETLIST): $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(BUILD)/synth $(LOGS)
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/0_synth.log
 	scripts/check_log.sh $(LOGS)/0_synth.log '$(SYNTH_LOG_ERRORS)'
@@ -165,6 +168,7 @@ signoff:
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k check_routed check_clock_tree || status=1; \
 	$(MAKE) -k scan_shift reset_sim reset_sim_netlist SIM_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
+	$(MAKE) equivalence_routed EQUIV_ROUTED_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	exit $$status
 
 clean:
