@@ -36,7 +36,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Slew limit
-# The SRAM's address and mask pins carry a 0.04 ns limit that no cell can
-# drive, so the flow reads a copy of the view without it and every pin is
-# held to the library's own default instead.
+# The SRAM view gives address and mask pins a 0.04 ns limit that no cell can
+# drive, and its tables stop there. The flow reads a copy without that limit
+# and drives every SRAM input from a buffer at its pin. A limit in SDC binds
+# the whole design, not single pins, and the view's 0.5 ns taken for the
+# whole design left the clock trees' inner nets over it at the slow corner.
 set_max_transition 1.5 [current_design]

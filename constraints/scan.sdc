@@ -2,16 +2,20 @@
 
 # Hold the test controls in each mode
 # Shift mode turns on the scan enable and the reset and chip-select bypass.
-if {$mode eq "shift"} {
-    set test_value 1
+# The layout flow leaves both free, so that its repairs see the paths of
+# both modes at once, the raw reset through the bypass among them.
+source /opt/signoff/sdc.tcl
+if {$mode eq "layout"} {
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports {scan_en scan_mode}]
+    set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
 } else {
-    set test_value 0
+    set test_value [expr {$mode eq "shift" ? 1 : 0}]
+    set_case_analysis $test_value [get_ports scan_en]
+    set_case_analysis $test_value [get_ports scan_mode]
 }
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports scan_mode]
 
 # Chain ports against the tree of their clock
-source /opt/signoff/sdc.tcl
 set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                           scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set scan_host [get_ports {scan_in[14] scan_in[15]}]

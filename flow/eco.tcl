@@ -5,45 +5,53 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 load_stage $build/10_detail_route.odb
 
-# Limits and timing on the extracted wires
-# The detailed router's detours and its antenna repeaters load some nets
-# beyond what the estimates foretold, so slew and capacitance are mended
-# here against the maximum-RC extraction.
-extract_parasitics -ext_model_file $::env(RC_MAX_RULES) -for_timing
-puts "eco: before repair"
-report_check_types -max_slew -max_capacitance -violators > $build/logs/11_eco_electrical_before.rpt
-report_checks -path_delay max -scenes ss_100C_1v60 -format slack_only -digits 3
-report_checks -path_delay min -scenes ff_n40C_1v95 -format slack_only -digits 3
+# Hold slew to 1.35 ns in this stage
+# The sign-off's own extraction read up to 11% more slew than this stage's
+# (1.60 ns where this stage read 1.44 ns), and the repair acts on pins over a
+# limit, not within a margin of it.
+set_max_transition 1.35 [current_design]
 
-# Mend the limits, keep setup and hold, and route the changed nets again
-# Hold gets no margin here: every buffer added now moves routed wires.
 set congestion_args [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-remove_fillers
-global_route -start_incremental {*}$congestion_args
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.0
-detailed_placement
-global_route -end_incremental {*}$congestion_args
 
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $build/logs/11_eco_drc.rpt -verbose 1
+# Count what a route left: limits and timing on the extracted wires,
+# and antenna faults
+proc routed_misses {round} {
+    global build
+    set misses 0
+    foreach {corner rules} [list ss_100C_1v60 $::env(RC_MAX_RULES) ff_n40C_1v95 $::env(RC_MIN_RULES)] {
+        extract_parasitics -ext_model_file $rules -for_timing
+        set report $build/logs/11_eco_electrical_${round}_$corner.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+        set pins [regexp -all {\(VIOLATED\)} [read [set channel [open $report]]][close $channel]]
+        set setup [sta::worst_slack -max]
+        set hold [sta::worst_slack -min]
+        puts [format "eco: round %s at %s: %d limit pins, setup %.3f ns, hold %.3f ns" $round $corner $pins $setup $hold]
+        incr misses $pins
+        if {$setup < 0 || $hold < 0} { incr misses }
+    }
+    set antennas [check_antennas -report_file $build/logs/11_eco_antennas_$round.rpt]
+    puts "eco: round $round: $antennas antenna nets"
+    incr misses $antennas
+    return $misses
+}
+
+# Repair and route in rounds on the extracted wires
+# The router cures antennas with metal bridges only, so that no cell enters
+# after the repair that has seen it. Rounds that lose are undone. Plain
+# rounds of repair_design and a full route diverged here: each round's new
+# buffers were routed round the crowd and setup fell by 1 to 6 ns a round.
+repair_routed_timing -rounds 3 -more_rounds \
+    -extract_args [list -ext_model_file $::env(RC_MAX_RULES)] \
+    -design_args {-slew_margin 10 -cap_margin 10 -case_ports} \
+    -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas] \
+    -skip_antennas
 global_connect
 
 # Save before extraction, which drops the router's patches
 save_stage 11_eco
 
-# Report the repaired layout
+# Check what the last route left
 report_wire_length -summary -detailed_route
-foreach {corner rules} [list ss_100C_1v60 $::env(RC_MAX_RULES) ff_n40C_1v95 $::env(RC_MIN_RULES)] {
-    extract_parasitics -ext_model_file $rules -for_timing
-    puts "eco: extracted with [file tail $rules] at $corner"
-    report_checks -path_delay max -scenes $corner -format slack_only -digits 3
-    report_checks -path_delay min -scenes $corner -format slack_only -digits 3
-    report_check_types -max_slew -max_capacitance -violators > $build/logs/11_eco_electrical_$corner.rpt
-}
-check_antennas -report_file $build/logs/11_eco_antennas.rpt
+set misses [routed_misses final]
+puts "eco: $misses misses left after the repair"
 report_design_area

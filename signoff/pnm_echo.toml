@@ -26,15 +26,15 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, by the scan swap and stitch stages of the layout flow"
 
-# The kit's view has no gate area on the macro inputs; this run-time copy of
-# the LEF adds one, so antenna repair protects the nets into the SRAM.
+# The kit's view has no antenna figures; this run-time copy of the LEF adds
+# each pin's gate or diffusion area, taken from the macro's own netlist.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*/addr0[*]", "*/addr1[*]", "*/wmask0[*]"]
-reason = "the SRAM view limits these pins to 0.04 ns of slew, which no cell of the library can drive; they are held to the 1.5 ns limit of the constraints"
+reason = "the SRAM view limits these pins to 0.04 ns of slew, where its tables stop, which no cell of the library can drive; each is driven from a buffer at the pin and held to the 1.5 ns limit of the constraints, since an SDC limit binds the whole design, not single pins"
 
 # Ports that the specification's limits leave open: the test ports in both
 # modes, the stream and packet ports in shift mode, and the drivers of the
