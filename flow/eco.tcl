@@ -8,7 +8,8 @@ load_stage $build/10_detail_route.odb
 # Hold slew to 1.35 ns in this stage
 # The sign-off's own extraction read up to 11% more slew than this stage's
 # (1.60 ns where this stage read 1.44 ns), and the repair acts on pins over a
-# limit, not within a margin of it.
+# limit, not within a margin of it. Setup keeps 0.1 ns in hand for the same
+# reason (-0.09 ns at sign-off where this stage read +0.05 ns).
 set_max_transition 1.35 [current_design]
 
 set congestion_args [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
@@ -40,7 +41,7 @@ proc routed_misses {round} {
 # after the repair that has seen it. Rounds that lose are undone. Plain
 # rounds of repair_design and a full route diverged here: each round's new
 # buffers were routed round the crowd and setup fell by 1 to 6 ns a round.
-repair_routed_timing -rounds 3 -more_rounds \
+repair_routed_timing -rounds 3 -more_rounds -setup_margin 0.1 \
     -extract_args [list -ext_model_file $::env(RC_MAX_RULES)] \
     -design_args {-slew_margin 10 -cap_margin 10 -case_ports} \
     -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas] \
