@@ -25,7 +25,9 @@ run that covers the finding.
      - Channels sized from their content, no region above 55% at the
        start; peak search moved to the channel between rows 2 and 3.
      - Region densities in the floorplan check (``make check_floorplan``)
-       at every placement; global route overflow in runs/.
+       at every placement; the closure runs of ``runs/closure.rst``, the
+       last of which (closure-8) starts every region at or under 55% and
+       routes clean, with global-route overflow still open.
    * - R2
      - A core reset during a 257-word kernel load makes the host's next
        word look like a header; a core reset during a report joins the cut
@@ -77,7 +79,8 @@ run that covers the finding.
        starts near 49% against 45%.
      - medium
      - Starting utilization counts the area after the swap.
-     - Floorplan check: utilization after the swap against 45%.
+     - Floorplan check: utilization after the swap against 45%, 45.05%
+       on the frozen outline in closure-8 (``runs/closure.rst``).
    * - R8
      - An echo at 100.5 taps is reported 3.9 dB low and 90 degrees off,
        because the unnormalized centre tap was never stored.
@@ -91,22 +94,30 @@ run that covers the finding.
      - Cells in the edge strips beside the macros meet no met4 strap.
      - low
      - met4 straps in the edge strips too.
-     - Unconnected-supply check of the flow; sign-off grid check.
+     - Unconnected-supply check of the flow; sign-off grid check, which
+       passes in the sign-off run of record (``runs/signoff_closure.rst``).
    * - R10
      - Pin sides were misstated for the working banks, ``u_coef`` and
        ``u_snap0``.
      - low
      - ``u_snap0`` and ``u_coef`` turned to R180; registers beside the
-       real pins.
-     - Floorplan check of macro orientation; placed timing of the SRAM
-       paths.
+       real pins. The closure found three more: ``u_work1`` and
+       ``u_work2`` faced their read ports away from the lanes and
+       ``u_snap1`` and ``u_snap2`` put port 0 into the south strip; they
+       are now MX, MY, MX and MX.
+     - Floorplan check of macro orientation; closure-2 and closure-4 in
+       ``runs/closure.rst``; SRAM paths timed in the sign-off run of
+       record.
    * - R11
      - The clock trunk's target, the centre of the core, lies inside
        ``u_work2``.
      - low
      - Root point at the cross of the working cluster; insertion derived
-       from the longest path.
-     - Insertion and skew script at the slow corner.
+       from the longest path. The closure moved the root to the pin, since
+       the tree is balanced to its longest branch.
+     - Insertion and skew script at the slow corner; clock-8 to clock-11
+       and closure-8 in ``runs/closure.rst``, where the insertion stays
+       over 3.5 ns.
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

@@ -239,23 +239,32 @@ at 45%. The nine macros with their halos take 9 x 703.1 x 436.54 um, or
    * - Figure
      - Value
    * - die
-     - 2,272 x 1,632 um
+     - 2,271.94 x 1,632 um
    * - core
-     - 2,252.16 x 1,610.24 um (1.399:1)
+     - 2,251.70 x 1,610.24 um (1.398:1)
    * - starting utilization after the swap
-     - 44.76% of 864,137 um2
+     - 45.09% (closure-10)
    * - channels between columns
      - 71 um
    * - channels between rows 1 and 2, and 2 and 3
-     - 185.6 and 115.1 um
+     - 120.2 and 180.4 um
    * - region densities at the first placement
-     - 33.8% to 52.0%, every region under 55%
+     - 41.2% to 53.5% (closure-10), every region under 55%
 
 The synthesized area is about 0.34 mm2 against the 0.55 mm2 of the first
 estimate, so the core is some 150 um narrower than the plan's first figure
 of 2,400 x 1,715 um, and the column channels are left with 71 um instead of
-145 um. The row channels keep the plan's ratio of 250 to 155. The fullest
-regions are the edge strips beside the macros, and no region exceeds 55%.
+145 um. The outline is frozen at these figures, and later netlists are held
+to it.
+
+The row channels share their 300.6 um by the logic that they hold. Capture,
+about 30% of the cells, sits between rows 1 and 2, where the snapshot banks'
+port 0 faces. The lanes, crossbar, transform control, peak search and
+extraction sit between rows 2 and 3, where the working banks' read ports
+face, and spread into the column channels and the north strip. The split
+is 120 to 180 um. The plan's first split of 250 to 155, made when the lanes
+were to sit in the lower channel, left the upper channel and the column
+channel beside row 2 far over capacity (``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -263,41 +272,51 @@ regions are the edge strips beside the macros, and no region exceeds 55%.
    * - Row, column
      - Macro
      - Orientation
-     - Reason
+     - Pins that face the logic
    * - 1, 1
      - ``u_snap0``
      - R180
-     - port 0 data faces the channel between rows 1 and 2
+     - port 0 data up into the channel between rows 1 and 2, port 0
+       control east into the channel between columns 1 and 2
    * - 1, 2 and 1, 3
      - ``u_snap1``, ``u_snap2``
-     - MY
-     - port 0 data faces the channel above, control the capture channel
+     - MX
+     - port 0 data up into the channel between rows 1 and 2, port 0
+       control west into the column channel beside it
    * - 2, 3
      - ``u_snap3``
      - R0
-     - port 0 data faces the channel between rows 2 and 3
+     - port 0 data down into the channel between rows 1 and 2, control
+       west into the channel between columns 2 and 3
    * - 2, 1 and 3, 1
      - ``u_work0``, ``u_work1``
-     - R0, MY
-     - read ports face the cross at the cluster centre
+     - R0, MX
+     - ``dout1``, ``clk1``, ``addr1`` and ``csb1`` face the cross of the
+       channel between rows 2 and 3 and the channel between columns 1 and 2
    * - 2, 2 and 3, 2
      - ``u_work2``, ``u_work3``
-     - MX, R180
-     - read ports face the cross at the cluster centre
+     - MY, R180
+     - as for ``u_work0`` and ``u_work1``
    * - 3, 3
      - ``u_coef``
      - R180
-     - read ports face the channel between columns 2 and 3, port 0 the
-       north strip
+     - read port 1 down into the channel between rows 2 and 3, port 0 up
+       into the north strip for table writes
 
-Channels are sized from the units that they hold, so that no region starts
-above 55%. The stream enters on the west edge at the height of the channel
-between rows 1 and 2 and is registered at the edge. Capture sits in the
-channel between columns 1 and 2 and the west arms of the row channels. The
-lanes, crossbar and transform control sit in the cross of the working
-cluster. Peak search, extraction and the host interface sit in the channel
-between rows 2 and 3 and the north strip, below the packet pins, which lie
-over the channel between columns 2 and 3. Test pins are on the south edge.
+MX mirrors a macro top to bottom and MY east to west. In the first
+floorplan ``u_work1`` stood in MY and ``u_work2`` in MX, which turned
+their read ports to the north-west corner and to the channel between rows
+1 and 2, away from the lanes, and ``u_snap1`` and ``u_snap2`` stood in MY,
+which put their port 0 into the 30 um south strip. Every SRAM input is
+driven from a buffer placed at its pin, clock pins aside.
+
+The stream enters on the west edge at the height of the channel between
+rows 1 and 2 and is registered at the edge. The packet pins and
+``host_clk`` lie along the north edge on both sides of the channel between
+columns 2 and 3, 13.8 um apart, inbound to the west and outbound to the
+east, above the host interface and the FIFOs' host halves. Packed into the
+71 um over that channel, their port buffers left 3,080 router violations.
+Test pins are on the south edge.
 
 Power grid
 ----------
@@ -323,21 +342,41 @@ which the sign-off's drop analysis measures.
 Clocks
 ------
 
-``core_clk`` enters on the west edge beside the stream pins. A placed trunk
-of ``clkbuf_16`` cells carries it east along the channel between rows 1 and
-2 to the root point at the cross of that channel and the channel between
-columns 2 and 3, and the tree builder works below it. The SRAM clock pins
-sit on the same levels as the registers that face them. The longest path
-runs from the west pin over the trunk to the root and on to the farthest
-leaves, about 3.7 mm of wire. With a repeater every 400 um (about 0.19 ns a
-stage at the slow corner), the trunk and the branch take about 1.8 ns, and
-three leaf levels about 0.9 ns, so the plan aims at 3.0 ns insertion and
-0.4 ns skew against the limits of 3.5 ns and 0.6 ns. ``host_clk`` enters on
-the north edge and has a small tree over the host halves of the FIFOs.
+``core_clk`` enters on the west edge beside the stream pins. A
+``clkbuf_16`` at the pin drives the tree, which the tree builder builds
+from strong clock cells (``clkbuf_8``, ``clkbuf_16``, ``clkinv_8``,
+``clkinv_16``), one call for each gate level, the gated nets first. Every
+register sits behind at most one clock gate: the lane, peak-search and
+capture-input gates take the root clock, since their enables imply their
+unit's. The tree starts at the port because it is balanced to its longest
+branch, and a root away from the port lengthens the branches that turn back
+towards it; the longest path from the pin to a sink is about 3.35 mm.
+
+The plan aimed at 3.0 ns of insertion and 0.4 ns of skew against limits of
+3.5 and 0.6 ns. On extracted wires the tree reaches 4.16 to 4.83 ns of
+insertion over placements that differ only in their draw, with 0.45 to
+0.71 ns of skew; the flow of record gives 4.67 ns and 0.57 ns, so the
+insertion limit is not met (``runs/closure.rst``).
+``host_clk`` enters on the north edge and has a small tree over the host
+halves of the FIFOs.
 
 Clock gating is used throughout: one ``clock_gate`` (``sdlclkp``) for each
 unit, SRAM group and enabled register group, with its test enable on
-``scan_en``.
+``scan_en``. Synthesis infers no further gates.
+
+SRAM timing
+-----------
+
+The kit gives the SRAM a typical Liberty view only (25 C, 1.8 V), so every
+SRAM arc at the slow and fast corners is an estimate: the constraints give
+the macro's own delays and checks 10% of derate, against the 5% of the
+cells, and every SRAM path is timed with the typical tables at all three
+corners. The view also limits the address and mask pins to 0.04 ns of
+slew, where its tables stop, which no cell can drive. The flow reads a copy
+without that limit and drives every SRAM input from a buffer at its pin,
+which keeps the slew there near 0.15 ns at the slow corner; the constraints
+hold the whole design to 1.5 ns, since a limit in SDC binds the design and
+not single pins.
 
 Scan
 ----
@@ -365,8 +404,14 @@ The outline is frozen with it:
    * - Figure
      - Value
    * - die
-     - 2,272.00 x 1,632.00 um, 3,707,904 um2
+     - 2,271.94 x 1,632.00 um, 3,707,806 um2 (the limit is 3,707,904 um2)
    * - core
-     - 2,252.16 x 1,610.24 um, 3,626,518 um2 (1.399:1)
+     - 2,251.70 x 1,610.24 um, 3,625,777 um2 (1.398:1)
    * - starting utilization after the scan swap
      - 44.76% of 864,137 um2 of placeable area
+
+One change followed the freeze. Commit ``28f549b`` clocks the lane,
+peak-search and capture-input gates from the root clock, because the
+sign-off run on route-5 missed the insertion limit behind two gates in
+series (``runs/clock_gates.rst``). Every gated clock is the same as before,
+cycle by cycle.

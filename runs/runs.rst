@@ -26,10 +26,17 @@ route-2       detailed route   +1.24     0.00      +0.10     36,938    26,472 44
 route-3       detailed route   -2.18     -96.74    +0.05     35,175    0      434,581
 route-4       detailed route   +0.70     0.00      +0.10     33,640    0      461,136
 route-5       repair, routed   +0.06     0.00      +0.10     33,948    0      463,051
+closure-6     repair, routed   +0.48     0.00      +0.09     14,887    0      --
+closure-8     repair, routed   +0.13     0.00      +0.09     9,028     0      --
+closure-9     repair, routed   +0.48     0.00      +0.09     8,983     0      449,826
+closure-10    repair, routed   +0.15     0.00      +0.05     9,680     0      @AREA@
 ============  ===============  ========  ========  ========  ========  =====  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
-commit ``cbf72f4``, route-3 to route-5 on that of ``3f7f40f``.
+commit ``cbf72f4``, route-3 to route-5 on that of ``3f7f40f``, and the
+closure rows on that of ``28f549b`` (``closure.rst``). The closure rows give
+the repair stage's own check at ss_100C_1v60 (setup) and ff_n40C_1v95
+(hold) after its last round; closure-10 is the flow of the run of record.
 Their overflow is the total congestion of global routing, and their WNS and
 hold are those of core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
@@ -54,6 +61,20 @@ Records
   failures on bad inputs.
 - ``signoff_route4.rst``: the first whole sign-off run, on route-4.
 - ``signoff_route5.rst``: the whole sign-off run on route-5.
+- ``equivalence_routed.rst``: the routed netlist proved equal to the RTL,
+  and the check's failures on bad inputs.
+- ``mutant_survivors.rst``: the tests that catch the mutant check's
+  survivors.
+- ``sram_antenna.rst``: the SRAM pins' antenna areas from the kit's netlist.
+- ``cell_audit.rst``: the cell-list audit document and its failure on bad
+  input.
+- ``clock_gates.rst``: the RTL change to one clock-gate level.
+- ``closure.rst``: the closure runs, congestion, region density, clock tree,
+  slew and antennas; ``route5_congestion.png`` and
+  ``closure10_congestion.png`` are the congestion maps before and after.
+- ``abstract_check.rst``: the hand-off views and their acceptance by a test
+  top.
+- ``signoff_closure.rst``: the sign-off run of record and the release run.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The

@@ -3,13 +3,13 @@ pnm_echo,bench_echo_cycles,24690
 pnm_echo,cell_area_um2,448873
 pnm_echo,core_area_um2,3.62578e+06
 pnm_echo,die_area_um2,3.70781e+06
-pnm_echo,excepted_endpoints,1944
+pnm_echo,excepted_endpoints,1984
 pnm_echo,exceptions,8
-pnm_echo,hold_slack_ns,0.066372
+pnm_echo,hold_slack_ns,0.088306
 pnm_echo,max_delays_ns,12.5
 pnm_echo,period_ns,12.5
 pnm_echo,power_mw,86.3511
-pnm_echo,setup_slack_ns,0.267965
+pnm_echo,setup_slack_ns,0.653609
 pnm_echo,synth_cells,32954
 pnm_echo,timed_endpoints,28631
-pnm_echo,wire_length_um,3.16977e+06
+pnm_echo,wire_length_um,3.10375e+06
