@@ -3,15 +3,11 @@ Block views and their acceptance by a test top
 
 ``make views`` writes the views that a chip top needs from the routed
 block, and ``make abstract_check`` places, routes and times a small test top
-(``tests/cases/abstract_top``) that uses them. This run made both from the
-routed database of ``build/pnm_echo`` as it stood when the work began,
-copied to ``build/handoff_input`` (worst setup slack 0.312 ns and worst hold
-slack 0.327 ns at ss_100C_1v60 with the plain constraints), under the
-constraints of the working tree at the time (``set_max_transition 0.5``). It
-is not the run of record: the figures below must be made again from that run,
-with::
-
-   make views abstract_check
+(``tests/cases/abstract_top``) that uses them. The first runs below were
+made on an earlier routed database (worst setup slack 0.312 ns and worst
+hold slack 0.327 ns at ss_100C_1v60 with the plain constraints) and show
+how the check was built and seen to fail; the section "Run of record" gives
+the figures of release 1.0.
 
 Views
 -----
@@ -216,3 +212,22 @@ Not done or not checked
   as the flow does.
 - The checks of ``views_gds.py`` and the met5 check of ``views_layout.tcl``
   were not run on a bad input.
+
+Run of record
+-------------
+
+On the clean build of the sign-off run of record (``signoff_closure.rst``,
+commit ``1f839eb``) ``make views abstract_check`` passed. The abstract's
+pins matched the GDS, the top routed with no violation, the straps joined,
+and every one of the 306 port slacks in each of the six mode and corner
+runs agreed with the block's own within 0.011 ns::
+
+   PORT SLACKS PASS (every port slack within 0.050 ns in 6 runs)
+   ABSTRACT CHECK PASS
+
+The top's own hold misses remain: its worst hold slack at ss_100C_1v60 is
+-2.108 ns, and all 101 failing ends are the top's registers that take its
+input ports (``in_dmd_*``, ``in_pkt_*``, ``in_scan_in_*``), whose
+constraints carry the block's budgets with no balance in front of them. No
+path of the block fails. The bad-input runs above were not repeated on this
+build.

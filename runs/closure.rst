@@ -46,27 +46,28 @@ padding on each side, which took the whole placement to 56.5% against a
 target of 55%, and the placer judged congestion without the router's
 layer limits and reserves.
 
-=========  ==============================================  ========  ======  ==============
-Run        Change                                          Overflow  Short   Detailed route
-=========  ==============================================  ========  ======  ==============
-route-5    as signed off before (blockages, padding)       33,948    891     0
-closure-1  no blockages, no padding, density 0.52,          38,356    7,784   --
-           north pins spread, one gate level
-closure-2  ``u_work1`` MX, ``u_work2`` MY                  41,041    2,368   --
-closure-3  as closure-2, a fifth of met1 and met2 held     18,523    2,150   --
-           back at global routing in place of 45%/35%
-closure-4  ``u_snap1``, ``u_snap2`` MX, rows 110 : 190    4,078     8       --
-closure-5  edge margins 20/20/10/50 um (W/E/S/N) in        6,060     --      104,884 left,
-           place of 30, rows 100 to 120 : 200 to 180       to 8,016          not closed
-closure-6  margins 30 um, rows 120 : 180, placer with the  14,887    725     0
-           router's layers, 45%/35% held back
-closure-7  as closure-6, a fifth held back                 6,573     --      0
-closure-8  as closure-7, outline frozen, scan_en buffered  9,028     --      0
-           for length, strong clock cells
-closure-9  as closure-8, the flow times both modes at      8,983     --      0
-           once (scan controls free)
-closure-10 as closure-9, swelling capped at 0.55           9,680     --      0
-=========  ==============================================  ========  ======  ==============
+==========  ==============================================  ========  ======  ==============
+Run         Change                                          Overflow  Short   Detailed route
+==========  ==============================================  ========  ======  ==============
+route-5     as signed off before (blockages, padding)       33,948    891     0
+closure-1   no blockages, no padding, density 0.52,         38,356    7,784   --
+            north pins spread, one gate level
+closure-2   ``u_work1`` MX, ``u_work2`` MY                  41,041    2,368   --
+closure-3   as closure-2, a fifth of met1 and met2 held     18,523    2,150   --
+            back at global routing in place of 45%/35%
+closure-4   ``u_snap1``, ``u_snap2`` MX, rows 110 : 190     4,078     8       --
+closure-5   edge margins 20/20/10/50 um (W/E/S/N) in        6,060 to  --      104,884 left,
+            place of 30, rows 100 to 120 : 200 to 180
+                                                            8,016             not closed
+closure-6   margins 30 um, rows 120 : 180, placer with the  14,887    725     0
+            router's layers, 45%/35% held back
+closure-7   as closure-6, a fifth held back                 6,573     --      0
+closure-8   as closure-7, outline frozen, scan_en buffered  9,028     --      0
+            for length, strong clock cells
+closure-9   as closure-8, the flow times both modes at      8,983     --      0
+            once (scan controls free)
+closure-10  as closure-9, swelling capped at 0.55           9,680     --      0
+==========  ==============================================  ========  ======  ==============
 
 closure-5 cleared the north strip but left the detailed router with
 104,884 violations (100,126 shorts) at the west end of the channel between

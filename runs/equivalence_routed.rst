@@ -171,3 +171,12 @@ Not checked
 - A real fault can end as no answer, as the ``or2_1`` did, and then the
   target fails only after about 7 minutes.
 - The flow's own thread count (8). Every run here used 4.
+
+Run of record
+-------------
+
+``make signoff`` now ends with ``make equivalence_routed`` on the sign-off
+run's own final netlist. On the run of record (``signoff_closure.rst``,
+RTL of commit ``28f549b``) the checker proved it equal to the RTL in 7 s::
+
+   equivalence: PASS, the routed netlist equals the RTL

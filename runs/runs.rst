@@ -8,29 +8,29 @@ before detailed placement. Overflow is that of global placement. No run has
 been routed yet, so there is no DRC count. Area is the placement area of the
 standard cells, taps included, with the macros left out.
 
-============  ===============  ========  ========  ========  ========  =====  ==========
-Run           Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
-============  ===============  ========  ========  ========  ========  =====  ==========
-placement-1   global place     -0.13     -0.13     --        0.099     --     --
-placement-1   detailed place   +1.17     0.00      +0.13     --        --     410,776
-placement-2   global place     +0.65     0.00      --        0.100     --     --
-placement-2   detailed place   +1.37     0.00      +0.13     --        --     417,816
-placement-3   global place     -0.88     --        --        0.099     --     --
-placement-3   detailed place   +1.72     0.00      +0.13     --        --     419,178
-placement-4   global place     +1.21     0.00      --        0.099     --     --
-placement-4   detailed place   +1.00     0.00      +0.13     --        --     416,467
-placement-5   global place     -0.22     -0.30     --        0.099     --     --
-placement-5   detailed place   +1.30     0.00      +0.13     --        --     417,405
-route-1       global route     --        --        --        334,135   --     --
-route-2       detailed route   +1.24     0.00      +0.10     36,938    26,472 440,383
-route-3       detailed route   -2.18     -96.74    +0.05     35,175    0      434,581
-route-4       detailed route   +0.70     0.00      +0.10     33,640    0      461,136
-route-5       repair, routed   +0.06     0.00      +0.10     33,948    0      463,051
-closure-6     repair, routed   +0.48     0.00      +0.09     14,887    0      --
-closure-8     repair, routed   +0.13     0.00      +0.09     9,028     0      --
-closure-9     repair, routed   +0.48     0.00      +0.09     8,983     0      449,826
-closure-10    repair, routed   +0.15     0.00      +0.05     9,680     0      @AREA@
-============  ===============  ========  ========  ========  ========  =====  ==========
+============  ===============  ========  ========  ========  ========  ======  ==========
+Run           Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC     Area (um2)
+============  ===============  ========  ========  ========  ========  ======  ==========
+placement-1   global place     -0.13     -0.13     --        0.099     --      --
+placement-1   detailed place   +1.17     0.00      +0.13     --        --      410,776
+placement-2   global place     +0.65     0.00      --        0.100     --      --
+placement-2   detailed place   +1.37     0.00      +0.13     --        --      417,816
+placement-3   global place     -0.88     --        --        0.099     --      --
+placement-3   detailed place   +1.72     0.00      +0.13     --        --      419,178
+placement-4   global place     +1.21     0.00      --        0.099     --      --
+placement-4   detailed place   +1.00     0.00      +0.13     --        --      416,467
+placement-5   global place     -0.22     -0.30     --        0.099     --      --
+placement-5   detailed place   +1.30     0.00      +0.13     --        --      417,405
+route-1       global route     --        --        --        334,135   --      --
+route-2       detailed route   +1.24     0.00      +0.10     36,938    26,472  440,383
+route-3       detailed route   -2.18     -96.74    +0.05     35,175    0       434,581
+route-4       detailed route   +0.70     0.00      +0.10     33,640    0       461,136
+route-5       repair, routed   +0.06     0.00      +0.10     33,948    0       463,051
+closure-6     repair, routed   +0.48     0.00      +0.09     14,887    0       --
+closure-8     repair, routed   +0.13     0.00      +0.09     9,028     0       --
+closure-9     repair, routed   +0.48     0.00      +0.09     8,983     0       449,826
+closure-10    repair, routed   +0.15     0.00      +0.05     9,680     0       448,882
+============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
 commit ``cbf72f4``, route-3 to route-5 on that of ``3f7f40f``, and the

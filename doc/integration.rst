@@ -1,0 +1,210 @@
+Integrating pnm_echo
+====================
+
+``pnm_echo`` is the PNM echo locator of the cable field meter: it takes the
+OFDM demodulator's subcarrier stream on ``core_clk`` (80 MHz) and reports up
+to 16 echoes per job on a 32-bit packet port on ``host_clk`` (50 MHz). This
+guide tells you how to place it in a chip top: its views, pins, clocks,
+port budgets, resets, scan, supplies and routing rules, and what it leaves
+open. The ports and packets themselves are specified in
+``doc/interface.rst``.
+
+Views
+-----
+
+Build the views from a checkout with ``make views``. It runs the flow to the
+routed database if that is not built yet and writes into
+``build/pnm_echo/views``:
+
+==================================  =================================================
+File                                Contents
+==================================  =================================================
+``pnm_echo.gds``                    the merged layout that sign-off reads, pin shapes
+                                    on datatypes 16 and 20
+``pnm_echo.v``, ``pnm_echo.pg.v``   the routed netlist without and with supply pins
+``pnm_echo.lef``                    the abstract: outline, signal pins as placed,
+                                    the met5 straps of ``vccd1`` and ``vssd1`` as
+                                    supply pins, li1 to met4 blocked over the block
+``pnm_echo_max.spef``,              parasitics at maximum and minimum RC
+``pnm_echo_min.spef``
+``pnm_echo_MODE_CORNER.lib``        timing models for ``func`` and ``shift`` at
+                                    ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                                    with the clock latency as clock-tree-path arcs
+``pnm_echo_MODE_CORNER.sdc``        plain SDC for each mode and corner, which sources
+                                    nothing
+==================================  =================================================
+
+Each file names the script that wrote it in its first lines. The views of
+release 1.0 come from the routed database of the sign-off run of record
+(``runs/signoff_closure.rst``). ``make abstract_check`` places and routes
+a small test top with the abstract and compares its port timing with the
+block's own
+(``runs/abstract_check.rst``).
+
+Outline and pins
+----------------
+
+The block is 2,271.94 x 1,632 um, with its core inset by 10.12 um on the west and east
+and 10.88 um on the south and north. All signal pins are on met2 on the
+north and south edges and on met3 on the west edge, at the die edge.
+
+=========  ==========  ======================================================
+Edge       Layer       Pins
+=========  ==========  ======================================================
+west       met3        ``core_clk``, ``core_rst_n``, ``dmd_valid``,
+                       ``dmd_ready``, ``dmd_data[47:0]``, from 468 to 568 um above the south edge, at the channel between rows 1 and 2
+north      met2        ``pkt_in_valid``, ``pkt_in_last``, ``pkt_in_data[31:0]``,
+                       ``pkt_in_ready``, ``host_rst_n``, ``host_clk``,
+                       ``pkt_out_ready``, ``pkt_out_valid``, ``pkt_out_last``,
+                       ``pkt_out_data[31:0]`` in this order from the west,
+                       13.8 um apart, from 1,023 to 2,003 um from the west edge
+south      met2        ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+                       ``scan_out[7:0]`` under the channel between columns 1
+                       and 2 (x from 724 to 794 um), ``scan_in[15:8]``, ``scan_out[15:8]``
+                       under the channel between columns 2 and 3 (x from 1,478 to 1,548 um)
+=========  ==========  ======================================================
+
+The exact position of every pin is in the LEF abstract.
+
+Clocks
+------
+
+``core_clk`` drives one tree from a ``clkbuf_16`` at its pin; every
+register sits behind at most one clock gate. ``host_clk`` has a small tree
+over the host halves of the FIFOs. The two clocks are asynchronous; every
+crossing is synchronized inside the block.
+
+The timing models carry the insertion of each tree as clock-tree-path arcs
+on the clock pins, and the plain SDC writes the mean arrival at the
+registers as numbers. The mean arrival at the registers, in ns, from the
+routed tree, midway between early and late arrival at zero slew on the
+clock pin:
+
+==========  ================  ================  ================
+Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+==========  ================  ================  ================
+core_clk    4.252             2.383             1.583
+host_clk    1.089             0.629             0.435
+==========  ================  ================  ================
+
+Balance the demodulator's registers that drive ``dmd_*`` to the same
+arrival as the block's registers, that is, build the chip's ``core_clk``
+tree so that the demodulator's leaves come that much after the block's
+``core_clk`` pin. Your tree builder reads the latency from the models'
+clock-tree-path arcs. The stream budget below counts from this mean
+arrival, so a demodulator that is early or late by some amount takes that
+amount off its own budget. The packet port is timed at the ``host_clk``
+pin and needs no balance.
+
+Interface timing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Counted from
+   * - ``dmd_valid``, ``dmd_data``
+     - ``core_clk``
+     - input delay up to 5.0 ns
+     - the mean arrival at the block's registers
+   * - ``dmd_ready``
+     - ``core_clk``
+     - output delay up to 5.5 ns
+     - the mean arrival at the block's registers
+   * - ``pkt_in_valid``, ``pkt_in_last``, ``pkt_in_data``, ``pkt_out_ready``
+     - ``host_clk``
+     - input delay up to 9.0 ns
+     - the ``host_clk`` pin
+   * - ``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_last``,
+       ``pkt_out_data``
+     - ``host_clk``
+     - output delay up to 9.0 ns
+     - the ``host_clk`` pin
+
+Inputs are timed with a ``buf_4`` driving them and outputs with a 10 fF
+load. Every switching port has a buffer inside the block. The limits hold
+in ``func`` mode at every corner with the 0.375 ns setup and 0.05 ns hold
+uncertainty of the specification. In ``shift`` mode both clocks run at
+40 ns and the stream and packet ports have 5.0, 5.5 and 9.0 ns as above.
+
+Resets
+------
+
+``core_rst_n`` and ``host_rst_n`` are asynchronous, active low. Both must be
+low together once at power-up, with both clocks running. A core reset
+closes ``dmd_ready`` within 4 ``core_clk`` cycles and the packet port within
+4 ``core_clk`` and 4 ``host_clk`` cycles, before any logic behind them is
+reset; a host reset closes the packet port at once. After a core reset
+``dmd_ready`` stays low while the block clears its snapshot (512 cycles),
+and the packet port opens again once both FIFOs have flushed. Send the
+next packet only after ``pkt_in_ready`` has fallen and risen again. The
+full sequencing is in ``doc/interface.rst`` (section Resets).
+
+The reset inputs are timed as asynchronous inputs with a bound of one
+``core_clk`` period to their synchronizers.
+
+Scan and shift mode
+-------------------
+
+Every flip-flop is a scan flip-flop. The block has 16 chains, 0 to 13 on
+``core_clk`` and 14 and 15 on ``host_clk``, each from ``scan_in[n]`` to
+``scan_out[n]``; a chain never mixes clocks and has no lockup latch, so
+shift each clock domain's chains with its own clock. Hold ``scan_mode``
+high and ``scan_en`` high to shift, with both clocks at 40 ns or slower
+(the ``shift`` mode of the views). ``scan_mode`` lets the raw reset ports
+drive the reset pins and holds every SRAM chip select inactive. Keep both
+low in normal operation; the plain SDC of ``func`` holds them at 0.
+
+Supplies
+--------
+
+The block's supply pins are its met5 straps, 3.2 um wide on a 100 um pitch,
+east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
+Continue them with the chip's met5 straps at the west and east edges, or
+drop vias from a met5 grid of your own onto them; the block takes nothing
+from met1 to met4 outside its outline. The sign-off drop analysis fed
+each strap at both ends and read 0.34% of 1.8 V on each rail at
+85.5 mW. The block's own limit is 3% on each rail; in a chip the drop
+of your grid adds to the block's, so share the chip's budget between your
+grid and the block's 3%.
+
+Routing over the block
+----------------------
+
+The abstract blocks li1 to met4 over the whole outline. met5 between the
+block's straps is free for your wires, with the spacing rules of met5 to
+the straps. Keep other supply nets off the block's straps.
+
+SRAM timing
+-----------
+
+The nine SRAMs have a typical-only timing view (25 C, 1.8 V). The block
+times them at every corner with those tables and a 10% derate on their own
+delays and checks, so every slack through an SRAM is an estimate, and so
+are the models' arcs that pass through one. Each SRAM input is driven from
+a buffer at its pin, so its slew stays inside the view's tables.
+
+Open items
+----------
+
+The block is not signed off in release 1.0. The items that you inherit:
+
+* The core clock insertion is 4.67 ns at ss_100C_1v60 on the block's own
+  extraction, against the specification's 3.5 ns; skew is 0.57 ns, within
+  0.6 ns. The models and the plain SDC carry the real figure, so your tree
+  can be balanced to it, but the demodulator's registers must then see
+  their clock about 4.3 ns after the pin at the slow corner.
+* Global routing inside the block reports overflow (9,680), though the
+  detailed route is clean and the sign-off run finds no routing, DRC or
+  LVS fault.
+* SRAM timing rests on the typical-only view (section SRAM timing).
+* The mutant check leaves one survivor that changes nothing from reset
+  (``runs/mutant_survivors.rst``).
+* The test top of the abstract check misses hold by up to 2.11 ns at its
+  own registers behind its input ports, whose constraints carry the block's
+  budgets with no balance in front of them; no path of the block fails
+  (``runs/abstract_check.rst``). Give your own port registers the hold
+  margin that your chip's timing asks for.
