@@ -56,9 +56,11 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
 
 # Acceptance by a test top: the abstract's pins against the GDS, then the
-# top placed and routed with the abstract as a macro, timed at every mode and
-# corner with the models and plain constraints, and each port slack of the
-# block compared with the routed block's own on the same boundary.
+# top placed, repaired for hold and routed with the abstract as a macro, timed
+# at every mode and corner with the models and its own constraints, and each
+# port slack of the block compared with the routed block's own, on the same
+# boundary and with the block's plain constraints. The top itself must meet
+# setup and hold in every run.
 # ABSTRACT_VIEWS names another folder of abstract, models and constraints,
 # such as a copy with a fault put in on purpose.
 ABSTRACT_VIEWS ?= $(VIEWS_DIR)
@@ -66,13 +68,14 @@ ABSTRACT_BUILD ?= $(VIEWS_DIR)/abstract_top
 ABSTRACT_CASE := tests/cases/abstract_top
 ABSTRACT_LIMIT := 0.050
 ABSTRACT_LEF = $(ABSTRACT_VIEWS)/$(TOP).lef
-export ABSTRACT_BUILD ABSTRACT_LEF
+ABSTRACT_TOP_SDC = $(ABSTRACT_CASE)/top.sdc
+export ABSTRACT_BUILD ABSTRACT_LEF ABSTRACT_TOP_SDC
 
 # Timing of the test top, then of the routed block on the top's boundary, at
 # one mode and corner
 define abstract_timing
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(VIEW_LIB_$(2)) VIEW_RULES=$(VIEW_RULES_$(2)) \
-	  ABSTRACT_LIB=$(ABSTRACT_VIEWS)/$(TOP)_$(1)_$(2).lib ABSTRACT_SDC=$(ABSTRACT_VIEWS)/$(TOP)_$(1)_$(2).sdc \
+	  ABSTRACT_LIB=$(ABSTRACT_VIEWS)/$(TOP)_$(1)_$(2).lib \
 	  $(PNR_RUN) $(ABSTRACT_CASE)/top_timing.tcl > $(ABSTRACT_BUILD)/top_$(1)_$(2).log 2>&1
 	grep '^top_timing: wrote' $(ABSTRACT_BUILD)/top_$(1)_$(2).log
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(VIEW_LIB_$(2)) VIEW_RULES=$(VIEW_RULES_$(2)) \
@@ -90,13 +93,14 @@ abstract_check: $(VIEW_FILES) $(CELLS)/flow_dont_use.txt
 	  || echo "abstract_check: the pin comparison failed, see $(ABSTRACT_BUILD)/pins.log"
 	tail -1 $(ABSTRACT_BUILD)/pins.log
 	tclsh $(ABSTRACT_CASE)/netlist.tcl $(ABSTRACT_LEF) $(ABSTRACT_BUILD)/abstract_top.v
-	ABSTRACT_LIB=$(ABSTRACT_VIEWS)/$(TOP)_func_ss_100C_1v60.lib ABSTRACT_SDC=$(ABSTRACT_VIEWS)/$(TOP)_func_ss_100C_1v60.sdc \
+	ABSTRACT_LIB=$(ABSTRACT_VIEWS)/$(TOP)_func_ss_100C_1v60.lib ABSTRACT_FAST_LIB=$(ABSTRACT_VIEWS)/$(TOP)_func_ff_n40C_1v95.lib \
 	  $(PNR_RUN) $(ABSTRACT_CASE)/layout.tcl > $(ABSTRACT_BUILD)/layout.log 2>&1 \
 	  || echo "abstract_check: the test top's layout failed, see $(ABSTRACT_BUILD)/layout.log"
 	grep '^abstract_top: \|^Error' $(ABSTRACT_BUILD)/layout.log
 	grep -qx 'abstract_top: LAYOUT PASS' $(ABSTRACT_BUILD)/layout.log || { echo "ABSTRACT CHECK FAIL"; exit 1; }
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call abstract_timing,$(mode),$(corner))))
 	tclsh $(ABSTRACT_CASE)/compare.tcl $(ABSTRACT_BUILD) $(ABSTRACT_LIMIT) $(VIEW_RUNS) 2>&1 | tee $(ABSTRACT_BUILD)/compare.log \
-	  || echo "abstract_check: the slack comparison failed"
-	if grep -qx 'PIN CHECK PASS' $(ABSTRACT_BUILD)/pins.log && grep -q '^PORT SLACKS PASS' $(ABSTRACT_BUILD)/compare.log; \
+	  || echo "abstract_check: the test top's timing or the slack comparison failed"
+	if grep -qx 'PIN CHECK PASS' $(ABSTRACT_BUILD)/pins.log && grep -q '^TOP TIMING PASS' $(ABSTRACT_BUILD)/compare.log \
+	  && grep -q '^PORT SLACKS PASS' $(ABSTRACT_BUILD)/compare.log; \
 	then echo "ABSTRACT CHECK PASS"; else echo "ABSTRACT CHECK FAIL"; exit 1; fi

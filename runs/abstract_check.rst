@@ -34,9 +34,10 @@ than the project's SDC on the stream and scan inputs and 0.090 ns on their
 outputs, because a reference pin takes the late or early derate and the
 number is the midpoint. The packet ports, timed at the host_clk pin, agree
 exactly. The files are written as the routed flow reads the constraints,
-with the trees built, so they hold ``set_propagated_clock``. At the test top
-the three SRAM derate lines match no library cell and do nothing, with a
-warning; they apply where the block is timed flat.
+with the trees built, so they hold ``set_propagated_clock``. While the test
+top read these files as its own, the three SRAM derate lines matched no
+library cell there and did nothing, with a warning; they apply where the
+block is timed flat.
 
 The SPEF views were read back once with the plain netlist in a session of
 their own. Worst setup and hold slack and the port slacks equalled those
@@ -194,13 +195,16 @@ Not done or not checked
 
 - The views and figures come from the copied database, not from the run of
   record.
-- The test top is timed with each mode's models and plain constraints only.
-  No flat timing of the top with the block's netlist and SPEF was run, and
-  sign-off was not run on the views or on the top.
-- The top's own input ports miss hold, by up to 1.342 ns at ss_100C_1v60
-  (all 100 failing hold paths there start at a top port), because they carry
-  the block's port budgets ahead of registers on a tree balanced to the
-  block. They are no block paths. No setup path of the top fails.
+- The test top is timed with each mode's models only, in the runs above
+  under the plain constraints and in the section "Test top constraints and
+  hold repair" under its own. No flat timing of the top with the block's
+  netlist and SPEF was run, and sign-off was not run on the views or on the
+  top.
+- In the runs above, the top's own input ports miss hold, by up to
+  1.342 ns at ss_100C_1v60 (all 100 failing hold paths there start at a top
+  port), because they carry the block's port budgets ahead of registers on
+  a tree balanced to the block. They are no block paths. No setup path of
+  the top fails.
 - The top routes on met1 to met4, so met5 over the block between the straps
   was left open but not used.
 - The connection of the top's met5 straps to the block's strap pins was
@@ -225,9 +229,175 @@ runs agreed with the block's own within 0.011 ns::
    PORT SLACKS PASS (every port slack within 0.050 ns in 6 runs)
    ABSTRACT CHECK PASS
 
-The top's own hold misses remain: its worst hold slack at ss_100C_1v60 is
--2.108 ns, and all 101 failing ends are the top's registers that take its
-input ports (``in_dmd_*``, ``in_pkt_*``, ``in_scan_in_*``), whose
-constraints carry the block's budgets with no balance in front of them. No
-path of the block fails. The bad-input runs above were not repeated on this
-build.
+The top's own hold misses remained in that run: its worst hold slack at
+ss_100C_1v60 is -2.108 ns, and all 101 failing ends are the top's registers
+that take its input ports (``in_dmd_*``, ``in_pkt_*``, ``in_scan_in_*``),
+whose constraints carry the block's budgets with no balance in front of
+them. No path of the block fails. The bad-input runs above were not
+repeated on this build.
+
+Test top constraints and hold repair
+------------------------------------
+
+Until this change the test top read the block's plain SDC as its own
+constraints and had no hold repair. On the copied routed database in
+``build/abs_src`` (views in ``build/abs_views``, scripts of commit
+``e34c881``), ``make views abstract_check`` passed, but the top missed hold
+in all six runs. Each run had exactly 100 failing ends, the 100 top
+registers behind its input ports, and no setup path failed:
+
+===================  ======================  ============  ======================
+Run                  ``dmd_valid``,          ``scan_in``   ``pkt_in_*``,
+                     ``dmd_data`` (ns)       (ns)          ``pkt_out_ready`` (ns)
+===================  ======================  ============  ======================
+func ss_100C_1v60    -1.408                  -1.366        -2.108
+func tt_025C_1v80    -0.628                  -0.597        -1.176
+func ff_n40C_1v95    -0.352                  -0.337        -0.789
+shift ss_100C_1v60   -1.408                  -1.366        -0.941
+shift tt_025C_1v80   -0.628                  -0.597        -0.506
+shift ff_n40C_1v95   -0.352                  -0.337        -0.327
+===================  ======================  ============  ======================
+
+The plain SDC times a port against the block's registers. Its minimum input
+delay on the stream and scan ports is the block's mean register arrival
+(4.324 ns for core_clk at ss_100C_1v60), and in func mode the packet ports
+count from the host_clk pin with no latency at all. The top's registers
+that capture these ports sit on the top's own tree, which reached them at
+5.784 ns (core_clk) and 2.135 ns (host_clk) late arrival. The hold miss is
+the gap between the two, so it grows with the insertion from ff to ss, and
+the packet ports miss less in shift mode, where their budget counts from
+the mean arrival (1.167 ns). The worst paths at func ss_100C_1v60::
+
+   Startpoint: pkt_in_data[8] (input port clocked by host_clk)
+      0.000    0.000 ^ input external delay
+      2.135    2.135   clock network delay (propagated)
+                        -2.108   slack (VIOLATED)
+   Startpoint: dmd_data[15] (input port clocked by core_clk)
+      4.324    4.324 v input external delay
+      5.784    5.784   clock network delay (propagated)
+                        -1.408   slack (VIOLATED)
+
+The top now has constraints of its own (``tests/cases/abstract_top/top.sdc``,
+one file for both modes). Clocks, uncertainty, derates and the reset and
+crossing exceptions equal the block's, because the block's port slacks are
+compared at the top. Each registered port gets half its period outside the
+top for setup and 0.0 ns for hold, counted from the reference register
+nearest the mean arrival at the top's own registers of its clock, as the
+project's constraints choose it. Inputs are driven by
+``sky130_fd_sc_hd__buf_4``, the clock ports by
+``sky130_fd_sc_hd__clkbuf_16``, and outputs carry 0.010 pF. The block's own
+run still reads the plain SDC from the views, without its port lines.
+
+Under these constraints the input ports still miss hold, by about a tenth
+of the insertion: the outside register launches at its early arrival and
+the top's register captures at its late one, with no reconvergence credit
+between a reference pin and a register. ``layout.tcl`` therefore reads the
+functional models at ss_100C_1v60 and ff_n40C_1v95, re-reads the
+constraints once the trees stand, runs ``repair_timing -hold -hold_margin
+0.1`` at both corners, legalizes and then routes. The layout also takes its
+wire estimates from the kit's extraction rules, as the block's flow does;
+before, it worked them out from the LEF's layers (LPN-0082). The trees
+changed with that: the mean core_clk arrival at the top's registers went
+from 5.489 to 4.984 ns at ss_100C_1v60 and that of host_clk from 2.020 to
+1.786 ns. The layout log of the run::
+
+   abstract_top: hold before repair at ss_100C_1v60, worst -0.430 ns
+   abstract_top: hold before repair at ff_n40C_1v95, worst -0.220 ns
+   [INFO RSZ-0046] Found 100 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 500 hold buffers.
+   abstract_top: after repair at ss_100C_1v60, worst setup 3.894 ns, worst hold 0.414 ns
+   abstract_top: after repair at ff_n40C_1v95, worst setup 5.178 ns, worst hold 0.102 ns
+
+The 500 buffers (406 ``clkbuf_2``, 63 ``clkbuf_1``, 31 ``clkbuf_4``) all
+lie between the top's input ports and their registers. No net of the block
+got one, because the lowest hold slack at a block pin was 0.180 ns
+(``scan_out[8]`` at ff_n40C_1v95), above the margin. The verdict now also
+fails when the top misses setup or hold anywhere in a run, the block's
+paths seen through the model included (``TOP TIMING``).
+
+The run of record for these figures is ``make views abstract_check
+VIEWS_SOURCE=build/abs_src VIEWS_DIR=build/abs_views THREADS=4`` on the
+same database, with the views up to date. It routed with 0 violations and 0
+wiring faults. Worst slacks of the whole top and the largest port-slack
+difference, before (scripts of ``e34c881``) and after:
+
+===================  =================  =================  ===================
+Run                  Worst setup (ns)   Worst hold (ns)    Largest difference
+                     before / after     before / after     (ns) before / after
+===================  =================  =================  ===================
+func ss_100C_1v60    4.359 / 3.849      -2.108 / 0.356     -0.011 / -0.009
+func tt_025C_1v80    5.605 / 4.835      -1.176 / 0.168     -0.006 / -0.005
+func ff_n40C_1v95    6.044 / 5.194      -0.789 / 0.095     -0.003 / -0.003
+shift ss_100C_1v60   3.897 / 3.879      -1.408 / 0.356     -0.011 / -0.009
+shift tt_025C_1v80   7.791 / 7.783      -0.628 / 0.168     -0.006 / -0.005
+shift ff_n40C_1v95   9.456 / 9.451      -0.352 / 0.095     -0.003 / -0.003
+===================  =================  =================  ===================
+
+In func mode the worst setup path at every corner is now the top input
+port ``dmd_data[17]``, which spends half its period outside, the 0.55 ns
+between late and early arrival at ss_100C_1v60 and its hold buffers. In
+shift mode it is still the bound of ``core_rst_n`` through the model's
+reset arc. The worst hold is at the output port ``scan_out[7]`` at
+ss_100C_1v60 and at the input port ``dmd_data[2]`` at the other corners
+(0.095 ns at ff_n40C_1v95, 5 ps under the margin once the routes were
+extracted). Every one of the 306 port slacks in each run agreed within
+0.009 ns::
+
+   TOP TIMING PASS (no setup or hold miss in the test top in 6 runs)
+   PORT SLACKS PASS (every port slack within 0.050 ns in 6 runs)
+   ABSTRACT CHECK PASS
+
+The three runs below each took a copy with one fault, under
+``build/abs_views``, and each failed:
+
+==============================================  ==============================
+Bad input                                       Result
+==============================================  ==============================
+func ss_100C_1v60 model with the setup arc of   1 port slack over 0.050 ns;
+``dmd_valid`` raised by 0.1 ns                  ABSTRACT CHECK FAIL
+(``ABSTRACT_VIEWS``)
+func tt_025C_1v80 plain SDC with a core_clk     63 port slacks over 0.050 ns;
+period of 12.4 ns (``ABSTRACT_VIEWS``)          ABSTRACT CHECK FAIL
+the test top without its ``repair_timing``      the top misses hold in all six
+line (``ABSTRACT_CASE``)                        runs, port slacks agree;
+                                                ABSTRACT CHECK FAIL
+==============================================  ==============================
+
+Report lines of the bad inputs::
+
+   compare: func_ss_100C_1v60 dmd_valid          setup  top    5.398  block    5.498  difference  -0.100 over 0.050 ns
+   PORT SLACKS FAIL (1 port slacks apart by more than 0.050 ns or not compared)
+   compare: func_tt_025C_1v80 dmd_data[0]        setup  top   10.536  block   10.436  difference  +0.100 over 0.050 ns
+   PORT SLACKS FAIL (63 port slacks apart by more than 0.050 ns or not compared)
+   compare: func_ss_100C_1v60, top worst setup 4.895 ns, worst hold -0.470 ns
+   compare: func_ss_100C_1v60: the test top misses hold
+   TOP TIMING FAIL (6 runs in which the test top misses setup or hold or was not timed)
+   PORT SLACKS PASS (every port slack within 0.050 ns in 6 runs)
+
+Without the repair the worst hold was -0.470 ns at ss_100C_1v60 and
+-0.208 ns at ff_n40C_1v95, again on all 100 input registers.
+
+On 4 threads the first run of ``make views abstract_check`` on this
+database, views and the earlier check included, took 1 min 49 s. The
+changed check alone, with the views up to date, took 26 s, and each
+bad-input run 26 to 28 s.
+
+Not done or not checked here:
+
+- The hold repair sees func mode at ss_100C_1v60 and ff_n40C_1v95 only. The
+  typical corner and shift mode are checked in the timing runs, not
+  repaired on their own.
+- The hold margin was not raised further, so the fast corner holds 0.095 ns
+  after extraction against 0.1 ns aimed for at placement.
+- The plain SDC's port delays, drivers and loads are no longer read in any
+  session of the check. The block's run drops those lines, as it did
+  before.
+- The router wrote one place of a clock net's non-default rule as taper
+  (DRT-9920), which it had not before. It counted no violation.
+- The top's registers still sit about 0.6 ns later than the block's mean
+  register arrival at ss_100C_1v60 (4.984 ns against 0.067 ns at the block
+  pin plus the plain SDC's 4.324 ns), and sat about 1.0 ns later before.
+  The comparison gives the block the top's own clock arrivals, so it does
+  not depend on that balance.
+- The shifted-pin and moved-strap faults of "Failures on bad input" were not
+  repeated with the new constraints.

@@ -1,4 +1,4 @@
-# Port slacks of the test top against the routed block's own
+# Test top timing and port slacks against the routed block
 
 # Work folder, limit in ns, and the runs as MODE_CORNER
 set build [lindex $argv 0]
@@ -30,8 +30,34 @@ proc group_of {pin} {
 }
 
 set failures 0
+set misses 0
 set output [open $build/compare.txt w]
 foreach run $runs {
+    # Check the worst setup and hold of the whole top
+    set found 0
+    foreach row [rows $build/top_$run.tsv] {
+        lassign [split $row \t] kind - - - - setup hold
+        if {$kind ne "top"} continue
+        set found 1
+        if {![regexp {^-?[0-9]+\.[0-9]+$} $setup] || ![regexp {^-?[0-9]+\.[0-9]+$} $hold]} {
+            puts "compare: $run: the top's worst slack reads '$setup' '$hold'"
+            incr misses
+            continue
+        }
+        puts [format "compare: %s, top worst setup %.3f ns, worst hold %.3f ns" $run $setup $hold]
+        set missed {}
+        if {$setup < 0} { lappend missed setup }
+        if {$hold < 0} { lappend missed hold }
+        if {[llength $missed]} {
+            puts "compare: $run: the test top misses [join $missed { and }]"
+            incr misses
+        }
+    }
+    if {!$found} {
+        puts "compare: $run: no worst slack of the top in top_$run.tsv"
+        incr misses
+    }
+
     set block {}
     foreach row [rows $build/block_$run.tsv] {
         lassign [split $row \t] pin setup hold
@@ -88,8 +114,14 @@ foreach run $runs {
     }
 }
 close $output
+if {$misses} {
+    puts "TOP TIMING FAIL ($misses runs in which the test top misses setup or hold or was not timed)"
+} else {
+    puts "TOP TIMING PASS (no setup or hold miss in the test top in [llength $runs] runs)"
+}
 if {$failures} {
     puts "PORT SLACKS FAIL ($failures port slacks apart by more than $limit ns or not compared)"
-    exit 1
+} else {
+    puts "PORT SLACKS PASS (every port slack within $limit ns in [llength $runs] runs)"
 }
-puts "PORT SLACKS PASS (every port slack within $limit ns in [llength $runs] runs)"
+if {$misses || $failures} { exit 1 }

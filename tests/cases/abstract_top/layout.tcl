@@ -6,15 +6,29 @@ set_thread_count $::env(THREADS)
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(ABSTRACT_LEF)
-read_liberty $::env(SLOW_LIB)
-read_liberty $::env(ABSTRACT_LIB)
+
+# Read the slow and fast corners, each with the block's functional model
+define_corners ss_100C_1v60 ff_n40C_1v95
+foreach {corner cells model} [list ss_100C_1v60 $::env(SLOW_LIB) $::env(ABSTRACT_LIB) \
+                                   ff_n40C_1v95 $::env(FAST_LIB) $::env(ABSTRACT_FAST_LIB)] {
+    read_liberty -corner $corner $cells
+    read_liberty -corner $corner $model
+}
 read_verilog $build/abstract_top.v
 link_design abstract_top
-read_sdc $::env(ABSTRACT_SDC)
+set mode func
+read_sdc $::env(ABSTRACT_TOP_SDC)
 
 set channel [open $::env(DONT_USE_FILE)]
 set_dont_use [split [string trim [read $channel]] \n]
 close $channel
+
+# Estimate wires as the block's flow does
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+if {[info exists ::env(PNR_ESTIMATES)] && $::env(PNR_ESTIMATES) ne ""} {
+    source $::env(PNR_ESTIMATES)
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -190,6 +204,35 @@ check_placement -verbose
 clock_tree_synthesis
 detailed_placement
 report_clock_latency -include_internal_latency -digits 3
+
+# Count the port budgets from the top's own trees
+set ::clock_tree_built 1
+read_sdc $::env(ABSTRACT_TOP_SDC)
+
+# Report hold before repair at each corner
+estimate_parasitics -placement
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    puts [format "abstract_top: hold before repair at %s, worst %.3f ns" $corner [worst_slack -min -scene $corner]]
+}
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+
+# Pad hold at both corners, then legalize
+# The top's input ports miss hold at their registers, because a budget
+# outside counts from the early arrival at the reference register and the
+# capture from the late one, with no reconvergence credit between the two.
+# The margin covers what the placement estimate leaves out against the
+# extracted routes. The paths at the block's pins hold more than the margin,
+# so the repair leaves the boundary that the block is compared on.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# Report timing after repair at each corner
+estimate_parasitics -placement
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    puts [format "abstract_top: after repair at %s, worst setup %.3f ns, worst hold %.3f ns" $corner \
+              [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
 
 # Routes
 set_routing_layers -signal met1-met4

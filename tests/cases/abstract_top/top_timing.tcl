@@ -11,12 +11,19 @@ read_lef $::env(ABSTRACT_LEF)
 read_liberty $::env(VIEW_LIB)
 read_liberty $::env(ABSTRACT_LIB)
 read_db $build/abstract_top.odb
-read_sdc $::env(ABSTRACT_SDC)
+set mode $::env(VIEW_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(ABSTRACT_TOP_SDC)
 extract_parasitics -ext_model_file $::env(VIEW_RULES) -for_timing
-puts "top_timing: $run, [file tail $::env(ABSTRACT_LIB)], [file tail $::env(ABSTRACT_SDC)]"
+puts "top_timing: $run, [file tail $::env(ABSTRACT_LIB)], [file tail $::env(ABSTRACT_TOP_SDC)] in $mode mode"
 report_clock_latency -include_internal_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+
+# Take the worst slack of the whole top, which the verdict counts
+set top_setup [worst_slack -max]
+set top_hold [worst_slack -min]
+puts [format "top_timing: %s, worst setup %.3f ns, worst hold %.3f ns" $run $top_setup $top_hold]
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
 
 # Mean clock arrival at the top's registers and at the block's clock pins,
 # midway between early and late, for the record of the tree's balance
@@ -57,6 +64,7 @@ proc number {value} { format %.4f $value }
 # block's own run is set up from these.
 set channel [open $build/top_$run.tsv w]
 puts $channel "# kind\tpin\tlaunch\tcapture\ttype\tvalues"
+puts $channel [join [list top abstract_top - - - [number $top_setup] [number $top_hold]] \t]
 set rows 0
 foreach pin [get_pins u_echo/*] {
     set name [get_name $pin]
