@@ -171,6 +171,25 @@ signoff:
 	$(MAKE) equivalence_routed EQUIV_ROUTED_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	exit $$status
 
+# Worst slew at the SRAM inputs of a sign-off run's layout and parasitics,
+# each corner in a session of its own, then the table and verdict. The run
+# folder is no prerequisite, so that a missing file fails the check. Every
+# corner runs even when an earlier one fails.
+.PHONY: sram_slew
+SRAM_SLEW_OUT ?= $(SIGNOFF_OUT)
+SRAM_SLEW_DIR ?= $(LOGS)
+SRAM_SLEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+export SRAM_SLEW_OUT SRAM_SLEW_DIR SRAM_SLEW_CORNERS
+sram_slew: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(SRAM_SLEW_DIR)
+	rm -f $(SRAM_SLEW_DIR)/sram_slew.rst $(SRAM_SLEW_DIR)/sram_slew_*.tsv
+	status=0; \
+	$(foreach corner,$(SRAM_SLEW_CORNERS),SRAM_SLEW_CORNER=$(corner) SRAM_SLEW_LIB=$(VIEW_LIB_$(corner)) \
+	  $(PNR_RUN) scripts/report_sram_slew.tcl 2>&1 | tee $(SRAM_SLEW_DIR)/sram_slew_$(corner).log || status=1;) \
+	$(PNR_RUN) scripts/report_sram_slew.tcl 2>&1 | tee $(SRAM_SLEW_DIR)/sram_slew.log || status=1; \
+	grep -qx 'SRAM SLEW PASS' $(SRAM_SLEW_DIR)/sram_slew.log || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
