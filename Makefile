@@ -28,7 +28,8 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: congestion_picture signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
         placed picture check_floorplan equivalence equivalence_routed early ci power_sources clean \
-        clock_tree repair_hold global_route detail_route eco gds routed_picture check_clock_tree check_routed
+        clone_gates clock_tree repair_hold global_route detail_route clock_balance eco gds routed_picture \
+        check_clock_tree check_routed
 
 all: placed
 
@@ -69,13 +70,15 @@ $(eval $(call stage,global_place,4_global_place,$(BUILD)/3_scan_swap.odb $(CONST
 $(eval $(call stage,scan_stitch,5_scan_stitch,$(BUILD)/4_global_place.odb))
 $(eval $(call stage,detail_place,6_detail_place,$(BUILD)/5_scan_stitch.odb $(CONSTRAINTS)))
 
-placed: $(BUILD)/6_detail_place.odb
+placed: $(BUILD)/6_clone_gates.odb
 
-$(eval $(call stage,clock_tree,7_clock_tree,$(BUILD)/6_detail_place.odb $(CONSTRAINTS)))
+$(eval $(call stage,clone_gates,6_clone_gates,$(BUILD)/6_detail_place.odb $(CONSTRAINTS)))
+$(eval $(call stage,clock_tree,7_clock_tree,$(BUILD)/6_clone_gates.odb $(CONSTRAINTS)))
 $(eval $(call stage,repair_hold,8_repair_hold,$(BUILD)/7_clock_tree.odb $(CONSTRAINTS)))
 $(eval $(call stage,global_route,9_global_route,$(BUILD)/8_repair_hold.odb $(CONSTRAINTS)))
 $(eval $(call stage,detail_route,10_detail_route,$(BUILD)/9_global_route.odb))
-$(eval $(call stage,eco,11_eco,$(BUILD)/10_detail_route.odb))
+$(eval $(call stage,clock_balance,10_clock_balance,$(BUILD)/10_detail_route.odb $(CONSTRAINTS)))
+$(eval $(call stage,eco,11_eco,$(BUILD)/10_clock_balance.odb))
 
 # GDS of the routed design
 gds: $(BUILD)/$(TOP).gds
@@ -123,8 +126,8 @@ check_floorplan: $(BUILD)/6_detail_place.odb
 	CHECK_PART=regions $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 	CHECK_PART=placed $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
-# Equivalence of the stitched netlist against the RTL
-equivalence: $(BUILD)/6_detail_place.odb
+# Equivalence of the placed netlist, with its clock gate copies, against the RTL
+equivalence: $(BUILD)/6_clone_gates.odb
 	mkdir -p $(LOGS)
 	$(call EQUIV_RUN,placed,$<) 2>&1 | tee $(LOGS)/equivalence.log
 
@@ -143,8 +146,8 @@ equivalence_routed: $(EQUIV_ROUTED_NETLIST)
 	$(call EQUIV_RUN,routed,$(EQUIV_ROUTED_NETLIST)) 2>&1 | tee $(LOGS)/equivalence_routed.log
 
 # Constraints and taps of the placed design
-early: $(BUILD)/6_detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/6_detail_place.def
+early: $(BUILD)/6_clone_gates.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/6_clone_gates.def
 
 # Continuous integration: sources and bench, then the flow to placement with
 # its own checks, the equivalence check and the early sign-off run. Every part

@@ -1,7 +1,7 @@
 # Clock trees
 
 source flow/setup.tcl
-load_stage $build/6_detail_place.odb
+load_stage $build/6_clone_gates.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -106,43 +106,303 @@ foreach buffer $trunk {
 }
 set_dont_touch [get_cells core_clk_trunk_*]
 
-# Clock nets by depth: the root net and host_clk at 0, each clock gate's
-# output one deeper than the net that clocks the gate
-proc clock_levels {net level} {
-    set found [list [list $level $net]]
+# Split points {iterm x y} at the median of their longer side until each
+# part holds at most $most points within a half-perimeter of $span
+proc split_points {points most span} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $most && $width + $height <= $span} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+                [split_points [lrange $sorted $half end] $most $span]]
+}
+
+# Centre of points, moved out of any macro and its halo
+set halo [expr {round(12.0 * $dbu)}]
+proc free_centre {points} {
+    global macros halo
+    set count [llength $points]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / $count}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set left [expr {[$box xMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                       [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+# Drive points from a new clock cell whose input joins $parent
+set clock_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+proc add_driver {name points parent {master ""}} {
+    global block clock_master
+    if {$master eq ""} { set master $clock_master }
+    lassign [free_centre $points] x y
+    set driver [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $parent
+    set output [$driver findITerm X]
+    if {$output eq "NULL"} { set output [$driver findITerm Y] }
+    $output connect $net
+    foreach point $points {
+        set iterm [lindex $point 0]
+        if {$iterm eq ""} continue
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+    }
+    $driver setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $driver setPlacementStatus PLACED
+    return $driver
+}
+
+# Input pins on a net, with places
+proc net_loads {net} {
+    set points {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set gated [[$iterm getInst] findITerm GCLK]
-        if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-            lappend found {*}[clock_levels [$gated getNet] [expr {$level + 1}]]
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    return $points
+}
+
+# Clusters of ungated sinks
+# Registers on the root net are grouped as the clock gates' sinks are, at
+# most 64 within 300 um, each SRAM clock pin alone, and each group gets a
+# clkbuf_8 in place of a gate, so that every load of the distribution starts
+# a local tree of the same build.
+set clusters {}
+set direct {}
+foreach point [net_loads $root_net] {
+    if {[[[lindex $point 0] getInst] findITerm GCLK] eq "NULL"} { lappend direct $point }
+}
+set stand_in [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set registers [lmap point $direct {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [continue] : $point}}]
+set groups [lmap point $direct {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [list $point] : [continue]}}]
+if {[llength $registers]} { set groups [concat [split_points $registers 64 [expr {round(300 * $dbu)}]] $groups] }
+foreach group $groups {
+    set name "core_clk_cluster_[llength $clusters]"
+    set driver [add_driver $name $group $root_net]
+    $driver swapMaster $stand_in
+    lappend clusters $driver
+}
+puts "clock_tree: [llength $direct] ungated sinks in [llength $clusters] clusters"
+global_connect
+detailed_placement
+
+# Local trees
+# Every gated net and cluster gets its own tree from the tree builder,
+# which balances each alone. The skew bound and -no_tree_balance keep it
+# from spending skew on slack or delaying whole trees to spare hold buffers
+# (CTS-0957). The slew aim of 0.18 ns at the slow corner keeps the typical
+# clock-pin slew near 0.1 ns. Strong clock cells alone, since buf_2, buf_4
+# and bufinv_8 cost about 0.5 ns a stage on long nets. A leaf takes up to 24
+# register pins within 120 um, about 0.08 pF with its wire and 0.15 ns of
+# slew on a clkbuf_16; left to itself the builder made leaves of 9 pins at
+# 0.08 ns, and more levels.
+set tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set local_nets [lmap driver $clusters {[[$driver findITerm X] getNet] getName}]
+foreach point [net_loads $root_net] {
+    set gated [[[lindex $point 0] getInst] findITerm GCLK]
+    if {$gated ne "NULL"} { lappend local_nets [[$gated getNet] getName] }
+}
+estimate_parasitics -placement
+puts "clock_tree: [llength $local_nets] local trees"
+clock_tree_synthesis -clk_nets $local_nets -max_skew 0.15 -max_slew 0.18 -no_tree_balance \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 120 \
+    -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16
+
+# host_clk tree over the FIFO halves
+clock_tree_synthesis -clk_nets [[[$block findBTerm host_clk] getNet] getName] -max_skew 0.15 -max_slew 0.18 \
+    -no_tree_balance -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16
+
+# Distribution
+# An H-tree of clkinv_16 over the core. The buffer at the pin drives the
+# root node, on the pin's line at the middle of the core, which drives a
+# node for each half of the core; every node below drives a node or tile
+# driver for each quarter of its box, down to tiles of at most 410 um a
+# side. clkinv_16 drives 0.2 pF in 0.27 ns at the slow corner against
+# 0.48 ns for clkbuf_16, and four ways a node take two stages fewer than two,
+# which on routed wires left a binary tree of clkbuf_16 2.8 ns deep at the
+# tiles. Each node sits at the centre of the local tree roots in its box,
+# not at the box's middle, which mostly lies on a macro while the roots sit
+# in the channels; the balance below takes up the unequal ways. A tile's
+# driver takes 24 roots at most, and a fuller tile gets a driver for each
+# part. Every way has the same number of stages, and the tiles' drivers are
+# inverters or buffers so that each gate sees the clock upright.
+set tile_size [expr {round(410 * $dbu)}]
+set tile_most 24
+set node_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set node_levels 1
+set width [expr {[$core dx] / 2}]
+set height [expr {[$core dy]}]
+while {$width > $tile_size || $height > $tile_size} {
+    set width [expr {$width / 2}]
+    set height [expr {$height / 2}]
+    incr node_levels
+}
+set tile_master [expr {$node_levels % 2 ? $node_master : $clock_master}]
+puts "clock_tree: $node_levels node levels, tiles [expr {$width / $dbu}] x [expr {$height / $dbu}] um, driven by [$tile_master getName]"
+set roots [net_loads $root_net]
+foreach point $roots { [lindex $point 0] disconnect }
+proc htree {parent box name} {
+    global roots tile_size node_master tile_master
+    lassign $box left bottom right top
+    set inside [lmap point $roots {
+        lassign $point iterm x y
+        expr {$x >= $left && $x < $right && $y >= $bottom && $y < $top ? $point : [continue]}
+    }]
+    if {![llength $inside]} return
+    if {$name ne "" && $right - $left <= $tile_size && $top - $bottom <= $tile_size} {
+        set part 0
+        foreach group [split_points $inside $::tile_most [expr {1 << 40}]] {
+            add_driver "core_clk_tile_${name}_$part" $group $parent $tile_master
+            incr part
+        }
+        return
+    }
+    set middle_x [expr {($left + $right) / 2}]
+    set middle_y [expr {($bottom + $top) / 2}]
+    if {$name eq ""} {
+        set node [add_driver "core_clk_node_$name" [list [list {} $middle_x $::pin_y]] $parent $node_master]
+    } else {
+        set node [add_driver "core_clk_node_$name" [lmap point $inside {list {} [lindex $point 1] [lindex $point 2]}] $parent $node_master]
+    }
+    set net [[$node findITerm Y] getNet]
+    if {$name eq ""} {
+        htree $net [list $left $bottom $middle_x $top] "0"
+        htree $net [list $middle_x $bottom $right $top] "1"
+        return
+    }
+    set quarter 0
+    foreach sub [list [list $left $bottom $middle_x $middle_y] [list $middle_x $bottom $right $middle_y] \
+                     [list $left $middle_y $middle_x $top] [list $middle_x $middle_y $right $top]] {
+        htree $net $sub "${name}$quarter"
+        incr quarter
+    }
+}
+htree $root_net [list [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}]] ""
+global_connect
+detailed_placement
+
+# Sinks below a clock net, through buffers, inverters and gates
+proc sinks_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output ""
+        foreach name {GCLK X Y} {
+            set candidate [$inst findITerm $name]
+            if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} { set output $candidate; break }
+        }
+        if {$output eq "" || [[$inst getMaster] isBlock]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        } else {
+            lappend found {*}[sinks_below [$output getNet]]
         }
     }
     return $found
 }
-set levels [clock_levels $root_net 0]
-lappend levels [list 0 [[$block findBTerm host_clk] getNet]]
-set deepest [tcl::mathfunc::max {*}[lmap entry $levels {lindex $entry 0}]]
 
-# Build the trees from the deepest gated nets up to the root
-# With a list of nets the tree builder treats each net alone, so a net is
-# built only once the branches behind its gates stand; it then balances
-# against their insertion. It otherwise spends skew on slack, and delays
-# whole trees to spare hold buffers (CTS-0957), which costs insertion; the
-# skew bound and -no_tree_balance stop both, and the hold stage pads what is
-# left. The slew aim of 0.18 ns at the slow corner keeps the typical
-# clock-pin slew near 0.1 ns. With these the skew went from 0.55 to 0.45 ns.
-# Tree cells
-# Left to choose, the tree builder also took buf_2, buf_4 and bufinv_8,
-# which at the slow corner cost about 0.5 ns a stage on the long nets near
-# the root; strong clock cells alone took the extracted insertion from 4.82
-# to 4.16 ns.
-set tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+# Latest rising-edge arrival at a pin
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+    if {![regexp {\(core_clk \^\) [rf] [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        stop_flow "no core_clk arrival at $pin"
+    }
+    return $late
+}
+
+# Latest arrival below a local tree root
+proc root_arrival {root} {
+    set latest 0
+    foreach name {GCLK X} {
+        set output [$root findITerm $name]
+        if {$output ne "NULL"} break
+    }
+    foreach pin [sinks_below [$output getNet]] {
+        set latest [expr {max($latest, [late_arrival $pin])}]
+    }
+    return $latest
+}
+
+# Balance
+# The ways of the distribution differ in length, and the local trees by a
+# level with their size, so each root whose sinks the clock reaches early
+# gets clkbuf_8 stages in front of it, one for each pad step short of the
+# latest. The pads stand on early branches only and add nothing to the
+# insertion.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set roots {}
+foreach tile [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] core_clk_tile_*] {
+    foreach name {X Y} {
+        set output [[$block findInst $tile] findITerm $name]
+        if {$output ne "NULL"} break
+    }
+    foreach point [net_loads [$output getNet]] { lappend roots [[lindex $point 0] getInst] }
+}
+set pad_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set pad_step 0.22
+set padded 0
 estimate_parasitics -placement
-for {set level $deepest} {$level >= 0} {incr level -1} {
-    set nets [lmap entry $levels {expr {[lindex $entry 0] == $level ? [[lindex $entry 1] getName] : [continue]}}]
-    puts "clock_tree: level $level, [llength $nets] nets"
-    clock_tree_synthesis -clk_nets $nets -max_skew 0.15 -max_slew 0.18 -no_tree_balance \
-        -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16
+set arrivals [lmap root $roots {root_arrival $root}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+puts [format "clock_tree: %d local roots, latest sinks %.3f to %.3f ns" [llength $roots] [tcl::mathfunc::min {*}$arrivals] $latest]
+for {set round 1} {$round <= 2} {incr round} {
+    foreach root $roots arrival $arrivals {
+        set count [expr {int(($latest - $arrival) / $pad_step)}]
+        set input [$root findITerm CLK]
+        if {$input eq "NULL"} { set input [$root findITerm A] }
+        lassign [$input getAvgXY] found x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set name "core_clk_pad_$padded"
+            set pad [odb::dbInst_create $block $pad_master $name]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            [$pad findITerm A] connect [$input getNet]
+            $input disconnect
+            $input connect $net
+            [$pad findITerm X] connect $net
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            set input [$pad findITerm A]
+            incr padded
+        }
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [lmap root $roots {root_arrival $root}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "clock_tree: %d pad stages, latest sinks %.3f to %.3f ns" $padded [tcl::mathfunc::min {*}$arrivals] $latest]
+}
+
+# Keep the distribution as built
+set_dont_touch [get_cells {core_clk_node_* core_clk_tile_* core_clk_pad_* core_clk_cluster_*}]
+
+# Wide, spaced wires on the distribution
+# Double width and spacing halve the resistance and take most of the
+# coupling off the long ways, so that the routed insertion stays near the
+# placement estimate, which knows neither.
+create_ndr -name clock_double -spacing *2
+foreach net [$block getNets] {
+    if {[string match {core_clk_[nrt]*} [$net getName]]} {
+        assign_ndr -ndr clock_double -net [$net getName]
+    }
 }
 
 # Port budgets follow the tree

@@ -13,8 +13,22 @@ set limit_args {}
 if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
     set limit_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 }
+
+# Route the clock nets first
+# Where the router takes a list of nets to route first and to give way
+# last, the tool layer names that option, and the clock nets go there, so
+# that the trees keep the ways and layers of their guides.
+set first_args {}
+if {[info exists ::env(ROUTE_FIRST_OPTION)] && $::env(ROUTE_FIRST_OPTION) ne ""} {
+    set clock_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
+    }
+    set first_args [list $::env(ROUTE_FIRST_OPTION) $clock_nets]
+    puts "detail_route: [llength $clock_nets] clock nets routed first"
+}
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $build/logs/10_detail_route_drc.rpt -verbose 1 {*}$limit_args
+    -output_drc $build/logs/10_detail_route_drc.rpt -verbose 1 {*}$limit_args {*}$first_args
 global_connect
 
 # Save before extraction, which drops the router's patches

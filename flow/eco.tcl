@@ -3,7 +3,7 @@
 set hold_corners 1
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage $build/10_detail_route.odb
+load_stage $build/10_clock_balance.odb
 
 # Hold slew to 1.35 ns in this stage
 # The sign-off's own extraction read up to 11% more slew than this stage's
