@@ -32,6 +32,12 @@ cp -r "$(realpath "$BUILD_DIR/synth/stages")" "$work/in/stages"
 # Job: scan enable held low, both clocks, crossings left to the constraints
 # no_guess stops the checker from dropping or guessing anything on its own,
 # so every cell that the netlist copy still holds takes part in the proof.
+# The layout copies each clock gate once for each cluster of its registers,
+# and a copy's latch has no partner in the RTL, so from power-up the
+# checker finds no relation (INCONCLUSIVE, "registers without partner
+# (clock gates)"). The proof therefore starts from both resets held for
+# three ticks of each clock and a tick of core_clk, and does not compare
+# those ticks.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -40,6 +46,9 @@ verilog_design1_top: $TOP
 verilog_design2_top: $TOP
 liberty_files: ['in/cells.lib', 'in/sram.lib']
 mode: replace
+reset: {core_rst_n: 0, host_rst_n: 0}
+reset_cycles: 4
+settle_on: each_clock
 golden_x: free
 coarse_cells: true
 clock: [core_clk, host_clk]
@@ -61,7 +70,7 @@ echo "equivalence: checker ran $((SECONDS - start)) s"
 case $status in
     0) echo "equivalence: PASS, the $name netlist equals the RTL" ;;
     1) echo "equivalence: FAIL, the netlists differ (see $work/eqcheck.log)" ;;
-    2) echo "equivalence: FAIL, no answer within the budget" ;;
+    2) echo "equivalence: FAIL, no answer (see $work/eqcheck.log)" ;;
     *) echo "equivalence: FAIL, the checker stopped with status $status" ;;
 esac
 exit $status

@@ -13,6 +13,10 @@ SYNTH_LOG_ERRORS = SDC-002
 # Place and route runs a Tcl script of OpenROAD commands and stops at its end
 PNR_RUN = laypnr -exit
 
+# Option of the detailed router that lists nets to route first and to give
+# way last; the flow puts the clock nets there
+export ROUTE_FIRST_OPTION = -first_nets
+
 
 # Pictures need the open tool, built with its GUI
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -gui
