@@ -145,7 +145,7 @@ for {set round 1} {$round <= 2} {incr round} {
             while {[$block findInst "core_clk_pad_eco_$serial"] ne "NULL"} { incr serial }
             set name "core_clk_pad_eco_$serial"
             set pad [odb::dbInst_create $block $pad_master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_net"]
             $net setSigType CLOCK
             [$pad findITerm A] connect [$input getNet]
             $input disconnect

@@ -150,7 +150,7 @@ proc add_driver {name points parent {master ""}} {
     if {$master eq ""} { set master $clock_master }
     lassign [free_centre $points] x y
     set driver [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$driver findITerm A] connect $parent
     set output [$driver findITerm X]
@@ -371,7 +371,7 @@ for {set round 1} {$round <= 2} {incr round} {
         for {set stage 0} {$stage < $count} {incr stage} {
             set name "core_clk_pad_$padded"
             set pad [odb::dbInst_create $block $pad_master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_net"]
             $net setSigType CLOCK
             [$pad findITerm A] connect [$input getNet]
             $input disconnect

@@ -14,7 +14,7 @@ puts "global_place: check_setup clean"
 
 set block [ord::get_db_block]
 
-routing_resources
+routing_resources met1-met4
 
 # Place for timing and routability
 # The target density stays under the 55% that no region may start above, and

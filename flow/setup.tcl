@@ -39,13 +39,16 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Routing layers and the capacity that global routing may fill
 # Signals use met1 to met4, since met5 carries supply alone, and the clock
-# nets above the registers' own keep to met3 and met4. A fifth of met1 and
-# met2 stays for pin access and the detailed router, as the platform holds
-# back; the 45% and 35% of route-1 to route-5 counted overflow where the
-# detailed route closed (runs/closure.rst). Global placement reads the same
-# figures, so that its view of congestion is the router's.
-proc routing_resources {} {
-    set_routing_layers -signal met1-met4 -clock met3-met4
+# nets above the registers' own keep to met3 and met4 in global routing.
+# Global placement keeps the clocks on met1 to met4 as before: with met3
+# and met4 alone its placement changed and the detailed route was left
+# with 2,420 violations. A fifth of met1 and met2 stays for pin access and
+# the detailed router, as the platform holds back; the 45% and 35% of
+# route-1 to route-5 counted overflow where the detailed route closed
+# (runs/closure.rst). Global placement reads the same capacities, so that
+# its view of congestion is the router's.
+proc routing_resources {{clock_layers met3-met4}} {
+    set_routing_layers -signal met1-met4 -clock $clock_layers
     set_global_routing_layer_adjustment met1 0.2
     set_global_routing_layer_adjustment met2 0.2
     set_global_routing_layer_adjustment met3 0.1
