@@ -26,7 +26,7 @@ export DONT_USE_FILE SYNTH_DIR SYNTH_NETLIST SYNTH_SDC
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: congestion_picture signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
+.PHONY: congestion_picture clock_picture signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
         placed picture check_floorplan equivalence equivalence_routed early ci power_sources clean \
         clone_gates clock_tree repair_hold global_route detail_route clock_balance eco gds routed_picture \
         check_clock_tree check_routed
@@ -244,4 +244,9 @@ pnr_script:
 congestion_picture: $(BUILD)/9_global_route.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/9_global_route.def $(LOGS)/9_global_route_congestion.rpt \
 	  $(BUILD)/congestion.png
+# Map of the core clock's distribution in the routed design
+clock_picture: runs/clock_tree_map.png
+runs/clock_tree_map.png: $(BUILD)/11_eco.odb scripts/clock_tree_map.py scripts/congestion_map.py
+	python3 scripts/clock_tree_map.py $(BUILD)/11_eco.def $@
+
 include flow/views.mk
