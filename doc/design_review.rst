@@ -114,10 +114,14 @@ run that covers the finding.
      - low
      - Root point at the cross of the working cluster; insertion derived
        from the longest path. The closure moved the root to the pin, since
-       the tree is balanced to its longest branch.
-     - Insertion and skew script at the slow corner; clock-8 to clock-11
-       and closure-8 in ``runs/closure.rst``, where the insertion stays
-       over 3.5 ns.
+       the tree is balanced to its longest branch. Release 1.1 copies each
+       clock gate by placement cluster and drives the copies from an H-tree
+       of ``clkinv_16`` whose root sits on the pin's line at the middle of
+       the core.
+     - Insertion and skew script at the slow corner; clones-1 to clones-10
+       in ``runs/clock_clones.rst`` and the release 1.1 run of record in
+       ``runs/signoff_release11.rst``, where the insertion is 3.637 ns, still
+       over 3.5 ns, with 0.316 ns of skew.
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

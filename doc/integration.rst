@@ -35,10 +35,10 @@ File                                Contents
 ==================================  =================================================
 
 Each file names the script that wrote it in its first lines. The views of
-release 1.0 come from the routed database of the sign-off run of record
-(``runs/signoff_closure.rst``). ``make abstract_check`` places and routes
-a small test top with the abstract and compares its port timing with the
-block's own
+release 1.1 come from the routed database of the sign-off run of record
+(``runs/signoff_release11.rst``). ``make abstract_check`` places and routes
+a small test top with the abstract, with constraints and a hold repair of
+its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
 
 Outline and pins
@@ -69,10 +69,12 @@ The exact position of every pin is in the LEF abstract.
 Clocks
 ------
 
-``core_clk`` drives one tree from a ``clkbuf_16`` at its pin; every
-register sits behind at most one clock gate. ``host_clk`` has a small tree
-over the host halves of the FIFOs. The two clocks are asynchronous; every
-crossing is synchronized inside the block.
+``core_clk`` drives one tree from a ``clkbuf_16`` at its pin: an H-tree of
+``clkinv_16`` over the block reaches about 360 local trees, each behind a
+copy of one of the RTL's 11 clock gates or behind a buffer for ungated
+registers, and every register sits behind at most one gate. ``host_clk``
+has a small tree over the host halves of the FIFOs. The two clocks are
+asynchronous; every crossing is synchronized inside the block.
 
 The timing models carry the insertion of each tree as clock-tree-path arcs
 on the clock pins, and the plain SDC writes the mean arrival at the
@@ -83,8 +85,8 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    4.252             2.383             1.583
-host_clk    1.089             0.629             0.435
+core_clk    3.418             1.912             1.280
+host_clk    1.039             0.602             0.413
 ==========  ================  ================  ================
 
 Balance the demodulator's registers that drive ``dmd_*`` to the same
@@ -95,6 +97,40 @@ clock-tree-path arcs. The stream budget below counts from this mean
 arrival, so a demodulator that is early or late by some amount takes that
 amount off its own budget. The packet port is timed at the ``host_clk``
 pin and needs no balance.
+
+The block reports its clock in three ways, which count different things:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (ns)
+     - What it counts
+   * - insertion and skew of ``scripts/check_clock_tree.tcl``
+     - 3.637 and 0.316
+     - the latest arrival and the spread over every register and SRAM
+       clock pin of ``core_clk``, midway between early and late, at
+       ss_100C_1v60 on the flow's own extraction of the routed wires; the
+       gates' own clock pins are left out. This is the specification's
+       figure, against 3.5 and 0.6 ns.
+   * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
+       ``report.json``
+     - 3.717 and 0.363
+     - the sign-off's own extraction, with its port drivers, at each mode
+       and corner: the **mean** arrival over the registers (SRAM pins left
+       out), and the spread over the same registers, each midway between
+       early and late with its 5% derate; the report keeps the largest of
+       the six sessions, at ss_100C_1v60.
+   * - mean arrival in the table above
+     - 3.418 at ss_100C_1v60
+     - the mean over the registers, as the views are written, without a
+       driver on the clock port
+
+The sign-off's own extraction and timing give later arrivals than the
+flow's, so its mean (3.717 ns) lies above the project's latest arrival
+(3.637 ns); by the sign-off's figures the registers spread over
+0.363 ns, also within the specification's 0.6 ns. Release 1.0 read 4.583
+and 0.651 ns there against the project's 4.673 and 0.573 ns.
 
 Interface timing
 ----------------
@@ -185,26 +221,36 @@ The nine SRAMs have a typical-only timing view (25 C, 1.8 V). The block
 times them at every corner with those tables and a 10% derate on their own
 delays and checks, so every slack through an SRAM is an estimate, and so
 are the models' arcs that pass through one. Each SRAM input is driven from
-a buffer at its pin, so its slew stays inside the view's tables.
+a buffer at its pin, and each SRAM clock pin from a clock gate copy beside
+it. The view's tables stop at 0.04 ns of input slew, and every driven
+input pin sees more at the slow and typical corners (the clock pins stay
+under it at the fast corner), so those arcs are extrapolated beyond the
+tables, and every SRAM arc carries the 10% derate. The worst slew measured at the SRAM inputs of the
+sign-off run of record (``make sram_slew``, ``runs/sram_slew.rst``), in ns:
+
+==============  ========  ==========  ======  ========  ======
+Corner          Address   Write mask  Data    Selects   Clocks
+==============  ========  ==========  ======  ========  ======
+ss_100C_1v60    0.148     0.002       0.153   0.145     0.078
+tt_025C_1v80    0.088     0.001       0.093   0.087     0.047
+ff_n40C_1v95    0.064     0.001       0.066   0.063     0.034
+==============  ========  ==========  ======  ========  ======
+
+The write masks are tied, so their figure is that of a tie cell.
 
 Open items
 ----------
 
-The block is not signed off in release 1.0. The items that you inherit:
+The block is not signed off in release 1.1. The items that you inherit:
 
-* The core clock insertion is 4.67 ns at ss_100C_1v60 on the block's own
-  extraction, against the specification's 3.5 ns; skew is 0.57 ns, within
+* The core clock insertion is 3.637 ns at ss_100C_1v60 on the block's own
+  extraction, against the specification's 3.5 ns; skew is 0.316 ns, within
   0.6 ns. The models and the plain SDC carry the real figure, so your tree
-  can be balanced to it, but the demodulator's registers must then see
-  their clock about 4.3 ns after the pin at the slow corner.
-* Global routing inside the block reports overflow (9,680), though the
+  can be balanced to it: the demodulator's registers must see their clock
+  about 3.418 ns after the pin at the slow corner.
+* Global routing inside the block reports overflow (10,981), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).
 * The mutant check leaves one survivor that changes nothing from reset
   (``runs/mutant_survivors.rst``).
-* The test top of the abstract check misses hold by up to 2.11 ns at its
-  own registers behind its input ports, whose constraints carry the block's
-  budgets with no balance in front of them; no path of the block fails
-  (``runs/abstract_check.rst``). Give your own port registers the hold
-  margin that your chip's timing asks for.

@@ -342,21 +342,43 @@ which the sign-off's drop analysis measures.
 Clocks
 ------
 
-``core_clk`` enters on the west edge beside the stream pins. A
-``clkbuf_16`` at the pin drives the tree, which the tree builder builds
-from strong clock cells (``clkbuf_8``, ``clkbuf_16``, ``clkinv_8``,
-``clkinv_16``), one call for each gate level, the gated nets first. Every
-register sits behind at most one clock gate: the lane, peak-search and
-capture-input gates take the root clock, since their enables imply their
-unit's. The tree starts at the port because it is balanced to its longest
-branch, and a root away from the port lengthens the branches that turn back
-towards it; the longest path from the pin to a sink is about 3.35 mm.
+``core_clk`` enters on the west edge beside the stream pins, and a
+``clkbuf_16`` at the pin starts the tree. Every register sits behind at
+most one clock gate: the lane, peak-search and capture-input gates take the
+root clock, since their enables imply their unit's.
 
-The plan aimed at 3.0 ns of insertion and 0.4 ns of skew against limits of
-3.5 and 0.6 ns. On extracted wires the tree reaches 4.16 to 4.83 ns of
-insertion over placements that differ only in their draw, with 0.45 to
-0.71 ns of skew; the flow of record gives 4.67 ns and 0.57 ns, so the
-insertion limit is not met (``runs/closure.rst``).
+The tree is built in three parts. After detailed placement each clock gate
+is copied once for each cluster of its registers, at most 64 pins within a
+half-perimeter of 300 um, with its own enable and test enable, and each
+SRAM clock pin gets a copy of its own; the ungated registers are grouped
+the same way behind a ``clkbuf_8``. The tree builder builds each local tree
+alone from strong clock cells (``clkbuf_8``, ``clkbuf_16``, ``clkinv_8``,
+``clkinv_16``), a root buffer and leaves of up to 24 pins, at a slew aim of
+0.18 ns at the slow corner. An H-tree of ``clkinv_16`` then carries the
+clock from the pin to every local root: a root node on the pin's line at
+the middle of the core drives the core's two halves, each node below drives
+its box's four quarters, and a driver in each tile of 281 x 402 um drives up
+to 24 roots. Roots that the clock reaches early get ``clkbuf_8`` pads,
+counted on placement estimates and counted again on the routed wires.
+
+The stage budget at the slow corner:
+
+===========================  ============
+Stage                        Budget (ns)
+===========================  ============
+pin and trunk buffer         0.45
+distribution to the tiles    1.6
+clock gate                   0.3
+two local levels             0.6
+routed wire                  0.25
+in all                       3.2
+===========================  ============
+
+The plan aims at 3.0 ns of insertion and 0.4 ns of skew against limits of
+3.5 and 0.6 ns. The routed tree of the run of record reaches 3.637 ns with
+0.316 ns of skew, because the distribution takes 2.0 ns on routed wires
+(``runs/clock_clones.rst``), so the insertion limit is not met.
+
 ``host_clk`` enters on the north edge and has a small tree over the host
 halves of the FIFOs.
 

@@ -1,14 +1,82 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``pnm_echo`` is built from commit ``2cb3ae9``, on a clean
+checkout of which the sign-off run of record was made. Its design inputs
+(RTL, constraints, flow and settings) are those of commit ``d98de6d``;
+``2cb3ae9`` adds the recorded sign-off figures (``runs/signoff.csv``), and
+the commits after it add only the run records, this document, the
+integration guide and the README. The RTL is that of release 1.0 (commit
+``28f549b``); this release changes the layout of the clock tree and adds
+checks and records.
+
+What changed
+~~~~~~~~~~~~
+
+* Each clock gate is copied once for each placement cluster of its
+  registers (357 gates in place of 11), so that the gated trees stay
+  local, and an H-tree of ``clkinv_16`` carries the core clock from the
+  pin to them. A routed stage counts the balance pads again on the
+  extracted wires (``runs/clock_clones.rst``). The core clock insertion fell
+  from 4.673 to 3.637 ns at ss_100C_1v60, with 0.316 ns of skew.
+* The equivalence check starts from a reset of both clock domains, because
+  the gate copies' latches have no partner in the RTL.
+* ``make sram_slew`` reports the worst slew at the SRAM inputs of a sign-off
+  run at each corner (``runs/sram_slew.rst``).
+* The abstract check's test top has constraints and a hold repair of its
+  own and must meet setup and hold itself (``runs/abstract_check.rst``).
+* Release 1.0 is now named by its commit; the repository carries no tags.
+
+Figures
+~~~~~~~
+
+From the run of record (``runs/signoff_release11.rst``), made in a checkout
+with the locked limits beside it:
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed
+lock                               PASS, 2 of 2 items
+setup and hold slack               +0.493 ns and +0.067 ns, worst of both
+                                   modes at three corners
+die                                2,271.94 x 1,632 um
+power on the workload              92.9 mW, 16.8 mW of it in the clock tree
+static IR drop                     0.36% at most
+core clock insertion and skew      3.637 ns and 0.316 ns at ss_100C_1v60
+abstract check                     PASS, port slacks within 0.009 ns
+=================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+The block is **not signed off at every target** of the specification. The
+sign-off command passes, but two of the project's own targets are missed
+and stand in ``signoff/pending``:
+
+* core clock insertion is 3.637 ns against 3.5 ns; six distribution
+  structures were tried in ten runs, and the H-tree's own stages take
+  2.0 ns on routed wires against the plan's 1.6 ns
+  (``runs/clock_clones.rst``);
+* global routing ends with 10,981 of overflow, so the routed stages run with
+  ``ALLOW_CONGESTION=1``; detailed routing, DRC and LVS are clean.
+
+The copies of the clock gates and the balance pads cost 7.4 mW of clock
+power and 4% of cell area over release 1.0. SRAM timing remains an
+estimate from a typical-only view.
+
 Release 1.0
 -----------
 
-Release 1.0 of ``pnm_echo`` is the commit tagged ``v1.0``. Its design
-inputs (RTL, constraints, flow and settings) are those of commit
-``1f839eb``, from a clean checkout of which the sign-off run of record was
-made; the tagged commit adds only the run records, this document, the
-integration guide and the README.
+Release 1.0 of ``pnm_echo`` is commit ``e34c881``. Its design inputs
+(RTL, constraints, flow and settings) are those of commit ``1f839eb``, from
+a clean checkout of which the sign-off run of record was made; the later
+commits up to ``e34c881`` add only the run records, this document, the
+integration guide, the tool notes and the README.
 
 The release holds the RTL of commit ``28f549b`` (two lanes, 33,280
 synthesized cells and nine SRAMs), the testbench and reference model, the

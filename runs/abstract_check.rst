@@ -401,3 +401,14 @@ Not done or not checked here:
   not depend on that balance.
 - The shifted-pin and moved-strap faults of "Failures on bad input" were not
   repeated with the new constraints.
+
+Release 1.1
+-----------
+
+``make views abstract_check`` on the build of the release 1.1 run of record
+(``signoff_release11.rst``) took 106 s on 4 threads and passed: the pin
+comparison, the test top's own timing (worst setup +2.759 ns in shift at
+ss_100C_1v60, worst hold +0.097 ns at ff_n40C_1v95) and every port slack
+of six runs within 0.009 ns of the block's own (``dmd_ready`` hold, func at
+ss_100C_1v60). The models carry a mean ``core_clk`` arrival of 3.418 ns at
+ss_100C_1v60, 1.912 ns at tt_025C_1v80 and 1.280 ns at ff_n40C_1v95.

@@ -165,7 +165,8 @@ The gated trees of the transform unit and the lanes span most of the core,
 because their registers follow the banks that they read and write, and the
 tree builder balances the root level to the deepest of them. The insertion
 stays over its limit, with the skew within it, and is listed in
-``signoff/pending``.
+``signoff/pending``. Release 1.1 copies the gates by placement cluster and
+rebuilds the distribution (``clock_clones.rst``).
 
 Slew, capacitance and antennas
 ------------------------------

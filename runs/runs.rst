@@ -30,15 +30,20 @@ closure-6     repair, routed   +0.48     0.00      +0.09     14,887    0       -
 closure-8     repair, routed   +0.13     0.00      +0.09     9,028     0       --
 closure-9     repair, routed   +0.48     0.00      +0.09     8,983     0       449,826
 closure-10    repair, routed   +0.15     0.00      +0.05     9,680     0       448,882
+clones-5      repair, routed   +0.26     0.00      +0.10     11,138    0       --
+clones-10     repair, routed   +0.46     0.00      +0.08     9,560     0       --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
 commit ``cbf72f4``, route-3 to route-5 on that of ``3f7f40f``, and the
 closure rows on that of ``28f549b`` (``closure.rst``). The closure rows give
 the repair stage's own check at ss_100C_1v60 (setup) and ff_n40C_1v95
-(hold) after its last round; closure-10 is the flow of the run of record.
-Their overflow is the total congestion of global routing, and their WNS and
-hold are those of core_clk, the worst group. route-2 gives the estimate at
+(hold) after its last round; closure-10 is the flow of release 1.0. The
+clones rows ran the clock gate copies and the new distribution on the
+placement of closure-10 (``clock_clones.rst``); clones-10 is the flow of
+release 1.1. The overflow of the closure and clones rows is the total
+congestion of global routing, and their WNS and hold are those of
+core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
 iterations with the violations shown. route-3 to route-5 give the flow's
 own extraction of the routed design (maximum-RC rules at ss_100C_1v60,
@@ -69,6 +74,9 @@ Records
 - ``cell_audit.rst``: the cell-list audit document and its failure on bad
   input.
 - ``clock_gates.rst``: the RTL change to one clock-gate level.
+- ``clock_clones.rst``: the clock gate copies, the H-tree distribution and
+  the routed balance of release 1.1.
+- ``sram_slew.rst``: the worst slew at the SRAM inputs at each corner.
 - ``closure.rst``: the closure runs, congestion, region density, clock tree,
   slew and antennas; ``route5_congestion.png`` and
   ``closure10_congestion.png`` are the congestion maps before and after.

@@ -128,3 +128,23 @@ its coupling capacitances to ground, so crosstalk is not in these slews. The
 SRAM's typical view stands at every corner, since it is the only one. The
 check is not part of ``make signoff`` or ``make ci``, and it was not run on
 ``build/signoff/pnm_echo`` itself.
+
+Release 1.1
+-----------
+
+``make sram_slew`` on the sign-off run of record of release 1.1
+(``signoff_release11.rst``) passed, worst figures in ns:
+
+==============  ========  ==========  ======  ========  ======
+Corner          Address   Write mask  Data    Selects   Clocks
+==============  ========  ==========  ======  ========  ======
+ss_100C_1v60    0.148     0.002       0.153   0.145     0.078
+tt_025C_1v80    0.088     0.001       0.093   0.087     0.047
+ff_n40C_1v95    0.064     0.001       0.066   0.063     0.034
+==============  ========  ==========  ======  ========  ======
+
+Each SRAM clock pin is now driven by a copy of its clock gate beside it, so
+the clock pins read 0.078 ns at the slow corner against 0.235 ns in release
+1.0, and they stay under the tables' 0.04 ns at ff_n40C_1v95. The worst data
+pin reads 0.153 ns, where release 1.0's hold buffers in front of
+``u_work1.u_sram/din0[14]`` gave 0.276 ns.
