@@ -207,7 +207,7 @@ as changing nothing in a job whose registers are free. The job now starts
 from both resets held for three ticks of each clock and a tick of
 ``core_clk`` (``tools/equivalence.sh``), and those ticks are not compared.
 The checker then proved the placed netlist of clones-7 equal to the RTL in
-48 s, and the sign-off run of record's final netlist in 49 s.
+48 s, and the sign-off run of record's final netlist in 43 s.
 
 The same job on a copy of the placed netlist of clones-7 in which one copy
 of ``u_cg_work.u_icg`` took the enable of ``u_cg_coef.u_icg`` did not pass:

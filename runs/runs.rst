@@ -32,6 +32,7 @@ closure-9     repair, routed   +0.48     0.00      +0.09     8,983     0       4
 closure-10    repair, routed   +0.15     0.00      +0.05     9,680     0       448,882
 clones-5      repair, routed   +0.26     0.00      +0.10     11,138    0       --
 clones-10     repair, routed   +0.46     0.00      +0.08     9,560     0       --
+release-1.1   repair, routed   +0.57     0.00      +0.08     10,981    0       468,064
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -41,7 +42,8 @@ the repair stage's own check at ss_100C_1v60 (setup) and ff_n40C_1v95
 (hold) after its last round; closure-10 is the flow of release 1.0. The
 clones rows ran the clock gate copies and the new distribution on the
 placement of closure-10 (``clock_clones.rst``); clones-10 is the flow of
-release 1.1. The overflow of the closure and clones rows is the total
+release 1.1, and release-1.1 its run of record (``signoff_release11.rst``),
+whose area is the sign-off's cell area. The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four

@@ -73,7 +73,7 @@ and on the sign-off run's final netlist::
 
 The clock-tree check on the tree before routing read 3.326 ns and
 0.235 ns. The equivalence check proved the sign-off run's own final netlist
-equal to the RTL from a reset of both domains in 49 s. The insertion and
+equal to the RTL from a reset of both domains in 43 s. The insertion and
 the global-route overflow (10,981) stay open in ``signoff/pending``.
 
 SRAM inputs
