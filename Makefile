@@ -73,11 +73,11 @@ $(eval $(call stage,detail_place,6_detail_place,$(BUILD)/5_scan_stitch.odb $(CON
 placed: $(BUILD)/6_clone_gates.odb
 
 $(eval $(call stage,clone_gates,6_clone_gates,$(BUILD)/6_detail_place.odb $(CONSTRAINTS)))
-$(eval $(call stage,clock_tree,7_clock_tree,$(BUILD)/6_clone_gates.odb $(CONSTRAINTS)))
+$(eval $(call stage,clock_tree,7_clock_tree,$(BUILD)/6_clone_gates.odb flow/clock_pads.tcl $(CONSTRAINTS)))
 $(eval $(call stage,repair_hold,8_repair_hold,$(BUILD)/7_clock_tree.odb $(CONSTRAINTS)))
 $(eval $(call stage,global_route,9_global_route,$(BUILD)/8_repair_hold.odb $(CONSTRAINTS)))
 $(eval $(call stage,detail_route,10_detail_route,$(BUILD)/9_global_route.odb))
-$(eval $(call stage,clock_balance,10_clock_balance,$(BUILD)/10_detail_route.odb $(CONSTRAINTS)))
+$(eval $(call stage,clock_balance,10_clock_balance,$(BUILD)/10_detail_route.odb flow/clock_pads.tcl $(CONSTRAINTS)))
 $(eval $(call stage,eco,11_eco,$(BUILD)/10_clock_balance.odb))
 
 # GDS of the routed design

@@ -1,6 +1,7 @@
 # Clock trees
 
 source flow/setup.tcl
+source flow/clock_pads.tcl
 load_stage $build/6_clone_gates.odb
 
 set db [ord::get_db]
@@ -180,7 +181,7 @@ proc net_loads {net} {
 
 # Clusters of ungated sinks
 # Registers on the root net are grouped as the clock gates' sinks are, at
-# most 64 within 300 um, each SRAM clock pin alone, and each group gets a
+# most 24 within 200 um, each SRAM clock pin alone, and each group gets a
 # clkbuf_8 in place of a gate, so that every load of the distribution starts
 # a local tree of the same build.
 set clusters {}
@@ -191,7 +192,7 @@ foreach point [net_loads $root_net] {
 set stand_in [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set registers [lmap point $direct {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [continue] : $point}}]
 set groups [lmap point $direct {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [list $point] : [continue]}}]
-if {[llength $registers]} { set groups [concat [split_points $registers 64 [expr {round(300 * $dbu)}]] $groups] }
+if {[llength $registers]} { set groups [concat [split_points $registers 24 [expr {round(200 * $dbu)}]] $groups] }
 foreach group $groups {
     set name "core_clk_cluster_[llength $clusters]"
     set driver [add_driver $name $group $root_net]
@@ -202,29 +203,41 @@ puts "clock_tree: [llength $direct] ungated sinks in [llength $clusters] cluster
 global_connect
 detailed_placement
 
-# Local trees
-# Every gated net and cluster gets its own tree from the tree builder,
-# which balances each alone. The skew bound and -no_tree_balance keep it
-# from spending skew on slack or delaying whole trees to spare hold buffers
-# (CTS-0957). The slew aim of 0.18 ns at the slow corner keeps the typical
-# clock-pin slew near 0.1 ns. Strong clock cells alone, since buf_2, buf_4
-# and bufinv_8 cost about 0.5 ns a stage on long nets. A leaf takes up to 24
-# register pins within 120 um, about 0.08 pF with its wire and 0.15 ns of
-# slew on a clkbuf_16; left to itself the builder made leaves of 9 pins at
-# 0.08 ns, and more levels.
-set tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set local_nets [lmap driver $clusters {[[$driver findITerm X] getNet] getName}]
-foreach point [net_loads $root_net] {
-    set gated [[[lindex $point 0] getInst] findITerm GCLK]
-    if {$gated ne "NULL"} { lappend local_nets [[$gated getNet] getName] }
+# Leaf buffers
+# Every clock gate and stand-in drives one leaf buffer at the centre of its
+# cluster, which drives all of the cluster's clock pins. The tree builder
+# gave clusters of up to 64 pins two or three levels (0.52 to 0.63 ns routed
+# in release 1.1); one leaf takes 0.20 to 0.30 ns. Clusters of eight pins or
+# fewer get a clkbuf_8.
+set leaf_large [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_small [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set roots [local_roots]
+set leaves 0
+foreach root $roots {
+    set net [[root_output $root] getNet]
+    set loads [net_loads $net]
+    if {![llength $loads]} { stop_flow "[$root getName] drives no clock pin" }
+    add_driver "core_clk_leaf_$leaves" $loads $net [expr {[llength $loads] > 8 ? $leaf_large : $leaf_small}]
+    incr leaves
 }
-estimate_parasitics -placement
-puts "clock_tree: [llength $local_nets] local trees"
-clock_tree_synthesis -clk_nets $local_nets -max_skew 0.15 -max_slew 0.18 -no_tree_balance \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 120 \
-    -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16
+global_connect
+detailed_placement
+puts "clock_tree: [llength $roots] local roots, $leaves leaf buffers"
+
+# Check the depth of every local tree
+set deepest 0
+foreach root $roots {
+    set sinks [sinks_below [[root_output $root] getNet]]
+    set depth [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set deepest [expr {max($deepest, $depth)}]
+    puts "clock_tree: root [$root getName], [llength $sinks] sinks, local depth $depth"
+    if {$depth > 2} { stop_flow "[$root getName] drives $depth levels of local tree, 2 at most" }
+}
+puts "clock_tree: local trees at most $deepest deep"
 
 # host_clk tree over the FIFO halves
+set tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [[[$block findBTerm host_clk] getNet] getName] -max_skew 0.15 -max_slew 0.18 \
     -no_tree_balance -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16
 
@@ -297,113 +310,122 @@ htree $root_net [list [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr 
 global_connect
 detailed_placement
 
-# Sinks below a clock net, through buffers, inverters and gates
-proc sinks_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set output ""
-        foreach name {GCLK X Y} {
-            set candidate [$inst findITerm $name]
-            if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} { set output $candidate; break }
-        }
-        if {$output eq "" || [[$inst getMaster] isBlock]} {
-            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-        } else {
-            lappend found {*}[sinks_below [$output getNet]]
-        }
-    }
-    return $found
-}
-
-# Latest rising-edge arrival at a pin
-proc late_arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
-    if {![regexp {\(core_clk \^\) [rf] [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        stop_flow "no core_clk arrival at $pin"
-    }
-    return $late
-}
-
-# Latest arrival below a local tree root
-proc root_arrival {root} {
-    set latest 0
-    foreach name {GCLK X} {
-        set output [$root findITerm $name]
-        if {$output ne "NULL"} break
-    }
-    foreach pin [sinks_below [$output getNet]] {
-        set latest [expr {max($latest, [late_arrival $pin])}]
-    }
-    return $latest
-}
-
-# Balance
-# The ways of the distribution differ in length, and the local trees by a
-# level with their size, so each root whose sinks the clock reaches early
-# gets clkbuf_8 stages in front of it, one for each pad step short of the
-# latest. The pads stand on early branches only and add nothing to the
-# insertion.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set roots {}
-foreach tile [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] core_clk_tile_*] {
-    foreach name {X Y} {
-        set output [[$block findInst $tile] findITerm $name]
-        if {$output ne "NULL"} break
-    }
-    foreach point [net_loads [$output getNet]] { lappend roots [[lindex $point 0] getInst] }
-}
-set pad_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-set pad_step 0.22
-set padded 0
-estimate_parasitics -placement
-set arrivals [lmap root $roots {root_arrival $root}]
-set latest [tcl::mathfunc::max {*}$arrivals]
-puts [format "clock_tree: %d local roots, latest sinks %.3f to %.3f ns" [llength $roots] [tcl::mathfunc::min {*}$arrivals] $latest]
-for {set round 1} {$round <= 2} {incr round} {
-    foreach root $roots arrival $arrivals {
-        set count [expr {int(($latest - $arrival) / $pad_step)}]
-        set input [$root findITerm CLK]
-        if {$input eq "NULL"} { set input [$root findITerm A] }
-        lassign [$input getAvgXY] found x y
-        for {set stage 0} {$stage < $count} {incr stage} {
-            set name "core_clk_pad_$padded"
-            set pad [odb::dbInst_create $block $pad_master $name]
-            set net [odb::dbNet_create $block "${name}_net"]
-            $net setSigType CLOCK
-            [$pad findITerm A] connect [$input getNet]
-            $input disconnect
-            $input connect $net
-            [$pad findITerm X] connect $net
-            $pad setLocation $x $y
-            $pad setPlacementStatus PLACED
-            set input [$pad findITerm A]
-            incr padded
-        }
-    }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    set arrivals [lmap root $roots {root_arrival $root}]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    puts [format "clock_tree: %d pad stages, latest sinks %.3f to %.3f ns" $padded [tcl::mathfunc::min {*}$arrivals] $latest]
-}
-
-# Keep the distribution as built
-set_dont_touch [get_cells {core_clk_node_* core_clk_tile_* core_clk_pad_* core_clk_cluster_*}]
-
-# Wide, spaced wires on the distribution
-# Double width and spacing halve the resistance and take most of the
-# coupling off the long ways, so that the routed insertion stays near the
-# placement estimate, which knows neither.
+# Spaced wires on the distribution
+# Double spacing takes most of the coupling off the long ways. Double width
+# raised their capacitance more than it lowered their resistance.
 create_ndr -name clock_double -spacing *2
 foreach net [$block getNets] {
     if {[string match {core_clk_[nrt]*} [$net getName]]} {
         assign_ndr -ndr clock_double -net [$net getName]
     }
 }
+
+# Split heavy drivers
+# A clkinv_16 that drives more than about 0.3 pF passes on a slew over
+# 0.35 ns, which slows its own stage and the next one by about 0.07 ns each
+# (release 1.1's nodes drove 0.39 to 0.51 pF). Such a node or tile driver
+# gets a second inverter beside it, from the same input, and the two share
+# its loads, split at the median of their longer side. A leaf buffer over
+# the slew aim of 0.18 ns is split the same way, the new one at the centre of
+# its half, so that the local tree keeps one level. Slews are read on global
+# routes of the tree.
+set node_slew 0.35
+set leaf_slew 0.18
+for {set round 1} {$round <= 3} {incr round} {
+    routing_resources
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set heavy {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match core_clk_node_* $name] || [string match core_clk_tile_* $name]} {
+            set aim $node_slew
+        } elseif {[string match core_clk_leaf_* $name]} {
+            set aim $leaf_slew
+        } else {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} { set output [$inst findITerm X] }
+        set slew [get_property [get_pins "$name/[[$output getMTerm] getName]"] slew_max]
+        if {$slew > $aim && [llength [net_loads [$output getNet]]] > 1} {
+            lappend heavy [list $inst $output $slew]
+        }
+    }
+    puts "clock_tree: round $round, [llength $heavy] drivers over their slew aim"
+    if {![llength $heavy] || $round == 3} break
+    foreach entry $heavy {
+        lassign $entry inst output slew
+        set loads [net_loads [$output getNet]]
+        set half [expr {([llength $loads] + 1) / 2}]
+        lassign [split_points $loads $half [expr {1 << 40}]] kept moved
+        set name "[$inst getName]_$round"
+        set twin [odb::dbInst_create $block [$inst getMaster] $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm [[$output getMTerm] getName]] connect $net
+        foreach point $moved {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        if {[string match core_clk_leaf_* $name]} {
+            foreach cell [list $inst $twin] group [list $kept $moved] {
+                lassign [free_centre $group] x y
+                $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+            }
+        } else {
+            $twin setLocation {*}[$inst getLocation]
+            assign_ndr -ndr clock_double -net [$net getName]
+        }
+        $twin setPlacementStatus PLACED
+        puts [format "clock_tree: %s passes %.3f ns, %d of its %d loads moved to %s" [$inst getName] $slew \
+                  [llength $moved] [llength $loads] $name]
+    }
+    global_connect
+    detailed_placement
+}
+
+# Balance on global routes
+# Placement estimates read the distribution's ways about 0.2 ns early at the
+# tiles, since the routes go round the macros (the root node's net: 1,581 um
+# routed against about 1,060 um estimated in release 1.1). Estimates from a
+# global route of the same tree came within 0.04 ns of the extracted
+# arrivals. Pads are counted in rounds of route, measure and recount.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set roots [local_roots]
+for {set round 1} {$round <= 3} {incr round} {
+    routing_resources
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set entries [measure_roots $roots]
+    if {$round == 3} break
+    balance_roots $entries core_clk_pad "clock_tree: round $round"
+    global_connect
+    detailed_placement
+}
+if {![report_roots $entries "clock_tree"]} {
+    puts "clock_tree: a padded root is later than the latest root without pads, left to the routed balance"
+}
+
+# Report the leaves' slew against the aim of 0.18 ns
+set worst_leaf 0
+foreach inst [$block getInsts] {
+    if {[string match core_clk_leaf_* [$inst getName]]} {
+        set worst_leaf [expr {max($worst_leaf, [get_property [get_pins "[$inst getName]/X"] slew_max])}]
+    }
+}
+puts [format "clock_tree: leaf buffers pass at most %.3f ns" $worst_leaf]
+
+# Write the latest sink for the routed balance to compare
+set channel [open $build/logs/7_clock_tree_latest.txt w]
+puts $channel [format %.3f [tcl::mathfunc::max {*}[lmap entry $entries {dict get $entry latest}]]]
+close $channel
+
+# Keep the distribution as built
+set_dont_touch [get_cells {core_clk_node_* core_clk_tile_* core_clk_pad_* core_clk_cluster_* core_clk_leaf_*}]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

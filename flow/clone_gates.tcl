@@ -7,18 +7,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Cluster bounds
-# Each copy drives a local tree of two levels: the tree builder's first
-# buffer behind the gate, then leaf buffers of about 20 register pins each,
-# which is what a clkbuf_16 drives within the 0.18 ns slew aim at
-# ss_100C_1v60 (about 0.1 pF with its wire). The builder branches in twos,
-# so more than three leaves cost a third level (30 of the local trees with
-# clusters of up to 120 pins, 0.2 ns more), which bounds a cluster at 64
-# pins. A half-perimeter of 300 um keeps the wire from the gate to the
-# farthest leaf within one level. Each SRAM clock pin gets a copy of its
-# own, because the tree builder delays a mixed cluster's registers by three
-# levels to meet the pin.
-set most_sinks 64
-set widest [expr {round(300 * $dbu)}]
+# Each copy drives one leaf buffer at the centre of its cluster, which drives
+# every register of the cluster. A clkbuf_16 drives 24 register pins within
+# a half-perimeter of 200 um (about 0.13 pF with the wire) inside the 0.18 ns
+# slew aim at ss_100C_1v60; 120 um gave 710 clusters against 536, and the
+# distribution's drivers more load. Two levels below a copy took 0.52 to 0.63 ns on the routed
+# wires of release 1.1, against 0.20 to 0.30 ns for one. Each SRAM clock pin
+# gets a copy of its own.
+set most_sinks 24
+set widest [expr {round(200 * $dbu)}]
 
 # Split a list of {iterm x y} at the median of its longer side until each
 # part meets both bounds
