@@ -171,8 +171,22 @@ signoff:
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k check_routed check_clock_tree || status=1; \
 	$(MAKE) -k scan_shift reset_sim reset_sim_netlist SIM_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
+	$(MAKE) check_gate_copies GATE_COPIES_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	$(MAKE) equivalence_routed EQUIV_ROUTED_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	exit $$status
+
+# Clock, enable and test enable of every clock gate copy in the map traced to
+# the same sources as those of its gate, and the gates' own against the
+# synthesized netlist. Neither netlist nor the map is a prerequisite, so that
+# a missing one fails the check rather than starting the flow.
+.PHONY: check_gate_copies
+GATE_COPIES_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+GATE_COPIES_MAP ?= $(LOGS)/clone_gates.tsv
+check_gate_copies: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(LOGS)
+	GATE_COPIES_NETLIST=$(GATE_COPIES_NETLIST) GATE_COPIES_MAP=$(GATE_COPIES_MAP) \
+	  $(PNR_RUN) scripts/check_gate_copies.tcl 2>&1 | tee $(LOGS)/check_gate_copies.log
+	grep -qx 'GATE COPIES PASS' $(LOGS)/check_gate_copies.log
 
 # Worst slew at the SRAM inputs of a sign-off run's layout and parasitics,
 # each corner in a session of its own, then the table and verdict. The run
