@@ -78,6 +78,8 @@ Records
 - ``clock_gates.rst``: the RTL change to one clock-gate level.
 - ``clock_clones.rst``: the clock gate copies, the H-tree distribution and
   the routed balance of release 1.1.
+- ``gate_copies.rst``: the structural check of the clock gate copies'
+  inputs, and its failures on bad inputs.
 - ``sram_slew.rst``: the worst slew at the SRAM inputs at each corner.
 - ``closure.rst``: the closure runs, congestion, region density, clock tree,
   slew and antennas; ``route5_congestion.png`` and

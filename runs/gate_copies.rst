@@ -1,0 +1,180 @@
+Clock gate copy connections
+===========================
+
+The clock gate stage gives each placement cluster a copy of its gate
+(``u_cg_work.u_icg_clone3``, say), joined to the gate's own ``CLK``,
+``GATE`` and ``SCE`` nets, and lists every gate and copy in
+``logs/clone_gates.tsv``. The stages after it buffer those nets, so in the
+routed netlist a copy's enable hangs on a buffered branch of its gate's.
+On a netlist in which one copy's enable was moved to another gate's, the
+equivalence check ended with no answer and so did not name the fault
+(Clock gate copies and the core clock distribution, section Equivalence).
+``scripts/check_gate_copies.tcl`` checks these connections by structure.
+
+Running the check
+-----------------
+
+``make check_gate_copies`` reads the final netlist of the sign-off run
+(``GATE_COPIES_NETLIST``, by default
+``build/signoff/pnm_echo/layout/final.v``), the copy map
+(``GATE_COPIES_MAP``, by default ``logs/clone_gates.tsv`` of the build) and
+the synthesized netlist (``SYNTH_NETLIST``). ``make signoff`` runs it on
+its final netlist beside the other own checks. The log
+``logs/check_gate_copies.log`` ends with ``GATE COPIES PASS`` or
+``GATE COPIES FAIL``, and make fails unless the script exits 0 and the
+PASS line is there. To check another netlist, for example::
+
+   make check_gate_copies GATE_COPIES_NETLIST=build/trial/final.v GATE_COPIES_MAP=build/trial/clone_gates.tsv
+
+What it compares
+----------------
+
+Each of ``CLK``, ``GATE`` and ``SCE`` is traced back through every buffer
+and inverter, told apart by its Liberty function, to its source: a port
+or the output pin of any other cell, tie cells included. The trace keeps
+the count of inverters, so a source is the same only with the same
+polarity. Inverters must be traced, because the layout stages buffer the
+enable and test enable nets with inverter pairs as well as buffers
+(instances named ``rebuffer``).
+The traces of the run below passed 947 inverters on ``GATE`` and 1,452 on
+``SCE``.
+
+=========================  ==================================================
+Rule                       Fails on
+=========================  ==================================================
+copy against its gate      a copy whose ``CLK``, ``GATE`` or ``SCE`` source
+                           or polarity differs from its gate's in the same
+                           netlist
+gate against synthesis     a gate whose source or polarity differs from that
+                           of the synthesized netlist, by instance and pin
+                           name
+map against netlist        a row whose gate or copy is missing, a clock gate
+                           (any cell with a ``GCLK`` pin) not in the map, or
+                           another cell named as a copy that is neither a
+                           buffer nor an inverter
+inputs                     a missing or empty file, a header or line of the
+                           map not parsed, a netlist not read, a pin
+                           unconnected or with other than one driver
+=========================  ==================================================
+
+For ``CLK`` this makes every copy reach the ``core_clk`` port upright, as
+the gates do in the synthesized netlist, through the trunk, the H-tree's
+inverters and any balance pads. Copies sit on different branches, and a
+branch is not compared. A clock gate or other logic in the path stops the
+trace at a source that is not the port, which fails.
+
+Some drivers are rebuilt during layout under a new name (``remap10339``
+in place of ``_29665_``, one of 914 instances named ``remap``). Where the
+routed source's instance does not exist in the synthesized netlist, the
+check compares the net that the source drives, whose name is kept.
+In the run below this applied to 1 of the 33 gate inputs, the enable of
+``u_capture.u_in_gate.u_icg`` on net ``_00913_``. For that input the check
+holds the gate on the synthesized net, not on the same cell. The cell's
+function is left to the equivalence check.
+
+The name ``*_clone<N>`` also belongs to 1,078 clock tree cells, because the
+tree builder names its buffers and inverters after the copies' gated nets
+(``clkbuf_0__00577__clone1``). They are counted, not matched to the map.
+
+Release 1.1
+-----------
+
+The check passed on the final netlist of the sign-off run of record of
+release 1.1 (commit ``2cb3ae9``), with that run's copy map and synthesized
+netlist. It took 0.3 s of wall time and 160 MB on 4 threads. File names
+below are those of the run's own build folder::
+
+   check_gate_copies: logs/clone_gates.tsv: 357 rows, 11 gates, 346 copies
+   check_gate_copies: synth/pnm_echo.v: 33289 instances
+   check_gate_copies: layout/final.v: 42638 instances
+   check_gate_copies: u_capture.u_in_gate.u_icg/GATE from remap10339/Y inverted, after synthesis from _29665_/Y inverted, both on net _00913_
+   check_gate_copies: u_cg_work.u_icg: CLK from port core_clk, GATE from _29649_/Y, SCE from port scan_en
+   check_gate_copies: 11 gates against synthesis, 1 of 33 inputs by net
+   check_gate_copies: 1424 instances named as copies, 1078 of them clock tree cells
+   check_gate_copies: layout/final.v: traces of CLK passed 869 buffers and 1428 inverters
+   check_gate_copies: layout/final.v: traces of GATE passed 523 buffers and 947 inverters
+   check_gate_copies: layout/final.v: traces of SCE passed 862 buffers and 1452 inverters
+   check_gate_copies: 346 of 346 copies checked against their gates
+   GATE COPIES PASS
+
+Every gate's ``CLK`` comes from ``core_clk`` and its ``SCE`` from
+``scan_en``. The two lane gates of ``u_fft_ctrl`` share the enable source
+``_29660_/X``, as they do after synthesis.
+
+Bad inputs
+----------
+
+Each bad input is an edited copy of the same netlist or map in
+``build/gate_copies``, checked with ``make check_gate_copies``. Every bad
+run exited nonzero with ``GATE COPIES FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``GATE`` of ``u_cg_work.u_icg_clone1`` on the enable net of ``u_cg_coef.u_icg``
+     - fail, names the copy
+   * - ``SCE`` of ``u_cg_work.u_icg_clone10`` on a tie cell's ``LO``
+     - fail
+   * - ``SCE`` of the same copy on ``scan_mode``
+     - fail
+   * - ``CLK`` of the same copy on a ``host_clk`` tree net
+     - fail
+   * - ``CLK`` of the same copy on the net of the first H-tree node, which is inverted
+     - fail
+   * - ``u_cg_work.u_icg_clone11`` renamed ``u_cg_work.u_icg_spare11``
+     - fail, 3 failures
+   * - ``GATE`` of the gate ``u_cg_work.u_icg`` on the enable net of ``u_cg_coef.u_icg``
+     - fail, the gate and its 16 copies
+   * - netlist cut at half its lines
+     - fail, not read
+   * - map line with ``many`` for the sink count
+     - fail
+   * - map without the row of ``u_cg_fft.u_icg_clone14``
+     - fail
+   * - missing netlist, missing synthesized netlist
+     - fail in each
+   * - synthesized netlist given as the routed one
+     - fail, 346 copies missing
+   * - ``SCE`` of ``u_cg_work.u_icg_clone10`` on another branch of the ``scan_en`` buffer tree
+     - pass
+   * - ``CLK`` of the same copy on the net of the second H-tree node
+     - pass
+
+The last two rows are moves to the same source with the same polarity,
+which the check accepts by design. Lines of the failing runs (the map's
+file name shortened as above)::
+
+   check_gate_copies: FAIL: u_cg_work.u_icg_clone1/GATE from _29644_/X, its gate u_cg_work.u_icg from _29649_/Y
+   check_gate_copies: FAIL: u_cg_work.u_icg_clone10/SCE from _55837_/LO, its gate u_cg_work.u_icg from port scan_en
+   check_gate_copies: FAIL: u_cg_work.u_icg_clone10/SCE from port scan_mode, its gate u_cg_work.u_icg from port scan_en
+   check_gate_copies: FAIL: u_cg_work.u_icg_clone10/CLK from port host_clk inverted, its gate u_cg_work.u_icg from port core_clk
+   check_gate_copies: FAIL: u_cg_work.u_icg_clone10/CLK from port core_clk inverted, its gate u_cg_work.u_icg from port core_clk
+   check_gate_copies: FAIL: clock gate u_cg_work.u_icg_spare11 is not in logs/clone_gates.tsv
+   check_gate_copies: FAIL: u_cg_work.u_icg_clone11 of the map is not in build/gate_copies/bad_rename.v
+   check_gate_copies: FAIL: u_cg_work.u_icg/GATE from _29644_/X, after synthesis from _29649_/Y
+   check_gate_copies: FAIL: build/gate_copies/bad_truncated.v not read: STA-0171
+   check_gate_copies: FAIL: build/gate_copies/bad_map_line.tsv line 20 not parsed: u_cg_capture.u_icg	u_cg_capture.u_icg_clone10	many	242.2	499.2
+   check_gate_copies: FAIL: clock gate u_cg_fft.u_icg_clone14 is not in build/gate_copies/bad_map_short.tsv
+   GATE COPIES FAIL
+
+Not covered
+-----------
+
+* The gated side. Which registers hang on each copy's ``GCLK``, and the
+  map's sink counts and positions, are not checked, so a register moved
+  from one copy to a copy of another gate is not caught here.
+* The function of a source cell. Sources are compared by name, and the one
+  rebuilt input by the net it drives.
+* A move to another branch of the same source with the same polarity,
+  which is equivalent and passes.
+* The kind of cell on the clock path. Any buffer or inverter passes, not
+  only clock cells.
+* Cells named as copies that are buffers or inverters. They are taken as
+  clock tree cells and not traced.
+* The layout database and its wires. The check reads the netlist that the
+  sign-off run exported, and a netlist written from another database is
+  only as good as that export.
+* The check has not yet run inside ``make signoff``. It was run on its own
+  on the files of the run of record.
