@@ -162,6 +162,21 @@ puts "floorplan: macros inside the core, on grid, apart by their halos"
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
+# Fix the taps as FIRM
+# Tapcell leaves them LOCKED, which the clock balance stage turns back to
+# PLACED along with the cells that it locked itself, and the repair on the
+# routed wires then moved taps. The first site of each row is 13.8 um from
+# its nearest tap, so a tap moved three sites away, or into another row,
+# leaves sites beyond the 15 um limit.
+set taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        $inst setPlacementStatus FIRM
+        incr taps
+    }
+}
+puts "floorplan: $taps taps fixed"
+
 # Pins by edge
 # The stream and core_clk enter at the channel between rows 1 and 2, and the
 # test pins lie along the south edge under the two column channels.

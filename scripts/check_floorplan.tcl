@@ -262,6 +262,68 @@ foreach inst [$block getInsts] {
 }
 check {$refused == 0} "$refused instances of cells off the approved list"
 
+# Taps: all FIRM, and every row site within 15 um of a tap along both wells
+# A LOCKED tap is freed by the clock balance stage. A row shares its upper
+# well with the row above and its lower well with the row below, so the taps
+# of those rows count as well as its own. Sites and taps are one site wide
+# and are measured origin to origin, so a cell is as far as its farthest site.
+set tap_limit 15.0
+set taps_at {}
+set loose 0
+set tap_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    if {[$inst getPlacementStatus] ne "FIRM"} { incr loose }
+    lassign [$inst getLocation] x y
+    dict lappend taps_at $y $x
+    incr tap_count
+}
+check {$tap_count > 0 && $loose == 0} "$tap_count taps, $loose of them not FIRM"
+
+proc taps_in_row {y} {
+    expr {[dict exists $::taps_at $y] ? [dict get $::taps_at $y] : {}}
+}
+set site [[lindex [$block getRows] 0] getSite]
+set step [$site getWidth]
+set reach [expr {round($tap_limit * $dbu)}]
+set worst 0
+set far_spots {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x0 y
+    set count [$row getSiteCount]
+    foreach side [list [expr {$y + [$site getHeight]}] [expr {$y - [$site getHeight]}]] {
+        set near [lsort -integer [concat [taps_in_row $y] [taps_in_row $side]]]
+        set last [llength $near]
+        set next 0
+        for {set index 0} {$index < $count} {incr index} {
+            set x [expr {$x0 + $index * $step}]
+            while {$next < $last && [lindex $near $next] < $x} { incr next }
+            set distance 1e12
+            if {$next < $last} { set distance [expr {[lindex $near $next] - $x}] }
+            if {$next > 0} { set distance [expr {min($distance, $x - [lindex $near $next-1])}] }
+            set worst [expr {max($worst, $distance)}]
+            if {$distance > $reach} { dict set far_spots "$x $y" 1 }
+        }
+    }
+}
+
+# Cells on the sites beyond reach
+set crowded 0
+foreach inst [expr {[dict size $far_spots] ? [$block getInsts] : {}}] {
+    if {![logic_cell $inst]} continue
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+        if {[dict exists $far_spots "$x [$box yMin]"]} { incr crowded; break }
+    }
+}
+set where ""
+if {[dict size $far_spots]} {
+    lassign [lindex [dict keys $far_spots] 0] x y
+    set where [format ", the first at (%.2f, %.2f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+check {[dict size $far_spots] == 0} [format "worst row site %.2f um from a tap; %d sites beyond %.0f um%s, %d cells on them" \
+    [expr {$worst / double($dbu)}] [dict size $far_spots] $tap_limit $where $crowded]
+
 # Scan chains: walk each from scan_in through SCD and Q to scan_out
 proc clock_port {inst} {
     set iterm [$inst findITerm CLK]
