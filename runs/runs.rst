@@ -85,6 +85,8 @@ Records
 - ``abstract_check.rst``: the hand-off views and their acceptance by a test
   top.
 - ``signoff_closure.rst``: the sign-off run of record and the release run.
+- ``row_ends.rst``: the reach of the taps at the row ends, and the taps
+  fixed against the routed repair.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
