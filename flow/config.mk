@@ -30,6 +30,3 @@ CLOCK_GATE := sky130_fd_sc_hd__sdlclkp_2
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
 LAYER_TECH := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyt
-
-# Wire estimates of every layout stage follow the kit's extraction rules
-export PNR_ESTIMATES = flow/estimates.tcl

@@ -13,6 +13,10 @@ SYNTH_LOG_ERRORS = SDC-002
 # Place and route runs a Tcl script of OpenROAD commands and stops at its end
 PNR_RUN = laypnr -exit
 
+# Wire estimates of every layout stage follow the kit's extraction rules,
+# through a command of the place-and-route tool's own
+export PNR_ESTIMATES = tools/estimates.tcl
+
 # Option of the detailed router that lists nets to route first and to give
 # way last; the flow puts the clock nets there
 export ROUTE_FIRST_OPTION = -first_nets
