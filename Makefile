@@ -264,3 +264,14 @@ runs/clock_tree_map.png: $(BUILD)/11_eco.odb scripts/clock_tree_map.py scripts/c
 	python3 scripts/clock_tree_map.py $(BUILD)/11_eco.def $@
 
 include flow/views.mk
+
+# Clock wire capacitance and resistance of a routed design against their
+# placement estimates, written as a record
+.PHONY: clock_wire_rc
+CLOCK_RC_ODB ?= $(BUILD)/11_eco.odb
+CLOCK_RC_SOURCE ?= $(CLOCK_RC_ODB)
+clock_wire_rc: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(LOGS)
+	ROUTED_ODB=$(CLOCK_RC_ODB) ROUTED_SOURCE="$(CLOCK_RC_SOURCE)" CLOCK_RC_DIR=$(BUILD)/clock_wire_rc \
+	  CLOCK_RC_REPORT=runs/clock_wire_rc.txt $(PNR_RUN) scripts/clock_wire_rc.tcl 2>&1 | tee $(LOGS)/clock_wire_rc.log
+	grep -q '^clock_wire_rc: wrote' $(LOGS)/clock_wire_rc.log
