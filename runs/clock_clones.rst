@@ -111,8 +111,9 @@ global router drops the rule on nets through congested gcells (GRT-0273, 22
 distribution nets in clones-7). The clock nets are routed first where the
 tool layer names the option (``tools/tools.mk``).
 
-``clock_tree_map.png`` (``make clock_picture``) draws the distribution of
-the run of record over the macros, each driver joined to its loads by a
+``clock_tree_map.png`` (``make clock_picture``) drew the distribution of
+this run of record over the macros (it now shows release 1.2's,
+``clock_leaves.rst``), each driver joined to its loads by a
 straight line: the trunk black, the H-tree's nodes red, the tile drivers
 blue and the pads green. The nodes sit in the channels at the centre of
 their roots, and the tiles in the north and south strips hang from nodes in

@@ -63,3 +63,10 @@ routed floorplan       PASS, 51.76% utilization    PASS, 51.98% utilization
 =====================  ==========================  ==========================
 
 Both routed designs are described in ``routing.rst``.
+
+Two checks came later. ``check_gate_copies.tcl`` traces the clock, enable
+and test enable of every clock gate copy in the sign-off run's final
+netlist to its gate's sources, and ``make signoff`` runs it
+(``gate_copies.rst``). The floorplan check's placed and routed parts also
+fail a tap that is not fixed and any row site over 15 um from a tap
+(``row_ends.rst``).

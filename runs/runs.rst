@@ -33,6 +33,8 @@ closure-10    repair, routed   +0.15     0.00      +0.05     9,680     0       4
 clones-5      repair, routed   +0.26     0.00      +0.10     11,138    0       --
 clones-10     repair, routed   +0.46     0.00      +0.08     9,560     0       --
 release-1.1   repair, routed   +0.57     0.00      +0.08     10,981    0       468,064
+leaves-3      repair, routed   +0.73     0.00      +0.10     11,290    0       --
+release-1.2   repair, routed   +0.73     0.00      +0.10     11,290    0       461,852
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -43,7 +45,9 @@ the repair stage's own check at ss_100C_1v60 (setup) and ff_n40C_1v95
 clones rows ran the clock gate copies and the new distribution on the
 placement of closure-10 (``clock_clones.rst``); clones-10 is the flow of
 release 1.1, and release-1.1 its run of record (``signoff_release11.rst``),
-whose area is the sign-off's cell area. The overflow of the closure and clones rows is the total
+whose area is the sign-off's cell area. leaves-3 ran the one-level local
+trees and the window balance on the same placement (``clock_leaves.rst``),
+and release-1.2 is its run of record (``signoff_release12.rst``). The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
@@ -78,6 +82,9 @@ Records
 - ``clock_gates.rst``: the RTL change to one clock-gate level.
 - ``clock_clones.rst``: the clock gate copies, the H-tree distribution and
   the routed balance of release 1.1.
+- ``clock_leaves.rst``: the one-level local trees, the split distribution
+  drivers and the window balance of release 1.2; ``clock_wire_rc.txt``
+  compares the routed clock nets with their placement estimates.
 - ``gate_copies.rst``: the structural check of the clock gate copies'
   inputs, and its failures on bad inputs.
 - ``sram_slew.rst``: the worst slew at the SRAM inputs at each corner.
@@ -87,6 +94,8 @@ Records
 - ``abstract_check.rst``: the hand-off views and their acceptance by a test
   top.
 - ``signoff_closure.rst``: the sign-off run of record and the release run.
+- ``signoff_release11.rst`` and ``signoff_release12.rst``: the runs of
+  record of releases 1.1 and 1.2.
 - ``row_ends.rst``: the reach of the taps at the row ends, and the taps
   fixed against the routed repair.
 
