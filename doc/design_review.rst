@@ -117,11 +117,14 @@ run that covers the finding.
        the tree is balanced to its longest branch. Release 1.1 copies each
        clock gate by placement cluster and drives the copies from an H-tree
        of ``clkinv_16`` whose root sits on the pin's line at the middle of
-       the core.
+       the core. Release 1.2 gives each copy one leaf buffer, splits the
+       H-tree's heavy nodes and pads only roots outside a 0.30 ns window.
      - Insertion and skew script at the slow corner; clones-1 to clones-10
-       in ``runs/clock_clones.rst`` and the release 1.1 run of record in
-       ``runs/signoff_release11.rst``, where the insertion is 3.637 ns, still
-       over 3.5 ns, with 0.316 ns of skew.
+       in ``runs/clock_clones.rst``, leaves-1 to leaves-3 in
+       ``runs/clock_leaves.rst``, and the release 1.2 run of record in
+       ``runs/signoff_release12.rst`` (``make signoff`` on commit
+       ``a92469e``), where the insertion is 2.853 ns against 3.5 ns,
+       with 0.287 ns of skew.
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

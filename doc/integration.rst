@@ -35,8 +35,8 @@ File                                Contents
 ==================================  =================================================
 
 Each file names the script that wrote it in its first lines. The views of
-release 1.1 come from the routed database of the sign-off run of record
-(``runs/signoff_release11.rst``). ``make abstract_check`` places and routes
+release 1.2 come from the routed database of the sign-off run of record
+(``runs/signoff_release12.rst``). ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
@@ -70,11 +70,12 @@ Clocks
 ------
 
 ``core_clk`` drives one tree from a ``clkbuf_16`` at its pin: an H-tree of
-``clkinv_16`` over the block reaches about 360 local trees, each behind a
-copy of one of the RTL's 11 clock gates or behind a buffer for ungated
-registers, and every register sits behind at most one gate. ``host_clk``
-has a small tree over the host halves of the FIFOs. The two clocks are
-asynchronous; every crossing is synchronized inside the block.
+``clkinv_16`` over the block reaches 554 local roots, each a copy of one of
+the RTL's 11 clock gates or a buffer for ungated registers, and each root
+drives its registers through one leaf buffer. Every register sits behind at
+most one gate. ``host_clk`` has a small tree over the host halves of the
+FIFOs. The two clocks are asynchronous; every crossing is synchronized
+inside the block.
 
 The timing models carry the insertion of each tree as clock-tree-path arcs
 on the clock pins, and the plain SDC writes the mean arrival at the
@@ -85,8 +86,8 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    3.418             1.912             1.280
-host_clk    1.039             0.602             0.413
+core_clk    2.597             1.475             0.996
+host_clk    1.133             0.655             0.452
 ==========  ================  ================  ================
 
 Balance the demodulator's registers that drive ``dmd_*`` to the same
@@ -104,10 +105,10 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (ns)
+     - Release 1.2 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 3.637 and 0.316
+     - 2.853 and 0.287
      - the latest arrival and the spread over every register and SRAM
        clock pin of ``core_clk``, midway between early and late, at
        ss_100C_1v60 on the flow's own extraction of the routed wires; the
@@ -115,22 +116,22 @@ The block reports its clock in three ways, which count different things:
        figure, against 3.5 and 0.6 ns.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 3.717 and 0.363
+     - 2.830 and 0.348
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 3.418 at ss_100C_1v60
+     - 2.597 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
 The sign-off's own extraction and timing give later arrivals than the
-flow's, so its mean (3.717 ns) lies above the project's latest arrival
-(3.637 ns); by the sign-off's figures the registers spread over
-0.363 ns, also within the specification's 0.6 ns. Release 1.0 read 4.583
-and 0.651 ns there against the project's 4.673 and 0.573 ns.
+flow's, so its mean (2.830 ns) lies close to the project's latest arrival
+(2.853 ns); by the sign-off's figures the registers spread over 0.348 ns,
+within the specification's 0.6 ns. Release 1.1 read 3.717 and 0.363 ns
+there against the project's 3.637 and 0.316 ns.
 
 Interface timing
 ----------------
@@ -221,8 +222,8 @@ The nine SRAMs have a typical-only timing view (25 C, 1.8 V). The block
 times them at every corner with those tables and a 10% derate on their own
 delays and checks, so every slack through an SRAM is an estimate, and so
 are the models' arcs that pass through one. Each SRAM input is driven from
-a buffer at its pin, and each SRAM clock pin from a clock gate copy beside
-it. The view's tables stop at 0.04 ns of input slew, and every driven
+a buffer at its pin, and each SRAM clock pin from the leaf buffer of a
+clock gate copy of its own. The view's tables stop at 0.04 ns of input slew, and every driven
 input pin sees more at the slow and typical corners (the clock pins stay
 under it at the fast corner), so those arcs are extrapolated beyond the
 tables, and every SRAM arc carries the 10% derate. The worst slew measured at the SRAM inputs of the
@@ -231,9 +232,9 @@ sign-off run of record (``make sram_slew``, ``runs/sram_slew.rst``), in ns:
 ==============  ========  ==========  ======  ========  ======
 Corner          Address   Write mask  Data    Selects   Clocks
 ==============  ========  ==========  ======  ========  ======
-ss_100C_1v60    0.148     0.002       0.153   0.145     0.078
-tt_025C_1v80    0.088     0.001       0.093   0.087     0.047
-ff_n40C_1v95    0.064     0.001       0.066   0.063     0.034
+ss_100C_1v60    0.145     0.001       0.149   0.147     0.086
+tt_025C_1v80    0.087     0.001       0.090   0.086     0.050
+ff_n40C_1v95    0.063     0.001       0.065   0.061     0.036
 ==============  ========  ==========  ======  ========  ======
 
 The write masks are tied, so their figure is that of a tie cell.
@@ -241,14 +242,9 @@ The write masks are tied, so their figure is that of a tie cell.
 Open items
 ----------
 
-The block is not signed off in release 1.1. The items that you inherit:
+The block is not signed off in release 1.2. The items that you inherit:
 
-* The core clock insertion is 3.637 ns at ss_100C_1v60 on the block's own
-  extraction, against the specification's 3.5 ns; skew is 0.316 ns, within
-  0.6 ns. The models and the plain SDC carry the real figure, so your tree
-  can be balanced to it: the demodulator's registers must see their clock
-  about 3.418 ns after the pin at the slow corner.
-* Global routing inside the block reports overflow (10,981), though the
+* Global routing inside the block reports overflow (11,290), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).

@@ -348,36 +348,48 @@ most one clock gate: the lane, peak-search and capture-input gates take the
 root clock, since their enables imply their unit's.
 
 The tree is built in three parts. After detailed placement each clock gate
-is copied once for each cluster of its registers, at most 64 pins within a
-half-perimeter of 300 um, with its own enable and test enable, and each
+is copied once for each cluster of its registers, at most 24 pins within a
+half-perimeter of 200 um, with its own enable and test enable, and each
 SRAM clock pin gets a copy of its own; the ungated registers are grouped
-the same way behind a ``clkbuf_8``. The tree builder builds each local tree
-alone from strong clock cells (``clkbuf_8``, ``clkbuf_16``, ``clkinv_8``,
-``clkinv_16``), a root buffer and leaves of up to 24 pins, at a slew aim of
-0.18 ns at the slow corner. An H-tree of ``clkinv_16`` then carries the
-clock from the pin to every local root: a root node on the pin's line at
-the middle of the core drives the core's two halves, each node below drives
+the same way behind a ``clkbuf_8``. Every copy and stand-in drives one
+leaf buffer at the centre of its cluster (``clkbuf_16``, or ``clkbuf_8`` for
+eight pins or fewer), which drives all of the cluster's clock pins, so each
+local tree has one level. An H-tree of ``clkinv_16`` then carries the clock
+from the pin to every local root: a root node on the pin's line at the
+middle of the core drives the core's two halves, each node below drives
 its box's four quarters, and a driver in each tile of 281 x 402 um drives up
-to 24 roots. Roots that the clock reaches early get ``clkbuf_8`` pads,
-counted on placement estimates and counted again on the routed wires.
+to 24 roots. A node or tile driver that would pass more than 0.35 ns of
+slew, or a leaf more than the 0.18 ns aim, shares its loads with a second
+cell of its kind.
+
+Roots that the clock reaches early get ``clkbuf_8`` pads, counted on global
+routes of the tree and counted again on the routed wires. Only a root
+whose latest sink lies more than 0.30 ns before the latest root without
+pads gets pads, enough to bring it into that window, and no padded root
+may end later than the latest root without pads. The window is the skew
+aim of 0.4 ns less about 0.1 ns for the spread within a leaf and the
+change between global and detailed routes. It holds a whole pad (0.20 to
+0.30 ns), so that bringing a root into it never takes the root past the
+latest branch, and it leaves hold to the hold repair, which stays far
+under its area limit.
 
 The stage budget at the slow corner:
 
 ===========================  ============
 Stage                        Budget (ns)
 ===========================  ============
-pin and trunk buffer         0.45
+pin and trunk buffer         0.55
 distribution to the tiles    1.6
-clock gate                   0.3
-two local levels             0.6
-routed wire                  0.25
-in all                       3.2
+clock gate                   0.45
+leaf                         0.35
+in all                       2.95
 ===========================  ============
 
-The plan aims at 3.0 ns of insertion and 0.4 ns of skew against limits of
-3.5 and 0.6 ns. The routed tree of the run of record reaches 3.637 ns with
-0.316 ns of skew, because the distribution takes 2.0 ns on routed wires
-(``runs/clock_clones.rst``), so the insertion limit is not met.
+The budget includes the routed wire of each stage. The plan aims at 3.0 ns
+of insertion and 0.4 ns of skew against limits of 3.5 and 0.6 ns. The
+routed tree of the run of record reaches 2.853 ns with 0.287 ns of skew
+(``runs/signoff_release12.rst``); its distribution takes 1.55 ns from the
+trunk's output to the tiles' (``runs/clock_leaves.rst``).
 
 ``host_clk`` enters on the north edge and has a small tree over the host
 halves of the FIFOs.

@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``pnm_echo`` is built from commit ``a92469e``, on a
+clean checkout of which the sign-off run of record was made. Its design
+inputs are those of commit ``fe8b9c6``; ``a92469e`` adds the recorded
+sign-off figures (``runs/signoff.csv``) and takes the insertion item off
+``signoff/pending``, and the commits after it add only run records and
+documents. The RTL is
+that of release 1.0 (commit ``28f549b``); this release changes the layout of
+the clock tree and adds checks.
+
+What changed
+~~~~~~~~~~~~
+
+* Each clock gate copy and each stand-in drives one leaf buffer at the
+  centre of its cluster, in place of two or three levels from the tree
+  builder; clusters hold at most 24 pins within 200 um (525 copies). The
+  clock tree stage lists the local depth of every root and stops above two
+  levels.
+* H-tree nodes, tile drivers and leaves that pass more than their slew aim
+  (0.35 ns and 0.18 ns) share their loads with a second cell of their kind.
+* Pads are counted on global routes of the tree, each at its own delay, and
+  only for roots more than 0.30 ns before the latest root without pads.
+  The routed balance lists every root and fails if a padded root ends later
+  than the latest unpadded one. The routed latest sink came within
+  0.011 ns of the tree stage's estimate.
+* The core clock insertion fell from 3.637 to 2.853 ns at ss_100C_1v60,
+  with 0.287 ns of skew; 410 pads against 533, and 14.6 mW of clock power
+  against 16.8 mW (``runs/clock_leaves.rst``).
+* ``make check_gate_copies`` traces the clock, enable and test enable of
+  every gate copy in the routed netlist to its gate's sources, and ``make
+  signoff`` runs it (``runs/gate_copies.rst``).
+* The taps are fixed (FIRM) from the floorplan on, and the routed balance
+  frees only the cells that it locked; in release 1.1 it freed the taps and
+  the routed repair moved two of them. The floorplan check fails a tap that
+  is not fixed and any row site over 15 um from a tap
+  (``runs/row_ends.rst``).
+* The wire-estimate script, which calls a command of the place-and-route
+  tool's own, moved to ``tools/``.
+
+Figures
+~~~~~~~
+
+From the run of record (``runs/signoff_release12.rst``), made in a checkout
+with the locked limits beside it:
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed
+lock                               PASS, 2 of 2 items
+setup and hold slack               +0.667 ns and +0.089 ns, worst of both
+                                   modes at three corners
+die                                2,271.94 x 1,632 um
+power on the workload              90.7 mW, 14.6 mW of it in the clock tree
+static IR drop                     0.36% at most
+core clock insertion and skew      2.853 ns and 0.287 ns at ss_100C_1v60
+mutants at the release             27 of 30, 19 of 20
+abstract check                     PASS, port slacks within 0.016 ns
+=================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+The block is **not signed off at every target** of the specification. The
+sign-off command passes, but one of the project's own targets is missed and
+stands in ``signoff/pending``: global routing ends with 11,290 of overflow,
+so the routed stages run with ``ALLOW_CONGESTION=1``; detailed routing, DRC
+and LVS are clean. SRAM timing remains an estimate from a typical-only
+view.
+
 Release 1.1
 -----------
 

@@ -412,3 +412,14 @@ ss_100C_1v60, worst hold +0.097 ns at ff_n40C_1v95) and every port slack
 of six runs within 0.009 ns of the block's own (``dmd_ready`` hold, func at
 ss_100C_1v60). The models carry a mean ``core_clk`` arrival of 3.418 ns at
 ss_100C_1v60, 1.912 ns at tt_025C_1v80 and 1.280 ns at ff_n40C_1v95.
+
+Release 1.2
+-----------
+
+``make views abstract_check`` on the build of the release 1.2 run of record
+(``signoff_release12.rst``) took 135 s on 4 threads and passed: the pin
+comparison, the test top's own timing (worst setup +2.154 ns in shift at
+ss_100C_1v60, worst hold +0.074 ns at ff_n40C_1v95) and every port slack
+of six runs within 0.016 ns of the block's own (``host_rst_n`` setup, shift
+at ss_100C_1v60). The models carry a mean ``core_clk`` arrival of 2.597 ns
+at ss_100C_1v60, 1.475 ns at tt_025C_1v80 and 0.996 ns at ff_n40C_1v95.

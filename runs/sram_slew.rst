@@ -148,3 +148,21 @@ the clock pins read 0.078 ns at the slow corner against 0.235 ns in release
 1.0, and they stay under the tables' 0.04 ns at ff_n40C_1v95. The worst data
 pin reads 0.153 ns, where release 1.0's hold buffers in front of
 ``u_work1.u_sram/din0[14]`` gave 0.276 ns.
+
+Release 1.2
+-----------
+
+``make sram_slew`` on the sign-off run of record of release 1.2
+(``signoff_release12.rst``) passed, worst figures in ns:
+
+==============  ========  ==========  ======  ========  ======
+Corner          Address   Write mask  Data    Selects   Clocks
+==============  ========  ==========  ======  ========  ======
+ss_100C_1v60    0.145     0.001       0.149   0.147     0.086
+tt_025C_1v80    0.087     0.001       0.090   0.086     0.050
+ff_n40C_1v95    0.063     0.001       0.065   0.061     0.036
+==============  ========  ==========  ======  ========  ======
+
+Each SRAM clock pin is now driven by the leaf buffer of its own gate copy,
+and reads 0.086 ns at the slow corner against 0.078 ns in release 1.1; it
+stays under the tables' 0.04 ns at ff_n40C_1v95.
