@@ -128,6 +128,30 @@ straight line: the trunk black, the H-tree's nodes red (a split node's two
 inverters stand together), the tile drivers blue and the pads green. The
 leaves are not drawn.
 
+Checks on bad inputs
+--------------------
+
+Each new check was run once on a bad input, kept under ``build/trials``
+(not committed). The clock tree stage, on a copy of the run of record's
+``6_clone_gates`` database in which the eight registers of
+``u_cg_work.u_icg_clone1`` were moved behind two ``clkbuf_8`` in series,
+stopped at its depth check::
+
+   clock_tree: root u_cg_work.u_icg_clone1, 8 sinks, local depth 3
+   FLOW FAIL: u_cg_work.u_icg_clone1 drives 3 levels of local tree, 2 at most
+
+The balance check of ``flow/clock_pads.tcl``, run on the routed database of
+the run of record with three pads put in front of
+``u_cg_coef.u_icg_clone2``, found the padded root later than the latest root
+without pads::
+
+   trial: root u_cg_coef.u_icg_clone2, 8 sinks, depth 1, 3 pads (0.298 0.196 0.196), latest sink 3.514 ns, 2.823 ns without pads
+   trial: 554 roots, 413 pads, latest sink 2.995 ns without pads and 3.514 ns with
+
+and the routed balance stage stops the flow on that result. ``make
+clock_wire_rc`` on the unrouted clock tree database fails with ``CLOCK WIRE
+RC FAIL: only 0 routed core_clk nets``.
+
 Left as they are
 ----------------
 
