@@ -28,7 +28,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: congestion_picture clock_picture signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
         placed picture check_floorplan equivalence equivalence_routed early ci power_sources clean \
-        clone_gates clock_tree repair_hold global_route detail_route clock_balance eco gds routed_picture \
+        spare_cells clone_gates clock_tree repair_hold global_route detail_route clock_balance eco gds routed_picture \
         check_clock_tree check_routed
 
 all: placed
@@ -67,7 +67,8 @@ $(eval $(call stage,floorplan,1_floorplan,$(NETLIST)))
 $(eval $(call stage,pdn,2_pdn,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,scan_swap,3_scan_swap,$(BUILD)/2_pdn.odb))
 $(eval $(call stage,global_place,4_global_place,$(BUILD)/3_scan_swap.odb $(CONSTRAINTS)))
-$(eval $(call stage,scan_stitch,5_scan_stitch,$(BUILD)/4_global_place.odb))
+$(eval $(call stage,spare_cells,4_spare_cells,$(BUILD)/4_global_place.odb))
+$(eval $(call stage,scan_stitch,5_scan_stitch,$(BUILD)/4_spare_cells.odb))
 $(eval $(call stage,detail_place,6_detail_place,$(BUILD)/5_scan_stitch.odb $(CONSTRAINTS)))
 
 placed: $(BUILD)/6_clone_gates.odb

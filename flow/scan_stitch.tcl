@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source flow/setup.tcl
-load_stage $build/4_global_place.odb
+load_stage $build/4_spare_cells.odb
 
 set block [ord::get_db_block]
 set chains_core 14

@@ -17,7 +17,8 @@ set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "start"}]
 set placed_stage [expr {$part eq "routed" ? "11_eco" : "6_detail_place"}]
 set placed_db [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/$placed_stage.odb"}]
 set swap_db [expr {[info exists ::env(CHECK_SWAP_ODB)] ? $::env(CHECK_SWAP_ODB) : "$build/3_scan_swap.odb"}]
-set start_db [expr {[info exists ::env(CHECK_START_ODB)] ? $::env(CHECK_START_ODB) : "$build/4_global_place.odb"}]
+set start_db [expr {[info exists ::env(CHECK_START_ODB)] ? $::env(CHECK_START_ODB) : "$build/4_spare_cells.odb"}]
+set spare_list [expr {[info exists ::env(CHECK_SPARE_LIST)] ? $::env(CHECK_SPARE_LIST) : "$build/spare_cells.tsv"}]
 set target 45.0
 set tolerance 1.5
 set region_limit 55.0
@@ -62,6 +63,28 @@ foreach inst [$block getInsts] {
 set overall [expr {100.0 * $total / $placeable}]
 if {$part eq "start"} {
     check {abs($overall - $target) <= $tolerance} [format "starting utilization %.2f%% overall after the scan swap, target %.1f%% within %.1f" $overall $target $tolerance]
+
+    # Add the spare cells from the list that their stage wrote
+    set spare_area 0.0
+    set spares 0
+    if {[catch {open $spare_list} channel]} {
+        check 0 "spare cell list $spare_list can be read"
+    } else {
+        gets $channel
+        while {[gets $channel line] >= 0} {
+            set master [[ord::get_db] findMaster [lindex [split $line \t] 3]]
+            if {$master eq "NULL"} {
+                check 0 "spare cell master of '$line' is known"
+                continue
+            }
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+            incr spares
+        }
+        close $channel
+        check {$spares > 0} "$spares spare cells listed in $spare_list"
+        puts [format "check_floorplan: starting utilization %.2f%% with the spare cells (%.0f um2)" \
+                  [expr {100.0 * ($total + $spare_area) / $placeable}] [expr {$spare_area / $dbu / $dbu}]]
+    }
 } else {
 
 # Regions: the row channels and edge strips across the core, and the column
@@ -118,7 +141,7 @@ for {set row 0} {$row < [llength $ys] - 1} {incr row} {
     }
 }
 check {$regions >= 16} "$regions regions measured"
-puts [format "check_floorplan: %.2f%% overall at the first placement, its repair included" $overall]
+puts [format "check_floorplan: %.2f%% overall at the first placement, its repair and the spare cells included" $overall]
 }
 
 } else {

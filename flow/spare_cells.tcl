@@ -1,0 +1,425 @@
+# Spare cells
+
+source flow/setup.tcl
+load_stage $build/4_global_place.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Group contents
+# Each entry is a cell name in the group, its master and the tie of each
+# input. Spare inputs tie low, except the flops' set and reset, which tie
+# inactive. The flops' clock, test enable and test data join the tree and
+# the chains like any register's.
+set contents {
+    rflop  sdfrtp_2 {D lo RESET_B hi}
+    sflop  sdfstp_2 {D lo SET_B hi}
+    xnor   xnor2_2  {A lo B lo}
+    buf    buf_8    {A lo}
+    mux    mux2_2   {A0 lo A1 lo S lo}
+    ao     a21o_2   {A1 lo A2 lo B1 lo}
+    oa     o21a_2   {A1 lo A2 lo B1 lo}
+    nand_0 nand2_2  {A lo B lo}
+    nand_1 nand2_2  {A lo B lo}
+    nor_0  nor2_2   {A lo B lo}
+    nor_1  nor2_2   {A lo B lo}
+    inv_0  inv_2    {A lo}
+    inv_1  inv_2    {A lo}
+    tie    conb_1   {}
+    diode  diode_2  {DIODE lo}
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set group_area 0.0
+foreach {name master ties} $contents {
+    set cell [$db findMaster sky130_fd_sc_hd__$master]
+    set group_area [expr {$group_area + double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
+}
+puts [format "spare_cells: a group holds %d cells, %.1f um2" [expr {[llength $contents] / 3}] $group_area]
+
+# Clock domain of every register, through buffers and clock gates
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set next ""
+        foreach pin {CLK A} {
+            set candidate [[$driver getInst] findITerm $pin]
+            if {$candidate ne "NULL"} { set next $candidate; break }
+        }
+        if {$next eq ""} { return "" }
+        set iterm $next
+    }
+    return ""
+}
+
+# Macros and hot spots
+# The channel between columns 1 and 2 beside rows 2 and 3 and the north
+# strip overflow at global routing, so groups go there only for cells that
+# no other place reaches.
+set macros [find_macros]
+set columns [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
+set rows [lsort -integer -unique [lmap inst $macros {[$inst getBBox] yMin}]]
+proc macro_box {column row} {
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        if {[$box xMin] == [lindex $::columns $column] && [$box yMin] == [lindex $::rows $row]} { return $box }
+    }
+    stop_flow "no macro at column $column, row $row"
+}
+set hot [list \
+    [list [[macro_box 0 1] xMax] [[macro_box 0 1] yMin] [[macro_box 1 1] xMin] [[macro_box 0 2] yMax]] \
+    [list [$core xMin] [tcl::mathfunc::max {*}[lmap column {0 1 2} {[macro_box $column 2] yMax}]] [$core xMax] [$core yMax]]]
+proc in_hot_spot {x y} {
+    foreach box $::hot {
+        lassign $box left bottom right top
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { return 1 }
+    }
+    return 0
+}
+
+# A point inside a macro or its halo moved to the nearest edge, where
+# legalization will take a cell that global placement left there
+set halo [expr {round(10.0 * $dbu)}]
+proc outside_macros {x y} {
+    global macros halo
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set left [expr {[$box xMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                       [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+# Cells of the placement in bins of 10 um, by kind
+# Reach is planned at 140 um between bin and group centres, to leave room
+# for legalization and for the tree and repair cells that come later; the
+# check on the routed design allows 150 um.
+set bin [expr {round(10.0 * $dbu)}]
+set plan_reach [expr {140.0 * $dbu}]
+set targets {all {} core_clk {} host_clk {}}
+set registers {core_clk 0 host_clk 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[regexp {tapvpwrvgnd|__fill|__decap} [$master getName]]} continue
+    lassign [outside_macros [expr {[lindex [$inst getLocation] 0] + [$master getWidth] / 2}] \
+                 [expr {[lindex [$inst getLocation] 1] + [$master getHeight] / 2}]] x y
+    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+    dict set targets all $key 1
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+    set source [clock_source $clock]
+    if {$source ni {core_clk host_clk}} {
+        stop_flow "[$inst getName] is clocked from '$source', not from a clock port"
+    }
+    dict set targets $source $key 1
+    dict incr registers $source
+}
+puts "spare_cells: [dict size [dict get $targets all]] occupied bins,\
+      [dict get $registers core_clk] core_clk and [dict get $registers host_clk] host_clk registers"
+
+# Row spans and the fixed instances in them
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+
+# Site nearest x in row y where a cell of this width fits with a free site
+# on each side, as {distance x orient}, or empty
+proc nearest_site {width x y} {
+    global row_spans occupied site_width
+    if {![dict exists $row_spans $y]} { return "" }
+    set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    set best ""
+    foreach span [dict get $row_spans $y] {
+        lassign $span left right orient
+        set edges [list [list $left $left]]
+        foreach interval $taken {
+            lassign $interval start end
+            if {$end > $left && $start < $right} {
+                lappend edges [list [expr {$start - $site_width}] [expr {$end + $site_width}]]
+            }
+        }
+        lappend edges [list $right $right]
+        set edges [lsort -integer -index 0 $edges]
+        set reach $left
+        foreach edge $edges {
+            lassign $edge start end
+            set low [expr {$left + (($reach - $left + $site_width - 1) / $site_width) * $site_width}]
+            set high [expr {$start - $width}]
+            if {$high >= $low} {
+                set wanted [expr {$left + (($x - $width / 2 - $left) / $site_width) * $site_width}]
+                set place [expr {min(max($wanted, $low), $left + (($high - $left) / $site_width) * $site_width)}]
+                if {$place >= $low} {
+                    set distance [expr {abs($place + $width / 2 - $x)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $place $orient] }
+                }
+            }
+            set reach [expr {max($reach, $end)}]
+        }
+    }
+    return $best
+}
+
+# Places of a whole group around (x, y), largest cells first, each in the
+# row and site nearest the centre, or empty where the group spreads over
+# more than 40 um across or 8 rows
+proc fit_group {x y {commit 0}} {
+    global contents row_ys row_height occupied db
+    set index [lsearch -sorted -integer -bisect $row_ys $y]
+    if {$index < 0} { return "" }
+    set saved $occupied
+    set places {}
+    foreach {name master ties} $contents {
+        set width [[$db findMaster sky130_fd_sc_hd__$master] getWidth]
+        set best ""
+        for {set step 0} {$step < 8} {incr step} {
+            set row [expr {$index + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+            if {$row < 0 || $row >= [llength $row_ys]} continue
+            set row_y [lindex $row_ys $row]
+            set site [nearest_site $width $x $row_y]
+            if {$site eq ""} continue
+            lassign $site distance place orient
+            set cost [expr {$distance + abs($row_y - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place $row_y $orient] }
+        }
+        if {$best eq "" || [lindex $best 0] > 20000} { set occupied $saved; return "" }
+        lassign $best cost place row_y orient
+        dict lappend occupied $row_y [list $place [expr {$place + $width}]]
+        lappend places [list $name $master $ties $place $row_y $orient]
+    }
+    if {!$commit} { set occupied $saved }
+    return $places
+}
+
+# Candidate places on a 30 um grid
+set pitch [expr {round(30.0 * $dbu)}]
+set candidates {}
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+        set places [fit_group $x $y]
+        if {$places eq ""} continue
+        set xs [lmap place $places {lindex $place 3}]
+        set ends [lmap place $places {expr {[lindex $place 3] + [[$db findMaster sky130_fd_sc_hd__[lindex $place 1]] getWidth]}}]
+        set ys [lmap place $places {lindex $place 4}]
+        set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ends]) / 2}]
+        set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] + $row_height) / 2}]
+        set reached {}
+        set low_x [expr {int(($cx - $plan_reach) / $bin)}]
+        set high_x [expr {int(($cx + $plan_reach) / $bin)}]
+        set low_y [expr {int(($cy - $plan_reach) / $bin)}]
+        set high_y [expr {int(($cy + $plan_reach) / $bin)}]
+        for {set bx $low_x} {$bx <= $high_x} {incr bx} {
+            for {set by $low_y} {$by <= $high_y} {incr by} {
+                if {hypot(($bx + 0.5) * $bin - $cx, ($by + 0.5) * $bin - $cy) <= $plan_reach} {
+                    lappend reached [list $bx $by]
+                }
+            }
+        }
+        lappend candidates [list $cx $cy [in_hot_spot $cx $cy] $places $reached $x $y]
+    }
+}
+puts "spare_cells: [llength $candidates] candidate places"
+
+# Greedy cover: the group that reaches most bins still open, hot spots
+# last. Only the gains of candidates near a chosen group change.
+proc gain {candidate open} {
+    set count 0
+    foreach key [lindex $candidate 4] {
+        if {[dict exists $open $key]} { incr count }
+    }
+    return $count
+}
+proc cover {open hot_allowed} {
+    global candidates taken plan_reach
+    set gains {}
+    set index 0
+    foreach candidate $candidates {
+        lappend gains [expr {[dict exists $taken $index] || ([lindex $candidate 2] && !$hot_allowed) ? -1 : [gain $candidate $open]}]
+        incr index
+    }
+    set chosen {}
+    while {[dict size $open]} {
+        set best -1
+        set most 0
+        set index 0
+        foreach value $gains {
+            if {$value > $most} { set most $value; set best $index }
+            incr index
+        }
+        if {$best < 0} break
+        lappend chosen $best
+        foreach key [lindex $candidates $best 4] { dict unset open $key }
+        lassign [lindex $candidates $best] cx cy
+        set index 0
+        foreach candidate $candidates {
+            if {[lindex $gains $index] > 0 && abs([lindex $candidate 0] - $cx) < 2 * $plan_reach + $::bin &&
+                abs([lindex $candidate 1] - $cy) < 2 * $plan_reach + $::bin} {
+                lset gains $index [gain $candidate $open]
+            }
+            incr index
+        }
+        take $best
+        foreach excluded [dict keys $taken] { lset gains $excluded -1 }
+    }
+    return [list $chosen $open]
+}
+
+# Candidates that would overlap a chosen group are taken with it
+set apart [expr {round(50.0 * $dbu)}]
+proc take {chosen} {
+    global candidates taken pitch apart
+    lassign [lindex $candidates $chosen] cx cy
+    set other 0
+    foreach candidate $candidates {
+        if {abs([lindex $candidate 0] - $cx) < $apart && abs([lindex $candidate 1] - $cy) < $pitch} {
+            dict set taken $other 1
+        }
+        incr other
+    }
+}
+
+# Cover the host registers with host_clk groups, then every cell and every
+# core register with core_clk groups
+set taken {}
+set groups {}
+set covered {}
+foreach domain {host_clk core_clk} {
+    set open [dict get $targets $domain]
+    if {$domain eq "core_clk"} {
+        foreach key [dict keys [dict get $targets all]] {
+            if {![dict exists $covered $key]} { dict set open $key 1 }
+        }
+    }
+    lassign [cover $open 0] chosen open
+    lassign [cover $open 1] hot_chosen open
+    if {[dict size $open]} {
+        stop_flow "[dict size $open] bins of $domain cells have no place for a group within reach"
+    }
+    foreach index [concat $chosen $hot_chosen] {
+        lappend groups [list $index $domain]
+        foreach key [lindex $candidates $index 4] { dict set covered $key 1 }
+    }
+    puts "spare_cells: $domain groups: [llength $chosen] outside the hot spots, [llength $hot_chosen] in them"
+}
+
+# Drop groups that others make redundant, the last chosen first
+set counts {}
+foreach group $groups {
+    lassign $group index domain
+    foreach key [lindex $candidates $index 4] {
+        dict incr counts [list all $key]
+        dict incr counts [list $domain $key]
+    }
+}
+set dropped 0
+foreach group [lreverse $groups] {
+    lassign $group index domain
+    set needed 0
+    foreach key [lindex $candidates $index 4] {
+        foreach kind [list all $domain] {
+            if {[dict exists $targets $kind $key] && [dict get $counts [list $kind $key]] < 2} { set needed 1; break }
+        }
+        if {$needed} break
+    }
+    if {$needed} continue
+    foreach key [lindex $candidates $index 4] {
+        dict incr counts [list all $key] -1
+        dict incr counts [list $domain $key] -1
+    }
+    set groups [lsearch -all -inline -not -exact $groups $group]
+    incr dropped
+}
+puts "spare_cells: $dropped groups dropped as redundant, [llength $groups] left"
+
+# Make the groups
+# Cells sit at fixed places. The combinational spares, the diode, the tie
+# and their tie nets are dont_touch, so that no repair uses, resizes or
+# removes them; the flops are left free of it because the chains and the
+# tree must connect them.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set list_file [open $build/spare_cells.tsv w]
+puts $list_file "group\tdomain\tcell\tmaster\tx_um\ty_um\torient"
+set number 0
+set kept {}
+set kept_nets {}
+foreach group [lsort -integer -index 0 $groups] {
+    lassign $group index domain
+    lassign [lindex $candidates $index] cx cy hot places reached x y
+    set places [fit_group $x $y 1]
+    if {$places eq ""} { stop_flow "group $number no longer fits at its place" }
+    set prefix "spare_$number"
+    set ties [dict create lo [odb::dbNet_create $block "${prefix}_lo"] hi [odb::dbNet_create $block "${prefix}_hi"]]
+    lappend kept_nets "${prefix}_lo" "${prefix}_hi"
+    foreach place $places {
+        lassign $place name master pins x y orient
+        set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] "${prefix}_$name"]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        foreach {pin tie} $pins {
+            [$inst findITerm $pin] connect [dict get $ties $tie]
+        }
+        if {$master eq "conb_1"} {
+            [$inst findITerm LO] connect [dict get $ties lo]
+            [$inst findITerm HI] connect [dict get $ties hi]
+        }
+        if {[string match sdf* $master]} {
+            [$inst findITerm CLK] connect [[$block findBTerm $domain] getNet]
+            [$inst findITerm SCE] connect $scan_enable
+            set output [odb::dbNet_create $block "${prefix}_${name}_q"]
+            [$inst findITerm Q] connect $output
+            [$inst findITerm SCD] connect $output
+        } else {
+            lappend kept "${prefix}_$name"
+        }
+        puts $list_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $prefix $domain "${prefix}_$name" \
+                             sky130_fd_sc_hd__$master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+    }
+    puts [format "spare_cells: %s (%s) at (%.0f, %.0f) um%s" $prefix $domain \
+              [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {$hot ? ", in a hot spot" : ""}]]
+    incr number
+}
+close $list_file
+global_connect
+set_dont_touch [get_cells $kept]
+set_dont_touch [get_nets $kept_nets]
+
+# Report the spare area against the logic's
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {tapvpwrvgnd|__fill|__decap} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set spare_area [expr {$number * $group_area}]
+puts [format "spare_cells: %d groups, %.0f um2, %.2f%% of the %.0f um2 of logic placed" \
+          $number $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+
+save_stage 4_spare_cells
