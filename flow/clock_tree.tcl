@@ -249,9 +249,10 @@ clock_tree_synthesis -clk_nets [[[$block findBTerm host_clk] getNet] getName] -m
 # side. clkinv_16 drives 0.2 pF in 0.27 ns at the slow corner against
 # 0.48 ns for clkbuf_16, and four ways a node take two stages fewer than two,
 # which on routed wires left a binary tree of clkbuf_16 2.8 ns deep at the
-# tiles. Each node sits at the centre of the local tree roots in its box,
-# not at the box's middle, which mostly lies on a macro while the roots sit
-# in the channels; the balance below takes up the unequal ways. A tile's
+# tiles. Each node sits where the way from its parent to the farthest root
+# of its box is shortest, not at the box's middle, which mostly lies on a
+# macro while the roots sit in the channels; the balance below takes up the
+# unequal ways. A tile's
 # driver takes 24 roots at most, and a fuller tile gets a driver for each
 # part. Every way has the same number of stages, and the tiles' drivers are
 # inverters or buffers so that each gate sees the clock upright.
@@ -270,6 +271,56 @@ set tile_master [expr {$node_levels % 2 ? $node_master : $clock_master}]
 puts "clock_tree: $node_levels node levels, tiles [expr {$width / $dbu}] x [expr {$height / $dbu}] um, driven by [$tile_master getName]"
 set roots [net_loads $root_net]
 foreach point $roots { [lindex $point 0] disconnect }
+
+# Place of a node: the free point that makes the way from its parent to
+# the farthest root in its box shortest, the nearest to the roots' centre
+# among equals
+# At the roots' centre alone, the west half's node moved 400 um from the
+# root node once the spare flops' roots were added, since that centre fell
+# into the row channel instead of a macro, and every way below it came
+# 0.3 ns later.
+proc node_place {parent points box} {
+    global macros halo dbu
+    set driver ""
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set parent_box [$driver getBBox]
+    set px [expr {([$parent_box xMin] + [$parent_box xMax]) / 2}]
+    set py [expr {([$parent_box yMin] + [$parent_box yMax]) / 2}]
+    set sums [lmap point $points {expr {[lindex $point 1] + [lindex $point 2]}}]
+    set differences [lmap point $points {expr {[lindex $point 1] - [lindex $point 2]}}]
+    set low_sum [tcl::mathfunc::min {*}$sums]
+    set high_sum [tcl::mathfunc::max {*}$sums]
+    set low_difference [tcl::mathfunc::min {*}$differences]
+    set high_difference [tcl::mathfunc::max {*}$differences]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points]}]
+    lassign $box left bottom right top
+    set step [expr {round(10 * $dbu)}]
+    set best ""
+    for {set x $left} {$x < $right} {incr x $step} {
+        for {set y $bottom} {$y < $top} {incr y $step} {
+            set free 1
+            foreach macro $macros {
+                set mbox [$macro getBBox]
+                if {$x > [$mbox xMin] - $halo && $x < [$mbox xMax] + $halo && $y > [$mbox yMin] - $halo && $y < [$mbox yMax] + $halo} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set farthest [expr {max($x + $y - $low_sum, $high_sum - $x - $y, $x - $y - $low_difference, $high_difference - $x + $y)}]
+            set score [list [expr {abs($x - $px) + abs($y - $py) + $farthest}] [expr {abs($x - $cx) + abs($y - $cy)}]]
+            if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+                ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+                set best [list {*}$score $x $y]
+            }
+        }
+    }
+    return [list [list {} [lindex $best 2] [lindex $best 3]]]
+}
+
 proc htree {parent box name} {
     global roots tile_size node_master tile_master
     lassign $box left bottom right top
@@ -278,6 +329,7 @@ proc htree {parent box name} {
         expr {$x >= $left && $x < $right && $y >= $bottom && $y < $top ? $point : [continue]}
     }]
     if {![llength $inside]} return
+
     if {$name ne "" && $right - $left <= $tile_size && $top - $bottom <= $tile_size} {
         set part 0
         foreach group [split_points $inside $::tile_most [expr {1 << 40}]] {
@@ -291,7 +343,7 @@ proc htree {parent box name} {
     if {$name eq ""} {
         set node [add_driver "core_clk_node_$name" [list [list {} $middle_x $::pin_y]] $parent $node_master]
     } else {
-        set node [add_driver "core_clk_node_$name" [lmap point $inside {list {} [lindex $point 1] [lindex $point 2]}] $parent $node_master]
+        set node [add_driver "core_clk_node_$name" [node_place $parent $inside $box] $parent $node_master]
     }
     set net [[$node findITerm Y] getNet]
     if {$name eq ""} {

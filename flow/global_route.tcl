@@ -25,10 +25,12 @@ report_tns -min -digits 3
 # Repair limits, setup and hold on the routes, then route the changed nets
 # again. The slew and capacitance margins leave room for the detours of the
 # detailed router and its antenna repeaters, which left 99 pins over a limit
-# after the route with none kept in hand.
+# after the route with none kept in hand. Setup keeps 0.2 ns in hand: a
+# capture path at 0.09 ns here ended at 0.115 ns after the routed repair,
+# and the sign-off's extraction reads up to 0.14 ns less than the flow's.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 500 -case_ports
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

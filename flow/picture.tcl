@@ -21,6 +21,11 @@ gui::set_display_controls "Layers/li1" visible false
 gui::set_display_controls "Layers/met1" visible false
 gui::set_display_controls "Layers/met2" visible false
 gui::set_display_controls "Layers/met3" visible false
+# Highlight the spare cell groups
+if {[llength [get_cells -quiet spare_*]]} {
+    select -type Inst -name spare_* -highlight 0
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]

@@ -200,4 +200,13 @@ foreach chain $chains {
 }
 close $report
 
+# Stop on a gap in the constraints, now with the spare flops in the chains
+set report $build/logs/check_setup_stitched.rpt
+check_setup -verbose > $report
+if {[file size $report] > 0} {
+    puts [read [set channel [open $report]]][close $channel]
+    stop_flow "check_setup found gaps in the constraints, listed in $report"
+}
+puts "scan_stitch: check_setup clean"
+
 save_stage 5_scan_stitch

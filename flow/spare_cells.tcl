@@ -290,28 +290,72 @@ proc cover {open hot_allowed} {
     return [list $chosen $open]
 }
 
-# Candidates that would overlap a chosen group are taken with it
+# Candidates that would overlap a chosen group are taken with it, and so
+# are the others in the same edge strip beside a macro row
+# A second group in the west strip beside row 2, which starts at 53.4%,
+# took it over the 55% that no region may start above.
 set apart [expr {round(50.0 * $dbu)}]
+proc edge_strip {x y} {
+    global macros columns rows
+    set west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+    if {$x >= $west && $x <= $east} { return "" }
+    set row 0
+    foreach bottom $rows {
+        set top [tcl::mathfunc::max {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] == $bottom ? [[$inst getBBox] yMax] : [continue]}}]]
+        if {$y >= $bottom && $y <= $top} { return "[expr {$x < $west ? "west" : "east"}] $row" }
+        incr row
+    }
+    return ""
+}
 proc take {chosen} {
     global candidates taken pitch apart
     lassign [lindex $candidates $chosen] cx cy
+    set strip [edge_strip $cx $cy]
     set other 0
     foreach candidate $candidates {
-        if {abs([lindex $candidate 0] - $cx) < $apart && abs([lindex $candidate 1] - $cy) < $pitch} {
+        lassign $candidate x y
+        if {(abs($x - $cx) < $apart && abs($y - $cy) < $pitch) || ($strip ne "" && [edge_strip $x $y] eq $strip)} {
             dict set taken $other 1
         }
         incr other
     }
 }
 
-# Cover the host registers with host_clk groups, then every cell and every
-# core register with core_clk groups
+# One core_clk group at the middle of each edge strip beside a macro row
+# The strips are 20 um wide and 416 um tall, and one group at a strip's end
+# left its far end out of reach of any other.
 set taken {}
 set groups {}
 set covered {}
+set strips {}
+set index 0
+foreach candidate $candidates {
+    lassign $candidate x y
+    set strip [edge_strip $x $y]
+    if {$strip ne ""} { dict lappend strips $strip $index }
+    incr index
+}
+dict for {strip members} $strips {
+    set rows_of_strip [lsort -integer [lmap member $members {lindex $candidates $member 1}]]
+    set middle [expr {([lindex $rows_of_strip 0] + [lindex $rows_of_strip end]) / 2}]
+    set nearest [lindex [lsort -integer -index 1 [lmap member $members {list $member [expr {abs([lindex $candidates $member 1] - $middle)}]}]] 0 0]
+    lappend groups [list $nearest core_clk]
+    foreach key [lindex $candidates $nearest 4] { dict set covered $key 1 }
+    take $nearest
+}
+puts "spare_cells: [dict size $strips] core_clk groups in the edge strips beside the macro rows"
+
+# Cover the host registers with host_clk groups, then every cell and every
+# core register with core_clk groups
 foreach domain {host_clk core_clk} {
     set open [dict get $targets $domain]
     if {$domain eq "core_clk"} {
+        foreach group $groups {
+            if {[lindex $group 1] eq "core_clk"} {
+                foreach key [lindex $candidates [lindex $group 0] 4] { dict unset open $key }
+            }
+        }
         foreach key [dict keys [dict get $targets all]] {
             if {![dict exists $covered $key]} { dict set open $key 1 }
         }
@@ -356,6 +400,74 @@ foreach group [lreverse $groups] {
     incr dropped
 }
 puts "spare_cells: $dropped groups dropped as redundant, [llength $groups] left"
+
+# Replace two groups of a domain by one where a single place reaches all
+# that they alone reach
+proc alone {group} {
+    global candidates counts targets
+    lassign $group index domain
+    set needed {}
+    foreach key [lindex $candidates $index 4] {
+        foreach kind [list all $domain] {
+            if {[dict exists $targets $kind $key] && [dict get $counts [list $kind $key]] < 2} { dict set needed [list $kind $key] 1 }
+        }
+    }
+    return $needed
+}
+proc uncount {group step} {
+    global candidates counts
+    lassign $group index domain
+    foreach key [lindex $candidates $index 4] {
+        dict incr counts [list all $key] $step
+        dict incr counts [list $domain $key] $step
+    }
+}
+set merged 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach first $groups {
+        foreach second $groups {
+            if {$first eq $second || [lindex $first 1] ne [lindex $second 1]} continue
+            lassign [lindex $candidates [lindex $first 0]] x1 y1
+            lassign [lindex $candidates [lindex $second 0]] x2 y2
+            if {hypot($x1 - $x2, $y1 - $y2) > 2 * $plan_reach} continue
+            uncount $first -1
+            uncount $second -1
+            set needed [dict merge [alone $first] [alone $second]]
+            set found -1
+            set index 0
+            foreach candidate $candidates {
+                if {abs([lindex $candidate 0] - ($x1 + $x2) / 2) < $plan_reach && abs([lindex $candidate 1] - ($y1 + $y2) / 2) < $plan_reach
+                    && [dict exists $taken $index] == 0 && (![lindex $candidate 2] || [lindex $first 1] eq "host_clk" || [in_hot_spot $x1 $y1] || [in_hot_spot $x2 $y2])} {
+                    set reached {}
+                    foreach key [lindex $candidate 4] { dict set reached $key 1 }
+                    set covers 1
+                    foreach entry [dict keys $needed] {
+                        if {![dict exists $reached [lindex $entry 1]]} { set covers 0; break }
+                    }
+                    if {$covers} { set found $index; break }
+                }
+                incr index
+            }
+            if {$found < 0} {
+                uncount $first 1
+                uncount $second 1
+                continue
+            }
+            set replacement [list $found [lindex $first 1]]
+            uncount $replacement 1
+            set groups [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $groups $first] $second]
+            lappend groups $replacement
+            take $found
+            incr merged
+            set changed 1
+            break
+        }
+        if {$changed} break
+    }
+}
+puts "spare_cells: $merged pairs of groups merged, [llength $groups] left"
 
 # Make the groups
 # Cells sit at fixed places. The combinational spares, the diode, the tie
@@ -409,6 +521,16 @@ close $list_file
 global_connect
 set_dont_touch [get_cells $kept]
 set_dont_touch [get_nets $kept_nets]
+
+# Place the logic again around the groups
+# Inserted into the placement, the groups took up to 2% of an edge strip
+# beside a macro row and pushed three strips over the 55% that no region may
+# start above; the placer now makes room for them at its own density aims.
+# Placed from the start, global routing overflowed by 6,734 against 9,125
+# for a placement that went on from the first one.
+routing_resources met1-met4
+global_placement -timing_driven -routability_driven -density 0.52 \
+    -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3 -routability_max_density 0.55
 
 # Report the spare area against the logic's
 set logic_area 0.0
