@@ -159,14 +159,39 @@ file name shortened as above)::
    check_gate_copies: FAIL: clock gate u_cg_fft.u_icg_clone14 is not in build/gate_copies/bad_map_short.tsv
    GATE COPIES FAIL
 
+Release 1.3
+-----------
+
+In the first sign-off run of release 1.3, layout had rebuilt the enable
+cell of the capture input gate under a new name and a new output net,
+which the comparison by name or by net could not follow::
+
+   check_gate_copies: FAIL: u_capture.u_in_gate.u_icg/GATE from remap15529/Y inverted, after synthesis from _29665_/Y inverted
+
+The check now compares such a source, one whose instance synthesis does not
+have, by the Liberty function of its output and the traced sources of its
+inputs, and reports each input so compared::
+
+   check_gate_copies: u_capture.u_in_gate.u_icg/GATE from remap15529/Y inverted, after synthesis from _29665_/Y inverted, both !A+!B of A=port dmd_valid, B=u_capture.dmd_ready_q$_DFFE_PP0P_/Q
+   check_gate_copies: 11 gates against synthesis, 0 of 33 inputs by net, 1 by function
+   GATE COPIES PASS
+
+With the second input of ``remap15529`` moved onto the first input's net in
+a copy of that run's final netlist, it fails::
+
+   check_gate_copies: FAIL: u_capture.u_in_gate.u_icg/GATE from remap15529/Y inverted, after synthesis from _29665_/Y inverted
+   GATE COPIES FAIL
+
 Not covered
 -----------
 
 * The gated side. Which registers hang on each copy's ``GCLK``, and the
   map's sink counts and positions, are not checked, so a register moved
   from one copy to a copy of another gate is not caught here.
-* The function of a source cell. Sources are compared by name, and the one
-  rebuilt input by the net it drives.
+* The function of a source cell that keeps its name. Sources are compared
+  by name; a rebuilt one by the net it drives, or else one level deep by
+  its function and its inputs' sources, so a rebuilt cone of two levels or
+  more fails the check even when it is equivalent.
 * A move to another branch of the same source with the same polarity,
   which is equivalent and passes.
 * The kind of cell on the clock path. Any buffer or inverter passes, not
@@ -176,5 +201,3 @@ Not covered
 * The layout database and its wires. The check reads the netlist that the
   sign-off run exported, and a netlist written from another database is
   only as good as that export.
-* The check has not yet run inside ``make signoff``. It was run on its own
-  on the files of the run of record.

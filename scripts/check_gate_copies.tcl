@@ -144,6 +144,27 @@ proc source_of {inst pin} {
     }
 }
 
+# Function of a source cell's output and the sources of its inputs, to
+# compare a cell that layout rebuilt under a new name and net (remap15529 for
+# _29665_) with the one that synthesis gave
+proc signature {source} {
+    lassign $source name polarity net driver
+    if {$driver eq ""} { return "" }
+    set inst [[ord::get_db_block] findInst $driver]
+    set pin [lindex [split $name /] end]
+    set lib_pin [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/$pin] 0]
+    if {$lib_pin eq ""} { return "" }
+    set function [get_property $lib_pin function]
+    set inputs {}
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} continue
+        set input [source_of $inst [[$term getMTerm] getName]]
+        if {$input eq ""} { return "" }
+        lappend inputs "[[$term getMTerm] getName]=[describe $input]"
+    }
+    return [list $function [lsort $inputs]]
+}
+
 proc describe {source} {
     lassign $source name polarity
     return [expr {$polarity eq "inverted" ? "$name inverted" : $name}]
@@ -177,23 +198,30 @@ set block [load_netlist $synth_netlist]
 set synth_names {}
 foreach inst [$block getInsts] { dict set synth_names [$inst getName] 1 }
 set synth_sources {}
+set synth_signatures {}
 foreach gate $gates {
     set inst [$block findInst $gate]
     if {$inst eq "NULL"} {
         fail "gate $gate not in $synth_netlist"
         continue
     }
-    foreach pin $pins { dict set synth_sources $gate $pin [source_of $inst $pin] }
+    foreach pin $pins {
+        set source [source_of $inst $pin]
+        dict set synth_sources $gate $pin $source
+        dict set synth_signatures $gate $pin [signature $source]
+    }
 }
 report_passed $synth_netlist
 
 # Compare the gates' inputs in the routed netlist with synthesis
 # Layout rebuilds some cells under new names (remap10339 for _29665_) and
-# keeps the net that they drive, so a source whose instance synthesis does
-# not have is compared by that net.
+# mostly keeps the net that they drive, so a source whose instance synthesis
+# does not have is compared by that net, or else by its function and the
+# sources of its inputs.
 set block [load_netlist $netlist]
 set gate_sources {}
 set by_net {}
+set by_function {}
 foreach gate $gates {
     set inst [$block findInst $gate]
     if {$inst eq "NULL"} {
@@ -214,6 +242,14 @@ foreach gate $gates {
             puts "check_gate_copies: $gate/$pin from [describe $source], after synthesis from [describe $expected], both on net $net"
             continue
         }
+        set expected_signature [dict get $synth_signatures $gate $pin]
+        if {$driver ne "" && ![dict exists $synth_names $driver] && $polarity eq $synth_polarity && $expected_signature ne ""
+            && [signature $source] eq $expected_signature} {
+            lappend by_function "$gate/$pin"
+            puts "check_gate_copies: $gate/$pin from [describe $source], after synthesis from [describe $expected],\
+                  both [lindex $expected_signature 0] of [join [lindex $expected_signature 1] {, }]"
+            continue
+        }
         fail "$gate/$pin from [describe $source], after synthesis from [describe $expected]"
     }
     set text [lmap pin $pins {
@@ -222,7 +258,8 @@ foreach gate $gates {
     }]
     puts "check_gate_copies: $gate: [join $text {, }]"
 }
-puts "check_gate_copies: [llength $gates] gates against synthesis, [llength $by_net] of [expr {3 * [llength $gates]}] inputs by net"
+puts "check_gate_copies: [llength $gates] gates against synthesis, [llength $by_net] of [expr {3 * [llength $gates]}] inputs by net,\
+      [llength $by_function] by function"
 
 # Find every clock gate in the map. The tree builder names its cells after
 # the copies' gated nets (clkbuf_0__00577__clone1), so other cells with a
