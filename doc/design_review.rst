@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and had only the requirements and the plan. Each finding below came with a
 failing case. The plan was changed as shown, and no requirement was eased.
-A second review of the plan added the cases D1 to D5. The last column names
+A second review of the plan added the cases D1 to D5, and a review of
+the spare cell section before release 1.3 the cases R12 to R16. The last column names
 the testbench run (its plusargs in ``design.json``), assertion or layout
 run that covers the finding.
 
@@ -125,6 +126,62 @@ run that covers the finding.
        ``runs/signoff_release12.rst`` (``make signoff`` on commit
        ``a92469e``), where the insertion is 2.853 ns against 3.5 ns,
        with 0.287 ns of skew.
+   * - R12
+     - A spare ``sdfrtp_2`` in a chain with its clock tied never captures
+       in shift, so every bit behind it reaches ``scan_out`` as its
+       power-up value, and its data and test inputs become unconstrained
+       endpoints.
+     - high
+     - Spare flops sit in their domain's chains on an ungated leaf of
+       their domain's tree from the start, set and reset tied inactive;
+       no spare flop has a tied clock.
+     - The scan shift simulation through all 16 chains with the 150 spare
+       flops in (6,908 flops) and the stitch stage's stop on a gap in the
+       constraints, in the release 1.3 run of record
+       (``runs/signoff_release13.rst``).
+   * - R13
+     - A correctly stitched spare ``sdfstp_2`` drives the next flop's
+       ``SCD`` and has its ``SCD``, ``SCE``, ``CLK`` and ``SET_B`` driven, so
+       a check that wants every spare input tied and every output open
+       fails every spare flop.
+     - medium
+     - The tie and open-output rules apply to combinational spares, diodes
+       and ties; a spare flop may be connected only in its chain and its
+       tree, ``Q`` only to the next chain element or ``scan_out``.
+     - The spare check passing on the release 1.3 run of record and
+       failing on a spare flop whose ``Q`` drives logic
+       (``runs/spare_check.rst``).
+   * - R14
+     - Spare flops marked ``dont_touch`` before stitching make the
+       database refuse their chain connections, and the tree builder stops
+       on them.
+     - medium
+     - Only combinational spares, diodes and ties are ``dont_touch``;
+       spare flops are fixed, and the spare check catches a move or a
+       change of master.
+     - The release 1.3 flow log through stitching and the clock stages
+       (``runs/spare_cells.rst``), and the spare check failing on a moved
+       spare flop (``runs/spare_check.rst``).
+   * - R15
+     - A later make rebuilds the released base with different fill or
+       placement, and a metal-only change judged against that rebuild fits
+       a base that was never made.
+     - high
+     - Release 1.3 commits a digest of its base layers and its tools'
+       versions; the change stage stops unless the rebuilt base matches.
+     - The base check passing on a rebuild of release 1.3 and failing on a
+       base with one fill cell moved (``runs/base_digest.rst``).
+   * - R16
+     - Reach counted over any group lets the north strip's ``host_clk``
+       group serve its ``core_clk`` registers, so a later change finds no
+       ``core_clk`` spare flop in reach.
+     - medium
+     - Reach is measured by domain: every ``core_clk`` register has a
+       ``core_clk`` group within about 150 um, every ``host_clk`` register a
+       ``host_clk`` group.
+     - The spare check's reach report by domain on the release 1.3 run of
+       record, failing on a layout with the north strip's ``core_clk``
+       spares removed (``runs/spare_check.rst``).
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

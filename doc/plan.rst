@@ -424,6 +424,107 @@ ends on a synchronizer's first stage. ``scan_mode`` lets the raw reset
 ports drive the reset pins through the reset synchronizers' bypass, and
 holds every SRAM chip select inactive.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells, so that a functional
+change can be made later in metal alone on the released base layers. Such
+a change alters only the signal wiring on met1 to met4 and its vias. No
+instance is added, removed, moved, resized or turned, fill and taps
+included, and met5, via4 and the power grid stay as they are.
+
+Each spare group holds the cells below, every one from the approved list
+at drive 2 where the list offers it. The mix follows the changes that this
+design is most likely to need. A register's reset value is changed by
+moving the register's connections to the spare flop of the other kind, or
+by an inverter on each side of it. A new status or control bit takes a
+spare flop, the mux as its load enable and a NAND, NOR or AND-OR term for
+its address decode. An extra term in an enable takes a NAND or NOR, or the
+AND-OR or OR-AND form where the enable already has two terms. A comparator
+bit takes the XNOR and a NAND or NOR for the reduction. The strong buffer
+serves a repair made in metal, such as a long net that a change extends,
+and the diode an antenna on a new wire. The group's tie cell ties every
+spare input, and a change can take a constant from it.
+
+===========  ======================  =====  =================================
+Cell         Master                  Count  Inputs tied to
+===========  ======================  =====  =================================
+``rflop``    ``sdfrtp_2``            1      ``D`` low, ``RESET_B`` high
+``sflop``    ``sdfstp_2``            1      ``D`` low, ``SET_B`` high
+``inv``      ``inv_2``               2      low
+``nand``     ``nand2_2``             2      low
+``nor``      ``nor2_2``              2      low
+``ao``       ``a21o_2``              1      low
+``oa``       ``o21a_2``              1      low
+``xnor``     ``xnor2_2``             1      low
+``mux``      ``mux2_2``              1      low
+``buf``      ``buf_8``               1      low
+``diode``    ``diode_2``             1      low
+``tie``      ``conb_1``              1      (drives the group's ties)
+===========  ======================  =====  =================================
+
+A group takes 166.4 um2. The kit's spare-cell macro
+(``macro_sparecell``) is not used: its inverters, NOR and NAND gates are
+wired to each other inside the cell, which brings out only a low tie, so
+they cannot be rewired without changing the cell's own layout.
+
+Every instance of group N is named ``spare_N_`` and its cell name, and
+its ties are the nets ``spare_N_lo`` and ``spare_N_hi``. The inputs of the
+combinational spares, the diode's pin and the flops' data inputs are on
+``spare_N_lo`` and the flops' set and reset on ``spare_N_hi``; the outputs
+of the combinational spares are left open. Standard-cell pins are on li1,
+and every tie is made by the router through mcon and met1, so that a
+change can cut it in metal.
+
+The spare flops belong to a clock domain, and each group has two of one
+domain. They sit in their domain's scan chains, stitched by location with
+the other registers, with ``SCE`` on ``scan_en``. Their clock pins are on
+the domain's ungated clock from the start: the ``core_clk`` ones share the
+stand-in leaves of the ungated registers, and so are counted in the tree's
+balance and insertion, and the ``host_clk`` ones are sinks of the
+``host_clk`` tree. Their ``Q`` drives only the next element of the chain or
+a ``scan_out`` port. A spare flop with a tied clock would stop its chain in
+shift and leave its inputs unconstrained, so none is built that way.
+
+Groups are placed by the spare stage after the first global placement,
+from the places that it gave. Reach is measured by clock domain: every
+standard cell must have a whole group within 150 um of its centre, every
+``core_clk`` register a ``core_clk`` group and every ``host_clk`` register a
+``host_clk`` group. The stage plans at 140 um, from the cells' places in
+bins of 10 um, to leave room for legalization and for the cells that the
+tree and the repairs add later. It first puts one ``core_clk`` group at the
+middle of each edge strip beside a macro row, because those strips are
+416 um tall and 20 um wide and a group at one end leaves the other end out
+of reach. It then covers the ``host_clk`` registers with ``host_clk``
+groups, and the rest with ``core_clk`` groups, each time taking the place
+that reaches most of what is still open. Places in the two global-route
+hot spots, the channel between columns 1 and 2 beside rows 2 and 3 and
+the north strip, are taken only for cells that no other place reaches.
+Groups that others make redundant are dropped. Every group then takes
+fixed sites, and the logic is placed again around the groups, with the
+same settings as the first placement, so that the region densities count
+the spares.
+
+The combinational spares, the diodes, the tie cells and the tie nets are
+``dont_touch``, so that no repair uses, resizes or removes them. The spare
+flops are fixed but not ``dont_touch``, because the chains and the tree
+builder must connect them, and the spare check catches a move or a
+change of master. The cell-list audit, LVS, equivalence with the RTL (the
+spares are unobservable in ``func``), the scan shift simulation and the
+four-state reset simulation all run with the spares in.
+
+SPARE_FIGURES
+
+Base layers
+-----------
+
+A metal-only change must fit the base layers that were released, not only a
+rebuild of them. Release 1.3 therefore commits a digest of its base layers,
+with the tools' versions, and the change stage stops unless a rebuilt base
+matches it.
+
+BASE_TEXT
+
 RTL freeze
 ----------
 

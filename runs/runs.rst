@@ -35,6 +35,11 @@ clones-10     repair, routed   +0.46     0.00      +0.08     9,560     0       -
 release-1.1   repair, routed   +0.57     0.00      +0.08     10,981    0       468,064
 leaves-3      repair, routed   +0.73     0.00      +0.10     11,290    0       --
 release-1.2   repair, routed   +0.73     0.00      +0.10     11,290    0       461,852
+spares-1      repair, routed   +0.75     0.00      +0.07     11,827    0       --
+spares-3      repair, routed   +0.12     0.00      +0.09     6,734     0       --
+spares-4      repair, routed   +0.66     0.00      +0.09     6,734     0       --
+spares-5      repair, routed   +0.13     0.00      +0.08     9,125     0       --
+release-1.3   repair, routed   +0.66     0.00      +0.09     6,734     0       472,646
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -47,7 +52,10 @@ placement of closure-10 (``clock_clones.rst``); clones-10 is the flow of
 release 1.1, and release-1.1 its run of record (``signoff_release11.rst``),
 whose area is the sign-off's cell area. leaves-3 ran the one-level local
 trees and the window balance on the same placement (``clock_leaves.rst``),
-and release-1.2 is its run of record (``signoff_release12.rst``). The overflow of the closure and clones rows is the total
+and release-1.2 is its run of record (``signoff_release12.rst``). The
+spares rows added the spare cell groups (``spare_cells.rst``); spares-4 is
+the flow of release 1.3, and release-1.3 its run of record
+(``signoff_release13.rst``). The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
@@ -98,6 +106,16 @@ Records
   record of releases 1.1 and 1.2.
 - ``row_ends.rst``: the reach of the taps at the row ends, and the taps
   fixed against the routed repair.
+- ``spare_cells.rst``: the spare groups in the layout, the tree's nodes and
+  the placement around the groups; ``release13_congestion.png`` is the
+  congestion map of release 1.3.
+- ``spare_check.rst``: the spare check and its failures on bad inputs.
+- ``base_digest.rst``: the digest of the base layers and its comparison
+  with a rebuild.
+- ``metal_change_rehearsal.rst``: the metal-only change stage tried on a
+  scratch copy of the base.
+- ``signoff_release13.rst``: the run of record of release 1.3, with its
+  worst paths.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
