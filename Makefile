@@ -31,6 +31,8 @@ SHELL := bash
         spare_cells clone_gates clock_tree repair_hold global_route detail_route clock_balance eco gds routed_picture \
         check_clock_tree check_routed
 
+# Included files may hold rules, so the default goal is named
+.DEFAULT_GOAL := all
 all: placed
 
 # Approved cells and run-time SRAM views
