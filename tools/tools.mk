@@ -46,3 +46,17 @@ SIM_NETLIST_RUN = poppy sim $(SIM_CELLS) -DUNIT_DELAY=\#1 -DNETLIST -nospecify $
 
 # GDS merge in the layout viewer's Python module
 GDS_RUN = $(PYTHON_EXE) -u
+
+# Versions of the tools that build the base layers of a release, one line of
+# step and version for each. make base_digest writes them beside the digest,
+# and make check_base compares them with those installed.
+BASE_VERSIONS ?= tools/base_versions.txt
+BASE_VERSIONS_RUN = synthesis=$$(gatesyn --version | sed -n 1p) && \
+  layout=$$(laypnr -version | sed -n 1p) && \
+  views=$$(echo 'puts [info patchlevel]' | tclsh) && \
+  printf '%s\t%s\n' synthesis "$$synthesis" place_and_route "$$layout" run_time_views "tclsh $$views"
+
+.PHONY: base_versions
+base_versions:
+	{ echo '# Tools of the base layers, written by make base_versions'; $(BASE_VERSIONS_RUN); } > $(BASE_VERSIONS).new
+	mv $(BASE_VERSIONS).new $(BASE_VERSIONS)
