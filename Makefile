@@ -278,3 +278,37 @@ clock_wire_rc: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	ROUTED_ODB=$(CLOCK_RC_ODB) ROUTED_SOURCE="$(CLOCK_RC_SOURCE)" CLOCK_RC_DIR=$(BUILD)/clock_wire_rc \
 	  CLOCK_RC_REPORT=runs/clock_wire_rc.txt $(PNR_RUN) scripts/clock_wire_rc.tcl 2>&1 | tee $(LOGS)/clock_wire_rc.log
 	grep -q '^clock_wire_rc: wrote' $(LOGS)/clock_wire_rc.log
+
+# Digest of the base layers of a routed database, the instances, met5, via4,
+# power grid and met5 pins that a metal-only change leaves as they are, with
+# the versions of the tools beside it. The database is no prerequisite, so
+# that a missing one fails rather than starting the flow. The canonical
+# listing stays in the build folder.
+.PHONY: base_digest check_base
+BASE_ODB ?= $(BUILD)/11_eco.odb
+BASE_DIGEST ?= eco/base_layers.digest
+BASE_DIR ?= $(BUILD)/base
+BASE_LISTING ?= $(BASE_DIR)/$(basename $(notdir $(BASE_DIGEST))).lst
+BASE_REFERENCE_LISTING ?=
+base_digest:
+	mkdir -p $(BASE_DIR) $(dir $(BASE_DIGEST))
+	BASE_ODB=$(BASE_ODB) BASE_DIGEST_FILE=$(BASE_DIGEST) BASE_LISTING=$(BASE_LISTING) \
+	  $(PNR_RUN) scripts/base_digest.tcl 2>&1 | tee $(BASE_DIR)/base_digest.log
+	grep -q '^base_digest: wrote' $(BASE_DIR)/base_digest.log
+	$(MAKE) base_versions
+
+# Digest of a database against the committed one, and the tool versions
+# against those installed. A failed digest or version query leaves no file,
+# and the comparison fails on that. With BASE_REFERENCE_LISTING naming the
+# listing of the committed digest, the differing lines are printed too.
+check_base:
+	mkdir -p $(BASE_DIR)/check
+	rm -f $(BASE_DIR)/check/base_layers.digest $(BASE_DIR)/check/base_layers.lst $(BASE_DIR)/check/versions.txt
+	BASE_ODB=$(BASE_ODB) BASE_DIGEST_FILE=$(BASE_DIR)/check/base_layers.digest BASE_LISTING=$(BASE_DIR)/check/base_layers.lst \
+	  $(PNR_RUN) scripts/base_digest.tcl 2>&1 | tee $(BASE_DIR)/check/base_digest.log || true
+	{ $(BASE_VERSIONS_RUN); } > $(BASE_DIR)/check/versions.txt || rm -f $(BASE_DIR)/check/versions.txt
+	tclsh scripts/compare_base.tcl $(BASE_DIGEST) $(BASE_DIR)/check/base_layers.digest \
+	  $(BASE_VERSIONS) $(BASE_DIR)/check/versions.txt \
+	  $(if $(BASE_REFERENCE_LISTING),$(BASE_REFERENCE_LISTING) $(BASE_DIR)/check/base_layers.lst) \
+	  2>&1 | tee $(BASE_DIR)/check/check_base.log
+	grep -qx 'BASE LAYERS PASS' $(BASE_DIR)/check/check_base.log
