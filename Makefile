@@ -284,7 +284,7 @@ clock_wire_rc: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 # the versions of the tools beside it. The database is no prerequisite, so
 # that a missing one fails rather than starting the flow. The canonical
 # listing stays in the build folder.
-.PHONY: base_digest check_base
+.PHONY: base_digest check_base base_digest_test
 BASE_ODB ?= $(BUILD)/11_eco.odb
 BASE_DIGEST ?= eco/base_layers.digest
 BASE_DIR ?= $(BUILD)/base
@@ -312,3 +312,11 @@ check_base:
 	  $(if $(BASE_REFERENCE_LISTING),$(BASE_REFERENCE_LISTING) $(BASE_DIR)/check/base_layers.lst) \
 	  2>&1 | tee $(BASE_DIR)/check/check_base.log
 	grep -qx 'BASE LAYERS PASS' $(BASE_DIR)/check/check_base.log
+
+# The base layer check on copies of a routed database and on damaged digest
+# and version files, each against the verdict expected
+BASE_TEST_DIR ?= $(BUILD)/base_test
+base_digest_test: $(CELL_LEF) $(SRAM_LEF)
+	mkdir -p $(BASE_TEST_DIR)
+	BASE_ODB=$(BASE_ODB) BASE_DEF=$(basename $(BASE_ODB)).def BASE_TEST_DIR=$(BASE_TEST_DIR) MAKE="$(MAKE)" \
+	  bash tests/cases/base_faults/run.sh 2>&1 | tee $(BASE_TEST_DIR).log

@@ -77,6 +77,9 @@ Command                     Result
                             ``BASE_DIGEST``, its listing to ``BASE_DIR``,
                             and the tool versions to
                             ``tools/base_versions.txt``
+``make base_digest_test``   the check on copies of ``BASE_ODB`` and on
+                            damaged digest and version files, each against
+                            its expected verdict
 ==========================  ==============================================
 
 ``BASE_ODB`` defaults to ``build/pnm_echo/11_eco.odb``, ``BASE_DIGEST`` to
