@@ -172,7 +172,8 @@ foreach section $sections {
         }
         puts "  $section tile $tile$area: [lindex $old 0] lines recorded, [lindex $new 0] rebuilt"
     }
-    fail "section $section differs"
+    set count [expr {[dict exists $differing $section] ? [llength [dict get $differing $section]] : 0}]
+    fail "section $section differs in $count of [llength $tiles] tiles"
 }
 
 # Differing lines, where both listings are given
