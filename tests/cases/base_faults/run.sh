@@ -53,8 +53,8 @@ copy() {
     return $status
 }
 
-# Copies of the same layout
-for name in rewrite from_def; do
+# Copies of the same base, the last with a signal net unrouted
+for name in rewrite from_def unroute_net; do
     if copy $name; then
         check $name PASS BASE_ODB="$dir/$name.odb"
     else
@@ -84,7 +84,7 @@ sed 's/^end$/sections via4 0\nend/' "$dir/reference.digest" > "$dir/unparsed.dig
 check unparsed_line FAIL BASE_ODB="$odb" BASE_DIGEST="$dir/unparsed.digest"
 grep -v '^\(section\|tile\) via4 ' "$dir/reference.digest" > "$dir/no_via4.digest"
 check missing_section FAIL BASE_ODB="$odb" BASE_DIGEST="$dir/no_via4.digest"
-grep -v '^place_and_route' "$dir/versions.txt" | sed 's/\t/ /' > "$dir/versions_unparsed.txt"
+sed 's/^\(run_time_views\)\t/\1 /' "$dir/versions.txt" > "$dir/versions_unparsed.txt"
 check unparsed_versions FAIL BASE_ODB="$odb" BASE_VERSIONS="$dir/versions_unparsed.txt"
 
 # Table of verdicts
