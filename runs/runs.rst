@@ -98,6 +98,9 @@ Records
   record of releases 1.1 and 1.2.
 - ``row_ends.rst``: the reach of the taps at the row ends, and the taps
   fixed against the routed repair.
+- ``base_digest.rst``: the base layer digest of release 1.2, a rebuild of
+  its routed stages that matches it, and the check's failures on bad
+  inputs.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
