@@ -110,8 +110,9 @@ Records
   the placement around the groups; ``release13_congestion.png`` is the
   congestion map of release 1.3.
 - ``spare_check.rst``: the spare check and its failures on bad inputs.
-- ``base_digest.rst``: the digest of the base layers and its comparison
-  with a rebuild.
+- ``base_digest.rst``: the base layer digest of release 1.2, a rebuild of
+  its routed stages that matches it, and the check's failures on bad
+  inputs.
 - ``metal_change_rehearsal.rst``: the metal-only change stage tried on a
   scratch copy of the base.
 - ``signoff_release13.rst``: the run of record of release 1.3, with its
