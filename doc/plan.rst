@@ -523,7 +523,24 @@ rebuild of them. Release 1.3 therefore commits a digest of its base layers,
 with the tools' versions, and the change stage stops unless a rebuilt base
 matches it.
 
-BASE_TEXT
+The digest lists every instance with its master, placement and
+orientation, fill, taps, decap, diodes and macros included, and every
+shape on met5, every via4 cut, every shape of the supply nets and the met5
+pins, each section with a count and a SHA-256, and with hashes for tiles of
+200 x 200 um so that a mismatch can be found. ``make base_digest`` writes it
+to ``eco/base_layers.digest`` from the run of record, and the tools'
+versions to ``tools/base_versions.txt``; ``make check_base`` compares a
+rebuilt base with it, and ``make signoff`` runs that comparison. The
+document Base layers of a metal-only change gives the format and what the
+digest leaves out.
+
+The change stage (``flow/metal_change.tcl``, ``make metal_change``) works
+on the base's routed database. It reads a list of connections to make and
+break on named spares, routes only the nets that it touches on met1 to
+met4 with every other wire held, repairs antennas with metal jumpers or the
+spare diodes, and moves no instance. Its result is judged by the whole
+sign-off run of its own configuration, with a ``[frozen]`` table that keeps
+the base layers of the release.
 
 RTL freeze
 ----------
