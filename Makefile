@@ -111,6 +111,25 @@ audit: $(CELLS)/dont_use.txt
 	CHECK_ODB=$(AUDIT_ODB) AUDIT_DIR=$(AUDIT_DIR) $(PNR_RUN) scripts/audit_cells.tcl 2>&1 | tee $(AUDIT_DIR)/audit_cells.log
 	test -s $(AUDIT_DIR)/cell_audit.rst
 
+# Spare cell groups of a routed database against the list of their stage:
+# places, ties, chains, clocks, tie wires and reach. Neither the database
+# nor the list is a prerequisite, so that a missing one fails the check
+# rather than starting the flow. The database's checksum is compared after
+# the run, because the check must leave it as it was.
+.PHONY: check_spares
+SPARES_ODB ?= $(BUILD)/11_eco.odb
+SPARES_LIST ?= $(BUILD)/spare_cells.tsv
+SPARES_LOG ?= $(LOGS)/check_spares.log
+check_spares: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(dir $(SPARES_LOG))
+	before=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
+	SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) \
+	  $(PNR_RUN) scripts/check_spares.tcl 2>&1 | tee $(SPARES_LOG) || status=1; \
+	after=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
+	test "$$before" = "$$after" || { echo "check_spares: $(SPARES_ODB) changed during the check"; exit 1; }; \
+	test "$$(grep -x 'SPARES PASS\|SPARES FAIL' $(SPARES_LOG) | tail -n 1)" = "SPARES PASS"; \
+	exit $${status:-0}
+
 # Own check of the core tree's insertion and skew at the slow corner
 check_clock_tree: $(BUILD)/7_clock_tree.odb
 	$(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
