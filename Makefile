@@ -130,6 +130,38 @@ check_spares: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	test "$$(grep -x 'SPARES PASS\|SPARES FAIL' $(SPARES_LOG) | tail -n 1)" = "SPARES PASS"; \
 	exit $${status:-0}
 
+# Bad copies of the routed database and list, one for each fault, and the
+# spare cell check run on the good pair and on every bad one. The target
+# fails unless the good pair passes and every bad input fails.
+.PHONY: spare_faults check_spare_faults
+SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
+SPARE_DB_FAULTS := floating_input connected_output flop_drives_logic tie_drives_logic moved_cell changed_master \
+                   removed_group in_use dont_touch_cleared gated_clock tie_wire_removed tie_in_li1 north_strip
+SPARE_LIST_FAULTS := empty_list unparsed_line unknown_master
+spare_faults: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(SPARE_FAULT_DIR)
+	for fault in $(SPARE_DB_FAULTS) $(SPARE_LIST_FAULTS); do \
+	  FAULT=$$fault FAULT_DIR=$(SPARE_FAULT_DIR) SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) \
+	    $(PNR_RUN) tests/cases/spare_faults/make_faults.tcl 2>&1 | tee $(SPARE_FAULT_DIR)/make_$$fault.log; \
+	done
+
+check_spare_faults: spare_faults
+	status=0; \
+	$(MAKE) --no-print-directory check_spares SPARES_LOG=$(SPARE_FAULT_DIR)/good.log > /dev/null || status=1; \
+	echo "check_spare_faults: good: $$(tail -n 1 $(SPARE_FAULT_DIR)/good.log)"; \
+	for fault in $(SPARE_DB_FAULTS) $(SPARE_LIST_FAULTS) missing_odb missing_list; do \
+	  odb=$(SPARES_ODB); list=$(SPARES_LIST); \
+	  case " $(SPARE_DB_FAULTS) " in *" $$fault "*) odb=$(SPARE_FAULT_DIR)/$$fault.odb;; esac; \
+	  case " $(SPARE_LIST_FAULTS) " in *" $$fault "*) list=$(SPARE_FAULT_DIR)/$$fault.tsv;; esac; \
+	  test $$fault = missing_odb && odb=$(SPARE_FAULT_DIR)/absent.odb; \
+	  test $$fault = missing_list && list=$(SPARE_FAULT_DIR)/absent.tsv; \
+	  if $(MAKE) --no-print-directory check_spares SPARES_ODB=$$odb SPARES_LIST=$$list \
+	       SPARES_LOG=$(SPARE_FAULT_DIR)/$$fault.log > /dev/null 2>&1; then status=1; fi; \
+	  echo "check_spare_faults: $$fault: $$(tail -n 1 $(SPARE_FAULT_DIR)/$$fault.log)," \
+	       "$$(grep -c ': FAIL: ' $(SPARE_FAULT_DIR)/$$fault.log) failures"; \
+	done; \
+	exit $$status
+
 # Own check of the core tree's insertion and skew at the slow corner
 check_clock_tree: $(BUILD)/7_clock_tree.odb
 	$(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
