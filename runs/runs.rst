@@ -98,6 +98,8 @@ Records
   record of releases 1.1 and 1.2.
 - ``row_ends.rst``: the reach of the taps at the row ends, and the taps
   fixed against the routed repair.
+- ``spare_check.rst``: the check of the spare cell groups on the first
+  routed run with spares, and its failures on bad inputs.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The

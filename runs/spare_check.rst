@@ -1,0 +1,257 @@
+Spare cell check
+================
+
+From release 1.3 the layout carries groups of spare cells, so that a later
+functional change can be made in metal alone. The spare cell stage
+(``4_spare_cells``, after global placement) places each group ``spare_N``
+as 15 fixed cells: two scan flops (``rflop``, ``sflop``), eleven gates, a
+diode and a tie cell whose ``LO`` and ``HI`` outputs drive ``spare_N_lo``
+and ``spare_N_hi``. It writes their places to ``spare_cells.tsv``.
+``scripts/check_spares.tcl`` reads a routed database and that list, and
+checks that every group is still whole, in place, unused, tied, chained and
+clocked as the stage left it, and close enough to the logic it may serve.
+
+Running the check
+-----------------
+
+``make check_spares`` reads ``SPARES_ODB`` (by default
+``build/pnm_echo/11_eco.odb``) and ``SPARES_LIST`` (by default
+``build/pnm_echo/spare_cells.tsv``). Neither is a prerequisite, so a missing
+file fails the check instead of starting the flow. The log
+``logs/check_spares.log`` ends with ``SPARES PASS`` or ``SPARES FAIL``, and
+make fails unless that last line is ``SPARES PASS``. The check never writes
+the database, and the target compares its checksum before and after the
+run. To check another pair, for example::
+
+   make check_spares SPARES_ODB=build/trial/11_eco.odb SPARES_LIST=build/trial/spare_cells.tsv
+
+What it checks
+--------------
+
+Buffers and inverters are told apart by their Liberty function. Clock
+domains are traced through buffers, inverters and clock gates to
+``core_clk`` or ``host_clk``. A group is complete when all 15 of its cells
+are in the database, and its centre is the centre of their bounding box.
+
+==================  ==========================================================
+Rule                Fails on
+==================  ==========================================================
+list                a missing or empty file, a wrong header, a line not
+                    parsed, an unknown master, a cell name or master that is
+                    not one of the group's 15, a group without all 15 cells
+place               a listed cell missing from the database, a spare cell in
+                    the database that is not listed, another master, place or
+                    orientation than listed, a status other than ``FIRM``
+gates and diode     an input not on ``spare_N_lo`` (floating or on another
+                    net), an output with a net (``in use`` when that net has
+                    loads), a cell without dont_touch
+tie nets            a net missing or without dont_touch, a pin on it that is
+                    not one of its own group's tied pins, a port on it, no
+                    routed wire, a wire without segments, any li1 segment
+spare flops         ``D`` not on ``spare_N_lo``, ``RESET_B`` or ``SET_B`` not
+                    on ``spare_N_hi``, ``SCE`` not traced upright to
+                    ``scan_en``, ``CLK`` not traced upright to the group's
+                    clock port or through a clock gate or a cell other than
+                    ``clkbuf``, ``clkinv`` or ``clkdlybuf``, ``SCD`` not from
+                    a scan flop's ``Q`` or a ``scan_in`` port, ``Q`` with a
+                    load other than a scan flop's ``SCD`` or a ``scan_out``
+                    port
+chains              a spare flop's chain, walked through buffers, inverters
+                    and flops, that does not run from ``scan_in[i]`` to
+                    ``scan_out[i]``, forks, loops, or holds a flop of the
+                    other domain
+reach               any standard cell more than 150 um from a complete group,
+                    any ``core_clk`` register more than 150 um from a complete
+                    ``core_clk`` group, any ``host_clk`` register more than
+                    150 um from a complete ``host_clk`` group, a register
+                    clocked from neither port
+==================  ==========================================================
+
+Reach counts every cell except taps, fill, decap, macros and the spares
+themselves, so clock tree, repair and antenna cells are included. Distances
+are straight lines between cell and group centres. The chain walk passes
+inverters as well as buffers and delay cells, because repair splits long
+chain nets with inverter pairs (``rebuffer`` instances). The check also
+prints a table of the groups (domain, centre, size, cells present, hot
+spot), the count of spare cells by master, the spare area against the
+standard-cell area, and the number of groups in the two global-route hot
+spots: the channel between macro columns 1 and 2 beside macro rows 2 and 3,
+and the strip above macro row 3, columns counted from the west and rows
+from the south.
+
+First routed run with spares
+----------------------------
+
+The check was run on ``11_eco.odb`` and ``spare_cells.tsv`` of the first
+whole flow with spare cells, on commit ``8dd0b75``, copied into the build
+folder. It passed in 1.3 s of wall time and 340 MB on 4 threads::
+
+   check_spares: build/pnm_echo/spare_cells.tsv: 1140 cells in 76 groups
+   check_spares: tie nets routed with 3234 segments and 3125 vias
+   check_spares: 152 spare flops in chains of their own domain from scan_in to scan_out
+   check_spares: spare flop clocks pass 585 sky130_fd_sc_hd__clkbuf_8
+   check_spares: spare flop clocks pass 576 sky130_fd_sc_hd__clkinv_16
+   check_spares: spare flop clocks pass 158 sky130_fd_sc_hd__clkbuf_16
+   check_spares: spare flop clocks pass 32 sky130_fd_sc_hd__clkinv_8
+   check_spares: group      domain     centre x   centre y   width  height  cells  hot spot
+   check_spares: spare_0    core_clk       24.8       28.6    17.5    19.0     15
+   check_spares: spare_30   core_clk      745.0      746.6    18.9    19.0     15  channel
+   check_spares: spare_70   host_clk      954.5     1614.3    22.1    13.6     15  north
+   check_spares: 76 complete groups, 3 in the channel between macro columns 1 and 2 beside rows 2 and 3, 11 in the strip above row 3
+   check_spares: spare area 12647 um2, 2.59% of the 489174 um2 of standard cells (taps, fill, decap and macros aside)
+   SPARES PASS
+
+The 76 groups are 68 on ``core_clk`` and 8 on ``host_clk``. No group is
+wider than 26.2 um (``spare_16``) or taller than 21.8 um (``spare_13``). The 3 groups in the channel are
+``spare_30`` and ``spare_57`` (``core_clk``) and ``spare_62``
+(``host_clk``). The 11 in the north strip are ``spare_65`` to ``spare_75``,
+7 on ``core_clk`` and 4 on ``host_clk``. No tie net has a li1 segment. Every
+spare flop sits in a chain of its own domain and is clocked through clock
+buffers and inverters alone, with no clock gate on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reach
+     - Cells
+     - Worst (um)
+     - Cell at the worst, its place (um) and nearest group
+     - Beyond 150 um
+   * - standard cells to any group
+     - 43,435
+     - 141.4
+     - ``u_cg_fft.u_icg_clone59`` at (1367.1, 567.1), ``spare_17``
+     - 0
+   * - ``core_clk`` registers to ``core_clk`` groups
+     - 6,407
+     - 140.4
+     - ``u_extract.rec_phase[11]`` at (1404.4, 1157.4), ``spare_40``
+     - 0
+   * - ``host_clk`` registers to ``host_clk`` groups
+     - 351
+     - 138.0
+     - ``u_reset.u_host_both.stage[1]`` at (1531.8, 1391.3), ``spare_55``
+     - 0
+
+Bad inputs
+----------
+
+``make spare_faults`` writes one bad copy of the same database or list for
+each fault into ``build/pnm_echo/spare_faults``, with
+``tests/cases/spare_faults/make_faults.tcl``. The database refuses to
+change the connections of a dont_touch cell or net, so the script lifts the
+flag for each edit and sets it again, and each copy holds its one fault
+alone. Except for the north strip, every fault is made in group
+``spare_40``. ``make
+check_spare_faults`` runs ``make check_spares`` on the good pair and on each
+bad input, and fails unless the good pair passes and every bad input fails.
+It did so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Verdict
+     - Failing line (``check_spares: FAIL:`` left off)
+   * - good pair
+     - ``SPARES PASS``
+     - none
+   * - ``spare_40_mux/S`` disconnected
+     - ``SPARES FAIL``
+     - ``spare_40_mux/S floating``
+   * - ``spare_40_nor_0/Y`` on a new net
+     - ``SPARES FAIL``
+     - ``spare_40_nor_0/Y connected to net spare_40_nor_0_y``
+   * - the nearest ``nand2_1`` input ``_34050_/B`` on the net of ``spare_40_rflop/Q``
+     - ``SPARES FAIL``
+     - ``spare_40_rflop/Q drives _34050_/B (sky130_fd_sc_hd__nand2_1), not a scan input``
+   * - a logic input ``remap10156/B`` on ``spare_40_lo``
+     - ``SPARES FAIL``
+     - ``net spare_40_lo drives remap10156/B (sky130_fd_sc_hd__nand2_1), not a pin of spare_40 tied lo``
+   * - ``spare_40_inv_1`` moved 4.6 um east, still ``FIRM``
+     - ``SPARES FAIL``
+     - ``spare_40_inv_1 at (1321.580, 1039.040) um, listed at (1316.980, 1039.040) um``
+   * - ``spare_40_rflop`` changed to ``sdfrtp_4``
+     - ``SPARES FAIL``
+     - ``spare_40_rflop is sky130_fd_sc_hd__sdfrtp_4, listed as sky130_fd_sc_hd__sdfrtp_2``
+   * - group ``spare_40`` removed, its flops' chain neighbours joined
+     - ``SPARES FAIL``
+     - ``group spare_40 missing, none of its 15 cells is in the database``, with 1,347 failures
+   * - ``spare_40_buf`` put between ``_34050_/Y`` and ``_34068_/B1``, its dont_touch lifted
+     - ``SPARES FAIL``
+     - ``spare_40_buf/X drives net spare_40_buf_x with 1 loads, the spare is in use``, and the lines for ``A`` and dont_touch
+   * - dont_touch cleared on ``spare_40_xnor``
+     - ``SPARES FAIL``
+     - ``spare_40_xnor is not dont_touch``
+   * - ``spare_40_rflop/CLK`` on the output of clock gate ``u_capture.u_in_gate.u_icg``
+     - ``SPARES FAIL``
+     - ``spare_40_rflop/CLK from port core_clk through clock gate u_capture.u_in_gate.u_icg, not from port core_clk on an ungated leaf``
+   * - wire of ``spare_40_hi`` removed
+     - ``SPARES FAIL``
+     - ``net spare_40_hi has no routed wire``
+   * - wire of ``spare_40_lo`` replaced by one li1 segment
+     - ``SPARES FAIL``
+     - ``net spare_40_lo has a li1 segment from (1315.170, 1056.965) to (1317.985, 1057.135) um``
+   * - the 7 ``core_clk`` groups of the north strip removed
+     - ``SPARES FAIL``
+     - 7 groups missing and 207 ``core_clk`` registers beyond reach, with 947 failures
+   * - list with its header alone
+     - ``SPARES FAIL``
+     - ``build/pnm_echo/spare_faults/empty_list.tsv lists no spare cells``
+   * - list with ``12.3.4`` for one ``x_um``
+     - ``SPARES FAIL``
+     - ``build/pnm_echo/spare_faults/unparsed_line.tsv line 21 not parsed: ...``
+   * - list with master ``nand2_9`` in one row
+     - ``SPARES FAIL``
+     - ``build/pnm_echo/spare_faults/unknown_master.tsv line 9: unknown master sky130_fd_sc_hd__nand2_9``
+   * - missing database, missing list
+     - ``SPARES FAIL``
+     - ``build/pnm_echo/spare_faults/absent.odb missing or empty``, and the same for the list
+
+With the north strip's ``core_clk`` groups removed, the 4 ``host_clk``
+groups there remain, and the reach lines read::
+
+   check_spares: reach of 43435 standard cells to any group: worst 369.0 um, _46085_ at (381.1, 1619.8) um from spare_62, 614 beyond 150 um
+   check_spares: reach of 6407 core_clk registers to core_clk groups: worst 392.7 um, u_fft_ctrl.g_lane\[0\].g_on.u_lane.w_im_q\[15\]$_DFF_P_ at (408.0, 1608.9) um from spare_57, 207 beyond 150 um
+   check_spares: reach of 351 host_clk registers to host_clk groups: worst 138.0 um, u_reset.u_host_both.stage\[1\]$_DFF_PP0_ at (1531.8, 1391.3) um from spare_55, 0 beyond 150 um
+   check_spares: FAIL: core_clk register u_coef.p0_rdata\[0\]$_DFFE_PP_ at (1066.7, 1603.4) um is 376.5 um from the nearest group spare_57, limit 150 um
+
+72 of the 207 ``core_clk`` registers beyond reach are not among the 614
+cells beyond reach of any group, because a ``host_clk`` group lies within
+150 um of them. ``u_coef.p0_rdata[0]`` is one. Only the reach by domain
+finds these, since a change on such a register needs a spare flop of its
+own clock.
+
+Margins of the placement
+------------------------
+
+The check passes, but with little room to spare:
+
+* The worst reach is 141.4 um against 150 um, and the groups overlap little.
+  With ``spare_40`` removed, 1,224 cells and 105 ``core_clk`` registers
+  fell beyond reach, the worst at 220.7 um.
+* 14 of the 76 groups sit in the two global-route hot spots, 11 of them in
+  the north strip, where a change in metal would have to be routed through
+  the most congested part of the block.
+* The spare flops stretch the core clock tree. A one-off query of the same
+  database, outside the check, found 126 of the 152 spare flops on 82 leaf
+  buffers that drive spare flops alone, each behind a cluster stand-in of
+  its own. 82 of the 116 cluster stand-ins thus serve only spare flops.
+
+Not covered
+-----------
+
+* The tie wires' connectivity. The check asks for a wire without li1
+  segments, not for a wire that joins every pin, and leaves opens and shorts
+  to the router and the sign-off's physical checks.
+* The polarity and order of the chains. The walk passes inverters without
+  counting them and does not compare the chains with the stitching report.
+  The scan shift simulation is the check of shifting.
+* Timing. Hold on the spare flops' chain hops and their clock insertion are
+  left to the timing checks.
+* Routed distance. Reach is a straight line between centres and does not
+  look at free tracks.
+* The list itself. A database and list changed together, for example a
+  group moved and the list written again, pass.
+* The check is not part of ``make ci`` or ``make signoff``. It was run on
+  its own on the files named above.
