@@ -132,7 +132,8 @@ check_spares: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 
 # Bad copies of the routed database and list, one for each fault, and the
 # spare cell check run on the good pair and on every bad one. The target
-# fails unless the good pair passes and every bad input fails.
+# fails unless the good pair passes and every bad input fails with the line
+# that tests/cases/spare_faults/expected.txt gives for its fault.
 .PHONY: spare_faults check_spare_faults
 SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
 SPARE_DB_FAULTS := floating_input connected_output flop_drives_logic tie_drives_logic moved_cell changed_master \
@@ -159,6 +160,10 @@ check_spare_faults: spare_faults
 	       SPARES_LOG=$(SPARE_FAULT_DIR)/$$fault.log > /dev/null 2>&1; then status=1; fi; \
 	  echo "check_spare_faults: $$fault: $$(tail -n 1 $(SPARE_FAULT_DIR)/$$fault.log)," \
 	       "$$(grep -c ': FAIL: ' $(SPARE_FAULT_DIR)/$$fault.log) failures"; \
+	  pattern=$$(awk -F '\t' -v fault=$$fault '$$1 == fault {print $$2}' tests/cases/spare_faults/expected.txt); \
+	  if test -z "$$pattern" || ! grep -Eq "$$pattern" $(SPARE_FAULT_DIR)/$$fault.log; then \
+	    echo "check_spare_faults: $$fault: no line matches '$$pattern'"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

@@ -647,11 +647,13 @@ foreach inst [$block getInsts] {
             lappend kinds_of_reach $domain
         }
     }
+    set any ""
     foreach kind $kinds_of_reach {
         dict set reach $kind count [expr {[dict get $reach $kind count] + 1}]
         set best [nearest $x $y $kind]
+        if {$kind eq "all"} { set any $best }
         if {$best eq ""} {
-            lappend beyond [list $kind -1 [$inst getName] $x $y none]
+            lappend beyond [list $kind -1 [$inst getName] $x $y none $any]
             continue
         }
         lassign $best distance group
@@ -660,7 +662,7 @@ foreach inst [$block getInsts] {
             dict set reach $kind worst $distance
             dict set reach $kind cell [list [$inst getName] $x $y $group]
         }
-        if {$distance > $reach_limit} { lappend beyond [list $kind $distance [$inst getName] $x $y $group] }
+        if {$distance > $reach_limit} { lappend beyond [list $kind $distance [$inst getName] $x $y $group $any] }
     }
 }
 puts [format "check_spares: spare area %.0f um2, %.2f%% of the %.0f um2 of standard cells (taps, fill, decap and macros aside)" \
@@ -683,15 +685,28 @@ foreach kind {all core_clk host_clk} {
     puts [format "check_spares: reach of %d %s: worst %.1f um, %s at (%.1f, %.1f) um from %s, %d beyond %.0f um" \
               $count $label [dict get $reach $kind worst] $name [um $x] [um $y] $group $over $reach_limit]
 }
+# A register that a group of the other domain reaches is named as such,
+# because the reach to any group does not fail it.
+set other_domain_only 0
 foreach entry [lsort -real -decreasing -index 1 $beyond] {
-    lassign $entry kind distance name x y group
+    lassign $entry kind distance name x y group any
     set what [expr {$kind eq "all" ? "cell" : "$kind register"}]
-    if {$group eq "none"} {
-        fail [format "%s %s at (%.1f, %.1f) um has no complete group to reach" $what $name [um $x] [um $y]]
-    } else {
-        fail [format "%s %s at (%.1f, %.1f) um is %.1f um from the nearest group %s, limit %.0f um" \
-                  $what $name [um $x] [um $y] $distance $group $reach_limit]
+    set note ""
+    if {$kind ne "all" && $any ne "" && [um [lindex $any 0]] <= $reach_limit} {
+        set note [format ", though %s group %s is %.1f um away" \
+                      [dict get $group_domain [lindex $any 1]] [lindex $any 1] [um [lindex $any 0]]]
+        incr other_domain_only
     }
+    if {$group eq "none"} {
+        set own [expr {$kind eq "all" ? "" : " $kind"}]
+        fail [format "%s %s at (%.1f, %.1f) um has no complete%s group to reach%s" $what $name [um $x] [um $y] $own $note]
+    } else {
+        fail [format "%s %s at (%.1f, %.1f) um is %.1f um from the nearest group %s, limit %.0f um%s" \
+                  $what $name [um $x] [um $y] $distance $group $reach_limit $note]
+    }
+}
+if {$other_domain_only} {
+    puts "check_spares: $other_domain_only registers beyond reach of their own domain's groups are reached by a group of the other domain"
 }
 
 finish
