@@ -144,8 +144,9 @@ flag for each edit and sets it again, and each copy holds its one fault
 alone. Except for the north strip, every fault is made in group
 ``spare_40``. ``make
 check_spare_faults`` runs ``make check_spares`` on the good pair and on each
-bad input, and fails unless the good pair passes and every bad input fails.
-It did so:
+bad input, and fails unless the good pair passes and every bad input fails
+with the line that ``tests/cases/spare_faults/expected.txt`` gives for its
+fault. It did so:
 
 .. list-table::
    :header-rows: 1
@@ -214,13 +215,21 @@ groups there remain, and the reach lines read::
    check_spares: reach of 43435 standard cells to any group: worst 369.0 um, _46085_ at (381.1, 1619.8) um from spare_62, 614 beyond 150 um
    check_spares: reach of 6407 core_clk registers to core_clk groups: worst 392.7 um, u_fft_ctrl.g_lane\[0\].g_on.u_lane.w_im_q\[15\]$_DFF_P_ at (408.0, 1608.9) um from spare_57, 207 beyond 150 um
    check_spares: reach of 351 host_clk registers to host_clk groups: worst 138.0 um, u_reset.u_host_both.stage\[1\]$_DFF_PP0_ at (1531.8, 1391.3) um from spare_55, 0 beyond 150 um
-   check_spares: FAIL: core_clk register u_coef.p0_rdata\[0\]$_DFFE_PP_ at (1066.7, 1603.4) um is 376.5 um from the nearest group spare_57, limit 150 um
+   check_spares: FAIL: core_clk register u_coef.p0_rdata\[0\]$_DFFE_PP_ at (1066.7, 1603.4) um is 376.5 um from the nearest group spare_57, limit 150 um, though host_clk group spare_70 is 112.8 um away
+   check_spares: 72 registers beyond reach of their own domain's groups are reached by a group of the other domain
 
-72 of the 207 ``core_clk`` registers beyond reach are not among the 614
-cells beyond reach of any group, because a ``host_clk`` group lies within
-150 um of them. ``u_coef.p0_rdata[0]`` is one. Only the reach by domain
-finds these, since a change on such a register needs a spare flop of its
-own clock.
+72 of the 207 ``core_clk`` registers beyond reach lie within 150 um of a
+``host_clk`` group, so the reach to any group passes them. Only the reach by
+domain finds these, and a change on such a register needs a spare flop of
+its own clock.
+
+The expected lines were added after a copy of the check that measured
+register reach to any group still ended in ``SPARES FAIL`` on this input,
+through the 7 missing groups. Seven copies of the check, each with one rule
+taken out (reach by domain, li1 segments, clock gates, dont_touch, places,
+flop output loads, missing groups), were then run through ``make
+check_spare_faults``. Each failed the target on the input of its rule.
+The copies are not kept.
 
 Margins of the placement
 ------------------------
