@@ -113,6 +113,62 @@ audit: $(CELLS)/dont_use.txt
 	CHECK_ODB=$(AUDIT_ODB) AUDIT_DIR=$(AUDIT_DIR) $(PNR_RUN) scripts/audit_cells.tcl 2>&1 | tee $(AUDIT_DIR)/audit_cells.log
 	test -s $(AUDIT_DIR)/cell_audit.rst
 
+# Spare cell groups of a routed database against the list of their stage:
+# places, ties, chains, clocks, tie wires and reach. Neither the database
+# nor the list is a prerequisite, so that a missing one fails the check
+# rather than starting the flow. The database's checksum is compared after
+# the run, because the check must leave it as it was.
+.PHONY: check_spares
+SPARES_ODB ?= $(BUILD)/11_eco.odb
+SPARES_LIST ?= $(BUILD)/spare_cells.tsv
+SPARES_LOG ?= $(LOGS)/check_spares.log
+check_spares: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(dir $(SPARES_LOG))
+	before=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
+	SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) \
+	  $(PNR_RUN) scripts/check_spares.tcl 2>&1 | tee $(SPARES_LOG) || status=1; \
+	after=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
+	test "$$before" = "$$after" || { echo "check_spares: $(SPARES_ODB) changed during the check"; exit 1; }; \
+	test "$$(grep -x 'SPARES PASS\|SPARES FAIL' $(SPARES_LOG) | tail -n 1)" = "SPARES PASS"; \
+	exit $${status:-0}
+
+# Bad copies of the routed database and list, one for each fault, and the
+# spare cell check run on the good pair and on every bad one. The target
+# fails unless the good pair passes and every bad input fails with the line
+# that tests/cases/spare_faults/expected.txt gives for its fault.
+.PHONY: spare_faults check_spare_faults
+SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
+SPARE_DB_FAULTS := floating_input connected_output flop_drives_logic tie_drives_logic moved_cell changed_master \
+                   removed_group in_use dont_touch_cleared gated_clock tie_wire_removed tie_in_li1 north_strip
+SPARE_LIST_FAULTS := empty_list unparsed_line unknown_master
+spare_faults: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(SPARE_FAULT_DIR)
+	for fault in $(SPARE_DB_FAULTS) $(SPARE_LIST_FAULTS); do \
+	  FAULT=$$fault FAULT_DIR=$(SPARE_FAULT_DIR) SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) \
+	    $(PNR_RUN) tests/cases/spare_faults/make_faults.tcl 2>&1 | tee $(SPARE_FAULT_DIR)/make_$$fault.log; \
+	done
+
+check_spare_faults: spare_faults
+	status=0; \
+	$(MAKE) --no-print-directory check_spares SPARES_LOG=$(SPARE_FAULT_DIR)/good.log > /dev/null || status=1; \
+	echo "check_spare_faults: good: $$(tail -n 1 $(SPARE_FAULT_DIR)/good.log)"; \
+	for fault in $(SPARE_DB_FAULTS) $(SPARE_LIST_FAULTS) missing_odb missing_list; do \
+	  odb=$(SPARES_ODB); list=$(SPARES_LIST); \
+	  case " $(SPARE_DB_FAULTS) " in *" $$fault "*) odb=$(SPARE_FAULT_DIR)/$$fault.odb;; esac; \
+	  case " $(SPARE_LIST_FAULTS) " in *" $$fault "*) list=$(SPARE_FAULT_DIR)/$$fault.tsv;; esac; \
+	  test $$fault = missing_odb && odb=$(SPARE_FAULT_DIR)/absent.odb; \
+	  test $$fault = missing_list && list=$(SPARE_FAULT_DIR)/absent.tsv; \
+	  if $(MAKE) --no-print-directory check_spares SPARES_ODB=$$odb SPARES_LIST=$$list \
+	       SPARES_LOG=$(SPARE_FAULT_DIR)/$$fault.log > /dev/null 2>&1; then status=1; fi; \
+	  echo "check_spare_faults: $$fault: $$(tail -n 1 $(SPARE_FAULT_DIR)/$$fault.log)," \
+	       "$$(grep -c ': FAIL: ' $(SPARE_FAULT_DIR)/$$fault.log) failures"; \
+	  pattern=$$(awk -F '\t' -v fault=$$fault '$$1 == fault {print $$2}' tests/cases/spare_faults/expected.txt); \
+	  if test -z "$$pattern" || ! grep -Eq "$$pattern" $(SPARE_FAULT_DIR)/$$fault.log; then \
+	    echo "check_spare_faults: $$fault: no line matches '$$pattern'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Own check of the core tree's insertion and skew at the slow corner
 check_clock_tree: $(BUILD)/7_clock_tree.odb
 	$(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log

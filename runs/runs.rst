@@ -106,17 +106,6 @@ Records
   record of releases 1.1 and 1.2.
 - ``row_ends.rst``: the reach of the taps at the row ends, and the taps
   fixed against the routed repair.
-- ``spare_cells.rst``: the spare groups in the layout, the tree's nodes and
-  the placement around the groups; ``release13_congestion.png`` is the
-  congestion map of release 1.3.
-- ``spare_check.rst``: the spare check and its failures on bad inputs.
-- ``base_digest.rst``: the base layer digest of release 1.2, a rebuild of
-  its routed stages that matches it, and the check's failures on bad
-  inputs.
-- ``metal_change_rehearsal.rst``: the metal-only change stage tried on a
-  scratch copy of the base.
-- ``signoff_release13.rst``: the run of record of release 1.3, with its
-  worst paths.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
