@@ -232,6 +232,8 @@ signoff:
 	$(MAKE) -k scan_shift reset_sim reset_sim_netlist SIM_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	$(MAKE) check_gate_copies GATE_COPIES_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	$(MAKE) equivalence_routed EQUIV_ROUTED_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
+	$(MAKE) check_spares || status=1; \
+	$(MAKE) check_base || status=1; \
 	exit $$status
 
 # Clock, enable and test enable of every clock gate copy in the map traced to
