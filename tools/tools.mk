@@ -21,6 +21,14 @@ export PNR_ESTIMATES = tools/estimates.tcl
 # way last; the flow puts the clock nets there
 export ROUTE_FIRST_OPTION = -first_nets
 
+# Option of the detailed router that cures antennas with metal bridges alone
+# and adds no cell; the metal-only change routes with it
+export ROUTE_ANTENNA_OPTION = -bridge_antennas
+
+# Option of the detailed router that leaves antennas as they are routed, for
+# a change whose antennas spare diodes mend
+export ROUTE_NO_ANTENNA_OPTION = -skip_antennas
+
 
 # Pictures need the open tool, built with its GUI
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -gui
