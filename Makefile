@@ -102,6 +102,55 @@ check_routed: $(BUILD)/11_eco.odb
 	$(PNR_RUN) scripts/check_hold_area.tcl 2>&1 | tee $(LOGS)/check_hold_area.log
 	CHECK_ODB=$(BUILD)/11_eco.odb $(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree_routed.log
 
+# Metal-only change on a routed base: the connections of CHANGE_LIST made and
+# broken, only the nets that they touch routed again, and the wiring of every
+# other net compared with the base's. The base is no prerequisite, so that a
+# missing one fails the stage rather than starting the flow. The base check
+# runs first and stops the stage when it fails.
+.PHONY: metal_change
+CHANGE_BASE ?= $(BUILD)
+CHANGE_LIST ?=
+CHANGE_DIR ?= $(BUILD)/metal_change
+CHANGE_BASE_CHECK ?= $(MAKE) check_base BASE_ODB=$(CHANGE_BASE)/11_eco.odb
+CHANGE_ANTENNA_REPAIR ?= jumpers
+metal_change: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	test -n "$(CHANGE_LIST)" || { echo "metal_change: name the change list in CHANGE_LIST"; exit 1; }
+	mkdir -p $(CHANGE_DIR)
+	$(CHANGE_BASE_CHECK) 2>&1 | tee $(CHANGE_DIR)/check_base.log
+	! grep -q '^BASE LAYERS FAIL' $(CHANGE_DIR)/check_base.log
+	rm -f $(CHANGE_DIR)/12_metal_change.* $(CHANGE_DIR)/$(TOP).gds $(CHANGE_DIR)/touched_nets.txt
+	CHANGE_BASE=$(CHANGE_BASE) CHANGE_LIST=$(CHANGE_LIST) CHANGE_DIR=$(CHANGE_DIR) \
+	  CHANGE_ANTENNA_REPAIR=$(CHANGE_ANTENNA_REPAIR) $(PNR_RUN) flow/metal_change.tcl 2>&1 | tee $(CHANGE_DIR)/metal_change.log
+	scripts/check_log.sh $(CHANGE_DIR)/metal_change.log
+	python3 scripts/compare_wiring.py $(CHANGE_BASE)/11_eco.def $(CHANGE_DIR)/12_metal_change.def \
+	  $(CHANGE_DIR)/touched_nets.txt 2>&1 | tee $(CHANGE_DIR)/compare_wiring.log
+	GDS_DEF=$(CHANGE_DIR)/12_metal_change.def GDS_OUT=$(CHANGE_DIR)/$(TOP).gds \
+	  $(GDS_RUN) flow/gds.py 2>&1 | tee $(CHANGE_DIR)/gds.log
+	test -s $(CHANGE_DIR)/$(TOP).gds
+
+# Lists that the metal-only change must refuse: each refuse_*.tsv under
+# tests/cases/metal_change stops the stage with the message named on its
+# first line, before anything is routed
+.PHONY: metal_change_refusals
+REFUSALS_DIR ?= $(BUILD)/metal_change_refusals
+metal_change_refusals: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(REFUSALS_DIR)
+	status=0; count=0; refused=0; \
+	for list in tests/cases/metal_change/refuse_*.tsv; do \
+	  count=$$((count + 1)); name=$$(basename $$list .tsv); log=$(REFUSALS_DIR)/$$name.log; \
+	  expected=$$(sed -n '1s/^# expect: //p' $$list); \
+	  if CHANGE_BASE=$(CHANGE_BASE) CHANGE_LIST=$$list CHANGE_DIR=$(REFUSALS_DIR)/$$name \
+	       $(PNR_RUN) flow/metal_change.tcl > $$log 2>&1; then \
+	    echo "refusals: $$name was accepted"; status=1; \
+	  elif [ -n "$$expected" ] && grep '^FLOW FAIL: ' $$log | grep -qF -- "$$expected"; then \
+	    echo "refusals: $$name: $$(grep '^FLOW FAIL: ' $$log)"; refused=$$((refused + 1)); \
+	  else \
+	    echo "refusals: $$name stopped otherwise: $$(tail -n 1 $$log)"; status=1; \
+	  fi; \
+	done; \
+	echo "refusals: $$refused of $$count lists refused as expected"; \
+	if [ $$status -eq 0 ] && [ $$count -gt 0 ]; then echo "REFUSALS PASS"; else echo "REFUSALS FAIL"; exit 1; fi
+
 # Cell-list audit of a routed database, written as a document for hand-off.
 # The database is no prerequisite, so that a missing one fails the audit
 # rather than starting the flow.

@@ -7,8 +7,8 @@ import klayout.db as db
 
 top_name = os.environ["TOP"]
 build = os.environ["BUILD_DIR"]
-def_file = os.path.join(build, "11_eco.def")
-out_file = os.path.join(build, top_name + ".gds")
+def_file = os.environ.get("GDS_DEF") or os.path.join(build, "11_eco.def")
+out_file = os.environ.get("GDS_OUT") or os.path.join(build, top_name + ".gds")
 lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"], os.environ["SRAM_LEF"]]
 cell_layouts = [os.environ["CELL_GDS"], os.environ["SRAM_GDS"]]
 layer_map = os.path.join(os.path.dirname(os.environ["LAYER_TECH"]), "sky130A.map")
