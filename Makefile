@@ -128,6 +128,29 @@ metal_change: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	  $(GDS_RUN) flow/gds.py 2>&1 | tee $(CHANGE_DIR)/gds.log
 	test -s $(CHANGE_DIR)/$(TOP).gds
 
+# Rehearsal of the metal-only change on a scratch copy of the routed base:
+# one spare inverter pair put into one net of each domain, which keeps the
+# function, judged by the sign-off command's routing, antenna, equivalence
+# and frozen checks in a scratch configuration of their own, and by the
+# own check that each new contact lands inside the li1 of its pin. The base
+# overflows at global routing (signoff/pending), so the stage allows it.
+.PHONY: metal_change_rehearsal
+REHEARSAL_DIR ?= $(BUILD)/rehearsal
+metal_change_rehearsal:
+	rm -rf $(REHEARSAL_DIR)
+	mkdir -p $(REHEARSAL_DIR)/base
+	cp $(BUILD)/11_eco.odb $(BUILD)/11_eco.def $(BUILD)/spare_cells.tsv $(REHEARSAL_DIR)/base/
+	ALLOW_CONGESTION=1 $(MAKE) metal_change CHANGE_BASE=$(REHEARSAL_DIR)/base CHANGE_DIR=$(REHEARSAL_DIR)/change \
+	  CHANGE_LIST=tests/cases/metal_change/rehearsal.tsv
+	status=0; \
+	signoff run tests/cases/metal_change/rehearsal.toml --only routing,antenna,equiv,frozen \
+	  --out $(REHEARSAL_DIR)/signoff -D base=$(REHEARSAL_DIR)/base -D change=$(REHEARSAL_DIR)/change \
+	  2>&1 | tee $(REHEARSAL_DIR)/signoff.log || status=1; \
+	LANDING_ODB=$(REHEARSAL_DIR)/change/12_metal_change.odb LANDING_NETS=$(REHEARSAL_DIR)/change/touched_nets.txt \
+	  $(PNR_RUN) scripts/check_li1_landings.tcl 2>&1 | tee $(REHEARSAL_DIR)/check_li1_landings.log || status=1; \
+	grep -qx 'LI1 LANDINGS PASS' $(REHEARSAL_DIR)/check_li1_landings.log || status=1; \
+	exit $$status
+
 # Lists that the metal-only change must refuse: each refuse_*.tsv under
 # tests/cases/metal_change stops the stage with the message named on its
 # first line, before anything is routed
