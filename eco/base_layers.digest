@@ -1,0 +1,380 @@
+# Base layer digest of pnm_echo, written by scripts/base_digest.tcl (make base_digest)
+# from build/pnm_echo/11_eco.odb
+block pnm_echo
+units 1000
+die 0 0 2271940 1632000
+core 10120 10880 2261820 1621120
+tile_size 200000
+section instances 125171 e68f63dd0f712f8b9439505f772f8ae79f0eea7438c55deb0e93aaf0566db3f6
+tile instances 0,0 1281 f51dfde741f56a53f11075d49315e71a42c454e99bda5f1b26505031b139f199
+tile instances 0,1 647 0770d33da41933deb65c4be1d986cc52e381e048369f10e355b78f83e76405e3
+tile instances 0,2 3142 99289eb792bb98b6b7e860f9ec88cfc7f78df85c7eaeb9216936ae9ec92fcd86
+tile instances 0,3 610 c53742fbada4820d369d5a72f17a9d2929ab0ac44ee3e1015117a04b5a652a4d
+tile instances 0,4 617 43fb6b7e56b55a6d398172acb466ba1ba0305808bdb2eeb9f4f74cfaa088aff4
+tile instances 0,5 4412 7ef6a4cb031fe47972db6304fdeccb9723099085b4caec6fb5a59933e22b677b
+tile instances 0,6 605 4463a2a6e28a541532b0ef66cc40a55a8d9f29a36efc4a2c95feea625657b598
+tile instances 0,7 1049 23b4248493ed01a7e303fcd6dd1a6180b2842e3b1b2dc31cfb2df40630d57364
+tile instances 0,8 242 819b351f02c9f5472898c3a090194627db7aaa6a13eb2abef4916e327b9c1e00
+tile instances 1,0 567 b4b5215b73891a47ba7721c2f63d383532a4966e3e749931d6384cb64340530a
+tile instances 1,2 2357 a749798f8cbfd297451085ce100e5f534aa1641a2c629f2cd39efacf2b533ff2
+tile instances 1,4 176 44f25d5f8814b48e2c1f2d9b2a9913a0bc1b4d4098f1ecdac3437f14e0f9eed5
+tile instances 1,5 4593 c19799dae691bc3ad1707ea8e86e99461f070cd03819f413fc9fc4d11a8c9dac
+tile instances 1,7 398 e2d948b59f320dcd84d387c165003f6a0f55567a6eaeb635129a0b1bd2700b3a
+tile instances 1,8 210 905ccac46a0c98fd05af1e77b88d081cde3036437644691bd3ef8389ce62b4e3
+tile instances 2,0 744 8f9e1f127377ada4e115cdbbd9f41960d141b2e8988ea70085e1371da3bce2c1
+tile instances 2,2 2709 27b1f27385661f1f26968dc708d4e648545f2dc01da8ad6d6ae0ab6f11529d63
+tile instances 2,4 159 26c4bdc3940a769bec37f910e25e048492a507a716128011f8ab99cbf4eaaf4b
+tile instances 2,5 4536 c5c697c19849695e937521ffb25cd63497ddde263e0e0bd7c2ff79ab0f85e60e
+tile instances 2,7 387 9b16ca8cea6ecaaade3e36fc3cc50afff8a430a7ed910d43d98cfa1ccee30bf1
+tile instances 2,8 231 59c5c120c14ebbb224cf5de49913d0b1d8284b6d0cf2a442355adbc2dcfde2a3
+tile instances 3,0 2122 992737fd9e0b179fa20c9006d30a58141cae9d3596815c64800e9c0760c544e0
+tile instances 3,1 1570 f16cc9786f78ffaa4390c4b9c8cba002cc839f09a747d4e93ca9f9cc23c76e61
+tile instances 3,2 3418 e8612742b7840d2b6bc7c2a424b41e9b976c917e67189ffbea9b41cf0fb86d8d
+tile instances 3,3 1618 143c70b7c13993908141c30520074d9f5c9e328742c4a9cb69334765d3b6bbf7
+tile instances 3,4 1704 771c5920f7cf05b3bbd58fa639a30a1e303205782169f7c08b2040bc279ab2e7
+tile instances 3,5 4909 ff1d5203a708dea07dcb5b1128b08af22aeb0095ee38356c22d0df9f8162069b
+tile instances 3,6 1552 2243fd3735fd77bbf4a502cbb63e399abf92e35421ab828c8ce898093d1d1811
+tile instances 3,7 1789 e003aca88c888aa68bd404b54c16a5314d2d43a9538cff940ccd32a92a8add31
+tile instances 3,8 227 42131a2170fc21d5a4a8b009bc41633a12d44691bf926ebb63c6e2b6855b1760
+tile instances 4,0 724 5687ce6466a51bbff0a766e5465419a44e2705dea2f347bb4159c55dd57ef9b6
+tile instances 4,2 2564 44b27103362cc7b6d278ab823d708f2e8885405785a18e655dfe85e163f3f132
+tile instances 4,4 168 694dd6b96adfe7623251547a30f55228e282741ca3e0f651140e00562a8ee6e8
+tile instances 4,5 4482 8119d733d4d173dd3f3f4e1c84c9453a09b1b11a622fbdb052f1e7c4954822bc
+tile instances 4,7 419 ecf5266f65df6c5b6729f46cdb3877c8d32ec40f17bb3f4dd958ec6531467251
+tile instances 4,8 227 30a4902699234edbd55f10ea6aa159a97a22479be93762708caa4e40bcf515e6
+tile instances 5,0 681 a793fa73a5827599085415152f77e947c1c91173b237fdc7234f0bcf951e93dd
+tile instances 5,2 2753 9d3aea7571626551bfecfc43c164f7b2a682dc0b19b82e3cc54f6d0e0e736b54
+tile instances 5,4 155 219c58ae38f1046909228b8b460045fc1054b90f5bf33a091ca955ca22eb73f1
+tile instances 5,5 4058 3a459322d752af024117b0b112222651aea9fcf41066af17b37758076b589212
+tile instances 5,7 441 e5693ed80a80dd1f857bc5371a30a44ffe96dcdee849cfe01d97dc4cb8527a19
+tile instances 5,8 270 72c1b3e5f77b6eb2373091eab5f4214075cbfe68907700a57a57aef3cd1a024b
+tile instances 6,0 609 dde0fee391ede42a483a329f848d84c1d18e76fc848e75f409703ecef2fe0fbe
+tile instances 6,2 2665 bb03fe420ddd7adf1e652911480870abcec6f768f5370138f4a6ead0d96837bd
+tile instances 6,4 156 a7ce4a7cbd42f1486834a260be4fda375b1046fe3c87555404e4af10a0cc16d4
+tile instances 6,5 4700 1219b9bb9a2b77610f5f1714447429443790c47b31cc5b06e23778f09a833719
+tile instances 6,7 434 6d5563a6a00394a252eb1a8fcbec1b13ae167ee1418af4d973db5ea98f065273
+tile instances 6,8 243 4ab9f7493f2aad972710cc3ac98ec236492dffdf1e1ac6498e559a04f148ba23
+tile instances 7,0 2152 c5f5526c786fda29344867a6b697012fd289befda30166fb9e31022c9e5625b7
+tile instances 7,1 1606 4f5f71ba0387898fe13e9588492aedc2d61493c2a6fd88a2c49152fcbd0b2551
+tile instances 7,2 3422 ca4ec77608023a4a155221b8ce5ba1fdd325091584263dea7e57dfc45cb6c622
+tile instances 7,3 1419 ec94adfa1313baa5419c32ce9deea040207a25869303245d14e6a789c7846853
+tile instances 7,4 1710 a1cbd7e9923f591aa146526be5a910e4fbef3f3cb7009fbf509f8f10f982c8a1
+tile instances 7,5 4868 16f7da524ff29111f2979cf8bc1357e43b39aca96a42ecfbb6229ab10caede18
+tile instances 7,6 1436 a8cc5201f30cfc591061aa2ba7d8d0435e0577598b22e198a079f9840888a3d5
+tile instances 7,7 1756 80a9d00dce6e0e69d488ebf40da8b706aefd3139a085793be7a1be753c1fbbec
+tile instances 7,8 253 d86d6b9046620d9cbe222b5405c6346c2905abb2a3bd914cfa33c3a93d270921
+tile instances 8,0 639 dd1c9a64d44f0da097d773d8e639a12e298c73a7ab47285310d4343278cc29b2
+tile instances 8,2 2828 679c3a7c454df6f479a53176f02443c3f3f0265e469866d356d5e43d2bd7fb53
+tile instances 8,4 154 cd0f2de7335e866fa12321db6f91e99159e57163f31a68e7f0d38a108f90e319
+tile instances 8,5 4232 d3a9f612a853a72e85c1b56b6e556af42194e8fe0421ea2c5badcd1876633d68
+tile instances 8,7 470 d503e5472a176aecb960c468e596993f01e8eda9d691db9c8161267c2512c03f
+tile instances 8,8 259 13b44652367afc4520b3c12e4cd7e44444c757a9164f94d611bff5adf3755d2e
+tile instances 9,0 632 e53ace9036ae297b2511349e6ed711c10f62006fe816fc16920520a94f793ebf
+tile instances 9,2 2857 30b23ef9f34b8c6d14d55a0d457aa34629ce14745f75d4ecb0c697899e99f570
+tile instances 9,4 158 2dc5e8fc1249d78a1538645b3c12887ca6cf48fd877312dd5483a9f6b3870f6d
+tile instances 9,5 4354 43e293a90a62f8e5ff1593e7e37feb5d8fcfb9f4f19cf35a13b80b86561fcc09
+tile instances 9,7 392 289dbb070085e99f226fd6829ad1d73e9965acafe3e99a2dc8e094bdd8701430
+tile instances 9,8 197 324893c04014879f2733c39ec26722f02bf539109a85b0c823350f35778ce1e8
+tile instances 10,0 764 95ca976ae2bf9f506b7081078b18470f47bda8ca6c8d57af18f8a1b05325b6e8
+tile instances 10,2 2841 723e02bfc95a70d7a11f365f2d67831d6bfe3884a4ef0e6e2b9fb6110a4631f9
+tile instances 10,4 170 574166fe2dc183e3b34f7a5d8abcda6086f3b24530f017a6fed1320e3d77fdd2
+tile instances 10,5 4482 d97e78fb2af58e7d509c3e686052a10fa46d97614a44d899455c96c8ae29766c
+tile instances 10,7 384 c6ecc32fb1543f8523f9478fdda2ed8aed227fd3ca746a5c01609c2d9b493ce9
+tile instances 10,8 208 44e9aed7aafbd63eb54dbe8e9c05f673c18bc1d19139d5e17f891711f402e910
+tile instances 11,0 720 e4e0fb765ceaf0af5c5d55f05723c670ca15e7b750efb01980c29a050b7ef602
+tile instances 11,1 667 c2665e422f7a0b256434d70a899490f096ddb5f44950697a9e02eee04927a51f
+tile instances 11,2 1079 16b1bc68ddacd2e84bbb189aab8b0d07af2212d48778fce2e137a2f715471a18
+tile instances 11,3 605 88f16fb9be47ce1522c49424ab3662c94114e20e08abdc743bd98a63ebcf9240
+tile instances 11,4 609 8b32ffac2d65ce33bd29406eb2fb31cc99889655e93918e02b44e55e4e585c7e
+tile instances 11,5 1304 17525031a82aeec2e2518116d244e71974e83cb4978a6570c434ce202f96e527
+tile instances 11,6 560 a8e28003380ee9d17dde8c49882f2779abad0a3d2a3b934a9fa3741ec6f46ba3
+tile instances 11,7 602 547893b937dd9156e61aefebe53ec0c55a19abbf1c6318531b318e75c124c62e
+tile instances 11,8 52 f5a45203954b1eb4cfc693ea07e573a9a69fd27e90b0dee34e966534b3d59a13
+section met5 741 e468d57c186600b261bf4bb2be7bc32bc7c39234da7ac40947f475d2c93d2f90
+tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
+tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
+tile met5 -1,2 4 9e6f4f1778d1d8bf2ba4ec85d7cd9dc06cb9964badf60ce3c8de59608aba85f4
+tile met5 -1,3 4 c072570d64731ca603dc8b4c5ee2a0eeb922e5231d8174e4c7ef2e22945cc7d5
+tile met5 -1,4 4 7d719dcf9487b841cff2fb569e9b694fa27bfff06f7dcb5b2410297ce10b2000
+tile met5 -1,5 4 43dd7d3b26253bee62f9f9f1b1c1067baed1a2f0ffbdc84a43d2dab3955274a9
+tile met5 -1,6 4 ab69078f86a120badb7dd7f69505dcfb6a9ea99ab89046d2de97a9a42d301732
+tile met5 -1,7 4 8cc13491dbae7f5fa48cbd9582e7f51b088b7a2240a8d40012ea295d07554a82
+tile met5 0,0 17 32d30fbd410b60fcf3efc867eab40f47a34f6b3c1fcf6b8316c3c6e254391a82
+tile met5 0,1 10 0adbed2d749de160cd584ccd0db5c3bc2571d3bce14cd4994d1471320616a0dd
+tile met5 0,2 15 04a65072f0ed7de760e2a3e5cfff51dc5e3d34126db0fcd004e441f0ce256302
+tile met5 0,3 10 19c4a0b21a6fb47b0e1131900532e77eeb7a1f3f7bbdf0cc7c368d0b8122fdf9
+tile met5 0,4 10 b7b54680d37e319a20772efa7782954d4f8751fa03c4e5b96c44da23c1b98df5
+tile met5 0,5 17 c6702070af1197a025fca20925b4bc8549b7724fcc2f19daf284405d8ff91eaf
+tile met5 0,6 10 41585beeef1aa479379403aaa1f337941c6953d465f7bbae2591cbbe2b95dfc8
+tile met5 0,7 16 ccc70f20894bddbbf118e66c3c4667bc19a7d225ecfff8a78c57a0e3142c0dff
+tile met5 0,8 5 bef518d46b7d0f91b8b14a65cb0d3e086e7536d79b7edf126b009070933d5f25
+tile met5 1,0 8 4c053c56479da3c7803ea89b5ad325069a191793be8ad802d7154e22a1769521
+tile met5 1,2 8 a2be03e228a057e9623a92142fb74c1412f9ba83785783c33cde206b5777066c
+tile met5 1,5 12 09b1088af7409a4ee0c8f89cf82349039081937ada01fbbfada7b777c7f45d52
+tile met5 1,7 4 c885e154cd49a593da38c154f847da6f8263c3300e469aece40971dd7296ed62
+tile met5 1,8 4 3d898efd6d32a013214815a3232db55f1cdc1e5792e9afb242c909fc12ed0387
+tile met5 2,0 8 c013a73086aec26adc1d0343d717fa8680e564a93f1a42523c5032ae2796e2b0
+tile met5 2,2 8 8fb16c6065bc47f2592ab8d75925c2a47cbc0d975e4707ceceb866349de8b78e
+tile met5 2,5 12 5e558c68e1cae0ba1d8f07421517580e2bc033576ea60b4ab72abfc44826133e
+tile met5 2,7 4 4a81283f2ada0c13237fc52a4f482b6e3154b0eeea8697f9ae9444f41f347ffe
+tile met5 2,8 4 eb062389cd07d1ebadc43f3745b4e000ba063644138c085e5926010d8d0c6969
+tile met5 3,0 17 af8958eb084855ef39d8c03cafcf0499ba4c41ceae758f32b9db631da118e455
+tile met5 3,1 12 96b265b1e440110796079b4aea9c8f68dc28aeb9113133dc49e6a02391f24f97
+tile met5 3,2 14 4e26a0122f87d39e7dc53f0fc05766aac186681538e926c2cf2f658e913a2cef
+tile met5 3,3 12 c69dd869871145d766bbd4848811fc3084533862c099a8cdcef7dceabb452c60
+tile met5 3,4 12 7907e09abc8b34b6c06479878d6560a34799ccc8a1e0de8de471a37a08baac4a
+tile met5 3,5 15 a08dcb26a1ffe199c08c3dd15e1f6e7009fe36fdf6cf45eaf71a9af1b423d309
+tile met5 3,6 12 c56619828f99219fc511b021292e3e4d848d47a3b60b37857262bf607a028475
+tile met5 3,7 16 5204f8ca92c947e4c35dcffdcaafff91e4f1a0b9962e1fa7c831e597782da359
+tile met5 3,8 4 f316b29c09cec2f1202833cf767e62a34cbc8ae1f5d371bda6a9823cfd948b58
+tile met5 4,0 8 0a521974990778fee39e731ad3fc52bc1a3b4eff318736cb7a8ca0127f2d107a
+tile met5 4,2 8 ba9dc780a896f71b104c9b454712af77252e47bbb173a6abc67fa8e863085ce0
+tile met5 4,5 12 774aa48fac4d068b3407e6122c2def57154588f31b53bd3522f4b4e9e19b0260
+tile met5 4,7 4 60b0272689b3f5fa35248cbad4ba4d837f64bc3711d7a33dedb9a5085ff10c7f
+tile met5 4,8 4 e0c0d20bc8357344c05948491b4eb24a5f49ee405ec609e6f493e2fbdcd8745f
+tile met5 5,0 8 6d9c9a2ceea8282faec3199625461899d73a77dd05af6141531d6c6cb1c8cc2b
+tile met5 5,2 8 df9ed6cb01842a255b53d93d2a33bba30d98ab578594280ea720b50d2638c0e8
+tile met5 5,5 12 064512675c501a6f38f753f16a4e25b1abb264020815018b242a6f781b7b2f7e
+tile met5 5,7 4 1b60e5822c11621a8fc5e7fe768b601b2152a741b091f9605b2fe85a18c5200d
+tile met5 5,8 4 85ab7d44cd7e23bc7ca6ebddeb81587a81f2cebff8bb5a13d1de3dba8eda1f39
+tile met5 6,0 8 0c5a2da28350bdb8fb81d6278c0da257d26d82c408f496a446bd998a01441404
+tile met5 6,2 8 1c4cf8bb1ad12a5f4e3b12d9d819c1d8655a0aecd4a3f83dd49355c9115e868d
+tile met5 6,5 12 0a721b31d38b26654405ba16f5d62e7efc2ad0704a75eae3112cdd73900dfc4f
+tile met5 6,7 4 2448ecdda303adef8589327c8e1af55cbb11bfe478b4fbaba806451042fc9f28
+tile met5 6,8 4 d70b9225e2587205f48661509e8410d77ef3bd0d04e7fb38c251b1fb9f20bdb4
+tile met5 7,0 17 7b3795600baf0dad310f82911f3503362011225d64e6cd9a22a5376958b99721
+tile met5 7,1 12 761682a1bbd8fd8a89b8c9e45118a0416fce63650f28ac61d0ba7550e1ad8596
+tile met5 7,2 14 53deecfe3f234703b8904a3e87932b5f412321f02be7b90c0dbf7049f19f2057
+tile met5 7,3 12 9f3359f182af257b7ef1ec9ba1e93604357b2323085f83731a494a215bc32ecf
+tile met5 7,4 12 6710134682ce35c1ca8b6dc1ec11a761294869b75f8be1a7fa2e153fc14b9ca0
+tile met5 7,5 15 d0bc2de0490780c68c0b26e2a00e5bf26e73f9cec1412bcea4d94b049b44afd7
+tile met5 7,6 12 6aa1adb388e19c9f9e5e140414e90ae93000d4b51b8c27cd7383e3b710ef8229
+tile met5 7,7 16 db6265397307748e39e186311bcdfdfd16883be6cde4c72c26a075fc44eda528
+tile met5 7,8 4 8cb609d26eb7ca44b0e2e1507d8aad9c99587d79fb5dbad954b62673f59fc1ec
+tile met5 8,0 8 b63181bde9dfd72534a30dca3a9e15733240b4674230b3b1b5ea906fe8799136
+tile met5 8,2 8 647ec2f6f6e3224514a1612a542d7ff944dc1ac101d4aeca9276b1bed7642747
+tile met5 8,5 12 6da501a062fd0272aafe9748c1327fa801b9003bd178783bf5130f5ca42319b7
+tile met5 8,7 4 e2cc19b6a90e9b7586cff135253620ea17a01c686887d8d82c0bca99ee63fb30
+tile met5 8,8 4 0b88d0895ba58edb8fcdf2edf24341863d29423a8d328fe9c1d20883e460f0ad
+tile met5 9,0 8 b4bbca43c680377802a40fe051da252538406be17d6b3421097e7e045a89c760
+tile met5 9,2 8 c0549f7fbdf7d91523da933593e51e33b527e686cad75c1323cbbd048632ae20
+tile met5 9,5 12 1da79ffde6336edd8df1dd842b2752dabb4299ba160a733bfb81dc2682e73be4
+tile met5 9,7 4 2105e8ea5cfb5a99f615856af6070fd26e35986130579c9aa6f8ccede779a99a
+tile met5 9,8 4 e06f3b17b163e4599439d968f71d4d431d092aadca1a40ba0970b45ef1c8290a
+tile met5 10,0 8 65f3eda2327d002e67ab3f55e2146bd4b313465d7b95f44ac8b191ea4647fff6
+tile met5 10,2 8 f4fa51b6efacd837dc4f41b6c4ec796fa50cd04b3b4832c700ab4392cc8b97de
+tile met5 10,5 12 93bd3384842c42ca37e6f497478ae3766b760f7c9b54f5cd057ff7615928386f
+tile met5 10,7 4 8885cead3ae201e45aced0b1f6e2d419956d99d09e715bc9274db5b825a83a97
+tile met5 10,8 4 1fd0dbce96e8e70af20e76b731c688562eb4accc82109bbbb45c54feb2433ac5
+tile met5 11,0 11 94d1d2c7bf0189753d3a31552f68f426ea2f1058d2f8266dc5241c2b5464611f
+tile met5 11,1 10 a365913ab3c0989dabe47e51c415bfbc64316220f7c9411b4127b90f432c036f
+tile met5 11,2 9 a86c0c00b9897a05deace8523d48049422397e3eacbefe7569fabf084f39cc3b
+tile met5 11,3 10 48a12478543cb5f1458f42bda5a0b1817d07bd8573f79062a44655ec18b7c148
+tile met5 11,4 10 c3a2ea44a0c6584c13528781e64f402c6a3a4ed2282e7ffec4edc832434da909
+tile met5 11,5 9 976c160f2ea44d2bdf8524ca4bbc85863fc20293ac9f63e675c279676ed49398
+tile met5 11,6 10 c605e34131655d42efe6067ca8e7627a76327fdaac1535f0d16b2c41ccf485be
+tile met5 11,7 12 a19ab33b2688adda609cff7c57b040e4d569a7d7aa2578a56fffc9ec35c9c2fb
+tile met5 11,8 2 47913c97187440f5d15caaf49201749383f5b7e881f4a02a346ca5aff33205e3
+section via4 1405 5c0d54d6e03d963cdefd010150fad8a5fb6af7133cb0f8966b68dbab79f96ddd
+tile via4 0,0 32 c5474044229e5fc5ab51616a78ac98bf9728aacc2c12ec783e85165abeed80d7
+tile via4 0,1 20 bebced86d1045867356634091079c4ba54b8efd325736e721a252f83695a41cd
+tile via4 0,2 30 1c6d6b21b1bf0a3b9e8bad53dab9860c2869793fa2b933bd86b5dcae19243efe
+tile via4 0,3 20 525e34d0e528aa8c460274948b3fd440d8ddf14fafaff882458f826782fb3c50
+tile via4 0,4 20 24513f50cce3861155d379f6312efff4e2ba7c79047e6e0893062d501f032207
+tile via4 0,5 34 24d0919a10980561240a6c97045fcf7126fa892f49f590173260a5af38682272
+tile via4 0,6 20 dd33fb3823466cff3c7815a7e236532a0c55fc2f9e3a9016df4490827d73badb
+tile via4 0,7 29 111cf09f55bb1bf3b1736acb17eaeb630ffe6ff1073d4d50965e87c0799658d6
+tile via4 0,8 8 e68c4acf475f2eccbd65961967489f2ee5e2f36de8380dbc127b860ef0ac51a3
+tile via4 1,0 16 573ccfa7e0305d924a4788422a1d21f52b4c10477643514c53b81a768b29caea
+tile via4 1,2 16 c53363264f04e827cc882272615f70772698cb5988362a43130e26d65bd0655c
+tile via4 1,5 24 37c453b10872f02485145537817eb110320fe19feff2cedfb7289573b942dfe8
+tile via4 1,7 8 bebd94818fac13362fb78d332ad0dff8c8c836abba639bdec784c41413b904ba
+tile via4 1,8 8 4a146a49b45b80b76924140c84e3463314194f4222b4d3830a1bd562dbc1d4a4
+tile via4 2,0 16 099c82902114030ecfbffd4c77223eadf270aadd1c110d1d9c42e46344fa5dd3
+tile via4 2,2 16 8fa62ecc00e57c6e51702e079bf6548b8f13768133f53b21078fdc870ebbece4
+tile via4 2,5 24 1bf73d856830146f6983dc81590d09eb4ed790e2bd26d3fa47789d23114b6dc9
+tile via4 2,7 8 131de32fdfb9765de3fa5b11b599295b3cc7f546af83dca47e1bbe492bdd603d
+tile via4 2,8 8 0e77c31697783ba125d56432bd8a47970f12bc38dc825fee7cff03306c4f68ba
+tile via4 3,0 34 137a3e018105156a13aaf64f82c3e92286b0451e80c3e814fbc80a43879ee4b3
+tile via4 3,1 24 4b8a40933c711d0374732e6538f55d5853a69c389bacb4e1b13a28c0d3e95f32
+tile via4 3,2 28 3d9a18c94401ad39db7d1ebc873b25098b207109f2a80203a61fc3994fec9258
+tile via4 3,3 24 debfaf133fbd03c7a6cf13466c06c3a4d90896a4517e078901a8f70c6a7be759
+tile via4 3,4 24 4ba5c60644493e70dfdfc72b07c18d1fe18c85ca164697115785f9f36296a29c
+tile via4 3,5 30 3e925f0d23c4b6573f0bf6c5cb11226b2b994a51c458b4becb0cf05522ec9ce2
+tile via4 3,6 24 0e2d7b25629333f0a632cb242345ad2db8f60ae1bf148f4ea6522b521e23c56f
+tile via4 3,7 30 958e71a7dd579040544eb4bbd7209f5d1997136a675524243958522f49ed21aa
+tile via4 3,8 8 296e8ff68697061787b45440ffed51832bd3d74cbec75dd1893fbf1f9c573edb
+tile via4 4,0 16 7cbdbd8f1220eb94074b9c776d1d4059477aeb2c6b6b806a58c1a67a11d1e7ec
+tile via4 4,2 16 2612ed9a619a4b19ad17aca200f03bd562dfba133b142d85b2d4d2a862d1714f
+tile via4 4,5 24 1a2f795bc3ad524357f34d4e393df36a17319f198ab26dc36cc109697cabde02
+tile via4 4,7 8 bd911b69b5055a659552a4e8c86f7fbbc19a0c277f7ad1e524bdb53aaeb649a6
+tile via4 4,8 8 8f2faa27af2e9323f72ec1120108c9b22a51bea44015011993d91e1823337f55
+tile via4 5,0 16 7f4f8a78d5085d8db58c823f8444f81211a797d9b1fe4c72679fa1fd5482b778
+tile via4 5,2 16 7d89bdde76213dec0f6fe3a742079d9941238dec946e2d53cc63ed6d487f2adc
+tile via4 5,5 24 f18e02c0c96d0ff084c0ba45d89c753f5c30a3eae23758fcd8edfade9ab9264b
+tile via4 5,7 8 f5337e58ad3e50482bf82c60098a89571553d90d9f3fe1b1d41c17a5a33f21c2
+tile via4 5,8 8 a371ec25449eea7ce97e708fe95268a5aa4ed73636276ee73c2b3052d85fb8ab
+tile via4 6,0 16 eb2b6e8266451b44bca278d65d181a435159cc01c9f3b4b373035af00b39d0d0
+tile via4 6,2 16 ba1898d79d79daf21345ba42201c2567fd6df55d92b14cd01335f204671166db
+tile via4 6,5 24 79219820505bb44a76d4f44602fed1d2ac14b82fa5a8f8bc312acaaa4f2c1b2d
+tile via4 6,7 8 8a9bca2826e3c8e875e16bc9c96f153c6a72c3d83c43e5e26dd14c6541e48eda
+tile via4 6,8 8 c0bbb18c9cd4f8e416d7cab4457382736b460a0b831a7b0717dbaff0c41f5c26
+tile via4 7,0 34 31f1917d670f52ac11893b52361f828a12ece38d02494493ab7a75c0be158ecc
+tile via4 7,1 24 e7192cd75de8cec430f32d28f6da95471996ba68018309c3c368486a19217339
+tile via4 7,2 28 46fb398d68598be3eb983c2ae6e2bfa8192cb5903dd977c77efc7825693df423
+tile via4 7,3 24 ce34e01f4a11797c41f120f148686aa3737ce88ad7b7dea6dbb7a63d9bf99e6c
+tile via4 7,4 24 fd750b708f8ffd3ae797fc5c336943a34fd006c936d67f49db93ce775e9f2002
+tile via4 7,5 30 c8aaa8732a9ed7b7aecc6395b8dd63292cdf616dac152b270e0a0d006bba88ad
+tile via4 7,6 24 7fcb6b65ed08148e2ecc3c1a1199881df0d787b5467f2a574b6021398df8c956
+tile via4 7,7 30 838c6863ebe66fd3d86e454eb6da1e708417bb7853f8d5ff98fc3e80d4cb2191
+tile via4 7,8 8 d6d804ab18a77898b6df47645c7d8d8f7c9fc8a1f9c3cf99a46fc183498a347b
+tile via4 8,0 16 c6cc24bdacbd6b90695b0c0bd7e56f7116f93d1eb704f9dd066194bdb98f14f6
+tile via4 8,2 16 2e88db855cc9445954d89bb4d2925cddf7ded61ff09328cd8d43794058db3eb8
+tile via4 8,5 24 674bbe1b98b19a014a246c2de436c4738a4f9b2bd0873c46f3c593cce97cfe4c
+tile via4 8,7 8 0057ab87670a7e4a01fec8a24f92d3f7ec807990777aca369cf7c89e70456b74
+tile via4 8,8 8 920f0c9168e43c575be254e133d1344f3538e490d244f8b7f933b38d27300bd4
+tile via4 9,0 16 99e7f3b45c3652d007c8c341d6f9b0788b2804c9aaf92c4251d744b3caa0829c
+tile via4 9,2 16 36c4e98d9b82cbfe37be9b85e0d1755e04e938ec4acbca8e19ff60b348d7f97f
+tile via4 9,5 24 860ef76413ee0c6a6c93aa592286e98751368a0f887181daac2bb4ad32cebbdc
+tile via4 9,7 8 ec922f2fff97a2917e8508b0827c183699e5fac0b94d1dd30d39e26a860d4e3a
+tile via4 9,8 8 fddb2bc1e93fad35d44bd13c91cdc1d0a6ec8afd9584b7fa54b230b4e48b2edc
+tile via4 10,0 16 6e8acc069663c61495aa99522492fcf1a10e8dffa8f0c9a16616dd9b59e9be6f
+tile via4 10,2 16 f54c62a9d7f573dd4230360cdd2d706301667824c306b2da44a00d16073def5c
+tile via4 10,5 24 02d536b882948c18405f49139d00590c00f0199edb13d768f389950f2f43ba00
+tile via4 10,7 8 9286811bfbbca9cb419e5313400a08049ee26bd393e0d0afe781fc3746ca8776
+tile via4 10,8 8 4a31a24812ed94059a5255785c3a98f58231d09e6e01bfd1c6f1636fe8a6b4d4
+tile via4 11,0 22 5103f5830d7819e7350b67a9bce673c98af6ec6bf7c4787cc6c1a5c02c4a9b3b
+tile via4 11,1 20 8371d25697a120dd83f5074ed08dfb12841b7a7b0210e70c0c0ea23c513b0bf5
+tile via4 11,2 18 f0d6ec2b5947946b9ec5f6268094f74a52ed42e5bc5579464ce00945067c254b
+tile via4 11,3 20 86d5de364c0a96dd9dc6cd63b6c5a517bb5ab5a33546411c17ffd49f2dd54b6e
+tile via4 11,4 20 380496fe68bfb807907ad63946051d50f21c75dc7c676e702a22205a17ffa7b5
+tile via4 11,5 18 e93deaf1e83b9ad52daec6180233159166a96a0e1a7f27ddc8467bc3a197aeff
+tile via4 11,6 20 0822eca5e931e2a44bc86f7d68cc56d4d89f1d1aff07c9d3bff0ea549d9c748b
+tile via4 11,7 22 09fbbd15e358a311038fa470b61d53674800bd52a30a8afc97530a715a76df86
+tile via4 11,8 4 ca3397685e14a62adce3b282332e8418743ac47d20acc784af4449ca4aa8ff31
+section power_grid 166052 62a47c80316d2220d573a47dd3c66d2045576817ae0bbbc0b7e834877736d15f
+tile power_grid -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
+tile power_grid -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
+tile power_grid -1,2 4 9e6f4f1778d1d8bf2ba4ec85d7cd9dc06cb9964badf60ce3c8de59608aba85f4
+tile power_grid -1,3 4 c072570d64731ca603dc8b4c5ee2a0eeb922e5231d8174e4c7ef2e22945cc7d5
+tile power_grid -1,4 4 7d719dcf9487b841cff2fb569e9b694fa27bfff06f7dcb5b2410297ce10b2000
+tile power_grid -1,5 4 43dd7d3b26253bee62f9f9f1b1c1067baed1a2f0ffbdc84a43d2dab3955274a9
+tile power_grid -1,6 4 ab69078f86a120badb7dd7f69505dcfb6a9ea99ab89046d2de97a9a42d301732
+tile power_grid -1,7 4 8cc13491dbae7f5fa48cbd9582e7f51b088b7a2240a8d40012ea295d07554a82
+tile power_grid 0,-1 89 1c1457c35bcb1fb692407e6b150a04ec7607b78ff7496954dd9ceabe81bd81dc
+tile power_grid 0,0 3063 6a3c6d52a7cab8e0a200e7a67e48df5876c6b537dbd2889d762f9da306725622
+tile power_grid 0,1 2445 3df6f997cd766be729cd0404300a3d11d671c95bc0647b4af9208f37a230e439
+tile power_grid 0,2 4991 5f006d58064ec47c5a015b7ac94683885bdbecedef930b82e0867d33f28ff918
+tile power_grid 0,3 2445 f44341a463c2c01720a245d2b4ab7688c3a84c35e450a9a36e28b47b9cd2a419
+tile power_grid 0,4 2577 989d9d910628223afd8df0c6403caca90ac7969a101d0e0b49663699ea49fc0b
+tile power_grid 0,5 6589 65488dadfbad66ba487a6b8eed08695a0db77f010903e1d332d321c71bcfafdd
+tile power_grid 0,6 2402 79b9d534d1ef2969df5ebae063371030f56238a8203634a199a55ffcb0afcc9a
+tile power_grid 0,7 2829 cd8f67e256c0636b77240d2fca76b8fcbdba35fcd9a05d0a379079fe2799fa07
+tile power_grid 0,8 399 94a66d9afec756e977c3e359084c54f6a1e2b20e00b8532c33336096eb3ea667
+tile power_grid 1,-1 88 c49d56cc247b7d727bd9154231c5fcd532537d5766d06ac0aae93bf0b8a4accb
+tile power_grid 1,0 792 a5aa12a7350e5c459f119e66ded076d6936e6ac3569040b0d171dffc2915ed6c
+tile power_grid 1,2 2980 532d59b4bb38bc6521674c7604bf8b5a101ec6e81c4b95fbed3a0c30e40c3bf4
+tile power_grid 1,4 176 02f5bf05bbebfc90b1c3294aa2c7ece90f43be330854d0150a3c2d14de5f5fe0
+tile power_grid 1,5 4752 5f2564b0e0d11d3558a67ce75b3aea9da5d3938f7a8f0f3e15f6a9e0b8f46204
+tile power_grid 1,7 444 75bf2ee3eca8491542888731ae5dc8f7cf384649dc119d570c0b851b9bbb8eb8
+tile power_grid 1,8 352 940c4bbdc11f4c498e4ee6163bed66b08598f1c5d7a4cd97db3d4c95a3299e73
+tile power_grid 2,-1 88 112a335866c4913bf3d17bd844ce3627a77423c65dfd05fc67f8847c6f4c30dc
+tile power_grid 2,0 792 8237a75b540826a33529c02eb2f805d42064ef0f6841bb981b9443cdce3d9136
+tile power_grid 2,2 2980 86f4b36f85642f93e0e71c9ae12fc3925e089cf227e045a660c75d522b229588
+tile power_grid 2,4 176 b919b313592646ce5c436d93c22a9646adff0600ec1235f02d1aa97d7fabd0d4
+tile power_grid 2,5 4752 f1bde80d7db7beeff63fa4704e72e07ce43bc9b1edf9a2d4b080005ee11d8e3c
+tile power_grid 2,7 444 5c5f90f1064d3ed63a6b6e364e73dbca8d509eda93854e0ec81332d8c4889308
+tile power_grid 2,8 352 cc388a3282ed8964b869ebab5da009994d02ef597644611af1ff425b2f4b369b
+tile power_grid 3,-1 88 805db4f8e29f0c2cb8273e2734be626abea89baa2ac84b491617c75e62fa475e
+tile power_grid 3,0 2236 520bbb202e4a60e280b8bb36cfd69953aae01e5cac9a94cd39d8447ca5376177
+tile power_grid 3,1 1676 93be1e0c6559c0cac728a8c1b5e0b7bc79cbf87338c0479e428d32efc7463352
+tile power_grid 3,2 3838 91edafa882f0273755ff032cc15e10e0166ae8699705d8b1b15e073a68be09f7
+tile power_grid 3,3 1676 21bb5d2ab8a5c627251aa52ab166ab474fd7156229d377e2362fa4d2d74c1c45
+tile power_grid 3,4 1784 cf3d31642c08b21ac82038947ddac33a392b61157de294e3d8b20e5e06257dfb
+tile power_grid 3,5 5160 0c6aad4eb5415241e7d22a542f5a9d0e24e2b42b705f9bd8d81c7b8a59291cb0
+tile power_grid 3,6 1654 95d9d830524a5e85e67e74d3d91731f41da1bcd041edb8a3e961306870a81e7a
+tile power_grid 3,7 2006 64c0888eab98359225289918ec7c603554d75b54948e36cdf230de75312620e1
+tile power_grid 3,8 352 ea4bb5b83d57458f65ae60be22d1bd36fed0df151f013177e5c2d9869c366d6b
+tile power_grid 4,-1 88 1bf6a126c9ade670c8dfdebd6e213249f074624fff392b347266fcf97f284610
+tile power_grid 4,0 792 45a2a3340dab9309dc40bcb6c4400a7107f99572ca5b2d8e1e9d5f1b7ec2903e
+tile power_grid 4,2 2980 2b708c52f6c43a739bc1b5258fa33deb5586f551c5d9e7738afa119c7d64859c
+tile power_grid 4,4 176 27f9ee1f2cddf3088bbfaf72c272f8ecaeb40a2c1ad8cef644d9fa8a2a67d747
+tile power_grid 4,5 4752 78cfaa5f64342f5cf54fc0c5a723e8b3fddfb3b3cbb787e5bd7a59ce82c6159f
+tile power_grid 4,7 444 1e6e0eca086c1d908e5c20f5355020eb7eaeb05266550e02e99892853167e661
+tile power_grid 4,8 352 5dd0a7ff4ad5bb2c4c424f233c48bacb917753fc0a49fafe894c7e46622dac1e
+tile power_grid 5,-1 88 4814a8a84c5280633582bf1fc39c9edb6e9f13fb9179e5025b9ee5ec2e57f7d5
+tile power_grid 5,0 792 bb4290ab83bc13b8b3d99dd1e819d06f42619a2ba4456fbacf0b80ed368176f2
+tile power_grid 5,2 2980 94e36bf7b3880596e87ef97bd64be19e255a39c5743a45e0a0d77b6358cf8d30
+tile power_grid 5,4 176 fdbd90a5d83d692e9e7cb35f6e8cd754bbbaf0ec45814a650f814888b9ec2181
+tile power_grid 5,5 4752 9fec126e4b625b8ca3a90528ff51c250dedc162954e977db786d370b3bc26233
+tile power_grid 5,7 444 da59ba53aaaadcd5ff13743724fca1b7dddffdecb23a2aa1153d8fd0b5e73226
+tile power_grid 5,8 352 6cd131fc743c6c5a6bb4ef6657ef2c3eb97673005fc45dc7d34713b5902b622f
+tile power_grid 6,-1 88 d0c4161259509ec59231b76cc2ffb4649a9d260aba401e39d6b3d59d6dd398d3
+tile power_grid 6,0 792 5ec4d88ef793d1d64484fd2dd3d0c06c8ee5d7c3b194d5ded1385d039969e264
+tile power_grid 6,2 2980 b36bef43e0de281d969f37a54b37b221c2d0d4458068d4590976ac18dea5bb0d
+tile power_grid 6,4 176 1a681ae2eb609f9e1e86f4e6d40c08b6bc90d56726931695e4a0556156665b14
+tile power_grid 6,5 4752 cc21923637dcdb26a10054864f850ff14488ee4c06407eb3445e72563995838f
+tile power_grid 6,7 444 d66d7c4b2a0ed0d83bf6c405618de241103edcbd40b312271f925fb2dbdeb56d
+tile power_grid 6,8 352 692c7dffefa8fd6808bab6e28dce7b19aeda35dfe7da0fc3fbc114b6d2b135bd
+tile power_grid 7,-1 88 0c42f08cf0f5254742711a48130e1f5eb8d90ffee422d614e35b72810cdd7114
+tile power_grid 7,0 2236 b4df3885ae4f916fa07bb62fdec2c8e0149c81198ad1206b6d6676b111818599
+tile power_grid 7,1 1676 ebc496049bf654816baff226a5312ca6f68a60a2f1d8c4a070503a7a4eaca646
+tile power_grid 7,2 3838 87f31cf0f3029ea05cf5c8a42fce2e0a9cd9ce587fe1cb56a51cda5373877374
+tile power_grid 7,3 1676 70437c285f2c24c314ada7bffec3382ae9a62cd44b6a20968e6c73a77c05e2ef
+tile power_grid 7,4 1784 6931b3aba7ec9c3fbcbbba531e0373caff0ebbd3c92acacf0a61d8dc4a750887
+tile power_grid 7,5 5160 c5c54418f098e0a8bebbac68b783fb216666134d41eea33512b5510487b8c0a4
+tile power_grid 7,6 1654 867f8b844fed33ebc5fb96a3f0774da7719faef60ad67c4d5ad5741d24de1f27
+tile power_grid 7,7 2006 2a1569bd015b0a83d596a43792fcea8d4f15e4292eab36e6285f0ba3101e8f64
+tile power_grid 7,8 352 905851cdbbc8f1cd1b5660094c78d293ef9f93c522846d44c965aa4449ddd681
+tile power_grid 8,-1 88 bf4d2e5f018f511f5c87e0832e8c12a51e64c4638b77e5c0968bac76069f374e
+tile power_grid 8,0 792 b3a9be7fbad70719f16d59fc107eeebef653241fa0e25174ba614ab5f10fa83f
+tile power_grid 8,2 2980 dca05b1fc4dbff8638329240eb910e6d19db2c2998206b28f4337a9c0f288133
+tile power_grid 8,4 176 f6fb5b9ce894dbfa7d1557919707965211878cb9c53c56aac62a546151788557
+tile power_grid 8,5 4752 0ba0c6cb00a22eb601c97b6c297ee56120d305a60bf30b3031a32b0e609b1ce4
+tile power_grid 8,7 444 10de7bce3f7e309477bfd0926b80ff17d59cabf958fe5a824512907e549ddcf3
+tile power_grid 8,8 352 3671c3a65b87bebe602d23c4e0bf599bd5d7828e64ecbba27cffcec27c9f39a7
+tile power_grid 9,-1 88 58cb2deffca62073492840c272c2e01ad6c53c4b18f30b3f8e0d0e49d05813ad
+tile power_grid 9,0 792 a334f2bbcafd02012b3aa7bf117494f879cfb6919ee1fde7128d35ff30492734
+tile power_grid 9,2 2980 b9835e6929581063363c5b65b5c3ee22442a642ec4230d1fd7f9c13acf6c5b42
+tile power_grid 9,4 176 b160e26247de994714e2f4c8e8929e99e957154fdf4bf4f6375501ad45fc524a
+tile power_grid 9,5 4752 27476189d597330fe054b1295b7d58449f3d683c0527157445e00e5c127059d4
+tile power_grid 9,7 444 7c8c98c479fdb7249042794a0bc490e2425250c874b98f464a4b86374e1cc075
+tile power_grid 9,8 352 3ff61d03ec2b39f3d7629068d815bdbb72cf9de354dbf7a37652356c3efccf1e
+tile power_grid 10,-1 88 0b9dc50b5508f0d6c1f56da91f2c0de3de1ed377a4e38fe3be33fd03d3101eb1
+tile power_grid 10,0 792 cbdb7257940c7da87e09b74ad6e1979fec6a8a0f30c6e96513d30ea1f9ed3b4f
+tile power_grid 10,2 2980 879d0f026966e7a2847b80eb5300251089109b092ad8d24a7e97d19b656ad804
+tile power_grid 10,4 176 886bc93a8d166b8b0557827e3b6fba60956ab784fd9dc7a6449b04d4a083a888
+tile power_grid 10,5 4752 aeed1ec8fc18a27fdf776df8f582b469e4eb01d8a4709e4551d0a02301a94fc2
+tile power_grid 10,7 444 c4a1fe57da01d869c8a15a568277476eecb0bf647d033b7404ad3e9baa4b7e38
+tile power_grid 10,8 352 e62cc52848c8e6447411b84683b2090620b3a19f9517abad534802dc65ecd932
+tile power_grid 11,-1 44 d3273f96a79f391f72e217e80a76387f1d71f89612cfadb0ce7939b56239f905
+tile power_grid 11,0 2441 cab3b1d70084cec2ec1b5d1fbaa2374c7601bee711ff2e7866dcfee9e92c7738
+tile power_grid 11,1 2445 5869ed89f947ace346ee944a7a7d511da4b43320f385ac1f2601e871bb6e998b
+tile power_grid 11,2 2763 e6d8c695d23131de0ee951d2f0c246a88b00a9ab90c14c68b8a068af8020d405
+tile power_grid 11,3 2445 aeea4a413b897879aba40adc3528527249f9a5fc5f4753656f5e20f9259970c3
+tile power_grid 11,4 2422 27f90c6fdac0c4c1100ef04acce766ba03cc257c91971a495c9f1f829ee0bdc2
+tile power_grid 11,5 2973 129981d13041f60ca3496d5b207d0b72ff3b4a2d48433e03e0e08a90b716e72f
+tile power_grid 11,6 2423 a897797a8cf3da9192adc45a9af9329817fdd9bbb5f74f8856f5de788a88d7b9
+tile power_grid 11,7 2489 db3a971c2c708e402cf82e9894be2a430995e27d0072b455f85c771bc63afca9
+tile power_grid 11,8 134 00330400e6159d5bb59af328ad5f7ab1b5e01add57b1126fe7db240a4b546b63
+section met5_pins 99 e4a938001aa86c470fc32b804a50bda2be342f1d029efd5210431c55b25deaca
+tile met5_pins -1,0 8 012c039ab905197fbfa3f0a978f9415e81cfd4f78f21ed77146ecc1f94595b93
+tile met5_pins -1,1 8 b5b66786ff916a94ab9c8ae415736ba25d6279c324bc86d97c840734a94ccbfe
+tile met5_pins -1,2 8 1fcff9c1433e2caec5b1309b4c7b59c88450298564290b00e27e1f98a21f59df
+tile met5_pins -1,3 8 d2ab6ff58ddf95820a15d8791d879bbeb2e39708f8e104f07485b94557bc7b14
+tile met5_pins -1,4 8 b85442eb12474cefe872cf5c6868bc85a361c37b0ce10682a68e46acc28231b3
+tile met5_pins -1,5 8 145e96c4f4ff875403be85e12316ba9014472f1378f952aee3cfb4a4456ee07b
+tile met5_pins -1,6 8 084fd2be87e08ff5c0c9a758b7bea549605b15a08d22279d7c2ac15a11cd7a8d
+tile met5_pins -1,7 8 8da42a052890418ccc8efb2041aa9a2fa674d68b4802a69fb7a27273d09516b8
+tile met5_pins 0,0 1 d0a8e9326bbd09d74c1b337d3da0323363c690723115e8dcbb6f1f64eb8065c7
+tile met5_pins 0,7 1 6cd35b64c2907bad34be8f29cff89c83d838f4ae0b0885f3ef6d47252d2e13df
+tile met5_pins 0,8 1 2340e479a9158ac2cafee9df8025c2a3e0cef713b56694df96d392630b578bf0
+tile met5_pins 11,0 4 71283f1eb8def28164f0319312cd22faad214df3346b648ad71e729ba5eb5470
+tile met5_pins 11,1 4 7f2603bebe1a2e4164097ae1b85a451c9a774f9274affb61e1d2959d07b77434
+tile met5_pins 11,2 4 38a2559fea8fe009545414f78d313c003a1a5a005d65a1531ad63a072a11b8cf
+tile met5_pins 11,3 4 1a68bae675eb5379b8863b2c910a6b3cde31e866a58a6693dfa46f0492b88cd0
+tile met5_pins 11,4 4 ec0227d5a5a841c264a6a915c5e45c4cea7e282370b381b4ac3446a06cd6f95f
+tile met5_pins 11,5 4 d84ba1f9142e03a236f0d194db67e3b9c6d0a1def8c428cc905f14fb76763dfd
+tile met5_pins 11,6 4 8ea25e6ffae86c7366e9bbcf30a783ac6c7e52148d1053c6374509279a7692b7
+tile met5_pins 11,7 4 bacde78b692cc7fc03ae20fd55cf572c446bb4672b18eb8af419991ccb3f154c
+end
