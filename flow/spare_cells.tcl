@@ -113,27 +113,32 @@ proc outside_macros {x y} {
 # check on the routed design allows 150 um.
 set bin [expr {round(10.0 * $dbu)}]
 set plan_reach [expr {140.0 * $dbu}]
-set targets {all {} core_clk {} host_clk {}}
-set registers {core_clk 0 host_clk 0}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    if {[regexp {tapvpwrvgnd|__fill|__decap} [$master getName]]} continue
-    lassign [outside_macros [expr {[lindex [$inst getLocation] 0] + [$master getWidth] / 2}] \
-                 [expr {[lindex [$inst getLocation] 1] + [$master getHeight] / 2}]] x y
-    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
-    dict set targets all $key 1
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
-    set source [clock_source $clock]
-    if {$source ni {core_clk host_clk}} {
-        stop_flow "[$inst getName] is clocked from '$source', not from a clock port"
+proc collect_targets {} {
+    global block bin targets registers
+    set targets {all {} core_clk {} host_clk {}}
+    set registers {core_clk 0 host_clk 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[regexp {tapvpwrvgnd|__fill|__decap} [$master getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
+        lassign [outside_macros [expr {[lindex [$inst getLocation] 0] + [$master getWidth] / 2}] \
+                     [expr {[lindex [$inst getLocation] 1] + [$master getHeight] / 2}]] x y
+        set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+        dict set targets all $key 1
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+        set source [clock_source $clock]
+        if {$source ni {core_clk host_clk}} {
+            stop_flow "[$inst getName] is clocked from '$source', not from a clock port"
+        }
+        dict set targets $source $key 1
+        dict incr registers $source
     }
-    dict set targets $source $key 1
-    dict incr registers $source
+    puts "spare_cells: [dict size [dict get $targets all]] occupied bins,\
+          [dict get $registers core_clk] core_clk and [dict get $registers host_clk] host_clk registers"
 }
-puts "spare_cells: [dict size [dict get $targets all]] occupied bins,\
-      [dict get $registers core_clk] core_clk and [dict get $registers host_clk] host_clk registers"
+collect_targets
 
 # Row spans and the fixed instances in them
 set occupied {}
@@ -480,47 +485,50 @@ puts $list_file "group\tdomain\tcell\tmaster\tx_um\ty_um\torient"
 set number 0
 set kept {}
 set kept_nets {}
-foreach group [lsort -integer -index 0 $groups] {
-    lassign $group index domain
-    lassign [lindex $candidates $index] cx cy hot places reached x y
-    set places [fit_group $x $y 1]
-    if {$places eq ""} { stop_flow "group $number no longer fits at its place" }
-    set prefix "spare_$number"
-    set ties [dict create lo [odb::dbNet_create $block "${prefix}_lo"] hi [odb::dbNet_create $block "${prefix}_hi"]]
-    lappend kept_nets "${prefix}_lo" "${prefix}_hi"
-    foreach place $places {
-        lassign $place name master pins x y orient
-        set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] "${prefix}_$name"]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        foreach {pin tie} $pins {
-            [$inst findITerm $pin] connect [dict get $ties $tie]
+proc make_groups {chosen} {
+    global candidates block db dbu scan_enable list_file number kept kept_nets
+    foreach group [lsort -integer -index 0 $chosen] {
+        lassign $group index domain
+        lassign [lindex $candidates $index] cx cy hot places reached x y
+        set places [fit_group $x $y 1]
+        if {$places eq ""} { stop_flow "group $number no longer fits at its place" }
+        set prefix "spare_$number"
+        set ties [dict create lo [odb::dbNet_create $block "${prefix}_lo"] hi [odb::dbNet_create $block "${prefix}_hi"]]
+        lappend kept_nets "${prefix}_lo" "${prefix}_hi"
+        foreach place $places {
+            lassign $place name master pins x y orient
+            set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] "${prefix}_$name"]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            foreach {pin tie} $pins {
+                [$inst findITerm $pin] connect [dict get $ties $tie]
+            }
+            if {$master eq "conb_1"} {
+                [$inst findITerm LO] connect [dict get $ties lo]
+                [$inst findITerm HI] connect [dict get $ties hi]
+            }
+            if {[string match sdf* $master]} {
+                [$inst findITerm CLK] connect [[$block findBTerm $domain] getNet]
+                [$inst findITerm SCE] connect $scan_enable
+                set output [odb::dbNet_create $block "${prefix}_${name}_q"]
+                [$inst findITerm Q] connect $output
+                [$inst findITerm SCD] connect $output
+            } else {
+                lappend kept "${prefix}_$name"
+            }
+            puts $list_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $prefix $domain "${prefix}_$name" \
+                                 sky130_fd_sc_hd__$master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
         }
-        if {$master eq "conb_1"} {
-            [$inst findITerm LO] connect [dict get $ties lo]
-            [$inst findITerm HI] connect [dict get $ties hi]
-        }
-        if {[string match sdf* $master]} {
-            [$inst findITerm CLK] connect [[$block findBTerm $domain] getNet]
-            [$inst findITerm SCE] connect $scan_enable
-            set output [odb::dbNet_create $block "${prefix}_${name}_q"]
-            [$inst findITerm Q] connect $output
-            [$inst findITerm SCD] connect $output
-        } else {
-            lappend kept "${prefix}_$name"
-        }
-        puts $list_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $prefix $domain "${prefix}_$name" \
-                             sky130_fd_sc_hd__$master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+        puts [format "spare_cells: %s (%s) at (%.0f, %.0f) um%s" $prefix $domain \
+                  [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {$hot ? ", in a hot spot" : ""}]]
+        incr number
     }
-    puts [format "spare_cells: %s (%s) at (%.0f, %.0f) um%s" $prefix $domain \
-              [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {$hot ? ", in a hot spot" : ""}]]
-    incr number
+    global_connect
+    set_dont_touch [get_cells $kept]
+    set_dont_touch [get_nets $kept_nets]
 }
-close $list_file
-global_connect
-set_dont_touch [get_cells $kept]
-set_dont_touch [get_nets $kept_nets]
+make_groups $groups
 
 # Place the logic again around the groups
 # Inserted into the placement, the groups took up to 2% of an edge strip
@@ -531,6 +539,65 @@ set_dont_touch [get_nets $kept_nets]
 routing_resources met1-met4
 global_placement -timing_driven -routability_driven -density 0.52 \
     -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3 -routability_max_density 0.55
+
+# Cover again what the new placement moved out of reach
+# The placement moves registers across the north strip, where both domains
+# sit side by side: placed once, 51 registers ended beyond reach of their
+# own domain's groups. Groups are added for the bins that no group of the
+# right domain reaches on the new placement, and the logic is placed again
+# incrementally around them, twice at most, since each placement moves some
+# registers again. Groups of a third round are added without placing again,
+# so that the reach planned at 140 um holds up to legalization.
+proc open_bins {} {
+    global targets groups candidates
+    set reached {all {} core_clk {} host_clk {}}
+    foreach group $groups {
+        lassign $group index domain
+        foreach key [lindex $candidates $index 4] {
+            dict set reached all $key 1
+            dict set reached $domain $key 1
+        }
+    }
+    set open {}
+    foreach kind {all core_clk host_clk} {
+        dict set open $kind {}
+        foreach key [dict keys [dict get $targets $kind]] {
+            if {![dict exists $reached $kind $key]} { dict set open $kind $key 1 }
+        }
+    }
+    return $open
+}
+for {set round 1} {1} {incr round} {
+    collect_targets
+    set open [open_bins]
+    set missing [expr {[dict size [dict get $open host_clk]] + [dict size [dict get $open core_clk]] + [dict size [dict get $open all]]}]
+    puts "spare_cells: round $round: [dict size [dict get $open host_clk]] host_clk,\
+          [dict size [dict get $open core_clk]] core_clk and [dict size [dict get $open all]] other bins out of reach"
+    if {$missing == 0} break
+    if {$round > 3} { stop_flow "$missing bins out of reach of a group of their domain with no placement since the last groups" }
+    set added {}
+    foreach domain {host_clk core_clk} {
+        set wanted [dict get $open $domain]
+        if {$domain eq "core_clk"} { set wanted [dict merge $wanted [dict get $open all]] }
+        if {[dict size $wanted] == 0} continue
+        lassign [cover $wanted 0] chosen wanted
+        lassign [cover $wanted 1] hot_chosen wanted
+        if {[dict size $wanted]} {
+            stop_flow "[dict size $wanted] bins of $domain cells have no place for a group within reach"
+        }
+        foreach index [concat $chosen $hot_chosen] { lappend added [list $index $domain] }
+        puts "spare_cells: round $round: $domain groups added: [llength $chosen] outside the hot spots, [llength $hot_chosen] in them"
+    }
+    make_groups $added
+    set groups [concat $groups $added]
+    if {$round < 3} {
+        global_placement -incremental -timing_driven -routability_driven -density 0.52 \
+            -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3 -routability_max_density 0.55
+    } else {
+        puts "spare_cells: round $round: the logic stays where it is; legalization alone moves it"
+    }
+}
+close $list_file
 
 # Report the spare area against the logic's
 set logic_area 0.0
