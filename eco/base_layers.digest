@@ -5,91 +5,91 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 125171 e68f63dd0f712f8b9439505f772f8ae79f0eea7438c55deb0e93aaf0566db3f6
-tile instances 0,0 1281 f51dfde741f56a53f11075d49315e71a42c454e99bda5f1b26505031b139f199
-tile instances 0,1 647 0770d33da41933deb65c4be1d986cc52e381e048369f10e355b78f83e76405e3
-tile instances 0,2 3142 99289eb792bb98b6b7e860f9ec88cfc7f78df85c7eaeb9216936ae9ec92fcd86
-tile instances 0,3 610 c53742fbada4820d369d5a72f17a9d2929ab0ac44ee3e1015117a04b5a652a4d
-tile instances 0,4 617 43fb6b7e56b55a6d398172acb466ba1ba0305808bdb2eeb9f4f74cfaa088aff4
-tile instances 0,5 4412 7ef6a4cb031fe47972db6304fdeccb9723099085b4caec6fb5a59933e22b677b
-tile instances 0,6 605 4463a2a6e28a541532b0ef66cc40a55a8d9f29a36efc4a2c95feea625657b598
-tile instances 0,7 1049 23b4248493ed01a7e303fcd6dd1a6180b2842e3b1b2dc31cfb2df40630d57364
-tile instances 0,8 242 819b351f02c9f5472898c3a090194627db7aaa6a13eb2abef4916e327b9c1e00
-tile instances 1,0 567 b4b5215b73891a47ba7721c2f63d383532a4966e3e749931d6384cb64340530a
-tile instances 1,2 2357 a749798f8cbfd297451085ce100e5f534aa1641a2c629f2cd39efacf2b533ff2
-tile instances 1,4 176 44f25d5f8814b48e2c1f2d9b2a9913a0bc1b4d4098f1ecdac3437f14e0f9eed5
-tile instances 1,5 4593 c19799dae691bc3ad1707ea8e86e99461f070cd03819f413fc9fc4d11a8c9dac
-tile instances 1,7 398 e2d948b59f320dcd84d387c165003f6a0f55567a6eaeb635129a0b1bd2700b3a
-tile instances 1,8 210 905ccac46a0c98fd05af1e77b88d081cde3036437644691bd3ef8389ce62b4e3
-tile instances 2,0 744 8f9e1f127377ada4e115cdbbd9f41960d141b2e8988ea70085e1371da3bce2c1
-tile instances 2,2 2709 27b1f27385661f1f26968dc708d4e648545f2dc01da8ad6d6ae0ab6f11529d63
-tile instances 2,4 159 26c4bdc3940a769bec37f910e25e048492a507a716128011f8ab99cbf4eaaf4b
-tile instances 2,5 4536 c5c697c19849695e937521ffb25cd63497ddde263e0e0bd7c2ff79ab0f85e60e
-tile instances 2,7 387 9b16ca8cea6ecaaade3e36fc3cc50afff8a430a7ed910d43d98cfa1ccee30bf1
-tile instances 2,8 231 59c5c120c14ebbb224cf5de49913d0b1d8284b6d0cf2a442355adbc2dcfde2a3
-tile instances 3,0 2122 992737fd9e0b179fa20c9006d30a58141cae9d3596815c64800e9c0760c544e0
-tile instances 3,1 1570 f16cc9786f78ffaa4390c4b9c8cba002cc839f09a747d4e93ca9f9cc23c76e61
-tile instances 3,2 3418 e8612742b7840d2b6bc7c2a424b41e9b976c917e67189ffbea9b41cf0fb86d8d
-tile instances 3,3 1618 143c70b7c13993908141c30520074d9f5c9e328742c4a9cb69334765d3b6bbf7
-tile instances 3,4 1704 771c5920f7cf05b3bbd58fa639a30a1e303205782169f7c08b2040bc279ab2e7
-tile instances 3,5 4909 ff1d5203a708dea07dcb5b1128b08af22aeb0095ee38356c22d0df9f8162069b
-tile instances 3,6 1552 2243fd3735fd77bbf4a502cbb63e399abf92e35421ab828c8ce898093d1d1811
-tile instances 3,7 1789 e003aca88c888aa68bd404b54c16a5314d2d43a9538cff940ccd32a92a8add31
-tile instances 3,8 227 42131a2170fc21d5a4a8b009bc41633a12d44691bf926ebb63c6e2b6855b1760
-tile instances 4,0 724 5687ce6466a51bbff0a766e5465419a44e2705dea2f347bb4159c55dd57ef9b6
-tile instances 4,2 2564 44b27103362cc7b6d278ab823d708f2e8885405785a18e655dfe85e163f3f132
-tile instances 4,4 168 694dd6b96adfe7623251547a30f55228e282741ca3e0f651140e00562a8ee6e8
-tile instances 4,5 4482 8119d733d4d173dd3f3f4e1c84c9453a09b1b11a622fbdb052f1e7c4954822bc
-tile instances 4,7 419 ecf5266f65df6c5b6729f46cdb3877c8d32ec40f17bb3f4dd958ec6531467251
-tile instances 4,8 227 30a4902699234edbd55f10ea6aa159a97a22479be93762708caa4e40bcf515e6
-tile instances 5,0 681 a793fa73a5827599085415152f77e947c1c91173b237fdc7234f0bcf951e93dd
-tile instances 5,2 2753 9d3aea7571626551bfecfc43c164f7b2a682dc0b19b82e3cc54f6d0e0e736b54
-tile instances 5,4 155 219c58ae38f1046909228b8b460045fc1054b90f5bf33a091ca955ca22eb73f1
-tile instances 5,5 4058 3a459322d752af024117b0b112222651aea9fcf41066af17b37758076b589212
-tile instances 5,7 441 e5693ed80a80dd1f857bc5371a30a44ffe96dcdee849cfe01d97dc4cb8527a19
-tile instances 5,8 270 72c1b3e5f77b6eb2373091eab5f4214075cbfe68907700a57a57aef3cd1a024b
-tile instances 6,0 609 dde0fee391ede42a483a329f848d84c1d18e76fc848e75f409703ecef2fe0fbe
-tile instances 6,2 2665 bb03fe420ddd7adf1e652911480870abcec6f768f5370138f4a6ead0d96837bd
-tile instances 6,4 156 a7ce4a7cbd42f1486834a260be4fda375b1046fe3c87555404e4af10a0cc16d4
-tile instances 6,5 4700 1219b9bb9a2b77610f5f1714447429443790c47b31cc5b06e23778f09a833719
-tile instances 6,7 434 6d5563a6a00394a252eb1a8fcbec1b13ae167ee1418af4d973db5ea98f065273
-tile instances 6,8 243 4ab9f7493f2aad972710cc3ac98ec236492dffdf1e1ac6498e559a04f148ba23
-tile instances 7,0 2152 c5f5526c786fda29344867a6b697012fd289befda30166fb9e31022c9e5625b7
-tile instances 7,1 1606 4f5f71ba0387898fe13e9588492aedc2d61493c2a6fd88a2c49152fcbd0b2551
-tile instances 7,2 3422 ca4ec77608023a4a155221b8ce5ba1fdd325091584263dea7e57dfc45cb6c622
-tile instances 7,3 1419 ec94adfa1313baa5419c32ce9deea040207a25869303245d14e6a789c7846853
-tile instances 7,4 1710 a1cbd7e9923f591aa146526be5a910e4fbef3f3cb7009fbf509f8f10f982c8a1
-tile instances 7,5 4868 16f7da524ff29111f2979cf8bc1357e43b39aca96a42ecfbb6229ab10caede18
-tile instances 7,6 1436 a8cc5201f30cfc591061aa2ba7d8d0435e0577598b22e198a079f9840888a3d5
-tile instances 7,7 1756 80a9d00dce6e0e69d488ebf40da8b706aefd3139a085793be7a1be753c1fbbec
-tile instances 7,8 253 d86d6b9046620d9cbe222b5405c6346c2905abb2a3bd914cfa33c3a93d270921
-tile instances 8,0 639 dd1c9a64d44f0da097d773d8e639a12e298c73a7ab47285310d4343278cc29b2
-tile instances 8,2 2828 679c3a7c454df6f479a53176f02443c3f3f0265e469866d356d5e43d2bd7fb53
-tile instances 8,4 154 cd0f2de7335e866fa12321db6f91e99159e57163f31a68e7f0d38a108f90e319
-tile instances 8,5 4232 d3a9f612a853a72e85c1b56b6e556af42194e8fe0421ea2c5badcd1876633d68
-tile instances 8,7 470 d503e5472a176aecb960c468e596993f01e8eda9d691db9c8161267c2512c03f
-tile instances 8,8 259 13b44652367afc4520b3c12e4cd7e44444c757a9164f94d611bff5adf3755d2e
-tile instances 9,0 632 e53ace9036ae297b2511349e6ed711c10f62006fe816fc16920520a94f793ebf
-tile instances 9,2 2857 30b23ef9f34b8c6d14d55a0d457aa34629ce14745f75d4ecb0c697899e99f570
-tile instances 9,4 158 2dc5e8fc1249d78a1538645b3c12887ca6cf48fd877312dd5483a9f6b3870f6d
-tile instances 9,5 4354 43e293a90a62f8e5ff1593e7e37feb5d8fcfb9f4f19cf35a13b80b86561fcc09
-tile instances 9,7 392 289dbb070085e99f226fd6829ad1d73e9965acafe3e99a2dc8e094bdd8701430
-tile instances 9,8 197 324893c04014879f2733c39ec26722f02bf539109a85b0c823350f35778ce1e8
-tile instances 10,0 764 95ca976ae2bf9f506b7081078b18470f47bda8ca6c8d57af18f8a1b05325b6e8
-tile instances 10,2 2841 723e02bfc95a70d7a11f365f2d67831d6bfe3884a4ef0e6e2b9fb6110a4631f9
-tile instances 10,4 170 574166fe2dc183e3b34f7a5d8abcda6086f3b24530f017a6fed1320e3d77fdd2
-tile instances 10,5 4482 d97e78fb2af58e7d509c3e686052a10fa46d97614a44d899455c96c8ae29766c
-tile instances 10,7 384 c6ecc32fb1543f8523f9478fdda2ed8aed227fd3ca746a5c01609c2d9b493ce9
-tile instances 10,8 208 44e9aed7aafbd63eb54dbe8e9c05f673c18bc1d19139d5e17f891711f402e910
-tile instances 11,0 720 e4e0fb765ceaf0af5c5d55f05723c670ca15e7b750efb01980c29a050b7ef602
-tile instances 11,1 667 c2665e422f7a0b256434d70a899490f096ddb5f44950697a9e02eee04927a51f
-tile instances 11,2 1079 16b1bc68ddacd2e84bbb189aab8b0d07af2212d48778fce2e137a2f715471a18
-tile instances 11,3 605 88f16fb9be47ce1522c49424ab3662c94114e20e08abdc743bd98a63ebcf9240
-tile instances 11,4 609 8b32ffac2d65ce33bd29406eb2fb31cc99889655e93918e02b44e55e4e585c7e
-tile instances 11,5 1304 17525031a82aeec2e2518116d244e71974e83cb4978a6570c434ce202f96e527
-tile instances 11,6 560 a8e28003380ee9d17dde8c49882f2779abad0a3d2a3b934a9fa3741ec6f46ba3
-tile instances 11,7 602 547893b937dd9156e61aefebe53ec0c55a19abbf1c6318531b318e75c124c62e
-tile instances 11,8 52 f5a45203954b1eb4cfc693ea07e573a9a69fd27e90b0dee34e966534b3d59a13
+section instances 125151 edaa40ce8c9c95b6db9147f2e778fde888fef5a61ae5ee7ac89f569dbe6f8b58
+tile instances 0,0 1270 75d513320487809004962471e753427aa75a42f9c6238829a85b671ae25c8aff
+tile instances 0,1 664 483690104d964cde26d15100317de07ea026720547df6eaa704b65959bfbf371
+tile instances 0,2 3113 4124357ced9e17b38c7cc2e7505d68e1a654cddb044f620ae895289e155d1135
+tile instances 0,3 623 e93778c11039f1782ed2d34601eed7134b6d4572e5c839058e03aa0c7b7b5470
+tile instances 0,4 633 9dae8784e008cda183e4cdf49e180f4b632f815887d402701e118e6cf27dda7b
+tile instances 0,5 4419 6de92e671dc03712b964fcbc2e4698e02041234b8afe4b95999a8039bb18e564
+tile instances 0,6 626 5cf89225f7622b39ad15e528faf8af65b5b819fb6a23a03bf87e518c0a7dc684
+tile instances 0,7 1022 c2965f9852f840248e5575b38d4e8af69a00ad2d2b9c7dfced15cfd6d3d3071b
+tile instances 0,8 238 d0ad5a00ad382a2510a0d8696a595db17827efad4415244d80dd2bc4034acd2e
+tile instances 1,0 582 de6ae314a6fa5dc07a3efe042567fdcacf8709d4509bfaedf18136f78b1268ce
+tile instances 1,2 2340 2bad0e723a672f23f077431d6cfab702db213a91166e10c7f25f48e6f42cfcd2
+tile instances 1,4 162 d882bdd38e7cc53f3cad87246200291ef234179b1293596e7636f3be7cc90163
+tile instances 1,5 4591 bbeca729e471ccd66e3ba3ac1c98dbb4ac02ab3d3d78877aa4cc6d4270c1b36c
+tile instances 1,7 471 231d83346940a140feff9aed8baed7131e52a71f16b7f2443925920884e6e837
+tile instances 1,8 254 44f3ded2435918344f8df4572594262a5e62fe6fc62debc794f0cf757becdfdc
+tile instances 2,0 757 b7f24b3e0a9c077b09abe07b5c71174c9b76e4359cc777f9d0aaf8e9c00c7554
+tile instances 2,2 2735 760b0353e9dee3fcff1a10329d0069d922a7a14ee0bb4ecb3daffceaa848dc0d
+tile instances 2,4 161 5a660d7dc928e3684243f6be092b43cbe253fa83e6a68b71a44698fd4c61cafb
+tile instances 2,5 4575 854192b690f1d64cfe5fba6fd127fe840064ab2c86cbf3729979558ef06658db
+tile instances 2,7 375 727371f31a7cbc841dcb45ed49f35023a2f875eb37b4e0b62024c0e4aa9a67af
+tile instances 2,8 232 672f847fd4ee4f47ed6ee758689e7c97a125f3fadc32c44e3484d831fde3df10
+tile instances 3,0 2115 9acb1e185481983b7b45acfa9e087ce8ea185a88c3cb30ea8e69728b8a117550
+tile instances 3,1 1544 4f9e530b04071007e434e2a814b02eef7749f58a12ab223f5b1bd1d6049921af
+tile instances 3,2 3485 8e4de2239c8a01ca3d8e91aa510d10d1118c95d83b64037f42c3b965f98b9727
+tile instances 3,3 1630 87a2359f320901841fda25be4e1c08089a3232829ae4a41bdd8e8bc42c6cd145
+tile instances 3,4 1717 bedc4fe6d8899fc6812257cb862b9397d98b5485054fd8e72f5ed00d6e59ca54
+tile instances 3,5 4944 f0f8cf50d1791a30756e4dfb25a5c03ca457b4b2fc73129ae8092dd4d05b72e3
+tile instances 3,6 1519 f4fea7bc076f45e9f7a1abe926f3a34c95e83713c1c86887d84118679ad40f92
+tile instances 3,7 1710 a50010359321d00ea9beaa1485ff2931f672477305fd0064838ad97c9b64b5cc
+tile instances 3,8 238 43b28aff66f164cd2012d36d42dbc98d115c27dd68389adb8d103d22cfcce707
+tile instances 4,0 751 c031ce6142c4303df3bc577224fc9465ea988ebe35490809060e3549be5a7297
+tile instances 4,2 2563 955e88d393d117f6219666bfe8a51c0004c4443820b6862fea6fc55d8e8cbc6c
+tile instances 4,4 177 bad1cf4bfab43de7cbff57510ae00a2ebb8338ef5486547611801650a72df163
+tile instances 4,5 4472 b0f050950f5c0ceafd317c947aab894f859728ca8fe0f9488634de0b4a35dd61
+tile instances 4,7 403 1df8ec189ecf30b50123e49ab8b7bf64cb968cba42b4e93ca439ef266f3b1110
+tile instances 4,8 244 b7abdd813d1535b9733d7ea5bccac68e02dd7eba3d38c316b23bc8667225d0da
+tile instances 5,0 694 c67b7689d6c56370f96ed8b30e393e76829aebd3b463b4fe00ebcd86efb39d62
+tile instances 5,2 2799 82ae852a6a777acc3ed88a04520c222baeafadd361b9d892085ab7d8613d159a
+tile instances 5,4 169 71a762c4f8e1fe249f940bc4906832940d1330d81a459e2a176d2bdf59cd8c68
+tile instances 5,5 4047 fe20d3b62f9ee94204b3772e90223934ab2809ca4a62cd489aee7b7cf6e715f6
+tile instances 5,7 397 c32adfe2a1dca3bb835a15d9116becabbd4fbf4d84a52f69a0bd6d18116ab739
+tile instances 5,8 240 e00ee30d451123fdb561687cfc1c5de460f3e1176715f052da290d098ea191c6
+tile instances 6,0 592 9ae2e57c45a54e49b445de9290a3a6bdd0f9c83c1b95e06516b42aabb2f542c2
+tile instances 6,2 2700 86ecde01cf0b38ee5fa026a8e0a97e6dd3fc98b9fa5a421b8ee5d9551b990a4e
+tile instances 6,4 175 30e502a13e75fc424ab234c917001f7dfc58a257c00eaa47a68c67eae8a18415
+tile instances 6,5 4653 c857e3a0741b28e1cf6a0b0cb7e4886be2598ff546a757760c4cc889f377bd5c
+tile instances 6,7 473 fc9347214105cc43acbec8ed3bbffeb923f7912b7657c1ce905ea6500c0d7c1f
+tile instances 6,8 272 c7b387c012e1a2fc0823fee2db768ac5e31270b3848b534d83dc2dcc20658ee2
+tile instances 7,0 2039 6608d97ef683e30888659822015380b9d04191126be18b570f36f607db321a8d
+tile instances 7,1 1639 c2fd3f92ba3a7ebd1fffb5b67bef234237c0a5b97d8acca86b6b5497cc8f59e4
+tile instances 7,2 3394 e78b17bb423b2904980ddb01ba33461c5c061da9c86cac0f23287cf11cd76d14
+tile instances 7,3 1398 613e026207dea4393c41ec2c5b75d601aad0d76a8dec1624988dc5e9408922d6
+tile instances 7,4 1687 0b338c99e2b89ff54dde765c18b456a10533a4d75572899d6067f46c354ca137
+tile instances 7,5 4885 d9ab58950022699a257f316030814f62a073bfc0d3a9b4729bc70e37914e28f7
+tile instances 7,6 1412 90614600c5f82dcbeb9ced551fa216bfe00085da894fefcd58fb3031543a649d
+tile instances 7,7 1804 9971883f0002d9a866db3851887d2380059349230aadddc6469b51b8f4c3e18c
+tile instances 7,8 248 1a68859651a72135a5509ab7461acc3d8d9f45f7530b493a092e98c015234524
+tile instances 8,0 628 99658a26cd5ec935cf590e3e86d3c054b04ab8530dd828c3a96ae0b077e04b72
+tile instances 8,2 2830 05ce36fcd421c691732e3cc016afc870c7dd4dfdf07b147a21609f9b6021b77a
+tile instances 8,4 152 9ebe51d39e7cd51581b4b661a219b1eed0e68b3c6edc6326c10a0e697c6fa89a
+tile instances 8,5 4266 0eefe708b880dd5110d74eba396fbc8e1d886f35d78597d5bed38bc96ae8d2d8
+tile instances 8,7 427 05385ce694bb423a93940108e6bbc71783956aa8e3df3a141bb91f5db686a3da
+tile instances 8,8 226 baeb2bc33004ad20d8949700b56c5363984d924d91133e58f2c99da00df6ec9d
+tile instances 9,0 634 db58964960a80f325f578a4b09fe44dc035d162398c56ab433c2e157f6f97ea0
+tile instances 9,2 2846 46cc2bcd27b26ee0dc3a02929676e8ad484a198b72f19ba23d59b076e2c0582c
+tile instances 9,4 155 483fd8333f5149fe4d4fabe3680ca4aef8ef3833d5ca8f2a9f1cdc8bf4a16447
+tile instances 9,5 4376 f6f3cef7debbf848dc156d71289bdc465e4751a367af239e8347b403326efeae
+tile instances 9,7 362 658671f1a8d51679868bfecb252a956fe4fede0208b98813e47f2acc23594a3b
+tile instances 9,8 221 de2ff6c55e62345eeec42fb3d5f0d49ce968409bc6ab1a1f7c3dcfad88040406
+tile instances 10,0 738 7c965ba3b622b3207b745390fbdafd89950f7ac75edb968a72412fb19040508c
+tile instances 10,2 2833 1efde0c3a2eab1883eeb852929df9588350d4889badd05452a822cf6c29fca15
+tile instances 10,4 162 e41dc4ff9182bd1417eecee08186d38839cf255e146bdf19a82f05cca3aa907a
+tile instances 10,5 4495 55dfb7e767132f4937d96a7d1c4d3fbd9c0305e2cad1b5be6bd66bc95cb9a3f9
+tile instances 10,7 355 642f22713b41711ab4dc1f6be7b329a2cf73fcd57157e4bbfa54eff54aaadbbd
+tile instances 10,8 213 bb196b63e59719363814b5675153b48196a3402f353709221121aa74f8ae6dbe
+tile instances 11,0 743 5c1ecf7dd77dd932b0eb8fa59fdf23662fb4a97a54fb45b93574e8e1fc02ad72
+tile instances 11,1 640 92762bc5b522b02b465d8794ffe2b8f7ee884ea7efb695f2beabd31e89e983f0
+tile instances 11,2 1067 ed2a871d06e5420b890daa04a3a6c6d25945565058ac1ca3eedd10bdf1ee3d8e
+tile instances 11,3 575 3da5bbd3099dc572886245b7d5e79910b01dd040c70d0fcf0218461e9c6a142d
+tile instances 11,4 651 ad4f7e920062a5345e0ac8bc655525fdd3d38fe02ef3e563907a792a928b79c3
+tile instances 11,5 1291 8fff2b1ec489d46c18da1d3cda535fb37c554d9fbf4b4ac386321e654670edf0
+tile instances 11,6 512 ce1cf122080a2301d9a5a4bfa72e412e2885ef914b4d08e710f4ab78249e51a3
+tile instances 11,7 632 df08c951735288d554adcb83b58bec46f7ae0265446d24d1b61848e7d10220fc
+tile instances 11,8 49 51236ee06004d061279bd0450ee6523802db833de0cb77b3bc5e5482b176bf9d
 section met5 741 e468d57c186600b261bf4bb2be7bc32bc7c39234da7ac40947f475d2c93d2f90
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
