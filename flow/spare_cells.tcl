@@ -534,8 +534,8 @@ make_groups $groups
 # Inserted into the placement, the groups took up to 2% of an edge strip
 # beside a macro row and pushed three strips over the 55% that no region may
 # start above; the placer now makes room for them at its own density aims.
-# Placed from the start, global routing overflowed by 6,734 against 9,125
-# for a placement that went on from the first one.
+# Placed from the start, global routing overflowed by 6,471 against 9,125
+# for a placement that went on from the first one (runs/spare_cells.rst).
 routing_resources met1-met4
 global_placement -timing_driven -routability_driven -density 0.52 \
     -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3 -routability_max_density 0.55
