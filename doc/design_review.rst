@@ -135,8 +135,8 @@ run that covers the finding.
      - Spare flops sit in their domain's chains on an ungated leaf of
        their domain's tree from the start, set and reset tied inactive;
        no spare flop has a tied clock.
-     - The scan shift simulation through all 16 chains with the 150 spare
-       flops in (6,908 flops) and the stitch stage's stop on a gap in the
+     - The scan shift simulation through all 16 chains with the 166 spare
+       flops in (6,924 flops) and the stitch stage's stop on a gap in the
        constraints, in the release 1.3 run of record
        (``runs/signoff_release13.rst``).
    * - R13
@@ -181,7 +181,9 @@ run that covers the finding.
        ``host_clk`` group.
      - The spare check's reach report by domain on the release 1.3 run of
        record, failing on a layout with the north strip's ``core_clk``
-       spares removed (``runs/spare_check.rst``).
+       spares removed (``runs/spare_check.rst``); the same check failed
+       spares-4r on 51 north strip registers, which the spare stage's
+       second cover fixed in spares-6 (``runs/spare_cells.rst``).
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

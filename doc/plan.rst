@@ -503,7 +503,13 @@ the north strip, are taken only for cells that no other place reaches.
 Groups that others make redundant are dropped. Every group then takes
 fixed sites, and the logic is placed again around the groups, with the
 same settings as the first placement, so that the region densities count
-the spares.
+the spares. That placement moves registers along the north strip, where
+the packet FIFO (``host_clk``) and the host interface's ``core_clk``
+registers sit side by side, so the stage measures the reach again on the
+new placement and adds groups for what no group of the right domain
+reaches. An incremental placement follows each of the first two such
+rounds; the groups of a third round are added without one, so that only
+legalization moves the logic after them.
 
 The combinational spares, the diodes, the tie cells and the tie nets are
 ``dont_touch``, so that no repair uses, resizes or removes them. The spare
@@ -513,7 +519,18 @@ change of master. The cell-list audit, LVS, equivalence with the RTL (the
 spares are unobservable in ``func``), the scan shift simulation and the
 four-state reset simulation all run with the spares in.
 
-SPARE_FIGURES
+In release 1.3 (the spare check on the routed block of the run of record,
+``runs/spare_check.rst``) the layout holds 83 groups, 73 of ``core_clk`` and
+10 of ``host_clk``, 1,245 cells of 13,812 um2: 2.88% of the 479,546 um2
+of standard cells, taps, fill, decap and macros aside. 19 groups lie in
+the hot spots, 3 in the channel between columns 1 and 2 and 16 in the
+north strip, where the two domains alternate along the packet pins. The
+farthest standard cell is 141.2 um from a group, the farthest ``core_clk``
+register 140.6 um from a ``core_clk`` group and the farthest ``host_clk``
+register 138.0 um from a ``host_clk`` group, against 150 um. The starting
+utilization is 45.09% without the spares and 46.69% with them, and the
+densest region at the start holds 54.7% (limit 55%), the west strip beside
+row 2, with its one group.
 
 Base layers
 -----------
