@@ -115,11 +115,11 @@ while {[gets $channel line] >= 0} {
             lassign $fields operation inst_name pin_name net_name
             set iterm [signal_pin $number $inst_name $pin_name]
             set net [signal_net $number $net_name]
-            if {[$iterm getNet] ne "NULL"} {
-                stop_flow "line $number: $inst_name $pin_name is on [[$iterm getNet] getName]; disconnect it first"
-            }
             if {![dict exists $spares $inst_name] && ![dict exists $taken [list $inst_name $pin_name]]} {
                 stop_flow "line $number: $inst_name is neither a spare nor on a net that the change rewires"
+            }
+            if {[$iterm getNet] ne "NULL"} {
+                stop_flow "line $number: $inst_name $pin_name is on [[$iterm getNet] getName]; disconnect it first"
             }
             set inst [$iterm getInst]
             if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; dict set lifted_insts $inst_name 1 }
