@@ -79,8 +79,75 @@ spots: the channel between macro columns 1 and 2 beside macro rows 2 and 3,
 and the strip above macro row 3, columns counted from the west and rows
 from the south.
 
-First routed run with spares
-----------------------------
+Release 1.3
+-----------
+
+The check ran in the release 1.3 run of record (``make signoff`` on a clean
+clone of commit ``b86acff``, ``signoff_release13.rst``) on its routed
+database and spare list, and passed::
+
+   check_spares: 83 complete groups, 3 in the channel between macro columns 1 and 2 beside rows 2 and 3, 16 in the strip above row 3
+   check_spares: spare area 13812 um2, 2.88% of the 479546 um2 of standard cells (taps, fill, decap and macros aside)
+   check_spares: reach of 42592 standard cells to any group: worst 141.2 um, u_work2.u_sram_12426 at (1366.9, 567.1) um from spare_17, 0 beyond 150 um
+   check_spares: reach of 6407 core_clk registers to core_clk groups: worst 140.6 um, u_extract.rec_phase\[11\]$_DFFE_PP_ at (1409.9, 1157.4) um from spare_47, 0 beyond 150 um
+   check_spares: reach of 351 host_clk registers to host_clk groups: worst 138.0 um, u_reset.u_core_ack_host.q$_DFF_PN0_ at (1531.8, 1391.3) um from spare_55, 0 beyond 150 um
+   SPARES PASS
+
+The 83 groups are 73 on ``core_clk`` and 10 on ``host_clk``, 1,245 cells:
+83 of each master but ``inv_2``, ``nand2_2`` and ``nor2_2`` (166 each).
+The 166 spare flops sit in chains of their own domain, clocked through
+clock buffers and inverters alone.
+
+The same check failed the routed block of spares-4r, the flow before the
+second cover, on 51 registers of the north strip (``spare_cells.rst``).
+
+``make check_spare_faults`` was run on the main checkout's build of the
+same commit's flow, whose DEF and spare list are byte for byte those of the
+run of record. The good pair passed, and every bad input failed with its
+expected line (``check_spares: FAIL:`` left off):
+
+=================================  =====  ====================================================================
+Input                              Fails  First failing line
+=================================  =====  ====================================================================
+``spare_40_mux/S`` disconnected    1      ``spare_40_mux/S floating``
+``spare_40_nor_0/Y`` on a new net  1      ``spare_40_nor_0/Y connected to net spare_40_nor_0_y``
+a logic input on the ``Q`` net of  1      ``spare_40_rflop/Q drives _35813_/B (sky130_fd_sc_hd__nand2_1), not a
+``spare_40_rflop``                        scan input``
+a logic input on ``spare_40_lo``   1      ``net spare_40_lo drives _35813_/B (sky130_fd_sc_hd__nand2_1), not a
+                                          pin of spare_40 tied lo``
+``spare_40_inv_1`` moved 4.6 um    1      ``spare_40_inv_1 at (931.500, 1039.040) um, listed at (926.900,
+                                          1039.040) um``
+``spare_40_rflop`` as ``sdfrtp_4`` 1      ``spare_40_rflop is sky130_fd_sc_hd__sdfrtp_4, listed as
+                                          sky130_fd_sc_hd__sdfrtp_2``
+group ``spare_40`` removed         116    ``spare_40_rflop missing``, and the group missing
+``spare_40_buf`` put into a net    3      ``spare_40_buf/X drives net spare_40_buf_x with 1 loads, the spare is
+                                          in use``, with its input and dont_touch
+dont_touch cleared on the XNOR     1      ``spare_40_xnor is not dont_touch``
+``spare_40_rflop`` behind a gate   1      ``spare_40_rflop/CLK from port core_clk through clock gate
+                                          u_capture.u_in_gate.u_icg, not from port core_clk on an ungated
+                                          leaf``
+wire of ``spare_40_hi`` removed    1      ``net spare_40_hi has no routed wire``
+``spare_40_lo`` as a li1 segment   1      ``net spare_40_lo has a li1 segment from (917.270, 1048.145) to
+                                          (920.085, 1048.315) um``
+north strip's ``core_clk`` groups  1,029  10 groups missing, 251 ``core_clk`` registers beyond reach
+removed
+list with its header alone         1      ``empty_list.tsv lists no spare cells``
+list with ``12.3.4`` for an x      2      ``unparsed_line.tsv line 21 not parsed: ...``
+list with master ``nand2_9``       2      ``unknown_master.tsv line 9: unknown master
+                                          sky130_fd_sc_hd__nand2_9``
+missing database, missing list     1, 1   ``absent.odb missing or empty``, and the same for the list
+=================================  =====  ====================================================================
+
+With the 10 ``core_clk`` groups of the north strip removed (R16), its
+``host_clk`` groups remain, and the reach lines read::
+
+   check_spares: reach of 42592 standard cells to any group: worst 259.9 um, u_capture.u_recip.trial_q\[0\]$_DFF_P_ at (123.7, 1617.0) um from spare_57, 598 beyond 150 um
+   check_spares: reach of 6407 core_clk registers to core_clk groups: worst 428.2 um, u_coef.p0_rdata\[4\]$_DFFE_PP_ at (1118.7, 1617.0) um from spare_58, 251 beyond 150 um
+   check_spares: reach of 351 host_clk registers to host_clk groups: worst 138.0 um, u_reset.u_core_ack_host.q$_DFF_PN0_ at (1531.8, 1391.3) um from spare_55, 0 beyond 150 um
+   check_spares: 145 registers beyond reach of their own domain's groups are reached by a group of the other domain
+
+First routed run with spares (development)
+------------------------------------------
 
 The check was run on ``11_eco.odb`` and ``spare_cells.tsv`` of the first
 whole flow with spare cells, on commit ``8dd0b75``, copied into the build
@@ -234,9 +301,9 @@ The copies are not kept.
 Margins of the placement
 ------------------------
 
-The check passes, but with little room to spare:
+On the first routed run the check passed, but with little room to spare:
 
-* The worst reach is 141.4 um against 150 um, and the groups overlap little.
+* The worst reach is 141.4 um against 150 um (141.2 um in release 1.3), and the groups overlap little.
   With ``spare_40`` removed, 1,224 cells and 105 ``core_clk`` registers
   fell beyond reach, the worst at 220.7 um.
 * 14 of the 76 groups sit in the two global-route hot spots, 11 of them in
@@ -262,5 +329,5 @@ Not covered
   look at free tracks.
 * The list itself. A database and list changed together, for example a
   group moved and the list written again, pass.
-* The check is not part of ``make ci`` or ``make signoff``. It was run on
-  its own on the files named above.
+* The check is part of ``make signoff`` (release 1.3 on), not of ``make
+  ci``, which stops at detailed placement.
