@@ -423,3 +423,18 @@ ss_100C_1v60, worst hold +0.074 ns at ff_n40C_1v95) and every port slack
 of six runs within 0.016 ns of the block's own (``host_rst_n`` setup, shift
 at ss_100C_1v60). The models carry a mean ``core_clk`` arrival of 2.597 ns
 at ss_100C_1v60, 1.475 ns at tt_025C_1v80 and 0.996 ns at ff_n40C_1v95.
+
+Release 1.3
+-----------
+
+``make views abstract_check`` on the build of the release 1.3 run of record
+(``signoff_release13.rst``, clean clone of commit ``b86acff``), run beside
+that checkout's ``--release`` run, passed: the pin comparison, the test
+top's own timing (worst setup +3.397 ns in shift at ss_100C_1v60, worst
+hold +0.097 ns at ff_n40C_1v95) and every port slack of six runs within
+0.008 ns of the block's own (``scan_out`` hold). The models carry a mean
+``core_clk`` arrival of 2.627 ns at ss_100C_1v60, 1.496 ns at tt_025C_1v80
+and 1.008 ns at ff_n40C_1v95, and a mean ``host_clk`` arrival of 1.222,
+0.701 and 0.482 ns. The spare cells change no port and no pin: the pin
+comparison found the abstract's pins where the layout has them, as in
+release 1.2.
