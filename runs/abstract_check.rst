@@ -435,6 +435,4 @@ hold +0.097 ns at ff_n40C_1v95) and every port slack of six runs within
 0.008 ns of the block's own (``scan_out`` hold). The models carry a mean
 ``core_clk`` arrival of 2.627 ns at ss_100C_1v60, 1.496 ns at tt_025C_1v80
 and 1.008 ns at ff_n40C_1v95, and a mean ``host_clk`` arrival of 1.222,
-0.701 and 0.482 ns. The spare cells change no port and no pin: the pin
-comparison found the abstract's pins where the layout has them, as in
-release 1.2.
+0.701 and 0.482 ns.
