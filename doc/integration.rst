@@ -35,8 +35,8 @@ File                                Contents
 ==================================  =================================================
 
 Each file names the script that wrote it in its first lines. The views of
-release 1.2 come from the routed database of the sign-off run of record
-(``runs/signoff_release12.rst``). ``make abstract_check`` places and routes
+release 1.3 come from the routed database of the sign-off run of record
+(``runs/signoff_release13.rst``). ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
@@ -70,9 +70,9 @@ Clocks
 ------
 
 ``core_clk`` drives one tree from a ``clkbuf_16`` at its pin: an H-tree of
-``clkinv_16`` over the block reaches 554 local roots, each a copy of one of
-the RTL's 11 clock gates or a buffer for ungated registers, and each root
-drives its registers through one leaf buffer. Every register sits behind at
+``clkinv_16`` over the block reaches 646 local roots, each a copy of one of
+the RTL's 11 clock gates or a buffer for ungated registers (the spare flops
+among them), and each root drives its registers through one leaf buffer. Every register sits behind at
 most one gate. ``host_clk`` has a small tree over the host halves of the
 FIFOs. The two clocks are asynchronous; every crossing is synchronized
 inside the block.
@@ -86,8 +86,8 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    2.597             1.475             0.996
-host_clk    1.133             0.655             0.452
+core_clk    2.627             1.496             1.008
+host_clk    1.222             0.701             0.482
 ==========  ================  ================  ================
 
 Balance the demodulator's registers that drive ``dmd_*`` to the same
@@ -105,10 +105,10 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 1.2 (ns)
+     - Release 1.3 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 2.853 and 0.287
+     - 2.864 and 0.287
      - the latest arrival and the spread over every register and SRAM
        clock pin of ``core_clk``, midway between early and late, at
        ss_100C_1v60 on the flow's own extraction of the routed wires; the
@@ -116,22 +116,22 @@ The block reports its clock in three ways, which count different things:
        figure, against 3.5 and 0.6 ns.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 2.830 and 0.348
+     - 2.873 and 0.336
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 2.597 at ss_100C_1v60
+     - 2.627 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
 The sign-off's own extraction and timing give later arrivals than the
-flow's, so its mean (2.830 ns) lies close to the project's latest arrival
-(2.853 ns); by the sign-off's figures the registers spread over 0.348 ns,
-within the specification's 0.6 ns. Release 1.1 read 3.717 and 0.363 ns
-there against the project's 3.637 and 0.316 ns.
+flow's, so its mean (2.873 ns) lies close to the project's latest arrival
+(2.864 ns); by the sign-off's figures the registers spread over 0.336 ns,
+within the specification's 0.6 ns. Release 1.2 read 2.830 and 0.348 ns
+there against the project's 2.853 and 0.287 ns.
 
 Interface timing
 ----------------
@@ -202,11 +202,22 @@ The block's supply pins are its met5 straps, 3.2 um wide on a 100 um pitch,
 east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
-from met1 to met4 outside its outline. The sign-off drop analysis fed
-each strap at both ends and read 0.34% of 1.8 V on each rail at
-85.5 mW. The block's own limit is 3% on each rail; in a chip the drop
+from met1 to met4 outside its outline. The sign-off drop analysis of release 1.3
+fed each strap at both ends and read at most 0.368% of 1.8 V (6.6 mV) at
+94.3 mW on the workload. The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
 grid and the block's 3%.
+
+Spare cells
+-----------
+
+From release 1.3 the block holds 83 groups of spare cells, each within
+about 150 um of the logic that it may serve, so that a later functional
+change can be made in the block's metal alone (``doc/plan.rst``, section
+Spare cells). They are unused, tied off and fixed; their flops sit in the
+scan chains. Such a change keeps the block's outline, pins, met5 straps
+and every placed cell; the views are written again from the changed block,
+and the abstract's pins and blockages stay where they are.
 
 Routing over the block
 ----------------------
@@ -232,9 +243,9 @@ sign-off run of record (``make sram_slew``, ``runs/sram_slew.rst``), in ns:
 ==============  ========  ==========  ======  ========  ======
 Corner          Address   Write mask  Data    Selects   Clocks
 ==============  ========  ==========  ======  ========  ======
-ss_100C_1v60    0.145     0.001       0.149   0.147     0.086
-tt_025C_1v80    0.087     0.001       0.090   0.086     0.050
-ff_n40C_1v95    0.063     0.001       0.065   0.061     0.036
+ss_100C_1v60    0.144     0.001       0.158   0.146     0.084
+tt_025C_1v80    0.086     0.001       0.094   0.086     0.049
+ff_n40C_1v95    0.062     0.001       0.067   0.062     0.035
 ==============  ========  ==========  ======  ========  ======
 
 The write masks are tied, so their figure is that of a tie cell.
@@ -242,9 +253,9 @@ The write masks are tied, so their figure is that of a tie cell.
 Open items
 ----------
 
-The block is not signed off in release 1.2. The items that you inherit:
+The block is not signed off in release 1.3. The items that you inherit:
 
-* Global routing inside the block reports overflow (11,290), though the
+* Global routing inside the block reports overflow (6,044), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).

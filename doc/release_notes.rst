@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``pnm_echo`` is built from commit ``b86acff``, on a clean
+checkout of which the sign-off run of record was made
+(``runs/signoff_release13.rst``). ``b86acff`` adds the recorded sign-off
+figures (``runs/signoff.csv``) to the design inputs of commit ``24828d2``,
+and the commits after it add only run records and documents. The RTL is
+that of release 1.0 (commit ``28f549b``). This release makes the layout
+the base for metal-only changes.
+
+What changed
+~~~~~~~~~~~~
+
+* The layout carries 83 spare groups (73 on ``core_clk``, 10 on
+  ``host_clk``) of 15 cells each from the approved list: two scan flops
+  (reset and set), two inverters, two NAND and two NOR gates, an AND-OR and
+  an OR-AND gate, an XNOR, a mux, a strong buffer, a diode and a tie cell,
+  13,812 um2 or 2.88% of the standard-cell area (``doc/plan.rst``, section
+  Spare cells). Every standard cell has a whole group within 141.2 um,
+  every register one of its own clock domain within 140.6 um.
+* The spare stage places the groups after the first global placement,
+  places the logic again around them, and then adds groups where that
+  placement moved registers out of reach of their own domain
+  (``runs/spare_cells.rst``). Combinational spares, diodes, ties and tie
+  nets are dont_touch; the spare flops are fixed, in their domain's chains
+  and on ungated leaves.
+* ``make check_spares`` checks the groups on the routed block (places,
+  masters, ties through mcon and met1, chains, clocks, use and reach by
+  domain), and ``make signoff`` runs it (``runs/spare_check.rst``).
+* ``eco/base_layers.digest`` and ``tools/base_versions.txt`` record the base
+  layers of this release; ``make check_base`` compares a rebuilt base with
+  them, and ``make signoff`` runs it (``runs/base_digest.rst``).
+* The metal-only change stage (``make metal_change``) makes and breaks
+  connections on named spares, routes only the nets it touches, and moves
+  no instance; it was rehearsed on a scratch copy of this release
+  (``runs/metal_change_rehearsal.rst``), which is not released.
+* The clock tree nodes sit where the way to their farthest root is
+  shortest; the routed balance pads 580 of 646 roots. The core clock
+  insertion is 2.864 ns with 0.287 ns of skew at ss_100C_1v60.
+* The repair at global routing keeps 0.2 ns of setup in hand (0.0
+  before), since the sign-off's extraction has read up to 0.14 ns less
+  slack than the flow's.
+* Global routing overflows by 6,044, against 11,290 in release 1.2.
+* The gate copy check compares a rebuilt enable cell by its Liberty
+  function and its inputs' sources (``runs/gate_copies.rst``).
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it:
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      RELEASE_VERDICT
+lock                               PASS, 2 of 2 items
+own checks of the same run         all PASS, spare and base checks included
+setup and hold slack               +0.579 ns and +0.074 ns, worst of both
+                                   modes at three corners
+die                                2,271.94 x 1,632 um
+power on the workload              94.3 mW, 18.0 mW of it in the clock tree
+static IR drop                     0.368% at most
+core clock insertion and skew      2.864 ns and 0.287 ns at ss_100C_1v60
+mutants at the release             27 of 30, 19 of 20
+abstract check                     PASS, port slacks within 0.008 ns
+=================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+The block is **not signed off at every target** of the specification. The
+sign-off command passes, but one of the project's own targets is missed and
+stands in ``signoff/pending``: global routing ends with 6,044 of overflow,
+so the routed stages run with ``ALLOW_CONGESTION=1``; detailed routing, DRC
+and LVS are clean. SRAM timing remains an estimate from a typical-only
+view. In the change rehearsal the sign-off's frozen check failed on its
+li1 item, on the li1 of new contacts that an own check found inside their
+pins; a release with a metal-only change must settle that item.
+
 Release 1.2
 -----------
 

@@ -4,10 +4,10 @@ Base layer digest
 The base layer digest and its check (Base layers of a metal-only change)
 were developed on the routed database of the release 1.2 run of record
 (``11_eco.odb`` of that run's build folder, copied into
-``build/pnm_echo/rec12``). Every run below used the scripts of commit
-``72deb89`` on 4 threads. No digest is committed yet, because the base is
-that of release 1.3, so each check compared against a reference digest
-written into the build folder from the release 1.2 database.
+``build/pnm_echo/rec12``). The runs before the section Digest of release
+1.3 used the scripts of commit ``72deb89`` on 4 threads, before any digest
+was committed, so each compared against a reference digest written into
+the build folder from the release 1.2 database.
 
 Digest of release 1.2
 ---------------------
@@ -127,11 +127,43 @@ The groups moved the placement in every tile, while the power grid and
 met5 are unchanged. Release 1.3 therefore needs its own digest, written
 from its run of record.
 
+Digest of release 1.3
+---------------------
+
+``make base_digest`` wrote ``eco/base_layers.digest`` and
+``tools/base_versions.txt`` from the routed database of the main
+checkout's build of the release 1.3 flow (spares-6, ``spare_cells.rst``),
+and both were committed before the run of record. The release 1.3 run of
+record (``signoff_release13.rst``), a clean clone of commit ``b86acff``
+built from an empty ``build/``, ran ``make check_base`` on its own routed
+database and found every section and tool version the same::
+
+   instances        125151     125151  same
+   met5                741        741  same
+   via4               1405       1405  same
+   power_grid       166052     166052  same
+   met5_pins            99         99  same
+   BASE LAYERS PASS
+
+An earlier clean clone of the flow before the second cover (spares-4r)
+had also matched the digest of the main checkout's build of that flow, so
+the flow repeats from an empty build folder at 8 threads.
+
+``make base_digest_test`` on the release 1.3 database ended in ``BASE
+DIGEST TESTS PASS`` with the same eleven verdicts as on release 1.2's; the
+fill cell moved by one site failed in one tile::
+
+   move_fill: FILLER_0_0 (sky130_fd_sc_hd__fill_8) moved from 10120 10880 to 10580 10880
+   check_base: FAIL: section instances differs in 1 of 84 tiles
+     - FILLER_0_0 sky130_fd_sc_hd__fill_8 10120 10880 R0
+     + FILLER_0_0 sky130_fd_sc_hd__fill_8 10580 10880 R0
+
+The change stage runs the same comparison first, and stopped on that
+copy before any edit (``metal_change_rehearsal.rst``).
+
 Not done
 --------
 
-No digest and no version file are committed. Release 1.3 writes them from
-its run of record (Base layers of a metal-only change, section At a
-release). The check reads the database only, so the cell and SRAM layouts,
+The check reads the database only, so the cell and SRAM layouts,
 the GDS merge and the kit's version were not compared, and no rebuild with
 another router version was tried.

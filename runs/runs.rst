@@ -39,7 +39,9 @@ spares-1      repair, routed   +0.75     0.00      +0.07     11,827    0       -
 spares-3      repair, routed   +0.12     0.00      +0.09     6,734     0       --
 spares-4      repair, routed   +0.66     0.00      +0.09     6,734     0       --
 spares-5      repair, routed   +0.13     0.00      +0.08     9,125     0       --
-release-1.3   repair, routed   +0.66     0.00      +0.09     6,734     0       472,646
+spares-4r     repair, routed   +0.66     0.00      +0.09     6,471     0       --
+spares-6      repair, routed   +0.55     0.00      +0.09     6,044     0       --
+release-1.3   repair, routed   +0.55     0.00      +0.09     6,044     0       479,546
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -53,9 +55,10 @@ release 1.1, and release-1.1 its run of record (``signoff_release11.rst``),
 whose area is the sign-off's cell area. leaves-3 ran the one-level local
 trees and the window balance on the same placement (``clock_leaves.rst``),
 and release-1.2 is its run of record (``signoff_release12.rst``). The
-spares rows added the spare cell groups (``spare_cells.rst``); spares-4 is
-the flow of release 1.3, and release-1.3 its run of record
-(``signoff_release13.rst``). The overflow of the closure and clones rows is the total
+spares rows added the spare cell groups (``spare_cells.rst``); spares-4r
+is spares-4's flow built again, whose overflow did not repeat spares-4's
+record, spares-6 is the flow of release 1.3, and release-1.3 its run of
+record (``signoff_release13.rst``). The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
@@ -106,8 +109,21 @@ Records
   record of releases 1.1 and 1.2.
 - ``row_ends.rst``: the reach of the taps at the row ends, and the taps
   fixed against the routed repair.
+- ``spare_cells.rst``: the spare groups in the layout, the tree's nodes and
+  the placement around the groups; ``release13_congestion.png`` is the
+  congestion map of release 1.3.
+- ``spare_check.rst``: the check of the spare cell groups, and its failures
+  on bad inputs.
+- ``base_digest.rst``: the base layer digest, a rebuild that matches it,
+  and the check's failures on bad inputs.
+- ``metal_change_rehearsal.rst``: the metal-only change stage tried on a
+  scratch copy of the base, and its refusals.
+- ``signoff_release13.rst``: the run of record of release 1.3, with its
+  worst paths.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
 picture ``placed_layout.png`` shows the detailed placement of placement-5,
-and ``routed_layout.png`` the routed design of route-5.
+and ``routed_layout.png`` the routed design of release 1.3 with the spare
+groups highlighted; ``clock_tree_map.png`` maps its core clock
+distribution.

@@ -22,7 +22,7 @@ spares-3    75      54.7%     623    393    2.943       2.940       6,734     0.
 spares-4    75      54.7%     623    378    2.943       2.921       6,734     0.663   0.093
 spares-5    75      --        637    615    2.967       3.014       9,125     0.130   0.076
 spares-4r   75      54.7%     623    378    2.943       2.921       6,471     0.663   0.093
-spares-6    83      54.7%     646    580    3.053       3.008       6,044     0.549   0.084
+spares-6    83      54.7%     646    580    3.053       3.008       6,044     0.549   0.093
 ==========  ======  ========  =====  =====  ==========  ==========  ========  ======  ======
 
 spares-1 put the groups into the first global placement, without placing
