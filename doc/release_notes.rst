@@ -58,7 +58,7 @@ it:
 Item                               Result
 =================================  ==========================================
 ``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
-``--release``                      RELEASE_VERDICT
+``--release``                      SIGNOFF PASS, 30 checks passed
 lock                               PASS, 2 of 2 items
 own checks of the same run         all PASS, spare and base checks included
 setup and hold slack               +0.579 ns and +0.074 ns, worst of both

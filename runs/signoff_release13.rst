@@ -24,7 +24,7 @@ Verdicts
 ::
 
    SIGNOFF PASS pnm_echo: 30 passed; not applicable: frozen, rebuilt, levels, faults   (make signoff)
-   RELEASE_VERDICT   (--release)
+   SIGNOFF PASS pnm_echo: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
 
 ==============================  =========================================
 Figure                          Run of record
@@ -45,6 +45,11 @@ clock, sign-off's figures       mean arrival 2.873 ns, spread 0.336 ns at
 coverage, mutants (this run)    97.6% lines, 97.2% branches; 29 of 30
                                 and 20 of 20
 ==============================  =========================================
+
+At the release the second bench of the unit checks does not count, so the
+mutant check reads 27 of 30 and 19 of 20 (90% and 95%, against 85% and
+70%), with survivors 17, 19, 27 and 96, as in release 1.2
+(``mutant_survivors.rst``).
 
 Release 1.2 read +0.667 and +0.089 ns, 90.7 mW with 14.6 mW in the clock
 tree, 42,155 placed cells and 461,852 um2. The 1,245 spare cells, the 166
