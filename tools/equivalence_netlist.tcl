@@ -55,6 +55,13 @@ puts "equivalence: [llength $supplies] supply ports taken off the netlist copy (
 # drop them by its own guess. A master of these classes is dropped only when
 # it has no output pin, so that no net loses a driver.
 set physical_classes {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+# The spare diodes and their tie nets are dont_touch in the layout, which
+# forbids taking them out; this copy is written only for the checker
+set lifted 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} { $object setDoNotTouch 0; incr lifted }
+}
+puts "equivalence: dont_touch lifted from $lifted instances and nets of the copy"
 set physical_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
