@@ -4,11 +4,13 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 of ``pnm_echo`` is built from commit ``b86acff``, on a clean
+Release 1.3 of ``pnm_echo`` is built from commit ``c4003f3``, on a clean
 checkout of which the sign-off run of record was made
-(``runs/signoff_release13.rst``). ``b86acff`` adds the recorded sign-off
-figures (``runs/signoff.csv``) to the design inputs of commit ``24828d2``,
-and the commits after it add only run records and documents. The RTL is
+(``runs/signoff_release13.rst``). ``c4003f3`` adds to the design inputs of
+commit ``24828d2`` the recorded sign-off figures (``runs/signoff.csv``,
+commit ``b86acff``), run records and a fix to the equivalence check's copy
+of the placed database, and the commits after it add only run records and
+documents. The RTL is
 that of release 1.0 (commit ``28f549b``). This release makes the layout
 the base for metal-only changes.
 
@@ -47,6 +49,8 @@ What changed
 * Global routing overflows by 6,044, against 11,290 in release 1.2.
 * The gate copy check compares a rebuilt enable cell by its Liberty
   function and its inputs' sources (``runs/gate_copies.rst``).
+* The equivalence check's copy of the placed database lifts dont_touch,
+  so that it can drop the spare diodes as it drops every diode.
 
 Figures
 ~~~~~~~

@@ -428,8 +428,9 @@ Release 1.3
 -----------
 
 ``make views abstract_check`` on the build of the release 1.3 run of record
-(``signoff_release13.rst``, clean clone of commit ``b86acff``), run beside
-that checkout's ``--release`` run, passed: the pin comparison, the test
+(``signoff_release13.rst``; the first run's clean clone of commit
+``b86acff``, whose routed DEF is the run of record's), run beside that
+checkout's ``--release`` run, passed: the pin comparison, the test
 top's own timing (worst setup +3.397 ns in shift at ss_100C_1v60, worst
 hold +0.097 ns at ff_n40C_1v95) and every port slack of six runs within
 0.008 ns of the block's own (``scan_out`` hold). The models carry a mean

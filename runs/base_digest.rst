@@ -134,7 +134,7 @@ Digest of release 1.3
 ``tools/base_versions.txt`` from the routed database of the main
 checkout's build of the release 1.3 flow (spares-6, ``spare_cells.rst``),
 and both were committed before the run of record. The release 1.3 run of
-record (``signoff_release13.rst``), a clean clone of commit ``b86acff``
+record (``signoff_release13.rst``), a clean clone of commit ``c4003f3``
 built from an empty ``build/``, ran ``make check_base`` on its own routed
 database and found every section and tool version the same::
 

@@ -10,7 +10,8 @@ Run
 ---
 
 ``make metal_change_rehearsal``, in the clean clone of commit ``b86acff``
-that made the release 1.3 run of record, copies the
+that made the first release 1.3 run of record (its routed DEF is byte for
+byte the final run of record's), copies the
 routed database, DEF and spare list of ``build/pnm_echo`` into
 ``build/pnm_echo/rehearsal/base``, runs the change stage on that copy with
 the list ``tests/cases/metal_change/rehearsal.tsv``, and judges the result

@@ -2,13 +2,29 @@ Sign-off run of record of release 1.3
 =====================================
 
 The run of record is ``make signoff`` on a clean clone of commit
-``b86acff``, placed beside the locked limits so that the lock check reads
+``c4003f3``, placed beside the locked limits so that the lock check reads
 them, with an empty ``build/`` and the flow of spares-6
-(``spare_cells.rst``). It took 21 minutes, the flow at 8 threads. The
-release run, ``signoff run signoff/pnm_echo.toml --release --out
-build/signoff/release``, read the same build in its own output folder,
-with ``make views abstract_check`` and the change rehearsal
-(``metal_change_rehearsal.rst``) beside it.
+(``spare_cells.rst``). It took 19 minutes, the flow at 8 threads, with the
+CI run of the same commit beside it for 4 of them. The release run,
+``signoff run signoff/pnm_echo.toml --release --out
+build/signoff/release``, read the same build in its own output folder.
+
+A first run of record, on a clean clone of commit ``b86acff``, passed in
+the same way (SIGNOFF PASS with 30 checks, every own check passing, and
+``--release`` PASS), with the same routed DEF and spare list, byte for
+byte, and the same sign-off figures but the bench's run time. The CI run
+of that commit then failed on the placed equivalence check: the spare
+diodes and their tie nets are dont_touch in the placed database, and the
+check's copy of it could not remove them::
+
+   [ERROR ODB-0362] Attempt to destroy dont_touch instance spare_0_diode
+
+``c4003f3`` lifts dont_touch in that copy, after which the placed netlist
+was proved equal to the RTL and the CI run passed. The routed check reads
+the sign-off's Verilog netlist, which carries no dont_touch, and is
+unchanged. The SRAM slews, the views with their abstract check and the
+change rehearsal (``metal_change_rehearsal.rst``) below were run on the
+first run's build, whose routed DEF is this run's.
 
 ``runs/signoff.csv`` was recorded before, by ``signoff run
 signoff/pnm_echo.toml --record`` on the main checkout's build at commit
@@ -52,9 +68,10 @@ mutant check reads 27 of 30 and 19 of 20 (90% and 95%, against 85% and
 (``mutant_survivors.rst``).
 
 Release 1.2 read +0.667 and +0.089 ns, 90.7 mW with 14.6 mW in the clock
-tree, 42,155 placed cells and 461,852 um2. The 1,245 spare cells, the 166
-spare flops' clock leaves and the tree's 580 pads (410 in release 1.2)
-make up most of the difference.
+tree, 42,155 placed cells and 461,852 um2. The spare cells (13,812 um2)
+and the tree's 580 pads (410 in release 1.2) make up most of the 17,694 um2
+of added cell area, and the clock tree, with the spare flops' leaves, 3.4
+of the 3.6 mW of added power.
 
 Worst paths
 -----------
@@ -170,7 +187,7 @@ read 2.843 ns and 0.315 ns. The routed balance kept 580 pads on the 646
 roots, with the latest sink at 3.008 ns on its own extraction. The scan
 shift ran every one of the 16 chains, the 166 spare flops among the 6,924
 (R12). The equivalence check proved the sign-off run's own final netlist
-equal to the RTL from a reset of both domains in 50 s; it drops the 150
+equal to the RTL from a reset of both domains in 57 s; it drops the 150
 diodes, the 83 spare diodes among them, as cells without a function.
 
 The spare check (``spare_check.rst``) found 83 whole groups, unused and
@@ -196,7 +213,7 @@ hot spots (``release13_congestion.png``); it stays open in
 SRAM inputs
 -----------
 
-``make sram_slew`` on the same run read the worst slew at the SRAM inputs
+``make sram_slew`` on the first run's build read the worst slew at the SRAM inputs
 at each corner, in ns:
 
 ==============  ========  ==========  ======  ========  ======
@@ -213,6 +230,6 @@ the arcs are extrapolated beyond the view's tables.
 Hand-off views
 --------------
 
-``make views abstract_check`` on the same build wrote the views of release
+``make views abstract_check`` on the first run's build wrote the views of release
 1.3 and passed the abstract check, with every port slack within 0.008 ns
 of the block's own (``abstract_check.rst``, section Release 1.3).

@@ -83,7 +83,7 @@ Release 1.3
 -----------
 
 The check ran in the release 1.3 run of record (``make signoff`` on a clean
-clone of commit ``b86acff``, ``signoff_release13.rst``) on its routed
+clone of commit ``c4003f3``, ``signoff_release13.rst``) on its routed
 database and spare list, and passed::
 
    check_spares: 83 complete groups, 3 in the channel between macro columns 1 and 2 beside rows 2 and 3, 16 in the strip above row 3
