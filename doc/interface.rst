@@ -8,6 +8,12 @@ This document gives everything that can be seen at the ports: the port
 timing, the packets, the registers and the arithmetic of every reported
 figure. A model that follows it bit for bit lives in ``model/``.
 
+It describes release 1.4, a metal-only change of release 1.3 that differs
+at the ports in two places: ``LEAK`` resets to 3, and status flag bit 5
+reports an error or a lost reply. Each is marked where it appears, with the
+behaviour of release 1.3 and earlier. The model, testbench and RTL of
+release 1.4 are those of release 1.3 with the patch in ``eco/`` applied.
+
 Ports
 -----
 
@@ -462,11 +468,41 @@ The job number is 0 after a core reset and steps, modulo 256, when a job's
 job-end word is written. While busy, a status reply shows the running or
 waiting job's number, and when idle the next job's. In an echo report the
 index is the echo's order in the job (0 to 15) and X is the job's block
-exponent. The job-end count is the number of echo reports. Status flags
-are: bit 0 busy (from an accepted start to its job-end word), bit 1
-snapshot valid, bit 2 twiddle table loaded, bit 3 kernel table loaded,
-bit 4 start waiting for the copy (from the accepted start until the copy
-begins). Packets never interleave.
+exponent. The job-end count is the number of echo reports. Packets never
+interleave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status flag
+     - Meaning
+   * - bit 0
+     - busy, from an accepted start to its job-end word
+   * - bit 1
+     - snapshot valid
+   * - bit 2
+     - twiddle table loaded
+   * - bit 3
+     - kernel table loaded
+   * - bit 4
+     - start waiting for the copy, from the accepted start until the copy
+       begins
+   * - bit 5
+     - error or lost reply since the last status (release 1.4 on; 0 in
+       release 1.3 and earlier)
+   * - bits 6 and 7
+     - 0
+
+Bit 5 is set when the block forms an error reply, of any code, and when
+a host reset flushes the packet link, because the flush can drop a reply
+that was formed or already written to the outbound FIFO. A status reply
+reads it as bit 5, and the flag clears when that status reply is written
+to the outbound FIFO, not when the host takes it. A second status request
+right after the first therefore reads 0, even while ``pkt_out_ready`` is
+held low and both replies wait in the FIFO. No packet is taken while a
+reply waits to be written, so nothing can set the flag between the forming
+of a status reply and its write. An accepted packet never sets it. A core
+reset clears it.
 
 .. list-table::
    :header-rows: 1
@@ -501,12 +537,19 @@ Registers
    * - 0x01
      - ``LEAK``
      - [2:0]
-     - 2
+     - 3 (2 in release 1.3 and earlier)
      - leak shift L of the snapshot average, taken at the next ``first``;
        a write makes the next whole symbol a first symbol
 
 Only the bits shown are kept. The threshold is copied into the job when a
 start is accepted, so a later write applies to the next job.
+
+The first symbol after a core reset writes H directly whatever ``LEAK``
+holds, so the reset value first acts on the second symbol. With no
+``LEAK`` write, symbols A and B give the snapshot H_A, then
+H_A + ((H_B - H_A) >> 3) from release 1.4 on, and H_A + ((H_B - H_A) >> 2)
+in release 1.3 and earlier. Write 2 to ``LEAK`` to get the earlier
+behaviour, from the first symbol after the write.
 
 Operation and ordering
 ----------------------
@@ -577,18 +620,25 @@ should send its next packet only once ``pkt_in_ready`` has fallen.
    * - Reset
      - Effect
    * - core alone
-     - configuration back to its defaults, both table-loaded flags and the
-       snapshot-valid flag cleared, any job aborted, the snapshot cleared;
+     - configuration back to its defaults, both table-loaded flags, the
+       snapshot-valid flag and status bit 5 cleared, any job aborted, the
+       snapshot cleared;
        both FIFOs flushed; the host side drops the rest of a cut inbound
        packet up to and including its ``last``, and closes a cut outbound
        packet with one abort word
    * - host alone
      - both FIFOs are flushed, so the partial inbound packet, any whole
        packet waiting in the inbound FIFO and the rest of a report packet
-       in flight are dropped; capture, configuration, tables and a running
-       job are kept, and later reports go out in full
+       in flight are dropped, and status bit 5 is set; capture,
+       configuration, tables and a running job are kept, and later reports
+       go out in full
    * - both
      - everything returns to its reset state
+
+After both resets, as at power-up, the host reset's flush reaches the
+core side once it has left reset, so the first status reply reads bit 5 as
+1 (release 1.4 on). A core reset that ends only after that flush has
+finished leaves bit 5 at 0.
 
 A flush always happens on an edge of the domain that keeps running. Each
 reset is held as a flush request until the other domain acknowledges its
