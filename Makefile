@@ -189,15 +189,18 @@ audit: $(CELLS)/dont_use.txt
 # places, ties, chains, clocks, tie wires and reach. Neither the database
 # nor the list is a prerequisite, so that a missing one fails the check
 # rather than starting the flow. The database's checksum is compared after
-# the run, because the check must leave it as it was.
+# the run, because the check must leave it as it was. SPARES_CHANGE_LIST
+# names the change list of a metal-only change, whose spares are then
+# checked against that list.
 .PHONY: check_spares
 SPARES_ODB ?= $(BUILD)/11_eco.odb
 SPARES_LIST ?= $(BUILD)/spare_cells.tsv
 SPARES_LOG ?= $(LOGS)/check_spares.log
+SPARES_CHANGE_LIST ?=
 check_spares: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(dir $(SPARES_LOG))
 	before=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
-	SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) \
+	SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_CHANGE_LIST=$(SPARES_CHANGE_LIST) \
 	  $(PNR_RUN) scripts/check_spares.tcl 2>&1 | tee $(SPARES_LOG) || status=1; \
 	after=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
 	test "$$before" = "$$after" || { echo "check_spares: $(SPARES_ODB) changed during the check"; exit 1; }; \
@@ -237,6 +240,54 @@ check_spare_faults: spare_faults
 	  pattern=$$(awk -F '\t' -v fault=$$fault '$$1 == fault {print $$2}' tests/cases/spare_faults/expected.txt); \
 	  if test -z "$$pattern" || ! grep -Eq "$$pattern" $(SPARE_FAULT_DIR)/$$fault.log; then \
 	    echo "check_spare_faults: $$fault: no line matches '$$pattern'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The spare cell check on a changed database and its change list: the test
+# list tests/cases/spare_change_faults/good_change.tsv made by the metal-only
+# change on a copy of the routed base, the check run on that good pair, then
+# on bad lists made from it and on mismatched pairs. The target fails unless
+# the good pair passes and every bad input fails with the line that
+# tests/cases/spare_change_faults/expected.txt gives for it. The change is a
+# test input and not a release change, so the base digest check is skipped.
+.PHONY: spare_change_faults
+SPARE_CHANGE_DIR ?= $(BUILD)/spare_change_faults
+SPARE_CHANGE_GOOD := tests/cases/spare_change_faults/good_change.tsv
+SPARE_CHANGE_ODB := $(SPARE_CHANGE_DIR)/change/12_metal_change.odb
+SPARE_CHANGE_FAULTS := unlisted_spare unused_spare left_open unknown_spare unparsed_line empty_list missing_list \
+                       base_database no_list
+spare_change_faults: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	rm -rf $(SPARE_CHANGE_DIR)
+	mkdir -p $(SPARE_CHANGE_DIR)/base
+	cp $(BUILD)/11_eco.odb $(BUILD)/11_eco.def $(BUILD)/spare_cells.tsv $(SPARE_CHANGE_DIR)/base/
+	ALLOW_CONGESTION=1 $(MAKE) metal_change CHANGE_BASE=$(SPARE_CHANGE_DIR)/base CHANGE_DIR=$(SPARE_CHANGE_DIR)/change \
+	  CHANGE_LIST=$(SPARE_CHANGE_GOOD) CHANGE_BASE_CHECK=true
+	awk -F '\t' '$$2 != "spare_46_nor_0"' $(SPARE_CHANGE_GOOD) > $(SPARE_CHANGE_DIR)/unlisted_spare.tsv
+	{ cat $(SPARE_CHANGE_GOOD); printf 'disconnect\tspare_46_nand_1\tA\nconnect\tspare_46_nand_1\tA\tspare_46_nand_0_y\n'; } \
+	  > $(SPARE_CHANGE_DIR)/unused_spare.tsv
+	{ cat $(SPARE_CHANGE_GOOD); printf 'disconnect\tspare_46_mux\tA1\n'; } > $(SPARE_CHANGE_DIR)/left_open.tsv
+	{ cat $(SPARE_CHANGE_GOOD); printf 'disconnect\tspare_99_inv_0\tA\n'; } > $(SPARE_CHANGE_DIR)/unknown_spare.tsv
+	{ cat $(SPARE_CHANGE_GOOD); printf 'connect\tspare_46_nand_1\tA\n'; } > $(SPARE_CHANGE_DIR)/unparsed_line.tsv
+	grep '^#' $(SPARE_CHANGE_GOOD) > $(SPARE_CHANGE_DIR)/empty_list.tsv
+	status=0; \
+	$(MAKE) --no-print-directory check_spares SPARES_ODB=$(SPARE_CHANGE_ODB) SPARES_CHANGE_LIST=$(SPARE_CHANGE_GOOD) \
+	  SPARES_LOG=$(SPARE_CHANGE_DIR)/good.log > /dev/null || status=1; \
+	echo "spare_change_faults: good: $$(tail -n 1 $(SPARE_CHANGE_DIR)/good.log)"; \
+	for fault in $(SPARE_CHANGE_FAULTS); do \
+	  odb=$(SPARE_CHANGE_ODB); list=$(SPARE_CHANGE_DIR)/$$fault.tsv; \
+	  case $$fault in \
+	    missing_list) list=$(SPARE_CHANGE_DIR)/absent.tsv;; \
+	    base_database) odb=$(SPARE_CHANGE_DIR)/base/11_eco.odb; list=$(SPARE_CHANGE_GOOD);; \
+	    no_list) list=;; \
+	  esac; \
+	  if $(MAKE) --no-print-directory check_spares SPARES_ODB=$$odb SPARES_CHANGE_LIST=$$list \
+	       SPARES_LOG=$(SPARE_CHANGE_DIR)/$$fault.log > /dev/null 2>&1; then status=1; fi; \
+	  echo "spare_change_faults: $$fault: $$(tail -n 1 $(SPARE_CHANGE_DIR)/$$fault.log)," \
+	       "$$(grep -c ': FAIL: ' $(SPARE_CHANGE_DIR)/$$fault.log) failures"; \
+	  pattern=$$(awk -F '\t' -v fault=$$fault '$$1 == fault {print $$2}' tests/cases/spare_change_faults/expected.txt); \
+	  if test -z "$$pattern" || ! grep -Eq "$$pattern" $(SPARE_CHANGE_DIR)/$$fault.log; then \
+	    echo "spare_change_faults: $$fault: no line matches '$$pattern'"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

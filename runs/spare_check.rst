@@ -79,6 +79,66 @@ spots: the channel between macro columns 1 and 2 beside macro rows 2 and 3,
 and the strip above macro row 3, columns counted from the west and rows
 from the south.
 
+Checking a metal-only change
+----------------------------
+
+A metal-only change (``make metal_change``) connects some spares, and the
+base rules then fail them. Name the change list in ``SPARES_CHANGE_LIST``
+and the check reads it beside the spare list, for example::
+
+   make check_spares SPARES_ODB=build/pnm_echo_eco1/12_metal_change.odb SPARES_CHANGE_LIST=eco/eco1_change.tsv
+
+The variable is empty by default, and the check then runs exactly as on
+the base. The list is read in the format of the change stage, with
+tab-separated ``create_net NET``, ``disconnect INST PIN`` and ``connect
+INST PIN NET`` lines, and blank and ``#`` lines skipped. A spare named on
+any ``connect`` or ``disconnect`` line is in use. The last line on a pin
+gives its state, which is the net of a ``connect`` or open after a
+``disconnect``.
+
+==================  ==========================================================
+Rule                Fails on
+==================  ==========================================================
+change list         a missing or empty file, a line that is not one of the
+                    three forms with non-empty tab-separated fields, a spare
+                    name that the spare list does not hold, no ``connect`` or
+                    ``disconnect`` line at all
+listed pins         a net of a ``create_net`` line missing, a pin of the list
+                    missing, any listed pin (on a spare or another cell) that
+                    is not in the state the list gives it
+spares in use       every pin that the list does not name is held to the base
+                    rules (an input on its tie net, an output open), and
+                    place, master, orientation, ``FIRM`` and dont_touch are
+                    checked as for every spare
+spare flops in use  ``SCE``, ``CLK``, ``SCD`` and the chain as for every spare
+                    flop, and ``Q`` loads other than the chain that are not
+                    pins the list connects
+other spares        the base rules, and a line naming each spare that differs
+                    from them but that the list does not name
+tie nets            as on the base, except that an input which the list
+                    connects to a tie net may be on it, and a tie net whose
+                    every load is in use is reported without a wire check
+==================  ==========================================================
+
+The reach limits stay on the complete groups, groups in use included, as
+on the base. The check then reports the reach without the spares in use,
+and these lines fail nothing: to the groups with no spare in use, and, for
+each master that the change uses, to the groups that still hold an unused
+cell of that master. Each is given for all standard cells to any such
+group and for the registers of each domain to such groups of their own
+domain. A change may use up the spares nearest to it, and these lines show
+what it leaves for the next change.
+
+Every spare in use is printed with its master, group, domain and the net
+on each of its signal pins, for the record of the change::
+
+   check_spares: in use spare_46_rflop (sky130_fd_sc_hd__sdfrtp_2) of spare_46 (core_clk): CLK core_clk_leaf_574_net, D spare_46_mux_x, RESET_B net16706, SCD u_fft_ctrl.u_search.taps_q\[54\], SCE net4225, Q spare_46_rflop_q
+
+The change stage can move a spare diode onto a new net to mend an
+antenna. That diode is then in use but not in the list, and the check
+fails it by name. Add its ``disconnect`` and ``connect`` lines to the change
+list and run the change again, so that the list holds every spare it uses.
+
 Release 1.3
 -----------
 
@@ -298,6 +358,113 @@ flop output loads, missing groups), were then run through ``make
 check_spare_faults``. Each failed the target on the input of its rule.
 The copies are not kept.
 
+Change lists on test changes
+----------------------------
+
+The change-list mode was run on two changes that ``make metal_change`` made
+on scratch copies of the release 1.3 routed base in the build folder, with
+the base digest check skipped for the copies (``CHANGE_BASE_CHECK=true``).
+The first is the rehearsal list, two inverter pairs in ``spare_8`` and
+``spare_72``. The second is ``tests/cases/spare_change_faults/good_change.tsv``,
+a test input and no design change. It builds logic of group ``spare_46``
+(``core_clk``) around its reset flop. ``D`` comes from the mux, ``RESET_B``
+moves onto the reset net ``net16706`` of ``u_fft_ctrl``, and ``Q`` keeps its
+chain load and also drives an inverter, which feeds the NOR and the
+AND-OR term. Every new net loads only spares. The mux's ``A1`` and the
+NOR's ``B`` are left on ``spare_46_lo``. Each change took about 21 s, and the
+wiring comparison passed with 0 untouched nets changed.
+
+==========================  =======================  ===============  =========================================
+Database                    Change list              Verdict          Failures
+==========================  =======================  ===============  =========================================
+routed base                 none                     ``SPARES PASS``  none, log identical to the check's before
+                                                                      the change-list mode
+rehearsal change            rehearsal list           ``SPARES PASS``  none, 4 spares in use
+rehearsal change            none                     ``SPARES FAIL``  8, inputs and outputs of the 4 inverters
+rehearsal change            ``good_change.tsv``      ``SPARES FAIL``  33, among them the 4 inverters named as
+                                                                      missing from the list
+``spare_46`` change         ``good_change.tsv``      ``SPARES PASS``  none, 6 spares in use
+==========================  =======================  ===============  =========================================
+
+On the ``spare_46`` change the check printed::
+
+   check_spares: tests/cases/spare_change_faults/good_change.tsv: 27 connects and disconnects, 5 new nets, 6 spares in use in 1 groups
+   check_spares: 16 pins of the change list, 16 of them on spares, 16 as listed in the database
+   check_spares: 166 spare flops in chains of their own domain from scan_in to scan_out
+   check_spares: in use spare_46_mux (sky130_fd_sc_hd__mux2_2) of spare_46 (core_clk): A0 spare_46_ao_x, A1 spare_46_lo, S u_fft_ctrl.u_search.taps_q\[50\], X spare_46_mux_x
+   check_spares: in use spare_46_nor_0 (sky130_fd_sc_hd__nor2_2) of spare_46 (core_clk): A spare_46_inv_0_y, B spare_46_lo, Y spare_46_nor_0_y
+   check_spares: after the change, reach of 6407 core_clk registers to core_clk groups with no spare in use: worst 159.7 um, u_host.tbl_addr\[7\]$_DFFE_PP_ at (1047.9, 1157.4) um from spare_76, 5 beyond 150 um
+
+The reach without the spares in use, worst distance in um with the count
+beyond 150 um in parentheses:
+
+=========================================  ==============  ==================  ==================
+Change, groups reached                     Standard cells  ``core_clk``        ``host_clk``
+                                                           registers           registers
+=========================================  ==============  ==================  ==================
+either, every complete group (the limit)   141.2 (0)       140.6 (0)           138.0 (0)
+rehearsal, no spare in use                 164.5 (23)      164.2 (12)          138.0 (0)
+rehearsal, an unused ``inv_2``             164.5 (23)      164.2 (12)          138.0 (0)
+``spare_46``, no spare in use              161.0 (22)      159.7 (5)           138.0 (0)
+``spare_46``, an unused ``a21o_2``,        161.0 (22)      159.7 (5)           138.0 (0)
+``mux2_2`` or ``sdfrtp_2``
+``spare_46``, an unused ``inv_2``,         141.2 (0)       140.6 (0)           138.0 (0)
+``nand2_2`` or ``nor2_2``
+=========================================  ==============  ==================  ==================
+
+The rehearsal takes both inverters of ``spare_8``, so the registers along
+the south edge near (1688, 12) um are 164 um from the next group with an
+inverter, ``spare_7``. The ``spare_46`` change leaves its group's second
+inverter, NAND and NOR, so only the single cells move the reach.
+
+``make spare_change_faults`` (45 s) repeats the ``spare_46`` change in
+``build/pnm_echo/spare_change_faults``, runs the check on the good pair,
+and then on bad lists made from the good one and on mismatched pairs. It
+fails unless the good pair passes and each bad input fails with the line
+that ``tests/cases/spare_change_faults/expected.txt`` gives for it. It
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Fails
+     - Expected line (``check_spares: FAIL:`` left off)
+   * - good pair
+     - 0
+     - ``SPARES PASS``
+   * - list without the lines of ``spare_46_nor_0``
+     - 4
+     - ``spare_46_nor_0 is not as the base left it, and the change list does not name it``, with its pins and the flop's ``Q`` load
+   * - list with ``spare_46_nand_1/A`` moved, which the database leaves tied
+     - 1
+     - ``spare_46_nand_1/A on net spare_46_lo, the change list connects it to spare_46_nand_0_y``
+   * - list with ``spare_46_mux/A1`` disconnected
+     - 1
+     - ``spare_46_mux/A1 on net spare_46_lo, the change list leaves it open``
+   * - list naming ``spare_99_inv_0``
+     - 1
+     - ``build/pnm_echo/spare_change_faults/unknown_spare.tsv line 43: spare_99_inv_0 is not a spare of build/pnm_echo/spare_cells.tsv``
+   * - list with a ``connect`` line of three fields
+     - 1
+     - ``build/pnm_echo/spare_change_faults/unparsed_line.tsv line 43 not parsed: connect spare_46_nand_1 A``, its tabs shown here as spaces
+   * - list of comments alone
+     - 1
+     - ``build/pnm_echo/spare_change_faults/empty_list.tsv holds no connect or disconnect line``
+   * - missing list
+     - 1
+     - ``build/pnm_echo/spare_change_faults/absent.tsv missing or empty``
+   * - routed base with the good list
+     - 21
+     - ``spare_46_rflop/D on net spare_46_lo, the change list connects it to spare_46_mux_x``, with the 5 new nets missing
+   * - changed database without a list
+     - 17
+     - ``spare_46_rflop/D on net spare_46_mux_x, not on spare_46_lo``
+
+``make check_spare_faults`` on the routed base, run with the change-list
+mode in place and its outputs in a scratch folder, still passed with every
+expected line.
+
 Margins of the placement
 ------------------------
 
@@ -330,4 +497,15 @@ Not covered
 * The list itself. A database and list changed together, for example a
   group moved and the list written again, pass.
 * The check is part of ``make signoff`` (release 1.3 on), not of ``make
-  ci``, which stops at detailed placement.
+  ci``, which stops at detailed placement. Neither runs ``make
+  spare_change_faults``.
+* The function of a change. The change-list mode checks that each listed
+  pin is in its listed state and that the spares follow the list, not what
+  the new logic does, which is left to equivalence and timing.
+* Some rules of the change-list mode saw no bad input: a listed pin missing
+  from the database, a listed input accepted on a tie net, a tie net left
+  without loads, and a reach line with no group left. A spare flop in use
+  whose chain or clock is broken was not made either. Those rules are the
+  base rules, which the base faults exercise on unused flops.
+* A spare diode that the change stage moves itself fails until the change
+  list names it.

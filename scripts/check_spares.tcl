@@ -4,6 +4,7 @@ source flow/setup.tcl
 
 set odb_file $::env(SPARES_ODB)
 set list_file $::env(SPARES_LIST)
+set change_file [expr {[info exists ::env(SPARES_CHANGE_LIST)] ? $::env(SPARES_CHANGE_LIST) : ""}]
 set reach_limit 150.0
 
 set failures 0
@@ -44,6 +45,7 @@ set contents {
     diode  diode_2  {DIODE lo}
 }
 set names [lmap {name master ties} $contents {set name}]
+set pattern "^spare_\[0-9\]+_([join $names |])\$"
 foreach {name master ties} $contents {
     dict set expected $name master sky130_fd_sc_hd__$master
     dict set expected $name ties $ties
@@ -51,7 +53,9 @@ foreach {name master ties} $contents {
 set orients {R0 R90 R180 R270 MX MY MXR90 MYR90}
 
 # Check the inputs before reading any
-foreach file [list $odb_file $list_file] {
+set inputs [list $odb_file $list_file]
+if {$change_file ne ""} { lappend inputs $change_file }
+foreach file $inputs {
     if {![file isfile $file] || [file size $file] == 0} { fail "$file missing or empty" }
 }
 if {$failures} finish
@@ -105,6 +109,52 @@ foreach group $groups {
     }
 }
 puts "check_spares: $list_file: [dict size $listed] cells in [llength $groups] groups"
+
+# Read the change list
+# A pin's state is what the last line on it leaves, the net of a connect or
+# open after a disconnect. Every spare named on such a line is in use.
+set pin_states {}
+set created_nets {}
+set in_use {}
+set used_groups {}
+if {$change_file ne ""} {
+    set channel [open $change_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set field_counts {create_net 2 disconnect 3 connect 4}
+    set line_number 0
+    set edits 0
+    foreach line $lines {
+        incr line_number
+        set trimmed [string trim $line]
+        if {$trimmed eq "" || [string index $trimmed 0] eq "#"} continue
+        set fields [split $line \t]
+        set operation [lindex $fields 0]
+        if {![dict exists $field_counts $operation] || [llength $fields] != [dict get $field_counts $operation]
+            || [lsearch -not -regexp $fields {^\S+$}] >= 0} {
+            fail "$change_file line $line_number not parsed: $line"
+            continue
+        }
+        if {$operation eq "create_net"} {
+            lappend created_nets [lindex $fields 1]
+            continue
+        }
+        lassign $fields operation inst_name pin_name net_name
+        if {[regexp $pattern $inst_name] && ![dict exists $listed $inst_name]} {
+            fail "$change_file line $line_number: $inst_name is not a spare of $list_file"
+            continue
+        }
+        dict set pin_states [list $inst_name $pin_name] [expr {$operation eq "connect" ? $net_name : ""}]
+        if {[dict exists $listed $inst_name]} {
+            dict set in_use $inst_name 1
+            dict set used_groups [lindex [dict get $listed $inst_name] 0] 1
+        }
+        incr edits
+    }
+    if {!$edits} { fail "$change_file holds no connect or disconnect line" }
+    puts "check_spares: $change_file: $edits connects and disconnects, [llength $created_nets] new nets,\
+          [dict size $in_use] spares in use in [dict size $used_groups] groups"
+}
 if {$failures} finish
 
 # Read the routed database
@@ -375,11 +425,41 @@ foreach group $groups {
 }
 
 # Report spare cells in the database that the list does not hold
-set pattern "^spare_\[0-9\]+_([join $names |])\$"
 foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]] && ![dict exists $listed [$inst getName]]} {
         fail "[$inst getName] ([[$inst getMaster] getName]) is not in the list"
     }
+}
+
+# Check every pin of the change list against the database
+if {$change_file ne ""} {
+    foreach name $created_nets {
+        if {[$block findNet $name] eq "NULL"} { fail "net $name of the change list missing" }
+    }
+    set as_listed 0
+    set on_spares 0
+    dict for {key state} $pin_states {
+        lassign $key inst_name pin_name
+        if {[dict exists $listed $inst_name]} { incr on_spares }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+            fail "$inst_name/$pin_name of the change list missing"
+            continue
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {$actual eq $state} {
+            incr as_listed
+        } elseif {$state eq ""} {
+            fail "$inst_name/$pin_name on net $actual, the change list leaves it open"
+        } elseif {$actual eq ""} {
+            fail "$inst_name/$pin_name floating, the change list connects it to $state"
+        } else {
+            fail "$inst_name/$pin_name on net $actual, the change list connects it to $state"
+        }
+    }
+    puts "check_spares: [dict size $pin_states] pins of the change list, $on_spares of them on spares,\
+          $as_listed as listed in the database"
 }
 
 # Check the tie nets: driven by the group's tie alone, loaded by the
@@ -406,10 +486,19 @@ foreach group $groups {
         foreach bterm [$net getBTerms] { fail "net $net_name reaches port [$bterm getName]" }
         foreach iterm [$net getITerms] {
             set pin [pin_name $iterm]
+            set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal] && [dict exists $pin_states $key] && [dict get $pin_states $key] eq $net_name} continue
             if {![dict exists $tie_pins $group $pin] || [dict get $tie_pins $group $pin] ne $tie} {
                 set kind [expr {[$iterm isOutputSignal] ? "driven by" : "drives"}]
                 fail "net $net_name $kind $pin ([[[$iterm getInst] getMaster] getName]), not a pin of $group tied $tie"
             }
+        }
+
+        # A tie whose every load a change has taken keeps no wire
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {![llength $loads] && [dict exists $used_groups $group]} {
+            puts "check_spares: net $net_name drives no pin, every pin of $group tied $tie is in use"
+            continue
         }
         set wire [$net getWire]
         if {$wire eq "NULL"} {
@@ -437,7 +526,16 @@ foreach group $groups {
 }
 puts "check_spares: tie nets routed with [dict get $wire_counts segments] segments and [dict get $wire_counts vias] vias"
 
+# Fail a spare's pin that is not as the base left it
+# The cell is noted, so that a change can name those that its list leaves out.
+set unlike_base {}
+proc unlike_base {cell message} {
+    dict set ::unlike_base $cell 1
+    fail $message
+}
+
 # Check the pins of every combinational spare, diode and tie
+# Pins that the change list names were checked against it above.
 dict for {cell inst} $spare_insts {
     lassign [dict get $listed $cell] group name
     if {$name in {rflop sflop}} continue
@@ -446,27 +544,28 @@ dict for {cell inst} $spare_insts {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {[dict exists $pin_states [list $cell $pin]]} continue
         if {$name eq "tie" && [$iterm isOutputSignal]} {
             if {![dict exists $ties $pin]} {
-                fail "$cell/$pin is not a tie output"
+                unlike_base $cell "$cell/$pin is not a tie output"
             } elseif {$net eq "NULL"} {
-                fail "$cell/$pin unconnected, its group's ${group}_[dict get $ties $pin] has no driver"
+                unlike_base $cell "$cell/$pin unconnected, its group's ${group}_[dict get $ties $pin] has no driver"
             } elseif {[$net getName] ne "${group}_[dict get $ties $pin]"} {
-                fail "$cell/$pin drives net [$net getName], not ${group}_[dict get $ties $pin]"
+                unlike_base $cell "$cell/$pin drives net [$net getName], not ${group}_[dict get $ties $pin]"
             }
         } elseif {[$iterm isInputSignal]} {
             if {$net eq "NULL"} {
-                fail "$cell/$pin floating"
+                unlike_base $cell "$cell/$pin floating"
             } elseif {![dict exists $ties $pin] || [$net getName] ne "${group}_[dict get $ties $pin]"} {
-                fail "$cell/$pin on net [$net getName], not on its tie net ${group}_lo"
+                unlike_base $cell "$cell/$pin on net [$net getName], not on its tie net ${group}_lo"
             }
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
             set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
             incr loads [llength [$net getBTerms]]
             if {$loads} {
-                fail "$cell/$pin drives net [$net getName] with $loads loads, the spare is in use"
+                unlike_base $cell "$cell/$pin drives net [$net getName] with $loads loads, the spare is in use"
             } else {
-                fail "$cell/$pin connected to net [$net getName]"
+                unlike_base $cell "$cell/$pin connected to net [$net getName]"
             }
         }
     }
@@ -485,11 +584,12 @@ dict for {cell inst} $spare_insts {
             fail "$cell has no pin $pin"
             continue
         }
+        if {[dict exists $pin_states [list $cell $pin]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-            fail "$cell/$pin floating"
+            unlike_base $cell "$cell/$pin floating"
         } elseif {[$net getName] ne "${group}_$tie"} {
-            fail "$cell/$pin on net [$net getName], not on ${group}_$tie"
+            unlike_base $cell "$cell/$pin on net [$net getName], not on ${group}_$tie"
         }
     }
     if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
@@ -525,9 +625,16 @@ dict for {cell inst} $spare_insts {
     } elseif {$from_flop && $driver_name eq $cell} {
         fail "$cell/SCD from its own output, the flop is not in a chain"
     }
+
+    # Allow a flop in use to drive logic, on pins that the change list connects
     foreach net [output_nets $inst] {
         foreach other [lindex [scan_loads $net] 1] {
-            fail "$cell/Q drives $other, not a scan input"
+            if {![dict exists $in_use $cell]} {
+                unlike_base $cell "$cell/Q drives $other, not a scan input"
+            } elseif {![regexp {^(.*)/([^/ ]+) \(} $other -> load_inst load_pin]
+                      || ![dict exists $pin_states [list $load_inst $load_pin]]} {
+                fail "$cell/Q drives $other, neither a scan input nor a pin that the change list connects"
+            }
         }
     }
     set chain [walk_chain $inst $domain]
@@ -540,6 +647,27 @@ dict for {cell inst} $spare_insts {
 puts "check_spares: $chained spare flops in chains of their own domain from scan_in to scan_out"
 dict for {master count} $flop_cells {
     puts "check_spares: spare flop clocks pass $count $master"
+}
+
+# Name the spares that differ from the base but are missing from the change list
+if {$change_file ne ""} {
+    foreach cell [lsort -dictionary [dict keys $unlike_base]] {
+        if {![dict exists $in_use $cell]} { fail "$cell is not as the base left it, and the change list does not name it" }
+    }
+}
+
+# List the spares in use with the nets on their signal pins
+foreach cell [lsort -dictionary [dict keys $in_use]] {
+    if {![dict exists $spare_insts $cell]} continue
+    set inst [dict get $spare_insts $cell]
+    lassign [dict get $listed $cell] group name master
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        lappend pins "[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : [$net getName]}]"
+    }
+    puts "check_spares: in use $cell ($master) of $group ([dict get $group_domain $group]): [join $pins {, }]"
 }
 
 # Find the macro columns and rows, west to east and south to north
@@ -619,10 +747,11 @@ foreach master [lsort [dict keys $spare_masters]] {
 # repair cells count as logic, because a change may need a spare beside them.
 set reach {all {count 0 worst -1} core_clk {count 0 worst -1} host_clk {count 0 worst -1}}
 set beyond {}
-proc nearest {x y domain} {
-    global complete group_domain
+set measured {}
+proc nearest {x y domain centres} {
+    global group_domain
     set best ""
-    dict for {group centre} $complete {
+    dict for {group centre} $centres {
         if {$domain ne "all" && [dict get $group_domain $group] ne $domain} continue
         set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $group] }
@@ -647,10 +776,11 @@ foreach inst [$block getInsts] {
             lappend kinds_of_reach $domain
         }
     }
+    lappend measured [list [$inst getName] $x $y $kinds_of_reach]
     set any ""
     foreach kind $kinds_of_reach {
         dict set reach $kind count [expr {[dict get $reach $kind count] + 1}]
-        set best [nearest $x $y $kind]
+        set best [nearest $x $y $kind $complete]
         if {$kind eq "all"} { set any $best }
         if {$best eq ""} {
             lappend beyond [list $kind -1 [$inst getName] $x $y none $any]
@@ -707,6 +837,62 @@ foreach entry [lsort -real -decreasing -index 1 $beyond] {
 }
 if {$other_domain_only} {
     puts "check_spares: $other_domain_only registers beyond reach of their own domain's groups are reached by a group of the other domain"
+}
+
+# Measure the reach again without the spares in use
+# These figures fail nothing. The limit stays on the complete groups above,
+# groups in use included, because a change may use up the spares nearest to
+# it, and what it leaves for a later change is for that change to weigh.
+if {$change_file ne ""} {
+    puts [format "check_spares: reach without the spares in use, reported only (the %.0f um limit applies to the complete groups above)" $reach_limit]
+    set untouched {}
+    dict for {group centre} $complete {
+        if {![dict exists $used_groups $group]} { dict set untouched $group $centre }
+    }
+    set targets [list "groups with no spare in use" $untouched]
+    set used_masters [lsort -unique [lmap cell [dict keys $in_use] {lindex [dict get $listed $cell] 2}]]
+    foreach master $used_masters {
+        set free {}
+        dict for {cell entry} $listed {
+            lassign $entry group name cell_master
+            if {$cell_master eq $master && ![dict exists $in_use $cell] && [dict exists $complete $group]} {
+                dict set free $group [dict get $complete $group]
+            }
+        }
+        lappend targets "groups with an unused [string map {sky130_fd_sc_hd__ {}} $master]" $free
+    }
+    foreach {target centres} $targets {
+        set after {all {count 0 worst -1 over 0} core_clk {count 0 worst -1 over 0} host_clk {count 0 worst -1 over 0}}
+        foreach entry $measured {
+            lassign $entry name x y kinds_of_reach
+            foreach kind $kinds_of_reach {
+                dict set after $kind count [expr {[dict get $after $kind count] + 1}]
+                set best [nearest $x $y $kind $centres]
+                if {$best eq ""} {
+                    dict set after $kind over [expr {[dict get $after $kind over] + 1}]
+                    continue
+                }
+                lassign $best distance group
+                set distance [um $distance]
+                if {$distance > [dict get $after $kind worst]} {
+                    dict set after $kind worst $distance
+                    dict set after $kind cell [list $name $x $y $group]
+                }
+                if {$distance > $reach_limit} { dict set after $kind over [expr {[dict get $after $kind over] + 1}] }
+            }
+        }
+        foreach kind {all core_clk host_clk} {
+            set label [expr {$kind eq "all" ? "standard cells to $target" : "$kind registers to $kind $target"}]
+            set count [dict get $after $kind count]
+            if {[dict get $after $kind worst] < 0} {
+                puts "check_spares: after the change, reach of $count $label: no such group"
+                continue
+            }
+            lassign [dict get $after $kind cell] name x y group
+            puts [format "check_spares: after the change, reach of %d %s: worst %.1f um, %s at (%.1f, %.1f) um from %s, %d beyond %.0f um" \
+                      $count $label [dict get $after $kind worst] $name [um $x] [um $y] $group [dict get $after $kind over] $reach_limit]
+        }
+    }
 }
 
 finish
