@@ -144,3 +144,104 @@ What the digest leaves out
   same.
 - The version file holds the line that each tool prints of its version. Two
   builds that print the same line are taken as the same tool.
+
+The mask record
+---------------
+
+The digest knows each instance by its master's name and reads no cell
+layout. The mask record holds the masks below mcon themselves, so that a
+change to a cell's own layout (a newer kit, one cell's li1 redrawn) or to
+the GDS merge fails too. It is ``eco/base_masks.record``, written from the
+GDS of the block by ``scripts/mask_record.py``, and it says in its first
+lines that it is generated and not to be edited.
+
+Every layer of the GDS below mcon is taken: the wells, diff and tap, poly,
+licon1, li1 with its pin and label datatypes, npc, the implants and
+threshold layers, and the marker, boundary and OPC layers. The layers of the
+cells and of the SRAMs are taken alike, since the merged GDS holds both.
+Each layer is flattened through the hierarchy, merged, and clipped to tiles
+of 200 x 200 um, counted from the lower-left corner of the die. A tile's
+lines are its merged polygons, each as its points in dbu from its lowest
+point, and its texts, each as orientation, point and string in the tile
+that holds the point. They are sorted, and the record gives for each tile
+the count of polygons and of texts and the SHA-256 of its lines. A line
+for each layer gives its totals, and the header gives the block, dbu, die,
+tile size and the kit's version, read from ``.config/nodeinfo.json`` of
+the installed kit (the versions of open_pdks, its commit, and those of
+sky130_fd_sc_hd and sky130_sram_macros). The record ends with the SHA-256
+of its own lines, which the shell can rebuild::
+
+   head -n -1 eco/base_masks.record | sha256sum
+
+The header also lists the layers taken and those left out with the
+reason. The script holds a table of every layer and datatype that it knows,
+taken or left out, and a GDS with any other pair fails, so that no layer is
+skipped unseen. On the GDS of release 1.3 (32 layers taken, 19 left out) the
+record has 2,692 tile lines, and writing or checking it takes about a minute
+on 8 processes.
+
+==========================  ==============================================
+Command                     Result
+==========================  ==============================================
+``make mask_record``        the record of ``MASK_GDS`` written to
+                            ``MASK_RECORD``, only when the script ends well
+``make check_masks``        the record of ``MASK_GDS`` rebuilt and
+                            compared with ``MASK_RECORD``, and the kit's
+                            recorded version with the installed one, logged
+                            to ``MASK_LOG``
+``make mask_record_test``   the check on copies of ``MASK_GDS`` and on
+                            damaged records, each against its expected
+                            verdict and reason, in ``MASK_TEST_DIR``
+==========================  ==============================================
+
+``MASK_GDS`` defaults to ``build/pnm_echo/pnm_echo.gds``, ``MASK_RECORD``
+to ``eco/base_masks.record``, ``MASK_LOG`` to
+``build/pnm_echo/masks/check_masks.log`` and ``MASK_TEST_DIR`` to
+``build/pnm_echo/masks/test``. The rules are in ``scripts/masks.mk``.
+Neither the GDS nor the record is a prerequisite, so a missing one fails
+the check rather than starting the flow. To check a changed block, name
+its GDS::
+
+   make check_masks MASK_GDS=build/pnm_echo_eco1/pnm_echo.gds
+
+The check prints the header values, then each layer with its recorded and
+rebuilt counts and ``same`` or ``differs``, every differing tile with its
+area in um, and the kit's recorded and installed versions. The last line
+is ``MASKS PASS`` or ``MASKS FAIL``, and make fails unless it is the PASS
+line. The check fails on:
+
+- a layer that differs in any tile, or a header value that differs,
+- a layer taken in the record and not in the GDS, or the other way round,
+- a layer and datatype of the GDS that the script does not know,
+- a missing or unreadable GDS or record, a record line that is not parsed,
+  a header or kit line missing, tiles that do not add up to their layer,
+  or a record whose lines do not give its checksum,
+- a kit version that differs from the recorded one or cannot be read.
+
+A record that cannot be read or parsed is not compared, and the GDS is then
+only read. A record that parses but fails its checksum is compared all the
+same, so that the differing tile is named. The record names a differing
+tile, not the shapes that differ; open both GDS files at that area to find
+them.
+
+Once the run of record has written its GDS, write the record in that
+checkout with ``make mask_record`` and commit it with the release records.
+The kit's version is the one installed when the record is written, so
+write it where the GDS was built.
+
+What the mask record leaves out
+-------------------------------
+
+- mcon, met1 to met4 and via to via3, which a metal-only change may
+  redraw, and met5 and via4, which the change keeps and the digest holds.
+  A change of these layers passes the record, and a GDS with a met1
+  rectangle added passes it in the test.
+- Shapes are merged, so a shape added inside another of its layer leaves
+  the record the same. The li1 square of a new contact that lies inside its
+  pin's li1 passes, and one that stands out of it fails on li1.
+- The size, font and alignment of texts, the properties of shapes and
+  cells, and cell names, since they draw no mask. A GDS with a cell
+  flattened into the top passes.
+- The kit's version is the one that it records of itself. A kit file
+  changed without a new version would pass the version check, though a
+  change of the cells it draws fails on their layers.
