@@ -637,8 +637,11 @@ should send its next packet only once ``pkt_in_ready`` has fallen.
 
 After both resets, as at power-up, the host reset's flush reaches the
 core side once it has left reset, so the first status reply reads bit 5 as
-1 (release 1.4 on). A core reset that ends only after that flush has
-finished leaves bit 5 at 0.
+1 (release 1.4 on). This holds when both resets end together or the core
+reset ends up to about 40 ns after the host reset. A core reset
+that ends 60 ``host_clk`` cycles or more after the host reset ends after the
+flush, and bit 5 then reads 0. Between the two, either value can be read,
+so read the status once after power-up before you rely on bit 5.
 
 A flush always happens on an edge of the domain that keeps running. Each
 reset is held as a flush request until the other domain acknowledges its
