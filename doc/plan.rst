@@ -559,6 +559,80 @@ spare diodes, and moves no instance. Its result is judged by the whole
 sign-off run of its own configuration, with a ``[frozen]`` table that keeps
 the base layers of the release.
 
+First metal-only change
+-----------------------
+
+Release 1.4 makes one functional change, ECO1, in metal alone on release
+1.3's base layers, and signs it off as a level of its own, ``pnm_echo_eco1``.
+Its configuration ``signoff/pnm_echo_eco1.toml`` includes the locked limits
+of that name, which are those of ``pnm_echo``. The level ``pnm_echo``, its
+RTL, scripts, flow and digest stay as released, so ``make`` still rebuilds
+the base that the digest records.
+
+The change (Interface specification, sections Outbound and Registers):
+
+* ECO1-A. ``LEAK`` resets to 3. Only the host interface's register
+  changes. The capture unit's copy of the leak resets to 2 as before, but
+  it is never read, because the first symbol after a core reset writes H
+  directly and every later symbol loads its leak from ``LEAK``.
+* ECO1-B. Status flag bit 5, an error or lost reply since the last status.
+  It is set when an error reply waits in the reply slot and when the
+  packet link flushes after a host reset, read into bit 5 of a status
+  reply, and cleared when that reply is written to the outbound FIFO or by
+  a core reset.
+
+The RTL, model and testbench changes are one patch, ``eco/eco1.patch``,
+which ``make eco1_sources`` applies to a copy of the sources with its own
+design description. The patched RTL is written in the form that the layout
+takes, so that equivalence pairs registers by name. ``LEAK`` bit 0 keeps
+its register, name, reset and hold path and stores the bit inverted. The
+flag is one new register on the free core clock, since its spare flop sits
+on an ungated leaf, and bit 21 of the outbound word comes from the flag
+while a status reply is in the slot. The base's reply register keeps its
+bit 21, which synthesis kept because every register of the text is kept,
+as a register that holds 0. The patched RTL is synthesized with the base's
+script. That netlist is the equivalence reference, and none of its cells
+enters the layout.
+
+The change list ``eco/eco1_change.tsv`` maps the cones by hand onto two
+``core_clk`` groups beside the host interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells taken
+     - Function
+   * - ``spare_56``
+     - ``inv_0``, ``inv_1``
+     - the inverted value that a ``LEAK`` write loads into bit 0, and the
+       true bit 0 for the capture unit
+   * - ``spare_56``
+     - ``buf``
+     - the link flush, driven 264 um to ``spare_47``
+   * - ``spare_47``
+     - ``rflop``, ``nor_0``, ``nor_1``, ``nand_0``, ``nand_1``, ``inv_0``,
+       ``inv_1``, ``ao``, ``mux``
+     - the flag register with its set and clear terms, and bit 21 of a
+       status reply
+
+The flag's spare flop keeps its chain place (``SCD``, ``SCE`` and ``Q`` to
+the next element) and its ungated leaf, and its reset pin moves from the
+tie to the host interface's reset. No cell is added, removed, moved or
+resized. The change stage reads the list after the base check against the
+committed digest, routes the touched nets on met1 to met4 with every other
+net held, and writes the DEF, GDS and netlist. Its ``[frozen]`` table
+starts at release 1.3's routed DEF, keeps ports, pins, pin order, outline,
+clock tree and base layers, and holds li1, via4 and met5. Each new
+connection to a cell pin adds an mcon contact whose li1 square the frozen
+check counts as a li1 change, so the table excepts by name the nets whose
+only li1 differences are such contacts, each found inside its pin's li1 by
+``scripts/check_li1_landings.tcl``. The mask record of the base
+(``eco/base_masks.record``, document Base layers of a metal-only change)
+compares every GDS layer below mcon of the changed block with release
+1.3's, which the digest alone cannot, since it knows a cell only by its
+master's name.
+
 RTL freeze
 ----------
 
@@ -584,3 +658,7 @@ peak-search and capture-input gates from the root clock, because the
 sign-off run on route-5 missed the insertion limit behind two gates in
 series (``runs/clock_gates.rst``). Every gated clock is the same as before,
 cycle by cycle.
+
+The RTL of ``pnm_echo`` is not changed for release 1.4. Its change ECO1
+stands in ``eco/eco1.patch``, for the level ``pnm_echo_eco1`` alone, and
+its reason is the specification change of that release.

@@ -4,15 +4,24 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
 
 --- a/design.json
 +++ b/design.json
-@@ -68,6 +68,8 @@
+@@ -63,7 +63,7 @@
+     "plusargs": [
+       "+test=workload +case=workload",
+       "+test=case +case=phases",
+-      "+test=case +case=threshold",
++      "+test=case +case=threshold +then=leak",
+       "+test=case +case=backtoback",
        "+test=reload +case=reload",
        "+test=case +case=errors",
-       "+test=case +case=shortfirst",
-+      "+test=case +case=leak",
-+      "+test=lost_reply +case=lostreply",
+@@ -71,7 +71,7 @@
        "+test=core_reset +case=phases",
        "+test=host_reset +case=phases",
        "+test=both_reset +case=phases",
+-      "+test=packets",
++      "+test=packets +case=lostreply",
+       "+test=case +case=workload +stall"
+     ]
+   },
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,7 +10,7 @@
@@ -543,32 +552,69 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      .job_done       (job_done),
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -35,6 +35,8 @@
+@@ -22,9 +22,11 @@
+ A run prints its progress, then ``BENCH PASS`` or ``BENCH FAIL`` as its last
+ line. Every error is printed with its time before that line. A run stops 50 us
+ after its first error or at its 20th, and fails when ``pkt_out`` stays quiet
+-for 1 ms while words are still expected. In the sign-off's bench check of
+-``runs/mutant_survivors.rst`` the twelve runs took 6.0 s together in
+-Verilator, the longest (packets) 0.9 s, besides the build.
++for 1 ms while words are still expected. A run of two parts therefore ends
++in the first part that fails. Built once by Verilator as above and run one
++after another on a shared machine, the twelve runs took 13 to 17 s together
++in five rounds, the longest (threshold and packets) 2 to 4 s each, besides
++the build.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -35,6 +37,11 @@
       - the run below (default ``case``)
     * - ``+case=NAME``
       - the folder ``tests/cases/NAME`` that the run plays or takes its tables from
++   * - ``+then=NAME``
++     - in a case run, the case played after ``+case``, from both resets as at
++       power-up
 +   * - ``+cases=DIR``
 +     - the folder that holds the case folders (``tests/cases`` by default)
     * - ``+stall``
       - hold ``pkt_out_ready`` low in stretches of 1 to 256 ``host_clk`` cycles,
         and every 32nd stretch for 4000 to 5023 cycles, long enough to fill the
-@@ -73,6 +75,15 @@
-    * - ``+test=case +case=shortfirst``
-      - a start before any symbol, subcarriers before the first ``first``, and
-        a short first symbol
-+   * - ``+test=case +case=leak``
-+     - the ``LEAK`` reset value 3, which first acts on the second symbol after
-+       reset, and a ``LEAK`` write of 2, which acts from the next first
+@@ -57,9 +64,12 @@
+        16 echoes each, every word against the model; prints ``FIGURE echo_cycles``
+    * - ``+test=case +case=phases``
+      - one echo at each of the eight phases and one moved to the next tap, bit for bit
+-   * - ``+test=case +case=threshold``
++   * - ``+test=case +case=threshold +then=leak``
+      - threshold end of a job, a threshold write that applies to the next job
+-       only, and a ``LEAK`` write that restarts the average
++       only, and a ``LEAK`` write that restarts the average; then the leak
++       case: the ``LEAK`` reset value 3, which first acts on the second symbol
++       after reset, and a ``LEAK`` write of 2, which acts from the next first
 +       symbol, over four jobs whose reports change with any other leak shift
-+   * - ``+test=lost_reply +case=lostreply``
-+     - status bit 5 after each error code, after accepted packets and around
-+       jobs, then replies held in the outbound FIFO, host resets soon after a
-+       status request, a host reset during a job, and core and both resets
-+       (below)
-    * - ``+test=core_reset +case=phases``
-      - core reset alone in mid table load at five phases of ``host_clk``, and
-        twice in mid report, each followed by exact traffic (below)
-@@ -159,7 +170,8 @@
+    * - ``+test=case +case=backtoback``
+      - symbols of 4089 to 4095 subcarriers with no gap, the copy with bins
+        still in the capture pipeline
+@@ -87,13 +97,17 @@
+        once after the job ran on in scan mode; no abort word may follow, and
+        the case must then match in full. Last, ``scan_mode`` is raised on the
+        idle block, which must keep its state
+-   * - ``+test=packets``
++   * - ``+test=packets +case=lostreply``
+      - refused packets, table flags (a load cut after its first data word
+        clears its flag), a job that ends at once on a threshold above every
+        tap, a job of 16 echoes with a status request, a refused packet, a
+        threshold write, a start and a kernel load sent while it runs (the load
+        must be held, so ``pkt_in_ready`` falls, until the job ends), and a job
+-       on a zero snapshot that fills the outbound FIFO (below)
++       on a zero snapshot that fills the outbound FIFO (below); then status
++       bit 5 after each error code, after accepted packets and around jobs in
++       the lostreply case, replies held in the outbound FIFO, host resets soon
++       after a status request, a host reset during a job, and core and both
++       resets (below)
+    * - ``+test=case +case=workload +stall``
+      - the workload case with ``pkt_out_ready`` held low in stretches; the
+        expected words are the same
+@@ -159,7 +173,8 @@
  In the core reset run the kernel table is loaded, a twiddle load is cut
  after 100 data words, and the host goes on sending the rest of the load. The
  words taken after the reset must be dropped up to the load's ``last``, and a
@@ -578,7 +624,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
  held on the stream through the reset. It must be taken in the first cycle
  that ``dmd_ready`` rises, and ignored. In mid report the reset falls after the
  first word of a report was taken, once with ``pkt_out_ready`` held low so that
-@@ -171,7 +183,8 @@
+@@ -171,7 +186,8 @@
  
  In the host reset run the host stops at the reset, as a reset host would, and
  holds a status request through it. After a cut twiddle load the reply must
@@ -588,19 +634,21 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
  27.2 ns, far shorter than the flush handshake, and ten pairs follow the load
  resets. A pair is a reset of five ``host_clk`` cycles, then one of 3.1 ns,
  7.9 to 187.9 ns after the first ends, so that some second resets come while
-@@ -188,6 +201,34 @@
+@@ -188,6 +204,36 @@
  time: 0.7, 5.3, 10.1, 14.9 and 19.3 ns after ``host_clk`` for the core reset,
  0.4, 3.4, 6.6, 9.7 and 12.1 ns after ``core_clk`` for the host reset.
  
 +The case files start from power-up, whose host reset sets status bit 5. A
-+run that plays a case again after a reset first sends a refused packet of
-+type 0x66, so that the first status reply of the case reads bit 5 set, as
-+the case expects.
++run that plays a case again after a core reset first sends a refused packet
++of type 0x66, so that the first status reply of the case reads bit 5 set, as
++the case expects. The threshold and packets runs play their second part from
++both resets, as at power-up, so that case reads bit 5 from the flush.
 +
 +Status bit 5
 +------------
 +
-+The lost reply run plays the lostreply case, then checks at the ports:
++After its zero-snapshot job, the packets run plays the lostreply case from
++both resets, then checks at the ports:
 +
 +* one to ten error replies, then two status requests, with ``pkt_out_ready``
 +  held low until 100 ``host_clk`` cycles after the last request went in.
@@ -623,7 +671,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
  Scan mode
  ---------
  
-@@ -197,8 +238,8 @@
+@@ -197,8 +243,8 @@
  First, ``scan_mode`` is raised for 200 ``core_clk`` cycles after report 4 of
  a job, with ``pkt_out_ready`` low, and lowered two cycles before both resets
  fall. Raised during the resets, it would clear the ports between clock
@@ -648,11 +696,11 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
    // Longest wait for a status reply on an idle block, in host_clk cycles
    localparam int REPLY_LIMIT = 200;
  
-+  // Time that replies wait in the outbound FIFO in the lost reply run, in
-+  // host_clk cycles
++  // Time that replies wait in the outbound FIFO in the status bit 5 checks,
++  // in host_clk cycles
 +  localparam int HOLD_CYCLES = 100;
 +
-+  // Most error replies held ahead of two status replies in that run
++  // Most error replies held ahead of two status replies there
 +  localparam int ERROR_BURST = 10;
 +
    // host_clk cycles from the end of a case until every unit is idle
@@ -692,7 +740,25 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
    task automatic wait_ready_after_reset(input string which);
      int count;
      count = 0;
-@@ -843,7 +869,7 @@
+@@ -786,6 +812,17 @@
+     end
+   endtask
+ 
++  // Play the case, then the one that +then names from a new power-up
++  task automatic run_cases();
++    string next_case;
++    run_case();
++    if ($value$plusargs("then=%s", next_case)) begin
++      $display("%0t: both resets, then case %s", $time, next_case);
++      case_name = next_case;
++      run_case();
++    end
++  endtask
++
+   task automatic run_workload();
+     run_case();
+     if (echo_cycles_jobs == 0) begin
+@@ -843,7 +880,7 @@
      host_cycles(8);
  
      $display("%0t: status and refused packets", $time);
@@ -701,7 +767,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      expect_word(error_word(8'h01, TYPE_START));
      send_single(TYPE_START);
      expect_word(error_word(8'h02, 8'h50));
-@@ -878,25 +904,25 @@
+@@ -878,25 +915,25 @@
      send_table(8'd0, 100, 99, 32'h0);
      send_idle(0);
      wait_expected("short twiddle load");
@@ -731,7 +797,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      send_table(8'd1, 256, 255, 32'h0);
      expect_status(FLAG_TWIDDLE | FLAG_KERNEL, 8'd0);
  
-@@ -945,7 +971,7 @@
+@@ -945,7 +982,7 @@
      if (words_during_job >= 257) fail("the kernel load was not held while busy");
      wait_expected("jobs 1 and 2");
      wait (pkt_in_valid == 1'b0);
@@ -740,7 +806,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
  
      // Zero the snapshot with whole symbols of excluded subcarriers after a LEAK write
      $display("%0t: snapshot cleared by excluded symbols, threshold zero", $time);
-@@ -1094,7 +1120,11 @@
+@@ -1094,7 +1131,11 @@
      foreach (phases[index]) begin
        $display("%0t: loading tables, core reset %0d after 100 twiddle words, %0.1f ns after host_clk", $time, index + 1, phases[index]);
        send_table(8'd1, 256, 255, 32'h0);
@@ -753,7 +819,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
        start_sender(8'd0);
        wait (inbound_position >= 101);
        @(posedge host_clk);
-@@ -1115,6 +1145,7 @@
+@@ -1115,6 +1156,7 @@
        $display("%0t: loading tables, core reset of %0.1f ns after 100 twiddle words", $time, pulses[index]);
        send_table(8'd1, 256, 255, 32'h0);
        expect_status(FLAG_KERNEL, 8'd0);
@@ -761,7 +827,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
        start_sender(8'd0);
        wait (inbound_position >= 101);
        @(posedge host_clk);
-@@ -1129,7 +1160,7 @@
+@@ -1129,7 +1171,7 @@
      $display("%0t: job 0 started, core reset of 12.5 ns mid report 4", $time);
      report_trigger_index = 4;
      report_triggered = 1'b0;
@@ -770,7 +836,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      wait (report_triggered);
      #(6.1);
      core_rst_n = 1'b0;
-@@ -1151,7 +1182,7 @@
+@@ -1151,7 +1193,7 @@
      $display("%0t: job 0 started, core reset mid report 3 with pkt_out_ready low", $time);
      report_trigger_index = 3;
      report_triggered = 1'b0;
@@ -779,7 +845,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      wait (report_triggered);
      #(DRIVE_DELAY);
      pkt_out_ready = 1'b0;
-@@ -1181,7 +1212,7 @@
+@@ -1181,7 +1223,7 @@
      $display("%0t: job 0 started again, core reset mid report 6", $time);
      report_trigger_index = 6;
      report_triggered = 1'b0;
@@ -788,7 +854,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      wait (report_triggered);
      #(12.9);
      core_rst_n = 1'b0;
-@@ -1201,7 +1232,7 @@
+@@ -1201,7 +1243,7 @@
      report_trigger_index = -1;
  
      $display("%0t: case %s again in full", $time, case_name);
@@ -797,7 +863,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      finish_case();
    endtask
  
-@@ -1250,7 +1281,7 @@
+@@ -1250,7 +1292,7 @@
  
      $display("%0t: loading tables", $time);
      send_table(8'd1, 256, 255, 32'h0);
@@ -806,7 +872,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      foreach (phases[index]) begin
        $display("%0t: host reset %0d after 100 twiddle words, %0.1f ns after core_clk", $time, index + 1, phases[index]);
        start_sender(8'd0);
-@@ -1262,7 +1293,7 @@
+@@ -1262,7 +1304,7 @@
        wait (!sender_busy);
        host_stop = 1'b0;
        hold_request({TYPE_STATUS_REQUEST, 24'h0});
@@ -815,7 +881,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
        host_cycles(4 + index);
        #(1.3 + 2.3 * index);
        host_rst_n = 1'b1;
-@@ -1273,20 +1304,20 @@
+@@ -1273,20 +1315,20 @@
      // Host resets shorter than the flush handshake
      foreach (pulses[index]) begin
        $display("%0t: host reset of %0.1f ns", $time, pulses[index]);
@@ -839,7 +905,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      foreach (report_indices[index]) begin
        report_trigger_index = report_indices[index];
        report_triggered = 1'b0;
-@@ -1299,7 +1330,7 @@
+@@ -1299,7 +1341,7 @@
        wait (!host_running);
        host_stop = 1'b0;
        hold_request({TYPE_STATUS_REQUEST, 24'h0});
@@ -848,7 +914,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
        host_cycles(5);
        #(9.6);
        host_rst_n = 1'b1;
-@@ -1321,7 +1352,7 @@
+@@ -1321,7 +1363,7 @@
      #(13.4);
      host_rst_n = 1'b1;
      wait_ready_after_reset("host");
@@ -857,7 +923,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      expect_word(job_end_word(8'd1, 8'd0, 1'b1));
      send_single(TYPE_START);
      send_idle(0);
-@@ -1344,7 +1375,7 @@
+@@ -1344,7 +1386,7 @@
      foreach (phases[index]) begin
        $display("%0t: loading tables, both resets %0d after 100 twiddle words, %0.1f ns after core_clk", $time, index + 1, phases[index]);
        send_table(8'd1, 256, 255, 32'h0);
@@ -866,7 +932,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
        start_sender(8'd0);
        wait (inbound_position >= 101);
        @(posedge core_clk);
-@@ -1358,7 +1389,7 @@
+@@ -1358,7 +1400,7 @@
        // Let the reset ports reach the logic directly for a while, as in test mode
        scan_mode = 1'b1;
        hold_request({TYPE_STATUS_REQUEST, 24'h0});
@@ -875,7 +941,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
        hold_stray_beat();
        host_cycles(6);
        scan_mode = 1'b0;
-@@ -1376,7 +1407,7 @@
+@@ -1376,7 +1418,7 @@
      $display("%0t: job 0 started, both resets mid report 4", $time);
      report_trigger_index = 4;
      report_triggered = 1'b0;
@@ -884,7 +950,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      wait (report_triggered);
      @(posedge core_clk);
      #(5.5);
-@@ -1392,7 +1423,7 @@
+@@ -1392,7 +1434,7 @@
      demod_stop = 1'b0;
      host_stop = 1'b0;
      hold_request({TYPE_STATUS_REQUEST, 24'h0});
@@ -893,7 +959,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      core_cycles(12);
      #(3.3);
      core_rst_n = 1'b1;
-@@ -1412,7 +1443,7 @@
+@@ -1412,7 +1454,7 @@
      $display("%0t: job 0 started, scan_mode raised after report 4, then both resets", $time);
      report_trigger_index = 4;
      report_triggered = 1'b0;
@@ -902,7 +968,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      wait (report_triggered);
      #(DRIVE_DELAY);
      pkt_out_ready = 1'b0;
-@@ -1428,7 +1459,7 @@
+@@ -1428,7 +1470,7 @@
      out_position = 0;
      stop_programs();
      hold_request({TYPE_STATUS_REQUEST, 24'h0});
@@ -911,7 +977,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      pkt_out_ready = 1'b1;
      core_cycles(12);
      #(3.3);
-@@ -1441,7 +1472,7 @@
+@@ -1441,7 +1483,7 @@
      report_trigger_index = -1;
  
      $display("%0t: case %s again in full", $time, case_name);
@@ -920,7 +986,7 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
      finish_case();
  
      // Raise scan_mode with both resets high and the block idle
-@@ -1482,7 +1513,182 @@
+@@ -1482,7 +1524,188 @@
      send_single(TYPE_START);
      send_idle(0);
      wait_expected("refused start");
@@ -997,10 +1063,16 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
 +    int lost;
 +    int sent;
 +    int copies;
++    int jobs_before;
 +    delays = '{0, 1, 2, 3, 4, 6, 9, 14};
++    $display("%0t: both resets, then case %s", $time, case_name);
++
++    // The case starts from power-up, where the job number restarts, while
++    // job_ends also counts the jobs of run_packets before it
++    jobs_before = job_ends;
 +    run_case();
 +    idle_flags = FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL;
-+    job = 8'(job_ends);
++    job = 8'(job_ends - jobs_before);
 +
 +    // Error replies, then two status replies, held in the outbound FIFO
 +    // The FIFO and the port register hold nine words, so after nine errors
@@ -1104,11 +1176,18 @@ Applied by make eco1_sources to a copy of the sources, with patch -p1.
    endtask
  
    // Stop soon after the first error, and when the outbound stream stalls
-@@ -1571,6 +1777,7 @@
+@@ -1564,9 +1787,12 @@
+     $display("run %s, case %s, core_clk %0.2f ns, host_clk %0.2f ns", test_name, case_name, core_period, host_period);
+ 
+     case (test_name)
+-      "case": run_case();
++      "case": run_cases();
+       "workload": run_workload();
+-      "packets": run_packets();
++      "packets": begin
++        run_packets();
++        run_lost_reply();
++      end
+       "core_reset": run_core_reset();
        "host_reset": run_host_reset();
        "both_reset": run_both_reset();
-       "reload": run_reload();
-+      "lost_reply": run_lost_reply();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();
