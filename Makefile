@@ -625,3 +625,17 @@ eco1_spare_faults: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF
 	  else grep -E "$$pattern" $(ECO1_SPARE_FAULT_DIR)/$$fault.log; fi; \
 	done; \
 	exit $$status
+
+# Pictures of the changed block: the whole die with every spare group
+# highlighted and the spares in use marked, and the host interface's corner
+# with the rerouted nets
+.PHONY: eco1_picture
+ECO1_USED = $(sort $(shell awk -F '\t' '$$1 ~ /^(connect|disconnect)$$/ && $$2 ~ /^spare_/ {print $$2}' $(ECO1_LIST)))
+ECO1_PICTURE_NETS = $(shell sed 's/\\//g' $(ECO1_BUILD)/touched_nets.txt)
+eco1_picture:
+	PICTURE_DEF=$(ECO1_BUILD)/12_metal_change.def PICTURE=runs/eco1_layout.png PICTURE_USED="$(ECO1_USED)" \
+	  PICTURE_NETS="$(ECO1_PICTURE_NETS)" $(IMAGE_RUN) flow/picture.tcl 2>&1 | tee $(ECO1_LOGS)/picture.log
+	PICTURE_DEF=$(ECO1_BUILD)/12_metal_change.def PICTURE=runs/eco1_layout_detail.png PICTURE_USED="$(ECO1_USED)" \
+	  PICTURE_NETS="$(ECO1_PICTURE_NETS)" PICTURE_AREA="1380 880 1680 1420" PICTURE_RESOLUTION=0.4 PICTURE_HIDE="met4 met5 via3 via4" PICTURE_GROUPS=0 \
+	  $(IMAGE_RUN) flow/picture.tcl 2>&1 | tee -a $(ECO1_LOGS)/picture.log
+	test -s runs/eco1_layout.png && test -s runs/eco1_layout_detail.png
