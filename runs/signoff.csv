@@ -13,3 +13,17 @@ pnm_echo,setup_slack_ns,0.579329
 pnm_echo,synth_cells,33280
 pnm_echo,timed_endpoints,29925
 pnm_echo,wire_length_um,3.03339e+06
+pnm_echo_eco1,bench_echo_cycles,24690
+pnm_echo_eco1,cell_area_um2,479546
+pnm_echo_eco1,core_area_um2,3.62578e+06
+pnm_echo_eco1,die_area_um2,3.70781e+06
+pnm_echo_eco1,excepted_endpoints,1986
+pnm_echo_eco1,exceptions,8
+pnm_echo_eco1,hold_slack_ns,0.074058
+pnm_echo_eco1,max_delays_ns,12.5
+pnm_echo_eco1,period_ns,12.5
+pnm_echo_eco1,power_mw,94.3471
+pnm_echo_eco1,setup_slack_ns,0.578401
+pnm_echo_eco1,synth_cells,33234
+pnm_echo_eco1,timed_endpoints,29929
+pnm_echo_eco1,wire_length_um,3.03465e+06
