@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had no part in it
 and had only the requirements and the plan. Each finding below came with a
 failing case. The plan was changed as shown, and no requirement was eased.
 A second review of the plan added the cases D1 to D5, and a review of
-the spare cell section before release 1.3 the cases R12 to R16. The last column names
+the spare cell section before release 1.3 the cases R12 to R16, and a review
+of the first metal-only change before release 1.4 the cases R17 to R21. The
+last column names
 the testbench run (its plusargs in ``design.json``), assertion or layout
 run that covers the finding.
 
@@ -184,6 +186,81 @@ run that covers the finding.
        spares removed (``runs/spare_check.rst``); the same check failed
        spares-4r on 51 north strip registers, which the spare stage's
        second cover fixed in spares-6 (``runs/spare_cells.rst``).
+   * - R17
+     - Changing the capture unit's reset value of the leak too, with a
+       bench written from "a symbol after a core reset averages with
+       L = 3", fails against the model: beats before the first ``first``
+       are ignored, the first symbol writes H directly and every later
+       symbol loads its leak from ``LEAK``, so the capture unit's reset
+       value is never read, and changing it costs a spare flop and a mux
+       in the column channel for nothing.
+     - high
+     - Only the host interface's ``LEAK`` register changes. The first
+       symbol after a core reset writes H, the next one averages with
+       L = 3.
+     - Release 1.4's run ``+test=case +case=threshold +then=leak``: after
+       a core reset with no ``LEAK`` write, symbols A and B give H_A, then
+       H_A + ((H_B - H_A) >> 3) bit for bit, and a ``LEAK`` write of 2
+       restores the old average from the next first symbol; the case's
+       generator asserts that every other reset value changes the reports
+       (``runs/eco1.rst``).
+   * - R18
+     - A set-type spare that takes over ``LEAK`` bit 0 while the base flop
+       of that name stays with reset 0 leaves equivalence pairing the
+       reference's register of that name, reset 1, with the base flop, and
+       no partner for the spare.
+     - high
+     - The patched RTL is written in the layout's form. ``LEAK`` bit 0
+       keeps its register, name, reset and hold path and stores the bit
+       inverted, with one spare inverter on the loaded value and one after
+       the output. No spare flop is used for it.
+     - Equivalence of the changed netlist with the patched RTL, in the
+       sign-off run's equiv and rtl checks and the own check, all with no
+       unproved point; the list was first tried on a scratch copy with
+       ``--only equiv,rtl,frozen`` (``runs/eco1.rst``).
+   * - R19
+     - Storing the flag as it stands when a reply is formed needs a bit 5
+       of the reply register and a second register, while a group holds
+       one reset-type spare flop.
+     - high
+     - One new register, the flag, on one reset-type spare. Bit 5 of the
+       outbound word comes from the flag while a status reply is in the
+       slot, which equals the flag at forming because no word is taken
+       while the slot is full. The base's reply register does keep its
+       bit 21, as a register that holds 0, because synthesis keeps every
+       register of the text; it is left in place with its scan and hold
+       loads.
+     - Equivalence as for R18; release 1.4's run ``+test=packets
+       +case=lostreply``: an error, two status requests with
+       ``pkt_out_ready`` held low, bit 5 reading 1, then 0, for one to ten
+       errors held in the outbound FIFO.
+   * - R20
+     - An error sets the flag, a status reply is written to the outbound
+       FIFO and clears it, then a host reset flushes both replies: the
+       host never sees the error and the next status reads 0.
+     - medium
+     - The packet link's flush that a host reset causes also sets the
+       flag, so bit 5 means an error or a lost reply since the last
+       status; the specification says so.
+     - Release 1.4's run ``+test=packets +case=lostreply``: a host reset
+       0 to 14 ``host_clk`` cycles after a status request, with both
+       outcomes (reply lost and reply sent) seen, and bit 5 reading 1
+       after the reset.
+   * - R21
+     - A kit update between releases changes one cell's li1 pin. The
+       digest (names, masters, places, met5, via4, grid) still matches, an
+       XOR compares two rebuilds, and the landing check reads the new LEF,
+       so everything passes while a new contact lands outside the released
+       li1.
+     - medium
+     - The base gets a mask record, ``eco/base_masks.record``: the kit's
+       version and per-tile hashes of every GDS layer below mcon, written
+       from the rebuild of release 1.3 that matches its digest. The
+       change's GDS is compared with it.
+     - ``make check_masks`` passing on the changed block in the release
+       1.4 run of record, and ``make mask_record_test`` on copies of the
+       changed GDS failing with one li1 rectangle added inside a cell and
+       with a cell moved one site (``runs/eco1.rst``).
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored
