@@ -34,12 +34,29 @@ File                                Contents
                                     nothing
 ==================================  =================================================
 
-Each file names the script that wrote it in its first lines. The views of
-release 1.3 come from the routed database of the sign-off run of record
-(``runs/signoff_release13.rst``). ``make abstract_check`` places and routes
+Each file names the script that wrote it in its first lines. Release 1.4
+is a metal-only change of release 1.3, and its views come from the changed
+block: build them with ``make views VIEWS_SOURCE=build/pnm_echo_eco1``,
+which writes into ``build/pnm_echo_eco1/views`` from the sign-off run of
+record (``runs/signoff_release14.rst``). ``make views`` alone still writes
+release 1.3's views from the base. ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
+
+Release 1.4 for the chip top
+----------------------------
+
+Release 1.4 changes the block inside its metal alone, so a top built on
+release 1.3 keeps its floorplan, pin connections, power connections and
+routing over the block. The abstract is that of release 1.3 but for its
+header line. The timing models are written again: every port arc lies
+within 0.016 ns of release 1.3's, the clock arrivals within 0.002 ns, and
+the minimum ``core_clk`` period that the shift models state is at most
+0.123 ns longer (6.351 ns at tt_025C_1v80). Repeat your top's timing with
+the new models and SPEF. The function changes in two places that your
+host software sees: ``LEAK`` resets to 3, and status flag bit 5 reports an
+error or a lost reply since the last status (``doc/interface.rst``).
 
 Outline and pins
 ----------------
@@ -130,7 +147,9 @@ The block reports its clock in three ways, which count different things:
 The sign-off's own extraction and timing give later arrivals than the
 flow's, so its mean (2.873 ns) lies close to the project's latest arrival
 (2.864 ns); by the sign-off's figures the registers spread over 0.336 ns,
-within the specification's 0.6 ns. Release 1.2 read 2.830 and 0.348 ns
+within the specification's 0.6 ns. Release 1.4's changed block reads 2.866
+and 0.289 ns by the project's check and 2.874 and 0.338 ns by the
+sign-off's. Release 1.2 read 2.830 and 0.348 ns
 there against the project's 2.853 and 0.287 ns.
 
 Interface timing
@@ -202,9 +221,9 @@ The block's supply pins are its met5 straps, 3.2 um wide on a 100 um pitch,
 east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
-from met1 to met4 outside its outline. The sign-off drop analysis of release 1.3
-fed each strap at both ends and read at most 0.368% of 1.8 V (6.6 mV) at
-94.3 mW on the workload. The block's own limit is 3% on each rail; in a chip the drop
+from met1 to met4 outside its outline. The sign-off drop analysis of
+releases 1.3 and 1.4 fed each strap at both ends and read at most 0.368% of
+1.8 V (6.6 mV) at 94.3 mW on the workload. The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
 grid and the block's 3%.
 
@@ -217,7 +236,9 @@ change can be made in the block's metal alone (``doc/plan.rst``, section
 Spare cells). They are unused, tied off and fixed; their flops sit in the
 scan chains. Such a change keeps the block's outline, pins, met5 straps
 and every placed cell; the views are written again from the changed block,
-and the abstract's pins and blockages stay where they are.
+and the abstract's pins and blockages stay where they are. Release 1.4 uses
+12 spares of the groups ``spare_47`` and ``spare_56`` beside the host
+interface (``runs/eco1.rst``).
 
 Routing over the block
 ----------------------
@@ -253,7 +274,7 @@ The write masks are tied, so their figure is that of a tie cell.
 Open items
 ----------
 
-The block is not signed off in release 1.3. The items that you inherit:
+The block is not signed off in release 1.4. The items that you inherit:
 
 * Global routing inside the block reports overflow (6,044), though the
   detailed route is clean and the sign-off run finds no routing, DRC or

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the first functional change after release 1.3, made in
+metal alone on release 1.3's base layers. It is built from commit
+``6ecee30``, on a clean checkout of which the sign-off run of record of both
+levels was made (``runs/signoff_release14.rst``), and the commits after it
+add only run records and documents. The changed block is the level
+``pnm_echo_eco1``; the level ``pnm_echo`` is release 1.3 as released, and
+``make`` still rebuilds its base, which matches the committed digest.
+
+What changed
+~~~~~~~~~~~~
+
+* ``LEAK`` resets to 3, where it reset to 2. The first symbol after a core
+  reset still writes the snapshot directly, so the new value first acts on
+  the second symbol. Write 2 to ``LEAK`` for the earlier average.
+* Status flag bit 5 reports an error or a lost reply since the last
+  status. An error reply of any code and the packet link's flush after a
+  host reset set it, a status reply reads it and clears it when it is
+  written to the outbound FIFO, and a core reset clears it. After power-up
+  it reads 1 in the first status reply (Interface specification, section
+  Resets).
+* The change uses 12 spare cells of two ``core_clk`` groups beside the host
+  interface (``spare_47`` and ``spare_56``) and reroutes 24 nets on met1
+  to met4. No cell is added, removed, moved or resized, and the clock
+  tree, pins, via4, met5 and every layer below mcon are those of release
+  1.3 (``runs/eco1.rst``).
+* The RTL, model and bench of the change are one patch, ``eco/eco1.patch``,
+  applied to a copy of the sources by ``make eco1_sources``; the RTL of
+  ``pnm_echo`` is unchanged.
+* ``eco/base_masks.record`` holds the kit's version and per-tile hashes of
+  every GDS layer below mcon of release 1.3, and ``make check_masks``
+  compares a changed GDS with it.
+* The spare check reads a change list (``SPARES_CHANGE_LIST``). The
+  sign-off's frozen check of the change excepts, by name, the 20 nets whose
+  only li1 differences are contacts inside their pins' li1.
+* The hand-off views come from the changed block. The abstract is that of
+  release 1.3; the timing models moved by at most 0.016 ns on any port
+  arc.
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it. The figures of ``pnm_echo`` are those of release 1.3.
+
+=================================  ==========================================
+Item                               Result (``pnm_echo_eco1``)
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS for both levels, 30 checks
+                                   passed each
+``--release``                      SIGNOFF PASS for both levels
+own checks of the same run         all PASS for both levels, the mask
+                                   comparison, li1 landings and the spare
+                                   check with the change list included
+setup and hold slack               +0.578 ns and +0.074 ns, worst of both
+                                   modes at three corners
+new paths through the change       +2.367 ns setup at ss_100C_1v60, +0.298 ns
+                                   hold at ff_n40C_1v95
+power on the workload              94.3 mW
+core clock insertion and skew      2.866 ns and 0.289 ns at ss_100C_1v60
+cells added, removed, moved,       0, 0, 0, 0
+resized
+nets rerouted                      24
+=================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+The block is **not signed off at every target** of the specification. Both
+levels pass the sign-off command, but global routing of the base ends with
+6,044 of overflow (``signoff/pending``), which the change inherits. SRAM
+timing remains an estimate from a typical-only view.
+
 Release 1.3
 -----------
 

@@ -166,37 +166,37 @@ same commit's flow, whose DEF and spare list are byte for byte those of the
 run of record. The good pair passed, and every bad input failed with its
 expected line (``check_spares: FAIL:`` left off):
 
-=================================  =====  ====================================================================
-Input                              Fails  First failing line
-=================================  =====  ====================================================================
-``spare_40_mux/S`` disconnected    1      ``spare_40_mux/S floating``
-``spare_40_nor_0/Y`` on a new net  1      ``spare_40_nor_0/Y connected to net spare_40_nor_0_y``
-a logic input on the ``Q`` net of  1      ``spare_40_rflop/Q drives _35813_/B (sky130_fd_sc_hd__nand2_1), not a
-``spare_40_rflop``                        scan input``
-a logic input on ``spare_40_lo``   1      ``net spare_40_lo drives _35813_/B (sky130_fd_sc_hd__nand2_1), not a
-                                          pin of spare_40 tied lo``
-``spare_40_inv_1`` moved 4.6 um    1      ``spare_40_inv_1 at (931.500, 1039.040) um, listed at (926.900,
-                                          1039.040) um``
-``spare_40_rflop`` as ``sdfrtp_4`` 1      ``spare_40_rflop is sky130_fd_sc_hd__sdfrtp_4, listed as
-                                          sky130_fd_sc_hd__sdfrtp_2``
-group ``spare_40`` removed         116    ``spare_40_rflop missing``, and the group missing
-``spare_40_buf`` put into a net    3      ``spare_40_buf/X drives net spare_40_buf_x with 1 loads, the spare is
-                                          in use``, with its input and dont_touch
-dont_touch cleared on the XNOR     1      ``spare_40_xnor is not dont_touch``
-``spare_40_rflop`` behind a gate   1      ``spare_40_rflop/CLK from port core_clk through clock gate
-                                          u_capture.u_in_gate.u_icg, not from port core_clk on an ungated
-                                          leaf``
-wire of ``spare_40_hi`` removed    1      ``net spare_40_hi has no routed wire``
-``spare_40_lo`` as a li1 segment   1      ``net spare_40_lo has a li1 segment from (917.270, 1048.145) to
-                                          (920.085, 1048.315) um``
-north strip's ``core_clk`` groups  1,029  10 groups missing, 251 ``core_clk`` registers beyond reach
+===================================  =====  ====================================================================
+Input                                Fails  First failing line
+===================================  =====  ====================================================================
+``spare_40_mux/S`` disconnected      1      ``spare_40_mux/S floating``
+``spare_40_nor_0/Y`` on a new net    1      ``spare_40_nor_0/Y connected to net spare_40_nor_0_y``
+logic on ``spare_40_rflop/Q``        1      ``spare_40_rflop/Q drives _35813_/B (sky130_fd_sc_hd__nand2_1), not a
+                                            scan input``
+a logic input on ``spare_40_lo``     1      ``net spare_40_lo drives _35813_/B (sky130_fd_sc_hd__nand2_1), not a
+                                            pin of spare_40 tied lo``
+``spare_40_inv_1`` moved 4.6 um      1      ``spare_40_inv_1 at (931.500, 1039.040) um, listed at (926.900,
+                                            1039.040) um``
+``spare_40_rflop`` as ``sdfrtp_4``   1      ``spare_40_rflop is sky130_fd_sc_hd__sdfrtp_4, listed as
+                                            sky130_fd_sc_hd__sdfrtp_2``
+group ``spare_40`` removed           116    ``spare_40_rflop missing``, and the group missing
+``spare_40_buf`` put into a net      3      ``spare_40_buf/X drives net spare_40_buf_x with 1 loads, the spare is
+                                            in use``, with its input and dont_touch
+dont_touch cleared on the XNOR       1      ``spare_40_xnor is not dont_touch``
+``spare_40_rflop`` behind a gate     1      ``spare_40_rflop/CLK from port core_clk through clock gate
+                                            u_capture.u_in_gate.u_icg, not from port core_clk on an ungated
+                                            leaf``
+wire of ``spare_40_hi`` removed      1      ``net spare_40_hi has no routed wire``
+``spare_40_lo`` as a li1 segment     1      ``net spare_40_lo has a li1 segment from (917.270, 1048.145) to
+                                            (920.085, 1048.315) um``
+north strip's ``core_clk`` groups    1,029  10 groups missing, 251 ``core_clk`` registers beyond reach
 removed
-list with its header alone         1      ``empty_list.tsv lists no spare cells``
-list with ``12.3.4`` for an x      2      ``unparsed_line.tsv line 21 not parsed: ...``
-list with master ``nand2_9``       2      ``unknown_master.tsv line 9: unknown master
-                                          sky130_fd_sc_hd__nand2_9``
-missing database, missing list     1, 1   ``absent.odb missing or empty``, and the same for the list
-=================================  =====  ====================================================================
+list with its header alone           1      ``empty_list.tsv lists no spare cells``
+list with ``12.3.4`` for an x        2      ``unparsed_line.tsv line 21 not parsed: ...``
+list with master ``nand2_9``         2      ``unknown_master.tsv line 9: unknown master
+                                            sky130_fd_sc_hd__nand2_9``
+missing database, missing list       1, 1   ``absent.odb missing or empty``, and the same for the list
+===================================  =====  ====================================================================
 
 With the 10 ``core_clk`` groups of the north strip removed (R16), its
 ``host_clk`` groups remain, and the reach lines read::
