@@ -245,3 +245,31 @@ What the mask record leaves out
 - The kit's version is the one that it records of itself. A kit file
   changed without a new version would pass the version check, though a
   change of the cells it draws fails on their layers.
+
+Release 1.4's change
+--------------------
+
+``eco1.patch`` and ``eco1_change.tsv`` are the inputs of release 1.4's
+change ECO1 on this base (``runs/eco1.rst``). The patch brings the RTL,
+model and bench to the change. ``make eco1_sources`` applies it with
+``patch -p1`` to a copy of ``rtl``, ``model``, ``tb`` and ``design.json`` in
+``build/pnm_echo_eco1/src`` and writes the copy's cases. Edit the patch by
+making the change in such a copy and writing the difference against the
+base again, so that the base sources stay as released.
+
+The change list holds one edit a line, with tab-separated fields:
+
+===============================  ===========================================
+Line                             Edit
+===============================  ===========================================
+``create_net NET``               a new signal net
+``disconnect INST PIN``          the pin taken off its net
+``connect INST PIN NET``         the pin put on the net; ``INST`` must be a
+                                 spare or a pin that the list disconnected
+===============================  ===========================================
+
+Names are those of the routed database, with brackets escaped. Comments
+start with ``#``. ``make eco1`` runs the change stage with the list after
+the base check, and ``make check_spares SPARES_CHANGE_LIST=...`` checks the
+spares of the changed block against it.
+

@@ -120,6 +120,13 @@ Records
   scratch copy of the base, and its refusals.
 - ``signoff_release13.rst``: the run of record of release 1.3, with its
   worst paths.
+- ``eco1.rst``: release 1.4's change ECO1, its change list, the change
+  stage, the timing of its new paths, the frozen check with and without
+  its exception, and the mask and spare checks on bad inputs;
+  ``eco1_layout.png`` and ``eco1_layout_detail.png`` draw the changed block
+  with its spares in use and rerouted nets marked.
+- ``signoff_release14.rst``: the run of record of release 1.4, both levels,
+  with the changed block's worst paths.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
