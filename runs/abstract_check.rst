@@ -424,6 +424,24 @@ of six runs within 0.016 ns of the block's own (``host_rst_n`` setup, shift
 at ss_100C_1v60). The models carry a mean ``core_clk`` arrival of 2.597 ns
 at ss_100C_1v60, 1.475 ns at tt_025C_1v80 and 0.996 ns at ff_n40C_1v95.
 
+Release 1.4
+-----------
+
+``make views abstract_check VIEWS_SOURCE=build/pnm_echo_eco1`` on the build
+of the release 1.4 run of record (``signoff_release14.rst``), run beside
+that checkout's ``--release`` runs, wrote the views of the changed block
+and passed: the pin comparison, the test top's own timing (worst setup
++3.390 ns in shift at ss_100C_1v60, worst hold +0.096 ns at ff_n40C_1v95)
+and every port slack of six runs within 0.008 ns of the block's own
+(``scan_out`` hold). The models carry a mean ``core_clk`` arrival of 2.628
+ns at ss_100C_1v60, 1.497 ns at tt_025C_1v80 and 1.008 ns at ff_n40C_1v95,
+and a mean ``host_clk`` arrival of 1.224, 0.703 and 0.483 ns, within
+0.002 ns of release 1.3's. The abstract differs from release 1.3's only in
+its header line, which names the database it was written from. On the
+main checkout's build of the same change, every port arc of the six models
+lay within 0.016 ns of release 1.3's, and the minimum ``core_clk`` period
+that the ``shift`` model states at tt_025C_1v80 grew from 6.228 to 6.351 ns.
+
 Release 1.3
 -----------
 
