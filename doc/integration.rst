@@ -269,7 +269,9 @@ tt_025C_1v80    0.086     0.001       0.094   0.086     0.049
 ff_n40C_1v95    0.062     0.001       0.067   0.062     0.035
 ==============  ========  ==========  ======  ========  ======
 
-The write masks are tied, so their figure is that of a tie cell.
+The write masks are tied, so their figure is that of a tie cell. The
+changed block of release 1.4 gave the same figures on its own sign-off
+run.
 
 Open items
 ----------

@@ -91,14 +91,18 @@ its ``SCE``, its ``Q`` to the next element of its chain and its leaf
 ``_30236_`` A1 leaves ``u_host.reply_word[21]``, which keeps its hold and
 scan loads.
 
-The first trial of the list on a scratch copy took the flush straight from
-``_29440_``, an ``or2_0``, 299 um to ``spare_47``. The sign-off's
+The first trial of the list, made into the build folder and judged with
+``signoff run signoff/pnm_echo_eco1.toml --only equiv,rtl,frozen`` and its
+own ``--out``, passed equiv and rtl, and failed frozen on li1 alone with 16
+changes, which passed once those 16 nets were excepted. That list took the
+flush straight from ``_29440_``, an ``or2_0``, 299 um to ``spare_47``. The sign-off's
 electrical check then failed on that gate (``_29440_/X 2.213 ns (at most
 1.497)``, ``86.3 fF (at most 57.69)``, at ss_100C_1v60 in both modes), and
 its setup slack read 0.224 ns against the base's 0.579 ns. The list now
 drives that wire from ``spare_56_buf``, and the next trial passed the
-electrical check with 0.578 ns of setup slack. The same trial had passed
-equiv and rtl, and frozen with the exception below.
+electrical check with 0.578 ns of setup slack, and equiv again. Its route
+differs, so the frozen check's list of li1 changes became the 20 nets
+below.
 
 Change stage
 ------------

@@ -132,12 +132,31 @@ own feedback, has 0.298 ns at ff_n40C_1v95.
 Release runs
 ------------
 
-RELEASE_RESULTS
+Both release runs pass::
+
+   SIGNOFF PASS pnm_echo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pnm_echo_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+At the release the mutants count the design's own bench alone: 27 of 30
+and 19 of 20 on each level, with the survivors 17, 19, 27 and 96 of
+``mutant_survivors.rst``. The draw of 50 mutants holds two in the host
+interface on the changed level (numbers 3 and 97), both caught and both
+outside the change's new logic, which the hand mutants of ``eco1.rst``
+cover. Coverage passes on the changed level, and the release run's list
+of uncovered code holds no line of the host interface. The CI run of the
+same commit read 97.7% of lines and 97.4% of branches on that level by the
+design's own bench.
 
 Not run
 -------
 
-The run of record did not run the bad-input tests of the mask record, the
-spare check and the base digest, nor the change's frozen check without its
-exception; those ran on the main checkout's build of the same change, with
-the same routed DEF, and are recorded in ``eco1.rst``.
+On the same build, beside the release runs, the change's frozen check ran
+once without its exception (a scratch copy of the configuration, ``--only
+frozen``) and failed on li1 with the 20 nets of ``eco1.rst``, which
+``scripts/li1_changes.py`` listed again; ``make eco1_spare_faults`` failed
+both bad lists with their expected lines; and ``make sram_slew`` on the
+changed block's run gave release 1.3's figures. The bad-input tests of the
+mask record and of the base digest did not run on this build; the mask
+record's ran on the main checkout's build of the same change, with the
+same routed DEF (``eco1.rst``), and the digest's in release 1.3
+(``base_digest.rst``).
