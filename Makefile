@@ -541,14 +541,34 @@ eco1_synth: $(ECO1_SRC)/design.json
 	$(MAKE) synth BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)"
 
 # Changed block: the base checked against its digest, the list's connections
-# made, the touched nets routed with the rest held, DEF, GDS and netlist
-# written. The views read a level's routed database and DEF as 11_eco, so
-# the changed block's stand under that name too.
+# made, the touched nets routed with the rest held, DEF, GDS, netlist and
+# hand-off views written. The views read a level's routed database and DEF
+# as 11_eco, so the changed block's stand under that name too.
 eco1:
 	ALLOW_CONGESTION=1 $(MAKE) metal_change CHANGE_DIR=$(ECO1_BUILD) CHANGE_LIST=$(ECO1_LIST)
 	ln -sf 12_metal_change.odb $(ECO1_BUILD)/11_eco.odb
 	ln -sf 12_metal_change.def $(ECO1_BUILD)/11_eco.def
 	ln -sf 12_metal_change.v $(ECO1_BUILD)/11_eco.v
+	rm -rf $(ECO1_BUILD)/views
+	$(MAKE) views VIEWS_SOURCE=$(ECO1_BUILD) VIEWS_DIR=$(ECO1_BUILD)/views
+
+# Nets whose li1 the change alters, the list that the frozen check's
+# exception names, and that check run once without the exception on a
+# scratch copy of the configuration
+.PHONY: eco1_li1_changes eco1_frozen_without
+eco1_li1_changes:
+	python3 scripts/li1_changes.py $(BUILD)/11_eco.def $(ECO1_BUILD)/12_metal_change.def
+
+ECO1_NO_EXCEPT := $(ECO1_BUILD)/no_except/$(ECO1).toml
+eco1_frozen_without:
+	mkdir -p $(dir $(ECO1_NO_EXCEPT))
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); bare = re.sub(r"except = \[\n.*?\]\n", "", text, flags=re.S); \
+	  sys.exit("no except list in " + sys.argv[1]) if bare == text else open(sys.argv[2], "w").write(bare)' \
+	  signoff/$(ECO1).toml $(ECO1_NO_EXCEPT)
+	signoff run $(ECO1_NO_EXCEPT) --only frozen --out build/signoff/$(ECO1)_frozen_without \
+	  > $(dir $(ECO1_NO_EXCEPT))frozen.log 2>&1 || true
+	cat $(dir $(ECO1_NO_EXCEPT))frozen.log
+	grep -q 'fail layer/li1' $(dir $(ECO1_NO_EXCEPT))frozen.log
 
 # Own checks of the changed block, on its sign-off run's netlist where the
 # check reads one. The scan chains and clock gate copies are the base's, so
