@@ -36,10 +36,11 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. Release 1.4
 is a metal-only change of release 1.3, and its views come from the changed
-block: build them with ``make views VIEWS_SOURCE=build/pnm_echo_eco1``,
-which writes into ``build/pnm_echo_eco1/views`` from the sign-off run of
-record (``runs/signoff_release14.rst``). ``make views`` alone still writes
-release 1.3's views from the base. ``make abstract_check`` places and routes
+block: ``make eco1``, the change stage, writes them into
+``build/pnm_echo_eco1/views`` (``make views VIEWS_SOURCE=build/pnm_echo_eco1``
+writes them again), and those of the sign-off run of record
+(``runs/signoff_release14.rst``) are the release's. ``make views`` alone
+still writes release 1.3's views from the base. ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).

@@ -6,9 +6,11 @@ Release 1.4
 
 Release 1.4 is the first functional change after release 1.3, made in
 metal alone on release 1.3's base layers. It is built from commit
-``6ecee30``, on a clean checkout of which the sign-off run of record of both
+``7c3a781``, on a clean checkout of which the sign-off run of record of both
 levels was made (``runs/signoff_release14.rst``), and the commits after it
-add only run records and documents. The changed block is the level
+add only run records and documents. ``7c3a781`` adds to the design inputs of
+commit ``6ecee30``, on which a first run of record passed with the same
+results, the writing of the changed block's views in its change stage. The changed block is the level
 ``pnm_echo_eco1``; the level ``pnm_echo`` is release 1.3 as released, and
 ``make`` still rebuilds its base, which matches the committed digest.
 

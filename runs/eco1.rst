@@ -142,8 +142,8 @@ Net                            Length    Net                            Length
 =============================  ========  =============================  ========
 
 The stage then wrote the DEF, the database, the routed netlist and the GDS
-of the changed block. ``make views VIEWS_SOURCE=build/pnm_echo_eco1``
-writes its hand-off views.
+of the changed block, and ``make eco1`` writes its hand-off views from
+them into ``build/pnm_echo_eco1/views``.
 
 Timing of the new paths
 -----------------------
@@ -186,12 +186,14 @@ Frozen check
 
 The ``[frozen]`` table of ``signoff/pnm_echo_eco1.toml`` starts at release
 1.3's routed DEF. Without its exception (a scratch copy of the
-configuration, ``--only frozen``), the check fails on li1 alone::
+configuration, ``--only frozen``, ``make eco1_frozen_without``), the check
+fails on li1 alone::
 
    FAIL  frozen       8 of 9 items passed, 72 s
            fail layer/li1: 20 changes: _00684_ (L1M1_PR new at 1493.39 1342.49), _01090_ (L1M1_PR new at 1522.37 1195.61), eco1_error_waiting (L1M1_PR new at 1517.77 1079.33), eco1_error_waiting_n (L1M1_PR new at 1520.07 1080.69), eco1_flag_next (L1M1_PR new at 1518.69 1075.93) and 15 more
 
-The check prints five nets. ``scripts/li1_changes.py`` lists every net
+The check prints five nets. ``scripts/li1_changes.py`` (``make
+eco1_li1_changes``) lists every net
 whose li1 shapes (contacts and li1 wires) the changed DEF adds or removes,
 where no net of the other DEF has the shape, and it gives exactly 20:
 
