@@ -277,7 +277,8 @@ run.
 Open items
 ----------
 
-The block is not signed off in release 1.4. The items that you inherit:
+Every sign-off check passes on both levels of release 1.4, but the block
+is not signed off at every target. The items that you inherit:
 
 * Global routing inside the block reports overflow (6,044), though the
   detailed route is clean and the sign-off run finds no routing, DRC or

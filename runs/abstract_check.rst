@@ -429,8 +429,8 @@ Release 1.4
 
 ``make views abstract_check VIEWS_SOURCE=build/pnm_echo_eco1`` on the build
 of the release 1.4 run of record (``signoff_release14.rst``), run beside
-that checkout's ``--release`` runs, wrote the views of the changed block
-and passed: the pin comparison, the test top's own timing (worst setup
+that checkout's ``--release`` runs, found the views of the changed block
+that the change stage had written up to date and passed: the pin comparison, the test top's own timing (worst setup
 +3.390 ns in shift at ss_100C_1v60, worst hold +0.096 ns at ff_n40C_1v95)
 and every port slack of six runs within 0.008 ns of the block's own
 (``scan_out`` hold). The models carry a mean ``core_clk`` arrival of 2.628

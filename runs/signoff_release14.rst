@@ -2,19 +2,35 @@ Sign-off run of record of release 1.4
 =====================================
 
 The run of record is ``make signoff`` on a clean clone of commit
-``6ecee30``, placed beside the locked limits so that the lock check reads
+``7c3a781``, placed beside the locked limits so that the lock check reads
 them, with an empty ``build/``. It rebuilt release 1.3's routed block, made
-the change ECO1 on it (``eco1.rst``), wrote the patched sources and their
-reference netlist, and judged both levels, each with its own checks after
-it. It took 44 minutes, the flow at 8 threads, with the CI run of the same
-commit beside it for 7 of them. The release runs, ``signoff run
-signoff/pnm_echo.toml --release --out build/signoff/release`` and ``signoff
-run signoff/pnm_echo_eco1.toml --release --out build/signoff/release_eco1``,
-read the same build in their own output folders, one after the other.
+the change ECO1 on it with the changed block's views (``eco1.rst``), wrote
+the patched sources and their reference netlist, and judged both levels,
+each with its own checks after it. It took 61 minutes, the flow at 8
+threads, with nothing else running beside it.
+The release runs, ``signoff run signoff/pnm_echo.toml --release --out
+build/signoff/release`` and ``signoff run signoff/pnm_echo_eco1.toml
+--release --out build/signoff/release_eco1``, read the same build in their
+own output folders, one after the other.
 
-The rebuilt base matched the committed digest (``BASE LAYERS PASS``), and
-its routed DEF is byte for byte that of the main checkout's build, as is
-the changed block's. ``runs/signoff.csv`` gained its ``pnm_echo_eco1`` rows
+A first run of record, on a clean clone of commit ``6ecee30``, passed in
+the same way: SIGNOFF PASS for both levels (30 and 31 checks), every own
+check passing, both release runs passing, its routed DEFs byte for byte
+those of the main checkout's build of that time, and the same sign-off
+figures. ``7c3a781`` then made the change
+stage write the changed block's views, which had been written by a
+separate ``make views`` on that build. That first run took 44 minutes; its
+build is gone, so the two runs' files were not compared, but every figure
+below came out the same in both to the last digit printed.
+
+The rebuilt base matched the committed digest (``BASE LAYERS PASS``). The
+SHA-256 sums of this run's routed DEFs, for later rebuilds to compare
+with::
+
+   f29507a81e32ae72887cad825c293e03356ea37d14a70741edf752311b42cf47  build/pnm_echo/11_eco.def
+   0007d80781908b88fa4f611898143d851f1d4446bc0852ce3d0302709e001fc3  build/pnm_echo_eco1/12_metal_change.def
+
+``runs/signoff.csv`` gained its ``pnm_echo_eco1`` rows
 before, from ``signoff run signoff/pnm_echo_eco1.toml --record`` on the
 main checkout's build of the same change (SIGNOFF PASS, 30 checks, the
 record check not applicable while it records). The figures of ``pnm_echo``
@@ -150,12 +166,15 @@ design's own bench.
 Not run
 -------
 
-On the same build, beside the release runs, the change's frozen check ran
-once without its exception (a scratch copy of the configuration, ``--only
-frozen``) and failed on li1 with the 20 nets of ``eco1.rst``, which
-``scripts/li1_changes.py`` listed again; ``make eco1_spare_faults`` failed
-both bad lists with their expected lines; and ``make sram_slew`` on the
-changed block's run gave release 1.3's figures. The bad-input tests of the
+On the same build, beside the release runs, ``make eco1_frozen_without``
+ran the change's frozen check once without its exception (a scratch copy
+of the configuration, ``--only frozen``), which failed on li1 with 20
+changes; ``make eco1_li1_changes`` listed the same 20 nets, exactly those
+that the exception names; ``make eco1_spare_faults`` failed both bad lists
+with their expected lines; ``make abstract_check
+VIEWS_SOURCE=build/pnm_echo_eco1`` passed (``abstract_check.rst``); and
+``make sram_slew`` on the changed block's sign-off run gave release 1.3's
+figures at every corner (SRAM SLEW PASS). The bad-input tests of the
 mask record and of the base digest did not run on this build; the mask
 record's ran on the main checkout's build of the same change, with the
 same routed DEF (``eco1.rst``), and the digest's in release 1.3
