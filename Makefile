@@ -331,28 +331,25 @@ equivalence_routed: $(EQUIV_ROUTED_NETLIST)
 early: $(BUILD)/6_clone_gates.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/6_clone_gates.def
 
-# Continuous integration: sources and bench of both levels, then the flow to
-# placement with its own checks, the equivalence check and the early sign-off
-# run. Every part runs even when an earlier one fails, and the target fails if
-# any did.
-# Add mutants to the checks once every bench run passes.
+# Continuous integration: the lock, sources, bench, coverage and mutants, the
+# four-state reset simulation of the RTL, then the flow to placement with its
+# own checks, the equivalence check and the early sign-off run. Every part
+# runs even when an earlier one fails, and the target fails if any did.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	status=0; \
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) || status=1; \
-	{ $(MAKE) eco1_sources && signoff run signoff/$(ECO1).toml --only $(CI_CHECKS); } || status=1; \
+	$(MAKE) reset_sim || status=1; \
 	$(MAKE) -k placed equivalence early || status=1; \
 	$(MAKE) check_floorplan || { grep -q '^check_floorplan ' signoff/pending \
 	  && echo "ci: check_floorplan fails, listed open in signoff/pending"; } || status=1; \
 	exit $$status
 
-# Whole sign-off of both levels, the routed base and its metal-only change,
-# each followed by the own checks beside it. Global routing of the base still
-# overflows (signoff/pending), so this run allows it.
+# Whole sign-off of the routed block, followed by the own checks beside it.
+# Global routing still overflows (signoff/pending), so this run allows it.
 SIGNOFF_OUT := build/signoff/$(TOP)
 signoff:
 	ALLOW_CONGESTION=1 $(MAKE) gds
-	$(MAKE) eco1 eco1_sources eco1_synth
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k check_routed check_clock_tree || status=1; \
@@ -361,8 +358,6 @@ signoff:
 	$(MAKE) equivalence_routed EQUIV_ROUTED_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	$(MAKE) check_spares || status=1; \
 	$(MAKE) check_base || status=1; \
-	signoff run signoff/$(ECO1).toml || status=1; \
-	$(MAKE) -k eco1_checks || status=1; \
 	exit $$status
 
 # Clock, enable and test enable of every clock gate copy in the map traced to
@@ -440,6 +435,17 @@ reset_sim_netlist:
 	  2>&1 | tee $(LOGS)/reset_sim_netlist.log
 	grep -qx 'RESET X PASS' $(LOGS)/reset_sim_netlist.log
 
+# Hand mutants of the RTL (tests/cases/hand_mutants), each run through every
+# bench run of design.json in the simulator; fails unless the unchanged RTL
+# passes every run and every mutant is caught
+.PHONY: hand_mutants
+HAND_MUTANTS ?= tests/cases/hand_mutants/host_if.tsv
+hand_mutants:
+	mkdir -p $(LOGS)
+	python3 scripts/hand_mutants.py $(HAND_MUTANTS) $(BUILD)/hand_mutants \
+	  '$(call SIM_RUN,{files},pnm_echo_tb) {args}' 2>&1 | tee $(LOGS)/hand_mutants.log
+	grep -qx 'HAND MUTANTS PASS' $(LOGS)/hand_mutants.log
+
 # Run a script of one's own in the flow's settings, for trials
 .PHONY: pnr_script
 pnr_script:
@@ -510,152 +516,25 @@ base_digest_test: $(CELL_LEF) $(SRAM_LEF)
 	BASE_ODB=$(BASE_ODB) BASE_DEF=$(basename $(BASE_ODB)).def BASE_TEST_DIR=$(BASE_TEST_DIR) MAKE="$(MAKE)" \
 	  bash tests/cases/base_faults/run.sh 2>&1 | tee $(BASE_TEST_DIR).log
 
-# Release 1.4: the first metal-only change (ECO1) on release 1.3's base
-# The patch brings a copy of the base's sources, model and bench to the
-# changed design. The patched RTL is synthesized with the base's script for
-# the equivalence reference alone; the layout is the base's, with the
-# connections of the change list made on its spares.
-ECO1 := $(TOP)_eco1
-ECO1_BUILD := build/$(ECO1)
-ECO1_SRC := $(ECO1_BUILD)/src
-ECO1_PATCH := eco/eco1.patch
-ECO1_LIST := eco/eco1_change.tsv
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.sv)))
-ECO1_LOGS := $(ECO1_BUILD)/logs
-ECO1_OUT := build/signoff/$(ECO1)
-.PHONY: eco1_sources eco1_synth eco1 eco1_checks
+# Tools of a metal-only change made with metal_change into CHANGE_DIR from
+# the list CHANGE_LIST. The nets whose li1 the change alters, which a frozen
+# check's exception may name, since each such difference must be a contact
+# inside its pin's li1 (scripts/check_li1_landings.tcl):
+.PHONY: change_li1_nets change_paths
+change_li1_nets:
+	python3 scripts/li1_changes.py $(CHANGE_BASE)/11_eco.def $(CHANGE_DIR)/12_metal_change.def
 
-# Patched copy of the sources, with its own design description and cases
-eco1_sources: $(ECO1_SRC)/design.json
-$(ECO1_SRC)/design.json: $(ECO1_PATCH) design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv) scripts/eco_sources.py
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb $(ECO1_SRC)/
-	cp design.json $(ECO1_SRC)/design.json
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
-	python3 $(ECO1_SRC)/model/gen_cases.py --out $(ECO1_SRC)/tests/cases
-	python3 scripts/eco_sources.py $(ECO1_SRC)
-
-# Equivalence reference: the patched RTL through the base's synthesis
-eco1_synth: $(ECO1_SRC)/design.json
-	$(MAKE) synth BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)"
-
-# Changed block: the base checked against its digest, the list's connections
-# made, the touched nets routed with the rest held, DEF, GDS, netlist and
-# hand-off views written. The views read a level's routed database and DEF
-# as 11_eco, so the changed block's stand under that name too.
-eco1:
-	ALLOW_CONGESTION=1 $(MAKE) metal_change CHANGE_DIR=$(ECO1_BUILD) CHANGE_LIST=$(ECO1_LIST)
-	ln -sf 12_metal_change.odb $(ECO1_BUILD)/11_eco.odb
-	ln -sf 12_metal_change.def $(ECO1_BUILD)/11_eco.def
-	ln -sf 12_metal_change.v $(ECO1_BUILD)/11_eco.v
-	rm -rf $(ECO1_BUILD)/views
-	$(MAKE) views VIEWS_SOURCE=$(ECO1_BUILD) VIEWS_DIR=$(ECO1_BUILD)/views
-
-# Nets whose li1 the change alters, the list that the frozen check's
-# exception names, and that check run once without the exception on a
-# scratch copy of the configuration
-.PHONY: eco1_li1_changes eco1_frozen_without
-eco1_li1_changes:
-	python3 scripts/li1_changes.py $(BUILD)/11_eco.def $(ECO1_BUILD)/12_metal_change.def
-
-ECO1_NO_EXCEPT := $(ECO1_BUILD)/no_except/$(ECO1).toml
-eco1_frozen_without:
-	mkdir -p $(dir $(ECO1_NO_EXCEPT))
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); bare = re.sub(r"except = \[\n.*?\]\n", "", text, flags=re.S); \
-	  sys.exit("no except list in " + sys.argv[1]) if bare == text else open(sys.argv[2], "w").write(bare)' \
-	  signoff/$(ECO1).toml $(ECO1_NO_EXCEPT)
-	signoff run $(ECO1_NO_EXCEPT) --only frozen --out build/signoff/$(ECO1)_frozen_without \
-	  > $(dir $(ECO1_NO_EXCEPT))frozen.log 2>&1 || true
-	cat $(dir $(ECO1_NO_EXCEPT))frozen.log
-	grep -q 'fail layer/li1' $(dir $(ECO1_NO_EXCEPT))frozen.log
-
-# Own checks of the changed block, on its sign-off run's netlist where the
-# check reads one. The scan chains and clock gate copies are the base's, so
-# their reports come from the base's build. Every check runs even when an
-# earlier one fails.
-ECO1_ODB := $(ECO1_BUILD)/12_metal_change.odb
-ECO1_FINAL := $(ECO1_OUT)/layout/final.v
-eco1_checks: eco1_layout_checks eco1_simulations eco1_equivalence eco1_base_checks eco1_paths
-.PHONY: eco1_layout_checks eco1_simulations eco1_equivalence eco1_base_checks
-eco1_layout_checks: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(ECO1_LOGS)
+# The worst setup and hold paths through every pin that the change connects,
+# on the changed block's sign-off run CHANGE_OUT, in both modes at the slow
+# and fast corners
+CHANGE_OUT ?=
+CHANGE_PATH_CORNERS := ss_100C_1v60 ff_n40C_1v95
+change_paths: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	test -n "$(CHANGE_OUT)" -a -n "$(CHANGE_LIST)" || { echo "change_paths: name CHANGE_OUT and CHANGE_LIST"; exit 1; }
+	mkdir -p $(CHANGE_DIR)/logs
 	status=0; \
-	CHECK_ODB=$(ECO1_ODB) AUDIT_DIR=$(ECO1_LOGS) $(PNR_RUN) scripts/audit_cells.tcl 2>&1 | tee $(ECO1_LOGS)/audit_cells.log || status=1; \
-	CHECK_ODB=$(ECO1_ODB) $(PNR_RUN) scripts/check_hold_area.tcl 2>&1 | tee $(ECO1_LOGS)/check_hold_area.log || status=1; \
-	CHECK_ODB=$(ECO1_ODB) $(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(ECO1_LOGS)/check_clock_tree.log || status=1; \
-	$(MAKE) check_gate_copies GATE_COPIES_NETLIST=$(ECO1_FINAL) GATE_COPIES_MAP=$(LOGS)/clone_gates.tsv LOGS=$(ECO1_LOGS) || status=1; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHANGE_PATH_CORNERS),\
+	  CHANGE_PATHS_OUT=$(CHANGE_OUT) CHANGE_PATHS_LIST=$(CHANGE_LIST) CHANGE_PATHS_MODE=$(mode) CHANGE_PATHS_CORNER=$(corner) \
+	  CHANGE_PATHS_LIB=$(VIEW_LIB_$(corner)) CHANGE_PATHS_RESULT=$(CHANGE_DIR)/logs/change_paths_$(mode)_$(corner).tsv \
+	  $(PNR_RUN) scripts/report_change_paths.tcl 2>&1 | tee $(CHANGE_DIR)/logs/change_paths_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
-
-eco1_simulations:
-	status=0; \
-	$(MAKE) scan_shift SIM_NETLIST=$(ECO1_FINAL) SCAN_REPORT=$(LOGS)/scan_chains.rpt LOGS=$(ECO1_LOGS) || status=1; \
-	$(MAKE) reset_sim RTL_FILES="$(ECO1_RTL)" RESET_TB=$(ECO1_SRC)/tb/reset_x_tb.sv LOGS=$(ECO1_LOGS) || status=1; \
-	$(MAKE) reset_sim_netlist SIM_NETLIST=$(ECO1_FINAL) RESET_TB=$(ECO1_SRC)/tb/reset_x_tb.sv LOGS=$(ECO1_LOGS) || status=1; \
-	exit $$status
-
-eco1_equivalence:
-	$(MAKE) equivalence_routed BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" EQUIV_ROUTED_NETLIST=$(ECO1_FINAL)
-
-# The base layers, li1 landings, masks and spares of the changed block
-eco1_base_checks: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(ECO1_LOGS)
-	status=0; \
-	$(MAKE) check_base BASE_ODB=$(ECO1_ODB) BASE_DIR=$(ECO1_BUILD)/base || status=1; \
-	LANDING_ODB=$(ECO1_ODB) LANDING_NETS=$(ECO1_BUILD)/touched_nets.txt \
-	  $(PNR_RUN) scripts/check_li1_landings.tcl 2>&1 | tee $(ECO1_LOGS)/check_li1_landings.log || status=1; \
-	grep -qx 'LI1 LANDINGS PASS' $(ECO1_LOGS)/check_li1_landings.log || status=1; \
-	$(MAKE) check_masks MASK_GDS=$(ECO1_BUILD)/$(TOP).gds MASK_LOG=$(ECO1_LOGS)/check_masks.log || status=1; \
-	$(MAKE) check_spares SPARES_ODB=$(ECO1_ODB) SPARES_CHANGE_LIST=$(ECO1_LIST) SPARES_LOG=$(ECO1_LOGS)/check_spares.log || status=1; \
-	exit $$status
-
-# Worst setup and hold paths through every pin that the change connects, on
-# the changed block's sign-off run, in both modes at the slow and fast corners
-.PHONY: eco1_paths
-ECO1_PATH_CORNERS := ss_100C_1v60 ff_n40C_1v95
-eco1_paths: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(ECO1_LOGS)
-	status=0; \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(ECO1_PATH_CORNERS),\
-	  CHANGE_PATHS_OUT=$(ECO1_OUT) CHANGE_PATHS_LIST=$(ECO1_LIST) CHANGE_PATHS_MODE=$(mode) CHANGE_PATHS_CORNER=$(corner) \
-	  CHANGE_PATHS_LIB=$(VIEW_LIB_$(corner)) CHANGE_PATHS_RESULT=$(ECO1_LOGS)/change_paths_$(mode)_$(corner).tsv \
-	  $(PNR_RUN) scripts/report_change_paths.tcl 2>&1 | tee $(ECO1_LOGS)/change_paths_$(mode)_$(corner).log || status=1;)) \
-	exit $$status
-
-# The changed block's spare check on two bad change lists: one without the
-# lines of a spare that the change uses, and one that names a spare which
-# the changed block leaves tied. Each must fail with the line that
-# tests/cases/spare_change_faults/eco1_expected.txt gives for it.
-.PHONY: eco1_spare_faults
-ECO1_SPARE_FAULT_DIR := $(ECO1_BUILD)/spare_faults
-eco1_spare_faults: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(ECO1_SPARE_FAULT_DIR)
-	awk -F '\t' '$$2 != "spare_47_nor_1"' $(ECO1_LIST) > $(ECO1_SPARE_FAULT_DIR)/unlisted_spare.tsv
-	{ cat $(ECO1_LIST); printf 'disconnect\tspare_47_xnor\tA\nconnect\tspare_47_xnor\tA\teco1_flag_set\n'; } \
-	  > $(ECO1_SPARE_FAULT_DIR)/unused_spare.tsv
-	status=0; \
-	for fault in unlisted_spare unused_spare; do \
-	  if $(MAKE) --no-print-directory check_spares SPARES_ODB=$(ECO1_ODB) SPARES_CHANGE_LIST=$(ECO1_SPARE_FAULT_DIR)/$$fault.tsv \
-	       SPARES_LOG=$(ECO1_SPARE_FAULT_DIR)/$$fault.log > /dev/null 2>&1; then status=1; fi; \
-	  echo "eco1_spare_faults: $$fault: $$(tail -n 1 $(ECO1_SPARE_FAULT_DIR)/$$fault.log)," \
-	       "$$(grep -c ': FAIL: ' $(ECO1_SPARE_FAULT_DIR)/$$fault.log) failures"; \
-	  pattern=$$(awk -F '\t' -v fault=$$fault '$$1 == fault {print $$2}' tests/cases/spare_change_faults/eco1_expected.txt); \
-	  if test -z "$$pattern" || ! grep -Eq "$$pattern" $(ECO1_SPARE_FAULT_DIR)/$$fault.log; then \
-	    echo "eco1_spare_faults: $$fault: no line matches '$$pattern'"; status=1; \
-	  else grep -E "$$pattern" $(ECO1_SPARE_FAULT_DIR)/$$fault.log; fi; \
-	done; \
-	exit $$status
-
-# Pictures of the changed block: the whole die with every spare group
-# highlighted and the spares in use marked, and the host interface's corner
-# with the rerouted nets
-.PHONY: eco1_picture
-ECO1_USED = $(sort $(shell awk -F '\t' '$$1 ~ /^(connect|disconnect)$$/ && $$2 ~ /^spare_/ {print $$2}' $(ECO1_LIST)))
-ECO1_PICTURE_NETS = $(shell sed 's/\\//g' $(ECO1_BUILD)/touched_nets.txt)
-eco1_picture:
-	PICTURE_DEF=$(ECO1_BUILD)/12_metal_change.def PICTURE=runs/eco1_layout.png PICTURE_USED="$(ECO1_USED)" \
-	  PICTURE_NETS="$(ECO1_PICTURE_NETS)" $(IMAGE_RUN) flow/picture.tcl 2>&1 | tee $(ECO1_LOGS)/picture.log
-	PICTURE_DEF=$(ECO1_BUILD)/12_metal_change.def PICTURE=runs/eco1_layout_detail.png PICTURE_USED="$(ECO1_USED)" \
-	  PICTURE_NETS="$(ECO1_PICTURE_NETS)" PICTURE_AREA="1380 880 1680 1420" PICTURE_RESOLUTION=0.4 PICTURE_HIDE="met4 met5 via3 via4" PICTURE_GROUPS=0 \
-	  $(IMAGE_RUN) flow/picture.tcl 2>&1 | tee -a $(ECO1_LOGS)/picture.log
-	test -s runs/eco1_layout.png && test -s runs/eco1_layout_detail.png

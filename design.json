@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=case +case=phases",
-      "+test=case +case=threshold",
+      "+test=case +case=threshold +then=leak",
       "+test=case +case=backtoback",
       "+test=reload +case=reload",
       "+test=case +case=errors",
@@ -71,7 +71,7 @@
       "+test=core_reset +case=phases",
       "+test=host_reset +case=phases",
       "+test=both_reset +case=phases",
-      "+test=packets",
+      "+test=packets +case=lostreply",
       "+test=case +case=workload +stall"
     ]
   },

@@ -34,13 +34,11 @@ File                                Contents
                                     nothing
 ==================================  =================================================
 
-Each file names the script that wrote it in its first lines. Release 1.4
-is a metal-only change of release 1.3, and its views come from the changed
-block: ``make eco1``, the change stage, writes them into
-``build/pnm_echo_eco1/views`` (``make views VIEWS_SOURCE=build/pnm_echo_eco1``
-writes them again), and those of the sign-off run of record
-(``runs/signoff_release14.rst``) are the release's. ``make views`` alone
-still writes release 1.3's views from the base. ``make abstract_check`` places and routes
+Each file names the script that wrote it in its first lines. ``make
+views`` writes them from the routed block in ``build/pnm_echo/views``.
+Release 1.4's views came from its changed block and are rebuilt from
+commit ``7c3a781`` (``runs/signoff_release14.rst``); this guide gives
+release 1.4's figures until release 2.0 is signed off. ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).

@@ -8,11 +8,13 @@ This document gives everything that can be seen at the ports: the port
 timing, the packets, the registers and the arithmetic of every reported
 figure. A model that follows it bit for bit lives in ``model/``.
 
-It describes release 1.4, a metal-only change of release 1.3 that differs
-at the ports in two places: ``LEAK`` resets to 3, and status flag bit 5
-reports an error or a lost reply. Each is marked where it appears, with the
-behaviour of release 1.3 and earlier. The model, testbench and RTL of
-release 1.4 are those of release 1.3 with the patch in ``eco/`` applied.
+It describes release 2.0, whose function is that of release 1.4, the
+metal-only change of release 1.3. It differs from release 1.3 at the ports
+in two places: ``LEAK`` resets to 3, and status flag bit 5 reports an
+error or a lost reply. Each is marked where it appears, with the behaviour
+of release 1.3 and earlier. Release 1.4 made the change on spare cells;
+release 2.0 has it in its RTL, and the model and testbench of both are the
+same.
 
 Ports
 -----

@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is the next full-mask base after release 1.3. It takes the
+function of release 1.4 into the RTL and is to recover the clock network's
+power on the same outline, floorplan, pins, power grid and clock
+distribution. It is not yet laid out or signed off.
+
+What changed so far
+~~~~~~~~~~~~~~~~~~~
+
+* The host interface's RTL has release 1.4's function in the form a
+  designer writes it. ``LEAK`` resets to 3 and its register holds ``LEAK``
+  as written (release 1.4 stored bit 0 inverted to keep the base's reset
+  value). The status bit 5 flag, ``u_host.reply_lost``, is an ordinary
+  register of the host interface on its gated clock: an error reply
+  entering the reply slot and the link flush set it, a status reply
+  written to the outbound FIFO clears it, and a core reset clears it. The
+  clock gate's enable is on at each of these events (the reply needs a
+  waiting word and a free slot, the write is a push, and the flush is in
+  the enable), so the flag needs no free clock, where release 1.4's ran on
+  an ungated spare flop. It is set on the edge at which the error reply
+  enters the slot, one edge earlier than release 1.4's, which the ports
+  cannot tell apart (no word is taken while a reply waits).
+* Status bit 5 is formed with the rest of the status reply, where release
+  1.4 added it as the reply was written; nothing can set the flag between
+  the two.
+* The model, cases, bench runs and testbench are release 1.4's patched
+  ones. The metal-only level ``pnm_echo_eco1``, its configuration, patch,
+  change list, make targets and CI steps have left the repository;
+  release 1.4 is rebuilt from commit ``7c3a781``.
+
 Release 1.4
 -----------
 

@@ -202,7 +202,7 @@ Neither the GDS nor the record is a prerequisite, so a missing one fails
 the check rather than starting the flow. To check a changed block, name
 its GDS::
 
-   make check_masks MASK_GDS=build/pnm_echo_eco1/pnm_echo.gds
+   make check_masks MASK_GDS=build/pnm_echo/metal_change/pnm_echo.gds
 
 The check prints the header values, then each layer with its recorded and
 rebuilt counts and ``same`` or ``differs``, every differing tile with its
@@ -246,16 +246,15 @@ What the mask record leaves out
   changed without a new version would pass the version check, though a
   change of the cells it draws fails on their layers.
 
-Release 1.4's change
---------------------
+A change's inputs
+-----------------
 
-``eco1.patch`` and ``eco1_change.tsv`` are the inputs of release 1.4's
-change ECO1 on this base (``runs/eco1.rst``). The patch brings the RTL,
-model and bench to the change. ``make eco1_sources`` applies it with
-``patch -p1`` to a copy of ``rtl``, ``model``, ``tb`` and ``design.json`` in
-``build/pnm_echo_eco1/src`` and writes the copy's cases. Edit the patch by
-making the change in such a copy and writing the difference against the
-base again, so that the base sources stay as released.
+A metal-only change brings a patch of the RTL, model and bench, applied to
+a copy of the sources, and a change list, both kept in this folder.
+Release 1.4's change ECO1 was the first (``runs/eco1.rst``); its patch and
+list stand in this folder at commit ``7c3a781``, which rebuilds release
+1.4. Release 2.0 has that change in its RTL and is a new set of base
+layers, so neither is kept here any more.
 
 The change list holds one edit a line, with tab-separated fields:
 
@@ -269,7 +268,9 @@ Line                             Edit
 ===============================  ===========================================
 
 Names are those of the routed database, with brackets escaped. Comments
-start with ``#``. ``make eco1`` runs the change stage with the list after
-the base check, and ``make check_spares SPARES_CHANGE_LIST=...`` checks the
-spares of the changed block against it.
-
+start with ``#``. ``make metal_change CHANGE_LIST=...`` runs the change
+stage with the list after the base check, ``make check_spares
+SPARES_CHANGE_LIST=...`` checks the spares of the changed block against
+it, ``make change_li1_nets`` lists the nets whose li1 the change alters and
+``make change_paths CHANGE_OUT=... CHANGE_LIST=...`` reports the worst paths
+through every pin that it connects.

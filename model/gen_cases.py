@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pnm_model import BINS, Block, TYPE_LOAD, TYPE_START, TYPE_STATUS, TYPE_WRITE  # noqa: E402
+from pnm_model import BINS, LEAK_RESET, Block, TYPE_LOAD, TYPE_START, TYPE_STATUS, TYPE_WRITE  # noqa: E402
 from tables import kernel_table, twiddle_table  # noqa: E402
 
 CORE_PER_HOST = 20.0 / 12.5
@@ -330,7 +330,7 @@ def case_threshold():
     case.write(0, 0x0004_0000)
     case.handshake(1)
     sequence.append("host: both tables, THRESHOLD = 0x800000, start (job 0), THRESHOLD = 0x40000, "
-                    "status (flags 0x1D), mark 1")
+                    "status (flags 0x3D), mark 1")
 
     case.dmd_wait(1)
     case.beats(case.symbol(old))
@@ -473,7 +473,7 @@ def case_errors():
         sequence.append(f"host: {text}")
 
     case.status()
-    note("status (all flags clear, job 0)")
+    note("status (flags 0x20 from power-up, job 0)")
     case.start()
     note("start before any table: error 0x01")
     case.packet([0x5500_0000])
@@ -498,13 +498,13 @@ def case_errors():
     case.load(0, twiddles)
     case.load(1, kernel)
     case.status()
-    note("both tables, status (flags 0x0C)")
+    note("both tables, status (flags 0x2C)")
     case.packet([(TYPE_LOAD << 24) | (1 << 16)] + kernel[:100])
     case.status()
-    note("kernel load ending after 100 data words: error 0x03, status (flags 0x04)")
+    note("kernel load ending after 100 data words: error 0x03, status (flags 0x24)")
     case.packet([TYPE_LOAD << 24] + twiddles + [0], last_at=257)
     case.status()
-    note("twiddle load of 257 data words: error 0x03, status (flags 0x00)")
+    note("twiddle load of 257 data words: error 0x03, status (flags 0x20)")
     case.start()
     note("start: error 0x01")
 
@@ -513,7 +513,7 @@ def case_errors():
     case.write(0, 0x0004_0000)
     case.start()
     case.handshake(1)
-    note("both tables, THRESHOLD = 0x40000, start (job 0), status (flags 0x1D), mark 1")
+    note("both tables, THRESHOLD = 0x40000, start (job 0), status (flags 0x3D), mark 1")
 
     h = channel(threshold_paths())
     case.dmd_wait(1)
@@ -543,7 +543,7 @@ def case_shortfirst():
     case.write(0, 0x0010_0000)
     case.start()
     case.handshake(1)
-    sequence.append("host: both tables, THRESHOLD = 0x100000, start (job 0), status (flags 0x1D), mark 1")
+    sequence.append("host: both tables, THRESHOLD = 0x100000, start (job 0), status (flags 0x3D), mark 1")
 
     case.dmd_wait(1)
     stray = case.symbol(h, 37)
@@ -561,6 +561,161 @@ def case_shortfirst():
     return case, sequence
 
 
+def leak_case(reset_leak, written_leak):
+    case = Case("leak", "-",
+                "LEAK reset value 3 on the second symbol after reset, LEAK = 2 from the next first symbol",
+                "With no LEAK write, symbols A and B after reset give the snapshot H_A (job 0), then\n"
+                "H_A + ((H_B - H_A) >> 3) (job 1). A LEAK write of 2 makes symbol C a first symbol, so\n"
+                "symbols C and D give H_C (job 2), then H_C + ((H_D - H_C) >> 2) (job 3). The channels\n"
+                "of A and B, and of C and D, have their echoes at other delays, so every leak shift\n"
+                "gives other reports.", 8)
+    case.model.leak = case.model.symbol_leak = reset_leak
+    symbol_a = channel([(0.30, 200.25, 0.4), (0.15, 777.5, -1.2), (0.08, 1333.125, 2.0)])
+    symbol_b = channel([(0.60, 1020.75, 1.0), (0.25, 480.375, -0.5)])
+    symbol_c = channel([(0.35, 60.625, -0.7), (0.12, 1500.5, 1.5)])
+    symbol_d = channel([(0.50, 900.0, 0.9), (0.20, 1750.25, -2.1)])
+    sequence = []
+
+    case.load_tables()
+    case.write(0, 0x0004_0000)
+    case.start()
+    case.handshake(1)
+    sequence.append("host: both tables, THRESHOLD = 0x40000, start (job 0), status (flags 0x3D), mark 1")
+
+    case.dmd_wait(1)
+    case.beats(case.symbol(symbol_a))
+    case.beats(case.symbol(symbol_b))
+    sequence.append("dmd: symbol A, symbol B (its first starts the copy of job 0 on H_A)")
+
+    case.end_job()
+    case.wait_packets()
+    case.write(1, written_leak)
+    case.start()
+    case.handshake(2)
+    sequence.append(f"host: wait for the end of job 0, LEAK = {written_leak}, start (job 1), status, mark 2")
+
+    case.dmd_wait(2)
+    case.beats(case.symbol(symbol_c))
+    sequence.append("dmd: symbol C (copy of job 1 on H_A + ((H_B - H_A) >> 3); the first symbol after "
+                    "the LEAK write)")
+
+    case.end_job()
+    case.wait_packets()
+    case.start()
+    case.handshake(3)
+    case.dmd_wait(3)
+    case.beats(case.symbol(symbol_d))
+    sequence.append("host: wait for the end of job 1, start (job 2), status, mark 3; "
+                    "dmd: symbol D (copy of job 2 on H_C)")
+
+    case.end_job()
+    case.wait_packets()
+    case.start()
+    case.handshake(4)
+    case.dmd_wait(4)
+    case.beats(case.symbol(symbol_c))
+    sequence.append("host: wait for the end of job 2, start (job 3), status, mark 4; "
+                    "dmd: symbol E (copy of job 3 on H_C + ((H_D - H_C) >> 2))")
+
+    case.end_job()
+    case.wait_packets()
+    sequence.append("host: wait for the end of job 3")
+    return case, sequence
+
+
+def job_figures(case):
+    return [(job["exponent"], job["echoes"], job["reason"]) for job in case.model.jobs]
+
+
+def case_leak():
+    case, sequence = leak_case(LEAK_RESET, 2)
+    figures = job_figures(case)
+    for job in case.model.jobs:
+        assert 0 < len(job["echoes"]) < 16 and job["reason"] == 1, job
+
+    # any other leak shift must change the reports of jobs 1 and 3
+    for other in range(8):
+        if other != LEAK_RESET:
+            assert job_figures(leak_case(other, 2)[0])[1] != figures[1], f"LEAK reset {other}"
+        if other != 2:
+            assert job_figures(leak_case(LEAK_RESET, other)[0])[3] != figures[3], f"LEAK = {other}"
+    case.notes.append("The generator checks that a LEAK reset value other than 3 changes the reports of\n"
+                      "job 1, and that a written LEAK value other than 2 changes those of job 3.")
+    return case, sequence
+
+
+def case_lostreply():
+    case = Case("lostreply", "-",
+                "Status bit 5 set by each error code and read by one status reply, never set by accepted packets",
+                "Status bit 5 after power-up, after a refused packet of each error code and after two in\n"
+                "a row: the next status reply reads it as 1 and the one after as 0. Configuration\n"
+                "writes, table loads, starts, status requests and a job leave it at 0, and an error\n"
+                "before a job's copy is still read as 1 after the job's reports.", 9)
+    h = channel(threshold_paths())
+    sequence = []
+
+    def note(text):
+        sequence.append(f"host: {text}")
+
+    def two_status(flags):
+        case.status()
+        case.status()
+        return f"status twice (flags 0x{flags | 0x20:02X}, then 0x{flags:02X})"
+
+    note(two_status(0x00) + " after power-up")
+    case.start()
+    note("start before any table: error 0x01, " + two_status(0x00))
+    case.packet([0x5500_0000])
+    note("type 0x55: error 0x02, " + two_status(0x00))
+    case.packet([TYPE_STATUS << 24, 0])
+    note("status request of two words: error 0x03, " + two_status(0x00))
+    case.write(2, 0)
+    note("write to address 0x02: error 0x04, " + two_status(0x00))
+    case.packet([0x6600_0000])
+    case.packet([(TYPE_LOAD << 24) | (3 << 16), 0], last_at=1)
+    note("type 0x66, then a load of table 3: errors 0x02 and 0x04 in a row, " + two_status(0x00))
+
+    case.write(0, 0x0010_0000)
+    case.write(1, 3)
+    case.load_tables()
+    case.status()
+    case.status()
+    note("THRESHOLD = 0x100000, LEAK = 3, both tables, status twice (flags 0x0C)")
+    case.start()
+    case.status()
+    case.status()
+    case.wait_packets()
+    case.mark(1)
+    note("start (job 0), status twice (flags 0x1D), mark 1")
+
+    case.dmd_wait(1)
+    case.beats(case.symbol(h))
+    case.beats(case.symbol(h))
+    sequence.append("dmd: symbol 0, symbol 1 (copy of job 0)")
+
+    case.end_job()
+    case.wait_packets()
+    case.status()
+    case.start()
+    case.packet([0x7700_0000])
+    case.wait_packets()
+    case.mark(2)
+    note("wait for the end of job 0, status (flags 0x0E, job 1), start (job 1), type 0x77: error 0x02, mark 2")
+
+    case.dmd_wait(2)
+    case.beats(case.symbol(channel(threshold_paths(), 0.5)))
+    sequence.append("dmd: symbol 2 (copy of job 1)")
+
+    case.end_job()
+    case.wait_packets()
+    note("wait for the end of job 1, " + two_status(0x0E) + ", job 2")
+    case.wait_packets()
+
+    replies = [data for data, _ in case.model.out if data >> 24 == 0xA5]
+    assert [(data >> 21) & 1 for data in replies] == [1, 0] * 6 + [0] * 5 + [1, 0], [hex(data) for data in replies]
+    return case, sequence
+
+
 CASES = {
     "workload": case_workload,
     "phases": case_phases,
@@ -569,6 +724,8 @@ CASES = {
     "reload": case_reload,
     "errors": case_errors,
     "shortfirst": case_shortfirst,
+    "leak": case_leak,
+    "lostreply": case_lostreply,
 }
 
 

@@ -12,7 +12,7 @@ CORDIC_SCALE = 39797
 TWIDDLE_45 = 23170
 
 THRESHOLD_RESET = 0x0001_0000
-LEAK_RESET = 2
+LEAK_RESET = 3
 
 TYPE_WRITE = 0x10
 TYPE_LOAD = 0x20
@@ -33,6 +33,7 @@ FLAG_VALID = 0x02
 FLAG_TWIDDLE = 0x04
 FLAG_KERNEL = 0x08
 FLAG_WAITING = 0x10
+FLAG_LOST = 0x20
 
 
 def sat16(value):
@@ -245,9 +246,14 @@ class OrderError(Exception):
 
 
 class Block:
-    """Both domains after a reset; call the dmd and host methods in causal order."""
+    """Both domains after a reset; call the dmd and host methods in causal order.
 
-    def __init__(self):
+    lost is status bit 5 at the start. Both resets set it, as at power-up,
+    because the host reset's flush reaches the core side after it has left
+    reset; a core reset that ends after that flush leaves it clear.
+    """
+
+    def __init__(self, lost=True):
         self.out = []
         self.stamps = []
         self.jobs = []
@@ -264,6 +270,7 @@ class Block:
         self.symbol_first = False
         self.index = 0
         self.job_number = 0
+        self.lost = lost
         self.busy = False
         self.waiting = False
         self.running = False
@@ -292,11 +299,16 @@ class Block:
 
     def _error(self, code, kind):
         self._reply([(TYPE_ERROR << 24) | (code << 16) | kind])
+        self.lost = True
+
+    def _status(self):
+        self._reply([(TYPE_STATUS_REPLY << 24) | (self.flags() << 16) | (self.job_number << 8)])
+        self.lost = False
 
     def flags(self):
         return ((FLAG_BUSY if self.busy else 0) | (FLAG_VALID if self.valid else 0)
                 | (FLAG_TWIDDLE if self.loaded[0] else 0) | (FLAG_KERNEL if self.loaded[1] else 0)
-                | (FLAG_WAITING if self.waiting else 0))
+                | (FLAG_WAITING if self.waiting else 0) | (FLAG_LOST if self.lost else 0))
 
     # demodulator stream
 
@@ -384,6 +396,19 @@ class Block:
         self.inbound.append((data & 0xFFFFFFFF, bool(last)))
         self._drain()
 
+    def host_reset(self):
+        """Flush the packet link as a host reset alone does.
+
+        The flush may drop replies and report words that are on their way out,
+        which the model cannot tell, so the caller lets every packet out first.
+        """
+        if self.running:
+            raise OrderError("a host reset during a running job cuts reports that the model keeps")
+        self.inbound.clear()
+        self.state = "header"
+        self.packet = None
+        self.lost = True
+
     def _drain(self):
         while self.inbound:
             data, last = self.inbound[0]
@@ -450,7 +475,7 @@ class Block:
             if not last:
                 self._error(ERROR_LENGTH, kind)
             elif kind == TYPE_STATUS:
-                self._reply([(TYPE_STATUS_REPLY << 24) | (self.flags() << 16) | (self.job_number << 8)])
+                self._status()
             elif not all(self.loaded):
                 self._error(ERROR_NOT_LOADED, kind)
             else:

@@ -198,8 +198,64 @@ def packets():
         block.host(word, i == 255)
     block.host(0x4000_0000, True)
     words = [data for data, _ in block.out]
-    expected = [0xA500_0000, 0xEE01_0030, 0xEE04_0010, 0xA504_0000]
+    expected = [0xA520_0000, 0xEE01_0030, 0xEE04_0010, 0xA524_0000]
     check("status and errors at reset", words == expected, " ".join(f"{w:08X}" for w in words))
+
+
+def lost_flag():
+    def bits(block):
+        return [(data >> 21) & 1 for data, _ in block.out if data >> 24 == m.TYPE_STATUS_REPLY]
+
+    # power-up, each error code, accepted packets
+    block = m.Block()
+    block.host(0x4000_0000, True)
+    block.host(0x4000_0000, True)
+    for words in ([0x3000_0000], [0x5500_0000], [0x4000_0000, 0], [0x1002_0000, 0]):
+        for i, word in enumerate(words):
+            block.host(word, i == len(words) - 1)
+        block.host(0x4000_0000, True)
+        block.host(0x4000_0000, True)
+    block.host(0x1000_0000, False)
+    block.host(0x10, True)
+    block.host(0x1001_0000, False)
+    block.host(2, True)
+    block.host(0x4000_0000, True)
+    codes = [(data >> 16) & 0xFF for data, _ in block.out if data >> 24 == m.TYPE_ERROR]
+    ok = bits(block) == [1, 0] * 5 + [0] and codes == [1, 2, 3, 4]
+    check("status bit 5 after errors", ok, f"bits {bits(block)}, codes {codes}")
+
+    # host reset alone, and a block after a core reset
+    block.host_reset()
+    block.host(0x4000_0000, True)
+    block.host(0x4000_0000, True)
+    after_core = m.Block(lost=False)
+    after_core.host(0x4000_0000, True)
+    ok = bits(block)[-2:] == [1, 0] and bits(after_core) == [0]
+    check("status bit 5 after resets", ok, f"host reset {bits(block)[-2:]}, core reset {bits(after_core)}")
+
+
+def leak_average():
+    # one kept subcarrier per symbol, with r = (32, 0) so that H = 2 x
+    def symbol(block, value):
+        block.dmd((1 << 47) | (32 << 32) | (value & 0xFFFF))
+        block.dmd(0)
+
+    def average(block, values):
+        for value in values:
+            symbol(block, value)
+        return block.snapshot[0][0]
+
+    h_a, h_b = 2 * 1000, 2 * -3000
+    block = m.Block()
+    found = [average(block, [1000]), average(block, [-3000])]
+    block.now = 5000.0
+    block.host(0x1001_0000, False)
+    block.host(2, True)
+    found += [average(block, [1000, -3000])]
+    expected = [h_a, h_a + ((h_b - h_a) >> 3), h_a + ((h_b - h_a) >> 2)]
+    ok = m.LEAK_RESET == 3 and found == expected
+    check("leak reset and LEAK write", ok, f"LEAK_RESET {m.LEAK_RESET}, snapshot bin 0 {found}, "
+          f"expected {expected}")
 
 
 def cases():
@@ -239,6 +295,8 @@ def main():
     kernel(coef)
     echoes(coef)
     packets()
+    lost_flag()
+    leak_average()
     if not args.no_cases and not args.bad:
         cases()
 

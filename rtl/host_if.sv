@@ -48,7 +48,7 @@ module host_if (
   localparam logic [7:0] ERROR_ADDRESS    = 8'h04;
 
   localparam logic [31:0] THRESHOLD_RESET = 32'h0001_0000;
-  localparam logic [2:0]  LEAK_RESET      = 3'd2;
+  localparam logic [2:0]  LEAK_RESET      = 3'd3;
 
   typedef enum logic [1:0] {
     PARSE_HEADER = 2'd0,
@@ -66,6 +66,8 @@ module host_if (
   logic         busy;
   logic         start_waiting;
   logic [7:0]   job_number;
+  logic         reply_lost;
+  logic         status_written;
 
   logic         reply_valid;
   logic [31:0]  reply_word;
@@ -292,7 +294,7 @@ module host_if (
   // Reply slot for status and error words
   // The wait flag covers the cycles before the transform control raises its
   // own copy_wait after a start.
-  assign status_flags = {3'b000, copy_wait | start_waiting, loaded[1], loaded[0],
+  assign status_flags = {2'b00, reply_lost, copy_wait | start_waiting, loaded[1], loaded[0],
                          snapshot_valid, busy};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -307,6 +309,27 @@ module host_if (
                                   : {TYPE_ERROR, reply_code, 8'h00, refused_type};
     end else if (out_push & (report_step == 2'd0) & reply_valid) begin
       reply_valid <= 1'b0;
+    end
+  end
+
+  // Error or lost reply since the last status (status bit 5)
+  // Set when an error reply enters the reply slot and by the link flush
+  // that a host reset causes, which may drop a reply; cleared when a status
+  // reply is written to the outbound FIFO; cleared by the core reset. No
+  // word is taken while the slot is full, so the flag cannot be set between
+  // the forming of a status reply and its write. Each of these events holds
+  // the clock gate's enable on (reply_set needs a waiting word and a free
+  // slot, the write is a push, and the flush is itself in the enable), so
+  // the flag stays on the gated clock.
+  assign status_written = out_push & (report_step == 2'd0) & reply_valid & (reply_word[31:24] == TYPE_REPLY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_lost <= 1'b0;
+    end else if (link_flush | (reply_set & ~reply_status)) begin
+      reply_lost <= 1'b1;
+    end else if (status_written) begin
+      reply_lost <= 1'b0;
     end
   end
 

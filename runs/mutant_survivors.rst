@@ -159,3 +159,66 @@ They bind to ``sky130_fd_sc_hd__sdlclkp_2`` alone, so a netlist whose gates
 were resized would go unchecked. For 16, only two of the ten pairs reach the
 window in which the second reset is lost. They were found by running the
 mutant copy with the sweep started at 4, 5 and 6 cycles.
+
+Release 2.0's RTL
+-----------------
+
+Release 2.0 takes release 1.4's function into the host interface's RTL
+(``LEAK`` reset 3, the status bit 5 flag ``u_host.reply_lost``). The
+sign-off's bench, coverage and mutant checks were run on that RTL before
+its commit::
+
+   signoff run signoff/pnm_echo.toml --only lock,design,bench
+   signoff run signoff/pnm_echo.toml --only coverage,mutants
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+         note: lines: 97.7% by the design's own bench alone, which is what binds at a release
+         note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The draw is the same 50 mutants as before, and the survivors are the same:
+27 over all modules, and 17, 19 and 96 at a release, where only the
+design's own bench counts. Mutant 97 (``host_if.sv``, ``report_step`` set
+without a push) is caught by the packets run with its lost-reply case, and
+mutant 3 (``host_if.sv``, the address error) by the short-first case. No
+mutant of the draw falls in the new flag or in ``LEAK``'s reset.
+
+Hand mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hand_mutants`` (``scripts/hand_mutants.py``) copies the RTL once a
+mutant of ``tests/cases/hand_mutants/host_if.tsv``, runs each copy through
+all 12 bench runs of ``design.json`` in the project's simulator, and passes
+only if the unchanged copy passes every run and every mutant is caught. On
+the RTL of release 2.0 it ended::
+
+   hand_mutants: leak_reset_2: caught by 3 of 12 runs; first +test=case +case=threshold +then=leak
+   hand_mutants: leak_write_bit0: caught by 3 of 12 runs; first +test=workload +case=workload
+   hand_mutants: flag_no_flush: caught by 12 of 12 runs; first +test=workload +case=workload
+   hand_mutants: flag_no_error: caught by 5 of 12 runs; first +test=case +case=errors
+   hand_mutants: flag_never_cleared: caught by 12 of 12 runs; first +test=workload +case=workload
+   hand_mutants: flag_cleared_by_error: caught by 6 of 12 runs; first +test=reload +case=reload
+   hand_mutants: flag_reset_1: caught by 2 of 12 runs; first +test=core_reset +case=phases
+   hand_mutants: bit5_zero: caught by 12 of 12 runs; first +test=workload +case=workload
+   hand_mutants: bit6_flag: caught by 12 of 12 runs; first +test=workload +case=workload
+   hand_mutants: flag_on_status: SURVIVED all 12 runs
+   hand_mutants: 9 of 10 caught; survivors flag_on_status
+   HAND MUTANTS FAIL
+
+``flag_on_status`` also sets the flag when a status reply is formed. The
+reply has already read the flag's old value into bit 5, and its write to
+the outbound FIFO clears the flag again; in between no word is taken, so no
+other status reply can read it, and a host reset's flush, which drops the
+waiting reply, sets the flag in both designs, while a core reset clears it
+in both. The mutant is therefore equal at the ports by this argument; no
+proof of it was run. It stays in the list as a survivor, so the target ends
+in HAND MUTANTS FAIL on this one line.
+
+The check was seen to fail on a bad input: in a first version of the list
+the ``flag_reset_1`` line named a text that occurs twice in the file, and
+the run stopped with ``'      reply_lost <= 1'b0;' occurs 2 times in
+rtl/host_if.sv, not once`` and HAND MUTANTS FAIL before any copy of it was
+run.

@@ -30,6 +30,7 @@ module pnm_echo_tb;
   localparam logic [7:0] FLAG_TWIDDLE = 8'h04;
   localparam logic [7:0] FLAG_KERNEL = 8'h08;
   localparam logic [7:0] FLAG_WAITING = 8'h10;
+  localparam logic [7:0] FLAG_LOST = 8'h20;
 
   localparam logic [32:0] ABORT_WORD = {1'b1, TYPE_ABORT, 24'h0};
   localparam logic [32:0] FULL_MASK = {33{1'b1}};
@@ -56,6 +57,13 @@ module pnm_echo_tb;
 
   // Longest wait for a status reply on an idle block, in host_clk cycles
   localparam int REPLY_LIMIT = 200;
+
+  // Time that replies wait in the outbound FIFO in the status bit 5 checks,
+  // in host_clk cycles
+  localparam int HOLD_CYCLES = 100;
+
+  // Most error replies held ahead of two status replies there
+  localparam int ERROR_BURST = 10;
 
   // host_clk cycles from the end of a case until every unit is idle
   localparam int QUIET_SETTLE = 100;
@@ -626,7 +634,9 @@ module pnm_echo_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name};
+    string cases;
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    folder = {cases, "/", case_name};
     if (case_name == "") begin
       fail("no +case given");
       finish_run();
@@ -755,6 +765,22 @@ module pnm_echo_tb;
     wait_expected($sformatf("status %h", flags));
   endtask
 
+  // Set status bit 5 with a refused packet
+  task automatic set_lost_flag();
+    expect_word(error_word(8'h02, 8'h66));
+    send_single(8'h66);
+    send_idle(0);
+    wait_expected("error 02 that sets status bit 5");
+  endtask
+
+  // Play the case again after a reset
+  // The case files start from power-up, which leaves status bit 5 set, so a
+  // refused packet sets it before the case's first status request.
+  task automatic restart_case(input int jobs_kept);
+    set_lost_flag();
+    start_case(jobs_kept);
+  endtask
+
   task automatic wait_ready_after_reset(input string which);
     int count;
     count = 0;
@@ -783,6 +809,17 @@ module pnm_echo_tb;
     finish_case();
     if (copy_windows != job_ends) begin
       fail($sformatf("%0d copies for %0d job ends", copy_windows, job_ends));
+    end
+  endtask
+
+  // Play the case, then the one that +then names from a new power-up
+  task automatic run_cases();
+    string next_case;
+    run_case();
+    if ($value$plusargs("then=%s", next_case)) begin
+      $display("%0t: both resets, then case %s", $time, next_case);
+      case_name = next_case;
+      run_case();
     end
   endtask
 
@@ -843,7 +880,7 @@ module pnm_echo_tb;
     host_cycles(8);
 
     $display("%0t: status and refused packets", $time);
-    expect_status(8'h00, 8'd0);
+    expect_status(FLAG_LOST, 8'd0);
     expect_word(error_word(8'h01, TYPE_START));
     send_single(TYPE_START);
     expect_word(error_word(8'h02, 8'h50));
@@ -878,25 +915,25 @@ module pnm_echo_tb;
     send_table(8'd0, 100, 99, 32'h0);
     send_idle(0);
     wait_expected("short twiddle load");
-    expect_status(8'h00, 8'd0);
+    expect_status(FLAG_LOST, 8'd0);
     send_table(8'd0, 256, 255, 32'h0);
     expect_status(FLAG_TWIDDLE, 8'd0);
     expect_word(error_word(8'h01, TYPE_START));
     send_single(TYPE_START);
     send_table(8'd1, 256, 255, 32'h0);
-    expect_status(FLAG_TWIDDLE | FLAG_KERNEL, 8'd0);
+    expect_status(FLAG_LOST | FLAG_TWIDDLE | FLAG_KERNEL, 8'd0);
     expect_word(error_word(8'h03, TYPE_TABLE));
     send_table(8'd1, 257, 256, 32'h0);
     send_idle(0);
     wait_expected("long kernel load");
-    expect_status(FLAG_TWIDDLE, 8'd0);
+    expect_status(FLAG_LOST | FLAG_TWIDDLE, 8'd0);
     send_table(8'd1, 256, 255, 32'h0);
     expect_status(FLAG_TWIDDLE | FLAG_KERNEL, 8'd0);
     expect_word(error_word(8'h03, TYPE_TABLE));
     send_table(8'd1, 1, 0, 32'h0);
     send_idle(0);
     wait_expected("kernel load of one data word");
-    expect_status(FLAG_TWIDDLE, 8'd0);
+    expect_status(FLAG_LOST | FLAG_TWIDDLE, 8'd0);
     send_table(8'd1, 256, 255, 32'h0);
     expect_status(FLAG_TWIDDLE | FLAG_KERNEL, 8'd0);
 
@@ -945,7 +982,7 @@ module pnm_echo_tb;
     if (words_during_job >= 257) fail("the kernel load was not held while busy");
     wait_expected("jobs 1 and 2");
     wait (pkt_in_valid == 1'b0);
-    expect_status(FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd3);
+    expect_status(FLAG_LOST | FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd3);
 
     // Zero the snapshot with whole symbols of excluded subcarriers after a LEAK write
     $display("%0t: snapshot cleared by excluded symbols, threshold zero", $time);
@@ -1094,7 +1131,11 @@ module pnm_echo_tb;
     foreach (phases[index]) begin
       $display("%0t: loading tables, core reset %0d after 100 twiddle words, %0.1f ns after host_clk", $time, index + 1, phases[index]);
       send_table(8'd1, 256, 255, 32'h0);
-      expect_status(FLAG_KERNEL, 8'd0);
+
+      // Status bit 5 is set only after power-up; then a refused packet sets
+      // it, and the core reset must clear it
+      expect_status((index == 0 ? FLAG_LOST : 8'h00) | FLAG_KERNEL, 8'd0);
+      set_lost_flag();
       start_sender(8'd0);
       wait (inbound_position >= 101);
       @(posedge host_clk);
@@ -1115,6 +1156,7 @@ module pnm_echo_tb;
       $display("%0t: loading tables, core reset of %0.1f ns after 100 twiddle words", $time, pulses[index]);
       send_table(8'd1, 256, 255, 32'h0);
       expect_status(FLAG_KERNEL, 8'd0);
+      set_lost_flag();
       start_sender(8'd0);
       wait (inbound_position >= 101);
       @(posedge host_clk);
@@ -1129,7 +1171,7 @@ module pnm_echo_tb;
     $display("%0t: job 0 started, core reset of 12.5 ns mid report 4", $time);
     report_trigger_index = 4;
     report_triggered = 1'b0;
-    start_case(0);
+    restart_case(0);
     wait (report_triggered);
     #(6.1);
     core_rst_n = 1'b0;
@@ -1151,7 +1193,7 @@ module pnm_echo_tb;
     $display("%0t: job 0 started, core reset mid report 3 with pkt_out_ready low", $time);
     report_trigger_index = 3;
     report_triggered = 1'b0;
-    start_case(0);
+    restart_case(0);
     wait (report_triggered);
     #(DRIVE_DELAY);
     pkt_out_ready = 1'b0;
@@ -1181,7 +1223,7 @@ module pnm_echo_tb;
     $display("%0t: job 0 started again, core reset mid report 6", $time);
     report_trigger_index = 6;
     report_triggered = 1'b0;
-    start_case(0);
+    restart_case(0);
     wait (report_triggered);
     #(12.9);
     core_rst_n = 1'b0;
@@ -1201,7 +1243,7 @@ module pnm_echo_tb;
     report_trigger_index = -1;
 
     $display("%0t: case %s again in full", $time, case_name);
-    start_case(0);
+    restart_case(0);
     finish_case();
   endtask
 
@@ -1250,7 +1292,7 @@ module pnm_echo_tb;
 
     $display("%0t: loading tables", $time);
     send_table(8'd1, 256, 255, 32'h0);
-    expect_status(FLAG_KERNEL, 8'd0);
+    expect_status(FLAG_LOST | FLAG_KERNEL, 8'd0);
     foreach (phases[index]) begin
       $display("%0t: host reset %0d after 100 twiddle words, %0.1f ns after core_clk", $time, index + 1, phases[index]);
       start_sender(8'd0);
@@ -1262,7 +1304,7 @@ module pnm_echo_tb;
       wait (!sender_busy);
       host_stop = 1'b0;
       hold_request({TYPE_STATUS_REQUEST, 24'h0});
-      expect_word(status_word(FLAG_KERNEL, 8'd0));
+      expect_word(status_word(FLAG_LOST | FLAG_KERNEL, 8'd0));
       host_cycles(4 + index);
       #(1.3 + 2.3 * index);
       host_rst_n = 1'b1;
@@ -1273,20 +1315,20 @@ module pnm_echo_tb;
     // Host resets shorter than the flush handshake
     foreach (pulses[index]) begin
       $display("%0t: host reset of %0.1f ns", $time, pulses[index]);
-      pulse_host_reset(0, 0.0, pulses[index], FLAG_KERNEL);
+      pulse_host_reset(0, 0.0, pulses[index], FLAG_LOST | FLAG_KERNEL);
     end
 
     // A second host reset while the first one's flush is still closing
     for (int gap = 0; gap < 10; gap++) begin
       $display("%0t: host reset of 5 cycles, then one of 3.1 ns after %0d cycles", $time, gap);
-      pulse_host_reset(5, 20.0 * gap + 7.9, 3.1, FLAG_KERNEL);
+      pulse_host_reset(5, 20.0 * gap + 7.9, 3.1, FLAG_LOST | FLAG_KERNEL);
     end
 
     send_table(8'd0, 256, 255, 32'h0);
     expect_status(FLAG_TWIDDLE | FLAG_KERNEL, 8'd0);
 
     $display("%0t: job 0 started, host resets mid reports", $time);
-    start_case(1);
+    restart_case(1);
     foreach (report_indices[index]) begin
       report_trigger_index = report_indices[index];
       report_triggered = 1'b0;
@@ -1299,7 +1341,7 @@ module pnm_echo_tb;
       wait (!host_running);
       host_stop = 1'b0;
       hold_request({TYPE_STATUS_REQUEST, 24'h0});
-      expect_between_packets(status_word(FLAG_BUSY | FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd0));
+      expect_between_packets(status_word(FLAG_LOST | FLAG_BUSY | FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd0));
       host_cycles(5);
       #(9.6);
       host_rst_n = 1'b1;
@@ -1321,7 +1363,7 @@ module pnm_echo_tb;
     #(13.4);
     host_rst_n = 1'b1;
     wait_ready_after_reset("host");
-    expect_status(FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd1);
+    expect_status(FLAG_LOST | FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd1);
     expect_word(job_end_word(8'd1, 8'd0, 1'b1));
     send_single(TYPE_START);
     send_idle(0);
@@ -1344,7 +1386,7 @@ module pnm_echo_tb;
     foreach (phases[index]) begin
       $display("%0t: loading tables, both resets %0d after 100 twiddle words, %0.1f ns after core_clk", $time, index + 1, phases[index]);
       send_table(8'd1, 256, 255, 32'h0);
-      expect_status(FLAG_KERNEL, 8'd0);
+      expect_status((index == 0 ? FLAG_LOST : 8'h00) | FLAG_KERNEL, 8'd0);
       start_sender(8'd0);
       wait (inbound_position >= 101);
       @(posedge core_clk);
@@ -1358,7 +1400,7 @@ module pnm_echo_tb;
       // Let the reset ports reach the logic directly for a while, as in test mode
       scan_mode = 1'b1;
       hold_request({TYPE_STATUS_REQUEST, 24'h0});
-      expect_word(status_word(8'h00, 8'd0));
+      expect_word(status_word(FLAG_LOST, 8'd0));
       hold_stray_beat();
       host_cycles(6);
       scan_mode = 1'b0;
@@ -1376,7 +1418,7 @@ module pnm_echo_tb;
     $display("%0t: job 0 started, both resets mid report 4", $time);
     report_trigger_index = 4;
     report_triggered = 1'b0;
-    start_case(0);
+    restart_case(0);
     wait (report_triggered);
     @(posedge core_clk);
     #(5.5);
@@ -1392,7 +1434,7 @@ module pnm_echo_tb;
     demod_stop = 1'b0;
     host_stop = 1'b0;
     hold_request({TYPE_STATUS_REQUEST, 24'h0});
-    expect_word(status_word(8'h00, 8'd0));
+    expect_word(status_word(FLAG_LOST, 8'd0));
     core_cycles(12);
     #(3.3);
     core_rst_n = 1'b1;
@@ -1412,7 +1454,7 @@ module pnm_echo_tb;
     $display("%0t: job 0 started, scan_mode raised after report 4, then both resets", $time);
     report_trigger_index = 4;
     report_triggered = 1'b0;
-    start_case(0);
+    restart_case(0);
     wait (report_triggered);
     #(DRIVE_DELAY);
     pkt_out_ready = 1'b0;
@@ -1428,7 +1470,7 @@ module pnm_echo_tb;
     out_position = 0;
     stop_programs();
     hold_request({TYPE_STATUS_REQUEST, 24'h0});
-    expect_word(status_word(8'h00, 8'd0));
+    expect_word(status_word(FLAG_LOST, 8'd0));
     pkt_out_ready = 1'b1;
     core_cycles(12);
     #(3.3);
@@ -1441,7 +1483,7 @@ module pnm_echo_tb;
     report_trigger_index = -1;
 
     $display("%0t: case %s again in full", $time, case_name);
-    start_case(0);
+    restart_case(0);
     finish_case();
 
     // Raise scan_mode with both resets high and the block idle
@@ -1482,7 +1524,188 @@ module pnm_echo_tb;
     send_single(TYPE_START);
     send_idle(0);
     wait_expected("refused start");
-    expect_status(FLAG_SNAPSHOT | FLAG_KERNEL, 8'(job_ends));
+    expect_status(FLAG_LOST | FLAG_SNAPSHOT | FLAG_KERNEL, 8'(job_ends));
+  endtask
+
+  // Two status requests with pkt_out_ready held low
+  // The second request is taken only after the first reply was written, so
+  // both replies wait in the outbound FIFO when pkt_out_ready rises.
+  task automatic held_status_pair(input logic [7:0] flags, input logic [7:0] job);
+    expect_word(status_word(FLAG_LOST | flags, job));
+    expect_word(status_word(flags, job));
+    send_single(TYPE_STATUS_REQUEST);
+    send_single(TYPE_STATUS_REQUEST);
+    send_idle(HOLD_CYCLES);
+    if (pkt_out_valid !== 1'b1) fail("no reply waits on pkt_out while pkt_out_ready is low");
+    #(DRIVE_DELAY);
+    pkt_out_ready = 1'b1;
+    wait_expected("status replies held in the outbound FIFO");
+  endtask
+
+  // Send a refused packet of error code 0x02, 0x03 or 0x04
+  task automatic send_refused(input int code);
+    case (code)
+      2: begin
+        expect_word(error_word(8'h02, 8'h55));
+        send_single(8'h55);
+      end
+      3: begin
+        expect_word(error_word(8'h03, TYPE_STATUS_REQUEST));
+        send_word({TYPE_STATUS_REQUEST, 24'h0}, 1'b0);
+        send_word(32'h0, 1'b1);
+      end
+      default: begin
+        expect_word(error_word(8'h04, TYPE_CONFIG));
+        send_config(8'h05, 32'h0);
+      end
+    endcase
+  endtask
+
+  task automatic hold_outbound();
+    at_host_edge();
+    #(DRIVE_DELAY);
+    pkt_out_ready = 1'b0;
+  endtask
+
+  task automatic host_reset_pulse(input int cycles);
+    at_host_edge();
+    #(7.3);
+    host_rst_n = 1'b0;
+    host_cycles(cycles);
+    #(3.9);
+    host_rst_n = 1'b1;
+    wait_ready_after_reset("host");
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    at_host_edge();
+    #(4.3);
+    core_rst_n = 1'b0;
+    core_cycles(cycles);
+    #(2.2);
+    core_rst_n = 1'b1;
+    wait (pkt_in_ready === 1'b0);
+    wait_ready_after_reset("core");
+  endtask
+
+  // Status bit 5 with replies held in the outbound FIFO, lost replies and resets
+  task automatic run_lost_reply();
+    logic [7:0] idle_flags;
+    logic [7:0] job;
+    int delays [8];
+    int lost;
+    int sent;
+    int copies;
+    int jobs_before;
+    delays = '{0, 1, 2, 3, 4, 6, 9, 14};
+    $display("%0t: both resets, then case %s", $time, case_name);
+
+    // The case starts from power-up, where the job number restarts, while
+    // job_ends also counts the jobs of run_packets before it
+    jobs_before = job_ends;
+    run_case();
+    idle_flags = FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL;
+    job = 8'(job_ends - jobs_before);
+
+    // Error replies, then two status replies, held in the outbound FIFO
+    // The FIFO and the port register hold nine words, so after nine errors
+    // the first status reply also waits in the reply slot for room.
+    for (int count = 1; count <= ERROR_BURST; count++) begin
+      $display("%0t: %0d error replies and two status replies held in the outbound FIFO", $time, count);
+      hold_outbound();
+      for (int index = 0; index < count; index++) send_refused(2 + index % 3);
+      held_status_pair(idle_flags, job);
+    end
+
+    $display("%0t: host reset, then two status replies held in the outbound FIFO", $time);
+    hold_outbound();
+    host_reset_pulse(5);
+    held_status_pair(idle_flags, job);
+
+    // Host reset a few host_clk cycles after a status request
+    // The reply goes out before the reset or is lost with the flush, and
+    // either way the flush sets status bit 5 for the next reply.
+    lost = 0;
+    sent = 0;
+    foreach (delays[index]) begin
+      $display("%0t: host reset %0d host_clk cycles after a status request", $time, delays[index]);
+      expect_between_packets(status_word(idle_flags, job));
+      send_single(TYPE_STATUS_REQUEST);
+      send_idle(delays[index]);
+      #(1.7 + 2.3 * index);
+      host_rst_n = 1'b0;
+      host_cycles(4);
+      #(3.9);
+      host_rst_n = 1'b1;
+      wait_ready_after_reset("host");
+      if (side_value.size() > 0) begin
+        $display("%0t: the reply was lost with the flush", $time);
+        side_value.delete();
+        lost++;
+      end else begin
+        $display("%0t: the reply went out before the host reset", $time);
+        sent++;
+      end
+      expect_status(FLAG_LOST | idle_flags, job);
+      expect_status(idle_flags, job);
+    end
+    if (lost == 0 || sent == 0) fail($sformatf("of the host resets after a status request %0d lost the reply and %0d let it out, but both must occur", lost, sent));
+
+    // Host reset while a job runs
+    // The job-end word is the first word written after the reset, and it
+    // must leave the flag set.
+    $display("%0t: host reset while job %0d runs, threshold above every tap", $time, job);
+    send_config(8'h00, 32'hFFFF_FFFF);
+    send_single(TYPE_START);
+    expect_status(FLAG_BUSY | FLAG_WAITING | idle_flags, job);
+    copies = copy_windows;
+    fork
+      play_symbols(300, 1'b0);
+    join_none
+    wait (copy_windows > copies);
+    host_reset_pulse(5);
+    expect_word(job_end_word(job, 8'd0, 1'b1));
+    wait_expected($sformatf("job %0d", job));
+    demod_stop = 1'b1;
+    wait (!demod_running);
+    demod_stop = 1'b0;
+    job++;
+    expect_status(FLAG_LOST | idle_flags, job);
+    expect_status(idle_flags, job);
+
+    $display("%0t: core reset with status bit 5 set by an error", $time);
+    set_lost_flag();
+    core_reset_pulse(10);
+    expect_status(8'h00, 8'd0);
+
+    $display("%0t: core reset with status bit 5 set by a host reset", $time);
+    host_reset_pulse(5);
+    core_reset_pulse(10);
+    expect_status(8'h00, 8'd0);
+
+    $display("%0t: both resets, the core reset ending after the host flush", $time);
+    at_host_edge();
+    #(5.9);
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    host_cycles(6);
+    host_rst_n = 1'b1;
+    host_cycles(60);
+    core_rst_n = 1'b1;
+    wait_ready_after_reset("both");
+    expect_status(8'h00, 8'd0);
+
+    $display("%0t: both resets ending together", $time);
+    at_host_edge();
+    #(5.9);
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    host_cycles(6);
+    host_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_ready_after_reset("both");
+    expect_status(FLAG_LOST, 8'd0);
+    expect_status(8'h00, 8'd0);
   endtask
 
   // Stop soon after the first error, and when the outbound stream stalls
@@ -1564,9 +1787,12 @@ module pnm_echo_tb;
     $display("run %s, case %s, core_clk %0.2f ns, host_clk %0.2f ns", test_name, case_name, core_period, host_period);
 
     case (test_name)
-      "case": run_case();
+      "case": run_cases();
       "workload": run_workload();
-      "packets": run_packets();
+      "packets": begin
+        run_packets();
+        run_lost_reply();
+      end
       "core_reset": run_core_reset();
       "host_reset": run_host_reset();
       "both_reset": run_both_reset();
