@@ -538,3 +538,17 @@ change_paths: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	  CHANGE_PATHS_LIB=$(VIEW_LIB_$(corner)) CHANGE_PATHS_RESULT=$(CHANGE_DIR)/logs/change_paths_$(mode)_$(corner).tsv \
 	  $(PNR_RUN) scripts/report_change_paths.tcl 2>&1 | tee $(CHANGE_DIR)/logs/change_paths_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
+
+# Clock network power by part and the registers on ungated leaves, from the
+# routed database and a sign-off run with the power check (its parasitics,
+# per-instance power and activity); tables in $(BUILD)/clock_breakdown
+.PHONY: clock_breakdown
+POWER_RUN ?= $(BUILD)/signoff/power
+clock_breakdown:
+	mkdir -p $(LOGS)
+	BREAKDOWN_ODB=$(BUILD)/11_eco.odb BREAKDOWN_SPEF=$(POWER_RUN)/parasitics/tt_025C_1v80.spef \
+	  BREAKDOWN_LIBS="$(TYPICAL_LIB) $(POWER_RUN)/power/macro0.lib" BREAKDOWN_OUT=$(BUILD)/clock_breakdown \
+	  $(PNR_RUN) scripts/clock_breakdown.tcl 2>&1 | tee $(LOGS)/clock_breakdown.log
+	grep -q '^clock_breakdown: [0-9]* clock cells' $(LOGS)/clock_breakdown.log
+	python3 scripts/clock_breakdown.py $(BUILD)/clock_breakdown $(POWER_RUN) 2>&1 | tee -a $(LOGS)/clock_breakdown.log
+	! grep -q 'clock_breakdown: FAIL' $(LOGS)/clock_breakdown.log

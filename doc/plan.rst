@@ -662,3 +662,76 @@ cycle by cycle.
 The RTL of ``pnm_echo`` is not changed for release 1.4. Its change ECO1
 stands in ``eco/eco1.patch``, for the level ``pnm_echo_eco1`` alone, and
 its reason is the specification change of that release.
+
+Clock power of release 2.0
+--------------------------
+
+Release 2.0 keeps the outline, floorplan, pins, power grid and the clock
+distribution (trunk, H-tree nodes, tile drivers), and recovers clock power
+in the local trees and the balance. The targets are the configuration's
+goals: at most 14.0 mW in the clock network and 90.5 mW in the block on the
+workload of the locked bench, as the sign-off's power check reads it.
+
+Baseline. The RTL of release 2.0 through release 1.3's flow unchanged
+reads 92.19 mW, 15.82 mW of it in the clock network (``runs/clock_power.rst``
+gives the breakdown by part and how it was made). The largest parts are
+the leaf buffers (635 cells, 5.61 mW, of which 507 under clock gates take
+4.10 mW and 128 on ungated clusters 1.52 mW), the balance pads (340
+``clkbuf_8``, 2.74 mW), the clock gates and their copies (493, 2.20 mW),
+the tile drivers and H-tree nodes (66, 3.53 mW, nearly all of it the
+switching of their long wires) and the ungated clusters' stand-ins (128,
+1.05 mW). The spare flip-flops account for 102 of the ungated leaves and
+their stand-ins, about 1.75 mW for 136 flops whose data never changes in
+the workload. Of the 449 registers on ungated leaves, 264 are the outbound
+FIFO's storage, whose data changes about once in 12,000 cycles.
+
+Levers, each with the saving expected before its run, on the baseline's
+figures at the typical corner:
+
+1. Balance pads of ``clkbuf_2`` in place of ``clkbuf_8``, and a balance
+   that aims at the skew of 0.45 ns on the earliest sink of each root
+   rather than a window of 0.30 ns on its latest. A ``clkbuf_2`` takes
+   about 0.026 pJ a cycle inside it at a pad's light load against 0.083 pJ
+   for a ``clkbuf_8``, and its input takes 2.2 fF, so each pad costs about
+   a third; its longer delay and the wider aim need fewer of them.
+   Expected: the pads' 2.74 mW falls to about 0.9 mW, a saving of about
+   1.8 mW.
+2. Gate copies drive their registers directly where the slew at the
+   registers stays within the leaf slew aim, and get the smallest leaf
+   (``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``) that holds it elsewhere.
+   A copy's internal energy hardly changes with its load in the library's
+   tables, so the leaf's own internal power and its input pin go.
+   Expected: about 90% of the gated leaves go, a saving of about 1.8 mW of
+   their 4.10 mW.
+3. Stand-ins of ungated clusters drive their registers directly and take
+   the smallest buffer (``clkbuf_2`` to ``clkbuf_16``) that holds the slew
+   aim; most spare-flop clusters hold one or two flops and take a
+   ``clkbuf_2``. The spare flops stay on ungated leaves as the change flow
+   expects, so the change flow is unchanged. Expected: stand-ins and
+   ungated leaves fall from 2.57 mW to about 0.9 mW, a saving of about
+   1.6 mW.
+4. Tile drivers and H-tree nodes sized from their loads: a driver whose
+   slew on global routes stays under half of the node slew aim of 0.35 ns
+   takes the next smaller size of its kind, one whose slew passes the aim
+   takes the next larger or shares its loads. Their power is nearly all
+   wire switching, so the expected saving is small, about 0.1 mW.
+
+Expected in all: about 5 mW off the clock network, to about 10.5 mW, and
+the block to about 87 mW. Gating the outbound FIFO's storage in the RTL
+would save about 0.8 mW more in its registers' clock pins (sequential
+power) and 0.5 mW of its leaves; it is held back unless levers 1 to 4 leave
+a target unmet, since it changes the frozen RTL.
+
+Leaf slew aim: 0.40 ns at the slow corner, on global routes. At that corner
+the registers' clock-to-Q rises about 0.42 ns per ns of clock slew
+(``sdfxtp_2``: 0.620 ns at 0.079 ns, 0.686 ns at 0.224 ns), the setup
+requirement falls about 0.28 ns per ns of the capture register's clock
+slew and the hold requirement rises about 0.23 ns per ns (the tables hold
+clock slews of 0.01, 2.5 and 5 ns). Between 0.18 ns, release 1.3's aim,
+and 0.40 ns, a launching register is 0.09 ns later and a capturing
+register's hold requirement 0.05 ns higher. The core clock's setup slack at
+the clock tree stage is over 1.5 ns, so the setup side has room; on the
+hold side 0.05 ns is a third of the 0.15 ns that the skew budget holds
+beyond the tree's aim of 0.45 ns. A copy of ``sdlclkp_4`` holds 0.40 ns up
+to about 80 fF, which is 24 registers within a cluster's 200 um, so most
+copies drive their clusters alone.

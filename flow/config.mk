@@ -14,6 +14,7 @@ CELL_KIT_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
 # Fast corner for hold, extraction rules at maximum and minimum RC
 FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 RC_MAX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RC_MIN_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
