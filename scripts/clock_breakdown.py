@@ -13,7 +13,7 @@ and prints the parts table and the sum against the run's clock_power_mw.
 
 Usage: clock_breakdown.py BREAKDOWN_DIR SIGNOFF_RUN_DIR
 It fails when a table or figure is missing, when a clock cell has no power
-row, or when the parts do not add up to clock_power_mw within 0.1%.
+row, or when the parts do not add up to clock_power_mw within 1 uW.
 """
 import collections
 import json
@@ -143,7 +143,7 @@ def main():
         summed["internal_mw"], summed["switching_mw"], summed["total_mw"]))
     print("clock_breakdown: parts sum to %.3f mW, the run's clock_power_mw is %.3f mW" % (
         summed["total_mw"], clock_mw))
-    if abs(summed["total_mw"] - clock_mw) > 0.001 * clock_mw:
+    if abs(summed["total_mw"] - clock_mw) > 0.001:
         fail("the parts do not add up to clock_power_mw")
 
     # Registers on ungated core_clk leaves and how often their data changes
