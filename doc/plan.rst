@@ -351,27 +351,34 @@ The tree is built in three parts. After detailed placement each clock gate
 is copied once for each cluster of its registers, at most 24 pins within a
 half-perimeter of 200 um, with its own enable and test enable, and each
 SRAM clock pin gets a copy of its own; the ungated registers are grouped
-the same way behind a ``clkbuf_8``. Every copy and stand-in drives one
-leaf buffer at the centre of its cluster (``clkbuf_16``, or ``clkbuf_8`` for
-eight pins or fewer), which drives all of the cluster's clock pins, so each
-local tree has one level. An H-tree of ``clkinv_16`` then carries the clock
-from the pin to every local root: a root node on the pin's line at the
-middle of the core drives the core's two halves, each node below drives
-its box's four quarters, and a driver in each tile of 281 x 402 um drives up
-to 24 roots. A node or tile driver that would pass more than 0.35 ns of
-slew, or a leaf more than the 0.18 ns aim, shares its loads with a second
-cell of its kind.
+the same way behind a stand-in buffer. From release 2.0 every copy and
+stand-in drives its cluster's clock pins itself where the slew there stays
+within the leaf slew aim of 0.40 ns at the slow corner on global routes
+(section Clock power of release 2.0 gives the aim's reason); a copy over it
+gets the smallest leaf buffer that holds it, and a stand-in takes the
+smallest ``clkbuf`` (1 to 16) that holds it. Up to release 1.4 every root
+drove a leaf buffer (``clkbuf_16``, or ``clkbuf_8`` for eight pins or
+fewer) against a slew aim of 0.18 ns. An H-tree of inverters then carries
+the clock from the pin to every local root: a root node on the pin's line
+at the middle of the core drives the core's two halves, each node below
+drives its box's four quarters, and a driver in each tile of 281 x 402 um
+drives up to 24 roots. Nodes and tile drivers are sized from their loads
+on global routes (``clkinv_4`` to ``clkinv_16``, or buffers of the same
+sizes where the parity of the levels asks for one); a driver at the
+largest size that would pass more than 0.35 ns shares its loads with a
+second cell of its kind.
 
-Roots that the clock reaches early get ``clkbuf_8`` pads, counted on global
-routes of the tree and counted again on the routed wires. Only a root
-whose latest sink lies more than 0.30 ns before the latest root without
-pads gets pads, enough to bring it into that window, and no padded root
-may end later than the latest root without pads. The window is the skew
-aim of 0.4 ns less about 0.1 ns for the spread within a leaf and the
-change between global and detailed routes. It holds a whole pad (0.20 to
-0.30 ns), so that bringing a root into it never takes the root past the
-latest branch, and it leaves hold to the hold repair, which stays far
-under its area limit.
+Roots that the clock reaches early first take a smaller size of their own
+(``sdlclkp_4`` down to ``sdlclkp_1``, stand-ins down to ``clkbuf_1``) while
+their slew stays under half the aim, then get ``clkbuf_1`` pads, counted on
+global routes of the tree and counted again on the routed wires. A root
+gets pads only while its earliest sink lies more than the skew aim of
+0.45 ns before the latest root without pads, and no padded root may end
+later than 0.02 ns before that root. The aim leaves 0.15 ns of the 0.6 ns
+limit for the change from global routes to extracted wires and for the
+routed repair, and hold to the hold repair in the data paths. Up to
+release 1.4 each root's latest sink was brought within 0.30 ns with
+``clkbuf_8`` pads.
 
 The stage budget at the slow corner:
 
@@ -715,6 +722,19 @@ figures at the typical corner:
    takes the next smaller size of its kind, one whose slew passes the aim
    takes the next larger or shares its loads. Their power is nearly all
    wire switching, so the expected saving is small, about 0.1 mW.
+
+After the first run of levers 1 to 4 (``runs/clock_power.rst``), two more
+were written before their run:
+
+5. Early roots take a smaller size of their own before any pad: a gate copy
+   steps from ``sdlclkp_4`` down to ``sdlclkp_1`` and a stand-in down to
+   ``clkbuf_1`` while its slew stays under half the leaf slew aim and its
+   earliest sink lies before the skew aim. A smaller root is later and
+   draws less. Expected: about a third of the 356 pads go, 0.3 mW, and
+   the smaller copies' outputs 0.1 mW.
+6. Pads and the smallest stand-ins are ``clkbuf_1``, about 0.019 pJ a
+   cycle inside at a pad's load against 0.026 pJ for a ``clkbuf_2``, with a
+   longer delay. Expected: 0.2 mW.
 
 Expected in all: about 5 mW off the clock network, to about 10.5 mW, and
 the block to about 87 mW. Gating the outbound FIFO's storage in the RTL

@@ -64,21 +64,25 @@ proc pads_of {root} {
 }
 
 # Arrivals of every root
-# For each root: its latest sink, its local depth, the delay of each of its
-# pads from the tile's side, each up to the next pad or the root, and the
-# latest sink without the pads. Sets the mean delay of a chain's first pad,
-# which sees the tile net's slew, and of the pads after it.
+# For each root: its latest and earliest sinks, its local depth, the delay
+# of each of its pads from the tile's side, each up to the next pad or the
+# root, and the latest and earliest sinks without the pads. Sets the mean
+# delay of a chain's first pad, which sees the tile net's slew, and of the
+# pads after it.
 proc measure_roots {roots} {
     set entries {}
     set first {}
     set later {}
     foreach root $roots {
         set latest 0
+        set earliest ""
         set depth 0
         set sinks [sinks_below [[root_output $root] getNet]]
         foreach sink $sinks {
             lassign $sink pin level
-            set latest [expr {max($latest, [late_arrival $pin])}]
+            set arrival [late_arrival $pin]
+            set latest [expr {max($latest, $arrival)}]
+            set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
             set depth [expr {max($depth, $level)}]
         }
         set input [root_input $root]
@@ -95,31 +99,76 @@ proc measure_roots {roots} {
         }
         set chain [expr {[lindex $times end] - [lindex $times 0]}]
         lappend entries [dict create root $root sinks [llength $sinks] depth $depth latest $latest \
-                             delays $delays base [expr {$latest - $chain}]]
+                             earliest $earliest delays $delays base [expr {$latest - $chain}] \
+                             early_base [expr {$earliest - $chain}]]
     }
     set ::first_pad [expr {[llength $first] ? [tcl::mathop::+ {*}$first] / [llength $first] : 0.30}]
     set ::later_pad [expr {[llength $later] ? [tcl::mathop::+ {*}$later] / [llength $later] : 0.25}]
     return $entries
 }
 
-# Window of the balance
-# Roots whose latest sink lies more than the window before the latest branch
-# without pads get pads, until they reach the window. The window is the skew
-# aim of 0.4 ns less about 0.1 ns for the spread inside a local tree and the
-# routes' change, and it holds a whole pad, so that a pad never has to take a
-# root past the latest branch. A padded root must stay 0.02 ns short of it.
-set pad_window 0.30
+# Aim of the balance
+# The skew aim is 0.45 ns on global routes, of the limit of 0.6 ns, which
+# leaves 0.15 ns for the change from global routes to extracted wires and
+# for the routed repair. Every root's earliest sink is brought to within the
+# aim of the latest branch without pads, and no further: a root whose
+# earliest sink already lies within it gets no pad. A padded root's latest
+# sink must stay 0.02 ns short of the latest branch. Release 1.3 brought
+# every root's latest sink within 0.30 ns and reached 0.287 ns of skew with
+# 580 pads, each of which switches every cycle.
+set skew_aim 0.45
 set pad_margin 0.02
+
+# Pads are clkbuf_1: at a pad's light load it takes about a quarter of the
+# internal energy of a clkbuf_8 a cycle, and its input a third of the
+# capacitance, for a longer delay, so that fewer are needed.
+set pad_master sky130_fd_sc_hd__clkbuf_1
+
+# Before any pad, an early root takes a smaller size of its own, which is
+# later and draws less: sdlclkp_4 to sdlclkp_1 for a gate copy, clkbuf_16 to
+# clkbuf_1 for a stand-in. A root steps down only while its slew stays under
+# half the leaf slew aim, so that the smaller size still holds the aim, and
+# only while its earliest sink lies before the skew aim, so that it stays
+# well short of the latest branch.
+set root_sizes [list \
+    [lmap size {1 2 4} {string cat sky130_fd_sc_hd__sdlclkp_ $size}] \
+    [lmap size {1 2 4 8 16} {string cat sky130_fd_sc_hd__clkbuf_ $size}]]
+proc smaller_root {root} {
+    set name [[$root getMaster] getName]
+    foreach sizes $::root_sizes {
+        set index [lsearch -exact $sizes $name]
+        if {$index > 0} { return [lindex $sizes [expr {$index - 1}]] }
+    }
+    return ""
+}
+proc slow_roots {entries slew_aim label} {
+    set target [tcl::mathfunc::max {*}[lmap entry $entries {dict get $entry base}]]
+    set floor [expr {$target - $::skew_aim}]
+    set changed 0
+    foreach entry $entries {
+        if {[dict get $entry early_base] >= $floor || [llength [dict get $entry delays]]} continue
+        set root [dict get $entry root]
+        set smaller [smaller_root $root]
+        if {$smaller eq ""} continue
+        set output [root_output $root]
+        set slew [get_property [get_pins "[$root getName]/[[$output getMTerm] getName]"] slew_max]
+        if {$slew >= $slew_aim / 2.0} continue
+        $root swapMaster [[ord::get_db] findMaster $smaller]
+        incr changed
+    }
+    puts [format "%s: latest without pads %.3f ns, %d early roots take a smaller size" $label $target $changed]
+    return $changed
+}
 
 # Pads that bring a root into the window, each at its own delay where the root
 # has one in that place, else at the mean delay of pads in that place
 proc wanted_pads {entry target} {
-    set base [dict get $entry base]
+    set time [dict get $entry base]
+    set early [dict get $entry early_base]
     set delays [dict get $entry delays]
-    set floor [expr {$target - $::pad_window}]
+    set floor [expr {$target - $::skew_aim}]
     set count 0
-    set time $base
-    while {$time < $floor} {
+    while {$early < $floor} {
         if {$count < [llength $delays]} {
             set step [lindex $delays $count]
         } else {
@@ -127,16 +176,17 @@ proc wanted_pads {entry target} {
         }
         if {$time + $step > $target - $::pad_margin} break
         set time [expr {$time + $step}]
+        set early [expr {$early + $step}]
         incr count
     }
     return [list $count $time]
 }
 
-# Replace the pads of a root with a chain of count clkbuf_8 beside it; returns
+# Replace the pads of a root with a chain of count pads beside it; returns
 # the net that feeds the chain
 proc set_pads {root count prefix} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set master [[ord::get_db] findMaster $::pad_master]
     set input [root_input $root]
     set pads [pads_of $root]
     set head [expr {[llength $pads] ? [[[lindex $pads end] findITerm A] getNet] : [$input getNet]}]
@@ -178,8 +228,8 @@ proc balance_roots {entries prefix label} {
         lappend touched [set_pads [dict get $entry root] $count $prefix]
         incr changed
     }
-    puts [format "%s: latest without pads %.3f ns, window from %.3f ns, pads of %.3f ns first and %.3f ns after, %d chains changed" \
-              $label $target [expr {$target - $::pad_window}] $::first_pad $::later_pad $changed]
+    puts [format "%s: latest without pads %.3f ns, earliest sinks aimed from %.3f ns, pads of %.3f ns first and %.3f ns after, %d chains changed" \
+              $label $target [expr {$target - $::skew_aim}] $::first_pad $::later_pad $changed]
     return $touched
 }
 
@@ -189,6 +239,8 @@ proc report_roots {entries label} {
     set unpadded 0
     set padded_latest 0
     set pads 0
+    set earliest [tcl::mathfunc::min {*}[lmap entry $entries {dict get $entry earliest}]]
+    set latest [tcl::mathfunc::max {*}[lmap entry $entries {dict get $entry latest}]]
     foreach entry [lsort -real -decreasing -index 5 [lmap entry $entries {
             list root [[dict get $entry root] getName] sinks [dict get $entry sinks] latest [dict get $entry latest] \
                 depth [dict get $entry depth] pads [llength [dict get $entry delays]] base [dict get $entry base] \
@@ -206,5 +258,7 @@ proc report_roots {entries label} {
     }
     puts [format "%s: %d roots, %d pads, latest sink %.3f ns without pads and %.3f ns with" \
               $label [llength $entries] $pads $unpadded $padded_latest]
+    puts [format "%s: sinks from %.3f to %.3f ns, a spread of %.3f ns against the aim of %.2f ns" \
+              $label $earliest $latest [expr {$latest - $earliest}] $::skew_aim]
     return [expr {$padded_latest <= $unpadded}]
 }

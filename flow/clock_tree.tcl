@@ -182,58 +182,44 @@ proc net_loads {net} {
 # Clusters of ungated sinks
 # Registers on the root net are grouped as the clock gates' sinks are, at
 # most 24 within 200 um, each SRAM clock pin alone, and each group gets a
-# clkbuf_8 in place of a gate, so that every load of the distribution starts
-# a local tree of the same build.
+# buffer in place of a gate, so that every load of the distribution starts
+# a local tree of the same build. The stand-in drives its cluster's clock
+# pins itself and takes the smallest size that holds the leaf slew aim
+# below: a first size by its count of pins here, corrected on global routes.
+set buffer_sizes [lmap size {1 2 4 8 16} {$db findMaster sky130_fd_sc_hd__clkbuf_$size}]
+proc first_size {count} {
+    lindex $::buffer_sizes [expr {$count <= 1 ? 0 : $count <= 2 ? 1 : $count <= 8 ? 2 : $count <= 16 ? 3 : 4}]
+}
 set clusters {}
 set direct {}
 foreach point [net_loads $root_net] {
     if {[[[lindex $point 0] getInst] findITerm GCLK] eq "NULL"} { lappend direct $point }
 }
-set stand_in [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set registers [lmap point $direct {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [continue] : $point}}]
 set groups [lmap point $direct {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [list $point] : [continue]}}]
 if {[llength $registers]} { set groups [concat [split_points $registers 24 [expr {round(200 * $dbu)}]] $groups] }
 foreach group $groups {
     set name "core_clk_cluster_[llength $clusters]"
-    set driver [add_driver $name $group $root_net]
-    $driver swapMaster $stand_in
+    set driver [add_driver $name $group $root_net [first_size [llength $group]]]
     lappend clusters $driver
 }
 puts "clock_tree: [llength $direct] ungated sinks in [llength $clusters] clusters"
 global_connect
 detailed_placement
 
-# Leaf buffers
-# Every clock gate and stand-in drives one leaf buffer at the centre of its
-# cluster, which drives all of the cluster's clock pins. The tree builder
-# gave clusters of up to 64 pins two or three levels (0.52 to 0.63 ns routed
-# in release 1.1); one leaf takes 0.20 to 0.30 ns. Clusters of eight pins or
-# fewer get a clkbuf_8.
-set leaf_large [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set leaf_small [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+# Local roots drive their clock pins
+# Each clock gate copy and stand-in drives its cluster's clock pins itself.
+# A copy whose slew at the pins would pass the leaf slew aim gets the
+# smallest leaf buffer that holds it, at the centre of its cluster, on
+# global routes below. Release 1.3 gave every root a leaf: 635 leaves took
+# 5.61 mW of the 15.82 mW of clock power on release 2.0's baseline
+# (runs/clock_power.rst), and a copy's own internal energy hardly changes
+# with its load.
 set roots [local_roots]
-set leaves 0
 foreach root $roots {
-    set net [[root_output $root] getNet]
-    set loads [net_loads $net]
-    if {![llength $loads]} { stop_flow "[$root getName] drives no clock pin" }
-    add_driver "core_clk_leaf_$leaves" $loads $net [expr {[llength $loads] > 8 ? $leaf_large : $leaf_small}]
-    incr leaves
+    if {![llength [net_loads [[root_output $root] getNet]]]} { stop_flow "[$root getName] drives no clock pin" }
 }
-global_connect
-detailed_placement
-puts "clock_tree: [llength $roots] local roots, $leaves leaf buffers"
-
-# Check the depth of every local tree
-set deepest 0
-foreach root $roots {
-    set sinks [sinks_below [[root_output $root] getNet]]
-    set depth [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-    set deepest [expr {max($deepest, $depth)}]
-    puts "clock_tree: root [$root getName], [llength $sinks] sinks, local depth $depth"
-    if {$depth > 2} { stop_flow "[$root getName] drives $depth levels of local tree, 2 at most" }
-}
-puts "clock_tree: local trees at most $deepest deep"
+puts "clock_tree: [llength $roots] local roots"
 
 # host_clk tree over the FIFO halves
 set tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
@@ -372,43 +358,115 @@ foreach net [$block getNets] {
     }
 }
 
-# Split heavy drivers
-# A clkinv_16 that drives more than about 0.3 pF passes on a slew over
-# 0.35 ns, which slows its own stage and the next one by about 0.07 ns each
-# (release 1.1's nodes drove 0.39 to 0.51 pF). Such a node or tile driver
-# gets a second inverter beside it, from the same input, and the two share
-# its loads, split at the median of their longer side. A leaf buffer over
-# the slew aim of 0.18 ns is split the same way, the new one at the centre of
-# its half, so that the local tree keeps one level. Slews are read on global
-# routes of the tree.
+# Size and split the drivers on global routes
+# Slews are read on global routes of the tree, in rounds of route, measure
+# and change.
+# - Nodes and tile drivers are sized from their loads. A clkinv_16 that
+#   drives more than about 0.3 pF passes on a slew over the node aim of
+#   0.35 ns, which slows its own stage and the next one by about 0.07 ns each
+#   (release 1.1's nodes drove 0.39 to 0.51 pF). One over the aim takes the
+#   next size of its kind, and at the largest it gets a second one beside it
+#   from the same input, the two sharing its loads, split at the median of
+#   their longer side. One under half the aim takes the next smaller size,
+#   which about doubles the part of its slew that its load makes, unless it
+#   was made larger before.
+# - Local roots and leaves hold the leaf slew aim of 0.40 ns at the clock
+#   pins. A stand-in or leaf over it takes the next size; a gate copy over
+#   it gets a leaf buffer sized by its count of pins; a leaf at the largest
+#   size is split like a node, each half at the centre of its pins, so that a
+#   local tree keeps two levels at most. A stand-in or leaf under half the
+#   aim takes the next smaller size, as a node does.
+# The leaf slew aim comes from the registers' tables at the slow corner:
+# their clock-to-Q rises about 0.42 ns and their hold requirement about
+# 0.23 ns per ns of clock slew, so between release 1.3's 0.18 ns and 0.40 ns
+# a launch is 0.09 ns later, with over 1.5 ns of setup slack at this stage,
+# and a capture needs 0.05 ns more hold, a third of the 0.15 ns that the
+# skew budget holds beyond the balance's aim (doc/plan.rst, Clock power of
+# release 2.0).
 set node_slew 0.35
-set leaf_slew 0.18
-for {set round 1} {$round <= 3} {incr round} {
+set leaf_slew 0.40
+set inverter_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkinv_$size}]
+set node_buffer_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkbuf_$size}]
+proc next_size {master step kind} {
+    if {$kind eq "local"} {
+        set families [list $::buffer_sizes]
+    } else {
+        set families [list $::inverter_sizes $::node_buffer_sizes]
+    }
+    foreach sizes $families {
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0} continue
+        set index [expr {$index + $step}]
+        return [expr {$index >= 0 && $index < [llength $sizes] ? [lindex $sizes $index] : ""}]
+    }
+    return ""
+}
+proc output_of {inst} {
+    foreach name {GCLK X Y} {
+        set output [$inst findITerm $name]
+        if {$output ne "NULL"} { return $output }
+    }
+    return ""
+}
+set leaves 0
+set rounds 5
+set upsized {}
+for {set round 1} {$round <= $rounds} {incr round} {
     routing_resources
     global_route -allow_congestion
     estimate_parasitics -global_routing
-    set heavy {}
+    set changes {}
+    set resized 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string match core_clk_node_* $name] || [string match core_clk_tile_* $name]} {
             set aim $node_slew
-        } elseif {[string match core_clk_leaf_* $name]} {
+            set kind distribution
+        } elseif {[string match core_clk_leaf_* $name] || [string match core_clk_cluster_* $name]} {
             set aim $leaf_slew
+            set kind local
+        } elseif {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            set aim $leaf_slew
+            set kind gate
         } else {
             continue
         }
-        set output [$inst findITerm Y]
-        if {$output eq "NULL"} { set output [$inst findITerm X] }
+        set output [output_of $inst]
         set slew [get_property [get_pins "$name/[[$output getMTerm] getName]"] slew_max]
-        if {$slew > $aim && [llength [net_loads [$output getNet]]] > 1} {
-            lappend heavy [list $inst $output $slew]
+        set loads [llength [net_loads [$output getNet]]]
+        if {$slew > $aim} {
+            set larger [next_size [$inst getMaster] 1 $kind]
+            if {$kind eq "gate"} {
+                lappend changes [list leaf $inst $output $slew]
+            } elseif {$larger ne ""} {
+                $inst swapMaster $larger
+                dict set upsized $name 1
+                incr resized
+            } elseif {$loads > 1 && [string match core_clk_cluster_* $name]} {
+                lappend changes [list leaf $inst $output $slew]
+            } elseif {$loads > 1} {
+                lappend changes [list split $inst $output $slew]
+            }
+        } elseif {$slew < $aim / 2.0 && ![dict exists $upsized $name]} {
+            set smaller [next_size [$inst getMaster] -1 $kind]
+            if {$smaller ne ""} {
+                $inst swapMaster $smaller
+                incr resized
+            }
         }
     }
-    puts "clock_tree: round $round, [llength $heavy] drivers over their slew aim"
-    if {![llength $heavy] || $round == 3} break
-    foreach entry $heavy {
-        lassign $entry inst output slew
+    puts "clock_tree: round $round, $resized drivers resized, [llength $changes] drivers over their slew aim at the largest size or without a leaf"
+    if {(![llength $changes] && !$resized) || $round == $rounds} break
+    foreach entry $changes {
+        lassign $entry action inst output slew
         set loads [net_loads [$output getNet]]
+        if {$action eq "leaf"} {
+            set name "core_clk_leaf_$leaves"
+            incr leaves
+            add_driver $name $loads [$output getNet] [first_size [llength $loads]]
+            puts [format "clock_tree: %s passes %.3f ns, a leaf %s takes its %d pins" [$inst getName] $slew $name [llength $loads]]
+            continue
+        }
         set half [expr {([llength $loads] + 1) / 2}]
         lassign [split_points $loads $half [expr {1 << 40}]] kept moved
         set name "[$inst getName]_$round"
@@ -438,6 +496,21 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     detailed_placement
 }
+set sizes {}
+foreach inst [$block getInsts] {
+    if {[string match core_clk_* [$inst getName]]} { dict incr sizes [[$inst getMaster] getName] }
+}
+puts "clock_tree: $leaves leaf buffers; core clock cells by size: $sizes"
+
+# Check the depth of every local tree
+set deepest 0
+foreach root [local_roots] {
+    set sinks [sinks_below [[root_output $root] getNet]]
+    set depth [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set deepest [expr {max($deepest, $depth)}]
+    if {$depth > 2} { stop_flow "[$root getName] drives $depth levels of local tree, 2 at most" }
+}
+puts "clock_tree: local trees at most $deepest deep"
 
 # Balance on global routes
 # Placement estimates read the distribution's ways about 0.2 ns early at the
@@ -447,14 +520,20 @@ for {set round 1} {$round <= 3} {incr round} {
 # arrivals. Pads are counted in rounds of route, measure and recount.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# The first two rounds give early roots smaller sizes, the next two count
+# the pads.
 set roots [local_roots]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     routing_resources
     global_route -allow_congestion
     estimate_parasitics -global_routing
     set entries [measure_roots $roots]
-    if {$round == 3} break
-    balance_roots $entries core_clk_pad "clock_tree: round $round"
+    if {$round == 5} break
+    if {$round <= 2} {
+        slow_roots $entries $leaf_slew "clock_tree: round $round"
+    } else {
+        balance_roots $entries core_clk_pad "clock_tree: round $round"
+    }
     global_connect
     detailed_placement
 }
@@ -462,14 +541,17 @@ if {![report_roots $entries "clock_tree"]} {
     puts "clock_tree: a padded root is later than the latest root without pads, left to the routed balance"
 }
 
-# Report the leaves' slew against the aim of 0.18 ns
+# Report the slew at the clock pins against the leaf slew aim
 set worst_leaf 0
 foreach inst [$block getInsts] {
-    if {[string match core_clk_leaf_* [$inst getName]]} {
-        set worst_leaf [expr {max($worst_leaf, [get_property [get_pins "[$inst getName]/X"] slew_max])}]
+    set name [$inst getName]
+    if {[string match core_clk_leaf_* $name] || [string match core_clk_cluster_* $name] || [$inst findITerm GCLK] ne "NULL"} {
+        set output [output_of $inst]
+        if {[$output getNet] eq "NULL"} continue
+        set worst_leaf [expr {max($worst_leaf, [get_property [get_pins "$name/[[$output getMTerm] getName]"] slew_max])}]
     }
 }
-puts [format "clock_tree: leaf buffers pass at most %.3f ns" $worst_leaf]
+puts [format "clock_tree: local roots and leaves pass at most %.3f ns against the aim of %.2f ns" $worst_leaf $leaf_slew]
 
 # Write the latest sink for the routed balance to compare
 set channel [open $build/logs/7_clock_tree_latest.txt w]
