@@ -26,7 +26,8 @@ PARTS = [
     ("tile_driver", "tile drivers"),
     ("pad", "balance pads"),
     ("gate_copy", "clock gates and their copies"),
-    ("stand_in", "ungated cluster stand-ins"),
+    ("stand_in", "ungated cluster stand-ins, no spare flop"),
+    ("stand_in_spare", "ungated cluster stand-ins, with spare flops"),
     ("leaf", "leaf buffers, gated"),
     ("leaf_ungated", "leaf buffers, ungated, no spare flop"),
     ("leaf_spare", "leaf buffers, ungated, with spare flops"),
@@ -94,7 +95,10 @@ def main():
 
     # Which leaves drive spare flops, and which leaves are ungated
     ungated_leaf = {}
+    spare_root = {}
     for sink in sinks:
+        if plain(sink["pin"]).startswith("spare_"):
+            spare_root[sink["root"]] = True
         if sink["root"] == "host_clk":
             continue
         if sink["gated"] == "0":
@@ -105,6 +109,8 @@ def main():
         part = cell["part"]
         if part == "leaf" and cell["cell"] in ungated_leaf:
             part = "leaf_spare" if int(cell["spare_flop_loads"]) else "leaf_ungated"
+        if part == "stand_in" and cell["cell"] in spare_root:
+            part = "stand_in_spare"
         if part not in totals:
             fail("cell %s of part %s has no place in the table" % (cell["cell"], part))
         row = power.get(plain(cell["cell"]))
