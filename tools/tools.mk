@@ -17,6 +17,10 @@ PNR_RUN = laypnr -exit
 # through a command of the place-and-route tool's own
 export PNR_ESTIMATES = tools/estimates.tcl
 
+# Repair on the routed wires, in a command of the place-and-route tool's own,
+# which the routed repair stage calls
+export PNR_ROUTED_REPAIR = tools/routed_repair.tcl
+
 # Option of the detailed router that lists nets to route first and to give
 # way last; the flow puts the clock nets there
 export ROUTE_FIRST_OPTION = -first_nets
