@@ -81,7 +81,7 @@ $(eval $(call stage,repair_hold,8_repair_hold,$(BUILD)/7_clock_tree.odb $(CONSTR
 $(eval $(call stage,global_route,9_global_route,$(BUILD)/8_repair_hold.odb $(CONSTRAINTS)))
 $(eval $(call stage,detail_route,10_detail_route,$(BUILD)/9_global_route.odb))
 $(eval $(call stage,clock_balance,10_clock_balance,$(BUILD)/10_detail_route.odb flow/clock_pads.tcl $(CONSTRAINTS)))
-$(eval $(call stage,eco,11_eco,$(BUILD)/10_clock_balance.odb))
+$(eval $(call stage,eco,11_eco,$(BUILD)/10_clock_balance.odb tools/routed_repair.tcl))
 
 # GDS of the routed design
 gds: $(BUILD)/$(TOP).gds
@@ -552,3 +552,4 @@ clock_breakdown:
 	grep -q '^clock_breakdown: [0-9]* clock cells' $(LOGS)/clock_breakdown.log
 	python3 scripts/clock_breakdown.py $(BUILD)/clock_breakdown $(POWER_RUN) 2>&1 | tee -a $(LOGS)/clock_breakdown.log
 	! grep -q 'clock_breakdown: FAIL' $(LOGS)/clock_breakdown.log
+

@@ -60,7 +60,11 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[info exists ::env(ROUTE_FIRST_OPTION)] && $::env(ROUTE_FIRST_OPTION) ne ""} {
         set first_args [list $::env(ROUTE_FIRST_OPTION) [lmap net [lsort -unique $touched] {$net getName}]]
     }
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    # Antennas are mended with metal bridges alone (ROUTE_ANTENNA_OPTION),
+    # so that the balance adds no cell but its pads.
+    set antenna_args {}
+    if {[info exists ::env(ROUTE_ANTENNA_OPTION)]} { set antenna_args $::env(ROUTE_ANTENNA_OPTION) }
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 {*}$antenna_args \
         -output_drc $build/logs/10_clock_balance_drc.rpt -verbose 1 {*}$first_args
     global_connect
 }

@@ -41,11 +41,12 @@ proc routed_misses {round} {
 # after the repair that has seen it. Rounds that lose are undone. Plain
 # rounds of repair_design and a full route diverged here: each round's new
 # buffers were routed round the crowd and setup fell by 1 to 6 ns a round.
-repair_routed_timing -rounds 3 -more_rounds -setup_margin 0.1 \
-    -extract_args [list -ext_model_file $::env(RC_MAX_RULES)] \
-    -design_args {-slew_margin 10 -cap_margin 10 -case_ports} \
-    -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas] \
-    -skip_antennas
+# The tool layer names the script that holds the repair (PNR_ROUTED_REPAIR).
+if {![info exists ::env(PNR_ROUTED_REPAIR)] || $::env(PNR_ROUTED_REPAIR) eq ""} {
+    stop_flow "PNR_ROUTED_REPAIR names no script of the routed repair"
+}
+source $::env(PNR_ROUTED_REPAIR)
+routed_repair $::env(RC_MAX_RULES) 0.1 10
 global_connect
 
 # Save before extraction, which drops the router's patches
