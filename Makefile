@@ -553,3 +553,17 @@ clock_breakdown:
 	python3 scripts/clock_breakdown.py $(BUILD)/clock_breakdown $(POWER_RUN) 2>&1 | tee -a $(LOGS)/clock_breakdown.log
 	! grep -q 'clock_breakdown: FAIL' $(LOGS)/clock_breakdown.log
 
+# The clock tree check on a bad input: the routed database with eight extra
+# pads in front of one stand-in. The target passes only when the check fails
+# on it with the skew over its limit.
+.PHONY: check_clock_tree_fault
+check_clock_tree_fault: $(BUILD)/11_eco.odb
+	mkdir -p $(BUILD)/clock_tree_fault
+	FAULT_SOURCE_ODB=$(BUILD)/11_eco.odb FAULT_ODB=$(BUILD)/clock_tree_fault/fault.odb \
+	  $(PNR_RUN) scripts/clock_tree_fault.tcl 2>&1 | tee $(BUILD)/clock_tree_fault/fault.log
+	grep -q '^clock_tree_fault: wrote' $(BUILD)/clock_tree_fault/fault.log
+	CHECK_ODB=$(BUILD)/clock_tree_fault/fault.odb $(PNR_RUN) scripts/check_clock_tree.tcl \
+	  > $(BUILD)/clock_tree_fault/check.log 2>&1 || true
+	grep 'check_clock_tree: \(FAIL\|core_clk: derated\|core_clk: latest\)' $(BUILD)/clock_tree_fault/check.log
+	grep -q '^check_clock_tree: FAIL: core_clk skew' $(BUILD)/clock_tree_fault/check.log
+	@echo "check_clock_tree_fault: the check fails on the bad input, as it must"

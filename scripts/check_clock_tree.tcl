@@ -6,7 +6,7 @@ set stage_db [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build
 set insertion_limit 3.5
 set skew_limit 0.6
 set insertion_aim 3.0
-set skew_aim 0.4
+set skew_aim 0.45
 
 # Load the stage with propagated clocks at ss_100C_1v60
 read_db $stage_db
@@ -40,6 +40,66 @@ proc latency {clock pin} {
         return ""
     }
     expr {($early + $late) / 2.0}
+}
+
+# Early and late arrival of the clock's rising edge at a pin, each with the
+# 5% OCV derate of the constraints on every stage up to it; behind an
+# inverter of the tree the edge falls
+proc arrivals {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set number {-?[0-9]+\.[0-9]+}
+    foreach edge {r f} {
+        if {[regexp "\\($clock \\^\\)\[^\n\]* $edge ($number):($number)" $text -> early late]} {
+            return [list $early $late]
+        }
+    }
+    return ""
+}
+
+# Output pins that a clock pin's clock passes, from the pin's own driver up
+# to the port
+proc clock_path {pin_name} {
+    set block [ord::get_db_block]
+    set path {}
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { return "" }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend path "[$inst getName]/[[$driver getMTerm] getName]"
+        set input ""
+        foreach name {A CLK} {
+            set candidate [$inst findITerm $name]
+            if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} { set input $candidate; break }
+        }
+        if {$input eq "" || [llength $path] > 64} { return "" }
+        set net [$input getNet]
+    }
+    return $path
+}
+
+# Derated spread between the latest and the earliest sink: the late arrival
+# of the latest less the early arrival of the earliest, less the same
+# difference at their common point, so that the 5% OCV falls on the part of
+# each path below that point alone. Returns {spread common_pin} or "".
+proc derated_spread {clock late_pin early_pin} {
+    set late_path [clock_path $late_pin]
+    set early_path [clock_path $early_pin]
+    if {![llength $late_path] || ![llength $early_path]} { return "" }
+    set common ""
+    foreach point $late_path {
+        if {[lsearch -exact $early_path $point] >= 0} { set common $point; break }
+    }
+    if {$common eq ""} { return "" }
+    set late_arrivals [arrivals $clock [get_pins $late_pin]]
+    set early_arrivals [arrivals $clock [get_pins $early_pin]]
+    set common_arrivals [arrivals $clock [get_pins $common]]
+    if {![llength $late_arrivals] || ![llength $early_arrivals] || ![llength $common_arrivals]} { return "" }
+    set spread [expr {[lindex $late_arrivals 1] - [lindex $early_arrivals 0]
+                      - ([lindex $common_arrivals 1] - [lindex $common_arrivals 0])}]
+    return [list $spread $common]
 }
 
 set failures 0
@@ -101,10 +161,19 @@ foreach clock {core_clk host_clk} {
                   [lindex $macro_sorted 0 0] [lindex $macro_sorted end 0]]
     }
 
+    # Derated spread beside the skew; the OCV between branches is judged in
+    # the sign-off's setup and hold checks, so it has no limit here
+    set derated [derated_spread $clock $last_pin $first_pin]
+    check {[llength $derated] == 2} "$clock: the latest and earliest sinks' clock paths have a common point"
+    if {[llength $derated] == 2} {
+        puts [format "check_clock_tree: %s: derated spread %.3f ns, latest sink late less earliest early, 5%% OCV below their common point %s" \
+                  $clock [lindex $derated 0] [lindex $derated 1]]
+    }
+
     # Only the core tree has a limit; host_clk is reported
     if {$clock eq "core_clk"} {
         check {$latest <= $insertion_limit} [format "core_clk insertion %.3f ns, limit %.1f (aim %.1f)" $latest $insertion_limit $insertion_aim]
-        check {$skew <= $skew_limit} [format "core_clk skew %.3f ns, limit %.1f (aim %.1f)" $skew $skew_limit $skew_aim]
+        check {$skew <= $skew_limit} [format "core_clk skew %.3f ns, limit %.1f (aim %.2f)" $skew $skew_limit $skew_aim]
     } else {
         puts [format "check_clock_tree: host_clk insertion %.3f ns, skew %.3f ns (no limit)" $latest $skew]
     }
