@@ -5,91 +5,91 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 125151 edaa40ce8c9c95b6db9147f2e778fde888fef5a61ae5ee7ac89f569dbe6f8b58
-tile instances 0,0 1270 75d513320487809004962471e753427aa75a42f9c6238829a85b671ae25c8aff
-tile instances 0,1 664 483690104d964cde26d15100317de07ea026720547df6eaa704b65959bfbf371
-tile instances 0,2 3113 4124357ced9e17b38c7cc2e7505d68e1a654cddb044f620ae895289e155d1135
-tile instances 0,3 623 e93778c11039f1782ed2d34601eed7134b6d4572e5c839058e03aa0c7b7b5470
-tile instances 0,4 633 9dae8784e008cda183e4cdf49e180f4b632f815887d402701e118e6cf27dda7b
-tile instances 0,5 4419 6de92e671dc03712b964fcbc2e4698e02041234b8afe4b95999a8039bb18e564
-tile instances 0,6 626 5cf89225f7622b39ad15e528faf8af65b5b819fb6a23a03bf87e518c0a7dc684
-tile instances 0,7 1022 c2965f9852f840248e5575b38d4e8af69a00ad2d2b9c7dfced15cfd6d3d3071b
-tile instances 0,8 238 d0ad5a00ad382a2510a0d8696a595db17827efad4415244d80dd2bc4034acd2e
-tile instances 1,0 582 de6ae314a6fa5dc07a3efe042567fdcacf8709d4509bfaedf18136f78b1268ce
-tile instances 1,2 2340 2bad0e723a672f23f077431d6cfab702db213a91166e10c7f25f48e6f42cfcd2
-tile instances 1,4 162 d882bdd38e7cc53f3cad87246200291ef234179b1293596e7636f3be7cc90163
-tile instances 1,5 4591 bbeca729e471ccd66e3ba3ac1c98dbb4ac02ab3d3d78877aa4cc6d4270c1b36c
-tile instances 1,7 471 231d83346940a140feff9aed8baed7131e52a71f16b7f2443925920884e6e837
-tile instances 1,8 254 44f3ded2435918344f8df4572594262a5e62fe6fc62debc794f0cf757becdfdc
-tile instances 2,0 757 b7f24b3e0a9c077b09abe07b5c71174c9b76e4359cc777f9d0aaf8e9c00c7554
-tile instances 2,2 2735 760b0353e9dee3fcff1a10329d0069d922a7a14ee0bb4ecb3daffceaa848dc0d
-tile instances 2,4 161 5a660d7dc928e3684243f6be092b43cbe253fa83e6a68b71a44698fd4c61cafb
-tile instances 2,5 4575 854192b690f1d64cfe5fba6fd127fe840064ab2c86cbf3729979558ef06658db
-tile instances 2,7 375 727371f31a7cbc841dcb45ed49f35023a2f875eb37b4e0b62024c0e4aa9a67af
-tile instances 2,8 232 672f847fd4ee4f47ed6ee758689e7c97a125f3fadc32c44e3484d831fde3df10
-tile instances 3,0 2115 9acb1e185481983b7b45acfa9e087ce8ea185a88c3cb30ea8e69728b8a117550
-tile instances 3,1 1544 4f9e530b04071007e434e2a814b02eef7749f58a12ab223f5b1bd1d6049921af
-tile instances 3,2 3485 8e4de2239c8a01ca3d8e91aa510d10d1118c95d83b64037f42c3b965f98b9727
-tile instances 3,3 1630 87a2359f320901841fda25be4e1c08089a3232829ae4a41bdd8e8bc42c6cd145
-tile instances 3,4 1717 bedc4fe6d8899fc6812257cb862b9397d98b5485054fd8e72f5ed00d6e59ca54
-tile instances 3,5 4944 f0f8cf50d1791a30756e4dfb25a5c03ca457b4b2fc73129ae8092dd4d05b72e3
-tile instances 3,6 1519 f4fea7bc076f45e9f7a1abe926f3a34c95e83713c1c86887d84118679ad40f92
-tile instances 3,7 1710 a50010359321d00ea9beaa1485ff2931f672477305fd0064838ad97c9b64b5cc
-tile instances 3,8 238 43b28aff66f164cd2012d36d42dbc98d115c27dd68389adb8d103d22cfcce707
-tile instances 4,0 751 c031ce6142c4303df3bc577224fc9465ea988ebe35490809060e3549be5a7297
-tile instances 4,2 2563 955e88d393d117f6219666bfe8a51c0004c4443820b6862fea6fc55d8e8cbc6c
-tile instances 4,4 177 bad1cf4bfab43de7cbff57510ae00a2ebb8338ef5486547611801650a72df163
-tile instances 4,5 4472 b0f050950f5c0ceafd317c947aab894f859728ca8fe0f9488634de0b4a35dd61
-tile instances 4,7 403 1df8ec189ecf30b50123e49ab8b7bf64cb968cba42b4e93ca439ef266f3b1110
-tile instances 4,8 244 b7abdd813d1535b9733d7ea5bccac68e02dd7eba3d38c316b23bc8667225d0da
-tile instances 5,0 694 c67b7689d6c56370f96ed8b30e393e76829aebd3b463b4fe00ebcd86efb39d62
-tile instances 5,2 2799 82ae852a6a777acc3ed88a04520c222baeafadd361b9d892085ab7d8613d159a
-tile instances 5,4 169 71a762c4f8e1fe249f940bc4906832940d1330d81a459e2a176d2bdf59cd8c68
-tile instances 5,5 4047 fe20d3b62f9ee94204b3772e90223934ab2809ca4a62cd489aee7b7cf6e715f6
-tile instances 5,7 397 c32adfe2a1dca3bb835a15d9116becabbd4fbf4d84a52f69a0bd6d18116ab739
-tile instances 5,8 240 e00ee30d451123fdb561687cfc1c5de460f3e1176715f052da290d098ea191c6
-tile instances 6,0 592 9ae2e57c45a54e49b445de9290a3a6bdd0f9c83c1b95e06516b42aabb2f542c2
-tile instances 6,2 2700 86ecde01cf0b38ee5fa026a8e0a97e6dd3fc98b9fa5a421b8ee5d9551b990a4e
-tile instances 6,4 175 30e502a13e75fc424ab234c917001f7dfc58a257c00eaa47a68c67eae8a18415
-tile instances 6,5 4653 c857e3a0741b28e1cf6a0b0cb7e4886be2598ff546a757760c4cc889f377bd5c
-tile instances 6,7 473 fc9347214105cc43acbec8ed3bbffeb923f7912b7657c1ce905ea6500c0d7c1f
-tile instances 6,8 272 c7b387c012e1a2fc0823fee2db768ac5e31270b3848b534d83dc2dcc20658ee2
-tile instances 7,0 2039 6608d97ef683e30888659822015380b9d04191126be18b570f36f607db321a8d
-tile instances 7,1 1639 c2fd3f92ba3a7ebd1fffb5b67bef234237c0a5b97d8acca86b6b5497cc8f59e4
-tile instances 7,2 3394 e78b17bb423b2904980ddb01ba33461c5c061da9c86cac0f23287cf11cd76d14
-tile instances 7,3 1398 613e026207dea4393c41ec2c5b75d601aad0d76a8dec1624988dc5e9408922d6
-tile instances 7,4 1687 0b338c99e2b89ff54dde765c18b456a10533a4d75572899d6067f46c354ca137
-tile instances 7,5 4885 d9ab58950022699a257f316030814f62a073bfc0d3a9b4729bc70e37914e28f7
-tile instances 7,6 1412 90614600c5f82dcbeb9ced551fa216bfe00085da894fefcd58fb3031543a649d
-tile instances 7,7 1804 9971883f0002d9a866db3851887d2380059349230aadddc6469b51b8f4c3e18c
-tile instances 7,8 248 1a68859651a72135a5509ab7461acc3d8d9f45f7530b493a092e98c015234524
-tile instances 8,0 628 99658a26cd5ec935cf590e3e86d3c054b04ab8530dd828c3a96ae0b077e04b72
-tile instances 8,2 2830 05ce36fcd421c691732e3cc016afc870c7dd4dfdf07b147a21609f9b6021b77a
-tile instances 8,4 152 9ebe51d39e7cd51581b4b661a219b1eed0e68b3c6edc6326c10a0e697c6fa89a
-tile instances 8,5 4266 0eefe708b880dd5110d74eba396fbc8e1d886f35d78597d5bed38bc96ae8d2d8
-tile instances 8,7 427 05385ce694bb423a93940108e6bbc71783956aa8e3df3a141bb91f5db686a3da
-tile instances 8,8 226 baeb2bc33004ad20d8949700b56c5363984d924d91133e58f2c99da00df6ec9d
-tile instances 9,0 634 db58964960a80f325f578a4b09fe44dc035d162398c56ab433c2e157f6f97ea0
-tile instances 9,2 2846 46cc2bcd27b26ee0dc3a02929676e8ad484a198b72f19ba23d59b076e2c0582c
-tile instances 9,4 155 483fd8333f5149fe4d4fabe3680ca4aef8ef3833d5ca8f2a9f1cdc8bf4a16447
-tile instances 9,5 4376 f6f3cef7debbf848dc156d71289bdc465e4751a367af239e8347b403326efeae
-tile instances 9,7 362 658671f1a8d51679868bfecb252a956fe4fede0208b98813e47f2acc23594a3b
-tile instances 9,8 221 de2ff6c55e62345eeec42fb3d5f0d49ce968409bc6ab1a1f7c3dcfad88040406
-tile instances 10,0 738 7c965ba3b622b3207b745390fbdafd89950f7ac75edb968a72412fb19040508c
-tile instances 10,2 2833 1efde0c3a2eab1883eeb852929df9588350d4889badd05452a822cf6c29fca15
-tile instances 10,4 162 e41dc4ff9182bd1417eecee08186d38839cf255e146bdf19a82f05cca3aa907a
-tile instances 10,5 4495 55dfb7e767132f4937d96a7d1c4d3fbd9c0305e2cad1b5be6bd66bc95cb9a3f9
-tile instances 10,7 355 642f22713b41711ab4dc1f6be7b329a2cf73fcd57157e4bbfa54eff54aaadbbd
-tile instances 10,8 213 bb196b63e59719363814b5675153b48196a3402f353709221121aa74f8ae6dbe
-tile instances 11,0 743 5c1ecf7dd77dd932b0eb8fa59fdf23662fb4a97a54fb45b93574e8e1fc02ad72
-tile instances 11,1 640 92762bc5b522b02b465d8794ffe2b8f7ee884ea7efb695f2beabd31e89e983f0
-tile instances 11,2 1067 ed2a871d06e5420b890daa04a3a6c6d25945565058ac1ca3eedd10bdf1ee3d8e
-tile instances 11,3 575 3da5bbd3099dc572886245b7d5e79910b01dd040c70d0fcf0218461e9c6a142d
-tile instances 11,4 651 ad4f7e920062a5345e0ac8bc655525fdd3d38fe02ef3e563907a792a928b79c3
-tile instances 11,5 1291 8fff2b1ec489d46c18da1d3cda535fb37c554d9fbf4b4ac386321e654670edf0
-tile instances 11,6 512 ce1cf122080a2301d9a5a4bfa72e412e2885ef914b4d08e710f4ab78249e51a3
-tile instances 11,7 632 df08c951735288d554adcb83b58bec46f7ae0265446d24d1b61848e7d10220fc
-tile instances 11,8 49 51236ee06004d061279bd0450ee6523802db833de0cb77b3bc5e5482b176bf9d
+section instances 127094 b2fd8a3a8b391d333d7897be6f21041692f3e07311bf15f66f0ef672f18c91de
+tile instances 0,0 1184 c6b119dc39889172bf84ec18915753906be9e4cff1a6d46cc475f78af3e74247
+tile instances 0,1 678 8d71452af7c7811adba3ab269066205797309872097bca7846dbf3f5d012339e
+tile instances 0,2 3129 49bbe645d8db7767ef2bc1868af44a2b422758310028a6c2feda2644f1338c98
+tile instances 0,3 655 dee6e8d1bb392a43e94bcb699cda20008a7f0ec15db069495e859811be905a64
+tile instances 0,4 721 8a3710f1fd84ef7a4e33d50ddf79ee1b68b47488b64dce51a7baa34f6c0a8438
+tile instances 0,5 4567 2cdf73791f381fbc5be6e2ff575e0cb7e694042964fa83d0254587bb7719016d
+tile instances 0,6 607 4a1c7081e7e6214914b8a9a07f6bc4df663d025e192d737a407a31e82610d27f
+tile instances 0,7 1130 fabf4d12392c12de1653d3e913821de0150cb6188b5d1c11c39ba2928f6ccfe1
+tile instances 0,8 248 8826a60c3945963eb3d447aa091bad24c615cc161fa2aabe3a0bf120b28f0313
+tile instances 1,0 661 f11358303fb2cfdda144c34e21681a86e4d01aa1645fd9d2d294b62a37676b2e
+tile instances 1,2 2408 e2fdf58041d05afa291628ac601b91eb2ee3447e6aedde3f25bf3f3ca471286f
+tile instances 1,4 164 89ec56611b3b457b1952680ce33ee511748f383db9635fa9a7854cc9b6e7432d
+tile instances 1,5 4428 14bc0c261718256cb4cbda38a570de0a9d779c5a885b4ad243d911c4ecce8e9a
+tile instances 1,7 494 3731b7b93dafebf803721170dc79afb794a96888fb8371d0917f7236c1e82a32
+tile instances 1,8 240 0c08d940f79c472479820a8fcb27dbec871ffeba0e0a31f97c8d6c8d5b84bdda
+tile instances 2,0 758 87b7981347abeb840172438cb06a62116e509b34c8f83cb3bfe0e46f952d3db8
+tile instances 2,2 2714 680b3620d291f941fef6777288a554ad83533bdc82e8d9a05419ae64e34875f4
+tile instances 2,4 169 fb8f7af14df0b52ef72891efa963455f484c663112b8f3d40d53179a3bd1241e
+tile instances 2,5 4696 1b48d459a95bf48e9ca241a45cc808e5ae5ad4c31c4694a71d1ef313ce9c8a84
+tile instances 2,7 431 a123842892c781149cbf3732d772b43b6cca06bd9bcd705048e837010614b63f
+tile instances 2,8 246 4229cd55b4f4d92d9c6e2cc30cd3d4f331bb878109cf76947d4a365c1563c82b
+tile instances 3,0 2044 96f66ff355d4333864e0ffc6e51c940eb7feba3b687d6b6d51177a0e416c644e
+tile instances 3,1 1544 4807bf693be4c0082a84c214c7ce8337fb8412b1e1e0f0552600eed56bcb5831
+tile instances 3,2 3620 85e725a2ed8cbfd550ed3380d6df298debe2b6ac430d65a3cd725320844f0c14
+tile instances 3,3 1390 da24162eab8ce09f6a45e37e76d941b1b39df0a8be60b3f231c04979f2e74530
+tile instances 3,4 1840 cb9ae74b6e409a64177764b2a9fd864f18f2d0ac4a8e6d762e5f2120811d8fbf
+tile instances 3,5 4931 13c784aa87cf39840d93f642898ee022ed172d94994077e9a5c0f73dd54ffbde
+tile instances 3,6 1430 63150f369ab4aee3878af3f51edfd6d520ba9a8fb4351c9e27a42098cac9a1dd
+tile instances 3,7 1984 92fcd9c904c24b9ba1f1646641ad30dae4e65aab6728b60d99cba54134af4bed
+tile instances 3,8 237 dad2496006e316dee1c48088ea792cdb0cd2c96e8e59c51da1ba020ecf62dea2
+tile instances 4,0 774 4ef4134a4006dbba059a62974f878651184597960cdfc26ad6b4ba17222ec237
+tile instances 4,2 2713 717c27b9c33a64588940aff9e9885585025093945f261ab5541f3c5e2df9ff96
+tile instances 4,4 172 0d46e14cca451e3e16153a835f4b46237b05929a9b11a6ce1ab3a1e983603ab4
+tile instances 4,5 4338 af47ce11db0240d0d19dc6093e0ca7bfa449d7f8bd9665982371d80655ef9922
+tile instances 4,7 394 483d0167348112e393cc3b7f0fd76c169148d73c98081f67d61833e34eaa9ff9
+tile instances 4,8 254 34bfde6580c0322bf7cdff01d91db5113d75af00750ba56b7abc6bec3b0e146d
+tile instances 5,0 733 8b5c351c87fe9c2665f495abb227cab1db8fe9fbccec6dc796187cb164f21219
+tile instances 5,2 2750 8a53c4dcf45e0b063283ab392913070184d506042e42561094fa96d7a93af7eb
+tile instances 5,4 154 8fcd67b3ba16da71fc2df0ff98a59dfc4ab9b504acae664c1fafce2f723c0e04
+tile instances 5,5 4435 28f4ee099493e2d113753c12d28431770ddcba86e99f77dcc6cc9cd7cd94bda6
+tile instances 5,7 411 e01c1bac53f72757a9a5ce32687f9e7ceedd6973d5b21b9a87d97c4bfc2c1256
+tile instances 5,8 235 5a5a4dbbdfb757560c780343f9f1c7b5cc934dc0ba09fc4bec0d5cad2dd32e00
+tile instances 6,0 641 0dcc12f7f047e26dc273718b8dc06bf3ed23113ebcf0183a2fac6c40d4773abf
+tile instances 6,2 2959 8014108e443c9b5865c4548c663681eac78deaf7fa27abe9c20ae787fd5fb159
+tile instances 6,4 165 d219f7234875ef5c69c9339eb2fc4911b279d6882541ff0c3893d8d2a0c047e8
+tile instances 6,5 4229 7748d904edfea3a6010a86f2a5ef6a7f7305f475995b345102aeab1180f16c13
+tile instances 6,7 444 d6b959c07e9addb8c909914e45cf6c47a139a2435517986b61a13aec2a87d2e2
+tile instances 6,8 260 8bd44ed9a9b2ae7c599fbfa1862db8bc5d4cf38839ecead829e89612add65a71
+tile instances 7,0 2135 5344d16e456af88676f344ebb479267d1fd50f73c39447c9b1cd8f421e060d3f
+tile instances 7,1 1625 629c64dde97d26a4b19c91fff262f4fe3d9ac10e55d75fe97a1865f0507475a8
+tile instances 7,2 3545 a0f17f7c24af5cce526cb94f01f5a63d4f1955763df901b6233edf0be397ed05
+tile instances 7,3 1502 b806070632f42bc0e20f28463a648b3136bc6ce80fed9632fd75e198df673797
+tile instances 7,4 1731 f2b2d420e4a47a42edc1e15a12c679d3e2750a308d1ef01ee883a3d0b2b139cc
+tile instances 7,5 4699 be369914593515fb87bc28638ecb007618cbaeaa2f34e255da4cf070be582b2f
+tile instances 7,6 1354 b1f145ee240af68940dd6a37917a59ea25323eca25297bfd909b903d34725e90
+tile instances 7,7 1810 993fa18be05360a724a2e09a8fccf309425cc9d126f29f5cc3ca19fc76941d5c
+tile instances 7,8 242 f369b3527a748a1d542fe8b7ce8b01b93a1da09d88d40a612804306ff8a3183d
+tile instances 8,0 628 01083f4899dce881bdd4bd4ee70a0b06aa3e3ea1a206c82ad1ee4e0ec2ed07cd
+tile instances 8,2 2920 0c458d21a244013c98db035ea7591e4894c79adf70cd5720a9d53f64ee582fc6
+tile instances 8,4 155 61c10ee094e7c0aec02e0ec4e5cc80fe67fea82876dee4e0dc7c86e122784739
+tile instances 8,5 4268 1b25f9dc3431a92ad486b6dfe8b1b8ffdc9c9ea72434510d7f2452a63d2819bf
+tile instances 8,7 446 15c31b189f90837fcf86ae36c35b9026b1a757b4c3ad713601d79bc3698c7933
+tile instances 8,8 236 1d5bcbd56ccfd7af0d3e7741fd9d3734d7155678cf55dc4b29f713222cab746d
+tile instances 9,0 629 f1fcae49a3df578e38ab045ce8fcb4b33e67bf8ab230b3f2f5b7cba08d8c8da8
+tile instances 9,2 2936 148fb48b7062635b2cd62414e9004edd15d4b31c5fd016c72d4b8cb630e207f1
+tile instances 9,4 151 658257aabf7736433e4749119dc015508b617a481c5c8d7a7afb088a91dded1e
+tile instances 9,5 4228 ddb8bf990de0516c53bd9118f0a7bdd211d7d6af928d3ea823a6c8c9e48a27cc
+tile instances 9,7 396 10dd7bfa1dcc1f34ea6db833de82d8a41e637a62ec437e6f538b81f0e57e01bf
+tile instances 9,8 207 1d8054926b7174c8a2015220ed436ede84b02418bb3f39062439964f0eaab2de
+tile instances 10,0 710 b630680b6ee94b9f6ac10ab2ae481d76b1ecac8c9ebc5b5e4f2ba7f77f934a4e
+tile instances 10,2 2942 d985776f62bae2ee2491573c6ec35380e1a68a5e48806a63dcdad7dc95218d4e
+tile instances 10,4 151 4438cb634ec3ad64d3eda9f36b086ce373e8895fd560f4b31c75415277188322
+tile instances 10,5 4816 dd6c1f2b484f6d3366321cf5638fb9efcaa51d50b4e1bf8fcbaf239e34a37303
+tile instances 10,7 410 73c9f8260e5cfeefd7d44e498f3e86f8793bab206a9aa1085cf6ceaeb062420c
+tile instances 10,8 218 5a0495c4622487a19739de19cb7d72efd6b5a48146229b08aa1397da8497e9d9
+tile instances 11,0 703 1d510e6ae53f2c1708815f460f7637f23b147fc73f8b49304a662cc3445b7270
+tile instances 11,1 696 bcb6d2408fb268f3ef335fd5ad3a154c143bc34c5962c424fa563ca3d7495337
+tile instances 11,2 1118 f47d3b89eb57dce51772068f07a86e48b0ad6c88b9387df4bae8828294fe5b20
+tile instances 11,3 608 8bf88e1fa568e7a21194292cbd31b6a788b5527887093f7e3144583d62ae5a39
+tile instances 11,4 647 3e33b9bf4b77ad4d10bba7dfb03c4fe53e3ceed4630a633e699e21cc6f190212
+tile instances 11,5 1406 df2dec0238d0d559b8e1b6b39666d5731e5b1f2a98cd0bd3d66fe1828235040a
+tile instances 11,6 633 2e705291ceae0f223333d241c82cbd4f95bcd9db0b1b186e259070309c4c0279
+tile instances 11,7 724 e1b0a664d31bd453e382617d1a42fcb3e17b5d14065d21d7e7d18e247a8af85b
+tile instances 11,8 60 5a62bb77e2c4c5d63c7ba06c1465056f6a0eb8ef656af4004d01ee8de52dc7ac
 section met5 741 e468d57c186600b261bf4bb2be7bc32bc7c39234da7ac40947f475d2c93d2f90
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
