@@ -10,7 +10,6 @@ export VIEWS_SOURCE VIEWS_DIR
 # Modes and corners, each corner with its cell library and extraction rules
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 RC_NOM_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 VIEW_LIB_ss_100C_1v60 = $(SLOW_LIB)
 VIEW_RULES_ss_100C_1v60 = $(RC_MAX_RULES)
