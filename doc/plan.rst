@@ -353,7 +353,7 @@ half-perimeter of 200 um, with its own enable and test enable, and each
 SRAM clock pin gets a copy of its own; the ungated registers are grouped
 the same way behind a stand-in buffer. From release 2.0 every copy and
 stand-in drives its cluster's clock pins itself where the slew there stays
-within the leaf slew aim of 0.40 ns at the slow corner on global routes
+within the leaf slew aim of 0.22 ns at the slow corner on global routes
 (section Clock power of release 2.0 gives the aim's reason); a copy over it
 gets the smallest leaf buffer that holds it, and a stand-in takes the
 smallest ``clkbuf`` (1 to 16) that holds it. Up to release 1.4 every root
@@ -370,7 +370,7 @@ second cell of its kind.
 
 Roots that the clock reaches early first take a smaller size of their own
 (``sdlclkp_4`` down to ``sdlclkp_1``, stand-ins down to ``clkbuf_1``) while
-their slew stays under half the aim, then get ``clkbuf_1`` pads, counted on
+their slew stays under 40% of the aim, then get ``clkbuf_1`` pads, counted on
 global routes of the tree and counted again on the routed wires. A root
 gets pads only while its earliest sink lies more than the skew aim of
 0.45 ns before the latest root without pads, and no padded root may end
@@ -742,16 +742,35 @@ would save about 0.8 mW more in its registers' clock pins (sequential
 power) and 0.5 mW of its leaves; it is held back unless levers 1 to 4 leave
 a target unmet, since it changes the frozen RTL.
 
-Leaf slew aim: 0.40 ns at the slow corner, on global routes. At that corner
-the registers' clock-to-Q rises about 0.42 ns per ns of clock slew
+Leaf slew aim: 0.22 ns at the slow corner, on global routes. The
+sign-off's clock check holds the slew at every register clock pin to 150 ps
+at the typical corner. The first two lever runs aimed at 0.40 ns, an aim
+drawn from the registers' tables alone, and failed that check on lever-2:
+239 ps at the typical corner, where the tree stage had read 0.399 ns at the
+slow corner on global routes, and 4,224 of 6,917 register clock pins over
+150 ps. By that ratio (1.67) 150 ps at the typical corner is about 0.25 ns
+at the slow corner, and the aim keeps 10% of it for the change from global
+routes to extracted wires. The registers' tables ask no lower aim: at the
+slow corner their clock-to-Q rises about 0.42 ns per ns of clock slew
 (``sdfxtp_2``: 0.620 ns at 0.079 ns, 0.686 ns at 0.224 ns), the setup
 requirement falls about 0.28 ns per ns of the capture register's clock
 slew and the hold requirement rises about 0.23 ns per ns (the tables hold
-clock slews of 0.01, 2.5 and 5 ns). Between 0.18 ns, release 1.3's aim,
-and 0.40 ns, a launching register is 0.09 ns later and a capturing
-register's hold requirement 0.05 ns higher. The core clock's setup slack at
-the clock tree stage is over 1.5 ns, so the setup side has room; on the
-hold side 0.05 ns is a third of the 0.15 ns that the skew budget holds
-beyond the tree's aim of 0.45 ns. A copy of ``sdlclkp_4`` holds 0.40 ns up
-to about 80 fF, which is 24 registers within a cluster's 200 um, so most
-copies drive their clusters alone.
+clock slews of 0.01, 2.5 and 5 ns), so between release 1.3's 0.18 ns and
+0.22 ns a launch is 0.02 ns later and a capture needs 0.01 ns more hold.
+A copy of ``sdlclkp_4`` holds 0.22 ns up to about 40 fF, about ten
+registers of a cluster, so about half of the copies keep a leaf.
+
+After the balance, a local root or leaf that passes the aim on the last
+global routes takes the next larger size: the first run at 0.22 ns
+(lever-3) left drivers at up to 0.241 ns there and six register clock
+pins at up to 155.8 ps at the typical corner, the worst behind a
+``clkbuf_4`` leaf of six pins. Its sizing's last round had changed two
+sizes without measuring them again, and roots stepped down in the balance
+from under half the aim; the last round now measures only, and roots step
+down only from under 40% of it.
+
+With the aim corrected, levers 2 and 3 are expected to save less than the
+lever runs show: about 300 copies keep a leaf, mostly ``clkbuf_8`` where
+release 1.3 had ``clkbuf_16``, about 1.5 mW in place of 0.69 mW on
+lever-2, so the clock network is expected at about 10.5 mW and the block at
+about 87 mW.

@@ -127,9 +127,10 @@ set pad_master sky130_fd_sc_hd__clkbuf_1
 # Before any pad, an early root takes a smaller size of its own, which is
 # later and draws less: sdlclkp_4 to sdlclkp_1 for a gate copy, clkbuf_16 to
 # clkbuf_1 for a stand-in. A root steps down only while its slew stays under
-# half the leaf slew aim, so that the smaller size still holds the aim, and
-# only while its earliest sink lies before the skew aim, so that it stays
-# well short of the latest branch.
+# 40% of the leaf slew aim, so that the smaller size, with about twice the
+# slew that its load makes and a slower output of its own, still holds the
+# aim, and only while its earliest sink lies before the skew aim, so that it
+# stays well short of the latest branch.
 set root_sizes [list \
     [lmap size {1 2 4} {string cat sky130_fd_sc_hd__sdlclkp_ $size}] \
     [lmap size {1 2 4 8 16} {string cat sky130_fd_sc_hd__clkbuf_ $size}]]
@@ -152,7 +153,7 @@ proc slow_roots {entries slew_aim label} {
         if {$smaller eq ""} continue
         set output [root_output $root]
         set slew [get_property [get_pins "[$root getName]/[[$output getMTerm] getName]"] slew_max]
-        if {$slew >= $slew_aim / 2.0} continue
+        if {$slew >= $slew_aim * 0.4} continue
         $root swapMaster [[ord::get_db] findMaster $smaller]
         incr changed
     }

@@ -370,21 +370,19 @@ foreach net [$block getNets] {
 #   their longer side. One under half the aim takes the next smaller size,
 #   which about doubles the part of its slew that its load makes, unless it
 #   was made larger before.
-# - Local roots and leaves hold the leaf slew aim of 0.40 ns at the clock
+# - Local roots and leaves hold the leaf slew aim of 0.22 ns at the clock
 #   pins. A stand-in or leaf over it takes the next size; a gate copy over
 #   it gets a leaf buffer sized by its count of pins; a leaf at the largest
 #   size is split like a node, each half at the centre of its pins, so that a
 #   local tree keeps two levels at most. A stand-in or leaf under half the
 #   aim takes the next smaller size, as a node does.
-# The leaf slew aim comes from the registers' tables at the slow corner:
-# their clock-to-Q rises about 0.42 ns and their hold requirement about
-# 0.23 ns per ns of clock slew, so between release 1.3's 0.18 ns and 0.40 ns
-# a launch is 0.09 ns later, with over 1.5 ns of setup slack at this stage,
-# and a capture needs 0.05 ns more hold, a third of the 0.15 ns that the
-# skew budget holds beyond the balance's aim (doc/plan.rst, Clock power of
-# release 2.0).
+# The leaf slew aim follows the sign-off's limit of 150 ps at every register
+# clock pin at the typical corner: an aim of 0.40 ns here read 239 ps there,
+# so 150 ps is about 0.25 ns at this corner, and the aim keeps 10% of it for
+# the extracted wires. The registers' setup and hold tables ask no lower
+# aim (doc/plan.rst, Clock power of release 2.0).
 set node_slew 0.35
-set leaf_slew 0.40
+set leaf_slew 0.22
 set inverter_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkinv_$size}]
 set node_buffer_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkbuf_$size}]
 proc next_size {master step kind} {
@@ -434,7 +432,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set output [output_of $inst]
         set slew [get_property [get_pins "$name/[[$output getMTerm] getName]"] slew_max]
         set loads [llength [net_loads [$output getNet]]]
-        if {$slew > $aim} {
+        if {$round == $rounds} {
+            # The last round measures only, so that no size goes unmeasured
+            if {$slew > $aim} { lappend changes [list none $inst $output $slew] }
+        } elseif {$slew > $aim} {
             set larger [next_size [$inst getMaster] 1 $kind]
             if {$kind eq "gate"} {
                 lappend changes [list leaf $inst $output $slew]
@@ -540,6 +541,39 @@ for {set round 1} {$round <= 5} {incr round} {
 if {![report_roots $entries "clock_tree"]} {
     puts "clock_tree: a padded root is later than the latest root without pads, left to the routed balance"
 }
+
+# Hold the slew aim after the balance
+# A root that took a smaller size in the balance, or a local driver whose
+# route moved, may pass the aim on the last global routes; it takes the next
+# larger size of its kind. Release 2.0's first run with the aim of 0.22 ns
+# left six register clock pins over the sign-off's 150 ps at the typical
+# corner, the worst behind a clkbuf_4 leaf, with drivers at up to 0.241 ns
+# here.
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+    if {!$gate && ![string match core_clk_leaf_* $name] && ![string match core_clk_cluster_* $name]} continue
+    set output [output_of $inst]
+    if {[$output getNet] eq "NULL"} continue
+    set slew [get_property [get_pins "$name/[[$output getMTerm] getName]"] slew_max]
+    if {$slew <= $leaf_slew} continue
+    if {$gate} {
+        set sizes [lindex $root_sizes 0]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        set larger [expr {$index >= 0 && $index + 1 < [llength $sizes] ? [$db findMaster [lindex $sizes [expr {$index + 1}]]] : ""}]
+    } else {
+        set larger [next_size [$inst getMaster] 1 local]
+    }
+    if {$larger eq ""} {
+        puts [format "clock_tree: %s passes %.3f ns at its largest size" $name $slew]
+        continue
+    }
+    $inst swapMaster $larger
+    incr repaired
+    puts [format "clock_tree: %s passes %.3f ns, now %s" $name $slew [$larger getName]]
+}
+puts "clock_tree: $repaired local drivers made larger after the balance"
 
 # Report the slew at the clock pins against the leaf slew aim
 set worst_leaf 0
