@@ -5,91 +5,91 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 127094 b2fd8a3a8b391d333d7897be6f21041692f3e07311bf15f66f0ef672f18c91de
-tile instances 0,0 1184 c6b119dc39889172bf84ec18915753906be9e4cff1a6d46cc475f78af3e74247
-tile instances 0,1 678 8d71452af7c7811adba3ab269066205797309872097bca7846dbf3f5d012339e
-tile instances 0,2 3129 49bbe645d8db7767ef2bc1868af44a2b422758310028a6c2feda2644f1338c98
-tile instances 0,3 655 dee6e8d1bb392a43e94bcb699cda20008a7f0ec15db069495e859811be905a64
-tile instances 0,4 721 8a3710f1fd84ef7a4e33d50ddf79ee1b68b47488b64dce51a7baa34f6c0a8438
-tile instances 0,5 4567 2cdf73791f381fbc5be6e2ff575e0cb7e694042964fa83d0254587bb7719016d
-tile instances 0,6 607 4a1c7081e7e6214914b8a9a07f6bc4df663d025e192d737a407a31e82610d27f
-tile instances 0,7 1130 fabf4d12392c12de1653d3e913821de0150cb6188b5d1c11c39ba2928f6ccfe1
-tile instances 0,8 248 8826a60c3945963eb3d447aa091bad24c615cc161fa2aabe3a0bf120b28f0313
-tile instances 1,0 661 f11358303fb2cfdda144c34e21681a86e4d01aa1645fd9d2d294b62a37676b2e
-tile instances 1,2 2408 e2fdf58041d05afa291628ac601b91eb2ee3447e6aedde3f25bf3f3ca471286f
-tile instances 1,4 164 89ec56611b3b457b1952680ce33ee511748f383db9635fa9a7854cc9b6e7432d
-tile instances 1,5 4428 14bc0c261718256cb4cbda38a570de0a9d779c5a885b4ad243d911c4ecce8e9a
-tile instances 1,7 494 3731b7b93dafebf803721170dc79afb794a96888fb8371d0917f7236c1e82a32
-tile instances 1,8 240 0c08d940f79c472479820a8fcb27dbec871ffeba0e0a31f97c8d6c8d5b84bdda
-tile instances 2,0 758 87b7981347abeb840172438cb06a62116e509b34c8f83cb3bfe0e46f952d3db8
-tile instances 2,2 2714 680b3620d291f941fef6777288a554ad83533bdc82e8d9a05419ae64e34875f4
-tile instances 2,4 169 fb8f7af14df0b52ef72891efa963455f484c663112b8f3d40d53179a3bd1241e
-tile instances 2,5 4696 1b48d459a95bf48e9ca241a45cc808e5ae5ad4c31c4694a71d1ef313ce9c8a84
-tile instances 2,7 431 a123842892c781149cbf3732d772b43b6cca06bd9bcd705048e837010614b63f
-tile instances 2,8 246 4229cd55b4f4d92d9c6e2cc30cd3d4f331bb878109cf76947d4a365c1563c82b
-tile instances 3,0 2044 96f66ff355d4333864e0ffc6e51c940eb7feba3b687d6b6d51177a0e416c644e
-tile instances 3,1 1544 4807bf693be4c0082a84c214c7ce8337fb8412b1e1e0f0552600eed56bcb5831
-tile instances 3,2 3620 85e725a2ed8cbfd550ed3380d6df298debe2b6ac430d65a3cd725320844f0c14
-tile instances 3,3 1390 da24162eab8ce09f6a45e37e76d941b1b39df0a8be60b3f231c04979f2e74530
-tile instances 3,4 1840 cb9ae74b6e409a64177764b2a9fd864f18f2d0ac4a8e6d762e5f2120811d8fbf
-tile instances 3,5 4931 13c784aa87cf39840d93f642898ee022ed172d94994077e9a5c0f73dd54ffbde
-tile instances 3,6 1430 63150f369ab4aee3878af3f51edfd6d520ba9a8fb4351c9e27a42098cac9a1dd
-tile instances 3,7 1984 92fcd9c904c24b9ba1f1646641ad30dae4e65aab6728b60d99cba54134af4bed
-tile instances 3,8 237 dad2496006e316dee1c48088ea792cdb0cd2c96e8e59c51da1ba020ecf62dea2
-tile instances 4,0 774 4ef4134a4006dbba059a62974f878651184597960cdfc26ad6b4ba17222ec237
-tile instances 4,2 2713 717c27b9c33a64588940aff9e9885585025093945f261ab5541f3c5e2df9ff96
-tile instances 4,4 172 0d46e14cca451e3e16153a835f4b46237b05929a9b11a6ce1ab3a1e983603ab4
-tile instances 4,5 4338 af47ce11db0240d0d19dc6093e0ca7bfa449d7f8bd9665982371d80655ef9922
-tile instances 4,7 394 483d0167348112e393cc3b7f0fd76c169148d73c98081f67d61833e34eaa9ff9
-tile instances 4,8 254 34bfde6580c0322bf7cdff01d91db5113d75af00750ba56b7abc6bec3b0e146d
-tile instances 5,0 733 8b5c351c87fe9c2665f495abb227cab1db8fe9fbccec6dc796187cb164f21219
-tile instances 5,2 2750 8a53c4dcf45e0b063283ab392913070184d506042e42561094fa96d7a93af7eb
-tile instances 5,4 154 8fcd67b3ba16da71fc2df0ff98a59dfc4ab9b504acae664c1fafce2f723c0e04
-tile instances 5,5 4435 28f4ee099493e2d113753c12d28431770ddcba86e99f77dcc6cc9cd7cd94bda6
-tile instances 5,7 411 e01c1bac53f72757a9a5ce32687f9e7ceedd6973d5b21b9a87d97c4bfc2c1256
-tile instances 5,8 235 5a5a4dbbdfb757560c780343f9f1c7b5cc934dc0ba09fc4bec0d5cad2dd32e00
-tile instances 6,0 641 0dcc12f7f047e26dc273718b8dc06bf3ed23113ebcf0183a2fac6c40d4773abf
-tile instances 6,2 2959 8014108e443c9b5865c4548c663681eac78deaf7fa27abe9c20ae787fd5fb159
-tile instances 6,4 165 d219f7234875ef5c69c9339eb2fc4911b279d6882541ff0c3893d8d2a0c047e8
-tile instances 6,5 4229 7748d904edfea3a6010a86f2a5ef6a7f7305f475995b345102aeab1180f16c13
-tile instances 6,7 444 d6b959c07e9addb8c909914e45cf6c47a139a2435517986b61a13aec2a87d2e2
-tile instances 6,8 260 8bd44ed9a9b2ae7c599fbfa1862db8bc5d4cf38839ecead829e89612add65a71
-tile instances 7,0 2135 5344d16e456af88676f344ebb479267d1fd50f73c39447c9b1cd8f421e060d3f
-tile instances 7,1 1625 629c64dde97d26a4b19c91fff262f4fe3d9ac10e55d75fe97a1865f0507475a8
-tile instances 7,2 3545 a0f17f7c24af5cce526cb94f01f5a63d4f1955763df901b6233edf0be397ed05
-tile instances 7,3 1502 b806070632f42bc0e20f28463a648b3136bc6ce80fed9632fd75e198df673797
-tile instances 7,4 1731 f2b2d420e4a47a42edc1e15a12c679d3e2750a308d1ef01ee883a3d0b2b139cc
-tile instances 7,5 4699 be369914593515fb87bc28638ecb007618cbaeaa2f34e255da4cf070be582b2f
-tile instances 7,6 1354 b1f145ee240af68940dd6a37917a59ea25323eca25297bfd909b903d34725e90
-tile instances 7,7 1810 993fa18be05360a724a2e09a8fccf309425cc9d126f29f5cc3ca19fc76941d5c
-tile instances 7,8 242 f369b3527a748a1d542fe8b7ce8b01b93a1da09d88d40a612804306ff8a3183d
-tile instances 8,0 628 01083f4899dce881bdd4bd4ee70a0b06aa3e3ea1a206c82ad1ee4e0ec2ed07cd
-tile instances 8,2 2920 0c458d21a244013c98db035ea7591e4894c79adf70cd5720a9d53f64ee582fc6
-tile instances 8,4 155 61c10ee094e7c0aec02e0ec4e5cc80fe67fea82876dee4e0dc7c86e122784739
-tile instances 8,5 4268 1b25f9dc3431a92ad486b6dfe8b1b8ffdc9c9ea72434510d7f2452a63d2819bf
-tile instances 8,7 446 15c31b189f90837fcf86ae36c35b9026b1a757b4c3ad713601d79bc3698c7933
-tile instances 8,8 236 1d5bcbd56ccfd7af0d3e7741fd9d3734d7155678cf55dc4b29f713222cab746d
-tile instances 9,0 629 f1fcae49a3df578e38ab045ce8fcb4b33e67bf8ab230b3f2f5b7cba08d8c8da8
-tile instances 9,2 2936 148fb48b7062635b2cd62414e9004edd15d4b31c5fd016c72d4b8cb630e207f1
-tile instances 9,4 151 658257aabf7736433e4749119dc015508b617a481c5c8d7a7afb088a91dded1e
-tile instances 9,5 4228 ddb8bf990de0516c53bd9118f0a7bdd211d7d6af928d3ea823a6c8c9e48a27cc
-tile instances 9,7 396 10dd7bfa1dcc1f34ea6db833de82d8a41e637a62ec437e6f538b81f0e57e01bf
-tile instances 9,8 207 1d8054926b7174c8a2015220ed436ede84b02418bb3f39062439964f0eaab2de
-tile instances 10,0 710 b630680b6ee94b9f6ac10ab2ae481d76b1ecac8c9ebc5b5e4f2ba7f77f934a4e
-tile instances 10,2 2942 d985776f62bae2ee2491573c6ec35380e1a68a5e48806a63dcdad7dc95218d4e
-tile instances 10,4 151 4438cb634ec3ad64d3eda9f36b086ce373e8895fd560f4b31c75415277188322
-tile instances 10,5 4816 dd6c1f2b484f6d3366321cf5638fb9efcaa51d50b4e1bf8fcbaf239e34a37303
-tile instances 10,7 410 73c9f8260e5cfeefd7d44e498f3e86f8793bab206a9aa1085cf6ceaeb062420c
-tile instances 10,8 218 5a0495c4622487a19739de19cb7d72efd6b5a48146229b08aa1397da8497e9d9
-tile instances 11,0 703 1d510e6ae53f2c1708815f460f7637f23b147fc73f8b49304a662cc3445b7270
-tile instances 11,1 696 bcb6d2408fb268f3ef335fd5ad3a154c143bc34c5962c424fa563ca3d7495337
-tile instances 11,2 1118 f47d3b89eb57dce51772068f07a86e48b0ad6c88b9387df4bae8828294fe5b20
-tile instances 11,3 608 8bf88e1fa568e7a21194292cbd31b6a788b5527887093f7e3144583d62ae5a39
-tile instances 11,4 647 3e33b9bf4b77ad4d10bba7dfb03c4fe53e3ceed4630a633e699e21cc6f190212
-tile instances 11,5 1406 df2dec0238d0d559b8e1b6b39666d5731e5b1f2a98cd0bd3d66fe1828235040a
-tile instances 11,6 633 2e705291ceae0f223333d241c82cbd4f95bcd9db0b1b186e259070309c4c0279
-tile instances 11,7 724 e1b0a664d31bd453e382617d1a42fcb3e17b5d14065d21d7e7d18e247a8af85b
-tile instances 11,8 60 5a62bb77e2c4c5d63c7ba06c1465056f6a0eb8ef656af4004d01ee8de52dc7ac
+section instances 126609 77afb11e3fd8324ad6c0ffb70404b1618818c8d7c9345b3775f837d0ca4fa240
+tile instances 0,0 1187 ac9b5ed9f3908883eecdf35a2565f90015f3656481cd9fdd4040f1b365a981a8
+tile instances 0,1 686 13814110547ef63af2bfa1bdb0ad0aaadd5ec3bfd510589f1f986e7839aead78
+tile instances 0,2 3103 c7b69c5aba71e432ea5a30746b27c0f652d8387e3f5ca95aa260fc890dc3c808
+tile instances 0,3 650 dc02bb7e7fb201c3794a3c39ec6a33c5e59ffa22ea8dfcd6ccd509589e3cd1df
+tile instances 0,4 722 268797637c4151683102f6b10fde8c6c2c27b7fae2942600650edc9335f0fac0
+tile instances 0,5 4543 16691b4a5dc6bf0bddf7b54a4f07e6d3238c4ce1faef6ad32a7db3ca7ad658b7
+tile instances 0,6 604 cfa8c7c7f33d3b08f15f5f9b4a3a2129d1020bbe43b841fae66dcb21ab5c65e1
+tile instances 0,7 1133 10fcce2967aeb92c82df0fb9f8a6ede19844637373c383fba1e42634bf370613
+tile instances 0,8 247 5cb9fd72bd421455d98526198782c19f501a875e545916cb38976125e01936eb
+tile instances 1,0 655 83f93235522f97dfb383570b5c1c1beb0e90847e80d22d5a7de8590de6173512
+tile instances 1,2 2393 adf9802dfd7059e9b85b592276e3d02ef1e0d6571851f3f706b7750f52066c24
+tile instances 1,4 162 19fb36bd8149a0e124b9473d1451e42a0b796644c45ddc5c38b11d87cb972925
+tile instances 1,5 4421 f423188aec5a10af30278c16ca104d22f967e70b4393285a24efcba93e0f457b
+tile instances 1,7 495 27ab9cd3d29737a9fec0e19af726fbaa9c1fc216dd01ad8823ea88b103525521
+tile instances 1,8 239 b39b4d5de8321ad124ea50a4b7e4fd622ed233dcd87d64632c71612968bbe216
+tile instances 2,0 754 0ed3843d1d7d588fcecf7033e41c9816f8ec834cd9419a958fa09cf3f218cb11
+tile instances 2,2 2710 bae286aae4ecc2da36e36f209b97810e2cfe815aa9ffbc275359a1824ed506fb
+tile instances 2,4 166 7c565f710c26fdb33cd4e56f3ea69332ff4734cf9b70046962b04c659be2a57b
+tile instances 2,5 4678 900c225628fee301f567bcd64bffa8df3be842bde11dd815a06e24da375082fe
+tile instances 2,7 430 aa7a7eae391a75ee193cc4fc13bb0f6b930179eb57e93c0486f3f305159baa46
+tile instances 2,8 247 94b2f28b7c69f8880dab2d83e0ea941463751c19bf74bb887a55241c97db1f23
+tile instances 3,0 2041 68468f25ebc77ab0626aed8a49f31023f6ca84878df46d74f1fef602d23ba320
+tile instances 3,1 1521 460b67bf5269c18cbdfeb176e57fa8390bc0eb456339d5eaa85cbe4f253246c6
+tile instances 3,2 3638 6b0ab8e42ec29779521eb6c4172ae531800539a7c054cd870c9965c43182d55e
+tile instances 3,3 1385 fce439cb9a350672de95a6c5c1a607de1d843164c09f165044387ba26bf0f42f
+tile instances 3,4 1828 97185c65fffbd64185714d675030258c42829f9919de852654f058a0368b7dae
+tile instances 3,5 4917 27101f6e0942309c4bf6bdd13a80387643be552361f5771ad542e562ba9b0330
+tile instances 3,6 1423 73b080e5399f615990bca82a0856b0a59370f52ed5d7f42cf0ea90a1cdf2016d
+tile instances 3,7 1972 a4731214a27cc64053115cbe30532993aa6961f4f9e18b62c199bf26903918e3
+tile instances 3,8 234 937c60e6e961babfabc1e5d61c66033a3b1a48aeb0780184479b0f9623c386b2
+tile instances 4,0 761 aeb1d46030b82ce3182b8ec794e9c6606e318e7d4036fd415a335eb663b161f2
+tile instances 4,2 2702 33ffad70c51b25a8f412afe806afd429571dd3881d5aa01af144bddb48af1ae2
+tile instances 4,4 173 e8a89f906d5f843fb72b0f26da8a925501f1e617187ec7587144e153ed345496
+tile instances 4,5 4334 63a62e4b3633a6915d478e92bf37f9174ad421d008a2bef2032f218e00391c15
+tile instances 4,7 389 f37627e0f0ef3dd28985084e6758670c61c8be1eee4ae462bdb9b02d357009e2
+tile instances 4,8 255 bc7328f0a27df0a86a89d4fd64fdf352cb2e5a20fea163452293e7f6849549b7
+tile instances 5,0 732 61b998b7b54ec62bfe98b7479d7a466ccb7ee36595377621d56371e27001be7e
+tile instances 5,2 2748 f21055f51180ff3d1c5d86e63ef4ef075e89d614a956f3a245f4fe588a091cd6
+tile instances 5,4 155 1d2dbd83f1bcdc6598ee4099e188f988dcd61fdb9922f82c2af6e5d303adaf3d
+tile instances 5,5 4454 d8c63a4ce5d0a19d9f24698bf2c7076f6e780479247df1f5e5a750e34d979779
+tile instances 5,7 410 8471f2d117c969a95f340aa81eabbc4824697f875745bfa9dc770041c97fae6f
+tile instances 5,8 240 a0efbf2dd117ad0855b985796f9ff26b9554cc449e6914f69b7da987e17a6f8c
+tile instances 6,0 631 4a976ea572cd4bb2f331b7f1d8812b81f3c258a8f7ee73e94c71f6a089f49e66
+tile instances 6,2 2977 6a59a65187c3d6922c28d876ee1e080b07570969d051cfce46b56139f9a3ac49
+tile instances 6,4 162 7e95326674a569ae593f3974bcc89b3bf64cbd3cdaa58e539640f043c2fc67e8
+tile instances 6,5 4131 9c33ba7dbc9e289829fadfcf5547bc7b7b88c17391f93cb2aab63286d8c005d3
+tile instances 6,7 457 70e3186443977c849eff4f72842622de2ee8f91ca63ff3927d6c153148202d27
+tile instances 6,8 256 2e4df5382dfcd03afa8a7aa9e7a89b0035918b2ae8fb8fa655063cf37130b909
+tile instances 7,0 2134 ea54e59cf7c9c69d2fa94daf0451600b12813032969c89583051192dd39b91be
+tile instances 7,1 1615 580807e9663233619039cb4d451649cd52ca97ccc219cb158c0a661e1a63afe0
+tile instances 7,2 3517 dc9e3440e87b298765dcc36073f3707915f6a73abb1684b28a9853ec7223eaa7
+tile instances 7,3 1511 52c58a78967ecab792dc7519622b85c2fab4017336931b8e5de97924c9a700e4
+tile instances 7,4 1730 f6bfa7fb87a6fb9e559a3166c7175ccdb363a4453c295421f6895925505377c5
+tile instances 7,5 4712 b32bac485c511671e552a5f522318dd6ab6279a5e3febfbd426de41b562b373b
+tile instances 7,6 1356 39244e12628612e4f882f34d955ba60dc587f0d64ff8aab60fdeb0767420c66a
+tile instances 7,7 1791 42770fdb8f301f12adede968c27b1135c4d6f1220034264b325173ce2da3d38e
+tile instances 7,8 240 af5360de17774a5992b13d8be938e209ba3e4b95ac409c4850ee953a797df64f
+tile instances 8,0 625 a64bb1bc3c80c6947049da0d085e7fc32b90b00a9aebfc4eb8992026612654de
+tile instances 8,2 2912 1b89269dd810f9b66914d09516f0174dc4d5912e896f49f952d8cfa77958d3eb
+tile instances 8,4 154 8e6d1029f80d37b9720a1868464a220ea219e7491ded4397352dd3dd3c3801a0
+tile instances 8,5 4234 d1b7eeb8ac0219518e4756637413dff7425afd73d5ac4e0c32ed1371a560eea6
+tile instances 8,7 440 386123cc74ad71e6ae38957b8b47242f21ee77d63acaecf3a2f9ca27e49ce09a
+tile instances 8,8 235 18a7d5ec4af6570d7e86d9e4546ffe0a112e2bb243a7812087f69006853ca6c1
+tile instances 9,0 613 5a627cb79dfb2fb92bee969c7c965c82050a023d1a82a1720f7e4058e9a94171
+tile instances 9,2 2938 da99539380be7b97bf58c917ad65b0f03c84f1e65bf58390b387f0b87f423b53
+tile instances 9,4 150 7d681fb6fe2d2c8d786a4d8401a13e6c193f597c863591ee34e2eb738f0b5876
+tile instances 9,5 4199 b7b482ce6e722d9a14a44d458d7090d08914a07d4866a702dda6abb60b619572
+tile instances 9,7 402 7a523437413f8449855c584d4de4c6ea88b5dff2d0a44ff7d4e15ca482fc6fd7
+tile instances 9,8 210 20e922121707a877dd1dd5a6edd9801354ebfa51648ac0ba12dbe2956b10d82a
+tile instances 10,0 714 1984dd3ca3c10cf949666f4ea0e4197e886e8e08c784f4df55d53c6a1af12bb5
+tile instances 10,2 2922 0079879c96ae8bdb0588e996040015dbc8ea3a80158dd1525bcb81cf323dec2d
+tile instances 10,4 153 b1829f8e2d9ff9fa355149c04e7bdde857eb9687416264281a6396382c8e8142
+tile instances 10,5 4784 c410666cd0c152b260be452904c4ba29e553d4c54a19d25092b53b35955c6dfd
+tile instances 10,7 411 cdca67dd793868caa3073b1226f027eeca2cd558908519a8ae3d21b37e145a4e
+tile instances 10,8 213 2a7764fd55645f52d595348c2b177fee6afeb78294fe3df95180fa50c39fef20
+tile instances 11,0 702 a24d630a53b83e82cd1acfd2bb195df3affca9da724ae4f82e2ca05a4c5bd7f4
+tile instances 11,1 686 b877d0b2ad842b34d0d57119500561697a2358364c579084c67b891cff8c6a8f
+tile instances 11,2 1115 7a691cdb1a850dd78d0e38c6f08d5871abdab940806aed6d47c2e9cada8909c6
+tile instances 11,3 593 38f9efe4170a6efdf27bd39705069fd881b279cdedb051f9457d9a2299c3e635
+tile instances 11,4 633 61a1c907bab3fdec287600e455f5433099c5a8e3feea819166418da8b0be6498
+tile instances 11,5 1407 9e13cf4008937fa637a1eb7d11ee1694b2888163c1a61df116b29c57d24f0f60
+tile instances 11,6 631 d2757269b77366dc66d93276c2d71347c6503f04bde8b30949529cc27ba5e7ce
+tile instances 11,7 714 d98aade2c6db29f638bd499054a7fd08c615b8a0e8792bb5085834025160f414
+tile instances 11,8 62 e100d7796fea02cf7a96c1c2a64da0c0670bf4add470a82dec356a576e3a4ae0
 section met5 741 e468d57c186600b261bf4bb2be7bc32bc7c39234da7ac40947f475d2c93d2f90
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
