@@ -358,6 +358,7 @@ signoff:
 	$(MAKE) equivalence_routed EQUIV_ROUTED_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	$(MAKE) check_spares || status=1; \
 	$(MAKE) check_base || status=1; \
+	$(MAKE) check_masks || status=1; \
 	exit $$status
 
 # Clock, enable and test enable of every clock gate copy in the map traced to
