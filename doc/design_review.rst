@@ -6,7 +6,8 @@ and had only the requirements and the plan. Each finding below came with a
 failing case. The plan was changed as shown, and no requirement was eased.
 A second review of the plan added the cases D1 to D5, and a review of
 the spare cell section before release 1.3 the cases R12 to R16, and a review
-of the first metal-only change before release 1.4 the cases R17 to R21. The
+of the first metal-only change before release 1.4 the cases R17 to R21,
+and a review of the plan of release 2.0 the cases R22 to R24. The
 last column names
 the testbench run (its plusargs in ``design.json``), assertion or layout
 run that covers the finding.
@@ -261,6 +262,54 @@ run that covers the finding.
        1.4 run of record, and ``make mask_record_test`` on copies of the
        changed GDS failing with one li1 rectangle added inside a cell and
        with a cell moved one site (``runs/eco1.rst``).
+   * - R22
+     - The balance aim of 0.45 ns was said to leave 0.15 ns for OCV and
+       for the estimate against extraction, though it was stated on
+       extracted wires. With the 5% derate on the part of release 1.3's
+       latest and earliest branches below the trunk, the derated spread is
+       about 0.67 ns, so a reader who judges skew with OCV finds the aim
+       over the 0.6 ns limit.
+     - medium
+     - Skew is measured as in releases 1.1 to 1.4 (ss, routed and
+       extracted, midway between early and late). The 0.45 ns aim is the
+       tree stage's, on global routes, and its margin covers the estimate
+       against extraction and the routed repair. The own clock tree check
+       reports the derated spread beside the skew, and the OCV between
+       branches is judged in the sign-off's setup and hold checks.
+     - ``make check_clock_tree`` and ``check_clock_tree_fault`` (eight
+       extra pads: skew 1.260 ns, derated spread 1.459 ns, FAIL); on
+       release 2.0's run of record, the clock tree check's skew and derated
+       spread, and the sign-off's setup and hold checks at ss and ff in
+       both modes (``runs/signoff_release20.rst``).
+   * - R23
+     - With the bench locked and one pending row ``*``, a new RTL that
+       leaves LEAK resetting to 2 fails the leak case, the failure is
+       listed, and the work goes on; a reader takes the row to excuse every
+       bench failure. A locked bench also cannot take a better test for a
+       mutant that survives on the new RTL.
+     - medium
+     - No change to the row: it lets a miss be listed while the work goes
+       on, and the release bars allow no open row, so release 2.0 ships
+       only with every locked case passing. A survivor on the new RTL is
+       listed with the case that would catch it, to be added once the
+       release unlocks the bench.
+     - ``signoff run --release`` on release 2.0's run of record with no
+       pending row on bench, coverage, mutants or gatesim; the leak and
+       lostreply cases passing on the new RTL and the routed netlist
+       (``runs/signoff_release20.rst``); the survivors in
+       ``runs/mutant_survivors.rst``.
+   * - R24
+     - After release 2.0 lands, make signoff on a clean checkout rebuilds
+       only ``pnm_echo``; if ``pnm_echo_eco1``'s configuration stayed in
+       ``signoff/``, CI's early check of that level would find no database
+       and fail.
+     - low
+     - Release 2.0 is a new mask set with ECO1 in its RTL, so the
+       metal-only level has no base in main: its configuration, patch,
+       list, make targets and CI steps left main, and the README says how
+       release 1.4 is rebuilt from its commit.
+     - CI on release 2.0's commit with one level; the README's rebuild
+       command for release 1.4, ``git checkout 7c3a781 && make signoff``.
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

@@ -42,6 +42,11 @@ spares-5      repair, routed   +0.13     0.00      +0.08     9,125     0       -
 spares-4r     repair, routed   +0.66     0.00      +0.09     6,471     0       --
 spares-6      repair, routed   +0.55     0.00      +0.09     6,044     0       --
 release-1.3   repair, routed   +0.55     0.00      +0.09     6,044     0       479,546
+baseline-2.0  repair, routed   +0.26     0.00      +0.07     6,861     0       --
+lever-1       repair, routed   +0.71     0.00      +0.08     6,653     0       --
+lever-2       repair, routed   +0.73     0.00      +0.08     6,710     0       --
+lever-3       repair, routed   +0.44     0.00      +0.06     7,040     0       --
+lever-4       repair, routed   +0.61     0.00      +0.06     7,013     0       --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -58,7 +63,10 @@ and release-1.2 is its run of record (``signoff_release12.rst``). The
 spares rows added the spare cell groups (``spare_cells.rst``); spares-4r
 is spares-4's flow built again, whose overflow did not repeat spares-4's
 record, spares-6 is the flow of release 1.3, and release-1.3 its run of
-record (``signoff_release13.rst``). The overflow of the closure and clones rows is the total
+record (``signoff_release13.rst``). baseline-2.0 is release 2.0's RTL
+through release 1.3's flow unchanged, and the lever rows the clock power
+levers on its placement (``clock_power.rst``); lever-2 failed the
+sign-off's clock slew limit, and lever-4 is the flow of release 2.0. The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
@@ -127,6 +135,9 @@ Records
   with its spares in use and rerouted nets marked.
 - ``signoff_release14.rst``: the run of record of release 1.4, both levels,
   with the changed block's worst paths.
+- ``clock_power.rst``: release 2.0's clock power, the breakdown by part
+  before and after, the lever runs and what each saved against its
+  expectation, and the registers on ungated leaves.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
