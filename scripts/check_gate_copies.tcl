@@ -165,6 +165,100 @@ proc signature {source} {
     return [list $function [lsort $inputs]]
 }
 
+# Logic cone of an input pin, for a source that neither the name, the net
+# nor the function of one cell matches: the routed repair rebuilds and
+# duplicates enable logic over several cells (release 2.0's capture gate
+# took its enable from remap17830, and 64 of its copies from two
+# duplicates of it). The cone is expanded through combinational cells by
+# their Liberty functions down to ports and register outputs, at most
+# cone_depth cells deep, into an expression over those leaves. Two pins are
+# the same when their expressions agree on every assignment of their
+# leaves: each leaf stands for its whole column of the truth table as one
+# integer of 2^n bits, so the comparison is exact. A leaf is a port or a
+# register's output pin, named alike in every netlist; a cone that reaches
+# no such leaf within the depth, or holds more than cone_width leaves,
+# fails.
+set cone_depth 12
+set cone_width 28
+proc lib_function {inst pin} {
+    set lib_pin [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/$pin] 0]
+    if {$lib_pin eq ""} { return "" }
+    return [get_property $lib_pin function]
+}
+proc sequential {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$cell ne "" && [get_property $cell is_sequential]}
+}
+# Returns the expression, with ~ & | ^ over $v(index), or "" after a
+# failure; leaves_var names a dict of leaf name to its index
+proc cone {inst pin depth leaves_var} {
+    upvar 1 $leaves_var leaves
+    set source [source_of $inst $pin]
+    if {$source eq ""} { return "" }
+    lassign $source name polarity net driver
+    set negate [expr {$polarity eq "inverted" ? "~" : ""}]
+    set driver_inst [expr {$driver eq "" ? "" : [[ord::get_db_block] findInst $driver]}]
+    if {$driver eq "" || [sequential $driver_inst]} {
+        if {![dict exists $leaves $name]} { dict set leaves $name [dict size $leaves] }
+        return "${negate}\$v([dict get $leaves $name])"
+    }
+    if {$depth <= 0} { return "" }
+    set function [lib_function $driver_inst [lindex [split $name /] end]]
+    if {$function eq ""} { return "" }
+    set expression ""
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[!&*|^+()]|\S} $function] {
+        switch -- $token {
+            & - * { append expression " & " }
+            | - + { append expression " | " }
+            ^ { append expression " ^ " }
+            ! { append expression "~" }
+            ( - ) { append expression $token }
+            default {
+                if {![regexp {^[A-Za-z_]} $token] || [$driver_inst findITerm $token] eq "NULL"} { return "" }
+                set input [cone $driver_inst $token [expr {$depth - 1}] leaves]
+                if {$input eq ""} { return "" }
+                append expression "($input)"
+            }
+        }
+    }
+    return "${negate}($expression)"
+}
+# The cone of a pin in the current netlist, as {expression leaves}
+proc cone_of {inst pin} {
+    set leaves {}
+    set expression [cone $inst $pin $::cone_depth leaves]
+    if {$expression eq ""} { return "" }
+    return [list $expression $leaves]
+}
+# Whether two cones give the same value for every assignment of their leaves
+proc same_cone {first second} {
+    if {$first eq "" || $second eq ""} { return 0 }
+    set names [lsort -unique [concat [dict keys [lindex $first 1]] [dict keys [lindex $second 1]]]]
+    set count [llength $names]
+    if {$count > $::cone_width} { return 0 }
+    set rows [expr {1 << $count}]
+    set mask [expr {(1 << $rows) - 1}]
+    set columns {}
+    for {set position 0} {$position < $count} {incr position} {
+        set half [expr {1 << $position}]
+        set pattern [expr {((1 << $half) - 1) << $half}]
+        for {set length [expr {2 * $half}]} {$length < $rows} {set length [expr {2 * $length}]} {
+            set pattern [expr {$pattern | ($pattern << $length)}]
+        }
+        lappend columns $pattern
+    }
+    set values {}
+    foreach cone [list $first $second] {
+        lassign $cone expression leaves
+        array unset v
+        dict for {leaf index} $leaves {
+            set v($index) [lindex $columns [lsearch -exact $names $leaf]]
+        }
+        lappend values [expr {[expr $expression] & $mask}]
+    }
+    expr {[lindex $values 0] == [lindex $values 1]}
+}
+
 proc describe {source} {
     lassign $source name polarity
     return [expr {$polarity eq "inverted" ? "$name inverted" : $name}]
@@ -199,6 +293,7 @@ set synth_names {}
 foreach inst [$block getInsts] { dict set synth_names [$inst getName] 1 }
 set synth_sources {}
 set synth_signatures {}
+set synth_cones {}
 foreach gate $gates {
     set inst [$block findInst $gate]
     if {$inst eq "NULL"} {
@@ -209,6 +304,7 @@ foreach gate $gates {
         set source [source_of $inst $pin]
         dict set synth_sources $gate $pin $source
         dict set synth_signatures $gate $pin [signature $source]
+        dict set synth_cones $gate $pin [cone_of $inst $pin]
     }
 }
 report_passed $synth_netlist
@@ -222,6 +318,7 @@ set block [load_netlist $netlist]
 set gate_sources {}
 set by_net {}
 set by_function {}
+set by_cone {}
 foreach gate $gates {
     set inst [$block findInst $gate]
     if {$inst eq "NULL"} {
@@ -250,6 +347,12 @@ foreach gate $gates {
                   both [lindex $expected_signature 0] of [join [lindex $expected_signature 1] {, }]"
             continue
         }
+        if {[same_cone [cone_of $inst $pin] [dict get $synth_cones $gate $pin]]} {
+            lappend by_cone "$gate/$pin"
+            puts "check_gate_copies: $gate/$pin from [describe $source], after synthesis from [describe $expected],\
+                  both the same function of [join [dict keys [lindex [cone_of $inst $pin] 1]] {, }]"
+            continue
+        }
         fail "$gate/$pin from [describe $source], after synthesis from [describe $expected]"
     }
     set text [lmap pin $pins {
@@ -259,7 +362,7 @@ foreach gate $gates {
     puts "check_gate_copies: $gate: [join $text {, }]"
 }
 puts "check_gate_copies: [llength $gates] gates against synthesis, [llength $by_net] of [expr {3 * [llength $gates]}] inputs by net,\
-      [llength $by_function] by function"
+      [llength $by_function] by function, [llength $by_cone] by cone"
 
 # Find every clock gate in the map. The tree builder names its cells after
 # the copies' gated nets (clkbuf_0__00577__clone1), so other cells with a
@@ -282,8 +385,12 @@ foreach inst [$block getInsts] {
 }
 puts "check_gate_copies: $named instances named as copies, $tree_cells of them clock tree cells"
 
-# Compare every copy with its gate
+# Compare every copy with its gate: the same source and polarity, or a cell
+# of the same function of the same sources, or else the same cone
 set checked 0
+set copies_by_function 0
+set copies_by_cone 0
+set gate_cones {}
 dict for {copy gate} $gate_of {
     if {$copy eq $gate} continue
     set inst [$block findInst $copy]
@@ -297,12 +404,27 @@ dict for {copy gate} $gate_of {
         set expected [dict get $gate_sources $gate $pin]
         if {$source eq "" || $expected eq ""} continue
         if {[lrange $source 0 1] ne [lrange $expected 0 1]} {
+            # A duplicate of the gate's source cell: the same function of
+            # the same sources, at the same polarity
+            set signature [signature $source]
+            if {[lindex $source 1] eq [lindex $expected 1] && $signature ne "" && $signature eq [signature $expected]} {
+                incr copies_by_function
+                continue
+            }
+            if {![dict exists $gate_cones $gate $pin]} {
+                dict set gate_cones $gate $pin [cone_of [$block findInst $gate] $pin]
+            }
+            if {[same_cone [cone_of $inst $pin] [dict get $gate_cones $gate $pin]]} {
+                incr copies_by_cone
+                continue
+            }
             fail "$copy/$pin from [describe $source], its gate $gate from [describe $expected]"
         }
     }
     incr checked
 }
 report_passed $netlist
-puts "check_gate_copies: $checked of $copy_count copies checked against their gates"
+puts "check_gate_copies: $checked of $copy_count copies checked against their gates, $copies_by_function inputs by function,\
+      $copies_by_cone by cone"
 if {$checked != $copy_count} { fail "[expr {$copy_count - $checked}] copies not checked" }
 finish
