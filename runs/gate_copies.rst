@@ -201,3 +201,32 @@ Not covered
 * The layout database and its wires. The check reads the netlist that the
   sign-off run exported, and a netlist written from another database is
   only as good as that export.
+
+Release 2.0
+-----------
+
+The run of record of release 2.0 failed this check on 65 inputs
+(``signoff_release20.rst``). The clock tree stage's setup repair had
+rebuilt the capture gate's enable: the gate took it from ``remap17830``
+(``a21oi_1``) through an inverter, where synthesis gave ``_29540_``
+upright, and 64 copies from two duplicates of that cell, ``remap18222``
+and ``remap18322``, on the same input nets. The check matched a rebuilt
+source only by its net or by one cell's function at the same polarity.
+
+From commit ``21088f9`` a copy whose source differs from its gate's
+passes when the source is a cell of the same function of the same sources
+at the same polarity (``by function``), or else when its logic cone is the
+same function as the gate's (``by cone``); a gate whose source matches
+synthesis by none of the earlier ways passes when its cone is the same
+function as after synthesis. A cone is expanded through combinational
+cells by their Liberty functions to ports and register outputs, at most
+12 cells deep; the two cones are compared over every assignment of their
+leaves, each leaf a truth-table column held as one integer, so the
+comparison is exact, and a cone of more than 28 leaves or one that stops
+short of a leaf fails. On the run of record's files it passed, the
+capture gate by cone (28 leaves, 16 s) and 64 copy inputs by function. On
+two bad copies of that final netlist it failed: input ``A2`` of
+``remap18222`` moved to the net of ``A1`` (45 copies), and the same move
+on ``remap17830`` (the gate against synthesis and all 64 copies). The
+earlier faults of this page were not run again with the new check.
+

@@ -47,6 +47,7 @@ lever-1       repair, routed   +0.71     0.00      +0.08     6,653     0       -
 lever-2       repair, routed   +0.73     0.00      +0.08     6,710     0       --
 lever-3       repair, routed   +0.44     0.00      +0.06     7,040     0       --
 lever-4       repair, routed   +0.61     0.00      +0.06     7,013     0       --
+release-2.0   repair, routed   +0.62     0.00      +0.05     7,013     0       461,376
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -66,7 +67,9 @@ record, spares-6 is the flow of release 1.3, and release-1.3 its run of
 record (``signoff_release13.rst``). baseline-2.0 is release 2.0's RTL
 through release 1.3's flow unchanged, and the lever rows the clock power
 levers on its placement (``clock_power.rst``); lever-2 failed the
-sign-off's clock slew limit, and lever-4 is the flow of release 2.0. The overflow of the closure and clones rows is the total
+sign-off's clock slew limit, lever-4 is the flow of release 2.0, and
+release-2.0 its run of record (``signoff_release20.rst``), whose slacks
+are the sign-off's. The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
@@ -135,6 +138,9 @@ Records
   with its spares in use and rerouted nets marked.
 - ``signoff_release14.rst``: the run of record of release 1.4, both levels,
   with the changed block's worst paths.
+- ``signoff_release20.rst``: the run of record of release 2.0, with its
+  worst paths, power groups and the gate copy check's failure and
+  extension.
 - ``clock_power.rst``: release 2.0's clock power, the breakdown by part
   before and after, the lever runs and what each saved against its
   expectation, and the registers on ungated leaves.
