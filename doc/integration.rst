@@ -36,26 +36,36 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. ``make
 views`` writes them from the routed block in ``build/pnm_echo/views``.
-Release 1.4's views came from its changed block and are rebuilt from
-commit ``7c3a781`` (``runs/signoff_release14.rst``); this guide gives
-release 1.4's figures until release 2.0 is signed off. ``make abstract_check`` places and routes
+The views of release 2.0 come from its run of record's build, a clean
+checkout of commit ``e0178c3`` (``runs/signoff_release20.rst``). ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
 
-Release 1.4 for the chip top
+Release 2.0 for the chip top
 ----------------------------
 
-Release 1.4 changes the block inside its metal alone, so a top built on
-release 1.3 keeps its floorplan, pin connections, power connections and
-routing over the block. The abstract is that of release 1.3 but for its
-header line. The timing models are written again: every port arc lies
-within 0.016 ns of release 1.3's, the clock arrivals within 0.002 ns, and
-the minimum ``core_clk`` period that the shift models state is at most
-0.123 ns longer (6.351 ns at tt_025C_1v80). Repeat your top's timing with
-the new models and SPEF. The function changes in two places that your
-host software sees: ``LEAK`` resets to 3, and status flag bit 5 reports an
-error or a lost reply since the last status (``doc/interface.rst``).
+Release 2.0 is a new full mask set on release 1.3's outline, pins, power
+straps and routing rules, so a top built on release 1.3 or 1.4 keeps its
+floorplan, pin connections and power connections. What changes for the
+top:
+
+* The function of release 1.4 is now in the base: ``LEAK`` resets to 3,
+  and status flag bit 5 reports an error or a lost reply since the last
+  status (``doc/interface.rst``). Host software written for release 1.4
+  needs no change.
+* The clock latency in the timing models is lower: the mean arrival of
+  ``core_clk`` at the registers is 2.456 ns at ss_100C_1v60, where release
+  1.3 and 1.4 stated 2.627 ns (table below). Rebalance the demodulator's
+  ``core_clk`` leaves to the new latency, which your tree builder reads
+  from the models' clock-tree-path arcs.
+* The block draws 86.9 mW on the workload, 10.5 mW of it in its clock
+  network, where release 1.3 drew 94.3 mW; size the chip's power budget
+  and grid share to it.
+* Take the abstract, models, netlists and SPEF anew: the cells and routes
+  inside differ throughout. The abstract check of release 2.0 passed, every
+  port slack of the test top within 0.050 ns of the block's own in six
+  runs.
 
 Outline and pins
 ----------------
@@ -102,8 +112,8 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    2.627             1.496             1.008
-host_clk    1.222             0.701             0.482
+core_clk    2.456             1.397             0.940
+host_clk    1.136             0.658             0.451
 ==========  ================  ================  ================
 
 Balance the demodulator's registers that drive ``dmd_*`` to the same
@@ -121,35 +131,36 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 1.3 (ns)
+     - Release 2.0 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 2.864 and 0.287
+     - 2.698 and 0.439
      - the latest arrival and the spread over every register and SRAM
        clock pin of ``core_clk``, midway between early and late, at
        ss_100C_1v60 on the flow's own extraction of the routed wires; the
        gates' own clock pins are left out. This is the specification's
-       figure, against 3.5 and 0.6 ns.
+       figure, against 3.5 and 0.6 ns. The check also reports the derated
+       spread, 0.635 ns: the late arrival of the latest sink less the
+       early arrival of the earliest, with the 5% derate on the part of
+       each path below their common point.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 2.873 and 0.336
+     - 2.709 and 0.475
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 2.627 at ss_100C_1v60
+     - 2.456 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
 The sign-off's own extraction and timing give later arrivals than the
-flow's, so its mean (2.873 ns) lies close to the project's latest arrival
-(2.864 ns); by the sign-off's figures the registers spread over 0.336 ns,
-within the specification's 0.6 ns. Release 1.4's changed block reads 2.866
-and 0.289 ns by the project's check and 2.874 and 0.338 ns by the
-sign-off's. Release 1.2 read 2.830 and 0.348 ns
-there against the project's 2.853 and 0.287 ns.
+flow's. Release 1.3 read 2.864 and 0.287 ns by the project's check and
+2.873 and 0.336 ns by the sign-off's, with a mean arrival of 2.627 ns in
+its views; release 2.0 spends more of the skew budget and fewer balance
+pads, for less clock power.
 
 Interface timing
 ----------------
@@ -221,8 +232,9 @@ east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
 from met1 to met4 outside its outline. The sign-off drop analysis of
-releases 1.3 and 1.4 fed each strap at both ends and read at most 0.368% of
-1.8 V (6.6 mV) at 94.3 mW on the workload. The block's own limit is 3% on each rail; in a chip the drop
+release 2.0 fed each strap at both ends and read at most 0.353% of
+1.8 V (6.4 mV) at 86.9 mW on the workload (releases 1.3 and 1.4: 0.368% at
+94.3 mW). The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
 grid and the block's 3%.
 
@@ -235,9 +247,11 @@ change can be made in the block's metal alone (``doc/plan.rst``, section
 Spare cells). They are unused, tied off and fixed; their flops sit in the
 scan chains. Such a change keeps the block's outline, pins, met5 straps
 and every placed cell; the views are written again from the changed block,
-and the abstract's pins and blockages stay where they are. Release 1.4 uses
+and the abstract's pins and blockages stay where they are. Release 1.4 used
 12 spares of the groups ``spare_47`` and ``spare_56`` beside the host
-interface (``runs/eco1.rst``).
+interface on release 1.3's base (``runs/eco1.rst``); release 2.0 has the
+change in its RTL and all its spares unused, and its base digest and mask
+record are the start of its own metal-only changes.
 
 Routing over the block
 ----------------------
@@ -253,32 +267,33 @@ The nine SRAMs have a typical-only timing view (25 C, 1.8 V). The block
 times them at every corner with those tables and a 10% derate on their own
 delays and checks, so every slack through an SRAM is an estimate, and so
 are the models' arcs that pass through one. Each SRAM input is driven from
-a buffer at its pin, and each SRAM clock pin from the leaf buffer of a
-clock gate copy of its own. The view's tables stop at 0.04 ns of input slew, and every driven
-input pin sees more at the slow and typical corners (the clock pins stay
-under it at the fast corner), so those arcs are extrapolated beyond the
-tables, and every SRAM arc carries the 10% derate. The worst slew measured at the SRAM inputs of the
-sign-off run of record (``make sram_slew``, ``runs/sram_slew.rst``), in ns:
+a buffer at its pin, and each SRAM clock pin directly from a clock gate
+copy or stand-in of its own (release 1.3 put a leaf buffer between). The
+view's tables stop at 0.04 ns of input slew, and every driven input pin
+sees more at every corner, so those arcs are extrapolated beyond the
+tables, and every SRAM arc carries the 10% derate. The worst slew measured
+at the SRAM inputs of release 2.0's run of record (``make sram_slew`` on
+its build), in ns:
 
 ==============  ========  ==========  ======  ========  ======
 Corner          Address   Write mask  Data    Selects   Clocks
 ==============  ========  ==========  ======  ========  ======
-ss_100C_1v60    0.144     0.001       0.158   0.146     0.084
-tt_025C_1v80    0.086     0.001       0.094   0.086     0.049
-ff_n40C_1v95    0.062     0.001       0.067   0.062     0.035
+ss_100C_1v60    0.149     0.001       0.153   0.141     0.148
+tt_025C_1v80    0.088     0.001       0.092   0.085     0.085
+ff_n40C_1v95    0.063     0.001       0.066   0.061     0.060
 ==============  ========  ==========  ======  ========  ======
 
-The write masks are tied, so their figure is that of a tie cell. The
-changed block of release 1.4 gave the same figures on its own sign-off
-run.
+The write masks are tied, so their figure is that of a tie cell. Release
+1.3 read 0.084, 0.049 and 0.035 ns at the clock pins (``runs/sram_slew.rst``);
+the other classes moved by less than 0.006 ns.
 
 Open items
 ----------
 
-Every sign-off check passes on both levels of release 1.4, but the block
-is not signed off at every target. The items that you inherit:
+The sign-off command passes on release 2.0, but the block is not signed
+off at every target. The items that you inherit:
 
-* Global routing inside the block reports overflow (6,044), though the
+* Global routing inside the block reports overflow (7,013), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).

@@ -394,9 +394,12 @@ in all                       2.95
 
 The budget includes the routed wire of each stage. The plan aims at 3.0 ns
 of insertion and 0.4 ns of skew against limits of 3.5 and 0.6 ns. The
-routed tree of the run of record reaches 2.853 ns with 0.287 ns of skew
-(``runs/signoff_release12.rst``); its distribution takes 1.55 ns from the
-trunk's output to the tiles' (``runs/clock_leaves.rst``).
+routed tree of release 1.2's run of record reached 2.853 ns with 0.287 ns
+of skew (``runs/signoff_release12.rst``), its distribution 1.55 ns from the
+trunk's output to the tiles' (``runs/clock_leaves.rst``); release 2.0's
+reaches 2.698 ns with 0.439 ns of skew and a derated spread of 0.635 ns
+(``runs/signoff_release20.rst``), with the leaf stage shorter where a root
+drives its registers itself.
 
 ``host_clk`` enters on the north edge and has a small tree over the host
 halves of the FIFOs.
@@ -774,3 +777,9 @@ lever runs show: about 300 copies keep a leaf, mostly ``clkbuf_8`` where
 release 1.3 had ``clkbuf_16``, about 1.5 mW in place of 0.69 mW on
 lever-2, so the clock network is expected at about 10.5 mW and the block at
 about 87 mW.
+
+Release 2.0 changes the RTL of the host interface alone, with release 1.4's
+specification as its reason: ``LEAK`` resets to 3 and holds the value as
+written, and the status bit 5 flag is a register of the host interface
+(``doc/release_notes.rst``). The outline stays frozen.
+

@@ -1,16 +1,19 @@
 Release notes
 =============
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
-Release 2.0 is the next full-mask base after release 1.3. It takes the
-function of release 1.4 into the RTL and is to recover the clock network's
-power on the same outline, floorplan, pins, power grid and clock
-distribution. It is not yet laid out or signed off.
+Release 2.0 is the full-mask base that follows release 1.3, built from
+commit ``e0178c3``, on a clean checkout of which the sign-off run of record
+was made (``runs/signoff_release20.rst``). It has the function of release
+1.4 in its RTL and recovers clock power on release 1.3's outline,
+floorplan, pins, power grid and clock distribution. The commits after it
+add run records, documents and an extension of the clock gate copy check
+(``21088f9``).
 
-What changed so far
-~~~~~~~~~~~~~~~~~~~
+What changed
+~~~~~~~~~~~~
 
 * The host interface's RTL has release 1.4's function in the form a
   designer writes it. ``LEAK`` resets to 3 and its register holds ``LEAK``
@@ -32,6 +35,68 @@ What changed so far
   ones. The metal-only level ``pnm_echo_eco1``, its configuration, patch,
   change list, make targets and CI steps have left the repository;
   release 1.4 is rebuilt from commit ``7c3a781``.
+* The clock network draws 10.53 mW where release 1.3's drew 18.0 mW
+  (``runs/clock_power.rst``). Clock gate copies and ungated stand-ins
+  drive their registers directly where the slew at the registers stays
+  within 0.22 ns at the slow corner (641 registers on copies, 449 on
+  stand-ins), the other copies drive the smallest leaf buffer that holds
+  it (321 leaves, where release 1.3 had 635), the stand-ins and the
+  distribution's nodes and tile drivers take the smallest size that holds
+  their slew, early roots take smaller sizes before any pad, and the
+  balance aims at 0.45 ns of skew on each root's earliest sink with
+  ``clkbuf_1`` pads (238, where release 1.3 had 580 ``clkbuf_8``).
+* The core clock's insertion is 2.698 ns and its skew 0.439 ns by the
+  project's check (release 1.3: 2.864 and 0.287 ns), which now also
+  reports the derated spread, 0.635 ns. The mean arrival at the registers
+  in the timing models falls from 2.627 to 2.456 ns at ss_100C_1v60
+  (``doc/integration.rst``).
+* The block's power on the workload is 86.87 mW (release 1.3: 94.3 mW).
+  Both power targets are goals of ``signoff/pnm_echo.toml``.
+* New base digest (``eco/base_layers.digest``) and mask record
+  (``eco/base_masks.record``) of release 2.0's layout, which a metal-only
+  change on release 2.0 starts from. ``make signoff`` now runs the mask
+  check too.
+* The flow names no command or option of one tool: the routed repair's
+  command is in ``tools/routed_repair.tcl``.
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it.
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed, no
+                                   pending row on bench, coverage, mutants
+                                   or gatesim
+own checks of the same run         all PASS but the clock gate copy check,
+                                   which failed on the capture gate's
+                                   rebuilt enable and passes with the check
+                                   of ``21088f9`` on the same files
+setup and hold slack               +0.620 ns and +0.053 ns, worst of both
+                                   modes at three corners
+power on the workload              86.87 mW, 10.53 mW of it in the clock
+                                   network
+core clock insertion and skew      2.698 ns and 0.439 ns at ss_100C_1v60
+global-route overflow              7,013
+=================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+The block is **not signed off at every target**. The sign-off command
+passes, but:
+
+* global routing ends with 7,013 of overflow, above release 1.3's 6,044,
+  which release 2.0 was not to exceed (``signoff/pending``); detailed
+  routing ends clean;
+* the clock gate copy check did not pass inside the run of record; its
+  extension passes on the run's files but has not yet run inside a
+  ``make signoff``;
+* SRAM timing remains an estimate from a typical-only view.
 
 Release 1.4
 -----------
