@@ -64,8 +64,8 @@ top:
   and grid share to it.
 * Take the abstract, models, netlists and SPEF anew: the cells and routes
   inside differ throughout. The abstract check of release 2.0 passed, every
-  port slack of the test top within 0.050 ns of the block's own in six
-  runs.
+  port slack of the test top within 0.007 ns of the block's own in six
+  runs (``runs/abstract_check.rst``).
 
 Outline and pins
 ----------------

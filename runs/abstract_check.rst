@@ -413,6 +413,20 @@ of six runs within 0.009 ns of the block's own (``dmd_ready`` hold, func at
 ss_100C_1v60). The models carry a mean ``core_clk`` arrival of 3.418 ns at
 ss_100C_1v60, 1.912 ns at tt_025C_1v80 and 1.280 ns at ff_n40C_1v95.
 
+Release 2.0
+-----------
+
+``make views abstract_check`` on the build of the release 2.0 run of record
+(``signoff_release20.rst``, the clean clone of commit ``e0178c3``), run
+after that checkout's ``--release`` run, passed: the pin comparison, the
+test top's own timing (worst setup +3.232 ns in shift at ss_100C_1v60,
+worst hold +0.100 ns at ff_n40C_1v95) and every port slack of six runs
+within 0.007 ns of the block's own (``scan_out`` hold). The models carry a
+mean ``core_clk`` arrival of 2.456 ns at ss_100C_1v60, 1.397 ns at
+tt_025C_1v80 and 0.940 ns at ff_n40C_1v95, and a mean ``host_clk``
+arrival of 1.136, 0.658 and 0.451 ns, 0.171 ns and 0.086 ns earlier than
+release 1.3's at ss_100C_1v60, since the local trees are shorter.
+
 Release 1.2
 -----------
 

@@ -64,7 +64,8 @@ base layers                        BASE LAYERS PASS against the committed
                                    digest
 masks                              MASKS PASS against the committed record
 abstract check                     ABSTRACT CHECK PASS, every port slack
-                                   within 0.050 ns in 6 runs
+                                   within 0.007 ns of the block's in 6
+                                   runs (0.050 ns allowed)
 =================================  =========================================
 
 ``make signoff`` itself ended in error, on the gate copy check. The
