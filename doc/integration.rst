@@ -36,8 +36,9 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. ``make
 views`` writes them from the routed block in ``build/pnm_echo/views``.
-The views of release 2.0 come from its run of record's build, a clean
-checkout of commit ``e0178c3`` (``runs/signoff_release20.rst``). ``make abstract_check`` places and routes
+The views of release 2.0 come from the build of its first run of record, a
+clean checkout of commit ``e0178c3``, whose layout the run of record on
+``9c154c3`` rebuilt byte for byte (``runs/signoff_release20.rst``). ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).

@@ -5,12 +5,14 @@ Release 2.0
 -----------
 
 Release 2.0 is the full-mask base that follows release 1.3, built from
-commit ``e0178c3``, on a clean checkout of which the sign-off run of record
+commit ``9c154c3``, on a clean checkout of which the sign-off run of record
 was made (``runs/signoff_release20.rst``). It has the function of release
 1.4 in its RTL and recovers clock power on release 1.3's outline,
 floorplan, pins, power grid and clock distribution. The commits after it
-add run records, documents and an extension of the clock gate copy check
-(``21088f9``).
+add run records and documents. A first run of record on ``e0178c3``, with
+the same design inputs and flow, gave the same layout and figures but
+failed the clock gate copy check, which ``21088f9`` extends to enables that
+the layout rebuilt over several cells.
 
 What changed
 ~~~~~~~~~~~~
@@ -72,10 +74,7 @@ Item                               Result
 ``--release``                      SIGNOFF PASS, 30 checks passed, no
                                    pending row on bench, coverage, mutants
                                    or gatesim
-own checks of the same run         all PASS but the clock gate copy check,
-                                   which failed on the capture gate's
-                                   rebuilt enable and passes with the check
-                                   of ``21088f9`` on the same files
+own checks of the same run         all PASS
 setup and hold slack               +0.620 ns and +0.053 ns, worst of both
                                    modes at three corners
 power on the workload              86.87 mW, 10.53 mW of it in the clock
@@ -93,9 +92,6 @@ passes, but:
 * global routing ends with 7,013 of overflow, above release 1.3's 6,044,
   which release 2.0 was not to exceed (``signoff/pending``); detailed
   routing ends clean;
-* the clock gate copy check did not pass inside the run of record; its
-  extension passes on the run's files but has not yet run inside a
-  ``make signoff``;
 * SRAM timing remains an estimate from a typical-only view.
 
 Release 1.4

@@ -417,8 +417,9 @@ Release 2.0
 -----------
 
 ``make views abstract_check`` on the build of the release 2.0 run of record
-(``signoff_release20.rst``, the clean clone of commit ``e0178c3``), run
-after that checkout's ``--release`` run, passed: the pin comparison, the
+(``signoff_release20.rst``; the first run's clean clone of commit
+``e0178c3``, whose routed DEF is the run of record's), run after that
+checkout's ``--release`` run, passed: the pin comparison, the
 test top's own timing (worst setup +3.232 ns in shift at ss_100C_1v60,
 worst hold +0.100 ns at ff_n40C_1v95) and every port slack of six runs
 within 0.007 ns of the block's own (``scan_out`` hold). The models carry a

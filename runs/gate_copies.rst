@@ -205,7 +205,8 @@ Not covered
 Release 2.0
 -----------
 
-The run of record of release 2.0 failed this check on 65 inputs
+The first run of record of release 2.0, on ``e0178c3``, failed this check
+on 65 inputs
 (``signoff_release20.rst``). The clock tree stage's setup repair had
 rebuilt the capture gate's enable: the gate took it from ``remap17830``
 (``a21oi_1``) through an inverter, where synthesis gave ``_29540_``
@@ -227,6 +228,7 @@ short of a leaf fails. On the run of record's files it passed, the
 capture gate by cone (28 leaves, 16 s) and 64 copy inputs by function. On
 two bad copies of that final netlist it failed: input ``A2`` of
 ``remap18222`` moved to the net of ``A1`` (45 copies), and the same move
-on ``remap17830`` (the gate against synthesis and all 64 copies). The
-earlier faults of this page were not run again with the new check.
+on ``remap17830`` (the gate against synthesis and all 64 copies). The run
+of record on ``9c154c3`` passed it inside ``make signoff``. The earlier
+faults of this page were not run again with the new check.
 

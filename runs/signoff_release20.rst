@@ -2,17 +2,23 @@ Sign-off run of record of release 2.0
 =====================================
 
 The run of record is ``make signoff`` on a clean clone of commit
-``e0178c3``, placed beside the locked limits so that the lock check reads
+``9c154c3``, placed beside the locked limits so that the lock check reads
 them, with an empty ``build/`` linked to a new folder. It rebuilt the block
-from the RTL (synthesis to the routed repair at 8 threads, 8 minutes),
-ran the whole sign-off (23 minutes) and the own checks beside it. The
-release run, ``signoff run signoff/pnm_echo.toml --release --out
-build/signoff/release``, then read the same build in its own folder, and
-``make views abstract_check`` and ``make check_spare_faults`` ran on it
-after, one after the other.
+from the RTL (synthesis to the routed repair at 8 threads), ran the whole
+sign-off and the own checks beside it, every one passing, in 39 minutes.
+The release run, ``signoff run signoff/pnm_echo.toml --release --out
+build/signoff/release``, then read the same build in its own folder.
 
-The routed DEF is byte for byte that of the lever-4 build in the main
-checkout, from which the base digest, the mask record and
+A first run of record, the same on a clean clone of commit ``e0178c3``,
+whose design inputs and flow are those of ``9c154c3``, passed the sign-off
+and its release run with the same figures but failed the gate copy check
+(below); ``9c154c3`` adds the check's extension and documents. ``make views
+abstract_check``, ``make check_spare_faults``, ``make check_floorplan``
+(start) and ``make sram_slew`` ran on that first run's build, whose routed
+DEF is the same.
+
+Both runs' routed DEFs are byte for byte that of the lever-4 build in the
+main checkout, from which the base digest, the mask record and
 ``runs/signoff.csv`` (``signoff run --record``, SIGNOFF PASS, 29 checks,
 the record check not applicable while it records) were written::
 
@@ -39,7 +45,7 @@ Check                              Result
 =================================  =========================================
 floorplan (routed)                 PASS, aspect 1.398, routed utilization
                                    53.44%
-floorplan (start), run after       PASS, 45.09% after the scan swap, 46.61%
+floorplan (start), first run       PASS, 45.09% after the scan swap, 46.61%
                                    with the spares, regions at most 54.6%
 cell audit                         PASS, no instance off the approved list
 hold buffers                       PASS, 0.46% of the cell area
@@ -50,26 +56,26 @@ clock tree, routed                 PASS, insertion 2.698 ns, skew 0.439 ns,
 scan shift                         PASS, 6,917 flops in 16 chains
 four-state reset, RTL and routed   RESET X PASS, both
 netlist
-gate copies                        **FAIL** with the check of ``e0178c3``;
-                                   PASS with that of ``21088f9`` on the same
-                                   files (below)
+gate copies                        PASS, 1 gate input and 64 copy inputs
+                                   by function, 1 gate input by cone; the
+                                   first run FAIL (below)
 equivalence, routed against RTL    PASS
 spares                             SPARES PASS; reach 140.8 um (any cell),
                                    140.3 um (core_clk), 139.8 um
                                    (host_clk); area 2.85%
-spare check on bad inputs          ``make check_spare_faults``: good pair
+spare check on bad inputs          first run: ``make check_spare_faults``: good pair
                                    PASS, all 18 bad inputs FAIL with their
                                    expected lines
 base layers                        BASE LAYERS PASS against the committed
                                    digest
 masks                              MASKS PASS against the committed record
-abstract check                     ABSTRACT CHECK PASS, every port slack
+abstract check                     first run: ABSTRACT CHECK PASS, every port slack
                                    within 0.007 ns of the block's in 6
                                    runs (0.050 ns allowed)
 =================================  =========================================
 
-``make signoff`` itself ended in error, on the gate copy check. The
-sign-off's clock tree stage repairs setup with logic rebuilt under new
+The first run's ``make signoff`` ended in error, on the gate copy check.
+The flow's clock tree stage repairs setup with logic rebuilt under new
 names, and on this placement it rebuilt the capture gate's enable: the gate
 takes it from ``remap17830`` (``a21oi_1``, then an inverter), where
 synthesis gave ``_29540_``, and 64 of its copies from two duplicates of
@@ -92,8 +98,8 @@ by function, every other input as before, ``GATE COPIES PASS``. On two bad
 copies of the final netlist it failed: one with input ``A2`` of
 ``remap18222`` moved to the net of ``A1`` (45 copies fail), one with the
 same move on ``remap17830`` (the gate against synthesis, and all 64 copies,
-fail). This check ran after the run of record, on its files, not within
-it.
+fail). The run of record on ``9c154c3`` ran it within ``make signoff``
+and it passed in the same way.
 
 Figures
 -------
@@ -235,5 +241,5 @@ What was not run
   base checks on bad inputs) were not run again on this build; their
   results on release 1.4's base stand in ``eco1.rst`` and
   ``base_digest.rst``.
-- The gate copy check of ``21088f9`` ran on the run of record's files
-  after the run, not inside it.
+- The earlier faults of ``gate_copies.rst`` were not run again with the
+  extended gate copy check.
