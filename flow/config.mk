@@ -3,6 +3,12 @@
 TOP := pnm_echo
 BUILD ?= build/$(TOP)
 THREADS ?= 8
+
+# Seed of the global placer's random draws. The flow of record uses 1; other
+# draws measure the spread of a placement setting, each in a build folder of
+# its own (runs/overflow_release20.rst).
+PLACE_SEED ?= 1
+
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # Views at the slow corner

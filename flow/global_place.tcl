@@ -21,7 +21,7 @@ routing_resources met1-met4
 # cells get no padding, which took the whole placement to 56% and let the
 # edge strips fill to the limit. Cells swell more where the routes crowd,
 # so that the lanes do not pack the column channels.
-global_placement -timing_driven -routability_driven -density 0.52 \
+global_placement -random_seed $::env(PLACE_SEED) -timing_driven -routability_driven -density 0.52 \
     -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3 -routability_max_density 0.55
 
 # Timing with wires estimated from the placement

@@ -537,7 +537,7 @@ make_groups $groups
 # Placed from the start, global routing overflowed by 6,471 against 9,125
 # for a placement that went on from the first one (runs/spare_cells.rst).
 routing_resources met1-met4
-global_placement -timing_driven -routability_driven -density 0.52 \
+global_placement -random_seed $::env(PLACE_SEED) -timing_driven -routability_driven -density 0.52 \
     -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3 -routability_max_density 0.55
 
 # Cover again what the new placement moved out of reach
@@ -591,7 +591,7 @@ for {set round 1} {1} {incr round} {
     make_groups $added
     set groups [concat $groups $added]
     if {$round < 3} {
-        global_placement -incremental -timing_driven -routability_driven -density 0.52 \
+        global_placement -incremental -random_seed $::env(PLACE_SEED) -timing_driven -routability_driven -density 0.52 \
             -routability_target_rc_metric 0.8 -routability_inflation_ratio_coef 3 -routability_max_density 0.55
     } else {
         puts "spare_cells: round $round: the logic stays where it is; legalization alone moves it"
