@@ -452,6 +452,16 @@ hand_mutants:
 pnr_script:
 	$(PNR_RUN) $(SCRIPT)
 
+# Overflow of the last global route by area, with the span and pin count of
+# the nets there and the row bands of the FFT lanes' registers
+.PHONY: congestion_units
+congestion_units: $(BUILD)/9_global_route.odb scripts/congestion_nets.tcl scripts/congestion_units.py
+	CONGESTION_ODB=$(BUILD)/9_global_route.odb CONGESTION_DIR=$(BUILD)/congestion \
+	  $(PNR_RUN) scripts/congestion_nets.tcl 2>&1 | tee $(LOGS)/congestion_nets.log
+	scripts/check_log.sh $(LOGS)/congestion_nets.log
+	python3 scripts/congestion_units.py $(LOGS)/9_global_route_congestion.rpt $(BUILD)/congestion/nets.tsv \
+	  $(BUILD)/congestion/places.tsv 2>&1 | tee $(LOGS)/congestion_units.log
+
 # Congestion map of the last global route
 congestion_picture: $(BUILD)/9_global_route.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/9_global_route.def $(LOGS)/9_global_route_congestion.rpt \
