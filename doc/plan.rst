@@ -310,6 +310,17 @@ their read ports to the north-west corner and to the channel between rows
 which put their port 0 into the 30 um south strip. Every SRAM input is
 driven from a buffer placed at its pin, clock pins aside.
 
+The working banks' write ports stay on the far side from the lanes:
+``u_work0`` and ``u_work2`` take their write data on their south edges, in
+the channel between rows 1 and 2, and ``u_work1`` and ``u_work3`` on their
+north edges, in the north strip. With the channel between rows 2 and 3
+full, the placer puts lane 1's multipliers south of row 2 in every draw,
+and the global route overflows where their wiring and the write data cross
+row 2 (``runs/overflow_release20.rst``). Each bank has its read and write
+ports on opposite edges, so no orientation turns both towards the lanes. A
+wider channel between rows 2 and 3, with room for both lanes, needs a new
+outline; it is untried.
+
 The stream enters on the west edge at the height of the channel between
 rows 1 and 2 and is registered at the edge. The packet pins and
 ``host_clk`` lie along the north edge on both sides of the channel between

@@ -48,6 +48,24 @@ lever-2       repair, routed   +0.73     0.00      +0.08     6,710     0       -
 lever-3       repair, routed   +0.44     0.00      +0.06     7,040     0       --
 lever-4       repair, routed   +0.61     0.00      +0.06     7,013     0       --
 release-2.0   repair, routed   +0.62     0.00      +0.05     7,013     0       461,376
+draw-2        global route     -0.28     --        +0.10     8,455     --      --
+draw-3        global route     +0.58     --        +0.10     7,879     --      --
+draw-4        global route     +0.37     --        +0.10     9,980     --      --
+draw-5        global route     -1.30     --        +0.09     9,446     --      --
+spreading-1   global route     +0.22     --        +0.09     7,013     --      --
+rounds-1      global route     +0.22     --        +0.09     7,013     --      --
+density-1     global route     -0.83     --        +0.09     8,600     --      --
+anchor3-1     spare cells      --        --        --        --        --      --
+anchor2-1     global route     -1.88     --        +0.10     18,816    --      --
+anchor2-3     global route     +0.39     --        +0.09     22,227    --      --
+crossings-1   global route     +0.54     --        +0.08     7,269     --      --
+crossings-2   global route     -0.67     --        +0.10     6,113     --      --
+crossings-3   global route     -0.43     --        +0.09     6,964     --      --
+crossings-4   global route     +1.03     --        +0.09     6,272     --      --
+crossings-5   global route     +0.44     --        +0.09     6,981     --      --
+cross40-1     global route     -2.38     --        +0.09     13,442    --      --
+cross40-2     global route     -3.10     --        +0.10     7,339     --      --
+cross40-3     global route     -3.30     --        +0.09     4,115     --      --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -69,7 +87,13 @@ through release 1.3's flow unchanged, and the lever rows the clock power
 levers on its placement (``clock_power.rst``); lever-2 failed the
 sign-off's clock slew limit, lever-4 is the flow of release 2.0, and
 release-2.0 its run of record (``signoff_release20.rst``), whose slacks
-are the sign-off's. The overflow of the closure and clones rows is the total
+are the sign-off's. The draw rows are the flow of release 2.0 with
+the placer's seed given by their number, and the spreading, rounds,
+density, anchor, crossings and cross40 rows its trials against the
+overflow, each with its seed (``overflow_release20.rst``); they stop at
+global routing, and their WNS and hold are that stage's core_clk slacks at
+ss_100C_1v60 and ff_n40C_1v95 after its repair. anchor3-1 stopped at the
+spare cell stage. The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
 global routing, because its detailed route was stopped after four
@@ -141,6 +165,9 @@ Records
 - ``signoff_release20.rst``: the run of record of release 2.0, with its
   worst paths, power groups and the gate copy check's failure and
   extension.
+- ``overflow_release20.rst``: where release 2.0's global-route overflow
+  stands and why, its spread over five draws of the placer, and seven
+  trials against it, with their patches in ``overflow_trials/``.
 - ``clock_power.rst``: release 2.0's clock power, the breakdown by part
   before and after, the lever runs and what each saved against its
   expectation, and the registers on ungated leaves.

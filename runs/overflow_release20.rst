@@ -1,0 +1,158 @@
+Global-route overflow of release 2.0
+====================================
+
+Release 2.0 was not to raise global-route overflow above release 1.3's
+6,044. Its run of record (``signoff_release20.rst``) reads 7,013. This
+record gives where that overflow stands, what causes it, how much it moves
+between draws of the placer, and seven placement and routing trials. None of
+them brings the flow's own draw to 6,044 with timing held, so the flow of record is
+unchanged and the item stays open in ``signoff/pending``.
+
+Every run below starts from the synthesis, floorplan, power grid and scan
+swap of the flow of record and goes to the end of the global route stage
+(``9_global_route``), with ``ALLOW_CONGESTION=1``. Overflow is the router's
+total at the end of that stage. Setup is the core_clk slack at
+ss_100C_1v60 and hold the core_clk hold slack at ff_n40C_1v95, both from
+that stage's report after its repair, on global-route estimates; they are
+not the sign-off's. The trials are patches in ``runs/overflow_trials/``
+against commit ``3af5cd1``. A draw is the global placer's seed
+(``PLACE_SEED``, 1 in the flow of record). Runs took 7 threads, the
+crossings-40 runs 5. The flow of record's seed-1 run with the
+register-spreading trial, which changed nothing in the placement, gave a
+detailed placement DEF byte for byte that of the 8-thread build, and
+``PLACE_SEED`` left at 1 gave the detailed placement and global route DEFs
+byte for byte those of the flow before it (commit ``d8f765b``). Nothing
+here was routed in detail or signed off.
+
+Where the overflow stands
+-------------------------
+
+``make congestion_units`` on the flow of record, rebuilt in this checkout
+at 7,013 as in the run of record (the report's own entries add up to
+6,802)::
+
+   congestion_units: 2787 crowded gcells, overflow 6802 in the report
+      2244   33.0%  horizontal  row channel 1-2 along column 2
+      1678   24.7%  vertical    column channel 2-3 beside row 2
+       635    9.3%  horizontal  north strip along column 2
+       404    5.9%  horizontal  north strip along column 3
+       376    5.5%  vertical    east strip beside row 3
+       338    5.0%  vertical    column channel 1-2 beside row 2
+   congestion_units: row channel 1-2 along column 2 (horizontal): span 150 to 400 um 63%,
+     span 400 um or more 12%, span under 150 um 25%, three pins or more 46%, two pins 54%
+   congestion_units: column channel 2-3 beside row 2 (vertical): span 150 to 400 um 63%, ...
+
+Most of it lies on nets of 150 um or more, half of them of two pins:
+buffered runs between distant parts of the block, not the local wiring of
+the cells placed there. The cell density of the worst area, the channel
+between rows 1 and 2 along column 2, was the lowest of the row channels
+(43.7% at detailed placement, against 53.2% and 49.3% along columns 1 and
+3), so the placer had already swollen its cells.
+
+What causes it
+--------------
+
+The nets were traced through their buffers to the registers and macro pins
+at their ends, on the flow of record's global route (scripts run by hand in
+a scratch folder, not committed; ``congestion_units`` gives the summary
+that they led to). Three things stand out.
+
+- The working banks' write ports face away from the lanes. ``u_work0`` and
+  ``u_work2`` take ``din0`` on their south edges (y = 579 um), facing the
+  channel between rows 1 and 2; ``u_work1`` and ``u_work3`` on their north
+  edges (y = 1,587 um), facing the north strip; all four read ports face
+  the channel between rows 2 and 3. The crossbar's write registers drive
+  these pins over hundreds of microns: ``work_p0_wdata[0]`` stands at
+  (735, 705) for a pin of ``u_work0`` at (156, 579), ``work_p0_wdata[32]``
+  at (758, 795) for ``u_work1``'s at (156, 1,587), and the 36 write address
+  registers of all four banks in the column channel between columns 2 and
+  3 beside row 2, ``work_p0_addr[0]`` at (1,500, 790) for ``u_work0``'s
+  pin at (120, 579).
+- Lane 1's multipliers are placed away from the rest of lane 1 in every
+  draw. Of its 416 multiplier and product registers, 227 to 243 stand in
+  the channel between rows 1 and 2 and 99 to 140 further south, while lane
+  1's operand and coefficient registers and all of lane 0 stand in and
+  beside the channel between rows 2 and 3. Lane 1's own wiring then
+  crosses row 2 through the column channel between columns 2 and 3: lane 1
+  registers are the largest named share of that area's overflow.
+- The channel between rows 2 and 3 is full. It holds lane 0, the peak
+  search, extraction, the outbound FIFO, the host interface's core side
+  and the capture unit's reciprocal (199 to 254 registers there in four
+  draws of five). Along columns 1 and 3 it starts at 52.9% and 52.6% in
+  the flow's draw, against the 55% that no region may start above.
+
+The first is the floorplan's (frozen since release 1.0, ``closure.rst``);
+the second and third are the placer's answer to it within the density
+caps.
+
+Draws of the flow of record
+---------------------------
+
+=====  ========  =========  =========
+Seed   Overflow  Setup ss   Hold ff
+                 (ns)       (ns)
+=====  ========  =========  =========
+1      7,013     +0.224     +0.091
+2      8,455     -0.282     +0.098
+3      7,879     +0.583     +0.098
+4      9,980     +0.366     +0.095
+5      9,446     -1.301     +0.088
+=====  ========  =========  =========
+
+Seed 1, the flow's draw, is the best of the five; their mean is 8,555. The
+lane 1 multiplier registers stand south of row 2 in all five.
+
+Trials
+------
+
+The reason for each trial was the diagnosis above, written here after the
+runs; none was planned in a document beforehand.
+
+===================  ==============================================  =========================  ===========================
+Trial                Change and reason                               Overflow (seeds)           Result
+===================  ==============================================  =========================  ===========================
+register_spreading   the placer's timing mode spreads registers      7,013 (1)                  no change: the placement
+                     over long late paths; the write registers                                  is byte for byte the
+                     stood far from their pins                                                  flow's
+route_rounds         the router's congestion rounds run to their     7,013 (1)                  no change: the global
+                     limit of 50 instead of ending early                                        route DEF is byte for
+                                                                                                byte the flow's
+channel_density      cell density held to 30% in both column         8,600 (1)                  worse: the channels
+                     channels beside row 2 during global                                        emptied to 13% and 16.5%,
+                     placement, to free their vertical tracks                                   and vertical overflow
+                     for the crossings                                                          there rose to 2,625, the
+                                                                                                logic moved out now
+                                                                                                crossing them
+lane1_anchor_col3    lane 1's 416 multiplier and product             --                         the flow stopped at the
+                     registers held in the channel between rows                                 spare cover: the host
+                     2 and 3 along columns 2 and 3 during both                                  logic moved into the
+                     global placements, then freed                                              east strip, 25 host_clk
+                                                                                                bins out of reach
+lane1_anchor_col2    as lane1_anchor_col3, along column 2            18,816 (1), 22,227 (3)     far worse
+channel_crossings    soft placement blockages over the four          7,269 (1), 6,113 (2),      mean 6,720 against 8,555,
+                     crossings of the column and row channels,       6,964 (3), 6,272 (4),      worst 7,269 against 9,980;
+                     where the tightest gcells stood                 6,981 (5)                  the flow's draw 256 worse
+crossings_40         as channel_crossings, reaching 40 um into       13,442 (1), 7,339 (2),     rejected: setup at global
+                     the column channels beside row 2                4,115 (3)                  routing -2.381, -3.104 and
+                                                                                                -3.298 ns
+===================  ==============================================  =========================  ===========================
+
+channel_crossings lowers the overflow in four draws of five and narrows
+their spread, but the flow's own draw rises from 7,013 to 7,269, and no
+draw reaches 6,044 (the best, seed 2, reads 6,113 with -0.672 ns of setup
+at global routing). Taking it into the flow would raise the run of
+record's figure, so the flow of record stays as it is. Its slacks at
+global routing: setup +0.537, -0.672, -0.434, +1.033 and +0.435 ns, hold
++0.081 to +0.098 ns, for seeds 1 to 5.
+
+crossings_40 shows how far the figure moves with the placement: seed 3
+read 4,115, but every draw lost 2.4 to 3.3 ns of setup, because the
+blockages at the ends of the column channels beside row 2 push the paths
+that turn there out of the way.
+
+Picking a seed for its overflow is not a fix and was not done.
+
+Not run: detailed routing, the sign-off or any own check on a trial; a
+trial on the capture unit's reciprocal, the outbound FIFO or the north
+strip; a density cap on the channel between rows 1 and 2; changes to the
+floorplan, which is frozen.
