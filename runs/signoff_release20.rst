@@ -238,8 +238,14 @@ What was not run
 ----------------
 
 - ``make mask_record_test`` and ``make base_digest_test`` (the mask and
-  base checks on bad inputs) were not run again on this build; their
-  results on release 1.4's base stand in ``eco1.rst`` and
-  ``base_digest.rst``.
+  base checks on bad inputs) were not run on this build. They were run
+  later on a rebuild of it: ``make gds`` at commit ``d8f765b`` in the main
+  checkout, 8 threads, gave a routed DEF byte for byte this run's
+  (``ab91d8e0...``). On that rebuild ``make check_base`` ended in ``BASE
+  LAYERS PASS``, ``make check_masks`` in ``MASKS PASS``, ``make
+  base_digest_test`` in ``BASE DIGEST TESTS PASS`` (eleven cases, each
+  with the expected verdict; the moved fill and shifted strap fail in one
+  tile) and ``make mask_record_test`` in ``MASK RECORD TESTS PASS`` (every
+  case with the expected verdict, in 451 s).
 - The earlier faults of ``gate_copies.rst`` were not run again with the
   extended gate copy check.
