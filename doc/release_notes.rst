@@ -92,7 +92,7 @@ passes, but:
 * global routing ends with 7,013 of overflow, above release 1.3's 6,044,
   which release 2.0 was not to exceed (``signoff/pending``); detailed
   routing ends clean. Its cause, five draws of the placer (7,013 to 9,980)
-  and seven trials that did not bring the flow's draw to 6,044 with timing
+  and eleven trials that did not bring the flow's draw to 6,044 with timing
   held are in ``runs/overflow_release20.rst``;
 * SRAM timing remains an estimate from a typical-only view.
 

@@ -4,7 +4,7 @@ Global-route overflow of release 2.0
 Release 2.0 was not to raise global-route overflow above release 1.3's
 6,044. Its run of record (``signoff_release20.rst``) reads 7,013. This
 record gives where that overflow stands, what causes it, how much it moves
-between draws of the placer, and seven placement and routing trials. None of
+between draws of the placer, and eleven placement and routing trials. None of
 them brings the flow's own draw to 6,044 with timing held, so the flow of record is
 unchanged and the item stays open in ``signoff/pending``.
 
@@ -15,9 +15,10 @@ total at the end of that stage. Setup is the core_clk slack at
 ss_100C_1v60 and hold the core_clk hold slack at ff_n40C_1v95, both from
 that stage's report after its repair, on global-route estimates; they are
 not the sign-off's. The trials are patches in ``runs/overflow_trials/``
-against commit ``3af5cd1``. A draw is the global placer's seed
+against commit ``3af5cd1``; strip_ends, crossings_swelling, lane1_weights
+and reciprocal_weights go on top of channel_crossings. A draw is the global placer's seed
 (``PLACE_SEED``, 1 in the flow of record). Runs took 7 threads, the
-crossings-40 runs 5. The flow of record's seed-1 run with the
+crossings_40 runs 5 and the four trials on top of channel_crossings 3. The flow of record's seed-1 run with the
 register-spreading trial, which changed nothing in the placement, gave a
 detailed placement DEF byte for byte that of the 8-thread build, and
 ``PLACE_SEED`` left at 1 gave the detailed placement and global route DEFs
@@ -135,6 +136,21 @@ channel_crossings    soft placement blockages over the four          7,269 (1), 
 crossings_40         as channel_crossings, reaching 40 um into       13,442 (1), 7,339 (2),     rejected: setup at global
                      the column channels beside row 2                4,115 (3)                  routing -2.381, -3.104 and
                                                                                                 -3.298 ns
+strip_ends           channel_crossings, and soft blockages over      8,966 (1), 10,543 (2),     mean 8,418: no better
+                     the column channels' ends in the north and      5,599 (3), 7,456 (4),      than the flow's
+                     south strips, where the north strip's           9,528 (5)
+                     overflow turns
+crossings_swelling   channel_crossings, with the placer's            6,371 (1), 6,478 (2),      mean 6,406; the flow's
+                     swelling of crowded cells steeper (inflation    7,268 (3), 4,067 (4),      draw 6,371, still above
+                     coefficient 5 for 3), since its own routing     7,846 (5)                  6,044; the placer's own
+                     estimate still read 1.7 times its target at                                estimate at its end
+                     the end                                                                    unchanged (1.73)
+lane1_weights        channel_crossings, with lane 1's nets           --                         the flow stopped at the
+                     weighted 3 in global placement, to keep the                                spare cover: 10 core_clk
+                     lane in one place                                                          bins out of reach
+reciprocal_weights   channel_crossings, with the capture             10,813 (1)                 worse, setup -1.544 ns
+                     reciprocal's nets weighted 3, to pull it to
+                     capture and free the upper channel
 ===================  ==============================================  =========================  ===========================
 
 channel_crossings lowers the overflow in four draws of five and narrows
@@ -150,9 +166,22 @@ read 4,115, but every draw lost 2.4 to 3.3 ns of setup, because the
 blockages at the ends of the column channels beside row 2 push the paths
 that turn there out of the way.
 
+crossings_swelling gave the lowest mean and a flow's draw of 6,371 with
++0.274 ns of setup at global routing, 327 above the target. Its gain over
+channel_crossings alone (mean 6,406 against 6,720) is smaller than the
+spread of the draws (4,067 to 7,846), and the placer's own estimate did
+not change, so it is not taken as shown. Neither it nor channel_crossings
+is taken into the flow: each would make a new base whose run of record
+still misses 6,044, and the present one holds every other target.
+
 Picking a seed for its overflow is not a fix and was not done.
 
 Not run: detailed routing, the sign-off or any own check on a trial; a
-trial on the capture unit's reciprocal, the outbound FIFO or the north
-strip; a density cap on the channel between rows 1 and 2; changes to the
-floorplan, which is frozen.
+trial on the outbound FIFO or the peak search; a density cap on the
+channel between rows 1 and 2; changes to the floorplan, which is frozen.
+The draws show that the figure depends on where extraction and the peak
+search land in the channel between rows 2 and 3 as much as on lane 1: the
+draws under 6,200 (crossings_40 seed 3, strip_ends seed 3,
+channel_crossings seed 2, crossings_swelling seed 4) had extraction along column 2 and the search
+along column 3, and the flow's draw the other way round; two draws over
+9,900 had that order too, so it is no rule.

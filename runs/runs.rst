@@ -66,6 +66,18 @@ crossings-5   global route     +0.44     --        +0.09     6,981     --      -
 cross40-1     global route     -2.38     --        +0.09     13,442    --      --
 cross40-2     global route     -3.10     --        +0.10     7,339     --      --
 cross40-3     global route     -3.30     --        +0.09     4,115     --      --
+ends-1        global route     +0.23     --        +0.09     8,966     --      --
+ends-2        global route     +0.29     --        +0.09     10,543    --      --
+ends-3        global route     +0.47     --        +0.09     5,599     --      --
+ends-4        global route     +0.80     --        +0.09     7,456     --      --
+ends-5        global route     -0.70     --        +0.09     9,528     --      --
+swelling-1    global route     +0.27     --        +0.09     6,371     --      --
+swelling-2    global route     -0.83     --        +0.09     6,478     --      --
+swelling-3    global route     -0.06     --        +0.08     7,268     --      --
+swelling-4    global route     -1.25     --        +0.09     4,067     --      --
+swelling-5    global route     +0.43     --        +0.10     7,846     --      --
+weights1-1    spare cells      --        --        --        --        --      --
+weights2-1    global route     -1.54     --        +0.08     10,813    --      --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -89,10 +101,11 @@ sign-off's clock slew limit, lever-4 is the flow of release 2.0, and
 release-2.0 its run of record (``signoff_release20.rst``), whose slacks
 are the sign-off's. The draw rows are the flow of release 2.0 with
 the placer's seed given by their number, and the spreading, rounds,
-density, anchor, crossings and cross40 rows its trials against the
-overflow, each with its seed (``overflow_release20.rst``); they stop at
-global routing, and their WNS and hold are that stage's core_clk slacks at
-ss_100C_1v60 and ff_n40C_1v95 after its repair. anchor3-1 stopped at the
+density, anchor, crossings, cross40, ends, swelling and weights rows its
+trials against the overflow, each with its seed
+(``overflow_release20.rst``); they stop at global routing, and their WNS
+and hold are that stage's core_clk slacks at ss_100C_1v60 and
+ff_n40C_1v95 after its repair. anchor3-1 and weights1-1 stopped at the
 spare cell stage. The overflow of the closure and clones rows is the total
 congestion of global routing, and their WNS and hold are those of
 core_clk, the worst group. route-2 gives the estimate at
@@ -166,7 +179,7 @@ Records
   worst paths, power groups and the gate copy check's failure and
   extension.
 - ``overflow_release20.rst``: where release 2.0's global-route overflow
-  stands and why, its spread over five draws of the placer, and seven
+  stands and why, its spread over five draws of the placer, and eleven
   trials against it, with their patches in ``overflow_trials/``.
 - ``clock_power.rst``: release 2.0's clock power, the breakdown by part
   before and after, the lever runs and what each saved against its
