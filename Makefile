@@ -368,11 +368,20 @@ signoff:
 .PHONY: check_gate_copies
 GATE_COPIES_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 GATE_COPIES_MAP ?= $(LOGS)/clone_gates.tsv
+GATE_COPIES_LOG ?= $(LOGS)/check_gate_copies.log
 check_gate_copies: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(LOGS)
+	mkdir -p $(dir $(GATE_COPIES_LOG))
 	GATE_COPIES_NETLIST=$(GATE_COPIES_NETLIST) GATE_COPIES_MAP=$(GATE_COPIES_MAP) \
-	  $(PNR_RUN) scripts/check_gate_copies.tcl 2>&1 | tee $(LOGS)/check_gate_copies.log
-	grep -qx 'GATE COPIES PASS' $(LOGS)/check_gate_copies.log
+	  $(PNR_RUN) scripts/check_gate_copies.tcl 2>&1 | tee $(GATE_COPIES_LOG)
+	grep -qx 'GATE COPIES PASS' $(GATE_COPIES_LOG)
+
+# The gate copy check on the final netlist and map and on bad copies of
+# them, each with the verdict expected of it
+.PHONY: gate_copy_faults
+GATE_FAULTS_DIR ?= $(BUILD)/gate_copy_faults
+gate_copy_faults:
+	GATE_FAULTS_NETLIST=$(GATE_COPIES_NETLIST) GATE_FAULTS_MAP=$(GATE_COPIES_MAP) GATE_FAULTS_SYNTH=$(NETLIST) \
+	  GATE_FAULTS_DIR=$(GATE_FAULTS_DIR) MAKE="$(MAKE)" bash tests/cases/gate_copy_faults/run.sh 2>&1 | tee $(GATE_FAULTS_DIR).log
 
 # Worst slew at the SRAM inputs of a sign-off run's layout and parasitics,
 # each corner in a session of its own, then the table and verdict. The run
