@@ -229,6 +229,47 @@ capture gate by cone (28 leaves, 16 s) and 64 copy inputs by function. On
 two bad copies of that final netlist it failed: input ``A2`` of
 ``remap18222`` moved to the net of ``A1`` (45 copies), and the same move
 on ``remap17830`` (the gate against synthesis and all 64 copies). The run
-of record on ``9c154c3`` passed it inside ``make signoff``. The earlier
-faults of this page were not run again with the new check.
+of record on ``9c154c3`` passed it inside ``make signoff``.
+
+The faults of this page are now made by a script, ``make
+gate_copy_faults`` (``tests/cases/gate_copy_faults``): each is an edited
+copy of the final netlist or the copy map, checked with ``make
+check_gate_copies``, and the test passes only when every case gets the
+verdict expected of it; a copy that cannot be made counts as a miss. It
+was run with the extended check on the final netlist of a ``make signoff``
+at commit ``a6b7fad`` in the main checkout, whose routed DEF and sign-off
+figures are the run of record's, and ended in ``GATE COPY TESTS PASS``::
+
+   case                 expected  verdict   met  failures  first failure
+   good                 PASS      PASS      yes  0
+   sce_on_tie           FAIL      FAIL      yes  1         u_cg_work.u_icg_clone10/SCE from _55621_/LO, its gate u_cg_work.u_icg from port scan_en
+   gate_other_enable    FAIL      FAIL      yes  1         u_cg_work.u_icg_clone1/GATE from _29489_/X, its gate u_cg_work.u_icg from _29494_/Y
+   sce_on_scan_mode     FAIL      FAIL      yes  1         u_cg_work.u_icg_clone10/SCE from port scan_mode, its gate ... from port scan_en
+   clk_on_host_tree     FAIL      FAIL      yes  1         u_cg_work.u_icg_clone10/CLK from port host_clk, its gate ... from port core_clk
+   gate_of_gate         FAIL      FAIL      yes  18        u_cg_work.u_icg/GATE from _29489_/X, after synthesis from _29494_/Y
+   copy_source_input    FAIL      FAIL      yes  45        u_cg_capture.u_icg_clone1/GATE from remap18222/Y inverted, its gate ... from remap17830/Y inverted
+   gate_source_input    FAIL      FAIL      yes  65        u_cg_capture.u_icg/GATE from remap17830/Y inverted, after synthesis from _29540_/X
+   sce_other_branch     PASS      PASS      yes  0
+   renamed_copy         FAIL      FAIL      yes  3         clock gate u_cg_work.u_icg_spare11 is not in build/pnm_echo/logs/clone_gates.tsv
+   cut_netlist          FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/cut_netlist.v not read: STA-0171
+   map_bad_count        FAIL      FAIL      yes  1         .../map_bad_count.tsv line 21 not parsed: ...
+   map_short            FAIL      FAIL      yes  1         clock gate u_cg_fft.u_icg_clone14 is not in .../map_short.tsv
+   missing_netlist      FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/absent.v missing or empty
+   missing_synthesis    FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/absent_synth.v missing or empty
+   synthesis_as_routed  FAIL      FAIL      yes  483       u_capture.u_in_gate.u_icg_clone1 of the map is not in build/pnm_echo/synth/pnm_echo.v
+   GATE COPY TESTS PASS
+
+Given the synthesized netlist in place of the final one, the test itself
+fails: the good case fails (483 failures), and eight copies cannot be
+made, since the synthesized netlist has no copies or ``remap`` cells::
+
+   good                 PASS      FAIL      no   483       u_capture.u_in_gate.u_icg_clone1 of the map is not in build/pnm_echo/synth/pnm_echo.v
+   sce_on_tie           -         not made  no   0         edit: instance u_cg_work.u_icg_clone10 found 0 times
+   GATE COPY TESTS FAIL
+
+The two moves of a copy's clock onto an H-tree node net (inverted, which
+failed, and not inverted, which passed) of the first list are not in the
+script, which names no node of the tree; the move of ``remap15529``'s input
+of release 1.3 is there as the two ``remap`` cases of release 2.0, whose
+instances the script names and whose absence makes the test fail.
 

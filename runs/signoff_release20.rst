@@ -234,6 +234,18 @@ comes 0.16 ns after the launch at this corner. The hold repair keeps
 0.05 ns in hand, which these meet. Release 1.3's worst hold, +0.074 ns,
 was a scan path.
 
+Repeat at a later commit
+------------------------
+
+``make signoff`` at commit ``a6b7fad`` in the main checkout (not a clean
+clone), 8 threads, after the placer's seed became the variable
+``PLACE_SEED`` (default 1), gave the run of record's routed DEF byte for
+byte (``ab91d8e0...``) and its figures: SIGNOFF PASS with 30 checks,
+``power_mw=86.873``, ``setup_slack_ns=0.62025``,
+``hold_slack_ns=0.052867``, and every own check of ``make signoff``
+passing (clock tree, scan shift, reset X on RTL and netlist, gate copies,
+routed equivalence, spares, ``BASE LAYERS PASS``, ``MASKS PASS``).
+
 What was not run
 ----------------
 
@@ -248,4 +260,5 @@ What was not run
   tile) and ``make mask_record_test`` in ``MASK RECORD TESTS PASS`` (every
   case with the expected verdict, in 451 s).
 - The earlier faults of ``gate_copies.rst`` were not run again with the
-  extended gate copy check.
+  extended gate copy check on this build; they were later, as the script
+  ``make gate_copy_faults`` on the repeat above (``gate_copies.rst``).
