@@ -237,7 +237,7 @@ copy of the final netlist or the copy map, checked with ``make
 check_gate_copies``, and the test passes only when every case gets the
 verdict expected of it; a copy that cannot be made counts as a miss. It
 was run with the extended check on the final netlist of a ``make signoff``
-at commit ``a6b7fad`` in the main checkout, whose routed DEF and sign-off
+at commit ``9c382ee`` in the main checkout, whose routed DEF and sign-off
 figures are the run of record's, and ended in ``GATE COPY TESTS PASS``::
 
    case                 expected  verdict   met  failures  first failure

@@ -237,7 +237,7 @@ was a scan path.
 Repeat at a later commit
 ------------------------
 
-``make signoff`` at commit ``a6b7fad`` in the main checkout (not a clean
+``make signoff`` at commit ``9c382ee`` in the main checkout (not a clean
 clone), 8 threads, after the placer's seed became the variable
 ``PLACE_SEED`` (default 1), gave the run of record's routed DEF byte for
 byte (``ab91d8e0...``) and its figures: SIGNOFF PASS with 30 checks,
