@@ -4,21 +4,24 @@ Global-route overflow of release 2.0
 Release 2.0 was not to raise global-route overflow above release 1.3's
 6,044. Its run of record (``signoff_release20.rst``) reads 7,013. This
 record gives where that overflow stands, what causes it, how much it moves
-between draws of the placer, and eleven placement and routing trials. None of
-them brings the flow's own draw to 6,044 with timing held, so the flow of record is
-unchanged and the item stays open in ``signoff/pending``.
+between draws of the placer, and eleven placement and routing trials. None
+of them brings the flow's own draw to 6,044 with timing held, so the flow
+of record is unchanged and the item stays open in ``signoff/pending``.
 
 Every run below starts from the synthesis, floorplan, power grid and scan
 swap of the flow of record and goes to the end of the global route stage
-(``9_global_route``), with ``ALLOW_CONGESTION=1``. Overflow is the router's
-total at the end of that stage. Setup is the core_clk slack at
+(``9_global_route``), with ``ALLOW_CONGESTION=1``. Overflow is the
+router's total at the end of that stage. Setup is the core_clk slack at
 ss_100C_1v60 and hold the core_clk hold slack at ff_n40C_1v95, both from
 that stage's report after its repair, on global-route estimates; they are
 not the sign-off's. The trials are patches in ``runs/overflow_trials/``
 against commit ``3af5cd1``; strip_ends, crossings_swelling, lane1_weights
-and reciprocal_weights go on top of channel_crossings. A draw is the global placer's seed
-(``PLACE_SEED``, 1 in the flow of record). Runs took 7 threads, the
-crossings_40 runs 5 and the four trials on top of channel_crossings 3. The flow of record's seed-1 run with the
+and reciprocal_weights go on top of channel_crossings. A draw is the
+global placer's seed (``PLACE_SEED``, 1 in the flow of record); the runs
+made before that variable existed wrote the seed and the trial's change
+into the scripts as the patches do. Runs took
+7 threads, the crossings_40 runs 5 and the four trials on top of
+channel_crossings 3. The flow of record's seed-1 run with the
 register-spreading trial, which changed nothing in the placement, gave a
 detailed placement DEF byte for byte that of the 8-thread build, and
 ``PLACE_SEED`` left at 1 gave the detailed placement and global route DEFs
@@ -48,7 +51,8 @@ buffered runs between distant parts of the block, not the local wiring of
 the cells placed there. The cell density of the worst area, the channel
 between rows 1 and 2 along column 2, was the lowest of the row channels
 (43.7% at detailed placement, against 53.2% and 49.3% along columns 1 and
-3), so the placer had already swollen its cells.
+3, by a script run by hand), so the placer had already swollen its
+cells.
 
 What causes it
 --------------
