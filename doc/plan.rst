@@ -316,7 +316,10 @@ the channel between rows 1 and 2, and ``u_work1`` and ``u_work3`` on their
 north edges, in the north strip. With the channel between rows 2 and 3
 full, the placer puts lane 1's multipliers south of row 2 in every draw,
 and the global route overflows where their wiring and the write data cross
-row 2 (``runs/overflow_release20.rst``). Each bank has its read and write
+row 2 (``runs/overflow_release20.rst``). Release 1.3's flow crowds the
+same areas, and over ten draws each the two releases' figures differ by
+about one standard error of their means, with a spread of about 1,500
+between draws. Each bank has its read and write
 ports on opposite edges, so no orientation turns both towards the lanes. A
 wider channel between rows 2 and 3, with room for both lanes, needs a new
 outline; it is untried.

@@ -91,9 +91,10 @@ passes, but:
 
 * global routing ends with 7,013 of overflow, above release 1.3's 6,044,
   which release 2.0 was not to exceed (``signoff/pending``); detailed
-  routing ends clean. Its cause, five draws of the placer (7,013 to 9,980)
-  and eleven trials that did not bring the flow's draw to 6,044 with timing
-  held are in ``runs/overflow_release20.rst``;
+  routing ends clean. Its cause, ten draws of the placer in this flow
+  (5,506 to 9,980) and in release 1.3's (4,236 to 9,181, its 6,044 the
+  fourth lowest), and eleven trials that did not bring the flow's draw to
+  6,044 with timing held are in ``runs/overflow_release20.rst``;
 * SRAM timing remains an estimate from a typical-only view.
 
 Release 1.4

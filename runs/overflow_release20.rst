@@ -8,8 +8,17 @@ between draws of the placer, and eleven placement and routing trials. None
 of them brings the flow's own draw to 6,044 with timing held, so the flow
 of record is unchanged and the item stays open in ``signoff/pending``.
 
-Every run below starts from the synthesis, floorplan, power grid and scan
-swap of the flow of record and goes to the end of the global route stage
+Ten draws each of release 1.3's flow and of release 2.0's put the figure
+of one run down to the draw: release 1.3's reads 4,236 to 9,181 (mean
+7,134) and its 6,044 is the fourth lowest of the ten; release 2.0's reads
+5,506 to 9,980 (mean 7,830), and the difference of the means is about one
+standard error. Release 1.3's tree run on release 2.0's ten placements
+moves each figure by up to 3,178 either way and the mean by 98. The
+crowded areas are the same in both releases' draws.
+
+Every run below but those of release 1.3's flow starts from the synthesis,
+floorplan, power grid and scan swap of the flow of record and goes to the
+end of the global route stage
 (``9_global_route``), with ``ALLOW_CONGESTION=1``. Overflow is the
 router's total at the end of that stage. Setup is the core_clk slack at
 ss_100C_1v60 and hold the core_clk hold slack at ff_n40C_1v95, both from
@@ -20,8 +29,9 @@ and reciprocal_weights go on top of channel_crossings. A draw is the
 global placer's seed (``PLACE_SEED``, 1 in the flow of record); the runs
 made before that variable existed wrote the seed and the trial's change
 into the scripts as the patches do. Runs took
-7 threads, the crossings_40 runs 5 and the four trials on top of
-channel_crossings 3. The flow of record's seed-1 run with the
+7 threads, the crossings_40 runs 5, the four trials on top of
+channel_crossings 3, and the draws 6 to 10 and the runs of release 1.3's
+flow 3; release 1.3's seed 1 at 3 threads gave its 8-thread record. The flow of record's seed-1 run with the
 register-spreading trial, which changed nothing in the placement, gave a
 detailed placement DEF byte for byte that of the 8-thread build, and
 ``PLACE_SEED`` left at 1 gave the detailed placement and global route DEFs
@@ -102,10 +112,97 @@ Seed   Overflow  Setup ss   Hold ff
 3      7,879     +0.583     +0.098
 4      9,980     +0.366     +0.095
 5      9,446     -1.301     +0.088
+6      6,802     +0.537     +0.089
+7      6,604     -0.121     +0.095
+8      5,506     -1.345     +0.094
+9      8,545     +0.230     +0.102
+10     8,075     -0.073     +0.096
 =====  ========  =========  =========
 
-Seed 1, the flow's draw, is the best of the five; their mean is 8,555. The
-lane 1 multiplier registers stand south of row 2 in all five.
+Seed 1, the flow's draw, is the best of the first five, whose mean is
+8,555; the trials below ran on those five. Seeds 6 to 10 were drawn
+later, after the trials (3 threads each): over all ten the flow reads
+5,506 to 9,980, mean 7,830, and seed 1 is the fourth lowest. The lane 1
+multiplier registers stand south of row 2 in all ten (207 to 257 of them
+in the channel between rows 1 and 2, by ``make congestion_units``).
+
+Release 1.3's flow, and its clock tree on release 2.0's draws
+-------------------------------------------------------------
+
+Release 2.0 was held to one draw of release 1.3's flow. To see how far
+that one figure stands for release 1.3, its commit ``c4003f3`` was built
+to the end of global routing with the placer's seed set in its three
+``global_placement`` calls (``-random_seed N`` added by ``sed`` to
+``flow/global_place.tcl`` and ``flow/spare_cells.tcl``; release 1.3 had
+no ``PLACE_SEED``, and its calls took the placer's default, 1), 3 threads,
+``ALLOW_CONGESTION=1``. Seed 1 gave 6,044, release 1.3's record, again.
+The change, with N the seed::
+
+   sed -i 's/global_placement -timing_driven/global_placement -random_seed N -timing_driven/' \
+       flow/global_place.tcl flow/spare_cells.tcl
+   sed -i 's/global_placement -incremental -timing_driven/global_placement -incremental -random_seed N -timing_driven/' \
+       flow/spare_cells.tcl
+
+To part the clock tree from the placement, release 1.3's tree, hold and
+global route stages (``c4003f3``, with release 2.0's ``rtl/host_if.sv``)
+were run on each of the ten draws above, from its detailed placement:
+the stages before the tree are the same scripts in both commits, so each
+pair differs in the tree and what follows it alone. Each draw's build
+folder through ``6_detail_place``, with its logs and spare list, was
+copied into a build folder of that commit, given one time stamp, and
+``make build/pnm_echo/9_global_route.odb`` run there (3 threads). Seed 1
+of this pair is baseline-2.0 of ``runs.rst`` (6,861), not run again.
+
+=====  ===========================  =================================  ==========================
+Seed   Release 1.3's flow           Release 1.3's tree on release      Release 2.0's flow
+       (overflow, setup, hold)      2.0's draw (overflow, setup,       (overflow)
+                                    hold)
+=====  ===========================  =================================  ==========================
+1      6,044  -1.732  +0.085        6,861  (baseline-2.0)              7,013
+2      7,816  +0.282  +0.099        6,467  -1.164  +0.089              8,455
+3      4,236  -0.074  +0.102        7,808  +1.036  +0.097              7,879
+4      9,181  -0.387  +0.093        11,080  +0.244  +0.105             9,980
+5      6,813  +0.368  +0.092        6,268  -1.524  +0.100              9,446
+6      5,855  -0.002  +0.100        8,224  +0.354  +0.097              6,802
+7      8,999  -3.058  +0.105        7,291  -0.484  +0.101              6,604
+8      9,057  -0.949  +0.102        4,729  +0.868  +0.097              5,506
+9      7,319  +0.878  +0.092        9,245  -1.497  +0.103              8,545
+10     6,021  -0.515  +0.097        9,349  -0.150  +0.101              8,075
+mean   7,134                        7,732                              7,830
+=====  ===========================  =================================  ==========================
+
+Setup and hold are global routing's core_clk slacks at ss_100C_1v60 and
+ff_n40C_1v95 after its repair, as above; the routed repair of release
+1.3's run of record took its seed 1 from -1.732 ns here to +0.55 ns.
+
+What the draws say:
+
+- Release 1.3's 6,044 is the fourth lowest of its flow's ten draws
+  (4,236 to 9,181); release 2.0's 7,013 is the fourth lowest of its ten.
+  The means differ by 696, about one standard error of the difference
+  (677, from standard deviations of 1,648 and 1,367 over ten draws each),
+  so the ten draws do not show release 2.0's flow routing worse than
+  release 1.3's.
+- Release 2.0's tree on the same placement moved the figure by -1,422 to
+  +3,178 against release 1.3's tree, +98 on the mean of the ten pairs
+  (standard error 476): the tree does not raise it, but one run's figure moves by thousands with
+  any change after placement.
+- Release 1.3's draws crowd the same areas as release 2.0's: the north
+  strip along column 2, the column channels beside row 2 and the channel
+  between rows 1 and 2 along column 2; lane 1's multiplier registers
+  stand south of row 2 in all ten (207 to 253 in the channel between rows
+  1 and 2).
+- Four of release 1.3's ten draws are at or under 6,044 (its own among
+  them) and one of release 2.0's. Taken as normal with the means and
+  spreads above, one draw of release 1.3's flow is under it about one
+  time in four, and one of release 2.0's about one in ten. Holding the
+  run of record under it would take a change that lowers the mean by a
+  fifth or more and narrows the spread; the best trial below lowered the
+  mean of five draws by a quarter and still left the flow's draw above it.
+
+These runs were made by hand in scratch folders, as the trials were; the
+figures are read from each build's ``9_global_route`` log and from ``make
+congestion_units`` run on it.
 
 Trials
 ------
@@ -186,6 +283,8 @@ channel between rows 1 and 2; changes to the floorplan, which is frozen.
 The draws show that the figure depends on where extraction and the peak
 search land in the channel between rows 2 and 3 as much as on lane 1: the
 draws under 6,200 (crossings_40 seed 3, strip_ends seed 3,
-channel_crossings seed 2, crossings_swelling seed 4) had extraction along column 2 and the search
-along column 3, and the flow's draw the other way round; two draws over
-9,900 had that order too, so it is no rule.
+channel_crossings seed 2, crossings_swelling seed 4) had extraction along
+column 2 and the search along column 3, and the flow's draw the other way
+round; two draws over 9,900 had that order too, so it is no rule. The
+trials ran on seeds 1 to 5 alone, and neither flow was drawn more than
+ten times.

@@ -78,6 +78,30 @@ swelling-4    global route     -1.25     --        +0.09     4,067     --      -
 swelling-5    global route     +0.43     --        +0.10     7,846     --      --
 weights1-1    spare cells      --        --        --        --        --      --
 weights2-1    global route     -1.54     --        +0.08     10,813    --      --
+draw-6        global route     +0.54     --        +0.09     6,802     --      --
+draw-7        global route     -0.12     --        +0.10     6,604     --      --
+draw-8        global route     -1.34     --        +0.09     5,506     --      --
+draw-9        global route     +0.23     --        +0.10     8,545     --      --
+draw-10       global route     -0.07     --        +0.10     8,075     --      --
+r13draw-1     global route     -1.73     --        +0.09     6,044     --      --
+r13draw-2     global route     +0.28     --        +0.10     7,816     --      --
+r13draw-3     global route     -0.07     --        +0.10     4,236     --      --
+r13draw-4     global route     -0.39     --        +0.09     9,181     --      --
+r13draw-5     global route     +0.37     --        +0.09     6,813     --      --
+r13draw-6     global route     -0.00     --        +0.10     5,855     --      --
+r13draw-7     global route     -3.06     --        +0.10     8,999     --      --
+r13draw-8     global route     -0.95     --        +0.10     9,057     --      --
+r13draw-9     global route     +0.88     --        +0.09     7,319     --      --
+r13draw-10    global route     -0.52     --        +0.10     6,021     --      --
+tree13-2      global route     -1.16     --        +0.09     6,467     --      --
+tree13-3      global route     +1.04     --        +0.10     7,808     --      --
+tree13-4      global route     +0.24     --        +0.10     11,080    --      --
+tree13-5      global route     -1.52     --        +0.10     6,268     --      --
+tree13-6      global route     +0.35     --        +0.10     8,224     --      --
+tree13-7      global route     -0.48     --        +0.10     7,291     --      --
+tree13-8      global route     +0.87     --        +0.10     4,729     --      --
+tree13-9      global route     -1.50     --        +0.10     9,245     --      --
+tree13-10     global route     -0.15     --        +0.10     9,349     --      --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -103,7 +127,12 @@ are the sign-off's. The draw rows are the flow of release 2.0 with
 the placer's seed given by their number, and the spreading, rounds,
 density, anchor, crossings, cross40, ends, swelling and weights rows its
 trials against the overflow, each with its seed
-(``overflow_release20.rst``); they stop at global routing, and their WNS
+(``overflow_release20.rst``). The r13draw rows are release 1.3's flow
+(commit ``c4003f3``) with the placer's seed given by their number, and the
+tree13 rows release 1.3's tree, hold and global route stages run on the
+placement of release 2.0's draw of that number (tree13-1 is
+baseline-2.0). The draw, trial, r13draw and tree13 rows stop at global
+routing, and their WNS
 and hold are that stage's core_clk slacks at ss_100C_1v60 and
 ff_n40C_1v95 after its repair. anchor3-1 and weights1-1 stopped at the
 spare cell stage. The overflow of the closure and clones rows is the total
@@ -179,8 +208,10 @@ Records
   worst paths, power groups and the gate copy check's failure and
   extension.
 - ``overflow_release20.rst``: where release 2.0's global-route overflow
-  stands and why, its spread over five draws of the placer, and eleven
-  trials against it, with their patches in ``overflow_trials/``.
+  stands and why, its spread over ten draws of the placer in release
+  2.0's flow and in release 1.3's, release 1.3's tree on release 2.0's
+  draws, and eleven trials against it, with their patches in
+  ``overflow_trials/``.
 - ``clock_power.rst``: release 2.0's clock power, the breakdown by part
   before and after, the lever runs and what each saved against its
   expectation, and the registers on ungated leaves.
