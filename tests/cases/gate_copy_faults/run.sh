@@ -81,6 +81,16 @@ made gate_source_input pin_like "$netlist" "$dir/gate_source_input.v" remap17830
 made sce_other_branch pin_like "$netlist" "$dir/sce_other_branch.v" 'u_cg_work.u_icg_clone10' SCE 'u_cg_work.u_icg' SCE \
     && check sce_other_branch PASS "$dir/sce_other_branch.v" "$map"
 
+# CLK of a copy on the H-tree: the first node's net, which the node's
+# inverter turns over, and the second node's, upright again, which the
+# check accepts by design (same source, same polarity). The nodes are named
+# by the clock tree stage, the first core_clk_node_ and the second of its
+# west half core_clk_node_0.
+made clk_on_first_node pin_like "$netlist" "$dir/clk_on_first_node.v" 'u_cg_work.u_icg_clone10' CLK core_clk_node_ Y \
+    && check clk_on_first_node FAIL "$dir/clk_on_first_node.v" "$map"
+made clk_on_second_node pin_like "$netlist" "$dir/clk_on_second_node.v" 'u_cg_work.u_icg_clone10' CLK core_clk_node_0 Y \
+    && check clk_on_second_node PASS "$dir/clk_on_second_node.v" "$map"
+
 # A renamed copy, a cut netlist, and a bad or short map
 made renamed_copy rename "$netlist" "$dir/renamed_copy.v" 'u_cg_work.u_icg_clone11' 'u_cg_work.u_icg_spare11' \
     && check renamed_copy FAIL "$dir/renamed_copy.v" "$map"
