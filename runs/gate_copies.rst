@@ -250,6 +250,8 @@ figures are the run of record's, and ended in ``GATE COPY TESTS PASS``::
    copy_source_input    FAIL      FAIL      yes  45        u_cg_capture.u_icg_clone1/GATE from remap18222/Y inverted, its gate ... from remap17830/Y inverted
    gate_source_input    FAIL      FAIL      yes  65        u_cg_capture.u_icg/GATE from remap17830/Y inverted, after synthesis from _29540_/X
    sce_other_branch     PASS      PASS      yes  0
+   clk_on_first_node    FAIL      FAIL      yes  1         u_cg_work.u_icg_clone10/CLK from port core_clk inverted, its gate ... from port core_clk
+   clk_on_second_node   PASS      PASS      yes  0
    renamed_copy         FAIL      FAIL      yes  3         clock gate u_cg_work.u_icg_spare11 is not in build/pnm_echo/logs/clone_gates.tsv
    cut_netlist          FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/cut_netlist.v not read: STA-0171
    map_bad_count        FAIL      FAIL      yes  1         .../map_bad_count.tsv line 21 not parsed: ...
@@ -261,15 +263,22 @@ figures are the run of record's, and ended in ``GATE COPY TESTS PASS``::
 
 Given the synthesized netlist in place of the final one, the test itself
 fails: the good case fails (483 failures), and eight copies cannot be
-made, since the synthesized netlist has no copies or ``remap`` cells::
+made, since the synthesized netlist has no copies or ``remap`` cells (ten
+with the two H-tree cases below, which also find no tree node there; run
+again at ``c539e11``, ``GATE COPY TESTS FAIL``)::
 
    good                 PASS      FAIL      no   483       u_capture.u_in_gate.u_icg_clone1 of the map is not in build/pnm_echo/synth/pnm_echo.v
    sce_on_tie           -         not made  no   0         edit: instance u_cg_work.u_icg_clone10 found 0 times
    GATE COPY TESTS FAIL
 
-The two moves of a copy's clock onto an H-tree node net (inverted, which
-failed, and not inverted, which passed) of the first list are not in the
-script, which names no node of the tree; the move of ``remap15529``'s input
-of release 1.3 is there as the two ``remap`` cases of release 2.0, whose
-instances the script names and whose absence makes the test fail.
+The two moves of a copy's clock onto an H-tree node net of the first
+list are in the script from commit ``c539e11`` on, as ``clk_on_first_node``
+(the net of ``core_clk_node_``, inverted, which fails) and
+``clk_on_second_node`` (that of ``core_clk_node_0``, upright, which
+passes by design); the rows above are from that run of the script, on the
+same final netlist of ``9c382ee``, the other sixteen cases with the same
+verdicts as before (18 cases, 17.6 minutes). The move of
+``remap15529``'s input of release 1.3 is there as the two ``remap`` cases
+of release 2.0, whose instances the script names and whose absence makes
+the test fail.
 
