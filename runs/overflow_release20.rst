@@ -4,7 +4,7 @@ Global-route overflow of release 2.0
 Release 2.0 was not to raise global-route overflow above release 1.3's
 6,044. Its run of record (``signoff_release20.rst``) reads 7,013. This
 record gives where that overflow stands, what causes it, how much it moves
-between draws of the placer, and eleven placement and routing trials. None
+between draws of the placer, and twelve placement and routing trials. None
 of them brings the flow's own draw to 6,044 with timing held, so the flow
 of record is unchanged and the item stays open in ``signoff/pending``.
 
@@ -25,7 +25,8 @@ ss_100C_1v60 and hold the core_clk hold slack at ff_n40C_1v95, both from
 that stage's report after its repair, on global-route estimates; they are
 not the sign-off's. The trials are patches in ``runs/overflow_trials/``
 against commit ``3af5cd1``; strip_ends, crossings_swelling, lane1_weights
-and reciprocal_weights go on top of channel_crossings. A draw is the
+and reciprocal_weights go on top of channel_crossings, and north_strip
+(against ``d6f49df``, whose flow is the same) on top of crossings_swelling. A draw is the
 global placer's seed (``PLACE_SEED``, 1 in the flow of record); the runs
 made before that variable existed wrote the seed and the trial's change
 into the scripts as the patches do. Runs took
@@ -252,7 +253,24 @@ lane1_weights        channel_crossings, with lane 1's nets           --         
 reciprocal_weights   channel_crossings, with the capture             10,813 (1)                 worse, setup -1.544 ns
                      reciprocal's nets weighted 3, to pull it to
                      capture and free the upper channel
+north_strip          crossings_swelling, with cell density held      9,822 (1), 8,758 (2),      mean 8,826 against
+                     to 25% in the north strip along column 2        8,270 (3), 8,148 (4),      6,406: worse in every
+                     during both global placements, then freed:      9,133 (5)                  draw; the strip cleared
+                     the inbound FIFO's storage and read mux                                    (118 at most) and the
+                     stood there with no pin of their own, the                                  FIFO moved to the column
+                     strip's largest share (19%) of its                                         channel beside row 3,
+                     horizontal wiring in the flow's draw, beside                               but the channel between
+                     the inbound pins' nets (22%) and u_work3's                                 rows 1 and 2 along
+                     write data (14%)                                                           column 2 rose to 1,990
+                                                                                                to 4,590
 ===================  ==============================================  =========================  ===========================
+
+north_strip's shares of the strip's wiring were read from the flow's
+global route guides on met1 and met3 in that strip, traced through
+buffers to named cells, by scripts run by hand. Its setup at global
+routing: +0.347, -1.095, -1.048, -0.764 and -1.632 ns, hold +0.084 to
++0.095 ns. Like channel_density, it cleared the area it held and the
+logic it moved raised the overflow elsewhere.
 
 channel_crossings lowers the overflow in four draws of five and narrows
 their spread, but the flow's own draw rises from 7,013 to 7,269, and no

@@ -78,6 +78,11 @@ swelling-4    global route     -1.25     --        +0.09     4,067     --      -
 swelling-5    global route     +0.43     --        +0.10     7,846     --      --
 weights1-1    spare cells      --        --        --        --        --      --
 weights2-1    global route     -1.54     --        +0.08     10,813    --      --
+nstrip-1      global route     +0.35     --        +0.08     9,822     --      --
+nstrip-2      global route     -1.10     --        +0.09     8,758     --      --
+nstrip-3      global route     -1.05     --        +0.10     8,270     --      --
+nstrip-4      global route     -0.76     --        +0.09     8,148     --      --
+nstrip-5      global route     -1.63     --        +0.09     9,133     --      --
 draw-6        global route     +0.54     --        +0.09     6,802     --      --
 draw-7        global route     -0.12     --        +0.10     6,604     --      --
 draw-8        global route     -1.34     --        +0.09     5,506     --      --
@@ -125,7 +130,8 @@ sign-off's clock slew limit, lever-4 is the flow of release 2.0, and
 release-2.0 its run of record (``signoff_release20.rst``), whose slacks
 are the sign-off's. The draw rows are the flow of release 2.0 with
 the placer's seed given by their number, and the spreading, rounds,
-density, anchor, crossings, cross40, ends, swelling and weights rows its
+density, anchor, crossings, cross40, ends, swelling, weights and nstrip
+rows its
 trials against the overflow, each with its seed
 (``overflow_release20.rst``). The r13draw rows are release 1.3's flow
 (commit ``c4003f3``) with the placer's seed given by their number, and the
@@ -210,7 +216,7 @@ Records
 - ``overflow_release20.rst``: where release 2.0's global-route overflow
   stands and why, its spread over ten draws of the placer in release
   2.0's flow and in release 1.3's, release 1.3's tree on release 2.0's
-  draws, and eleven trials against it, with their patches in
+  draws, and twelve trials against it, with their patches in
   ``overflow_trials/``.
 - ``clock_power.rst``: release 2.0's clock power, the breakdown by part
   before and after, the lever runs and what each saved against its
