@@ -93,7 +93,7 @@ passes, but:
   which release 2.0 was not to exceed (``signoff/pending``); detailed
   routing ends clean. Its cause, ten draws of the placer in this flow
   (5,506 to 9,980) and in release 1.3's (4,236 to 9,181, its 6,044 the
-  fourth lowest), and twelve trials that did not bring the flow's draw to
+  fourth lowest), and thirteen trials that did not bring the flow's draw to
   6,044 with timing held are in ``runs/overflow_release20.rst``;
 * SRAM timing remains an estimate from a typical-only view.
 

@@ -4,7 +4,7 @@ Global-route overflow of release 2.0
 Release 2.0 was not to raise global-route overflow above release 1.3's
 6,044. Its run of record (``signoff_release20.rst``) reads 7,013. This
 record gives where that overflow stands, what causes it, how much it moves
-between draws of the placer, and twelve placement and routing trials. None
+between draws of the placer, and thirteen placement and routing trials. None
 of them brings the flow's own draw to 6,044 with timing held, so the flow
 of record is unchanged and the item stays open in ``signoff/pending``.
 
@@ -25,14 +25,18 @@ ss_100C_1v60 and hold the core_clk hold slack at ff_n40C_1v95, both from
 that stage's report after its repair, on global-route estimates; they are
 not the sign-off's. The trials are patches in ``runs/overflow_trials/``
 against commit ``3af5cd1``; strip_ends, crossings_swelling, lane1_weights
-and reciprocal_weights go on top of channel_crossings, and north_strip
-(against ``d6f49df``, whose flow is the same) on top of crossings_swelling. A draw is the
+and reciprocal_weights go on top of channel_crossings, north_strip
+(against ``d6f49df``, whose flow is the same) on top of crossings_swelling,
+and route_untimed (against ``3d44424``) ran the global route stage alone
+on the first five draws' hold stages. A draw is the
 global placer's seed (``PLACE_SEED``, 1 in the flow of record); the runs
 made before that variable existed wrote the seed and the trial's change
 into the scripts as the patches do. Runs took
 7 threads, the crossings_40 runs 5, the four trials on top of
-channel_crossings 3, and the draws 6 to 10 and the runs of release 1.3's
-flow 3; release 1.3's seed 1 at 3 threads gave its 8-thread record. The flow of record's seed-1 run with the
+channel_crossings 3, and the draws 6 to 10, the runs of release 1.3's
+flow, north_strip and route_untimed 3; release 1.3's seed 1 at 3 threads
+gave its 8-thread record, and the flow's global route stage run again at
+3 threads on the first five draws' hold stages gave their figures. The flow of record's seed-1 run with the
 register-spreading trial, which changed nothing in the placement, gave a
 detailed placement DEF byte for byte that of the 8-thread build, and
 ``PLACE_SEED`` left at 1 gave the detailed placement and global route DEFs
@@ -263,6 +267,11 @@ north_strip          crossings_swelling, with cell density held      9,822 (1), 
                      the inbound pins' nets (22%) and u_work3's                                 rows 1 and 2 along
                      write data (14%)                                                           column 2 rose to 1,990
                                                                                                 to 4,590
+route_untimed        the flow's global route with every net routed   7,001 (1), 8,292 (2),      no gain: -12 to -352 on
+                     without its slack, on each draw's hold stage,   7,890 (3), 9,735 (4),      each draw, with setup at
+                     since the router's slack weighting keeps        9,094 (5)                  global routing 0.3 to
+                     critical nets on their shortest ways through                               1.6 ns worse on four
+                     the crowded channels                                                       draws of five
 ===================  ==============================================  =========================  ===========================
 
 north_strip's shares of the strip's wiring were read from the flow's

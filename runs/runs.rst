@@ -83,6 +83,11 @@ nstrip-2      global route     -1.10     --        +0.09     8,758     --      -
 nstrip-3      global route     -1.05     --        +0.10     8,270     --      --
 nstrip-4      global route     -0.76     --        +0.09     8,148     --      --
 nstrip-5      global route     -1.63     --        +0.09     9,133     --      --
+untimed-1     global route     -0.73     --        +0.09     7,001     --      --
+untimed-2     global route     -0.66     --        +0.09     8,292     --      --
+untimed-3     global route     -0.36     --        +0.10     7,890     --      --
+untimed-4     global route     -1.31     --        +0.10     9,735     --      --
+untimed-5     global route     -1.60     --        +0.09     9,094     --      --
 draw-6        global route     +0.54     --        +0.09     6,802     --      --
 draw-7        global route     -0.12     --        +0.10     6,604     --      --
 draw-8        global route     -1.34     --        +0.09     5,506     --      --
@@ -130,8 +135,8 @@ sign-off's clock slew limit, lever-4 is the flow of release 2.0, and
 release-2.0 its run of record (``signoff_release20.rst``), whose slacks
 are the sign-off's. The draw rows are the flow of release 2.0 with
 the placer's seed given by their number, and the spreading, rounds,
-density, anchor, crossings, cross40, ends, swelling, weights and nstrip
-rows its
+density, anchor, crossings, cross40, ends, swelling, weights, nstrip and
+untimed rows its
 trials against the overflow, each with its seed
 (``overflow_release20.rst``). The r13draw rows are release 1.3's flow
 (commit ``c4003f3``) with the placer's seed given by their number, and the
@@ -216,7 +221,7 @@ Records
 - ``overflow_release20.rst``: where release 2.0's global-route overflow
   stands and why, its spread over ten draws of the placer in release
   2.0's flow and in release 1.3's, release 1.3's tree on release 2.0's
-  draws, and twelve trials against it, with their patches in
+  draws, and thirteen trials against it, with their patches in
   ``overflow_trials/``.
 - ``clock_power.rst``: release 2.0's clock power, the breakdown by part
   before and after, the lever runs and what each saved against its
