@@ -222,3 +222,169 @@ the ``flag_reset_1`` line named a text that occurs twice in the file, and
 the run stopped with ``'      reply_lost <= 1'b0;' occurs 2 times in
 rtl/host_if.sv, not once`` and HAND MUTANTS FAIL before any copy of it was
 run.
+
+Release 2.1's bench
+-------------------
+
+For release 2.1 the bench is no longer locked, so the four mutants that
+survive a release, where only the design's own bench counts, were taken up
+again with that bench alone. Mutant 19 now fails a port check. No port
+difference was found for 17, 27 and 96, and each is argued equal at the
+ports below. The RTL, the draw and the workload run are unchanged.
+
+Mutant 19, a job in scan mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+19, ``sram_512x32.sv:25``, port 1 of ``u_work1`` selected in scan mode.
+The design plan holds every SRAM chip select inactive in scan mode (section
+Scan), and puts a read register at each macro's output (section Memories).
+A read in scan mode therefore returns the word that the bank last read, and
+those words become known once a job has read nothing but zeros. The packets
+run now does this after its zero-snapshot job, whose working memory holds
+zero at every step. A ``LEAK`` write and two whole symbols of one beat
+(received I 2048, reference I 32) give a snapshot of H = 4095 in every bin,
+by the capture arithmetic of the interface specification, and a start
+follows. ``scan_mode`` rises 256 ``core_clk`` cycles after ``dmd_ready``
+falls for the copy and falls after the job-end word. The first half of the
+copy has written the flat snapshot into the working banks, but the job must
+see zero taps alone. By the specification's extraction rules that is 16
+echo reports with delay 0, amplitude 0 (B is 0, whatever the gain) and
+block exponent 0 (4095 needs no shift), then a job-end word with 16 echoes
+and reason 0. The phase comes from a held coefficient word and is not
+compared. The mutant reads the copied words of bank 1 and reports an echo
+at tap 4 with amplitude 52.
+
+The copy of the RTL for this mutant (``build/mut/m19``) gives ``u_work1``
+a wrapper whose port 1 ignores ``scan_mode``. It fails the packets run
+alone, with the same first error in Verilator, built with the sign-off's
+options, and in the project's simulator::
+
+   ERROR 1406053.0 ns: outbound word 135 is 00340020, expected 00000000 (mask 1ffffffff)
+
+The unchanged RTL passes all twelve runs in both. The packets run was also
+built with the final netlist then in the flow's build folder, as the
+sign-off's gatesim check builds it, and passed from all ones and from
+random starts with seeds 1 and 2. Each of those runs took about 150 s,
+against 126 s for the packets run before the change.
+
+Mutants argued equal at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+17, ``pnm_echo.sv:190``, bit 3 of ``work_p0_en & ~work_p0_we`` inverted
+in the update of ``work_read_q``. The crossbar sets ``work_p0_we`` equal to
+``work_p0_en`` (port 0 of a working bank only writes), so the inverted bit
+is always 1, and ``work_read_q`` is set from the first ``gclk_work`` edge
+after a core reset until the next one. Its only load is the enable of
+``u_cg_work``, whose clock reaches ``work_read_q`` and the four working
+bank wrappers alone. The gate thus stays open, and ``gclk_work`` gets extra
+edges at which no working bank has a request, because a request would open
+the gate in the RTL too. At such an edge every chip select is inactive, so
+the macro neither writes nor reads, and each wrapper loads 0 into its read
+marks and keeps its read register. The RTL gives one more edge after every
+read, so its marks are clear whenever its gate closes. Every register
+behind the gate therefore has the same value in both designs at each edge
+that the RTL gives, and the extra edges leave them unchanged. No port value
+or time can differ, in scan mode too, and with ``scan_en`` high every gate
+is open in both. Only the clock activity changes, which the power check
+sees and no port does.
+
+96, ``capture.sv:535``, the first five terms of the capture clock's enable
+stuck at 1, so ``gclk_capture`` runs at every ``core_clk`` cycle. At an
+edge that the RTL would not give, ``active`` is low, so no beat is taken,
+advanced or in the pipeline, the write buffer and port registers are
+empty, no copy ends, no ``LEAK`` write arrives, and the unit holds no beat
+for a copy unless the copy is granted. Every control register then keeps
+its value: ``in_full``, ``index``, ``started``, the snapshot-valid, symbol
+and first-symbol flags, the clear, hold and grant state, ``dmd_ready``,
+``stage_valid``, the port enables and the write buffer's valid flags. The
+registers that change are data stages, loaded at every edge from the stage
+before, and each is read only under a valid flag that is low. The RTL
+clocks a beat without a gap from the edge at which it advances until the
+pipeline is empty, and the input register is on the root clock's own gate
+(``u_in_gate``), so a valid beat sees the same edges and values in both
+designs. The snapshot address and write data can differ while every
+snapshot select is inactive, which the macro ignores. No port value or time
+can differ.
+
+27, ``extract.sv:228``, the ``TAPS`` decode of ``cordic_go`` also true in
+``TEST``, where it starts the CORDIC if ``cordic_index`` is below
+``fetch_count``. The transform control answers each ``cmd_fetch`` with one
+``fetch_done`` and gives no other, so ``fetch_count`` steps only in
+``TAPS``, and ``TEST`` clears both counts. ``TAPS`` is left only when the
+CORDIC of index 2 is done, which it can start only at ``fetch_count`` 3,
+with no fetch outstanding. ``TEST`` is therefore entered with both counts
+0 (after a core reset or a job that ended at ``TEST``) or both 3 (after an
+echo), and the mutated condition is never true. The sign-off's proof did
+not decide it in its time, as before.
+
+These three are arguments, not proofs. As a sampled check, a monitor bound
+to the ports of a build outside the bench recorded the value and time of
+every change of ``dmd_ready``, ``pkt_in_ready``, ``pkt_out_valid``,
+``pkt_out_last``, ``pkt_out_data`` and ``scan_out``. In Verilator the
+copies of 17, 27 and 96 (``build/mut``) gave the same record as the RTL in
+all twelve runs, and the copy of 19 differed in the packets run alone. All
+three copies also passed the twelve runs in the project's simulator.
+
+Result
+~~~~~~
+
+Both sign-off runs were made on the changed bench before its commit. Each
+was repeated after a comment in the bench was reworded, with the same
+verdicts and figures, and the excerpts are from the repeats::
+
+   signoff run signoff/pnm_echo.toml --only lock,design,bench --out build/so_bench
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 14 s
+
+   signoff run signoff/pnm_echo.toml --only coverage,mutants -v --out build/so_mut
+
+   PASS  coverage     3 of 3 items passed, 19 s
+           note: lines: 97.7% by the design's own bench alone, which is what binds at a release
+           note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 104 s
+           pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 27 (all): rtl/extract.sv:228: u_extract.state[0] stuck at 1 in 'TAPS: begin', in the logic of u_extract.cordic_go (Yosys's $eq, pin A, bit 0 of 5)
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+``mutants.csv`` now gives 19 as caught by ``test=packets,case=lostreply``,
+the design's own bench, and 17 and 96 as caught by the unit-check bench
+alone, as before.
+
+==============================  ===============  ===============
+Figure                          release 2.0      release 2.1
+==============================  ===============  ===============
+all mutants, own bench alone    27 of 30         28 of 30
+control mutants, own bench      19 of 20         19 of 20
+all mutants, both benches       29 of 30         29 of 30
+control mutants, both benches   20 of 20         20 of 20
+line coverage                   97.744%          97.744%
+branch coverage                 97.396%          97.396%
+packets run, simulated          1.66 ms          2.12 ms
+twelve runs, simulated          8.83 ms          9.29 ms
+==============================  ===============  ===============
+
+Run alone in Verilator on a loaded machine, the packets run took 1.5 to
+1.6 s with the change and 1.3 to 1.5 s without it. The bench check gave
+``rtl_simulation_s`` = 7.8 s for all twelve runs.
+
+The bench check passed all twelve runs, and the design check found no
+place where the bench reaches inside the design. The lock check reported
+N/A in the work tree where the runs were made and compared nothing. The
+locked limits file was compared by hand and is unchanged. The sign-off's
+gatesim check was not run.
+
+The changes, all in ``tb``:
+
+* ``pnm_echo_tb.sv``: the constants ``FLAT_BEAT`` and
+  ``SCAN_COPY_CYCLES``, the task ``play_flat_symbols``, and job 4 in scan
+  mode at the end of ``run_packets``, after the zero-snapshot job, with
+  the status request that follows it;
+* ``README.rst``: the packets run in the table of runs, a paragraph in
+  the section Scan mode, and the packets run under Not covered.
+
+Left as they are: 17 and 96 are caught only by the unit checks, which a
+release does not count, and 27 by nothing. A netlist whose clock gates were
+resized still escapes the unit checks.

@@ -46,6 +46,14 @@ module pnm_echo_tb;
   // CORDIC angle of a zero tap, the sum of the arctangent table
   localparam logic [15:0] ZERO_ANGLE = 16'd18182;
 
+  // Received 2048 against reference 32 gives H = 4095 in every bin, which
+  // needs no block floating point shift
+  localparam logic [47:0] FLAT_BEAT = {1'b0, 1'b0, 7'd0, 7'd32, 16'd0, 16'd2048};
+
+  // core_clk cycles from the fall of dmd_ready for a copy to the rise of
+  // scan_mode in the packets run, about half of the copy
+  localparam int SCAN_COPY_CYCLES = 256;
+
   // Shortest long back-pressure stretch, in host_clk cycles
   localparam int LONG_STALL = 4000;
 
@@ -567,6 +575,18 @@ module pnm_echo_tb;
     demod_running = 1'b0;
   endtask
 
+  // Play whole symbols of one beat until stopped
+  task automatic play_flat_symbols(input logic [47:0] beat);
+    demod_running = 1'b1;
+    while (!demod_stop) begin
+      for (int index = 0; index < 4096 && !demod_stop; index++) begin
+        send_beat({index == 0, beat[46:0]});
+      end
+    end
+    beat_idle(0);
+    demod_running = 1'b0;
+  endtask
+
   // Case players
   task automatic play_demod();
     int index;
@@ -875,6 +895,7 @@ module pnm_echo_tb;
   task automatic run_packets();
     int accepted_before;
     int words_during_job;
+    int copies_before;
 
     power_on();
     host_cycles(8);
@@ -1028,6 +1049,42 @@ module pnm_echo_tb;
     pkt_out_ready = 1'b1;
     wait_expected("job 3");
     expect_status(FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd4);
+
+    demod_stop = 1'b1;
+    wait (!demod_running);
+    demod_stop = 1'b0;
+
+    // Run job 4 in scan mode from the middle of its copy
+    // Job 3 read only zeros, and with every chip select held off the banks'
+    // read registers keep them. The job must then see zero taps, although
+    // the copy has half filled the working banks, and report 16 echoes at
+    // delay 0 with amplitude 0 and block exponent 0. Their phase comes from
+    // a held coefficient word and is not compared.
+    $display("%0t: job 4 on a flat snapshot, scan_mode raised in mid copy", $time);
+    send_config(8'h01, 32'h0000_0003);
+    send_idle(0);
+    fork
+      play_flat_symbols(FLAT_BEAT);
+    join_none
+    core_cycles(2 * 4096 + 200);
+    for (int index = 0; index < 16; index++) begin
+      expect_word({1'b0, TYPE_REPORT, 8'd4, 3'b0, 5'd0, 4'h0, 4'(index)});
+      expect_word({1'b0, 16'd0, 2'b0, 14'd0});
+      expect_masked({1'b1, 32'h0}, {1'b1, 32'h0000_FFFF});
+    end
+    expect_word(job_end_word(8'd4, 8'd16, 1'b0));
+    copies_before = copy_windows;
+    send_single(TYPE_START);
+    send_idle(0);
+    wait (copy_windows > copies_before);
+    core_cycles(SCAN_COPY_CYCLES);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b1;
+    wait_expected("job 4 in scan mode");
+    at_core_edge();
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
+    expect_status(FLAG_SNAPSHOT | FLAG_TWIDDLE | FLAG_KERNEL, 8'd5);
 
     demod_stop = 1'b1;
     wait (!demod_running);
