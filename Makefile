@@ -461,6 +461,26 @@ hand_mutants:
 pnr_script:
 	$(PNR_RUN) $(SCRIPT)
 
+# Routing capacity budget of the floorplan in BUDGET_PLAN, on the synthesized
+# netlist and the detailed placement of the build in BUDGET_FROM, whose global
+# route gives the tracks; BUDGET_REPORT, if set, is a congestion report to
+# compare with
+.PHONY: capacity_budget
+BUDGET_PLAN ?= runs/floorplan_budget/release20.fp
+BUDGET_FROM ?= $(BUILD)
+BUDGET_REPORT ?=
+capacity_budget: scripts/budget_dump.tcl scripts/capacity_budget.py $(SRAM_LEF)
+	mkdir -p $(BUILD)/budget/placed $(LOGS)
+	BUDGET_ODB=$(BUDGET_FROM)/1_floorplan.odb BUDGET_DIR=$(BUILD)/budget $(PNR_RUN) scripts/budget_dump.tcl 2>&1 \
+	  | tee $(LOGS)/budget_dump.log
+	BUDGET_ODB=$(BUDGET_FROM)/6_detail_place.odb BUDGET_DIR=$(BUILD)/budget/placed $(PNR_RUN) scripts/budget_dump.tcl 2>&1 \
+	  | tee -a $(LOGS)/budget_dump.log
+	scripts/check_log.sh $(LOGS)/budget_dump.log
+	cp $(BUILD)/budget/placed/cells.tsv $(BUILD)/budget/placed.tsv
+	cp $(SRAM_LEF) $(BUILD)/budget/macro.lef
+	python3 scripts/capacity_budget.py $(BUDGET_PLAN) $(BUILD)/budget $(BUDGET_FROM)/logs/9_global_route.log \
+	  $(BUDGET_REPORT) 2>&1 | tee $(LOGS)/capacity_budget.log
+
 # Overflow of the last global route by area, with the span and pin count of
 # the nets there and the row bands of the FFT lanes' registers
 .PHONY: congestion_units
