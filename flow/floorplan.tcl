@@ -62,12 +62,15 @@ set margin 30.0
 
 # Channels
 # Columns share the spare width evenly. Rows share the spare height by the
-# logic that each row channel holds: capture (about 30% of the cells) between
-# rows 1 and 2, and the lanes, crossbar, peak search and extraction, which
-# the working banks' read ports draw to the channel between rows 2 and 3.
-# Of lower shares from 90 to 130 in 300, 110 and 120 left the least
-# overflow at global routing.
-set lower_share 0.4
+# logic that each row channel holds: capture and its reciprocal (about 28% of
+# the cells) between rows 1 and 2, bounded there with the south strip and the
+# channels beside row 1, and both lanes, the crossbar, peak search and
+# extraction between rows 2 and 3, where the working banks' read ports face.
+# With the capture bound, a lower share of 0.34 gave global routing 5,580 to
+# 7,558 of overflow over five draws, 0.30 gave 10,865 to 12,880 (row channel
+# 1-2 over its horizontal tracks) and 0.45 gave 9,645 to 11,505 (row channel
+# 2-3 over them), as runs/floorplan_release21.rst records.
+set lower_share 0.34
 set column_gap [expr {($core_width - 2 * $margin - 3 * $macro_width) / 2}]
 set row_spare [expr {$core_height - 2 * $margin - 3 * $macro_height}]
 set row_gaps [list [expr {$row_spare * $lower_share}] [expr {$row_spare * (1 - $lower_share)}]]

@@ -16,6 +16,25 @@ set block [ord::get_db_block]
 
 routing_resources met1-met4
 
+# Capture bound
+# Capture, its reciprocal and the snapshot banks' read registers stay south
+# of row 2, in the channel between rows 1 and 2, the south strip and beside
+# row 1, and no other logic enters there. Unbounded, the placer put lane 1
+# south of row 2 in every draw, because the channel between rows 2 and 3
+# was full, and its wiring crossed row 2 beside the write buses
+# (runs/overflow_release20.rst). The bound holds through the spare stage's
+# placements, which would otherwise undo it.
+source flow/regions.tcl
+set units [unit_cells {
+    capture u_capture.*
+    capture u_snap?.*
+    capture u_cg_capture*
+    capture u_cg_snap*
+}]
+set lower_top [expr {[lindex $row_edges 1 0] - $halo}]
+add_bound capture [list [list {*}[lrange $core_box 0 2] $lower_top]] [dict get $units capture]
+write_bounds $build/logs/bounds.tsv
+
 # Place for timing and routability
 # The target density stays under the 55% that no region may start above, and
 # cells get no padding, which took the whole placement to 56% and let the

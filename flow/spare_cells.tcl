@@ -611,4 +611,8 @@ set spare_area [expr {$number * $group_area}]
 puts [format "spare_cells: %d groups, %.0f um2, %.2f%% of the %.0f um2 of logic placed" \
           $number $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 
+# The bounds hold through the placements of this stage, and no later one
+source flow/regions.tcl
+drop_bounds
+
 save_stage 4_spare_cells

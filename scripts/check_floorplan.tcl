@@ -19,6 +19,7 @@ set placed_db [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$buil
 set swap_db [expr {[info exists ::env(CHECK_SWAP_ODB)] ? $::env(CHECK_SWAP_ODB) : "$build/3_scan_swap.odb"}]
 set start_db [expr {[info exists ::env(CHECK_START_ODB)] ? $::env(CHECK_START_ODB) : "$build/4_spare_cells.odb"}]
 set spare_list [expr {[info exists ::env(CHECK_SPARE_LIST)] ? $::env(CHECK_SPARE_LIST) : "$build/spare_cells.tsv"}]
+set bounds_list [expr {[info exists ::env(CHECK_BOUNDS)] ? $::env(CHECK_BOUNDS) : "$build/logs/bounds.tsv"}]
 set target 45.0
 set tolerance 1.5
 set region_limit 55.0
@@ -141,6 +142,66 @@ for {set row 0} {$row < [llength $ys] - 1} {incr row} {
     }
 }
 check {$regions >= 16} "$regions regions measured"
+
+# Placement bounds: each bound's cells inside it, and no register of any
+# other unit inside a bound. The placer lets a few gates and buffers of other
+# logic in where their nets pull them, which the bound does not aim at.
+set bound_boxes {}
+set bound_of {}
+if {[catch {open $bounds_list} channel]} {
+    check 0 "bound list $bounds_list can be read"
+} else {
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        switch [lindex $fields 0] {
+            bound { dict lappend bound_boxes [lindex $fields 1] [lmap value [lrange $fields 2 5] {expr {round($value * $dbu)}}] }
+            cell { dict set bound_of [lindex $fields 1] [lindex $fields 2] }
+            default { check 0 "bound list line '$line' is understood" }
+        }
+    }
+    close $channel
+}
+proc in_bound {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+check {[dict size $bound_boxes] > 0} "[dict size $bound_boxes] placement bounds listed"
+set inside [dict create]
+set strays [dict create]
+set intruders 0
+set gates_in 0
+set first_intruder ""
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $bound_of $name] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set bound [dict get $bound_of $name]
+    if {$bound ne "-"} {
+        dict incr [expr {[in_bound [dict get $bound_boxes $bound] $x $y] ? "inside" : "strays"}] $bound
+        continue
+    }
+    dict for {other boxes} $bound_boxes {
+        if {![in_bound $boxes $x $y]} continue
+        if {![string match *df* [[$inst getMaster] getName]]} {
+            incr gates_in
+            continue
+        }
+        incr intruders
+        if {$first_intruder eq ""} { set first_intruder "($name in $other)" }
+    }
+}
+dict for {bound boxes} $bound_boxes {
+    set held [expr {[dict exists $inside $bound] ? [dict get $inside $bound] : 0}]
+    set out [expr {[dict exists $strays $bound] ? [dict get $strays $bound] : 0}]
+    check {$held > 0 && $out == 0} "bound $bound holds $held of its cells, $out outside"
+}
+check {$intruders == 0} "$intruders registers of no bound inside a bound $first_intruder"
+puts "check_floorplan: $gates_in gates and buffers of no bound inside a bound"
 puts [format "check_floorplan: %.2f%% overall at the first placement, its repair and the spare cells included" $overall]
 }
 
@@ -170,6 +231,16 @@ check {[llength $macros] == 9} "[llength $macros] SRAM macros"
 set columns [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
 set rows [lsort -integer -unique [lmap inst $macros {[$inst getBBox] yMin}]]
 check {[llength $columns] == 3 && [llength $rows] == 3} "macros in a 3 x 3 grid"
+
+# Channels between the macro columns and rows, in um
+set channels {columns {70.84 70.84} rows {100.96 190.66}}
+set macro_box [[lindex $macros 0] getBBox]
+foreach {axis starts size} [list columns $columns [$macro_box dx] rows $rows [$macro_box dy]] {
+    foreach first [lrange $starts 0 end-1] next [lrange $starts 1 end] planned [dict get $channels $axis] {
+        set gap [expr {($next - $first - $size) / double($dbu)}]
+        check {abs($gap - $planned) < 0.01} [format "channel between macro %s %.2f um, plan %.2f" $axis $gap $planned]
+    }
+}
 foreach inst $macros {
     set name [wrapper_name $inst]
     if {![dict exists $expected $name]} {

@@ -1,0 +1,136 @@
+# Placement bounds
+
+# Sourced by global placement. Each bound is a region with a group of cells
+# found by query: the unit's named cells, and the unnamed logic that
+# synthesis left between them, which joins the unit that most of its
+# neighbours belong to.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo 10.0
+
+# Macro grid lines in um: column west and east edges, row south and north edges
+set column_edges {}
+set row_edges {}
+foreach macro [find_macros] {
+    set box [$macro getBBox]
+    lappend column_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    lappend row_edges [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set column_edges [lsort -real -index 0 -unique $column_edges]
+set row_edges [lsort -real -index 0 -unique $row_edges]
+if {[llength $column_edges] != 3 || [llength $row_edges] != 3} {
+    stop_flow "the macros stand in [llength $column_edges] columns and [llength $row_edges] rows, 3 each expected"
+}
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+
+# Placeable band of a row channel (0 south strip to 3 north strip), in y
+proc row_band {index} {
+    global row_edges core_box halo
+    set low [expr {$index == 0 ? [lindex $core_box 1] : [lindex $row_edges $index-1 1] + $halo}]
+    set high [expr {$index == 3 ? [lindex $core_box 3] : [lindex $row_edges $index 0] - $halo}]
+    return [list $low $high]
+}
+
+# Unit of a cell named after the RTL, or empty for the logic and buffers
+# that synthesis and placement named themselves
+proc unit_of {name patterns} {
+    regsub -all {\\} $name "" name
+    foreach {unit pattern} $patterns {
+        if {[string match $pattern $name]} { return $unit }
+    }
+    if {![string match u_* $name]} { return "" }
+    return other
+}
+
+# Cells of each unit: named cells by pattern, then the unnamed cells by the
+# majority of their neighbours over nets of at most 16 pins, in rounds
+proc unit_cells {patterns} {
+    global block
+    set unit [dict create]
+    set open {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set found [unit_of [$inst getName] $patterns]
+        if {$found eq ""} { lappend open $inst } else { dict set unit $inst $found }
+    }
+    for {set round 0} {$round < 6 && [llength $open]} {incr round} {
+        set still {}
+        set named {}
+        foreach inst $open {
+            set votes [dict create]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set terms [$net getITerms]
+                if {[llength $terms] > 16} continue
+                foreach other $terms {
+                    set neighbour [$other getInst]
+                    if {[dict exists $unit $neighbour]} { dict incr votes [dict get $unit $neighbour] }
+                }
+            }
+            if {[dict size $votes]} {
+                lappend named $inst [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+            } else {
+                lappend still $inst
+            }
+        }
+        foreach {inst found} $named { dict set unit $inst $found }
+        set open $still
+    }
+    set cells [dict create]
+    dict for {inst found} $unit { dict lappend cells $found $inst }
+    return $cells
+}
+
+# Make a region of boxes in um and put the cells in its group
+proc add_bound {name boxes cells} {
+    global block dbu
+    if {![llength $cells]} {
+        stop_flow "bound $name finds no cell"
+    }
+    set region [odb::dbRegion_create $block $name]
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set size 0.0
+    foreach inst $cells {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set size [expr {$size + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "regions: %s holds %d cells, %.0f um2, in %.0f um2 (%.1f%%)" $name [llength $cells] $size \
+              $area [expr {100.0 * $size / $area}]]
+}
+
+# List the bounds and every cell with its bound, or "-" for none
+proc write_bounds {path} {
+    global block dbu
+    set channel [open $path w]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            puts $channel [format "bound\t%s\t%.3f\t%.3f\t%.3f\t%.3f" [$region getName] [expr {[$box xMin] / double($dbu)}] \
+                               [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set group [$inst getGroup]
+        puts $channel "cell\t[$inst getName]\t[expr {$group eq "NULL" ? "-" : [$group getName]}]"
+    }
+    close $channel
+}
+
+# Take the bounds off again
+proc drop_bounds {} {
+    global block
+    foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+    puts "regions: bounds removed"
+}
