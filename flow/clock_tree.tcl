@@ -370,19 +370,19 @@ foreach net [$block getNets] {
 #   their longer side. One under half the aim takes the next smaller size,
 #   which about doubles the part of its slew that its load makes, unless it
 #   was made larger before.
-# - Local roots and leaves hold the leaf slew aim of 0.22 ns at the clock
+# - Local roots and leaves hold the leaf slew aim of 0.21 ns at the clock
 #   pins. A stand-in or leaf over it takes the next size; a gate copy over
 #   it gets a leaf buffer sized by its count of pins; a leaf at the largest
 #   size is split like a node, each half at the centre of its pins, so that a
 #   local tree keeps two levels at most. A stand-in or leaf under half the
 #   aim takes the next smaller size, as a node does.
-# The leaf slew aim follows the sign-off's limit of 150 ps at every register
-# clock pin at the typical corner: an aim of 0.40 ns here read 239 ps there,
-# so 150 ps is about 0.25 ns at this corner, and the aim keeps 10% of it for
-# the extracted wires. The registers' setup and hold tables ask no lower
-# aim (doc/plan.rst, Clock power of release 2.0).
+# The leaf slew aim keeps the worst register clock pin 5% under the
+# sign-off's limit of 150 ps at the typical corner, at 142.5 ps. An aim of
+# 0.22 ns here read 147.8 ps there on release 2.0's routed tree, so 142.5 ps
+# is 0.212 ns at this corner. The registers' setup and hold tables ask no
+# lower aim (doc/plan.rst, Clock power of release 2.0).
 set node_slew 0.35
-set leaf_slew 0.22
+set leaf_slew 0.21
 set inverter_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkinv_$size}]
 set node_buffer_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkbuf_$size}]
 proc next_size {master step kind} {
