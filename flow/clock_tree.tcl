@@ -370,7 +370,7 @@ foreach net [$block getNets] {
 #   their longer side. One under half the aim takes the next smaller size,
 #   which about doubles the part of its slew that its load makes, unless it
 #   was made larger before.
-# - Local roots and leaves hold the leaf slew aim of 0.21 ns at the clock
+# - Local roots and leaves hold the leaf slew aim of 0.20 ns at the clock
 #   pins. A stand-in or leaf over it takes the next size; a gate copy over
 #   it gets a leaf buffer sized by its count of pins; a leaf at the largest
 #   size is split like a node, each half at the centre of its pins, so that a
@@ -378,11 +378,13 @@ foreach net [$block getNets] {
 #   aim takes the next smaller size, as a node does.
 # The leaf slew aim keeps the worst register clock pin 5% under the
 # sign-off's limit of 150 ps at the typical corner, at 142.5 ps. An aim of
-# 0.22 ns here read 147.8 ps there on release 2.0's routed tree, so 142.5 ps
-# is 0.212 ns at this corner. The registers' setup and hold tables ask no
+# 0.21 ns read 147.3 ps there: the worst leaf, a clkbuf_4 held to 0.21 ns on
+# global routes, read 0.24 ns at this corner on the extracted wires. Its
+# typical slew is 0.61 of that, so 142.5 ps needs 0.233 ns extracted, and
+# 0.20 ns on global routes. The registers' setup and hold tables ask no
 # lower aim (doc/plan.rst, Clock power of release 2.0).
 set node_slew 0.35
-set leaf_slew 0.21
+set leaf_slew 0.20
 set inverter_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkinv_$size}]
 set node_buffer_sizes [lmap size {4 8 16} {$db findMaster sky130_fd_sc_hd__clkbuf_$size}]
 proc next_size {master step kind} {
