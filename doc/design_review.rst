@@ -7,8 +7,8 @@ failing case. The plan was changed as shown, and no requirement was eased.
 A second review of the plan added the cases D1 to D5, and a review of
 the spare cell section before release 1.3 the cases R12 to R16, and a review
 of the first metal-only change before release 1.4 the cases R17 to R21,
-and a review of the plan of release 2.0 the cases R22 to R24. The
-last column names
+a review of the plan of release 2.0 the cases R22 to R24, and a review of
+the plan of release 2.1 the cases R25 to R29. The last column names
 the testbench run (its plusargs in ``design.json``), assertion or layout
 run that covers the finding.
 
@@ -310,6 +310,78 @@ run that covers the finding.
        release 1.4 is rebuilt from its commit.
      - CI on release 2.0's commit with one level; the README's rebuild
        command for release 1.4, ``git checkout 7c3a781 && make signoff``.
+   * - R25
+     - The plan offered a new register stage at each write port within the
+       8-cycle butterfly bound. The bound is already used (read address
+       register 2 cycles after issue, half-cycle read register at 4, the
+       lane's stages at 5 to 9, the crossbar's write register at 10), so a
+       ninth cycle breaks it, and the stage takes no net off the crossing.
+     - high
+     - No stage is added and the RTL is unchanged. The existing write
+       registers may be bounded beside each bank's port 0 pins, with the
+       bank select before them; the budget rates this at no gain in
+       crossings.
+     - The orient_writes candidate (six draws, up to 1.9 ns of setup lost
+       at global routing, no lower overflow) and the budget's count of
+       write nets per bank (``runs/floorplan_release21.rst``); the
+       equivalence of release 2.1's routed netlist with the unchanged RTL
+       and the bench's workload cycle count on its run of record.
+   * - R26
+     - The cause left out u_coef, whose port 0 lane 0 reads every butterfly
+       cycle; in R180 at (3,3) its data sit on the north edge and its
+       addresses on the east edge. The east and south strips hold macro
+       pins (u_coef's port 0, the tied port 1 pins of u_snap2 and u_snap3,
+       clk1 of u_snap0 to u_snap2), so shrinking a strip removes the
+       sites of their buffers and tracks that are already short.
+     - high
+     - u_coef is counted as a two-sided bank in the budget, and u_coef in
+       R0 at (3,3) is a candidate. No strip shrinks; the channel widths
+       change between the row channels only.
+     - The budget's crossing table with u_coef's port 0 and the coef and
+       orient_coef candidates' overflow by draw
+       (``runs/floorplan_release21.rst``); the floorplan check's channel
+       widths.
+   * - R27
+     - Lane 1 beside lane 0 was a rule while the moves that make room for
+       it were optional; the channel between rows 2 and 3 starts near its
+       density limit, and earlier bounds without room overflowed or
+       stopped at the spare cover.
+     - medium
+     - The moves' areas are counted and region densities and spare reach
+       are read at placement before global routing. Lane 1 bounded beside
+       lane 0 after the reciprocal, outbound FIFO and host interface left
+       the channel still stopped at the spare cover or pushed lane 0
+       south; a capture bound that keeps all other logic north of row 2
+       keeps both lanes there.
+     - The lane1_recip_host, lane1_recip and lane1_recip_rows candidates
+       and the capture candidates with their region densities and spare
+       stage outcomes (``runs/floorplan_release21.rst``); ``make
+       check_floorplan``'s bound check on the run of record.
+   * - R28
+     - The budget counted tracks less straps and cells' wiring, and was
+       accepted if its hot spots fell where release 2.0's do; the flow
+       withholds 20% of met1 and met2 and 10% of met3 and met4 from global
+       routing, so a column channel offers fewer tracks than its width
+       suggests.
+     - medium
+     - The budget takes the tracks that the router keeps, on the layers
+       of the crossing's direction, from the router's own resource table
+       (164 tracks across a 70.84 um column channel), and is compared with
+       the overflow of each of release 2.0's hot spots.
+     - ``make capacity_budget`` on release 2.0's flow of record: within 25%
+       on the two largest hot spots and the east strip, 80% on the column
+       channel between columns 1 and 2, the north strip not reproduced
+       (``runs/floorplan_release21.rst``).
+   * - R29
+     - Release 2.0's leaf slew aim of 0.22 ns gave 147.8 ps at the
+       typical corner, so the aim of 142.5 ps (5% under the limit) needs
+       a new derivation.
+     - medium
+     - The aim is derived from the worst leaf on extracted wires: 0.21 ns
+       read 147.3 ps, its clkbuf_4 leaf at 0.24 ns at the slow corner
+       against 0.21 ns on global routes, so 142.5 ps needs 0.20 ns.
+     - The sign-off's clock slew figure and the power check on release
+       2.1's run of record (``runs/signoff_release21.rst``).
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

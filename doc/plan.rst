@@ -247,7 +247,7 @@ at 45%. The nine macros with their halos take 9 x 703.1 x 436.54 um, or
    * - channels between columns
      - 71 um
    * - channels between rows 1 and 2, and 2 and 3
-     - 120.2 and 180.4 um
+     - 101.0 and 190.7 um (release 2.1; 114.8 and 176.9 um before)
    * - region densities at the first placement
      - 41.2% to 53.5% (closure-10), every region under 55%
 
@@ -257,14 +257,16 @@ of 2,400 x 1,715 um, and the column channels are left with 71 um instead of
 145 um. The outline is frozen at these figures, and later netlists are held
 to it.
 
-The row channels share their 300.6 um by the logic that they hold. Capture,
-about 30% of the cells, sits between rows 1 and 2, where the snapshot banks'
-port 0 faces. The lanes, crossbar, transform control, peak search and
-extraction sit between rows 2 and 3, where the working banks' read ports
-face, and spread into the column channels and the north strip. The split
-is 120 to 180 um. The plan's first split of 250 to 155, made when the lanes
-were to sit in the lower channel, left the upper channel and the column
-channel beside row 2 far over capacity (``runs/closure.rst``).
+The row channels share their height by the logic that they hold. Capture
+and its reciprocal, about 28% of the cells, sit between rows 1 and 2, where
+the snapshot banks' port 0 faces, and are bounded there (below). Both
+lanes, the crossbar, transform control, peak search and extraction sit
+between rows 2 and 3, where the working banks' read ports face, and spread
+into the column channels and the north strip. From release 2.1 the split
+is 101.0 to 190.7 um, after the snapping of the macro rows; release 2.0
+had 114.8 to 176.9 um. The plan's first split of 250 to 155, made when the
+lanes were to sit in the lower channel, left the upper channel and the
+column channel beside row 2 far over capacity (``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +311,15 @@ their read ports to the north-west corner and to the channel between rows
 1 and 2, away from the lanes, and ``u_snap1`` and ``u_snap2`` stood in MY,
 which put their port 0 into the 30 um south strip. Every SRAM input is
 driven from a buffer placed at its pin, clock pins aside.
+
+Capture bound. From release 2.1 the first placements keep capture, its
+reciprocal and the snapshot banks' read registers south of row 2 (the
+channel between rows 1 and 2, the south strip and the channels and strips
+beside row 1), and no other logic there; the spare stage takes the bound
+off once its placements are done. Unbounded, the placer put lane 1 south
+of row 2 in every draw of releases 1.3 and 2.0. The floorplan of release
+2.1, the capacity budget that rated it and the candidates that were run
+are in the section Floorplan of release 2.1.
 
 The working banks' write ports stay on the far side from the lanes:
 ``u_work0`` and ``u_work2`` take their write data on their south edges, in
@@ -797,3 +808,71 @@ specification as its reason: ``LEAK`` resets to 3 and holds the value as
 written, and the status bit 5 flag is a register of the host interface
 (``doc/release_notes.rst``). The outline stays frozen.
 
+
+Floorplan of release 2.1
+------------------------
+
+Release 2.1 keeps release 2.0's function, outline, pins and macro grid,
+and was to close the global route: zero overflow on the flow's draw and
+each of five further draws of the placer under 783. Its floorplan was
+chosen by a capacity budget and by runs to global routing
+(``runs/floorplan_release21.rst``).
+
+Capacity budget. ``make capacity_budget`` counts the wires that each
+corridor (a channel or strip in its routing direction) must carry where it
+runs beside a macro row or column, from the synthesized netlist, the SRAM
+pin sides of each orientation and a detailed placement, and sets them
+against the tracks that global routing keeps across the corridor on the
+layers of that direction: 2.78 horizontal and 2.32 vertical tracks a micron
+after the flow's layer adjustments, the rails and the met4 straps (the
+router's own resource table of release 2.0). Release 2.0's corridors:
+
+==============================  ==================  =============  ============
+Corridor                        Width (um)          Tracks across  Most wires
+                                                                   at a cut
+==============================  ==================  =============  ============
+south strip (with pin ring)     47.3                132            150
+channel between rows 1 and 2    114.8               320            380
+channel between rows 2 and 3    176.9               492            479
+north strip (with pin ring)     43.5                121            139
+west strip (with pin ring)      40.5                94             109
+channel between columns 1, 2    70.8                164            237
+channel between columns 2, 3    70.8                164            243
+east strip (with pin ring)      40.5                94             133
+==============================  ==================  =============  ============
+
+A connection counts 0.85 of a wire at each cut that it passes, a factor
+fitted once on release 2.0's flow of record. On that run the budget
+estimates 1,723 and 2,037 of overflow in the two largest hot spots, the
+channel between rows 1 and 2 along column 2 and the channel between
+columns 2 and 3 beside row 2, where the router reported 2,244 and 1,678;
+377 against 376 in the east strip beside row 3; 610 against 338 beside row
+2 between columns 1 and 2. The stated margin is 25% on those three areas
+and 80% on four of the six; the north strip's two areas (1,039 together)
+are not reproduced, because their overflow sits in the gcell row at the die
+edge beside the packet pins, which a corridor cut does not resolve. The
+largest crossings of row 2 were lane 1's own wiring (84 nets beside it
+between columns 2 and 3), then the working banks' write data, about 41 nets
+a bank, and u_coef's port 0 beside row 3.
+
+The budget holds the logic where release 2.0's placer put it, so it rates
+pin sides and channel widths, not bounds or macros that change place; the
+runs contradicted it where the placer's answer changed (u_coef in R0, the
+row split).
+
+Candidates and result. Turning the working banks' write ports, u_coef's
+port 0, bounding the crossbar's write registers at the pins (R25), bounding
+lane 1 beside lane 0 after moving the reciprocal, outbound FIFO and host
+interface out (R27), and a capture bound with three row splits were run to
+global routing over six draws each, or fewer where the first draws were
+already worse. The capture bound with row channels of 101.0 and 190.7 um
+gave the lowest draws that held the 55% density rule (5,580 to 7,558, one
+draw stopped at the spare cover) and is the floorplan of release 2.1; the
+three kinds of floorplan all missed the targets, so the overflow stays in
+``signoff/pending`` with its figure and cause.
+
+Leaf slew aim of release 2.1: 0.20 ns at the slow corner on global routes,
+for a register clock pin slew of at most 142.5 ps at the typical corner, 5%
+under the sign-off's limit. With 0.21 ns the worst pin read 147.3 ps, behind
+a ``clkbuf_4`` leaf held to 0.21 ns on global routes that read 0.24 ns at
+the slow corner on the extracted wires; its typical slew is 0.61 of that.

@@ -33,14 +33,18 @@ proc row_band {index} {
     return [list $low $high]
 }
 
-# Unit of a cell named after the RTL, or empty for the logic and buffers
-# that synthesis and placement named themselves
+# Unit of a named cell, or empty for the unnamed logic of synthesis
+# Named cells outside every pattern, the top level's registers among them,
+# belong to no bound. With the top level's snapshot read enable register
+# (snap_read_q, the enable of the snapshot banks' clock gate) voted into
+# the capture bound by its neighbours, four draws at global routing read
+# 8,329 to 9,856 of overflow, against 7,108 to 8,154 with it left out.
 proc unit_of {name patterns} {
     regsub -all {\\} $name "" name
     foreach {unit pattern} $patterns {
         if {[string match $pattern $name]} { return $unit }
     }
-    if {![string match u_* $name]} { return "" }
+    if {[regexp {^_\d+_$} $name]} { return "" }
     return other
 }
 
