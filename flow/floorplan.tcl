@@ -66,10 +66,11 @@ set margin 30.0
 # the cells) between rows 1 and 2, bounded there with the south strip and the
 # channels beside row 1, and both lanes, the crossbar, peak search and
 # extraction between rows 2 and 3, where the working banks' read ports face.
-# With the capture bound, a lower share of 0.34 gave global routing 5,580 to
-# 7,558 of overflow over five draws, 0.30 gave 10,865 to 12,880 (row channel
-# 1-2 over its horizontal tracks) and 0.45 gave 9,645 to 11,505 (row channel
-# 2-3 over them), as runs/floorplan_release21.rst records.
+# With the capture bound and release 2.0's leaf slew aim, a lower share of
+# 0.34 gave global routing 5,580 to 7,558 of overflow over five draws, 0.30
+# gave 10,865 to 12,880 (row channel 1-2 over its horizontal tracks) and
+# 0.45 gave 9,645 to 11,505 (row channel 2-3 over them), as
+# runs/floorplan_release21.rst records.
 set lower_share 0.34
 set column_gap [expr {($core_width - 2 * $margin - 3 * $macro_width) / 2}]
 set row_spare [expr {$core_height - 2 * $margin - 3 * $macro_height}]
@@ -182,21 +183,53 @@ puts "floorplan: $taps taps fixed"
 
 # Pins by edge
 # The stream and core_clk enter at the channel between rows 1 and 2, and the
-# test pins lie along the south edge under the two column channels.
+# test pins lie along the south edge under the two column channels. Each
+# keeps the order along its edge that release 2.0 placed it in, which the
+# chip top is wired to: the west pins from south to north two met3 tracks
+# apart, centred on the channel, and the test pins at release 2.0's places.
+set west_order {
+    dmd_data[32] dmd_data[34] dmd_data[36] dmd_data[39] dmd_data[45] dmd_data[42] dmd_data[46] dmd_data[43]
+    dmd_data[41] dmd_data[7] dmd_data[5] dmd_data[6] dmd_data[4] dmd_data[3] dmd_data[1] dmd_data[2]
+    dmd_data[8] dmd_data[10] dmd_data[9] dmd_data[0] dmd_data[33] dmd_data[11] dmd_data[12] dmd_data[14]
+    dmd_data[17] dmd_data[35] dmd_data[20] dmd_data[18] dmd_data[21] dmd_data[19] dmd_data[22] dmd_data[23]
+    dmd_data[16] dmd_data[13] dmd_data[26] dmd_data[24] dmd_data[25] dmd_data[28] dmd_data[29] dmd_data[27]
+    dmd_data[30] dmd_data[40] dmd_data[37] dmd_data[38] dmd_data[15] dmd_valid dmd_ready dmd_data[31]
+    dmd_data[44] dmd_data[47] core_clk core_rst_n
+}
+set south_places {
+    scan_in[0] 723.81 scan_in[1] 724.73 scan_in[2] 725.65 scan_in[3] 726.57 scan_in[4] 727.49
+    scan_in[5] 728.41 scan_out[0] 782.69 scan_out[1] 784.53 scan_in[6] 785.45 scan_out[2] 786.37
+    scan_in[7] 787.29 scan_out[3] 788.21 scan_out[4] 789.13 scan_out[7] 790.05 scan_out[5] 790.97
+    scan_out[6] 791.89 scan_mode 792.81 scan_en 793.73 scan_in[10] 1478.21 scan_in[11] 1479.13
+    scan_in[12] 1480.05 scan_out[10] 1489.25 scan_out[11] 1491.09 scan_out[12] 1492.01
+    scan_out[13] 1493.85 scan_out[14] 1495.69 scan_out[15] 1497.53 scan_out[8] 1498.45
+    scan_out[9] 1501.21 scan_in[13] 1539.85 scan_in[14] 1540.77 scan_in[15] 1541.69
+    scan_in[8] 1547.21 scan_in[9] 1548.13
+}
+if {[llength [get_ports {core_clk core_rst_n dmd_*}]] != [llength $west_order] ||
+    [llength [get_ports scan_*]] != [dict size $south_places]} {
+    stop_flow "the west and south pin lists do not name every stream, clock, reset and test port"
+}
 set west_low [expr {[lindex $grid_y 0] + $macro_height + $halo}]
 set west_high [expr {[lindex $grid_y 1] - $halo}]
-set south_first [list [expr {[lindex $grid_x 0] + $macro_width}] [lindex $grid_x 1]]
-set south_second [list [expr {[lindex $grid_x 1] + $macro_width}] [lindex $grid_x 2]]
-set west_pins [get_ports {core_clk core_rst_n dmd_*}]
-set south_first_pins [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-    scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-    scan_out[5] scan_out[6] scan_out[7]}]
-set south_second_pins [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-    scan_in[14] scan_in[15] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-    scan_out[14] scan_out[15]}]
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" $west_low $west_high]
-set_io_pin_constraint -pin_names $south_first_pins -region [format "bottom:%.2f-%.2f" {*}$south_first]
-set_io_pin_constraint -pin_names $south_second_pins -region [format "bottom:%.2f-%.2f" {*}$south_second]
+set west_pitch [expr {2 * 0.68}]
+set west_first [expr {($west_low + $west_high - $west_pitch * ([llength $west_order] - 1)) / 2}]
+set west_first [expr {0.34 + [snap [expr {$west_first - 0.34}] 0.68 up]}]
+if {$west_first < $west_low} {
+    stop_flow "the west pins do not fit between rows 1 and 2"
+}
+set index 0
+foreach name $west_order {
+    place_pin -pin_name $name -layer met3 -location [list 0 [expr {$west_first + $index * $west_pitch}]] \
+        -force_to_die_boundary
+    incr index
+}
+foreach {name x} $south_places {
+    place_pin -pin_name $name -layer met2 -location [list $x 0] -force_to_die_boundary
+}
+puts [format "floorplan: %d west pins from y %.2f to %.2f um, %d south pins at release 2.0's places" \
+          [llength $west_order] $west_first [expr {$west_first + ([llength $west_order] - 1) * $west_pitch}] \
+          [dict size $south_places]]
 
 # Packet pins along the north edge
 # They spread over the north strip on both sides of the channel between
@@ -221,7 +254,6 @@ foreach name $north_names {
 }
 puts [format "floorplan: %d north pins from x %.2f to %.2f um" [llength $north_names] $first \
           [expr {$first + ([llength $north_names] - 1) * $pin_pitch}]]
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
 # Report the figures that the floorplan check reads
 set placeable [expr {$core_width * $core_height - $keepout}]
