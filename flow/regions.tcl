@@ -9,29 +9,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo 10.0
 
-# Macro grid lines in um: column west and east edges, row south and north edges
-set column_edges {}
+# Macro row edges in um, south and north, and the core
 set row_edges {}
 foreach macro [find_macros] {
     set box [$macro getBBox]
-    lappend column_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
     lappend row_edges [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-set column_edges [lsort -real -index 0 -unique $column_edges]
 set row_edges [lsort -real -index 0 -unique $row_edges]
-if {[llength $column_edges] != 3 || [llength $row_edges] != 3} {
-    stop_flow "the macros stand in [llength $column_edges] columns and [llength $row_edges] rows, 3 each expected"
+if {[llength $row_edges] != 3} {
+    stop_flow "the macros stand in [llength $row_edges] rows, 3 expected"
 }
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
-
-# Placeable band of a row channel (0 south strip to 3 north strip), in y
-proc row_band {index} {
-    global row_edges core_box halo
-    set low [expr {$index == 0 ? [lindex $core_box 1] : [lindex $row_edges $index-1 1] + $halo}]
-    set high [expr {$index == 3 ? [lindex $core_box 3] : [lindex $row_edges $index 0] - $halo}]
-    return [list $low $high]
-}
 
 # Unit of a named cell, or empty for the unnamed logic of synthesis
 # Named cells outside every pattern, the top level's registers among them,
