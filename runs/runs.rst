@@ -112,6 +112,93 @@ tree13-7      global route     -0.48     --        +0.10     7,291     --      -
 tree13-8      global route     +0.87     --        +0.10     4,729     --      --
 tree13-9      global route     -1.50     --        +0.10     9,245     --      --
 tree13-10     global route     -0.15     --        +0.10     9,349     --      --
+orient-1      global route     -1.42     --        +0.09     14,158    --      --
+orient-2      global route     -0.78     --        +0.08     5,000     --      --
+orient-3      global route     -0.24     --        +0.10     5,829     --      --
+orient-4      global route     -0.53     --        +0.10     7,791     --      --
+orient-5      global route     +0.58     --        +0.10     7,742     --      --
+orient-6      global route     +0.43     --        +0.10     7,431     --      --
+orcoef-1      global route     -0.24     --        +0.10     5,540     --      --
+orcoef-2      global route     +0.41     --        +0.09     6,381     --      --
+orcoef-3      global route     -0.62     --        +0.10     7,052     --      --
+orcoef-4      spare cells      --        --        --        --        --      --
+orcoef-5      global route     +0.31     --        +0.08     4,452     --      --
+orcoef-6      global route     -0.08     --        +0.08     7,433     --      --
+orwrite-1     global route     +0.02     --        +0.08     7,156     --      --
+orwrite-2     global route     -1.70     --        +0.10     5,228     --      --
+orwrite-3     global route     -1.85     --        +0.09     9,180     --      --
+orwrite-4     global route     -1.40     --        +0.09     6,951     --      --
+orwrite-5     global route     -0.28     --        +0.08     9,847     --      --
+orwrite-6     global route     -0.63     --        +0.09     9,510     --      --
+coef-1        global route     -0.51     --        +0.10     5,846     --      --
+coef-2        spare cells      --        --        --        --        --      --
+coef-3        global route     +0.26     --        +0.08     3,718     --      --
+coef-4        global route     +0.09     --        +0.09     6,422     --      --
+coef-5        spare cells      --        --        --        --        --      --
+coef-6        spare cells      --        --        --        --        --      --
+l1host-1      spare cells      --        --        --        --        --      --
+l1recip-1     spare cells      --        --        --        --        --      --
+l1rows-1      global route     -0.92     --        +0.08     14,149    --      --
+rows34-1      spare cells      --        --        --        --        --      --
+capfree-1     global route     +0.38     --        +0.10     8,895     --      --
+capfrcoef-1   global route     -0.79     --        +0.09     7,911     --      --
+capture-1     global route     +0.25     --        +0.09     6,554     --      --
+capture-2     spare cells      --        --        --        --        --      --
+capture-3     global route     +0.50     --        +0.09     5,580     --      --
+capture-4     global route     +0.82     --        +0.08     6,845     --      --
+capture-5     global route     -1.49     --        +0.09     7,558     --      --
+capture-6     global route     +0.56     --        +0.10     6,899     --      --
+capcoef-1     global route     -0.76     --        +0.07     5,771     --      --
+capcoef-2     global route     +0.36     --        +0.09     7,317     --      --
+capcoef-3     global route     +1.25     --        +0.09     5,262     --      --
+capcoef-4     global route     +1.13     --        +0.09     5,796     --      --
+capcoef-5     global route     -0.81     --        +0.09     12,001    --      --
+capcoef-6     global route     -0.88     --        +0.08     9,593     --      --
+cap87-1       global route     -3.85     --        +0.09     11,796    --      --
+cap87-2       global route     +0.83     --        +0.10     12,880    --      --
+cap87-3       global route     +0.94     --        +0.10     10,865    --      --
+cap135-1      global route     -0.05     --        +0.10     10,640    --      --
+cap135-2      global route     -0.33     --        +0.09     9,645     --      --
+cap135-3      global route     +0.06     --        +0.09     10,540    --      --
+cap135-4      global route     +0.85     --        +0.09     10,107    --      --
+cap135-5      global route     +0.79     --        +0.09     10,340    --      --
+cap135-6      global route     +0.02     --        +0.09     11,505    --      --
+capcross-1    global route     -0.28     --        +0.09     11,313    --      --
+capcross-2    global route     +0.37     --        +0.09     6,735     --      --
+swap-1        global route     +1.12     --        +0.09     7,723     --      --
+swap-2        global route     +0.58     --        +0.08     5,321     --      --
+swap-3        global route     +1.27     --        +0.09     6,596     --      --
+swap-4        global route     +0.65     --        +0.10     10,127    --      --
+swap-5        global route     +0.74     --        +0.05     6,938     --      --
+swap-6        global route     -0.71     --        +0.09     10,480    --      --
+row2e-1       global route     -0.56     --        +0.10     8,194     --      --
+row2e-2       global route     -0.99     --        +0.10     6,190     --      --
+row2e-3       global route     +0.21     --        +0.10     8,856     --      --
+row2r0-1      global route     -0.17     --        +0.10     12,039    --      --
+row2r0-2      global route     +0.79     --        +0.09     6,373     --      --
+row2r0-3      global route     +1.22     --        +0.05     10,249    --      --
+capsnap-1     global route     -0.64     --        +0.10     8,937     --      --
+capsnap-2     global route     -1.88     --        +0.09     9,016     --      --
+capsnap-3     global route     +0.91     --        +0.09     9,856     --      --
+capsnap-4     global route     -1.55     --        +0.09     8,962     --      --
+capsnap-5     global route     -0.29     --        +0.09     8,329     --      --
+capsnap-6     global route     -0.16     --        +0.07     5,330     --      --
+capsnap22-1   global route     -1.50     --        +0.10     8,816     --      --
+capsnap22-3   global route     +0.86     --        +0.09     9,357     --      --
+capsnap22-4   global route     +0.10     --        +0.09     9,167     --      --
+capsnap22-5   global route     +0.22     --        +0.09     8,329     --      --
+aim20-1       global route     -0.44     --        +0.08     7,049     --      --
+aim20-2       global route     -0.91     --        +0.09     6,097     --      --
+aim20-3       global route     +0.66     --        +0.10     7,791     --      --
+aim20-4       global route     -1.48     --        +0.10     11,189    --      --
+aim20-5       global route     -4.67     --        +0.09     5,824     --      --
+aim20-6       global route     +0.51     --        +0.11     6,050     --      --
+floor21-1     global route     +0.47     --        +0.07     7,160     --      --
+floor21-2     spare cells      --        --        --        --        --      --
+floor21-3     global route     -0.76     --        +0.09     7,108     --      --
+floor21-4     global route     +0.29     --        +0.10     7,429     --      --
+floor21-5     global route     -0.69     --        +0.09     8,154     --      --
+floor21-6     global route     +0.64     --        +0.09     7,061     --      --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -142,8 +229,21 @@ trials against the overflow, each with its seed
 (commit ``c4003f3``) with the placer's seed given by their number, and the
 tree13 rows release 1.3's tree, hold and global route stages run on the
 placement of release 2.0's draw of that number (tree13-1 is
-baseline-2.0). The draw, trial, r13draw and tree13 rows stop at global
-routing, and their WNS
+baseline-2.0). The rows from orient to floor21 are the floorplan
+candidates of release 2.1, each with the placer's seed given by its number
+(``floorplan_release21.rst``): orient, orcoef, orwrite and coef turn the
+working banks' write ports and u_coef; l1host, l1recip, l1rows and rows34
+bound lane 1 or change the row split alone; capfree and capfrcoef bound
+capture for the first placement only; capture, capcoef, cap87, cap135,
+capcross, swap, row2e and row2r0 bound capture through the spare stage
+with other changes; capsnap and capsnap22 are the committed bound with the
+snapshot read enable register in its group, at leaf slew aims of 0.20 and
+0.22 ns; aim20 is release 2.0's floorplan with the leaf slew aim of 0.20
+ns; floor21 is the floorplan of release 2.1 before its pins kept release
+2.0's order, and final the flow of release 2.1. The candidate rows ran with
+release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,
+trial, r13draw, tree13 and candidate rows stop at global routing (or at
+the spare cell stage, where their stage says so), and their WNS
 and hold are that stage's core_clk slacks at ss_100C_1v60 and
 ff_n40C_1v95 after its repair. anchor3-1 and weights1-1 stopped at the
 spare cell stage. The overflow of the closure and clones rows is the total
