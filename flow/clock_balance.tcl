@@ -8,6 +8,35 @@ load_stage $build/10_detail_route.odb
 set block [ord::get_db_block]
 set roots [local_roots]
 
+# Drivers of register and SRAM clock pins whose slew at the slow corner on
+# the extracted wires passes the aim, with the next size of their kind
+# The clock tree stage holds 0.20 ns on global routes, but a leaf whose
+# routes went round a crowd read 0.242 ns here and 151.9 ps at the typical
+# corner in the sign-off, where 0.628 of this corner's slew is read. 0.22 ns
+# here keeps the sign-off's typical figure at about 138 ps, under the
+# 142.5 ps that the plan asks (section Floorplan of release 2.1).
+set extracted_slew 0.22
+proc slow_clock_drivers {aim} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|sdlclkp)_(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
+        set output [expr {$kind eq "clkbuf" ? "X" : "GCLK"}]
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk0 clk1}} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $aim} continue
+        set sizes [expr {$kind eq "clkbuf" ? {1 2 4 8 16} : {1 2 4}}]
+        set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+        lappend found [list $inst [expr {$next eq "" ? "" : "sky130_fd_sc_hd__${kind}_$next"}] $worst]
+    }
+    return $found
+}
+
 # Rounds of measure, recount and route
 # The clock tree stage counted the pads on global routes. Each round counts
 # them again on the extracted wires, each pad at its own delay, and the
@@ -17,6 +46,7 @@ for {set round 1} {$round <= 2} {incr round} {
     extract_parasitics -ext_model_file $::env(RC_MAX_RULES) -for_timing
     set entries [measure_roots $roots]
     report_roots $entries "clock_balance: round $round"
+    set slow [slow_clock_drivers $extracted_slew]
     if {$round == 1} {
         set channel [open $build/logs/7_clock_tree_latest.txt]
         set estimate [string trim [read $channel]]
@@ -38,6 +68,25 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
     set touched [balance_roots $entries core_clk_pad_eco "clock_balance: round $round"]
+
+    # Size up the slow drivers; each is freed to move to a legal place
+    set db [ord::get_db]
+    foreach entry $slow {
+        lassign $entry inst master slew
+        if {$master eq ""} {
+            puts [format "clock_balance: round %d: %s passes %.3f ns at its largest size" $round [$inst getName] $slew]
+            continue
+        }
+        puts [format "clock_balance: round %d: %s passes %.3f ns, takes %s" $round [$inst getName] $slew $master]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $master]
+        $inst setDoNotTouch $kept
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend touched [$iterm getNet] }
+        }
+    }
     global_connect
 
     # Legalize the new pads alone
