@@ -213,7 +213,16 @@ wrappers, and the unnamed logic that most of its neighbours' units claim
 (``flow/regions.tcl``). ``make check_floorplan`` holds the channel widths
 and the bound (every cell of the bound inside it, no register of another
 unit inside it) and fails with the bound's top moved 100 um south (5,870
-cells outside).
+cells outside). Once ``cc06bcf`` left the top level's registers out of the
+group, the check as first written also failed on the flow's own placement:
+it counted every register outside the group as another unit's, and the
+placer put the top level's ``snap_read_q``, the snapshot banks' read
+enable, inside the bound beside the banks that it drives. The check now
+fails on a register of another unit (a name under a unit's instance) and
+lists the top level's registers inside a bound by name; on the flow's draw
+it passes with ``snap_read_q`` listed. Given a bound list whose top is
+moved north to 1,172 um (``CHECK_BOUNDS``), it fails with 3,526 registers
+of other units inside, the first ``u_coef.p1_rdata[0]``.
 
 The candidate runs above had release 2.0's leaf slew aim of 0.22 ns. The
 flow of release 2.1 takes 0.20 ns (R29, ``doc/plan.rst``), and its own

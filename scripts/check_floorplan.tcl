@@ -145,7 +145,11 @@ check {$regions >= 16} "$regions regions measured"
 
 # Placement bounds: each bound's cells inside it, and no register of any
 # other unit inside a bound. The placer lets a few gates and buffers of other
-# logic in where their nets pull them, which the bound does not aim at.
+# logic in where their nets pull them, which the bound does not aim at. A
+# register of the top level belongs to no unit: the flow leaves the top
+# level's registers out of every group (flow/regions.tcl), and the placer
+# may put them inside a bound beside the macros that they serve, so they
+# are listed by name, not failed.
 set bound_boxes {}
 set bound_of {}
 if {[catch {open $bounds_list} channel]} {
@@ -174,6 +178,7 @@ set strays [dict create]
 set intruders 0
 set gates_in 0
 set first_intruder ""
+set top_in {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $bound_of $name] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
@@ -191,6 +196,10 @@ foreach inst [$block getInsts] {
             incr gates_in
             continue
         }
+        if {[string first . $name] < 0} {
+            lappend top_in "$name in $other"
+            continue
+        }
         incr intruders
         if {$first_intruder eq ""} { set first_intruder "($name in $other)" }
     }
@@ -200,7 +209,8 @@ dict for {bound boxes} $bound_boxes {
     set out [expr {[dict exists $strays $bound] ? [dict get $strays $bound] : 0}]
     check {$held > 0 && $out == 0} "bound $bound holds $held of its cells, $out outside"
 }
-check {$intruders == 0} "$intruders registers of no bound inside a bound $first_intruder"
+check {$intruders == 0} "$intruders registers of other units inside a bound $first_intruder"
+puts "check_floorplan: [llength $top_in] registers of the top level inside a bound[expr {[llength $top_in] ? ": [join $top_in {, }]" : ""}]"
 puts "check_floorplan: $gates_in gates and buffers of no bound inside a bound"
 puts [format "check_floorplan: %.2f%% overall at the first placement, its repair and the spare cells included" $overall]
 }
