@@ -253,6 +253,63 @@ global routing's repair moved up to 1.4 ns between draws (against up to
 5.3 ns on release 2.0's floorplan), so the target of no draw 0.3 ns below
 the flow's is missed too.
 
+The flow of release 2.1
+-----------------------
+
+Commit ``cf665cf`` then placed the west and south pins explicitly in
+release 2.0's order (the stream pins two met3 tracks apart, centred on the
+channel between rows 1 and 2; ``doc/integration.rst``), where the pin
+placer had reordered 49 of them for the new channel height. That changed
+every placement again. The flow of release 2.1 over its draw and five others
+(draw 1 in the build of ``make signoff`` at 8 threads, draws 2 to 6 on
+clean clones run to global routing at 4 threads; the clones were of
+commits ``6a69876`` to ``fa6d93f``, whose stages up to global routing are
+all those of ``cf665cf``):
+
+==========================  =======  =======  =======  =======  =======  =======
+Flow of release 2.1         Draw 1   Draw 2   Draw 3   Draw 4   Draw 5   Draw 6
+==========================  =======  =======  =======  =======  =======  =======
+overflow                    8,772    6,666    5,217    7,232    7,928    8,054
+setup ss after repair (ns)  -0.814   +0.959   +0.083   -0.149   -0.281   -0.811
+hold ff after repair (ns)   +0.100   +0.093   +0.085   +0.090   +0.101   +0.081
+==========================  =======  =======  =======  =======  =======  =======
+
+The six draws read 5,217 to 8,772 (mean 7,312) against release 2.0's ten
+draws' 5,506 to 9,980 (mean 7,830); the flow's own draw is the highest of
+the six, above release 2.0's 7,013. No draw stopped at the spare stage
+(the spare cover reached every bin by its second or third round). No
+draw's setup after global routing's repair lies more than 0.3 ns below the
+flow's draw, whose -0.814 ns is the worst of the six; that part of the
+target is met, but by the flow's draw being the worst, not by the draws
+lying close (a spread of 1.77 ns). Detailed routing then clears the
+overflow: the routed block of draw 1 ends with 0 router violations and
++1.012 ns of setup in the sign-off (``signoff_release21.rst``).
+
+On the flow's draw the budget (``runs/floorplan_budget/release21.fp``,
+with that draw's own placement) estimates 9,078 in all against the router's
+9,217 in its report, but by area it misses as on release 2.0:
+
+==========================================  ==========  ========
+Area (direction)                            estimate    router
+==========================================  ==========  ========
+row channel 1-2 along column 2 (H)          1,810       3,497
+column channel 1-2 beside row 2 (V)         2,364       1,862
+north strip along column 3 (H)              89          664
+column channel 2-3 beside row 1 (V)         606         403
+row channel 2-3 along column 2 (H)          331         391
+north strip along column 2 (H)              0           367
+column channel 1-2 beside row 3 (V)         2,772       344
+==========================================  ==========  ========
+
+The largest area is now the lower row channel along column 2, which the
+capture bound and the narrower channel (101 um, 282 horizontal tracks)
+fill: the crossbar's and the transform control's reads of u_snap1 and
+u_snap2 (55 connections along it) and capture's writes into u_snap0 and
+u_snap1 run there beside capture's own logic. The budget fails with a
+plan whose column widths and macros do not fill the core
+(``runs/floorplan_budget/bad_widths.fp``: "the column widths and macros do
+not fill the core width").
+
 Not run
 -------
 

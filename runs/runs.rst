@@ -199,6 +199,12 @@ floor21-3     global route     -0.76     --        +0.09     7,108     --      -
 floor21-4     global route     +0.29     --        +0.10     7,429     --      --
 floor21-5     global route     -0.69     --        +0.09     8,154     --      --
 floor21-6     global route     +0.64     --        +0.09     7,061     --      --
+final-1       global route     -0.81     --        +0.10     8,772     --      --
+final-2       global route     +0.96     --        +0.09     6,666     --      --
+final-3       global route     +0.08     --        +0.09     5,217     --      --
+final-4       global route     -0.15     --        +0.09     7,232     --      --
+final-5       global route     -0.28     --        +0.10     7,928     --      --
+final-6       global route     -0.81     --        +0.08     8,054     --      --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
