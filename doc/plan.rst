@@ -876,3 +876,19 @@ for a register clock pin slew of at most 142.5 ps at the typical corner, 5%
 under the sign-off's limit. With 0.21 ns the worst pin read 147.3 ps, behind
 a ``clkbuf_4`` leaf held to 0.21 ns on global routes that read 0.24 ns at
 the slow corner on the extracted wires; its typical slew is 0.61 of that.
+With 0.20 ns a leaf routed round a crowd still read 151.9 ps, so the clock
+balance stage, on the extracted wires, also gives the next size to any
+clock buffer or clock gate whose register or SRAM clock pins pass 0.22 ns
+at the slow corner (about 138 ps at the typical corner). On release 2.1's
+flow one leaf took ``clkbuf_4``, and the worst clock pin reads 135.0 ps
+at the typical corner; the clock network draws 11.15 mW on the workload,
+against 10.53 mW in release 2.0 and the goal of 14.0 mW.
+
+Power grid of release 2.1. The met4 straps are cut only over the macros,
+so they run through the new row channels at their 50 um pitch with no
+change of rule. The drop estimate above is taken again with the block's
+figure on the workload instead of the first estimate: 87.6 mW is 48.7 mA
+on each rail, 2.9 mA on each of the 17 met5 pairs, for about 7.9 mV at a
+strap's centre by ``I R L / 8``, under the 54 mV budget; width and pitch
+stay. The sign-off's drop analysis, with 4 mW at each bank, reads
+0.366% (6.6 mV) at most.
