@@ -380,6 +380,10 @@ run that covers the finding.
      - The aim is derived from the worst leaf on extracted wires: 0.21 ns
        read 147.3 ps, its clkbuf_4 leaf at 0.24 ns at the slow corner
        against 0.21 ns on global routes, so 142.5 ps needs 0.20 ns.
+       With 0.20 ns a leaf routed round a crowd still read 151.9 ps, so
+       the clock balance stage also sizes up any clock driver whose
+       register or SRAM clock pins pass 0.22 ns at the slow corner on the
+       extracted wires.
      - The sign-off's clock slew figure and the power check on release
        2.1's run of record (``runs/signoff_release21.rst``).
    * - D1
