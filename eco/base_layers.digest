@@ -5,92 +5,92 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 126609 77afb11e3fd8324ad6c0ffb70404b1618818c8d7c9345b3775f837d0ca4fa240
-tile instances 0,0 1187 ac9b5ed9f3908883eecdf35a2565f90015f3656481cd9fdd4040f1b365a981a8
-tile instances 0,1 686 13814110547ef63af2bfa1bdb0ad0aaadd5ec3bfd510589f1f986e7839aead78
-tile instances 0,2 3103 c7b69c5aba71e432ea5a30746b27c0f652d8387e3f5ca95aa260fc890dc3c808
-tile instances 0,3 650 dc02bb7e7fb201c3794a3c39ec6a33c5e59ffa22ea8dfcd6ccd509589e3cd1df
-tile instances 0,4 722 268797637c4151683102f6b10fde8c6c2c27b7fae2942600650edc9335f0fac0
-tile instances 0,5 4543 16691b4a5dc6bf0bddf7b54a4f07e6d3238c4ce1faef6ad32a7db3ca7ad658b7
-tile instances 0,6 604 cfa8c7c7f33d3b08f15f5f9b4a3a2129d1020bbe43b841fae66dcb21ab5c65e1
-tile instances 0,7 1133 10fcce2967aeb92c82df0fb9f8a6ede19844637373c383fba1e42634bf370613
-tile instances 0,8 247 5cb9fd72bd421455d98526198782c19f501a875e545916cb38976125e01936eb
-tile instances 1,0 655 83f93235522f97dfb383570b5c1c1beb0e90847e80d22d5a7de8590de6173512
-tile instances 1,2 2393 adf9802dfd7059e9b85b592276e3d02ef1e0d6571851f3f706b7750f52066c24
-tile instances 1,4 162 19fb36bd8149a0e124b9473d1451e42a0b796644c45ddc5c38b11d87cb972925
-tile instances 1,5 4421 f423188aec5a10af30278c16ca104d22f967e70b4393285a24efcba93e0f457b
-tile instances 1,7 495 27ab9cd3d29737a9fec0e19af726fbaa9c1fc216dd01ad8823ea88b103525521
-tile instances 1,8 239 b39b4d5de8321ad124ea50a4b7e4fd622ed233dcd87d64632c71612968bbe216
-tile instances 2,0 754 0ed3843d1d7d588fcecf7033e41c9816f8ec834cd9419a958fa09cf3f218cb11
-tile instances 2,2 2710 bae286aae4ecc2da36e36f209b97810e2cfe815aa9ffbc275359a1824ed506fb
-tile instances 2,4 166 7c565f710c26fdb33cd4e56f3ea69332ff4734cf9b70046962b04c659be2a57b
-tile instances 2,5 4678 900c225628fee301f567bcd64bffa8df3be842bde11dd815a06e24da375082fe
-tile instances 2,7 430 aa7a7eae391a75ee193cc4fc13bb0f6b930179eb57e93c0486f3f305159baa46
-tile instances 2,8 247 94b2f28b7c69f8880dab2d83e0ea941463751c19bf74bb887a55241c97db1f23
-tile instances 3,0 2041 68468f25ebc77ab0626aed8a49f31023f6ca84878df46d74f1fef602d23ba320
-tile instances 3,1 1521 460b67bf5269c18cbdfeb176e57fa8390bc0eb456339d5eaa85cbe4f253246c6
-tile instances 3,2 3638 6b0ab8e42ec29779521eb6c4172ae531800539a7c054cd870c9965c43182d55e
-tile instances 3,3 1385 fce439cb9a350672de95a6c5c1a607de1d843164c09f165044387ba26bf0f42f
-tile instances 3,4 1828 97185c65fffbd64185714d675030258c42829f9919de852654f058a0368b7dae
-tile instances 3,5 4917 27101f6e0942309c4bf6bdd13a80387643be552361f5771ad542e562ba9b0330
-tile instances 3,6 1423 73b080e5399f615990bca82a0856b0a59370f52ed5d7f42cf0ea90a1cdf2016d
-tile instances 3,7 1972 a4731214a27cc64053115cbe30532993aa6961f4f9e18b62c199bf26903918e3
-tile instances 3,8 234 937c60e6e961babfabc1e5d61c66033a3b1a48aeb0780184479b0f9623c386b2
-tile instances 4,0 761 aeb1d46030b82ce3182b8ec794e9c6606e318e7d4036fd415a335eb663b161f2
-tile instances 4,2 2702 33ffad70c51b25a8f412afe806afd429571dd3881d5aa01af144bddb48af1ae2
-tile instances 4,4 173 e8a89f906d5f843fb72b0f26da8a925501f1e617187ec7587144e153ed345496
-tile instances 4,5 4334 63a62e4b3633a6915d478e92bf37f9174ad421d008a2bef2032f218e00391c15
-tile instances 4,7 389 f37627e0f0ef3dd28985084e6758670c61c8be1eee4ae462bdb9b02d357009e2
-tile instances 4,8 255 bc7328f0a27df0a86a89d4fd64fdf352cb2e5a20fea163452293e7f6849549b7
-tile instances 5,0 732 61b998b7b54ec62bfe98b7479d7a466ccb7ee36595377621d56371e27001be7e
-tile instances 5,2 2748 f21055f51180ff3d1c5d86e63ef4ef075e89d614a956f3a245f4fe588a091cd6
-tile instances 5,4 155 1d2dbd83f1bcdc6598ee4099e188f988dcd61fdb9922f82c2af6e5d303adaf3d
-tile instances 5,5 4454 d8c63a4ce5d0a19d9f24698bf2c7076f6e780479247df1f5e5a750e34d979779
-tile instances 5,7 410 8471f2d117c969a95f340aa81eabbc4824697f875745bfa9dc770041c97fae6f
-tile instances 5,8 240 a0efbf2dd117ad0855b985796f9ff26b9554cc449e6914f69b7da987e17a6f8c
-tile instances 6,0 631 4a976ea572cd4bb2f331b7f1d8812b81f3c258a8f7ee73e94c71f6a089f49e66
-tile instances 6,2 2977 6a59a65187c3d6922c28d876ee1e080b07570969d051cfce46b56139f9a3ac49
-tile instances 6,4 162 7e95326674a569ae593f3974bcc89b3bf64cbd3cdaa58e539640f043c2fc67e8
-tile instances 6,5 4131 9c33ba7dbc9e289829fadfcf5547bc7b7b88c17391f93cb2aab63286d8c005d3
-tile instances 6,7 457 70e3186443977c849eff4f72842622de2ee8f91ca63ff3927d6c153148202d27
-tile instances 6,8 256 2e4df5382dfcd03afa8a7aa9e7a89b0035918b2ae8fb8fa655063cf37130b909
-tile instances 7,0 2134 ea54e59cf7c9c69d2fa94daf0451600b12813032969c89583051192dd39b91be
-tile instances 7,1 1615 580807e9663233619039cb4d451649cd52ca97ccc219cb158c0a661e1a63afe0
-tile instances 7,2 3517 dc9e3440e87b298765dcc36073f3707915f6a73abb1684b28a9853ec7223eaa7
-tile instances 7,3 1511 52c58a78967ecab792dc7519622b85c2fab4017336931b8e5de97924c9a700e4
-tile instances 7,4 1730 f6bfa7fb87a6fb9e559a3166c7175ccdb363a4453c295421f6895925505377c5
-tile instances 7,5 4712 b32bac485c511671e552a5f522318dd6ab6279a5e3febfbd426de41b562b373b
-tile instances 7,6 1356 39244e12628612e4f882f34d955ba60dc587f0d64ff8aab60fdeb0767420c66a
-tile instances 7,7 1791 42770fdb8f301f12adede968c27b1135c4d6f1220034264b325173ce2da3d38e
-tile instances 7,8 240 af5360de17774a5992b13d8be938e209ba3e4b95ac409c4850ee953a797df64f
-tile instances 8,0 625 a64bb1bc3c80c6947049da0d085e7fc32b90b00a9aebfc4eb8992026612654de
-tile instances 8,2 2912 1b89269dd810f9b66914d09516f0174dc4d5912e896f49f952d8cfa77958d3eb
-tile instances 8,4 154 8e6d1029f80d37b9720a1868464a220ea219e7491ded4397352dd3dd3c3801a0
-tile instances 8,5 4234 d1b7eeb8ac0219518e4756637413dff7425afd73d5ac4e0c32ed1371a560eea6
-tile instances 8,7 440 386123cc74ad71e6ae38957b8b47242f21ee77d63acaecf3a2f9ca27e49ce09a
-tile instances 8,8 235 18a7d5ec4af6570d7e86d9e4546ffe0a112e2bb243a7812087f69006853ca6c1
-tile instances 9,0 613 5a627cb79dfb2fb92bee969c7c965c82050a023d1a82a1720f7e4058e9a94171
-tile instances 9,2 2938 da99539380be7b97bf58c917ad65b0f03c84f1e65bf58390b387f0b87f423b53
-tile instances 9,4 150 7d681fb6fe2d2c8d786a4d8401a13e6c193f597c863591ee34e2eb738f0b5876
-tile instances 9,5 4199 b7b482ce6e722d9a14a44d458d7090d08914a07d4866a702dda6abb60b619572
-tile instances 9,7 402 7a523437413f8449855c584d4de4c6ea88b5dff2d0a44ff7d4e15ca482fc6fd7
-tile instances 9,8 210 20e922121707a877dd1dd5a6edd9801354ebfa51648ac0ba12dbe2956b10d82a
-tile instances 10,0 714 1984dd3ca3c10cf949666f4ea0e4197e886e8e08c784f4df55d53c6a1af12bb5
-tile instances 10,2 2922 0079879c96ae8bdb0588e996040015dbc8ea3a80158dd1525bcb81cf323dec2d
-tile instances 10,4 153 b1829f8e2d9ff9fa355149c04e7bdde857eb9687416264281a6396382c8e8142
-tile instances 10,5 4784 c410666cd0c152b260be452904c4ba29e553d4c54a19d25092b53b35955c6dfd
-tile instances 10,7 411 cdca67dd793868caa3073b1226f027eeca2cd558908519a8ae3d21b37e145a4e
-tile instances 10,8 213 2a7764fd55645f52d595348c2b177fee6afeb78294fe3df95180fa50c39fef20
-tile instances 11,0 702 a24d630a53b83e82cd1acfd2bb195df3affca9da724ae4f82e2ca05a4c5bd7f4
-tile instances 11,1 686 b877d0b2ad842b34d0d57119500561697a2358364c579084c67b891cff8c6a8f
-tile instances 11,2 1115 7a691cdb1a850dd78d0e38c6f08d5871abdab940806aed6d47c2e9cada8909c6
-tile instances 11,3 593 38f9efe4170a6efdf27bd39705069fd881b279cdedb051f9457d9a2299c3e635
-tile instances 11,4 633 61a1c907bab3fdec287600e455f5433099c5a8e3feea819166418da8b0be6498
-tile instances 11,5 1407 9e13cf4008937fa637a1eb7d11ee1694b2888163c1a61df116b29c57d24f0f60
-tile instances 11,6 631 d2757269b77366dc66d93276c2d71347c6503f04bde8b30949529cc27ba5e7ce
-tile instances 11,7 714 d98aade2c6db29f638bd499054a7fd08c615b8a0e8792bb5085834025160f414
-tile instances 11,8 62 e100d7796fea02cf7a96c1c2a64da0c0670bf4add470a82dec356a576e3a4ae0
-section met5 741 e468d57c186600b261bf4bb2be7bc32bc7c39234da7ac40947f475d2c93d2f90
+section instances 126182 036344d4bc03cd32486b42a928432a7d10a90235c1a565c183b6371dd2140409
+tile instances 0,0 1231 988b64a69dfa9195494013207f6933d278f752649bff0c8f81ef22aaeb90da61
+tile instances 0,1 606 2871bc5365e34c72383c4f180c5de5f65706ca0bfca4edff8f19520f68156fe5
+tile instances 0,2 2748 a34e232daecffcd80f3018442af7be3064eb91acc4ef45c6c02452b844b24da3
+tile instances 0,3 600 97e8cbf2b3365729f57ea6479c701a0398662a81c72039ef22554037731e0363
+tile instances 0,4 1092 58fd49c5c56cbd846d4fa6e3f6fd088ab12cc194b959bf675a951584e2d44d12
+tile instances 0,5 4912 66f83afa8e85377f06487fb0b2770769f189737e31d2e76a9507a75ebf34f339
+tile instances 0,6 674 325a29adbfa398954202c98eb2ff5a70c6fcafa50fe7702f4ea4191ea7af8739
+tile instances 0,7 1006 3afc3907940b36b9cfea9e0f7058633a3146b2c2fa29d69ba514140ac24ec846
+tile instances 0,8 222 34477f4e8cbdf5462c8a72d00ce3d9e59b3f8cf63e42deb91714de2acbd0373f
+tile instances 1,0 615 47375a75106fa1a696ec6698d4c13a4d91e10d62fa7bda42ce31b9f9a74271c0
+tile instances 1,2 2373 969141372509ab7794a025e007d7cc33f5a529ac8fafc80743f8d779ccc4cd52
+tile instances 1,4 613 047e52df671399a4215d188c8dc8e6db96604f6cebc7fd27abcac3e61e197b8f
+tile instances 1,5 4616 a7a86bb96e677351b0937856e6d0a7fdabead98a0dbfc6ac0cfba84fcf08b334
+tile instances 1,7 431 4c4c05de4435c2321d75626aa1072ac1910a1c126b160f4a513cca3026654c99
+tile instances 1,8 246 0c4dd5c53b723047a22928ff4c32665a9ccefa54975cbe178e4d31b1566ce7e8
+tile instances 2,0 782 5e1afc9cd120edadf6c16c00f16453180f733312cc353b37aa55144ac4c0e24d
+tile instances 2,2 2268 a144e08658d7068cfbce520e1329e9782507bb1afc02c8401d552c34fce7f2e4
+tile instances 2,4 467 fe09c558309db8c8b4f042c816105750f82219204f8b0a0d50de725e462411fb
+tile instances 2,5 4391 4ec7718cd0ae1655fdbcf47157d0538f9e6967691f0a8338cced673fe15f7539
+tile instances 2,7 457 a424dd2d3b734ec5cd12e2422eb36e28db3a54126cc6fb9dfeb2424335e0fac6
+tile instances 2,8 246 ee71704ca553495f08ec9f487996419c5632dfc4af4edfc46dc9e5821ed6bed4
+tile instances 3,0 2057 82e671fe90d1f8febdedbe47543849b8eb93331add8fe18ccd28fac3c4d141a2
+tile instances 3,1 1480 31976b76fa02fa283d1f5d39bf9b65d689c1a45563ce675ea117a8b6c3d9ce0f
+tile instances 3,2 2926 1103384dba2a0fd11218148742b8119fb9ab6d9890f4951808d5892806946039
+tile instances 3,3 1333 1b4958afa6ebcf0d03a367c08fb0928daff5542e83136d74397cef2690d746c8
+tile instances 3,4 2185 667efc361c7dc99d9ee828918476a05428d0f077430c1f30981481dc343f6fd7
+tile instances 3,5 5229 c88594c413fc8bcc5a16fe3d6f1282e1873563d41fe8d5a51bf94a896b2a0dfc
+tile instances 3,6 1592 a9f61ddc5edb1e112da8518e5da6075bcaeb0ae684e8d01a744d12bdb77659dd
+tile instances 3,7 1995 9b38e90c6529e4554e54fd346bf2441274f9357b2657529499c6e56e2fa6871d
+tile instances 3,8 280 8a95df1e495d9f1b8b3ac3166b06ab2e0c814a14c5110d3519d137d5262da7f8
+tile instances 4,0 760 561b6ec0210bb5575c08dd10952cd717a765ed4a3380b460356ee7a79dc09e91
+tile instances 4,2 2349 5d727fc8226c1896c9b465a442ce982ca03c0ca036677dd9fc3b8c38ce329489
+tile instances 4,4 623 fa99525ad323e179809d0baa2a6e24917ab10799639ae76479a087bb2da741af
+tile instances 4,5 4265 fce1fb02370e54d8777ef7dd9894b9272b92390044763bf47d5c32bb74b327bb
+tile instances 4,7 416 e6752de2e5238f1c58e7495b9319c3a083030cfe8526ceed9408196f1026c68d
+tile instances 4,8 237 c25ddbab616b85d93e58a7339af1d0029f53ab6fed6ce8c97ebdce71993afb71
+tile instances 5,0 808 f3e373e7c11e25426f3ea8cf8ddc6f386650ae523fa88cd4fffe8679120b5580
+tile instances 5,2 2302 00cadbb926ced31ab1855dcb40550b30a1a87f59e353d46c6fbd0e938ce1bea9
+tile instances 5,4 578 322665dc78d9f77267967e24ac68d6028d373a30138b4cf00eea5d249ccaa08d
+tile instances 5,5 4240 355f500b58fae2b29f9ece1f3946176006f5d4f429e61b5d26eae96b6f5fdbe9
+tile instances 5,7 389 f18e168594fbcf3fd997762fda5cfabd85b8055ea0253e9f6f2a573e8dba01f3
+tile instances 5,8 246 365478b7e93c25341abeda7dd19313e290faeac2c70cc0fd7b1b71a8367651c6
+tile instances 6,0 754 9272f85a5575680d94680f3406bba138c22c9cacc1fe7d5c5fa3af5045af5070
+tile instances 6,2 2352 a442ba2fcb7e4585cceeb3f412dc46c32f357b60496fb181fb9f2b16d3f79c7b
+tile instances 6,4 519 ea8ecd3c99589c9e961e9fbec81acb4078962f383f0c2608c68910f549d30eab
+tile instances 6,5 4168 2ef95dc3b6378bd2da37d521595788aa0a8e6b590f022c1801c161a8acc404ba
+tile instances 6,7 421 e5c56cfd1d39ec19dd345bfd825b362fabd6aa1c6fcd19089dd4a9de4e44e153
+tile instances 6,8 254 fe8ae1c63de37d3ed55dc0ed4d1bdbd74b7eb35149b5f2046fb1bb23774257b2
+tile instances 7,0 2012 a7c0a2dd60e8fbdcaa7fb4fee90954688a4052f9de2a345d78bb2e1cd6538c4d
+tile instances 7,1 1567 31ca80f130018bd3663fb2b6deeffac76f447e79e8c648a9a1521e230e7c9561
+tile instances 7,2 3233 86534411730c1d3a7bf6fed95582ad8581d8947d326adfd0c6306c305e22c8d6
+tile instances 7,3 1553 8988bdbe7206b1ba6b2a855b633d98037ddeb78961a658246ed1296d9adc75fc
+tile instances 7,4 2214 30c3514354efbdc1b5c778026b99da0a345651f7b7a482cb75a1ce1794900a93
+tile instances 7,5 4877 828403a095955cbb12c67040c360b7ec715f4898a8aab3fef1881fae96f7747e
+tile instances 7,6 1319 2155873b0604e773b45698e340fb103895407ff1c10b36fb03e49f60940a7eb3
+tile instances 7,7 1845 b4432f811669b582b7996ac4d106c0fd5b82791768f10143df8bb9cb78a30862
+tile instances 7,8 224 2aff30c62efeafbcd02600dbf194c1dca70bfe88f9ebd959ba48ba0a48f5aa92
+tile instances 8,0 725 1bbdbf6a76e31fc8f5e072624cc8fd56a546b50ddac88f0e2d6da59d4b680e18
+tile instances 8,2 2011 3d3ef6511cd713e7fc324b2d709ba918f3cef45e0ecbfe12bb5312b74a94745b
+tile instances 8,4 614 818c2c5e644b4c4beef10655fd6bd740eb7b817b50cbb026926774e842f2ea45
+tile instances 8,5 4494 ae01fba59fbc227beca5e434e7e095f8b348a3456f1cc4af018dcc52abfe15fa
+tile instances 8,7 410 669af61ac751684f2f1a406db72f7372ed02e2cc2e45e196c87b26cc2637b3d3
+tile instances 8,8 248 30f0bdfdfe46c2d1f070742520a71f98933d87cf23a9fcc4400a739794be1b1b
+tile instances 9,0 590 e548ed0cf5cd6f8b496b12cef7ff1b7dc99ed68102a249c91eee052f48be12df
+tile instances 9,2 2333 fa837def5f33866148c2481269faee0f9686f4cd0d77a70c9cde89162050566d
+tile instances 9,4 573 c001a625606adff84d7edd21e9ea6f2b2245b8be99f79549d61c4b44792e3831
+tile instances 9,5 4422 495606b8c15415029d4cb10e101e7f7bcd9e96b749d6d4b2e30d9d326fe320fa
+tile instances 9,7 397 cedc5e91997d82165858c915f45270a11a74a6eada3f43785c485f41c26009d1
+tile instances 9,8 225 b6809383de4b379779f4d822451cb4eb925243121bd4b867c91dd8b3cf51bcfd
+tile instances 10,0 641 580ff824614c01bc3a5053e9081f87633f8f357cad351863c97639ca72fd75b3
+tile instances 10,2 2270 21a5f09cb9d7c22a88e97aa12e0df6f2361c7805f422e515c1f24a3d97442af4
+tile instances 10,4 598 fffdca7dca2f1eb35fffbdd666658233dcf3f01235565b276bca450d8d90bef7
+tile instances 10,5 4474 a8a0a6e37f594b3e6ba69231a7da09b50cdd6b372c8e975d693af7a2a15ff90a
+tile instances 10,7 375 19a75471fa72f48944ebd5ed27eeab6c0caa0305a57e8b09372ea480d1fe8687
+tile instances 10,8 225 214071571ac5e70dd7b697986f1fc95bbd8eaa213d1294290e884a03d16bf2ea
+tile instances 11,0 784 264f726d10a2aaadd14643afda25483972bda6b2108d571a97979cfea1881599
+tile instances 11,1 642 08ee719c4205359f2efab4abd624805158078c4cbcd48cb97cdc108539983c59
+tile instances 11,2 989 e0bb6a2722512d2fe449fada72618718d9a2b2e4f85111d2d2326c567f42f7db
+tile instances 11,3 671 03abde117e704cd2fe290bbb178c8475694eceb5e4c8a790ba2569a2a64be35f
+tile instances 11,4 741 fec5f0d4ab803a4be44d16c6aac11f36097af7ea37891e20c8af6ac779a18d41
+tile instances 11,5 1338 e0a4ca746a022c9c3b0423794bdb06a54e62d9216b698828da4ed76ac5857cc3
+tile instances 11,6 547 6769272a8c7412b7f6aba46ff73c52c516dca83191e9be6b180f3a08508b6d99
+tile instances 11,7 590 c3410ddde83188ac5269bd6cb0dc769eda4dd216658bfdd0563c2de2fee39172
+tile instances 11,8 57 e6d44eccee86af2a35197c6b7af06ea441a1c41708646a97c9ec32ff615cb5ba
+section met5 735 06e728b18f7b284b6a1d89b78447de143b10885f83a8bcbe51cba427570da5fe
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
 tile met5 -1,2 4 9e6f4f1778d1d8bf2ba4ec85d7cd9dc06cb9964badf60ce3c8de59608aba85f4
@@ -103,7 +103,7 @@ tile met5 0,0 17 32d30fbd410b60fcf3efc867eab40f47a34f6b3c1fcf6b8316c3c6e254391a8
 tile met5 0,1 10 0adbed2d749de160cd584ccd0db5c3bc2571d3bce14cd4994d1471320616a0dd
 tile met5 0,2 15 04a65072f0ed7de760e2a3e5cfff51dc5e3d34126db0fcd004e441f0ce256302
 tile met5 0,3 10 19c4a0b21a6fb47b0e1131900532e77eeb7a1f3f7bbdf0cc7c368d0b8122fdf9
-tile met5 0,4 10 b7b54680d37e319a20772efa7782954d4f8751fa03c4e5b96c44da23c1b98df5
+tile met5 0,4 9 1f40c8590c556ba2a261c3f0ff66f5c8c27c45db65f2d58485c8bc8d073bcc8a
 tile met5 0,5 17 c6702070af1197a025fca20925b4bc8549b7724fcc2f19daf284405d8ff91eaf
 tile met5 0,6 10 41585beeef1aa479379403aaa1f337941c6953d465f7bbae2591cbbe2b95dfc8
 tile met5 0,7 16 ccc70f20894bddbbf118e66c3c4667bc19a7d225ecfff8a78c57a0e3142c0dff
@@ -122,7 +122,7 @@ tile met5 3,0 17 af8958eb084855ef39d8c03cafcf0499ba4c41ceae758f32b9db631da118e45
 tile met5 3,1 12 96b265b1e440110796079b4aea9c8f68dc28aeb9113133dc49e6a02391f24f97
 tile met5 3,2 14 4e26a0122f87d39e7dc53f0fc05766aac186681538e926c2cf2f658e913a2cef
 tile met5 3,3 12 c69dd869871145d766bbd4848811fc3084533862c099a8cdcef7dceabb452c60
-tile met5 3,4 12 7907e09abc8b34b6c06479878d6560a34799ccc8a1e0de8de471a37a08baac4a
+tile met5 3,4 10 80c43a6bbafa948fae93daf8e17c7feb7e017ff0b0793392a1e3944a3ac1e627
 tile met5 3,5 15 a08dcb26a1ffe199c08c3dd15e1f6e7009fe36fdf6cf45eaf71a9af1b423d309
 tile met5 3,6 12 c56619828f99219fc511b021292e3e4d848d47a3b60b37857262bf607a028475
 tile met5 3,7 16 5204f8ca92c947e4c35dcffdcaafff91e4f1a0b9962e1fa7c831e597782da359
@@ -146,7 +146,7 @@ tile met5 7,0 17 7b3795600baf0dad310f82911f3503362011225d64e6cd9a22a5376958b9972
 tile met5 7,1 12 761682a1bbd8fd8a89b8c9e45118a0416fce63650f28ac61d0ba7550e1ad8596
 tile met5 7,2 14 53deecfe3f234703b8904a3e87932b5f412321f02be7b90c0dbf7049f19f2057
 tile met5 7,3 12 9f3359f182af257b7ef1ec9ba1e93604357b2323085f83731a494a215bc32ecf
-tile met5 7,4 12 6710134682ce35c1ca8b6dc1ec11a761294869b75f8be1a7fa2e153fc14b9ca0
+tile met5 7,4 10 b4812913275d01cf70d6760346d42d37409ba70f7d1d326847119f64c020eee6
 tile met5 7,5 15 d0bc2de0490780c68c0b26e2a00e5bf26e73f9cec1412bcea4d94b049b44afd7
 tile met5 7,6 12 6aa1adb388e19c9f9e5e140414e90ae93000d4b51b8c27cd7383e3b710ef8229
 tile met5 7,7 16 db6265397307748e39e186311bcdfdfd16883be6cde4c72c26a075fc44eda528
@@ -170,17 +170,17 @@ tile met5 11,0 11 94d1d2c7bf0189753d3a31552f68f426ea2f1058d2f8266dc5241c2b546461
 tile met5 11,1 10 a365913ab3c0989dabe47e51c415bfbc64316220f7c9411b4127b90f432c036f
 tile met5 11,2 9 a86c0c00b9897a05deace8523d48049422397e3eacbefe7569fabf084f39cc3b
 tile met5 11,3 10 48a12478543cb5f1458f42bda5a0b1817d07bd8573f79062a44655ec18b7c148
-tile met5 11,4 10 c3a2ea44a0c6584c13528781e64f402c6a3a4ed2282e7ffec4edc832434da909
+tile met5 11,4 9 5090276482c476455319b3618a8ab30b2d7b8bcc4f727652cd6956c16a6d8f3e
 tile met5 11,5 9 976c160f2ea44d2bdf8524ca4bbc85863fc20293ac9f63e675c279676ed49398
 tile met5 11,6 10 c605e34131655d42efe6067ca8e7627a76327fdaac1535f0d16b2c41ccf485be
 tile met5 11,7 12 a19ab33b2688adda609cff7c57b040e4d569a7d7aa2578a56fffc9ec35c9c2fb
 tile met5 11,8 2 47913c97187440f5d15caaf49201749383f5b7e881f4a02a346ca5aff33205e3
-section via4 1405 5c0d54d6e03d963cdefd010150fad8a5fb6af7133cb0f8966b68dbab79f96ddd
+section via4 1393 7f267f5bf6e7dc4fee69f55552274b1259d9086dae3248d9f1a830cea680b676
 tile via4 0,0 32 c5474044229e5fc5ab51616a78ac98bf9728aacc2c12ec783e85165abeed80d7
 tile via4 0,1 20 bebced86d1045867356634091079c4ba54b8efd325736e721a252f83695a41cd
 tile via4 0,2 30 1c6d6b21b1bf0a3b9e8bad53dab9860c2869793fa2b933bd86b5dcae19243efe
 tile via4 0,3 20 525e34d0e528aa8c460274948b3fd440d8ddf14fafaff882458f826782fb3c50
-tile via4 0,4 20 24513f50cce3861155d379f6312efff4e2ba7c79047e6e0893062d501f032207
+tile via4 0,4 18 30a215c26373da81de7c181be10dfb544890aa9622f991d5372596f062eae8f3
 tile via4 0,5 34 24d0919a10980561240a6c97045fcf7126fa892f49f590173260a5af38682272
 tile via4 0,6 20 dd33fb3823466cff3c7815a7e236532a0c55fc2f9e3a9016df4490827d73badb
 tile via4 0,7 29 111cf09f55bb1bf3b1736acb17eaeb630ffe6ff1073d4d50965e87c0799658d6
@@ -199,7 +199,7 @@ tile via4 3,0 34 137a3e018105156a13aaf64f82c3e92286b0451e80c3e814fbc80a43879ee4b
 tile via4 3,1 24 4b8a40933c711d0374732e6538f55d5853a69c389bacb4e1b13a28c0d3e95f32
 tile via4 3,2 28 3d9a18c94401ad39db7d1ebc873b25098b207109f2a80203a61fc3994fec9258
 tile via4 3,3 24 debfaf133fbd03c7a6cf13466c06c3a4d90896a4517e078901a8f70c6a7be759
-tile via4 3,4 24 4ba5c60644493e70dfdfc72b07c18d1fe18c85ca164697115785f9f36296a29c
+tile via4 3,4 20 df1e3e588762c8f0f3fa977ed3e54c6a8aaa9c17092b25c9ecb6559f80f8a495
 tile via4 3,5 30 3e925f0d23c4b6573f0bf6c5cb11226b2b994a51c458b4becb0cf05522ec9ce2
 tile via4 3,6 24 0e2d7b25629333f0a632cb242345ad2db8f60ae1bf148f4ea6522b521e23c56f
 tile via4 3,7 30 958e71a7dd579040544eb4bbd7209f5d1997136a675524243958522f49ed21aa
@@ -223,7 +223,7 @@ tile via4 7,0 34 31f1917d670f52ac11893b52361f828a12ece38d02494493ab7a75c0be158ec
 tile via4 7,1 24 e7192cd75de8cec430f32d28f6da95471996ba68018309c3c368486a19217339
 tile via4 7,2 28 46fb398d68598be3eb983c2ae6e2bfa8192cb5903dd977c77efc7825693df423
 tile via4 7,3 24 ce34e01f4a11797c41f120f148686aa3737ce88ad7b7dea6dbb7a63d9bf99e6c
-tile via4 7,4 24 fd750b708f8ffd3ae797fc5c336943a34fd006c936d67f49db93ce775e9f2002
+tile via4 7,4 20 02c22ef905bacb32bac5c970454caa80fb57b6600cdffe86b4d51e975f8a5aea
 tile via4 7,5 30 c8aaa8732a9ed7b7aecc6395b8dd63292cdf616dac152b270e0a0d006bba88ad
 tile via4 7,6 24 7fcb6b65ed08148e2ecc3c1a1199881df0d787b5467f2a574b6021398df8c956
 tile via4 7,7 30 838c6863ebe66fd3d86e454eb6da1e708417bb7853f8d5ff98fc3e80d4cb2191
@@ -247,12 +247,12 @@ tile via4 11,0 22 5103f5830d7819e7350b67a9bce673c98af6ec6bf7c4787cc6c1a5c02c4a9b
 tile via4 11,1 20 8371d25697a120dd83f5074ed08dfb12841b7a7b0210e70c0c0ea23c513b0bf5
 tile via4 11,2 18 f0d6ec2b5947946b9ec5f6268094f74a52ed42e5bc5579464ce00945067c254b
 tile via4 11,3 20 86d5de364c0a96dd9dc6cd63b6c5a517bb5ab5a33546411c17ffd49f2dd54b6e
-tile via4 11,4 20 380496fe68bfb807907ad63946051d50f21c75dc7c676e702a22205a17ffa7b5
+tile via4 11,4 18 66d35d45cff7d7071bceb64f2adf709642b88a1e3b5c9901bbd2b5ae8eb7866c
 tile via4 11,5 18 e93deaf1e83b9ad52daec6180233159166a96a0e1a7f27ddc8467bc3a197aeff
 tile via4 11,6 20 0822eca5e931e2a44bc86f7d68cc56d4d89f1d1aff07c9d3bff0ea549d9c748b
 tile via4 11,7 22 09fbbd15e358a311038fa470b61d53674800bd52a30a8afc97530a715a76df86
 tile via4 11,8 4 ca3397685e14a62adce3b282332e8418743ac47d20acc784af4449ca4aa8ff31
-section power_grid 166052 62a47c80316d2220d573a47dd3c66d2045576817ae0bbbc0b7e834877736d15f
+section power_grid 165149 9a9361c3bb2d8186d346d58232098fa65e7312681c6801a52e3467985e6896cd
 tile power_grid -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile power_grid -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
 tile power_grid -1,2 4 9e6f4f1778d1d8bf2ba4ec85d7cd9dc06cb9964badf60ce3c8de59608aba85f4
@@ -264,95 +264,95 @@ tile power_grid -1,7 4 8cc13491dbae7f5fa48cbd9582e7f51b088b7a2240a8d40012ea295d0
 tile power_grid 0,-1 89 1c1457c35bcb1fb692407e6b150a04ec7607b78ff7496954dd9ceabe81bd81dc
 tile power_grid 0,0 3063 6a3c6d52a7cab8e0a200e7a67e48df5876c6b537dbd2889d762f9da306725622
 tile power_grid 0,1 2445 3df6f997cd766be729cd0404300a3d11d671c95bc0647b4af9208f37a230e439
-tile power_grid 0,2 4991 5f006d58064ec47c5a015b7ac94683885bdbecedef930b82e0867d33f28ff918
+tile power_grid 0,2 4550 912a415764dd9f5a5b8ee238db835d828339b620b02a944adef99a4e6abf459d
 tile power_grid 0,3 2445 f44341a463c2c01720a245d2b4ab7688c3a84c35e450a9a36e28b47b9cd2a419
-tile power_grid 0,4 2577 989d9d910628223afd8df0c6403caca90ac7969a101d0e0b49663699ea49fc0b
+tile power_grid 0,4 2930 4820c0b96ce750bddcb6ba7ec584a2863ebe50d6fbde578296382c12cab1ac5c
 tile power_grid 0,5 6589 65488dadfbad66ba487a6b8eed08695a0db77f010903e1d332d321c71bcfafdd
 tile power_grid 0,6 2402 79b9d534d1ef2969df5ebae063371030f56238a8203634a199a55ffcb0afcc9a
 tile power_grid 0,7 2829 cd8f67e256c0636b77240d2fca76b8fcbdba35fcd9a05d0a379079fe2799fa07
 tile power_grid 0,8 399 94a66d9afec756e977c3e359084c54f6a1e2b20e00b8532c33336096eb3ea667
 tile power_grid 1,-1 88 c49d56cc247b7d727bd9154231c5fcd532537d5766d06ac0aae93bf0b8a4accb
 tile power_grid 1,0 792 a5aa12a7350e5c459f119e66ded076d6936e6ac3569040b0d171dffc2915ed6c
-tile power_grid 1,2 2980 532d59b4bb38bc6521674c7604bf8b5a101ec6e81c4b95fbed3a0c30e40c3bf4
-tile power_grid 1,4 176 02f5bf05bbebfc90b1c3294aa2c7ece90f43be330854d0150a3c2d14de5f5fe0
+tile power_grid 1,2 2476 990f256494ea4e4a6b9d62d2fa9e333d539d90fef1388ba4cf368c56126d9d06
+tile power_grid 1,4 596 7dff5e4432d4adf0e99ed5d63a914e1e06e4a241ce1e9df7b9ebe43f47e4f7a9
 tile power_grid 1,5 4752 5f2564b0e0d11d3558a67ce75b3aea9da5d3938f7a8f0f3e15f6a9e0b8f46204
 tile power_grid 1,7 444 75bf2ee3eca8491542888731ae5dc8f7cf384649dc119d570c0b851b9bbb8eb8
 tile power_grid 1,8 352 940c4bbdc11f4c498e4ee6163bed66b08598f1c5d7a4cd97db3d4c95a3299e73
 tile power_grid 2,-1 88 112a335866c4913bf3d17bd844ce3627a77423c65dfd05fc67f8847c6f4c30dc
 tile power_grid 2,0 792 8237a75b540826a33529c02eb2f805d42064ef0f6841bb981b9443cdce3d9136
-tile power_grid 2,2 2980 86f4b36f85642f93e0e71c9ae12fc3925e089cf227e045a660c75d522b229588
-tile power_grid 2,4 176 b919b313592646ce5c436d93c22a9646adff0600ec1235f02d1aa97d7fabd0d4
+tile power_grid 2,2 2476 1af41b6fb18c20466c0f11593309eb324656b72ee8b1796685191eeba35b647c
+tile power_grid 2,4 596 e6ccfab8086213a80bafd538b88e27d7704aacb571e96bc740645bc88f33a645
 tile power_grid 2,5 4752 f1bde80d7db7beeff63fa4704e72e07ce43bc9b1edf9a2d4b080005ee11d8e3c
 tile power_grid 2,7 444 5c5f90f1064d3ed63a6b6e364e73dbca8d509eda93854e0ec81332d8c4889308
 tile power_grid 2,8 352 cc388a3282ed8964b869ebab5da009994d02ef597644611af1ff425b2f4b369b
 tile power_grid 3,-1 88 805db4f8e29f0c2cb8273e2734be626abea89baa2ac84b491617c75e62fa475e
 tile power_grid 3,0 2236 520bbb202e4a60e280b8bb36cfd69953aae01e5cac9a94cd39d8447ca5376177
 tile power_grid 3,1 1676 93be1e0c6559c0cac728a8c1b5e0b7bc79cbf87338c0479e428d32efc7463352
-tile power_grid 3,2 3838 91edafa882f0273755ff032cc15e10e0166ae8699705d8b1b15e073a68be09f7
+tile power_grid 3,2 3466 86efa823a2865545abd6f82a4aa502d25d0720efcc94f79d5ea4fe5bdcbef1b4
 tile power_grid 3,3 1676 21bb5d2ab8a5c627251aa52ab166ab474fd7156229d377e2362fa4d2d74c1c45
-tile power_grid 3,4 1784 cf3d31642c08b21ac82038947ddac33a392b61157de294e3d8b20e5e06257dfb
+tile power_grid 3,4 2086 986d4df32e047c1906f473a6aa9b3a05f0ceb0fba3dc3796b6afc38cec7f50c6
 tile power_grid 3,5 5160 0c6aad4eb5415241e7d22a542f5a9d0e24e2b42b705f9bd8d81c7b8a59291cb0
 tile power_grid 3,6 1654 95d9d830524a5e85e67e74d3d91731f41da1bcd041edb8a3e961306870a81e7a
 tile power_grid 3,7 2006 64c0888eab98359225289918ec7c603554d75b54948e36cdf230de75312620e1
 tile power_grid 3,8 352 ea4bb5b83d57458f65ae60be22d1bd36fed0df151f013177e5c2d9869c366d6b
 tile power_grid 4,-1 88 1bf6a126c9ade670c8dfdebd6e213249f074624fff392b347266fcf97f284610
 tile power_grid 4,0 792 45a2a3340dab9309dc40bcb6c4400a7107f99572ca5b2d8e1e9d5f1b7ec2903e
-tile power_grid 4,2 2980 2b708c52f6c43a739bc1b5258fa33deb5586f551c5d9e7738afa119c7d64859c
-tile power_grid 4,4 176 27f9ee1f2cddf3088bbfaf72c272f8ecaeb40a2c1ad8cef644d9fa8a2a67d747
+tile power_grid 4,2 2476 44ed256057c3918eb63c39bc7e440083c39842b045ffd7f9f4339060a74e2ab3
+tile power_grid 4,4 596 1a8b0391f5b82da3a525042f265e6fb27f5e03f1c5f8fde4aac8181841fd5c0f
 tile power_grid 4,5 4752 78cfaa5f64342f5cf54fc0c5a723e8b3fddfb3b3cbb787e5bd7a59ce82c6159f
 tile power_grid 4,7 444 1e6e0eca086c1d908e5c20f5355020eb7eaeb05266550e02e99892853167e661
 tile power_grid 4,8 352 5dd0a7ff4ad5bb2c4c424f233c48bacb917753fc0a49fafe894c7e46622dac1e
 tile power_grid 5,-1 88 4814a8a84c5280633582bf1fc39c9edb6e9f13fb9179e5025b9ee5ec2e57f7d5
 tile power_grid 5,0 792 bb4290ab83bc13b8b3d99dd1e819d06f42619a2ba4456fbacf0b80ed368176f2
-tile power_grid 5,2 2980 94e36bf7b3880596e87ef97bd64be19e255a39c5743a45e0a0d77b6358cf8d30
-tile power_grid 5,4 176 fdbd90a5d83d692e9e7cb35f6e8cd754bbbaf0ec45814a650f814888b9ec2181
+tile power_grid 5,2 2476 d14280d71b18d1dc107333bef05035d45b1960972ff515b44fad15287d4129bc
+tile power_grid 5,4 596 44131d6ce983c052caeec0995de2c2f19af31fe17d4fc2c583a154376222677f
 tile power_grid 5,5 4752 9fec126e4b625b8ca3a90528ff51c250dedc162954e977db786d370b3bc26233
 tile power_grid 5,7 444 da59ba53aaaadcd5ff13743724fca1b7dddffdecb23a2aa1153d8fd0b5e73226
 tile power_grid 5,8 352 6cd131fc743c6c5a6bb4ef6657ef2c3eb97673005fc45dc7d34713b5902b622f
 tile power_grid 6,-1 88 d0c4161259509ec59231b76cc2ffb4649a9d260aba401e39d6b3d59d6dd398d3
 tile power_grid 6,0 792 5ec4d88ef793d1d64484fd2dd3d0c06c8ee5d7c3b194d5ded1385d039969e264
-tile power_grid 6,2 2980 b36bef43e0de281d969f37a54b37b221c2d0d4458068d4590976ac18dea5bb0d
-tile power_grid 6,4 176 1a681ae2eb609f9e1e86f4e6d40c08b6bc90d56726931695e4a0556156665b14
+tile power_grid 6,2 2476 b513dbd431c0d435c8c23a284c68ac0486ea035aa0d6bf2ecf94abcd19d3608d
+tile power_grid 6,4 596 c91d915aa638efe858052f5e93dc35571787c0656d83b62fb826792af84d9485
 tile power_grid 6,5 4752 cc21923637dcdb26a10054864f850ff14488ee4c06407eb3445e72563995838f
 tile power_grid 6,7 444 d66d7c4b2a0ed0d83bf6c405618de241103edcbd40b312271f925fb2dbdeb56d
 tile power_grid 6,8 352 692c7dffefa8fd6808bab6e28dce7b19aeda35dfe7da0fc3fbc114b6d2b135bd
 tile power_grid 7,-1 88 0c42f08cf0f5254742711a48130e1f5eb8d90ffee422d614e35b72810cdd7114
 tile power_grid 7,0 2236 b4df3885ae4f916fa07bb62fdec2c8e0149c81198ad1206b6d6676b111818599
 tile power_grid 7,1 1676 ebc496049bf654816baff226a5312ca6f68a60a2f1d8c4a070503a7a4eaca646
-tile power_grid 7,2 3838 87f31cf0f3029ea05cf5c8a42fce2e0a9cd9ce587fe1cb56a51cda5373877374
+tile power_grid 7,2 3466 2f5f99551eeccd02f14e91a48f3a11c760cb880b3175f941585be405946d7962
 tile power_grid 7,3 1676 70437c285f2c24c314ada7bffec3382ae9a62cd44b6a20968e6c73a77c05e2ef
-tile power_grid 7,4 1784 6931b3aba7ec9c3fbcbbba531e0373caff0ebbd3c92acacf0a61d8dc4a750887
+tile power_grid 7,4 2086 0e59f06d98f2ce0ad0eac5821829624fbb4c4f647b452cb51eb89c064ce09ae4
 tile power_grid 7,5 5160 c5c54418f098e0a8bebbac68b783fb216666134d41eea33512b5510487b8c0a4
 tile power_grid 7,6 1654 867f8b844fed33ebc5fb96a3f0774da7719faef60ad67c4d5ad5741d24de1f27
 tile power_grid 7,7 2006 2a1569bd015b0a83d596a43792fcea8d4f15e4292eab36e6285f0ba3101e8f64
 tile power_grid 7,8 352 905851cdbbc8f1cd1b5660094c78d293ef9f93c522846d44c965aa4449ddd681
 tile power_grid 8,-1 88 bf4d2e5f018f511f5c87e0832e8c12a51e64c4638b77e5c0968bac76069f374e
 tile power_grid 8,0 792 b3a9be7fbad70719f16d59fc107eeebef653241fa0e25174ba614ab5f10fa83f
-tile power_grid 8,2 2980 dca05b1fc4dbff8638329240eb910e6d19db2c2998206b28f4337a9c0f288133
-tile power_grid 8,4 176 f6fb5b9ce894dbfa7d1557919707965211878cb9c53c56aac62a546151788557
+tile power_grid 8,2 2476 b02536898f4ab87e69cb5f486bb3d3035e7ced9eeb348014cf4265282981e73d
+tile power_grid 8,4 596 4565489cfab355068951eb927bbdc9989140897bca7135f0ccd49c4eec30f5ff
 tile power_grid 8,5 4752 0ba0c6cb00a22eb601c97b6c297ee56120d305a60bf30b3031a32b0e609b1ce4
 tile power_grid 8,7 444 10de7bce3f7e309477bfd0926b80ff17d59cabf958fe5a824512907e549ddcf3
 tile power_grid 8,8 352 3671c3a65b87bebe602d23c4e0bf599bd5d7828e64ecbba27cffcec27c9f39a7
 tile power_grid 9,-1 88 58cb2deffca62073492840c272c2e01ad6c53c4b18f30b3f8e0d0e49d05813ad
 tile power_grid 9,0 792 a334f2bbcafd02012b3aa7bf117494f879cfb6919ee1fde7128d35ff30492734
-tile power_grid 9,2 2980 b9835e6929581063363c5b65b5c3ee22442a642ec4230d1fd7f9c13acf6c5b42
-tile power_grid 9,4 176 b160e26247de994714e2f4c8e8929e99e957154fdf4bf4f6375501ad45fc524a
+tile power_grid 9,2 2476 bd0ee0b671cfc45993dd043d59ee14e12c9c6afbbda64afc7e9054e03d55cb66
+tile power_grid 9,4 596 4bb24c463414137dc020a497669eb736101609db3f6c7f31a945a7588db3f137
 tile power_grid 9,5 4752 27476189d597330fe054b1295b7d58449f3d683c0527157445e00e5c127059d4
 tile power_grid 9,7 444 7c8c98c479fdb7249042794a0bc490e2425250c874b98f464a4b86374e1cc075
 tile power_grid 9,8 352 3ff61d03ec2b39f3d7629068d815bdbb72cf9de354dbf7a37652356c3efccf1e
 tile power_grid 10,-1 88 0b9dc50b5508f0d6c1f56da91f2c0de3de1ed377a4e38fe3be33fd03d3101eb1
 tile power_grid 10,0 792 cbdb7257940c7da87e09b74ad6e1979fec6a8a0f30c6e96513d30ea1f9ed3b4f
-tile power_grid 10,2 2980 879d0f026966e7a2847b80eb5300251089109b092ad8d24a7e97d19b656ad804
-tile power_grid 10,4 176 886bc93a8d166b8b0557827e3b6fba60956ab784fd9dc7a6449b04d4a083a888
+tile power_grid 10,2 2476 a38ff5d41478da902eb35c62c7db1ead7319680113e5287f893ced495477f459
+tile power_grid 10,4 596 afa86829e728884042f4480f175d0465af6f46c6cd8aeca1196d016a5db594d1
 tile power_grid 10,5 4752 aeed1ec8fc18a27fdf776df8f582b469e4eb01d8a4709e4551d0a02301a94fc2
 tile power_grid 10,7 444 c4a1fe57da01d869c8a15a568277476eecb0bf647d033b7404ad3e9baa4b7e38
 tile power_grid 10,8 352 e62cc52848c8e6447411b84683b2090620b3a19f9517abad534802dc65ecd932
 tile power_grid 11,-1 44 d3273f96a79f391f72e217e80a76387f1d71f89612cfadb0ce7939b56239f905
 tile power_grid 11,0 2441 cab3b1d70084cec2ec1b5d1fbaa2374c7601bee711ff2e7866dcfee9e92c7738
 tile power_grid 11,1 2445 5869ed89f947ace346ee944a7a7d511da4b43320f385ac1f2601e871bb6e998b
-tile power_grid 11,2 2763 e6d8c695d23131de0ee951d2f0c246a88b00a9ab90c14c68b8a068af8020d405
+tile power_grid 11,2 2706 c407f2a128495ad6dcf5dec26c4c751b657b305b359b9373faf603cd08d5e07c
 tile power_grid 11,3 2445 aeea4a413b897879aba40adc3528527249f9a5fc5f4753656f5e20f9259970c3
-tile power_grid 11,4 2422 27f90c6fdac0c4c1100ef04acce766ba03cc257c91971a495c9f1f829ee0bdc2
+tile power_grid 11,4 2476 b59a899c5db7fa80f5af0d6ee1b87e27dae02b51a77c2344c5e47d12365a911c
 tile power_grid 11,5 2973 129981d13041f60ca3496d5b207d0b72ff3b4a2d48433e03e0e08a90b716e72f
 tile power_grid 11,6 2423 a897797a8cf3da9192adc45a9af9329817fdd9bbb5f74f8856f5de788a88d7b9
 tile power_grid 11,7 2489 db3a971c2c708e402cf82e9894be2a430995e27d0072b455f85c771bc63afca9
