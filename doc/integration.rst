@@ -36,12 +36,36 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. ``make
 views`` writes them from the routed block in ``build/pnm_echo/views``.
-The views of release 2.0 come from the build of its first run of record, a
-clean checkout of commit ``e0178c3``, whose layout the run of record on
-``9c154c3`` rebuilt byte for byte (``runs/signoff_release20.rst``). ``make abstract_check`` places and routes
+The views of release 2.1 come from a ``make signoff`` build of its flow in
+the main checkout, whose routed DEF the run of record on a clean clone of
+``2c30af7`` rebuilt byte for byte (``runs/signoff_release21.rst``). ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
+
+Release 2.1 for the chip top
+----------------------------
+
+Release 2.1 is a new full mask set with release 2.0's function, outline,
+pin edges, pin order, supply straps and routing rules, and a new floorplan
+inside. What changes for the top:
+
+* The west pins keep their order and layer, but move: they now lie from
+  474.3 to 543.7 um above the south edge (release 2.0: 468 to 568 um), two
+  met3 tracks (1.36 um) apart, centred on the channel between rows 1 and
+  2, which is narrower; the order from the south is release 2.0's, from
+  ``dmd_data[32]`` to ``core_rst_n``. Move the demodulator's wires to the new
+  places; the north and south pins have not moved.
+* The clock latency in the timing models changes: the mean arrival of
+  ``core_clk`` at the registers is 2.519 ns at ss_100C_1v60 (release
+  2.0: 2.456 ns; table below). Rebalance the demodulator's ``core_clk``
+  leaves to it.
+* The block draws 87.6 mW on the workload, 11.1 mW of it in its clock
+  network (release 2.0: 86.9 and 10.5 mW).
+* Take the abstract, models, netlists and SPEF anew: the cells, pins and
+  routes inside differ throughout. The abstract check of release 2.1
+  passed, every port slack of the test top within 0.007 ns of the block's
+  own in six runs (``make abstract_check`` on the build named above).
 
 Release 2.0 for the chip top
 ----------------------------
@@ -79,7 +103,7 @@ north and south edges and on met3 on the west edge, at the die edge.
 Edge       Layer       Pins
 =========  ==========  ======================================================
 west       met3        ``core_clk``, ``core_rst_n``, ``dmd_valid``,
-                       ``dmd_ready``, ``dmd_data[47:0]``, from 468 to 568 um above the south edge, at the channel between rows 1 and 2
+                       ``dmd_ready``, ``dmd_data[47:0]``, from 474.3 to 543.7 um above the south edge, at the channel between rows 1 and 2
 north      met2        ``pkt_in_valid``, ``pkt_in_last``, ``pkt_in_data[31:0]``,
                        ``pkt_in_ready``, ``host_rst_n``, ``host_clk``,
                        ``pkt_out_ready``, ``pkt_out_valid``, ``pkt_out_last``,
@@ -97,7 +121,7 @@ Clocks
 ------
 
 ``core_clk`` drives one tree from a ``clkbuf_16`` at its pin: an H-tree of
-``clkinv_16`` over the block reaches 646 local roots, each a copy of one of
+``clkinv_16`` over the block reaches 600 local roots (release 2.0: 646), each a copy of one of
 the RTL's 11 clock gates or a buffer for ungated registers (the spare flops
 among them), and each root drives its registers through one leaf buffer. Every register sits behind at
 most one gate. ``host_clk`` has a small tree over the host halves of the
@@ -113,9 +137,12 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    2.456             1.397             0.940
-host_clk    1.136             0.658             0.451
+core_clk    2.519             1.427             0.957
+host_clk    1.077             0.620             0.426
 ==========  ================  ================  ================
+
+(release 2.0: 2.456, 1.397 and 0.940 ns for ``core_clk``; 1.136, 0.658 and
+0.451 ns for ``host_clk``.)
 
 Balance the demodulator's registers that drive ``dmd_*`` to the same
 arrival as the block's registers, that is, build the chip's ``core_clk``
@@ -132,36 +159,38 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 2.0 (ns)
+     - Release 2.1 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 2.698 and 0.439
+     - 2.895 and 0.428
      - the latest arrival and the spread over every register and SRAM
        clock pin of ``core_clk``, midway between early and late, at
        ss_100C_1v60 on the flow's own extraction of the routed wires; the
        gates' own clock pins are left out. This is the specification's
        figure, against 3.5 and 0.6 ns. The check also reports the derated
-       spread, 0.635 ns: the late arrival of the latest sink less the
+       spread, 0.644 ns: the late arrival of the latest sink less the
        early arrival of the earliest, with the 5% derate on the part of
        each path below their common point.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 2.709 and 0.475
+     - 2.756 and 0.486
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 2.456 at ss_100C_1v60
+     - 2.519 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
 The sign-off's own extraction and timing give later arrivals than the
 flow's. Release 1.3 read 2.864 and 0.287 ns by the project's check and
 2.873 and 0.336 ns by the sign-off's, with a mean arrival of 2.627 ns in
-its views; release 2.0 spends more of the skew budget and fewer balance
-pads, for less clock power.
+its views; release 2.0 read 2.698 and 0.439 ns by the project's check and
+2.709 and 0.475 ns by the sign-off's, with a mean arrival of 2.456 ns. Release
+2.0 and 2.1 spend more of the skew budget and fewer balance pads than
+release 1.3, for less clock power.
 
 Interface timing
 ----------------
@@ -233,9 +262,9 @@ east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
 from met1 to met4 outside its outline. The sign-off drop analysis of
-release 2.0 fed each strap at both ends and read at most 0.353% of
-1.8 V (6.4 mV) at 86.9 mW on the workload (releases 1.3 and 1.4: 0.368% at
-94.3 mW). The block's own limit is 3% on each rail; in a chip the drop
+release 2.1 fed each strap at both ends and read at most 0.366% of
+1.8 V (6.6 mV) at 87.6 mW on the workload (release 2.0: 0.353% at 86.9 mW;
+releases 1.3 and 1.4: 0.368% at 94.3 mW). The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
 grid and the block's 3%.
 
@@ -250,9 +279,10 @@ scan chains. Such a change keeps the block's outline, pins, met5 straps
 and every placed cell; the views are written again from the changed block,
 and the abstract's pins and blockages stay where they are. Release 1.4 used
 12 spares of the groups ``spare_47`` and ``spare_56`` beside the host
-interface on release 1.3's base (``runs/eco1.rst``); release 2.0 has the
-change in its RTL and all its spares unused, and its base digest and mask
-record are the start of its own metal-only changes.
+interface on release 1.3's base (``runs/eco1.rst``); releases 2.0 and 2.1
+have the change in their RTL and all their spares unused, and release
+2.1's base digest and mask record are the start of its own metal-only
+changes.
 
 Routing over the block
 ----------------------
@@ -273,28 +303,28 @@ copy or stand-in of its own (release 1.3 put a leaf buffer between). The
 view's tables stop at 0.04 ns of input slew, and every driven input pin
 sees more at every corner, so those arcs are extrapolated beyond the
 tables, and every SRAM arc carries the 10% derate. The worst slew measured
-at the SRAM inputs of release 2.0's run of record (``make sram_slew`` on
-its build), in ns:
+at the SRAM inputs of release 2.1 (``make sram_slew`` on the build whose
+layout the run of record repeated), in ns:
 
 ==============  ========  ==========  ======  ========  ======
 Corner          Address   Write mask  Data    Selects   Clocks
 ==============  ========  ==========  ======  ========  ======
-ss_100C_1v60    0.149     0.001       0.153   0.141     0.148
-tt_025C_1v80    0.088     0.001       0.092   0.085     0.085
-ff_n40C_1v95    0.063     0.001       0.066   0.061     0.060
+ss_100C_1v60    0.153     0.001       0.159   0.145     0.127
+tt_025C_1v80    0.094     0.001       0.095   0.086     0.069
+ff_n40C_1v95    0.068     0.001       0.068   0.062     0.048
 ==============  ========  ==========  ======  ========  ======
 
 The write masks are tied, so their figure is that of a tie cell. Release
-1.3 read 0.084, 0.049 and 0.035 ns at the clock pins (``runs/sram_slew.rst``);
-the other classes moved by less than 0.006 ns.
+2.0 read 0.148, 0.085 and 0.060 ns at the clock pins, and the other
+classes within 0.006 ns of release 2.1's.
 
 Open items
 ----------
 
-The sign-off command passes on release 2.0, but the block is not signed
+The sign-off command passes on release 2.1, but the block is not signed
 off at every target. The items that you inherit:
 
-* Global routing inside the block reports overflow (7,013), though the
+* Global routing inside the block reports overflow (8,772), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).
