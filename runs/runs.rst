@@ -205,6 +205,10 @@ final-3       global route     +0.08     --        +0.09     5,217     --      -
 final-4       global route     -0.15     --        +0.09     7,232     --      --
 final-5       global route     -0.28     --        +0.10     7,928     --      --
 final-6       global route     -0.81     --        +0.08     8,054     --      --
+aim21-1       repair, routed   --        --        +0.01     --        0       --
+capsnapr-1    repair, routed   +0.89     0.00      +0.07     --        0       --
+floor21r-1    repair, routed   +0.80     0.00      +0.05     --        0       --
+release-2.1   repair, routed   +1.01     0.00      +0.08     8,772     0       465,683
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -246,7 +250,16 @@ with other changes; capsnap and capsnap22 are the committed bound with the
 snapshot read enable register in its group, at leaf slew aims of 0.20 and
 0.22 ns; aim20 is release 2.0's floorplan with the leaf slew aim of 0.20
 ns; floor21 is the floorplan of release 2.1 before its pins kept release
-2.0's order, and final the flow of release 2.1. The candidate rows ran with
+2.0's order, and final the flow of release 2.1. The routed rows of release 2.1 are
+whole ``make signoff`` runs whose slacks are the sign-off's: aim21-1 the
+leaf slew aim of 0.21 ns (commit ``0d582d5``; clock-pin slew 147.3 ps,
+over the aim of 142.5), capsnapr-1 the committed bound with the snapshot
+read enable register in its group at 0.20 ns (139.4 ps, 88.48 mW),
+floor21r-1 commit ``cc06bcf`` (151.9 ps, which failed the sign-off's clock
+slew limit and led to the clock balance stage's driver sizing), and
+release-2.1 its run of record (``signoff_release21.rst``, 135.0 ps).
+The builds of the first three were lost with their machine; only the
+figures given here were kept, so their overflow and area are not known. The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,
 trial, r13draw, tree13 and candidate rows stop at global routing (or at
 the spare cell stage, where their stage says so), and their WNS
