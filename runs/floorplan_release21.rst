@@ -234,17 +234,17 @@ about 1,500:
 ======================================  =======  =======  =======  =======  =======  =======
 Flow, leaf slew aim 0.20 ns             Draw 1   Draw 2   Draw 3   Draw 4   Draw 5   Draw 6
 ======================================  =======  =======  =======  =======  =======  =======
-release 2.1 (capture bound), overflow   7,160    spare    7,108    7,429    8,154    7,061
-release 2.1, setup ss (ns)              +0.472   --       -0.756   +0.287   -0.685   +0.644
+capture bound, placer pins, overflow    7,160    spare    7,108    7,429    8,154    7,061
+capture bound, placer pins, setup ns    +0.472   --       -0.756   +0.287   -0.685   +0.644
 release 2.0's floorplan, overflow       7,049    6,097    7,791    11,189   5,824    6,050
 release 2.0's floorplan, setup ss (ns)  -0.442   -0.908   +0.662   -1.479   -4.672   +0.508
 snap_read_q in the bound, overflow      8,937    9,016    9,856    8,962    8,329    5,330
 ======================================  =======  =======  =======  =======  =======  =======
 
-Release 2.1's five passing draws read 7,061 to 8,154 (mean 7,382), where
-release 2.0's floorplan reads 5,824 to 11,189 (mean 7,333): the capture
-bound narrows the spread between draws but does not lower the mean, and the figure of one run now
-rests less on the draw. The draw that stopped (2) left one bin of core_clk
+Before its pins kept release 2.0's order (next section), release 2.1's
+five passing draws read 7,061 to 8,154 (mean 7,382), where release 2.0's
+floorplan reads 5,824 to 11,189 (mean 7,333): the capture bound narrowed
+the spread between draws but did not lower the mean. The draw that stopped (2) left one bin of core_clk
 cells out of reach of any spare group after the spare stage's second
 placement, as release 2.0's flow did on two of its trials. With release
 2.0's leaf aim the committed bound read 8,329 to 9,357 over draws 1, 3, 4
@@ -276,7 +276,10 @@ hold ff after repair (ns)   +0.100   +0.093   +0.085   +0.090   +0.101   +0.081
 
 The six draws read 5,217 to 8,772 (mean 7,312) against release 2.0's ten
 draws' 5,506 to 9,980 (mean 7,830); the flow's own draw is the highest of
-the six, above release 2.0's 7,013. No draw stopped at the spare stage
+the six, above release 2.0's 7,013. The narrower spread that the bound showed
+before the pins moved (7,061 to 8,154) was not kept: the pins' places
+alone moved each draw by up to 1,891, as the snapshot read register's
+group membership had. No draw stopped at the spare stage
 (the spare cover reached every bin by its second or third round). No
 draw's setup after global routing's repair lies more than 0.3 ns below the
 flow's draw, whose -0.814 ns is the worst of the six; that part of the
