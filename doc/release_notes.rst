@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is the next full mask set of release 2.0, with the same
+function, RTL, outline, pin edges and level name, and a new floorplan.
+It is built from commit ``2c30af7``, on a clean checkout of which the
+sign-off run of record was made (``runs/signoff_release21.rst``); the
+commits after it add run records and documents. Its aim, a global route
+without overflow, was **not** met (below).
+
+What changed
+~~~~~~~~~~~~
+
+* Floorplan (``runs/floorplan_release21.rst``): capture, its reciprocal
+  and the snapshot banks' read registers are bounded south of row 2
+  through the first placements, and the row channels are split 101.0 and
+  190.7 um (release 2.0: 114.8 and 176.9 um) within the same core; macro
+  places and orientations are release 2.0's. Both lanes now stay between
+  rows 2 and 3 in every draw of the placer. Three kinds of floorplan were
+  built to global routing over up to six draws each before this one was
+  chosen; a capacity budget (``make capacity_budget``) rates floorplans
+  before they are run.
+* The west pins keep their order and layer and now lie from 474.3 to
+  543.7 um above the south edge (release 2.0: 468 to 568 um), two met3
+  tracks apart and centred on the narrower channel between rows 1 and 2;
+  the south pins keep release 2.0's places (``doc/integration.rst``).
+* Clock: the leaf slew aim is 0.20 ns at the slow corner (release 2.0:
+  0.22 ns), and the clock balance stage sizes up any clock driver whose
+  clock pins pass 0.22 ns on the extracted wires. The worst clock-pin slew
+  at the typical corner is 135.0 ps (release 2.0: 147.8 ps; aim 142.5
+  ps). The clock network draws 11.15 mW (release 2.0: 10.53 mW).
+* The bench catches mutant 19 with a job run in scan mode from mid copy;
+  mutants 17, 27 and 96 are argued equal at the ports
+  (``runs/mutant_survivors.rst``). The workload's stimulus is unchanged.
+* The floorplan check holds the new row channel widths and the capture
+  bound (its cells inside it, no register of another unit inside).
+* New base digest (``eco/base_layers.digest``) and mask record
+  (``eco/base_masks.record``) of release 2.1's layout, which a metal-only
+  change on release 2.1 starts from.
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it.
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed, no
+                                   pending row on bench, coverage, mutants
+                                   or gatesim; mutants 28 of 30 and 19 of 20
+own checks of the same run         all PASS
+setup and hold slack               +1.012 ns and +0.083 ns, worst of both
+                                   modes at three corners
+power on the workload              87.60 mW, 11.15 mW of it in the clock
+                                   network
+clock-pin slew, typical corner     135.0 ps
+core clock insertion and skew      2.895 ns and 0.428 ns at ss_100C_1v60
+global-route overflow              8,772; six draws 5,217 to 8,772
+=================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+The block is **not signed off at every target**. The sign-off command
+passes, but:
+
+* global routing ends with 8,772 of overflow against a target of zero,
+  and five further draws of the placer read 5,217 to 8,054 against a
+  target of each under 783 (``signoff/pending``); the routed stages
+  still run with congestion allowed, and detailed routing ends clean.
+  Setup after global routing's repair ranges -0.814 to +0.959 ns over
+  the six draws; no draw falls more than 0.3 ns below the flow's, but only
+  because the flow's draw is the worst;
+* SRAM timing remains an estimate from a typical-only view.
+
 Release 2.0
 -----------
 
