@@ -155,3 +155,37 @@ path that moves a spare diode onto a net (``CHANGE_ANTENNA_REPAIR=diodes``)
 was not reached, since no touched net broke a rule, and is untested. A
 change that needs a new net between groups, or a spare flop, was not
 tried.
+
+On release 2.1's base
+---------------------
+
+``make metal_change_rehearsal`` in the main checkout, on the build whose
+routed DEF release 2.1's run of record repeated byte for byte
+(``signoff_release21.rst``), 8 threads. With release 1.3's list the stage
+ran and routed, but the equivalence check failed on three registers
+(``u_fifo_in.mem[4][14]``, ``u_host.tbl_wdata[10]``,
+``u_host.threshold[10]``): the list named two unnamed gates of release
+1.3's netlist, ``_35725_`` and ``_31390_``, as the loads of
+``u_fifo_in.mem[3][5]``, and here those names are other cells, while the
+word bit's loads are ``_35695_``, ``_31344_`` and the scan input of
+``u_fifo_in.mem[0][13]``. Its host_clk group ``spare_72`` is also a
+core_clk group here, 1.1 mm away. The list was written again for release
+2.1 (``tests/cases/metal_change/rehearsal.tsv``): the nearest group of
+each register's domain (``spare_19``, core_clk, 93 um from
+``u_capture.stage[3][10]``; ``spare_67``, host_clk, 32 um from the word
+bit) and every load of the routed DEF. With it::
+
+   routing      PASS     6 of 6
+   antenna      PASS     1 of 1
+   equiv        PASS     6 of 6, with scan_en = 0, scan outputs not compared
+   frozen       FAIL     5 of 6: li1 with 8 changes, the contacts' li1
+                         squares on the touched nets
+   check_li1_landings: 8 nets, 63 contact landings, 0 outside the pins' li1
+   LI1 LANDINGS PASS
+
+The base layer check before the stage passed, and the stage's wiring
+comparison ended in ``WIRING PASS``; the frozen check's figures read 0
+cells added, removed, resized or moved and 8 nets rerouted. The outcome is release 1.3's: the
+frozen check's li1 item fails on the contacts' squares, and the own
+landing check passes. A new base needs a new list; the list names cells
+and nets of one routed netlist.
