@@ -273,10 +273,24 @@ What was not run
   sram_slew``, ``make congestion_units`` and the pictures ran on the main checkout's build named above, whose
   routed DEF the run of record repeated byte for byte, not on the run of
   record's own build.
-- The metal-only change rehearsal targets (``make
-  metal_change_rehearsal``, ``make spare_change_faults``) were not run on
-  release 2.1's base; they still run with congestion allowed, as the flow
-  does.
-- ``make gate_copy_faults`` and ``make check_clock_tree_fault`` were not
-  run on release 2.1's layout.
+- The metal-only change targets ran on the main checkout's build, with
+  congestion allowed, as the flow still runs: ``make
+  metal_change_rehearsal`` with a list written again for release 2.1's
+  base (``metal_change_rehearsal.rst``: routing, antenna and equivalence
+  pass, the frozen check fails on li1 alone, as for release 1.3), and
+  ``make spare_change_faults`` (good change SPARES PASS, all 9 bad inputs
+  SPARES FAIL, target status 0).
+- ``make check_clock_tree_fault`` on the main checkout's build: the clock
+  tree check fails on the database with eight extra pads (insertion 3.626
+  ns, skew 1.158 ns), as it must.
+- ``make gate_copy_faults`` on the main checkout's build ends in ``GATE
+  COPY TESTS FAIL``, a listed miss: 16 of its 18 cases end with their
+  expected verdicts, but the two cases that damage a rebuilt enable source
+  name release 2.0's cells ``remap18222`` and ``remap17830``, which release
+  2.1's layout does not have (its gate copy check needed no input
+  matched by function or by cone: no enable was rebuilt into a cell of
+  another name), so they
+  are not made and the test fails. Those two cases need a source found by
+  query on a layout that rebuilds one; the gate copy check itself passed in
+  the run of record.
 - No draw of the placer other than the flow's was routed in detail.
