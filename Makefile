@@ -445,6 +445,19 @@ reset_sim_netlist:
 	  2>&1 | tee $(LOGS)/reset_sim_netlist.log
 	grep -qx 'RESET X PASS' $(LOGS)/reset_sim_netlist.log
 
+# Port selects and clock gate duty of the RTL on the workload run, with the
+# SRAM power estimate of the design plan made from them. Point
+# PORT_COUNT_POWER at a power check's instance table to compare with it.
+.PHONY: port_count
+PORT_COUNT_ARGS ?= +test=workload +case=workload
+PORT_COUNT_POWER ?=
+port_count:
+	mkdir -p $(LOGS)
+	$(call SIM_RUN,$(RTL_FILES) tb/port_checks.sv tb/pnm_echo_tb.sv scripts/sram_port_count.sv,pnm_echo_tb) \
+	  $(PORT_COUNT_ARGS) 2>&1 | tee $(LOGS)/port_count.log
+	grep -qx 'BENCH PASS' $(LOGS)/port_count.log
+	python3 scripts/sram_power_estimate.py $(LOGS)/port_count.log $(SRAM_LIB) $(PORT_COUNT_POWER) | tee $(LOGS)/port_estimate.rst
+
 # Hand mutants of the RTL (tests/cases/hand_mutants), each run through every
 # bench run of design.json in the simulator; fails unless the unchanged RTL
 # passes every run and every mutant is caught

@@ -892,3 +892,110 @@ on each rail, 2.9 mA on each of the 17 met5 pairs, for about 7.9 mV at a
 strap's centre by ``I R L / 8``, under the 54 mV budget; width and pitch
 stay. The sign-off's drop analysis, with 4 mW at each bank, reads
 0.366% (6.6 mV) at most.
+
+SRAM clocks gated by port
+-------------------------
+
+Release 2.2 keeps release 2.1's function, outline, floorplan, pins and
+level name, and gates each SRAM port's clock by the port's own select. In
+release 2.1 the nine SRAMs draw 55.44 mW on the workload. Of that, 36.0 mW
+is the 4.0 mW a bank that the limits add for the supply's budget and
+0.16 mW is leakage. The rest is edges at the clock pins: the SRAM's view
+charges 13.81 pJ for each rising and each falling edge at ``clk0`` and
+``clk1`` under every state of ``csb`` and ``web``, 27.62 pJ a clocked
+port-cycle, selected or not. Each bank group's gate clocks both ports of
+all its banks whenever any port of the group is selected or a read is in
+flight.
+
+Estimate. ``make port_count`` runs the workload on the RTL and counts, at
+each ``core_clk`` edge, the cycles in which each port is selected and in
+which each clock gate's enable is high; ``scripts/sram_power_estimate.py``
+turns the counts into clock-pin power at 80 MHz. On release 2.1's RTL
+(the run spans 63,583 cycles, 794.8 us) the group-gated figures equal the
+internal power of each SRAM in the run of record's power check to the
+third decimal, 19.21 mW for the nine, so the view's 27.62 pJ accounts for
+all of it once the fixed 36.0 mW and the leakage are set aside. The table
+is the script's output, with ``PORT_COUNT_POWER`` pointed at that run's
+instance table:
+
+========  =============  ===============  ===============  ==============  =============  =========  ===========
+bank      group gate on  port 0 selected  port 1 selected  group-gated mW  port-gated mW  saving mW  measured mW
+========  =============  ===============  ===============  ==============  =============  =========  ===========
+u_snap0   19841 (31.2%)  6056 (9.5%)      0 (0.0%)         1.379           0.210          1.168      1.379
+u_snap1   19841 (31.2%)  6084 (9.6%)      0 (0.0%)         1.379           0.211          1.167      1.379
+u_snap2   19841 (31.2%)  6098 (9.6%)      0 (0.0%)         1.379           0.212          1.167      1.379
+u_snap3   19841 (31.2%)  6066 (9.5%)      0 (0.0%)         1.379           0.211          1.168      1.379
+u_work0   46176 (72.6%)  12522 (19.7%)    27910 (43.9%)    3.209           1.405          1.804      3.209
+u_work1   46176 (72.6%)  12532 (19.7%)    27922 (43.9%)    3.209           1.406          1.803      3.209
+u_work2   46176 (72.6%)  12528 (19.7%)    27910 (43.9%)    3.209           1.405          1.804      3.209
+u_work3   46176 (72.6%)  12530 (19.7%)    27906 (43.9%)    3.209           1.405          1.804      3.209
+u_coef    12372 (19.5%)  12288 (19.3%)    11744 (18.5%)    0.860           0.835          0.025      0.860
+all nine                                                   19.21           7.30           11.91      19.21
+========  =============  ===============  ===============  ==============  =============  =========  ===========
+
+Expected savings, by group:
+
+==================================  =========  ================================================
+change                              saving     reason
+==================================  =========  ================================================
+snapshot banks gated by port        4.67 mW    a bank is selected in 9.6% of cycles, its
+                                               group in 31.2%; port 1 is never selected
+working banks gated by port         7.21 mW    writes in 19.7% and reads in 43.9% of
+                                               cycles, against 72.6% for the group
+coefficient bank gated by port      0.03 mW    its two ports run together, as its group did
+outbound FIFO storage gated         about      101 writes in 63,583 cycles; 0.84 mW at the
+                                    1.1 mW     264 clock pins and 0.3 mW in their leaves
+                                               (``runs/clock_power.rst``)
+==================================  =========  ================================================
+
+The block figure is expected near 87.60 - 11.91 - 1.1 = 74.6 mW against
+the goal of 78.0 mW. The port gates replace the 18 copies of the group
+gates that stand at the SRAM clock pins today, one gate for each pin on
+the root, so the clock network's figure should not rise; the goal stays
+14.0 mW. The measured saving of each group is set against this table in
+the run record, and a gap of more than a fifth is explained from the power
+report.
+
+Port gates. The wrapper ``sram_512x32`` takes the root ``core_clk`` beside
+its group clock and gates ``clk0`` and ``clk1`` each with a ``clock_gate``
+of its own (``u_cg_p0``, ``u_cg_p1``), enabled by the port's select, the
+signal that drives ``csb`` and is low in scan mode, with ``scan_en`` as
+test enable. The group gate keeps the read-in-flight registers, which load
+in the read cycle, and the read-data registers, which load in the cycle
+after, so its enable stays the group's selects or a read in flight. Port 1
+of a snapshot bank keeps its gate with the enable tied low, so the pin is
+clocked only in shift and stays clocked in the timing views.
+
+The SRAM samples ``csb`` at its rising clock edge, and the gate's latch
+needs the same select before the rising edge at the gate's clock pin. Each
+select comes from a register or a short decode of one, the same logic that
+fed the OR at today's copies, so the clock-gating setup at the port gates
+is read at placement at the slow and fast corners before routing.
+
+Outbound FIFO storage. The 264 storage registers of ``u_fifo_out`` go
+behind one gate (``u_cg_store``) enabled by the write. One gate for the
+whole storage is kept rather than one a word: writes are so rare that the
+eight extra gates on the root would cost more at their own clock pins than
+the 231 clock pins of the words not written would save. The inbound FIFO
+is unchanged.
+
+Clock tree. Each port gate is a root with one sink, placed beside its pin
+and never copied; the group gates lose their copies at the SRAM pins. Port
+gates join no placement bound, as clock buffers do not, and the floorplan
+check accepts a clock gate placed at its own macro's clock pin. The clock
+tree check reports the SRAM clock pins' insertion and skew beside the
+registers'.
+
+Equivalence. The own equivalence job compares the routed netlist with the
+RTL after reset with the SRAM clock pins as the macros' inputs and the
+clock gates not proved as enables (the checker refuses that setting). It
+proves that each pin gets the same gated clock function, not that the
+gated clock is free of glitches. That rests on the clock-gating setup and
+hold checks of the sign-off's timing at every gate.
+
+Read data. The wrapper's read-data registers are the only readers of
+``dout``, loaded under ``p0_read_q`` or ``p1_read_q``. A gated port gets
+no edge after its read, so its ``dout`` keeps the word in simulation, and
+the bench alone can no longer show that nothing reads it late. The unit
+checks assert that a read-data register loads only in the cycle after its
+port's read.
