@@ -1,9 +1,11 @@
 // Dual-clock word FIFO
 
 module cdc_fifo #(
-  parameter int W = 33
+  parameter int W = 33,
+  parameter bit GATE_STORE = 0
 ) (
   input  logic         wr_clk,
+  input  logic         test_en,
   input  logic         wr_rst_n,
   input  logic         wr_stop,
   input  logic         wr_clear,
@@ -29,6 +31,7 @@ module cdc_fifo #(
   logic [3:0] rd_bin_sync;
   logic [3:0] wr_used;
   logic       wr_push;
+  logic       store_clk;
 
   logic [3:0] rd_bin;
   logic [3:0] rd_gray;
@@ -70,8 +73,15 @@ module cdc_fifo #(
     end
   end
 
+  // Clock the storage only on a write
+  if (GATE_STORE) begin : g_store_gate
+    clock_gate u_cg_store (.clk(wr_clk), .en(wr_push), .test_en(test_en), .gclk(store_clk));
+  end else begin : g_store_clock
+    assign store_clk = wr_clk;
+  end
+
   // Store the word
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge store_clk) begin
     if (wr_push) begin
       mem[wr_bin[2:0]] <= wr_data;
     end

@@ -160,8 +160,9 @@ module pnm_echo #(
 
   // Clock gates per unit and memory group
   // Each unit asks for its clock while it has work or a pulse arrives for it.
-  // A bank group runs on every cycle with a request and on the cycle after a
-  // read, when its wrappers load the read data.
+  // A bank group clocks its wrappers' read registers on every cycle with a
+  // request and on the cycle after a read, when they load the read data.
+  // Each SRAM port has a gate of its own inside the wrapper.
   assign snap_run = |snap_en | snap_read_q;
   assign work_run = |work_p0_en | |work_p1_en | work_read_q;
   assign coef_run = coef_p0_en | coef_p1_en | coef_read_q;
@@ -348,6 +349,7 @@ module pnm_echo #(
 
   cdc_fifo #(.W(33)) u_fifo_in (
     .wr_clk   (host_clk),
+    .test_en  (scan_en),
     .wr_rst_n (host_fifo_rst_n),
     .wr_stop  (host_stop),
     .wr_clear (host_clear),
@@ -364,8 +366,9 @@ module pnm_echo #(
     .rd_empty (in_empty)
   );
 
-  cdc_fifo #(.W(33)) u_fifo_out (
+  cdc_fifo #(.W(33), .GATE_STORE(1)) u_fifo_out (
     .wr_clk   (core_clk),
+    .test_en  (scan_en),
     .wr_rst_n (core_link_rst_n),
     .wr_stop  (core_stop),
     .wr_clear (core_clear),
@@ -415,6 +418,8 @@ module pnm_echo #(
 
   sram_512x32 u_snap0 (
     .clk       (gclk_snap),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (snap_en[0]),
     .p0_we     (snap_we[0]),
@@ -428,6 +433,8 @@ module pnm_echo #(
 
   sram_512x32 u_snap1 (
     .clk       (gclk_snap),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (snap_en[1]),
     .p0_we     (snap_we[1]),
@@ -441,6 +448,8 @@ module pnm_echo #(
 
   sram_512x32 u_snap2 (
     .clk       (gclk_snap),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (snap_en[2]),
     .p0_we     (snap_we[2]),
@@ -454,6 +463,8 @@ module pnm_echo #(
 
   sram_512x32 u_snap3 (
     .clk       (gclk_snap),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (snap_en[3]),
     .p0_we     (snap_we[3]),
@@ -467,6 +478,8 @@ module pnm_echo #(
 
   sram_512x32 u_work0 (
     .clk       (gclk_work),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (work_p0_en[0]),
     .p0_we     (work_p0_we[0]),
@@ -480,6 +493,8 @@ module pnm_echo #(
 
   sram_512x32 u_work1 (
     .clk       (gclk_work),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (work_p0_en[1]),
     .p0_we     (work_p0_we[1]),
@@ -493,6 +508,8 @@ module pnm_echo #(
 
   sram_512x32 u_work2 (
     .clk       (gclk_work),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (work_p0_en[2]),
     .p0_we     (work_p0_we[2]),
@@ -506,6 +523,8 @@ module pnm_echo #(
 
   sram_512x32 u_work3 (
     .clk       (gclk_work),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (work_p0_en[3]),
     .p0_we     (work_p0_we[3]),
@@ -519,6 +538,8 @@ module pnm_echo #(
 
   sram_512x32 u_coef (
     .clk       (gclk_coef),
+    .root_clk  (core_clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .p0_en     (coef_p0_en),
     .p0_we     (coef_p0_we),
