@@ -37,14 +37,30 @@ proc unit_of {name patterns} {
     return other
 }
 
+# Clock gate driving a macro's clock pin
+proc gates_macro {inst} {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} { return 0 }
+    foreach iterm [[$gated getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 # Cells of each unit: named cells by pattern, then the unnamed cells by the
 # majority of their neighbours over nets of at most 16 pins, in rounds
+# A clock gate of an SRAM port joins no bound, as clock buffers do not: the
+# clone stage places it at its pin, which may lie outside its unit's bound.
 proc unit_cells {patterns} {
     global block
     set unit [dict create]
     set open {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
+        if {[gates_macro $inst]} {
+            dict set unit $inst other
+            continue
+        }
         set found [unit_of [$inst getName] $patterns]
         if {$found eq ""} { lappend open $inst } else { dict set unit $inst $found }
     }

@@ -35,6 +35,119 @@ proc logic_cell {inst} {
     expr {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && ![regexp {tapvpwrvgnd|__fill|__decap} [$master getName]]}
 }
 
+proc in_bound {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+
+# Clock pin of a macro that a clock gate drives, as {iterm x y}, or empty
+proc macro_clock_pin {inst} {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} { return "" }
+    foreach iterm [[$gated getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} { return [list $iterm $x $y] }
+        }
+    }
+    return ""
+}
+
+# A clock gate at its own macro's clock pin: the clone stage puts a gate
+# with one macro sink at the pin, and legalization moves it out of the
+# macro's 10 um halo, so its centre lies within $pin_reach of the pin
+set pin_reach 40.0
+proc at_own_pin {inst} {
+    global pin_reach
+    set pin [macro_clock_pin $inst]
+    if {$pin eq ""} { return 0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - [lindex $pin 1]) +
+                         abs(([$box yMin] + [$box yMax]) / 2 - [lindex $pin 2])) / double($dbu)}]
+    expr {$distance <= $pin_reach}
+}
+
+# Placement bounds: each bound's cells inside it, and no register of any
+# other unit inside a bound. The placer lets a few gates and buffers of other
+# logic in where their nets pull them, which the bound does not aim at. A
+# register of the top level belongs to no unit: the flow leaves the top
+# level's registers out of every group (flow/regions.tcl), and the placer
+# may put them inside a bound beside the macros that they serve, so they
+# are listed by name, not failed. A clock gate listed in a bound but placed
+# at its own macro's clock pin is accepted and listed; the flow leaves such
+# gates out of every group, so the list is empty on its own bounds.
+proc check_bounds {block bounds_list} {
+    set bound_boxes {}
+    set bound_of {}
+    if {[catch {open $bounds_list} channel]} {
+        check 0 "bound list $bounds_list can be read"
+        return
+    }
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        switch [lindex $fields 0] {
+            bound { dict lappend bound_boxes [lindex $fields 1] [lmap value [lrange $fields 2 5] {expr {round($value * [$block getDbUnitsPerMicron])}}] }
+            cell { dict set bound_of [lindex $fields 1] [lindex $fields 2] }
+            default { check 0 "bound list line '$line' is understood" }
+        }
+    }
+    close $channel
+    check {[dict size $bound_boxes] > 0} "[dict size $bound_boxes] placement bounds listed"
+    set inside [dict create]
+    set strays [dict create]
+    set intruders 0
+    set gates_in 0
+    set first_intruder ""
+    set first_stray ""
+    set top_in {}
+    set at_pins {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $bound_of $name] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set bound [dict get $bound_of $name]
+        if {$bound ne "-"} {
+            if {[in_bound [dict get $bound_boxes $bound] $x $y]} {
+                dict incr inside $bound
+            } elseif {[at_own_pin $inst]} {
+                lappend at_pins "$name of $bound"
+            } else {
+                dict incr strays $bound
+                if {$first_stray eq ""} { set first_stray " (first $name)" }
+            }
+            continue
+        }
+        dict for {other boxes} $bound_boxes {
+            if {![in_bound $boxes $x $y]} continue
+            if {![string match *df* [[$inst getMaster] getName]]} {
+                incr gates_in
+                continue
+            }
+            if {[string first . $name] < 0} {
+                lappend top_in "$name in $other"
+                continue
+            }
+            incr intruders
+            if {$first_intruder eq ""} { set first_intruder "($name in $other)" }
+        }
+    }
+    dict for {bound boxes} $bound_boxes {
+        set held [expr {[dict exists $inside $bound] ? [dict get $inside $bound] : 0}]
+        set out [expr {[dict exists $strays $bound] ? [dict get $strays $bound] : 0}]
+        check {$held > 0 && $out == 0} "bound $bound holds $held of its cells, $out outside$first_stray"
+    }
+    check {$intruders == 0} "$intruders registers of other units inside a bound $first_intruder"
+    puts "check_floorplan: [llength $top_in] registers of the top level inside a bound[expr {[llength $top_in] ? ": [join $top_in {, }]" : ""}]"
+    puts "check_floorplan: [llength $at_pins] clock gates of a bound at their own macro's clock pin[expr {[llength $at_pins] ? ": [join $at_pins {, }]" : ""}]"
+    puts "check_floorplan: $gates_in gates and buffers of no bound inside a bound"
+}
+
 # A session holds one database, so the script runs once for each part:
 # overall utilization after the scan swap (start), utilization by region at
 # the first placement (regions), and the placed or the routed design (placed,
@@ -143,75 +256,7 @@ for {set row 0} {$row < [llength $ys] - 1} {incr row} {
 }
 check {$regions >= 16} "$regions regions measured"
 
-# Placement bounds: each bound's cells inside it, and no register of any
-# other unit inside a bound. The placer lets a few gates and buffers of other
-# logic in where their nets pull them, which the bound does not aim at. A
-# register of the top level belongs to no unit: the flow leaves the top
-# level's registers out of every group (flow/regions.tcl), and the placer
-# may put them inside a bound beside the macros that they serve, so they
-# are listed by name, not failed.
-set bound_boxes {}
-set bound_of {}
-if {[catch {open $bounds_list} channel]} {
-    check 0 "bound list $bounds_list can be read"
-} else {
-    while {[gets $channel line] >= 0} {
-        set fields [split $line \t]
-        switch [lindex $fields 0] {
-            bound { dict lappend bound_boxes [lindex $fields 1] [lmap value [lrange $fields 2 5] {expr {round($value * $dbu)}}] }
-            cell { dict set bound_of [lindex $fields 1] [lindex $fields 2] }
-            default { check 0 "bound list line '$line' is understood" }
-        }
-    }
-    close $channel
-}
-proc in_bound {boxes x y} {
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
-    }
-    return 0
-}
-check {[dict size $bound_boxes] > 0} "[dict size $bound_boxes] placement bounds listed"
-set inside [dict create]
-set strays [dict create]
-set intruders 0
-set gates_in 0
-set first_intruder ""
-set top_in {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $bound_of $name] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set bound [dict get $bound_of $name]
-    if {$bound ne "-"} {
-        dict incr [expr {[in_bound [dict get $bound_boxes $bound] $x $y] ? "inside" : "strays"}] $bound
-        continue
-    }
-    dict for {other boxes} $bound_boxes {
-        if {![in_bound $boxes $x $y]} continue
-        if {![string match *df* [[$inst getMaster] getName]]} {
-            incr gates_in
-            continue
-        }
-        if {[string first . $name] < 0} {
-            lappend top_in "$name in $other"
-            continue
-        }
-        incr intruders
-        if {$first_intruder eq ""} { set first_intruder "($name in $other)" }
-    }
-}
-dict for {bound boxes} $bound_boxes {
-    set held [expr {[dict exists $inside $bound] ? [dict get $inside $bound] : 0}]
-    set out [expr {[dict exists $strays $bound] ? [dict get $strays $bound] : 0}]
-    check {$held > 0 && $out == 0} "bound $bound holds $held of its cells, $out outside"
-}
-check {$intruders == 0} "$intruders registers of other units inside a bound $first_intruder"
-puts "check_floorplan: [llength $top_in] registers of the top level inside a bound[expr {[llength $top_in] ? ": [join $top_in {, }]" : ""}]"
-puts "check_floorplan: $gates_in gates and buffers of no bound inside a bound"
+check_bounds $block $bounds_list
 puts [format "check_floorplan: %.2f%% overall at the first placement, its repair and the spare cells included" $overall]
 }
 
@@ -544,6 +589,18 @@ check {[tcl::mathfunc::max {*}$host_lengths] - [tcl::mathfunc::min {*}$host_leng
 
 # Routed design: every signal net with a driver and a load has wires
 if {$part eq "routed"} {
+    check_bounds $block $bounds_list
+
+    # Clock gates of macro pins at their pins, where the clone stage put them
+    set gates 0
+    set far {}
+    foreach inst [$block getInsts] {
+        if {[macro_clock_pin $inst] eq ""} continue
+        incr gates
+        if {![at_own_pin $inst]} { lappend far [$inst getName] }
+    }
+    check {$gates > 0 && ![llength $far]} "$gates clock gates of SRAM clock pins within $pin_reach um of their pins ([llength $far] farther: [lrange $far 0 3])"
+
     set unrouted {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
