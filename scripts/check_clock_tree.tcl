@@ -126,6 +126,7 @@ set macros_timed {}
 foreach clock {core_clk host_clk} {
     set times {}
     set macro_times {}
+    set register_times {}
     set missing 0
     foreach pin [all_registers -clock_pins -rise_clock $clock] {
         if {[gate_pin $pin]} continue
@@ -135,6 +136,7 @@ foreach clock {core_clk host_clk} {
             continue
         }
         lappend times [list $time [get_full_name $pin]]
+        lappend register_times [list $time [get_full_name $pin]]
     }
     dict for {name pin} $macro_pins {
         set time [latency $clock $pin]
@@ -155,10 +157,15 @@ foreach clock {core_clk host_clk} {
     puts [format "check_clock_tree: %s: %d sinks, %d of them SRAM clock pins" $clock [llength $times] [llength $macro_times]]
     puts [format "check_clock_tree: %s: earliest %.3f ns at %s" $clock $earliest $first_pin]
     puts [format "check_clock_tree: %s: latest %.3f ns at %s" $clock $latest $last_pin]
-    if {[llength $macro_times]} {
-        set macro_sorted [lsort -real -index 0 $macro_times]
-        puts [format "check_clock_tree: %s: SRAM clock pins %.3f to %.3f ns" $clock \
-                  [lindex $macro_sorted 0 0] [lindex $macro_sorted end 0]]
+
+    # Registers and SRAM clock pins apart, insertion and skew of each
+    foreach {kind kind_times} [list registers $register_times "SRAM clock pins" $macro_times] {
+        if {![llength $kind_times]} continue
+        set kind_sorted [lsort -real -index 0 $kind_times]
+        puts [format "check_clock_tree: %s: %s: %d pins, insertion %.3f ns, skew %.3f ns, %.3f to %.3f ns (earliest %s, latest %s)" \
+                  $clock $kind [llength $kind_times] [lindex $kind_sorted end 0] \
+                  [expr {[lindex $kind_sorted end 0] - [lindex $kind_sorted 0 0]}] \
+                  [lindex $kind_sorted 0 0] [lindex $kind_sorted end 0] [lindex $kind_sorted 0 1] [lindex $kind_sorted end 1]]
     }
 
     # Derated spread beside the skew; the OCV between branches is judged in
