@@ -383,6 +383,21 @@ gate_copy_faults:
 	GATE_FAULTS_NETLIST=$(GATE_COPIES_NETLIST) GATE_FAULTS_MAP=$(GATE_COPIES_MAP) GATE_FAULTS_SYNTH=$(NETLIST) \
 	  GATE_FAULTS_DIR=$(GATE_FAULTS_DIR) MAKE="$(MAKE)" bash tests/cases/gate_copy_faults/run.sh 2>&1 | tee $(GATE_FAULTS_DIR).log
 
+# Clock-gating setup and hold at the SRAM port gates, the slow corner and
+# the fast one each in a session of its own, on the placed design unless
+# GATE_CHECK_ODB names another stage. Both corners run even when one fails.
+.PHONY: gate_checks
+GATE_CHECK_ODB ?= $(BUILD)/6_clone_gates.odb
+GATE_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+gate_checks: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(LOGS)
+	status=0; \
+	$(foreach corner,$(GATE_CHECK_CORNERS),GATE_CHECK_CORNER=$(corner) GATE_CHECK_LIB=$(VIEW_LIB_$(corner)) \
+	  GATE_CHECK_ODB=$(GATE_CHECK_ODB) GATE_CHECK_RESULT=$(LOGS)/gate_checks_$(corner).tsv \
+	  $(PNR_RUN) scripts/report_gate_checks.tcl 2>&1 | tee $(LOGS)/gate_checks_$(corner).log; \
+	  grep -qx 'GATE CHECKS PASS' $(LOGS)/gate_checks_$(corner).log || status=1;) \
+	exit $$status
+
 # Worst slew at the SRAM inputs of a sign-off run's layout and parasitics,
 # each corner in a session of its own, then the table and verdict. The run
 # folder is no prerequisite, so that a missing file fails the check. Every
