@@ -13,16 +13,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 2.0's power targets on the locked bench's workload, as the power
-# check reads it: the clock network at most 14.0 mW (release 1.3: 18.0 mW)
-# and the block at most 90.5 mW (release 1.3: 94.3 mW)
+# Release 2.2's power targets on the locked bench's workload, as the power
+# check reads it: the clock network at most 14.0 mW and the block at most
+# 78.0 mW with each SRAM port gated by its select (release 2.1: 87.60 mW)
 [[goal]]
 figure = "clock_power_mw"
 max = 14.0
 
 [[goal]]
 figure = "power_mw"
-max = 90.5
+max = 78.0
 
 [files]
 synth = "build/pnm_echo/synth/pnm_echo.v"
