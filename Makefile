@@ -394,7 +394,7 @@ gate_checks: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	status=0; \
 	$(foreach corner,$(GATE_CHECK_CORNERS),GATE_CHECK_CORNER=$(corner) GATE_CHECK_LIB=$(VIEW_LIB_$(corner)) \
 	  GATE_CHECK_ODB=$(GATE_CHECK_ODB) GATE_CHECK_RESULT=$(LOGS)/gate_checks_$(corner).tsv \
-	  $(PNR_RUN) scripts/report_gate_checks.tcl 2>&1 | tee $(LOGS)/gate_checks_$(corner).log; \
+	  $(PNR_RUN) scripts/report_gate_checks.tcl 2>&1 | tee $(LOGS)/gate_checks_$(corner).log || status=1; \
 	  grep -qx 'GATE CHECKS PASS' $(LOGS)/gate_checks_$(corner).log || status=1;) \
 	exit $$status
 
