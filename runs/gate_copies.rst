@@ -282,3 +282,73 @@ verdicts as before (18 cases, 17.6 minutes). The move of
 of release 2.0, whose instances the script names and whose absence makes
 the test fail.
 
+
+Release 2.1
+-----------
+
+Release 2.1's layout has neither of the cells that the two ``remap``
+cases of release 2.0 named, so from commit ``8ea12fa`` every case finds
+what it edits by a query of the netlist and map under test
+(``tests/cases/gate_copy_faults/pick.tcl``), and the two rebuilt-source
+cases first make their own rebuilt source:
+
+* The copy case picks the first copy in the map whose enable passes a
+  buffer that its gate's enable does not, with an even number of
+  inverters between that buffer and the source. A twin of the source
+  under a new ``remap`` name takes the buffer's place, as release 2.0's
+  layout duplicated the capture enable, and ``copy_source_rebuilt`` must
+  pass, the copies under it by function. ``copy_source_input`` then moves
+  the twin's second input onto its first input's net and must fail.
+* The gate case picks the first gate whose enable source keeps its
+  synthesized name and takes its inputs from ports or cells of synthesis.
+  That cell and its output net are renamed, as release 1.3's layout
+  rebuilt the capture input gate's, and ``gate_source_rebuilt`` must pass
+  against synthesis by function. ``gate_source_input`` makes the same
+  input move and must fail.
+
+The gate case renames the net as well as the cell because a rebuilt
+source on the synthesized net is matched by the net alone (section What
+it compares). In a trial on a copy of release 2.1's final netlist with
+only the cell renamed and its input moved, the check passed
+(``u_cg_coef.u_icg/GATE from remap17108/X, ... both on net _00848_``).
+
+The other cases take the first copy in the map whose ``CLK``, ``GATE``
+and ``SCE`` nets all differ from its gate's, that copy's gate, and the
+first gate with another enable source. The test now has 20 cases. It ran
+as ``make gate_copy_faults THREADS=4`` at ``8ea12fa`` on release 2.1's
+layout of record (its final netlist, copy map and synthesized netlist) and
+ended in ``GATE COPY TESTS PASS`` in 2.6 minutes. The copy case put
+``remap17109``, a twin of ``remap16969`` (``nand2_2``, the capture input
+gate's enable source), in place of ``load_slew19043`` on the enables of 9
+copies of ``u_capture.u_in_gate.u_icg``; the gate case rebuilt
+``_29489_`` (``or3_4``) of ``u_cg_coef.u_icg`` as ``remap17108`` on net
+``net17390``::
+
+   case                 instance                         expected  verdict   met  failures  first failure
+   good                 -                                PASS      PASS      yes  0
+   sce_on_tie           u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/SCE from _55621_/LO, its gate u_capture.u_in_gate.u_icg from port scan_en
+   gate_other_enable    u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/GATE from _29540_/X, its gate u_capture.u_in_gate.u_icg from remap16969/Y inv
+   sce_on_scan_mode     u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/SCE from port scan_mode, its gate u_capture.u_in_gate.u_icg from port scan_en
+   clk_on_host_tree     u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/CLK from port host_clk, its gate u_capture.u_in_gate.u_icg from port core_clk
+   gate_of_gate         u_capture.u_in_gate.u_icg        FAIL      FAIL      yes  11        u_capture.u_in_gate.u_icg/GATE from _29540_/X, after synthesis from _29536_/Y inverted
+   sce_other_branch     u_capture.u_in_gate.u_icg_clone1 PASS      PASS      yes  0
+   copy_source_rebuilt  remap17109                       PASS      PASS      yes  0
+   copy_source_input    remap17109                       FAIL      FAIL      yes  9         u_capture.u_in_gate.u_icg_clone1/GATE from remap17109/Y inverted, its gate u_capture.u_in_gate.u_icg from rema
+   gate_source_rebuilt  remap17108                       PASS      PASS      yes  0
+   gate_source_input    remap17108                       FAIL      FAIL      yes  1         u_cg_coef.u_icg/GATE from remap17108/X, after synthesis from _29489_/X
+   clk_on_first_node    u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/CLK from port core_clk inverted, its gate u_capture.u_in_gate.u_icg from port
+   clk_on_second_node   u_capture.u_in_gate.u_icg_clone1 PASS      PASS      yes  0
+   renamed_copy         u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  3         clock gate u_capture.u_in_gate.u_icg_spare1 is not in build/pnm_echo/logs/clone_gates.tsv
+   cut_netlist          -                                FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/cut_netlist.v not read: STA-0171
+   map_bad_count        u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/map_bad_count.tsv line 2 not parsed: u_capture.u_in_gate.u_icg	u_capture.u_in_
+   map_short            u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         clock gate u_capture.u_in_gate.u_icg_clone1 is not in build/pnm_echo/gate_copy_faults/map_short.tsv
+   missing_netlist      -                                FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/absent.v missing or empty
+   missing_synthesis    -                                FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/absent_synth.v missing or empty
+   synthesis_as_routed  -                                FAIL      FAIL      yes  465       u_capture.u_in_gate.u_icg_clone1 of the map is not in build/pnm_echo/synth/pnm_echo.v
+   GATE COPY TESTS PASS
+
+Given the synthesized netlist as the final one
+(``GATE_COPIES_NETLIST=build/pnm_echo/synth/pnm_echo.v``), the test failed
+with ``GATE COPY TESTS FAIL``: the good case and ``gate_source_rebuilt``
+failed (465 failures each, every copy missing), and the query found no
+copy or other gate there, so 13 cases were not made and count as misses.
