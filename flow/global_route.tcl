@@ -28,10 +28,12 @@ report_tns -min -digits 3
 # after the route with none kept in hand. Setup keeps 0.2 ns in hand: a
 # capture path at 0.09 ns here ended at 0.115 ns after the routed repair,
 # and the sign-off's extraction reads up to 0.14 ns less than the flow's.
+# Setup and hold are repaired in one call: on release 2.2's first route a
+# setup repair alone reached +0.26 ns and was taken back for the hold slack
+# it cost (-0.44 ns), leaving -4.03 ns; repaired together they read -0.73 ns.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 500 -case_ports
-repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup_margin 0.2 -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 
