@@ -7,8 +7,9 @@ failing case. The plan was changed as shown, and no requirement was eased.
 A second review of the plan added the cases D1 to D5, and a review of
 the spare cell section before release 1.3 the cases R12 to R16, and a review
 of the first metal-only change before release 1.4 the cases R17 to R21,
-a review of the plan of release 2.0 the cases R22 to R24, and a review of
-the plan of release 2.1 the cases R25 to R29. The last column names
+a review of the plan of release 2.0 the cases R22 to R24, a review of
+the plan of release 2.1 the cases R25 to R29, and two readings of the
+plan of release 2.2 the cases R30 to R34. The last column names
 the testbench run (its plusargs in ``design.json``), assertion or layout
 run that covers the finding.
 
@@ -386,6 +387,69 @@ run that covers the finding.
        extracted wires.
      - The sign-off's clock slew figure and the power check on release
        2.1's run of record (``runs/signoff_release21.rst``).
+   * - R30
+     - The power estimate took each bank's energy an edge from its
+       per-instance power, which holds the 4.0 mW that the limits add to
+       each SRAM (36.0 mW of 55.44 mW), so every bank read two to four
+       times the view's 13.8 pJ an edge and the expected saving came out
+       near 35 mW against about 12 mW.
+     - medium
+     - The fixed 36.0 mW and the leakage are set aside first; the view's
+       27.62 pJ a clocked port-cycle, times the cycles counted on the RTL
+       workload run, must reproduce the remaining SRAM power; the block
+       goal is 78.0 mW against about 74.6 mW expected.
+     - ``make port_count`` (design plan, section SRAM clocks gated by
+       port); the power check of release 2.2's run of record by group and
+       bank against it (``runs/power_release22.rst``).
+   * - R31
+     - The gate copy fault test's two rebuilt-source cases damaged cells
+       that release 2.0's layout happened to rebuild, so on any other
+       layout they could be neither made nor dropped and the test failed.
+     - medium
+     - Each such case first makes its own rebuilt source in its copy of
+       the netlist, shows the check passing on it, then damages it; every
+       case finds its instances by query.
+     - ``make gate_copy_faults`` on release 2.1's layout
+       (``runs/gate_copies.rst``) and on release 2.2's run of record
+       (``runs/signoff_release22.rst``).
+   * - R32
+     - The plan said the port gates are proved as enables, but the own
+       equivalence job runs with the gates not proved as enables, after
+       reset; it proves the SRAM clock pins equal as the macros' inputs,
+       not that a gated clock is free of glitches.
+     - low
+     - The plan and the run record say what each equivalence proves;
+       glitch freedom rests on the clock-gating setup and hold checks at
+       each port gate.
+     - ``make equivalence_routed`` on the routed netlist; ``make
+       gate_checks`` at placement and the clock-gating checks at the port
+       gates in the sign-off's timing reports, quoted in
+       ``runs/power_release22.rst``.
+   * - R33
+     - With a port gated, the SRAM model keeps ``dout`` after a read, so
+       a late reader passes the bench; and a group enable trimmed to the
+       read-in-flight registers would never set them, since they load in
+       the read cycle itself.
+     - low
+     - The wrapper is the only reader of ``dout``; an assertion holds that
+       a read-data register loads only in the cycle after its port's
+       read; the group enable stays the selects or a read in flight.
+     - ``read_load_check`` in the unit checks, with its bad RTL copies
+       (testbench README, section Unit checks); the bench's cases and the
+       workload on the RTL and the routed netlist.
+   * - R34
+     - The capture bound's group is found by instance name and took
+       ``u_snap3``'s two port gates, which the clone stage places at their
+       pins north of the bound, so the routed floorplan check would find
+       two of the bound's cells outside it.
+     - medium
+     - Port gates join no bound, as clock buffers do not; the floorplan
+       check accepts a clock gate of a bound at its own macro's clock pin,
+       checks the bounds again on the routed design and each port gate
+       within 40 um of its pin.
+     - ``make check_floorplan`` and the routed floorplan check on release
+       2.2's run of record; the bound list with ``u_snap3``'s gates put
+       back into the capture bound fails (``runs/signoff_release22.rst``).
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored
