@@ -136,6 +136,15 @@ metal_change: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 # overflows at global routing (signoff/pending), so the stage allows it.
 .PHONY: metal_change_rehearsal
 REHEARSAL_DIR ?= $(BUILD)/rehearsal
+# Rehearsal list for the routed base: the inverter pair of the nearest spare
+# group of each register's domain before every load of the register
+.PHONY: rehearsal_list
+REHEARSAL_TARGETS ?= u_capture.stage\[3\]\[10\] core_clk u_fifo_in.mem\[3\]\[5\] host_clk
+rehearsal_list: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	REHEARSAL_BASE_ODB=$(BUILD)/11_eco.odb REHEARSAL_SPARES=$(BUILD)/spare_cells.tsv \
+	  REHEARSAL_OUT=tests/cases/metal_change/rehearsal.tsv REHEARSAL_TARGETS='$(REHEARSAL_TARGETS)' \
+	  $(PNR_RUN) scripts/rehearsal_list.tcl 2>&1 | tee $(LOGS)/rehearsal_list.log
+
 metal_change_rehearsal:
 	rm -rf $(REHEARSAL_DIR)
 	mkdir -p $(REHEARSAL_DIR)/base
