@@ -8,8 +8,10 @@ load_stage $build/10_clock_balance.odb
 # Hold slew to 1.35 ns in this stage
 # The sign-off's own extraction read up to 11% more slew than this stage's
 # (1.60 ns where this stage read 1.44 ns), and the repair acts on pins over a
-# limit, not within a margin of it. Setup keeps 0.1 ns in hand for the same
-# reason (-0.09 ns at sign-off where this stage read +0.05 ns).
+# limit, not within a margin of it. Setup keeps 0.3 ns in hand for the same
+# reason: -0.09 ns at sign-off where this stage read +0.05 ns, and on
+# release 2.2's first route +0.089 ns where it read +0.135 ns with 0.1 ns
+# kept, against +0.321 ns with 0.3 ns.
 set_max_transition 1.35 [current_design]
 
 set congestion_args [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
@@ -46,7 +48,7 @@ if {![info exists ::env(PNR_ROUTED_REPAIR)] || $::env(PNR_ROUTED_REPAIR) eq ""} 
     stop_flow "PNR_ROUTED_REPAIR names no script of the routed repair"
 }
 source $::env(PNR_ROUTED_REPAIR)
-routed_repair $::env(RC_MAX_RULES) 0.1 10
+routed_repair $::env(RC_MAX_RULES) 0.3 10
 global_connect
 
 # Save before extraction, which drops the router's patches
