@@ -5,91 +5,91 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 126182 036344d4bc03cd32486b42a928432a7d10a90235c1a565c183b6371dd2140409
-tile instances 0,0 1231 988b64a69dfa9195494013207f6933d278f752649bff0c8f81ef22aaeb90da61
-tile instances 0,1 606 2871bc5365e34c72383c4f180c5de5f65706ca0bfca4edff8f19520f68156fe5
-tile instances 0,2 2748 a34e232daecffcd80f3018442af7be3064eb91acc4ef45c6c02452b844b24da3
-tile instances 0,3 600 97e8cbf2b3365729f57ea6479c701a0398662a81c72039ef22554037731e0363
-tile instances 0,4 1092 58fd49c5c56cbd846d4fa6e3f6fd088ab12cc194b959bf675a951584e2d44d12
-tile instances 0,5 4912 66f83afa8e85377f06487fb0b2770769f189737e31d2e76a9507a75ebf34f339
-tile instances 0,6 674 325a29adbfa398954202c98eb2ff5a70c6fcafa50fe7702f4ea4191ea7af8739
-tile instances 0,7 1006 3afc3907940b36b9cfea9e0f7058633a3146b2c2fa29d69ba514140ac24ec846
-tile instances 0,8 222 34477f4e8cbdf5462c8a72d00ce3d9e59b3f8cf63e42deb91714de2acbd0373f
-tile instances 1,0 615 47375a75106fa1a696ec6698d4c13a4d91e10d62fa7bda42ce31b9f9a74271c0
-tile instances 1,2 2373 969141372509ab7794a025e007d7cc33f5a529ac8fafc80743f8d779ccc4cd52
-tile instances 1,4 613 047e52df671399a4215d188c8dc8e6db96604f6cebc7fd27abcac3e61e197b8f
-tile instances 1,5 4616 a7a86bb96e677351b0937856e6d0a7fdabead98a0dbfc6ac0cfba84fcf08b334
-tile instances 1,7 431 4c4c05de4435c2321d75626aa1072ac1910a1c126b160f4a513cca3026654c99
-tile instances 1,8 246 0c4dd5c53b723047a22928ff4c32665a9ccefa54975cbe178e4d31b1566ce7e8
-tile instances 2,0 782 5e1afc9cd120edadf6c16c00f16453180f733312cc353b37aa55144ac4c0e24d
-tile instances 2,2 2268 a144e08658d7068cfbce520e1329e9782507bb1afc02c8401d552c34fce7f2e4
-tile instances 2,4 467 fe09c558309db8c8b4f042c816105750f82219204f8b0a0d50de725e462411fb
-tile instances 2,5 4391 4ec7718cd0ae1655fdbcf47157d0538f9e6967691f0a8338cced673fe15f7539
-tile instances 2,7 457 a424dd2d3b734ec5cd12e2422eb36e28db3a54126cc6fb9dfeb2424335e0fac6
-tile instances 2,8 246 ee71704ca553495f08ec9f487996419c5632dfc4af4edfc46dc9e5821ed6bed4
-tile instances 3,0 2057 82e671fe90d1f8febdedbe47543849b8eb93331add8fe18ccd28fac3c4d141a2
-tile instances 3,1 1480 31976b76fa02fa283d1f5d39bf9b65d689c1a45563ce675ea117a8b6c3d9ce0f
-tile instances 3,2 2926 1103384dba2a0fd11218148742b8119fb9ab6d9890f4951808d5892806946039
-tile instances 3,3 1333 1b4958afa6ebcf0d03a367c08fb0928daff5542e83136d74397cef2690d746c8
-tile instances 3,4 2185 667efc361c7dc99d9ee828918476a05428d0f077430c1f30981481dc343f6fd7
-tile instances 3,5 5229 c88594c413fc8bcc5a16fe3d6f1282e1873563d41fe8d5a51bf94a896b2a0dfc
-tile instances 3,6 1592 a9f61ddc5edb1e112da8518e5da6075bcaeb0ae684e8d01a744d12bdb77659dd
-tile instances 3,7 1995 9b38e90c6529e4554e54fd346bf2441274f9357b2657529499c6e56e2fa6871d
-tile instances 3,8 280 8a95df1e495d9f1b8b3ac3166b06ab2e0c814a14c5110d3519d137d5262da7f8
-tile instances 4,0 760 561b6ec0210bb5575c08dd10952cd717a765ed4a3380b460356ee7a79dc09e91
-tile instances 4,2 2349 5d727fc8226c1896c9b465a442ce982ca03c0ca036677dd9fc3b8c38ce329489
-tile instances 4,4 623 fa99525ad323e179809d0baa2a6e24917ab10799639ae76479a087bb2da741af
-tile instances 4,5 4265 fce1fb02370e54d8777ef7dd9894b9272b92390044763bf47d5c32bb74b327bb
-tile instances 4,7 416 e6752de2e5238f1c58e7495b9319c3a083030cfe8526ceed9408196f1026c68d
-tile instances 4,8 237 c25ddbab616b85d93e58a7339af1d0029f53ab6fed6ce8c97ebdce71993afb71
-tile instances 5,0 808 f3e373e7c11e25426f3ea8cf8ddc6f386650ae523fa88cd4fffe8679120b5580
-tile instances 5,2 2302 00cadbb926ced31ab1855dcb40550b30a1a87f59e353d46c6fbd0e938ce1bea9
-tile instances 5,4 578 322665dc78d9f77267967e24ac68d6028d373a30138b4cf00eea5d249ccaa08d
-tile instances 5,5 4240 355f500b58fae2b29f9ece1f3946176006f5d4f429e61b5d26eae96b6f5fdbe9
-tile instances 5,7 389 f18e168594fbcf3fd997762fda5cfabd85b8055ea0253e9f6f2a573e8dba01f3
-tile instances 5,8 246 365478b7e93c25341abeda7dd19313e290faeac2c70cc0fd7b1b71a8367651c6
-tile instances 6,0 754 9272f85a5575680d94680f3406bba138c22c9cacc1fe7d5c5fa3af5045af5070
-tile instances 6,2 2352 a442ba2fcb7e4585cceeb3f412dc46c32f357b60496fb181fb9f2b16d3f79c7b
-tile instances 6,4 519 ea8ecd3c99589c9e961e9fbec81acb4078962f383f0c2608c68910f549d30eab
-tile instances 6,5 4168 2ef95dc3b6378bd2da37d521595788aa0a8e6b590f022c1801c161a8acc404ba
-tile instances 6,7 421 e5c56cfd1d39ec19dd345bfd825b362fabd6aa1c6fcd19089dd4a9de4e44e153
-tile instances 6,8 254 fe8ae1c63de37d3ed55dc0ed4d1bdbd74b7eb35149b5f2046fb1bb23774257b2
-tile instances 7,0 2012 a7c0a2dd60e8fbdcaa7fb4fee90954688a4052f9de2a345d78bb2e1cd6538c4d
-tile instances 7,1 1567 31ca80f130018bd3663fb2b6deeffac76f447e79e8c648a9a1521e230e7c9561
-tile instances 7,2 3233 86534411730c1d3a7bf6fed95582ad8581d8947d326adfd0c6306c305e22c8d6
-tile instances 7,3 1553 8988bdbe7206b1ba6b2a855b633d98037ddeb78961a658246ed1296d9adc75fc
-tile instances 7,4 2214 30c3514354efbdc1b5c778026b99da0a345651f7b7a482cb75a1ce1794900a93
-tile instances 7,5 4877 828403a095955cbb12c67040c360b7ec715f4898a8aab3fef1881fae96f7747e
-tile instances 7,6 1319 2155873b0604e773b45698e340fb103895407ff1c10b36fb03e49f60940a7eb3
-tile instances 7,7 1845 b4432f811669b582b7996ac4d106c0fd5b82791768f10143df8bb9cb78a30862
-tile instances 7,8 224 2aff30c62efeafbcd02600dbf194c1dca70bfe88f9ebd959ba48ba0a48f5aa92
-tile instances 8,0 725 1bbdbf6a76e31fc8f5e072624cc8fd56a546b50ddac88f0e2d6da59d4b680e18
-tile instances 8,2 2011 3d3ef6511cd713e7fc324b2d709ba918f3cef45e0ecbfe12bb5312b74a94745b
-tile instances 8,4 614 818c2c5e644b4c4beef10655fd6bd740eb7b817b50cbb026926774e842f2ea45
-tile instances 8,5 4494 ae01fba59fbc227beca5e434e7e095f8b348a3456f1cc4af018dcc52abfe15fa
-tile instances 8,7 410 669af61ac751684f2f1a406db72f7372ed02e2cc2e45e196c87b26cc2637b3d3
-tile instances 8,8 248 30f0bdfdfe46c2d1f070742520a71f98933d87cf23a9fcc4400a739794be1b1b
-tile instances 9,0 590 e548ed0cf5cd6f8b496b12cef7ff1b7dc99ed68102a249c91eee052f48be12df
-tile instances 9,2 2333 fa837def5f33866148c2481269faee0f9686f4cd0d77a70c9cde89162050566d
-tile instances 9,4 573 c001a625606adff84d7edd21e9ea6f2b2245b8be99f79549d61c4b44792e3831
-tile instances 9,5 4422 495606b8c15415029d4cb10e101e7f7bcd9e96b749d6d4b2e30d9d326fe320fa
-tile instances 9,7 397 cedc5e91997d82165858c915f45270a11a74a6eada3f43785c485f41c26009d1
-tile instances 9,8 225 b6809383de4b379779f4d822451cb4eb925243121bd4b867c91dd8b3cf51bcfd
-tile instances 10,0 641 580ff824614c01bc3a5053e9081f87633f8f357cad351863c97639ca72fd75b3
-tile instances 10,2 2270 21a5f09cb9d7c22a88e97aa12e0df6f2361c7805f422e515c1f24a3d97442af4
-tile instances 10,4 598 fffdca7dca2f1eb35fffbdd666658233dcf3f01235565b276bca450d8d90bef7
-tile instances 10,5 4474 a8a0a6e37f594b3e6ba69231a7da09b50cdd6b372c8e975d693af7a2a15ff90a
-tile instances 10,7 375 19a75471fa72f48944ebd5ed27eeab6c0caa0305a57e8b09372ea480d1fe8687
-tile instances 10,8 225 214071571ac5e70dd7b697986f1fc95bbd8eaa213d1294290e884a03d16bf2ea
-tile instances 11,0 784 264f726d10a2aaadd14643afda25483972bda6b2108d571a97979cfea1881599
-tile instances 11,1 642 08ee719c4205359f2efab4abd624805158078c4cbcd48cb97cdc108539983c59
-tile instances 11,2 989 e0bb6a2722512d2fe449fada72618718d9a2b2e4f85111d2d2326c567f42f7db
-tile instances 11,3 671 03abde117e704cd2fe290bbb178c8475694eceb5e4c8a790ba2569a2a64be35f
-tile instances 11,4 741 fec5f0d4ab803a4be44d16c6aac11f36097af7ea37891e20c8af6ac779a18d41
-tile instances 11,5 1338 e0a4ca746a022c9c3b0423794bdb06a54e62d9216b698828da4ed76ac5857cc3
-tile instances 11,6 547 6769272a8c7412b7f6aba46ff73c52c516dca83191e9be6b180f3a08508b6d99
-tile instances 11,7 590 c3410ddde83188ac5269bd6cb0dc769eda4dd216658bfdd0563c2de2fee39172
-tile instances 11,8 57 e6d44eccee86af2a35197c6b7af06ea441a1c41708646a97c9ec32ff615cb5ba
+section instances 126027 1cd2463aae348b29bdc6c52bd368df07789a7bc1fb5ce1f8ba36e7662f024414
+tile instances 0,0 1209 b59b8f181bb57db34fd444874e33a38dc80c966d1fdb120937da3e971c535c81
+tile instances 0,1 640 d7f3c1aaea4e3d480c0e807a6a992e11dcbe21abb5185a9a1c5895fb329a2a4a
+tile instances 0,2 2738 0104a4e2707ef40a3d8dce2b4b22dfaaa51249275a4030cc7707a66262f518a3
+tile instances 0,3 614 183b1d2042a410be0b22481a31584c9ac45d7523aea57743ca8aac1e212b3998
+tile instances 0,4 1137 233454fd1be3071ef9b7abe374bb2ac80d44881d73dfdb23afeaa6781957e531
+tile instances 0,5 4901 6fe0254f303bb98dc820f393ab1344c27e4e3fe6e6c763bbe259f8ac8f9fa173
+tile instances 0,6 665 ee822ad073b0a483cf6923c60c3ae2d0473f6e20bab24c3c429f1d609d7a89d9
+tile instances 0,7 954 593607d84772bdf3246c71022345e4aa53ed32fe165b11ed44118ef58166a46c
+tile instances 0,8 228 7f7a4519afcfeaae494f4278e4599186c53fb8e4353b923eef4d3b16e0f1b193
+tile instances 1,0 634 78c56e413f0c0d92734265c09407c35d7fbee69170cee50f9f6d8577e7594950
+tile instances 1,2 2386 c470e56345ecffe70578ed54eed4b3b3559f9cf13f09449b172eb3af2676c0e6
+tile instances 1,4 589 bb5e38f2c025dea29272307c686f8adfc43643beb9e14ff10d9b803e2ea5c794
+tile instances 1,5 4579 926f44fc2e2d4cdeae0f9acc3658ea3c982233574d39c7d4cdaab8ee70d235aa
+tile instances 1,7 452 b7141878f57ceae3c3305dc8a9c1bd143778221fcf95ad4c2ba1d188a29956ad
+tile instances 1,8 231 90a82d8bc32f15f5b83c496491b92070b0f8021725dfd87e9d21e91c548902c2
+tile instances 2,0 755 5807fbd6320372c6202cc6f752571aca8e846c3989d107c774e3cc1e07556ee7
+tile instances 2,2 2263 353ede5a05b66804661f0d51d862aecade5a75dd3d2bb4f397ace2859aa4ef5c
+tile instances 2,4 481 14e7926a494754c82fc7f3ad0a8efdbef50cd6ff84b9802c26e1175f42f52602
+tile instances 2,5 4477 672bb9da643fb05cd214daee3190e863af7e60f9606850e5cee0949c286e896c
+tile instances 2,7 482 973d076af81592984c974e83f56240fb6e9d534a9662c215c1b3848e789bcab6
+tile instances 2,8 276 396a72c2be75357ac248d3b84fad354dc28eed1f31ce9ec023bddfcd8cd0413e
+tile instances 3,0 2079 b5bc541187fd08361cfaed6453964301e4a1665cdef24ec41a45efd1fda906ed
+tile instances 3,1 1571 d4e82dfb473eb5bd77ef2ef0ffbab19bbd27bfcb0d7cc12273fb2dbfc4521646
+tile instances 3,2 2749 3b6fb732146737f5b3f43d1ccfd0ce6eb0f5f82afb746a3d37f340b707c94a3a
+tile instances 3,3 1316 5faebbc7e404fe51849a8553a105bcecf7af506737b40f2ee02e8cf1b2d4a3e1
+tile instances 3,4 2118 4b1225a2a1b31147f2862c52370357e90a676ccc0072f084ff45a4795c034d17
+tile instances 3,5 5093 fa25d8c98f9e5ce63adc4ae1d85c9d939f68f1271de5e4d769338e84e5cf9fbd
+tile instances 3,6 1635 b0cf3b7f04c9838d630164f9cdf85bc2def621203fa8a9ee70b49db1f8b9efb8
+tile instances 3,7 2001 e820c0d27363978b3b17d26632a3446e755226100f7fa69aadd74ac6a12f7c38
+tile instances 3,8 270 81bba5fb8a3b2e0f1b365626464bb906f9723e3b25121f5d44c2ae0048b19760
+tile instances 4,0 748 4dc24de69d2e44746704bc94d72c55fad15f7b2b02edd7acdcf824d38a79837f
+tile instances 4,2 2336 0711ce5c845c7434c7ae164f4f088a6328e593b5169829dddf44afd7afa07cc7
+tile instances 4,4 597 181343cecbe11feb613e4a6facf2511d8e0069ae25a91ff6f7af234b38aa1fd0
+tile instances 4,5 4474 edeab030c7dbd3951e2344b9ea6308d03cf0fc45818ff0f1799cb18bf420a56d
+tile instances 4,7 450 bf4ec5ae4b1083f962b6e02dc8cbbedd91ab947d618087cad68b51c844fc73fc
+tile instances 4,8 251 2cc3e84ee4102c5216fab80023aebb9ba85a565484989a9c98ca1e0b95e68bfd
+tile instances 5,0 722 f88ebb89a438f0f41a0e3a7054b8ba3a2a45eaa0441d5769ad2f5a22eb126515
+tile instances 5,2 2278 159bbb279f157e53af9ce1962d6d725f762f05ac7b2fc2565434a2946caa1304
+tile instances 5,4 513 4e480e566901e8c841a3771bb167e9fe20de27391379b8ae3af3ca01853bc846
+tile instances 5,5 4132 82a843e8637fd67d96d49c2475c7344b412e62a6cff9e39b4ca3b8bbb5e51d3d
+tile instances 5,7 444 0469a59ae76113d1de2c77286f032d0868bf48e1a79d297e255ec327e8150bab
+tile instances 5,8 266 e1f109b57b1b0d23a440e68053f5be10f3f14074d85915d41ee6a5980243e5a5
+tile instances 6,0 770 02dc4eff6ccac861c112a376764bca40f0365f83a60ae169475f8809e1a8758c
+tile instances 6,2 2313 9bc9304baa911bb6a1cfdeb263f3070b0f114850f853539c05b5da3619e7b080
+tile instances 6,4 534 5f11a47fdc2df56787b8823e6740511b581e530f953eb625a3e277c02582c2d7
+tile instances 6,5 4370 63736f13a64faf94649bb05d71bc849e8fef1d4a091901f89da7ee4e3844e633
+tile instances 6,7 388 e450d4ee801c7fd359a423886b1f88c97afef86688805e9b2ef977e04869a75d
+tile instances 6,8 235 97c21668943c47905e606ed053b4cfea6ec3fb2af98d8fa05bc2d774036acfe0
+tile instances 7,0 2044 bcc06930300771649e43518ad843fc6cf2621bd05a378e5e1fb28c8106ece8b7
+tile instances 7,1 1592 5043a07976fb4f26dce84be02f67f4ad99420f2223c6c7900d2069f7d9f72c98
+tile instances 7,2 3109 f5fa8cbc2c509337693ef209b09466b2e3a3771d8e01a2e23a5074468abf3022
+tile instances 7,3 1639 086ec52f489a971b9d983ecff3dd4850626c0e0d221c01b7e464cb949b3db016
+tile instances 7,4 2020 560b9ef42f52071c0ab240e411e3f30eaf622507460080f738a33d9b10221267
+tile instances 7,5 4982 c5fa9c98fd0941e3938ff48bda06b88d58c342bba177e1d3862513d988dc38cd
+tile instances 7,6 1410 de4feafc5872ef415a62fe03a67410d92f5225e8970846e93e0c02bfe297aeeb
+tile instances 7,7 1782 b8e436499d58aff41ecaf25b825656e9d28d9b191be94c48844b354b60dcd420
+tile instances 7,8 227 00effed480fc2154462bcbe376dcea8dbcc7fe8321c2d5c74117e0322767df59
+tile instances 8,0 767 2fdbe8e82ad68382ea3136e241cdf7701f8a7d66c32b84ae0ae08b8f64ab9356
+tile instances 8,2 1970 27dbeef4eea9cf3819c53d3a8f871b7290383bf62c2ecabb7b52f84657534580
+tile instances 8,4 506 4117c1d2f960861d3990acbd38f23c56fcc8921d0c1c43db92f071b4786196ac
+tile instances 8,5 4230 ec5131740f92d1b3d187cca8b62c28726d5f44461315230bc827c6c6f4a44de9
+tile instances 8,7 433 77e1be5924a1f09bdb874bf4bc731f1d777ef5b14d654517dcdf35b74b502210
+tile instances 8,8 221 57ee6d7622143dca695e04f2232f3500c7bb3d56b03a3fd8ec5b45c26917fd89
+tile instances 9,0 776 dcbd294f95d7f9a5c0283fe4023ee7c29bba5d7c345a28bd1d8f76dfeb76ee02
+tile instances 9,2 2270 7fd45647b63d1ce8e84bf4af662f01eb7179fafa7a3739ef32a77b9a49980e20
+tile instances 9,4 533 9275be59c56dd27a3b3dc4998ee0a60d99d9764b952dbd172faa94e9e5df26f1
+tile instances 9,5 4547 cf253e46077be647361cb468018bc10b035afc2c3bd6b47a739031b7cc88084a
+tile instances 9,7 411 3f9d93be9b0a7e2ba10cdd27146a56874b18c485270051fae0b93019c3d59d8a
+tile instances 9,8 241 28fba20259ef219b1adfcff258c38d6c4ea214b572b6781599727ada8e3a0428
+tile instances 10,0 788 21c700a674c7982963dced88072bd9c20dc2ae804fcb662ff9e1ff3521bc5504
+tile instances 10,2 2295 f9a9cfe6867e982b023c9f25bf7912df38845bf6b382bd030665eb41486a5c34
+tile instances 10,4 592 a095f9995c9c161fe63c04e9ab5a9fe66163ee3568de74acc877904ef5fafbb4
+tile instances 10,5 4356 d97c5307cca99090f452787ba09d0e77dfd090d37afef705148602c121a95311
+tile instances 10,7 403 2be13625b806a2535f1e4abb16a98b50fe1daff7f6b385cf7fe1e818fc9de141
+tile instances 10,8 225 4eb608e4268467f375064bf97e70479f8b21f78b3bbc613df305e1085a265fea
+tile instances 11,0 758 8e3337a647730c21d3d254061244423b78823048b52b5c440886fe8879e3b407
+tile instances 11,1 640 59ef6b5953e01881e9b8d1355ded45b9df229143f795f2657a60c9d022c86c93
+tile instances 11,2 927 0b5fdc3bf136b6fa87f2c058c3454d02f7112693692079a77b48a2e434c143dc
+tile instances 11,3 663 3e9efaa958ed65cd5953cfe9baa53c4ebd5eec62fb4e5cbff0c99f4eb35de54c
+tile instances 11,4 761 6b299850a7b88a3c9ff160694c78bb73454d68d53817cb53990ed2384b0a53ac
+tile instances 11,5 1372 fef9700f49832ddb82c6182eb537bde0d9e8bff3118a20a28fd532377a6a7ec0
+tile instances 11,6 550 44046aeaaa673c6fae27205d98557474e78457a93d893ade18ae803c6a2f77ff
+tile instances 11,7 593 dfe40b92f28fbd64bae50d7c0d9544f8f9aea814a3f571ff07bd1f186af8040d
+tile instances 11,8 50 5c50aa72281f6fb5476afd2dcaa1c0a5441aaf76fa371358872c7225b65dcea3
 section met5 735 06e728b18f7b284b6a1d89b78447de143b10885f83a8bcbe51cba427570da5fe
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
