@@ -143,6 +143,7 @@ REHEARSAL_TARGETS ?= u_capture.stage\[3\]\[10\] core_clk u_fifo_in.mem\[3\]\[5\]
 rehearsal_list: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	REHEARSAL_BASE_ODB=$(BUILD)/11_eco.odb REHEARSAL_SPARES=$(BUILD)/spare_cells.tsv \
 	  REHEARSAL_OUT=tests/cases/metal_change/rehearsal.tsv REHEARSAL_TARGETS='$(REHEARSAL_TARGETS)' \
+	  REHEARSAL_BASE_NAME="(DEF sha256 $$(sha256sum $(BUILD)/11_eco.def | cut -c1-16))" \
 	  $(PNR_RUN) scripts/rehearsal_list.tcl 2>&1 | tee $(LOGS)/rehearsal_list.log
 
 metal_change_rehearsal:

@@ -27,7 +27,7 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {![dict size $groups]} { fail "no inverter pair in $spare_list" }
 
-set lines [list "# Rehearsal list for the base [file tail $base_db], written by make rehearsal_list" \
+set lines [list "# Rehearsal list for the routed base $::env(REHEARSAL_BASE_NAME), written by make rehearsal_list" \
                "# from the routed database and the spare cell list: for each register, the" \
                "# inverter pair of the nearest spare group of its clock domain, put before" \
                "# every load of its output net (logic loads and the scan input that the chain" \
