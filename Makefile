@@ -472,7 +472,9 @@ reset_sim_netlist:
 
 # Port selects and clock gate duty of the RTL on the workload run, with the
 # SRAM power estimate of the design plan made from them. Point
-# PORT_COUNT_POWER at a power check's instance table to compare with it.
+# PORT_COUNT_POWER at a power check's instance table of a group-gated layout
+# to compare with it, and add one of a port-gated layout to compare the
+# savings of each group.
 .PHONY: port_count
 PORT_COUNT_ARGS ?= +test=workload +case=workload
 PORT_COUNT_POWER ?=

@@ -68,12 +68,65 @@ def read_measured(path):
     return measured
 
 
+def storage_mw(path):
+    # Outbound FIFO storage registers and their gate with its copies, in mW
+    total = 0.0
+    found = 0
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 6 and (fields[0].startswith("u_fifo_out.mem") or
+                                 fields[0].startswith("u_fifo_out.g_store_gate")):
+            total += float(fields[5]) * 1e3
+            found += 1
+    if not found:
+        fail(f"no outbound FIFO storage in {path}")
+    return total, found
+
+
+def compare(before_path, after_path, estimate):
+    # Measured saving of each group against the estimate
+    before = read_measured(before_path)
+    after = read_measured(after_path)
+    print()
+    print("Measured against the estimate, internal power of the SRAMs in mW:")
+    print()
+    header = ("group", "before", "after", "saving", "estimated", "gap")
+    rows = []
+    for group, banks in BANKS.items():
+        for name, table in (("before", before), ("after", after)):
+            for bank in banks:
+                if bank not in table:
+                    fail(f"no {bank} in the {name} table")
+        was = sum(before[bank][0] for bank in banks)
+        now = sum(after[bank][0] for bank in banks)
+        saved = was - now
+        expected = estimate[group]
+        gap = 100.0 * (saved - expected) / expected if expected else 0.0
+        rows.append((group, f"{was:.3f}", f"{now:.3f}", f"{saved:.3f}", f"{expected:.3f}", f"{gap:+.1f}%"))
+    was, count_before = storage_mw(before_path)
+    now, count_after = storage_mw(after_path)
+    rows.append(("FIFO storage", f"{was:.3f}", f"{now:.3f}", f"{was - now:.3f}", "about 1.1", "-"))
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    print(rule)
+    print("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip())
+    print(rule)
+    print()
+    print(f"The FIFO storage row is the total power of the {count_before} and {count_after} cells "
+          f"named u_fifo_out.mem or u_fifo_out.g_store_gate in the two tables, the leaves that "
+          f"clock them aside.")
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
-        fail("usage: sram_power_estimate.py COUNT_LOG SRAM_LIB [INSTANCE_POWER_TSV]")
+    if len(sys.argv) not in (3, 4, 5):
+        fail("usage: sram_power_estimate.py COUNT_LOG SRAM_LIB [INSTANCE_POWER_TSV [PORT_GATED_POWER_TSV]]")
     energy = edge_energy_pj(sys.argv[2])
     ports, gates, cycles, writes = read_counts(sys.argv[1])
-    measured = read_measured(sys.argv[3]) if len(sys.argv) == 4 else {}
+    measured = read_measured(sys.argv[3]) if len(sys.argv) >= 4 else {}
+    estimate = {group: 0.0 for group in BANKS}
     seconds = cycles * PERIOD_NS * 1e-9
     port_cycle = {pin: 2 * e for pin, e in energy.items()}
 
@@ -98,6 +151,7 @@ def main():
             totals[0] += before
             totals[1] += after
             totals[2] += before - after
+            estimate[group] += before - after
             totals[3] += found[0] if found else 0.0
             rows.append((bank, f"{on} ({100.0 * on / cycles:.1f}%)", f"{p0} ({100.0 * p0 / cycles:.1f}%)",
                          f"{p1} ({100.0 * p1 / cycles:.1f}%)", f"{before:.3f}", f"{after:.3f}",
@@ -118,6 +172,8 @@ def main():
         print(f"The counts reproduce the measured internal power of the nine SRAMs "
               f"({totals[3]:.2f} mW, leakage and the fixed 4.0 mW a bank left out) within "
               f"{gap:+.3f} mW ({100.0 * gap / totals[3]:+.2f}%).")
+    if len(sys.argv) == 5:
+        compare(sys.argv[3], sys.argv[4], estimate)
 
 
 main()
