@@ -12,10 +12,13 @@ set roots [local_roots]
 # the extracted wires passes the aim, with the next size of their kind
 # The clock tree stage holds 0.20 ns on global routes, but a leaf whose
 # routes went round a crowd read 0.242 ns here and 151.9 ps at the typical
-# corner in the sign-off, where 0.628 of this corner's slew is read. 0.22 ns
-# here keeps the sign-off's typical figure at about 138 ps, under the
-# 142.5 ps that the plan asks (section Floorplan of release 2.1).
-set extracted_slew 0.22
+# corner in the sign-off, where 0.628 of this corner's slew was read; 0.22 ns
+# then kept release 2.1's typical figure at 135.0 ps. On release 2.2's first
+# route a clkbuf_4 leaf behind a clkbuf_1 read 0.217 ns here and 149.45 ps in
+# the sign-off (0.689 of it, at spare_5_sflop), over the 142.5 ps that the
+# plan asks (section Floorplan of release 2.1): 142.5 / 0.689 gives 0.207 ns,
+# so 0.20 ns is held here.
+set extracted_slew 0.20
 proc slow_clock_drivers {aim} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
