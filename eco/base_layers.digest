@@ -5,7 +5,7 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 126027 1cd2463aae348b29bdc6c52bd368df07789a7bc1fb5ce1f8ba36e7662f024414
+section instances 126019 823d5b199e5c5412d847ee308a62b18900a15c40a3e68233af4be2583a465e04
 tile instances 0,0 1209 b59b8f181bb57db34fd444874e33a38dc80c966d1fdb120937da3e971c535c81
 tile instances 0,1 640 d7f3c1aaea4e3d480c0e807a6a992e11dcbe21abb5185a9a1c5895fb329a2a4a
 tile instances 0,2 2738 0104a4e2707ef40a3d8dce2b4b22dfaaa51249275a4030cc7707a66262f518a3
@@ -25,21 +25,21 @@ tile instances 2,0 755 5807fbd6320372c6202cc6f752571aca8e846c3989d107c774e3cc1e0
 tile instances 2,2 2263 353ede5a05b66804661f0d51d862aecade5a75dd3d2bb4f397ace2859aa4ef5c
 tile instances 2,4 481 14e7926a494754c82fc7f3ad0a8efdbef50cd6ff84b9802c26e1175f42f52602
 tile instances 2,5 4477 672bb9da643fb05cd214daee3190e863af7e60f9606850e5cee0949c286e896c
-tile instances 2,7 482 973d076af81592984c974e83f56240fb6e9d534a9662c215c1b3848e789bcab6
+tile instances 2,7 482 6a4a435bd422e2ee8666489d1e813e0778f49b6a71e2f3b39ca3fcc1ea5d58d7
 tile instances 2,8 276 396a72c2be75357ac248d3b84fad354dc28eed1f31ce9ec023bddfcd8cd0413e
 tile instances 3,0 2079 b5bc541187fd08361cfaed6453964301e4a1665cdef24ec41a45efd1fda906ed
 tile instances 3,1 1571 d4e82dfb473eb5bd77ef2ef0ffbab19bbd27bfcb0d7cc12273fb2dbfc4521646
 tile instances 3,2 2749 3b6fb732146737f5b3f43d1ccfd0ce6eb0f5f82afb746a3d37f340b707c94a3a
-tile instances 3,3 1316 5faebbc7e404fe51849a8553a105bcecf7af506737b40f2ee02e8cf1b2d4a3e1
-tile instances 3,4 2118 4b1225a2a1b31147f2862c52370357e90a676ccc0072f084ff45a4795c034d17
-tile instances 3,5 5093 fa25d8c98f9e5ce63adc4ae1d85c9d939f68f1271de5e4d769338e84e5cf9fbd
-tile instances 3,6 1635 b0cf3b7f04c9838d630164f9cdf85bc2def621203fa8a9ee70b49db1f8b9efb8
+tile instances 3,3 1315 87b80a51bf58b2eab912f20f7b9ba78fc19f1fa4e18f3d47fa1a70eb16b4f43f
+tile instances 3,4 2120 5cccab635c998bdbe8bee8a6bb90ded7b6d2110238b1360c04fd1c4c9d722fb5
+tile instances 3,5 5090 4b9bbae3a8c6d1157846642a55ce3bc7808e39fa359b17e5a3077d9f7e142f38
+tile instances 3,6 1634 8cc6f3a3d253527b8d260253f01fee4cfad6600c550ca331e14ce33029bdce5f
 tile instances 3,7 2001 e820c0d27363978b3b17d26632a3446e755226100f7fa69aadd74ac6a12f7c38
 tile instances 3,8 270 81bba5fb8a3b2e0f1b365626464bb906f9723e3b25121f5d44c2ae0048b19760
 tile instances 4,0 748 4dc24de69d2e44746704bc94d72c55fad15f7b2b02edd7acdcf824d38a79837f
 tile instances 4,2 2336 0711ce5c845c7434c7ae164f4f088a6328e593b5169829dddf44afd7afa07cc7
 tile instances 4,4 597 181343cecbe11feb613e4a6facf2511d8e0069ae25a91ff6f7af234b38aa1fd0
-tile instances 4,5 4474 edeab030c7dbd3951e2344b9ea6308d03cf0fc45818ff0f1799cb18bf420a56d
+tile instances 4,5 4473 98d0e9317ac98f592efc1896a54bf34a4bef53d7dd73f62aabc0871a9e27c876
 tile instances 4,7 450 bf4ec5ae4b1083f962b6e02dc8cbbedd91ab947d618087cad68b51c844fc73fc
 tile instances 4,8 251 2cc3e84ee4102c5216fab80023aebb9ba85a565484989a9c98ca1e0b95e68bfd
 tile instances 5,0 722 f88ebb89a438f0f41a0e3a7054b8ba3a2a45eaa0441d5769ad2f5a22eb126515
@@ -48,8 +48,8 @@ tile instances 5,4 513 4e480e566901e8c841a3771bb167e9fe20de27391379b8ae3af3ca018
 tile instances 5,5 4132 82a843e8637fd67d96d49c2475c7344b412e62a6cff9e39b4ca3b8bbb5e51d3d
 tile instances 5,7 444 0469a59ae76113d1de2c77286f032d0868bf48e1a79d297e255ec327e8150bab
 tile instances 5,8 266 e1f109b57b1b0d23a440e68053f5be10f3f14074d85915d41ee6a5980243e5a5
-tile instances 6,0 770 02dc4eff6ccac861c112a376764bca40f0365f83a60ae169475f8809e1a8758c
-tile instances 6,2 2313 9bc9304baa911bb6a1cfdeb263f3070b0f114850f853539c05b5da3619e7b080
+tile instances 6,0 772 4d4d8c3dd74169385119ce4bc3fc35a753163da63cb4b5d0e81ac696a7504caf
+tile instances 6,2 2310 7ab5a2605a93beb0d58ee8be1b9d73a5343cb96644b04babdace39ba3984a060
 tile instances 6,4 534 5f11a47fdc2df56787b8823e6740511b581e530f953eb625a3e277c02582c2d7
 tile instances 6,5 4370 63736f13a64faf94649bb05d71bc849e8fef1d4a091901f89da7ee4e3844e633
 tile instances 6,7 388 e450d4ee801c7fd359a423886b1f88c97afef86688805e9b2ef977e04869a75d
@@ -60,7 +60,7 @@ tile instances 7,2 3109 f5fa8cbc2c509337693ef209b09466b2e3a3771d8e01a2e23a507446
 tile instances 7,3 1639 086ec52f489a971b9d983ecff3dd4850626c0e0d221c01b7e464cb949b3db016
 tile instances 7,4 2020 560b9ef42f52071c0ab240e411e3f30eaf622507460080f738a33d9b10221267
 tile instances 7,5 4982 c5fa9c98fd0941e3938ff48bda06b88d58c342bba177e1d3862513d988dc38cd
-tile instances 7,6 1410 de4feafc5872ef415a62fe03a67410d92f5225e8970846e93e0c02bfe297aeeb
+tile instances 7,6 1410 dabe3e8964e1eb9cd02eb56157a36d57c2bf5e758cce391536c5e0badb5bc306
 tile instances 7,7 1782 b8e436499d58aff41ecaf25b825656e9d28d9b191be94c48844b354b60dcd420
 tile instances 7,8 227 00effed480fc2154462bcbe376dcea8dbcc7fe8321c2d5c74117e0322767df59
 tile instances 8,0 767 2fdbe8e82ad68382ea3136e241cdf7701f8a7d66c32b84ae0ae08b8f64ab9356
@@ -75,7 +75,7 @@ tile instances 9,4 533 9275be59c56dd27a3b3dc4998ee0a60d99d9764b952dbd172faa94e9e
 tile instances 9,5 4547 cf253e46077be647361cb468018bc10b035afc2c3bd6b47a739031b7cc88084a
 tile instances 9,7 411 3f9d93be9b0a7e2ba10cdd27146a56874b18c485270051fae0b93019c3d59d8a
 tile instances 9,8 241 28fba20259ef219b1adfcff258c38d6c4ea214b572b6781599727ada8e3a0428
-tile instances 10,0 788 21c700a674c7982963dced88072bd9c20dc2ae804fcb662ff9e1ff3521bc5504
+tile instances 10,0 785 af52bb4547ffa34be719998b22f30c9df2ba2652132854be3c675bde06fcce28
 tile instances 10,2 2295 f9a9cfe6867e982b023c9f25bf7912df38845bf6b382bd030665eb41486a5c34
 tile instances 10,4 592 a095f9995c9c161fe63c04e9ab5a9fe66163ee3568de74acc877904ef5fafbb4
 tile instances 10,5 4356 d97c5307cca99090f452787ba09d0e77dfd090d37afef705148602c121a95311
