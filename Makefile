@@ -393,6 +393,15 @@ gate_copy_faults:
 	GATE_FAULTS_NETLIST=$(GATE_COPIES_NETLIST) GATE_FAULTS_MAP=$(GATE_COPIES_MAP) GATE_FAULTS_SYNTH=$(NETLIST) \
 	  GATE_FAULTS_DIR=$(GATE_FAULTS_DIR) MAKE="$(MAKE)" bash tests/cases/gate_copy_faults/run.sh 2>&1 | tee $(GATE_FAULTS_DIR).log
 
+# Clock-gating setup and hold at the SRAM port gates and the outbound FIFO
+# storage gate, quoted from the timing tables of the sign-off run
+# PORT_GATE_RUN; fails on a missing table or an untimed gate other than the
+# four whose enable is tied low
+.PHONY: port_gate_slacks
+PORT_GATE_RUN ?= $(SIGNOFF_OUT)
+port_gate_slacks:
+	python3 scripts/port_gate_slacks.py $(PORT_GATE_RUN)
+
 # Clock-gating setup and hold at the SRAM port gates, the slow corner and
 # the fast one each in a session of its own, on the placed design unless
 # GATE_CHECK_ODB names another stage. Both corners run even when one fails.
