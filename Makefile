@@ -313,6 +313,17 @@ runs/placed_layout.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	test -s $@
 
 # Own check of the placed design against the floorplan and scan targets
+# The floorplan check's bound parts on the flow's bound list and on bad
+# copies of it (tests/cases/bound_faults/run.sh): port gates put into the
+# capture bound fail at placement and are accepted at their pins when
+# routed; the transform's group gate put into it fails when routed
+.PHONY: bound_faults
+BOUND_FAULT_DIR ?= $(BUILD)/bound_faults
+bound_faults: $(BUILD)/6_detail_place.odb $(BUILD)/11_eco.odb
+	BOUND_LIST=$(LOGS)/bounds.tsv BOUND_FAULT_DIR=$(BOUND_FAULT_DIR) BOUND_RUN="$(PNR_RUN)" \
+	  bash tests/cases/bound_faults/run.sh 2>&1 | tee $(BOUND_FAULT_DIR).log
+	grep -qx 'BOUND FAULT TESTS PASS' $(BOUND_FAULT_DIR).log
+
 check_floorplan: $(BUILD)/6_detail_place.odb
 	CHECK_PART=start $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_PART=regions $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
