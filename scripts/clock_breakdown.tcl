@@ -66,12 +66,33 @@ proc net_caps {net_name} {
     return [list $pin $wire]
 }
 
+# A clock gate whose enable a tie cell holds low passes a clock only in
+# shift, where its test enable is high: port 1 of each snapshot bank. The
+# power check's workload runs in func, where such a gate's output is
+# constant, and counts the gate outside the clock network; so does this
+# breakdown, which lists them apart.
+# The tie may reach the gate through buffers (an antenna repeater).
+proc tied_low_gate {inst} {
+    set pin [$inst findITerm GATE]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match *conb* $master]} { return [expr {[[$driver getMTerm] getName] eq "LO"}] }
+        if {![regexp {__(clk)?buf_\d+$} $master]} { return 0 }
+        set pin [[$driver getInst] findITerm A]
+    }
+    return 0
+}
+
 # Walk down from a net: clock cells are followed, clock pins of registers
 # and macros are sinks
 set cells {}
 set sinks {}
+set tied_gates {}
 proc walk {net root gated} {
-    global cells sinks
+    global cells sinks tied_gates
     set driver [$net getFirstOutput]
     set driver_name [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
     foreach iterm [$net getITerms] {
@@ -86,6 +107,10 @@ proc walk {net root gated} {
         }
         if {[$inst findITerm GCLK] ne "NULL"} {
             if {$pin ne "CLK"} continue
+            if {[tied_low_gate $inst]} {
+                lappend tied_gates [$inst getName]
+                continue
+            }
             set output [$inst findITerm GCLK]
             set below_root [$inst getName]
             set below_gated 1
@@ -143,4 +168,5 @@ set channel [open $out/clock_sinks.tsv w]
 puts $channel "pin\tmaster\tdriver\troot\tgated"
 foreach sink $sinks { puts $channel [join $sink \t] }
 close $channel
+puts "clock_breakdown: [llength $tied_gates] clock gates with the enable tied low left out: [join [lsort $tied_gates] {, }]"
 puts "clock_breakdown: [dict size $cells] clock cells, [llength $sinks] clock pins, written to $out"
