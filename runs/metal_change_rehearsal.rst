@@ -189,3 +189,31 @@ cells added, removed, resized or moved and 8 nets rerouted. The outcome is relea
 frozen check's li1 item fails on the contacts' squares, and the own
 landing check passes. A new base needs a new list; the list names cells
 and nets of one routed netlist.
+
+Release 2.2
+-----------
+
+``make metal_change_rehearsal`` in the main checkout, on the build whose
+routed DEF (``95587c6c``) release 2.2's run of record repeated byte for
+byte (``signoff_release22.rst``), 4 threads, with congestion allowed as the
+flow still runs. The list was written for this base by ``make
+rehearsal_list`` (its header names the DEF by hash): ``spare_29``
+(core_clk, 113 um) before the two loads of ``u_capture.stage[3][10]`` and
+``spare_75`` (host_clk, 63 um) before the three of
+``u_fifo_in.mem[3][5]``::
+
+   routing      PASS     6 of 6
+   antenna      PASS     1 of 1
+   equiv        PASS     6 of 6: 6,777 registers' next states, 531 macro
+                         inputs, with scan_en = 0
+   frozen       FAIL     5 of 6: li1 with 8 changes, the contacts' li1
+                         squares on the touched nets
+   check_li1_landings: 8 nets, 63 contact landings, 0 outside the pins' li1
+   LI1 LANDINGS PASS
+
+The base layer check before the stage passed (``BASE LAYERS PASS`` against
+the committed digest of release 2.2), and the wiring comparison read 8
+nets rerouted, 0 untouched nets changed, ``WIRING PASS``. The frozen
+check's li1 item fails on the contacts' squares as in releases 1.3 and
+2.1, and the own landing check passes; the target therefore ends with
+status 2, as before.

@@ -166,3 +166,30 @@ ff_n40C_1v95    0.063     0.001       0.065   0.061     0.036
 Each SRAM clock pin is now driven by the leaf buffer of its own gate copy,
 and reads 0.086 ns at the slow corner against 0.078 ns in release 1.1; it
 stays under the tables' 0.04 ns at ff_n40C_1v95.
+
+
+Release 2.2
+-----------
+
+``make sram_slew`` in the main checkout on the sign-off run in
+``build/signoff/pnm_echo``, whose routed DEF (``95587c6c``) release 2.2's run
+of record repeated byte for byte (``signoff_release22.rst``), passed,
+``SRAM SLEW PASS``; worst figures in ns:
+
+==============  ========  ==========  ======  ========  ======
+Corner          Address   Write mask  Data    Selects   Clocks
+==============  ========  ==========  ======  ========  ======
+ss_100C_1v60    0.153     0.001       0.152   0.147     0.124
+tt_025C_1v80    0.091     0.001       0.091   0.087     0.068
+ff_n40C_1v95    0.066     0.001       0.065   0.062     0.046
+==============  ========  ==========  ======  ========  ======
+
+The worst pins at ss_100C_1v60 are ``u_work2.u_sram/addr1[6]``,
+``din0[28]``, ``csb1`` and ``clk1``. Each SRAM clock pin is now driven
+straight by its port's gate (``u_work2.u_cg_p1.u_icg`` is an
+``sdlclkp_4`` with ``clk1`` its only load), not by a leaf buffer, and the
+clock pins read 0.124 ns at the slow corner against 0.086 ns in release 1.2;
+all 18 are above the tables' 0.04 ns at every corner, so the SRAM's clock
+arcs are extrapolated from the view's tables at ff_n40C_1v95 as well. The
+check's own table, as written to ``$(LOGS)/sram_slew.rst``, names every
+class's worst pin; it is not committed.
