@@ -388,3 +388,35 @@ The changes, all in ``tb``:
 Left as they are: 17 and 96 are caught only by the unit checks, which a
 release does not count, and 27 by nothing. A netlist whose clock gates were
 resized still escapes the unit checks.
+
+Release 2.2's RTL
+-----------------
+
+Release 2.2 changes ``sram_512x32``, ``cdc_fifo`` and the top level's
+instances of them (port gates and the outbound FIFO's storage gate); the
+bench is locked as it stood for release 2.1. The sign-off's mutants
+(same draw) on release 2.2's run of record:
+
+- Ordinary run: 29 of 30 and 20 of 20; survivor 27.
+- Release run: 29 of 30 with one more proved equivalent, and 19 of 20;
+  survivors 27 and 96.
+
+17 (``pnm_echo.sv:191``, the same change of ``work_read_q``) is now
+proved equivalent by the sign-off's own proof. In release 2.2 the working
+banks' SRAM clock
+pins are no longer clocked by ``u_cg_work`` but by their port gates on the
+root clock, so the extra ``gclk_work`` edges that the mutant gives reach
+only the wrapper's read marks and read registers, which the argument
+above showed unchanged; no port or macro pin sees them any more, which
+fits the proof now ending in equivalence. 19 is caught by
+``test=packets,case=lostreply``, as in release 2.1.
+
+27 (``extract.sv:228``) and 96 (``capture.sv:535``) survive at the
+release, at the same places as in release 2.1, and no bench case can catch
+them: each is argued equal at the ports above, and neither unit's RTL
+changed. For 96 the argument was read again against release 2.2's
+wrappers: at an extra ``gclk_capture`` edge the snapshot port enables keep
+their value, low whenever the RTL would have closed the gate, so each
+snapshot port gate, which takes its select from those enables and from the
+transform's copy read, gives the SRAM no extra edge either. These remain
+arguments, not proofs.

@@ -209,6 +209,10 @@ aim21-1       repair, routed   --        --        +0.01     --        0       -
 capsnapr-1    repair, routed   +0.89     0.00      +0.07     --        0       --
 floor21r-1    repair, routed   +0.80     0.00      +0.05     --        0       --
 release-2.1   repair, routed   +1.01     0.00      +0.08     8,772     0       465,683
+port22-1      repair, routed   -3.53     --        --        9,106     0       --
+port22-2      repair, routed   +0.09     0.00      --        9,106     0       --
+port22-3      repair, routed   +0.40     0.00      +0.08     9,106     0       466,125
+release-2.2   repair, routed   +0.41     0.00      +0.08     9,106     0       466,166
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -259,7 +263,25 @@ floor21r-1 commit ``cc06bcf`` (151.9 ps, which failed the sign-off's clock
 slew limit and led to the clock balance stage's driver sizing), and
 release-2.1 its run of record (``signoff_release21.rst``, 135.0 ps).
 The builds of the first three were lost with their machine; only the
-figures given here were kept, so their overflow and area are not known. The candidate rows ran with
+figures given here were kept, so their overflow and area are not known.
+
+The port22 rows are release 2.2's RTL (port gates, outbound FIFO storage
+gate) through release 2.1's floorplan and placement flow, whose draw and
+global route (9,106) they share: port22-1 with the global route stage's
+setup repair run alone, which reached +0.26 ns and was taken back for the
+0.44 ns of hold slack that it cost, leaving -4.03 ns after the incremental
+route and -3.53 ns after the routed repair (its slack the flow's own);
+port22-2 with setup and hold repaired in one call at global route (-0.73 ns
+there) and the routed repair keeping 0.1 ns in hand (+0.135 ns in the flow,
++0.089 ns at sign-off, commit ``0307be5``); port22-3 with 0.3 ns kept in
+hand (commit ``8d0d92a``; +0.321 ns in the flow, +0.400 ns at sign-off,
+74.80 mW), whose clock-pin slew of 149.45 ps passed the sign-off's 150 ps
+but missed the aim of 142.5 ps and led to the clock balance stage's sizing
+bound of 0.20 ns; release-2.2 is its run of record
+(``signoff_release22.rst``, 136.1 ps, 74.81 mW), whose slacks are the
+sign-off's.
+
+The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,
 trial, r13draw, tree13 and candidate rows stop at global routing (or at
 the spare cell stage, where their stage says so), and their WNS
@@ -345,6 +367,15 @@ Records
 - ``clock_power.rst``: release 2.0's clock power, the breakdown by part
   before and after, the lever runs and what each saved against its
   expectation, and the registers on ungated leaves.
+- ``floorplan_release21.rst`` and ``signoff_release21.rst``: release
+  2.1's floorplan work and run of record.
+- ``power_release22.rst``: release 2.2's SRAM port gates and FIFO storage
+  gate, the measured power against the estimate by group and by bank, the
+  clock network by part, the clock-gating slacks at the gates and the SRAM
+  clock pins' arrivals.
+- ``signoff_release22.rst``: the run of record of release 2.2, with its
+  worst paths, power groups and global route; ``release22_congestion.png``
+  is its congestion map.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
