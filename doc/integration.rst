@@ -36,12 +36,42 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. ``make
 views`` writes them from the routed block in ``build/pnm_echo/views``.
-The views of release 2.1 come from a ``make signoff`` build of its flow in
+The views of release 2.2 come from a ``make signoff`` build of its flow in
 the main checkout, whose routed DEF the run of record on a clean clone of
-``2c30af7`` rebuilt byte for byte (``runs/signoff_release21.rst``). ``make abstract_check`` places and routes
+``7901c2b`` rebuilt byte for byte (``runs/signoff_release22.rst``). ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
+
+Release 2.2 for the chip top
+----------------------------
+
+Release 2.2 is a new full mask set with release 2.1's function, outline,
+floorplan, pins (edges, order, places and layers), supply straps, routing
+rules and level name. Inside, each SRAM port's clock is gated by the
+port's own select, and the outbound FIFO's storage by its write. What
+changes for the top:
+
+* Power: the block draws 74.8 mW on the workload, 11.0 mW of it in its
+  clock network (release 2.1: 87.6 and 11.1 mW); the SRAMs' part falls
+  from 55.4 to 43.5 mW, 36.0 mW of which is the fixed 4.0 mW a bank that
+  the budget adds (``runs/power_release22.rst``). Size the chip's power
+  budget and grid share to it; the static drop inside the block reads
+  0.341% (section Supplies).
+* Clock latency: the mean arrival of ``core_clk`` at the registers is
+  2.623 ns at ss_100C_1v60 in the timing models (release 2.1: 2.519 ns;
+  table below). Rebalance the demodulator's ``core_clk`` leaves to it;
+  ``host_clk`` arrives at 1.027 ns (release 2.1: 1.077 ns).
+* SRAM clocking is internal to the block: each SRAM clock pin is driven by
+  a clock gate of its own on the root ``core_clk`` tree, enabled by the
+  port's select and, in shift, by ``scan_en``. Nothing at the ports
+  changes: ``scan_en`` and ``scan_mode`` keep their roles (section Scan),
+  and the timing models carry the same arcs.
+* Pins are unchanged, so the demodulator's and host's wires stay where
+  they are. Take the abstract, models, netlists and SPEF anew: the cells
+  and routes inside differ throughout. The abstract check of release 2.2
+  passed, every port slack of the test top within 0.014 ns of the block's
+  own in six runs (``make abstract_check`` on the build named above).
 
 Release 2.1 for the chip top
 ----------------------------
@@ -137,12 +167,13 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    2.519             1.427             0.957
-host_clk    1.077             0.620             0.426
+core_clk    2.623             1.481             0.992
+host_clk    1.027             0.600             0.417
 ==========  ================  ================  ================
 
-(release 2.0: 2.456, 1.397 and 0.940 ns for ``core_clk``; 1.136, 0.658 and
-0.451 ns for ``host_clk``.)
+(release 2.1: 2.519, 1.427 and 0.957 ns for ``core_clk``; 1.077, 0.620
+and 0.426 ns for ``host_clk``. Release 2.0: 2.456, 1.397 and 0.940 ns;
+1.136, 0.658 and 0.451 ns.)
 
 Balance the demodulator's registers that drive ``dmd_*`` to the same
 arrival as the block's registers, that is, build the chip's ``core_clk``
@@ -159,28 +190,29 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 2.1 (ns)
+     - Release 2.2 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 2.895 and 0.428
-     - the latest arrival and the spread over every register and SRAM
-       clock pin of ``core_clk``, midway between early and late, at
-       ss_100C_1v60 on the flow's own extraction of the routed wires; the
-       gates' own clock pins are left out. This is the specification's
-       figure, against 3.5 and 0.6 ns. The check also reports the derated
-       spread, 0.644 ns: the late arrival of the latest sink less the
+     - 2.991 and 0.424
+     - the latest arrival and the spread over every register clock pin of
+       ``core_clk``, midway between early and late, at ss_100C_1v60 on the
+       flow's own extraction of the routed wires; the gates' own clock
+       pins are left out, and the 18 SRAM clock pins are reported beside
+       them (2.617 to 2.749 ns, spread 0.132 ns). This is the
+       specification's figure, against 3.5 and 0.6 ns. The check also
+       reports the derated spread, 0.606 ns: the late arrival of the latest sink less the
        early arrival of the earliest, with the 5% derate on the part of
        each path below their common point.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 2.756 and 0.486
+     - 2.838 and 0.430
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 2.519 at ss_100C_1v60
+     - 2.623 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
@@ -188,8 +220,10 @@ The sign-off's own extraction and timing give later arrivals than the
 flow's. Release 1.3 read 2.864 and 0.287 ns by the project's check and
 2.873 and 0.336 ns by the sign-off's, with a mean arrival of 2.627 ns in
 its views; release 2.0 read 2.698 and 0.439 ns by the project's check and
-2.709 and 0.475 ns by the sign-off's, with a mean arrival of 2.456 ns. Release
-2.0 and 2.1 spend more of the skew budget and fewer balance pads than
+2.709 and 0.475 ns by the sign-off's, with a mean arrival of 2.456 ns. Release 2.1
+read 2.895 and 0.428 ns by the project's check and 2.756 and 0.486 ns by
+the sign-off's, with a mean arrival of 2.519 ns. Releases
+2.0 to 2.2 spend more of the skew budget and fewer balance pads than
 release 1.3, for less clock power.
 
 Interface timing
@@ -262,8 +296,9 @@ east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
 from met1 to met4 outside its outline. The sign-off drop analysis of
-release 2.1 fed each strap at both ends and read at most 0.366% of
-1.8 V (6.6 mV) at 87.6 mW on the workload (release 2.0: 0.353% at 86.9 mW;
+release 2.2 fed each strap at both ends and read at most 0.341% of
+1.8 V (6.1 mV) at 74.8 mW on the workload (release 2.1: 0.366% at
+87.6 mW; release 2.0: 0.353% at 86.9 mW;
 releases 1.3 and 1.4: 0.368% at 94.3 mW). The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
 grid and the block's 3%.
@@ -279,10 +314,10 @@ scan chains. Such a change keeps the block's outline, pins, met5 straps
 and every placed cell; the views are written again from the changed block,
 and the abstract's pins and blockages stay where they are. Release 1.4 used
 12 spares of the groups ``spare_47`` and ``spare_56`` beside the host
-interface on release 1.3's base (``runs/eco1.rst``); releases 2.0 and 2.1
-have the change in their RTL and all their spares unused, and release
-2.1's base digest and mask record are the start of its own metal-only
-changes.
+interface on release 1.3's base (``runs/eco1.rst``); releases 2.0 to 2.2
+have the change in their RTL and all their spares unused (release 2.2:
+84 groups), and release 2.2's base digest and mask record are the start
+of its own metal-only changes.
 
 Routing over the block
 ----------------------
@@ -299,34 +334,37 @@ times them at every corner with those tables and a 10% derate on their own
 delays and checks, so every slack through an SRAM is an estimate, and so
 are the models' arcs that pass through one. Each SRAM input is driven from
 a buffer at its pin, and each SRAM clock pin directly from a clock gate
-copy or stand-in of its own (release 1.3 put a leaf buffer between). The
+of its own: from release 2.2 a port gate on the root clock (before, a
+copy of the bank group's gate; release 1.3 put a leaf buffer between). The
 view's tables stop at 0.04 ns of input slew, and every driven input pin
 sees more at every corner, so those arcs are extrapolated beyond the
 tables, and every SRAM arc carries the 10% derate. The worst slew measured
-at the SRAM inputs of release 2.1 (``make sram_slew`` on the build whose
-layout the run of record repeated), in ns:
+at the SRAM inputs of release 2.2 (``make sram_slew`` on the build whose
+layout the run of record repeated; ``runs/sram_slew.rst``), in ns:
 
 ==============  ========  ==========  ======  ========  ======
 Corner          Address   Write mask  Data    Selects   Clocks
 ==============  ========  ==========  ======  ========  ======
-ss_100C_1v60    0.153     0.001       0.159   0.145     0.127
-tt_025C_1v80    0.094     0.001       0.095   0.086     0.069
-ff_n40C_1v95    0.068     0.001       0.068   0.062     0.048
+ss_100C_1v60    0.153     0.001       0.152   0.147     0.124
+tt_025C_1v80    0.091     0.001       0.091   0.087     0.068
+ff_n40C_1v95    0.066     0.001       0.065   0.062     0.046
 ==============  ========  ==========  ======  ========  ======
 
 The write masks are tied, so their figure is that of a tie cell. Release
-2.0 read 0.148, 0.085 and 0.060 ns at the clock pins, and the other
-classes within 0.006 ns of release 2.1's.
+2.1 read 0.127, 0.069 and 0.048 ns at the clock pins and 0.159, 0.095 and
+0.068 ns on the data pins; the other classes are within 0.003 ns of
+release 2.1's.
 
 Open items
 ----------
 
-The sign-off command passes on release 2.1, but the block is not signed
+The sign-off command passes on release 2.2, but the block is not signed
 off at every target. The items that you inherit:
 
-* Global routing inside the block reports overflow (8,772), though the
+* Global routing inside the block reports overflow (9,106), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).
-* The mutant check leaves one survivor that changes nothing from reset
-  (``runs/mutant_survivors.rst``).
+* The mutant check leaves survivors argued to change nothing at the
+  ports (27 in the ordinary run; 27 and 96 at the release;
+  ``runs/mutant_survivors.rst``).

@@ -188,7 +188,9 @@ The worst pins at ss_100C_1v60 are ``u_work2.u_sram/addr1[6]``,
 ``din0[28]``, ``csb1`` and ``clk1``. Each SRAM clock pin is now driven
 straight by its port's gate (``u_work2.u_cg_p1.u_icg`` is an
 ``sdlclkp_4`` with ``clk1`` its only load), not by a leaf buffer, and the
-clock pins read 0.124 ns at the slow corner against 0.086 ns in release 1.2;
+clock pins read 0.124 ns at the slow corner, against 0.127 ns in release
+2.1 with its group gates' copies at the pins (the integration guide,
+section SRAM timing) and 0.086 ns in release 1.2 with leaf buffers;
 all 18 are above the tables' 0.04 ns at every corner, so the SRAM's clock
 arcs are extrapolated from the view's tables at ff_n40C_1v95 as well. The
 check's own table, as written to ``$(LOGS)/sram_slew.rst``, names every
