@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is the next full mask set of release 2.1, with the same
+function, outline, floorplan, pins and level name. It gates each SRAM
+port's clock by the port's own select and the outbound FIFO's storage by
+its write, and draws 74.81 mW on the workload where release 2.1 drew
+87.60 mW. It is built from commit ``7901c2b``, on a clean checkout of
+which the sign-off run of record was made (``runs/signoff_release22.rst``);
+the commits after it add run records, own report targets and documents.
+Global routing still ends with overflow (below).
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: ``sram_512x32`` has one clock gate per port on the root
+  ``core_clk``, enabled by the port's select (low in scan mode), test
+  enable ``scan_en``; the bank group's gate keeps only the read-in-flight
+  and read-data registers, with its enable unchanged. Port 1 of each
+  snapshot bank keeps its gate with the enable tied low. The outbound
+  FIFO's 264 storage registers are behind one gate enabled by a write;
+  the crossing is unchanged. The function and the workload's cycle counts
+  are release 2.1's.
+* Power (``runs/power_release22.rst``): the SRAMs' part falls by
+  11.92 mW, each group's saving equal to the design plan's estimate, and
+  the FIFO storage by about 1.06 mW; the clock network reads 10.99 mW
+  (release 2.1: 11.15 mW). ``signoff/pnm_echo.toml`` now holds a goal of
+  78.0 mW for the block beside 14.0 mW for the clock network.
+* Clock tree: the port gates are single-sink roots placed beside their
+  macro's clock pins and never copied, and they stay out of every
+  placement bound's group; the group gates' copies at the SRAM pins are
+  gone. The clock balance stage sizes up clock drivers whose pins pass
+  0.20 ns on the extracted wires (release 2.1: 0.22 ns); the worst
+  clock-pin slew at the typical corner is 136.1 ps. The clock tree check
+  reports the SRAM clock pins beside the registers.
+* Flow: global routing repairs setup and hold in one call, and the routed
+  repair keeps 0.3 ns of setup in hand (release 2.1: 0.1 ns)
+  (``runs/runs.rst``, rows port22-1 to port22-3).
+* Checks: the unit checks bind every ``sdlclkp`` size and hold each
+  read-data register to the cycle after its port's read; ``make
+  gate_checks`` reads the clock-gating setup and hold at the port gates
+  at placement and when routed, and ``make port_gate_slacks`` quotes them
+  from a sign-off run; the floorplan check accepts a clock gate at its own
+  macro's clock pin and checks the bounds again on the routed design
+  (``make bound_faults`` shows it failing on bad bound lists); the gate
+  copy fault test picks its cells by query and passes on release 2.2's
+  layout; ``make port_count`` reproduces the SRAM power from the
+  selects; ``make rehearsal_list`` writes the metal-change rehearsal list
+  for a new base.
+* New base digest (``eco/base_layers.digest``), mask record
+  (``eco/base_masks.record``) and rehearsal list of release 2.2's layout,
+  which a metal-only change on release 2.2 starts from.
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it.
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed, no
+                                   pending row on bench, coverage, mutants
+                                   or gatesim; mutants 29 of 30 and 19 of 20
+own checks of the same run         all PASS
+setup and hold slack               +0.413 ns and +0.077 ns, worst of both
+                                   modes at three corners
+power on the workload              74.81 mW (goal 78.0), 10.99 mW of it in
+                                   the clock network (goal 14.0)
+clock-pin slew, typical corner     136.1 ps
+core clock insertion and skew      2.991 ns and 0.424 ns at ss_100C_1v60;
+                                   SRAM clock pins 2.617 to 2.749 ns
+static IR drop                     0.341%
+global-route overflow              9,106
+=================================  ==========================================
+
+Open items
+~~~~~~~~~~
+
+The block is **not signed off at every target**. The sign-off command
+passes, but:
+
+* global routing ends with 9,106 of overflow against a target of zero on
+  release 2.1's floorplan (``signoff/pending``); the routed stages still
+  run with congestion allowed, and detailed routing ends clean;
+* SRAM timing remains an estimate from a typical-only view;
+* the worst setup path (+0.413 ns) runs about 1.6 mm between lane 0's
+  registers in the channel between rows 2 and 3 and its adder cells in the
+  north strip, in this draw of the placer.
+
 Release 2.1
 -----------
 
