@@ -410,8 +410,9 @@ run that covers the finding.
        the netlist, shows the check passing on it, then damages it; every
        case finds its instances by query.
      - ``make gate_copy_faults`` on release 2.1's layout
-       (``runs/gate_copies.rst``) and on release 2.2's run of record
-       (``runs/signoff_release22.rst``).
+       (``runs/gate_copies.rst``) and on the build whose routed DEF
+       release 2.2's run of record repeats byte for byte, all 20 cases
+       with their verdicts (``runs/signoff_release22.rst``).
    * - R32
      - The plan said the port gates are proved as enables, but the own
        equivalence job runs with the gates not proved as enables, after
@@ -448,8 +449,10 @@ run that covers the finding.
        checks the bounds again on the routed design and each port gate
        within 40 um of its pin.
      - ``make check_floorplan`` and the routed floorplan check on release
-       2.2's run of record; the bound list with ``u_snap3``'s gates put
-       back into the capture bound fails (``runs/signoff_release22.rst``).
+       2.2's run of record; ``make bound_faults``: the bound list with
+       ``u_snap3``'s gates put back into the capture bound fails at
+       placement, and one with the transform's group gate in it fails when
+       routed (``runs/signoff_release22.rst``).
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

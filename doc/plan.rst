@@ -954,7 +954,10 @@ gates that stand at the SRAM clock pins today, one gate for each pin on
 the root, so the clock network's figure should not rise; the goal stays
 14.0 mW. The measured saving of each group is set against this table in
 the run record, and a gap of more than a fifth is explained from the power
-report.
+report. Measured on release 2.2's run of record
+(``runs/power_release22.rst``): the block 74.81 mW and the clock network
+10.99 mW; the SRAMs saved 11.92 mW, each group equal to its estimate, and
+the FIFO storage about 1.06 mW.
 
 Port gates. The wrapper ``sram_512x32`` takes the root ``core_clk`` beside
 its group clock and gates ``clk0`` and ``clk1`` each with a ``clock_gate``
