@@ -180,3 +180,29 @@ run's own final netlist. On the run of record (``signoff_closure.rst``,
 RTL of commit ``28f549b``) the checker proved it equal to the RTL in 7 s::
 
    equivalence: PASS, the routed netlist equals the RTL
+
+Release 2.2
+-----------
+
+On release 2.2's run of record (``signoff_release22.rst``, a clean clone
+of ``7901c2b``) ``make signoff`` ran ``make equivalence_routed`` on the
+sign-off run's final netlist (43,531 instances; the 143 antenna diodes and
+the 16 scan outputs taken off the copy) and the checker proved it equal to
+the RTL in 13 s::
+
+   equivalence: PASS, the routed netlist equals the RTL
+
+What this proves, in release 2.2's terms. Both designs start from a reset
+of both domains (three rounds of each clock with ``core_rst_n`` and
+``host_rst_n`` low), registers are matched by function rather than one to
+one, ``scan_en`` is held at 0, and the nine SRAMs are boxes compared at
+their pins alone. Each SRAM clock pin is such a pin, so the proof covers
+the function that reaches ``clk0`` and ``clk1`` through the port gates:
+the root clock gated by the port's select, the same as in the RTL. The
+checker takes the gated clock as a logic value; it does not look for
+glitches on clocks or resets, so it does not show that a port gate's
+output is free of glitches. That rests on the clock-gating setup and hold
+checks at each gate's latch in the sign-off's timing reports
+(``power_release22.rst``, section Clock-gating checks at the port gates,
+from ``make port_gate_slacks``). Scan mode, the reset sequence itself and
+the rounds of reset are outside the proof, as above.

@@ -352,3 +352,41 @@ Given the synthesized netlist as the final one
 with ``GATE COPY TESTS FAIL``: the good case and ``gate_source_rebuilt``
 failed (465 failures each, every copy missing), and the query found no
 copy or other gate there, so 13 cases were not made and count as misses.
+
+Release 2.2
+-----------
+
+``make gate_copy_faults`` in the main checkout, on the build whose routed
+DEF (``95587c6c``) release 2.2's run of record repeated byte for byte
+(``signoff_release22.rst``), with the test as committed at ``8ea12fa``
+and unchanged since. All 20 cases ended with their expected verdicts, and
+the test passed; the rebuilt sources that it made are ``remap20584`` (a
+copy's) and ``remap20583`` (a gate's), each passing before the same
+input move failed. In this layout the capture gate's enable is itself
+rebuilt (``remap18915``), which ``gate_other_enable`` and ``gate_of_gate``
+name. The table, as the test printed it (long lines cut by the test)::
+
+   case                 instance                         expected  verdict   met  failures  first failure
+   good                 -                                PASS      PASS      yes  0
+   sce_on_tie           u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/SCE from _55667_/LO, its gate u_capture.u_in_gate.u_icg from port scan_en
+   gate_other_enable    u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/GATE from remap18915/Y inverted, its gate u_capture.u_in_gate.u_icg from rema
+   sce_on_scan_mode     u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/SCE from port scan_mode, its gate u_capture.u_in_gate.u_icg from port scan_en
+   clk_on_host_tree     u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/CLK from port host_clk, its gate u_capture.u_in_gate.u_icg from port core_clk
+   gate_of_gate         u_capture.u_in_gate.u_icg        FAIL      FAIL      yes  8         u_capture.u_in_gate.u_icg/GATE from remap18915/Y inverted, after synthesis from _29567_/X
+   sce_other_branch     u_capture.u_in_gate.u_icg_clone1 PASS      PASS      yes  0
+   copy_source_rebuilt  remap20584                       PASS      PASS      yes  0
+   copy_source_input    remap20584                       FAIL      FAIL      yes  5         u_cg_coef.u_icg_clone3/GATE from remap20584/X, its gate u_cg_coef.u_icg from _29474_/X
+   gate_source_rebuilt  remap20583                       PASS      PASS      yes  0
+   gate_source_input    remap20583                       FAIL      FAIL      yes  1         u_cg_coef.u_icg/GATE from remap20583/X, after synthesis from _29474_/X
+   clk_on_first_node    u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         u_capture.u_in_gate.u_icg_clone1/CLK from port core_clk inverted, its gate u_capture.u_in_gate.u_icg from port
+   clk_on_second_node   u_capture.u_in_gate.u_icg_clone1 PASS      PASS      yes  0
+   renamed_copy         u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  3         clock gate u_capture.u_in_gate.u_icg_spare1 is not in build/pnm_echo/logs/clone_gates.tsv
+   cut_netlist          -                                FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/cut_netlist.v not read: STA-0171
+   map_bad_count        u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/map_bad_count.tsv line 2 not parsed: u_capture.u_in_gate.u_icg	u_capture.u_in_
+   map_short            u_capture.u_in_gate.u_icg_clone1 FAIL      FAIL      yes  1         clock gate u_capture.u_in_gate.u_icg_clone1 is not in build/pnm_echo/gate_copy_faults/map_short.tsv
+   missing_netlist      -                                FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/absent.v missing or empty
+   missing_synthesis    -                                FAIL      FAIL      yes  1         build/pnm_echo/gate_copy_faults/absent_synth.v missing or empty
+   synthesis_as_routed  -                                FAIL      FAIL      yes  466       u_capture.u_in_gate.u_icg_clone1 of the map is not in build/pnm_echo/synth/pnm_echo.v
+   GATE COPY TESTS PASS
+
+The synthesized netlist was not given as the final one for release 2.2.
