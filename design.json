@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 11.111,
+      "target_ns": 11.111
     },
     {
       "port": "host_clk",

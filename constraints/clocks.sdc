@@ -1,12 +1,15 @@
 # Clocks
 
+# Functional periods, set in one place
+source constraints/periods.sdc
+
 # Periods by mode
 if {$mode eq "shift"} {
     set core_period 40.0
     set host_period 40.0
 } else {
-    set core_period 12.5
-    set host_period 20.0
+    set core_period $core_func_period
+    set host_period $host_func_period
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -13,16 +13,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 2.2's power targets on the locked bench's workload, as the power
-# check reads it: the clock network at most 14.0 mW and the block at most
-# 78.0 mW with each SRAM port gated by its select (release 2.1: 87.60 mW)
+# Release 3.0's targets: core_clk at 90 MHz (11.111 ns, under the limits'
+# 12.5 ns), and on the locked bench's workload at that period the block at
+# most 84.0 mW and its clock network at most 14.0 mW (release 2.2's netlist
+# scaled to 90 MHz draws about 79.64 and 12.37 mW)
+[[goal]]
+figure = "period_ns"
+max = 11.111
+
 [[goal]]
 figure = "clock_power_mw"
 max = 14.0
 
 [[goal]]
 figure = "power_mw"
-max = 78.0
+max = 84.0
 
 [files]
 synth = "build/pnm_echo/synth/pnm_echo.v"

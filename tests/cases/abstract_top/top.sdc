@@ -6,13 +6,15 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 
-# Periods by mode, as the block's own
+# Periods by mode, as the block's own, whose functional periods are read
+# from the block's constraints
+source constraints/periods.sdc
 if {$mode eq "shift"} {
     set core_period 40.0
     set host_period 40.0
 } else {
-    set core_period 12.5
-    set host_period 20.0
+    set core_period $core_func_period
+    set host_period $host_func_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name host_clk -period $host_period [get_ports host_clk]
