@@ -516,6 +516,40 @@ hand_mutants:
 	  '$(call SIM_RUN,{files},pnm_echo_tb) {args}' 2>&1 | tee $(LOGS)/hand_mutants.log
 	grep -qx 'HAND MUTANTS PASS' $(LOGS)/hand_mutants.log
 
+# The working bank collision check of the unit checks, on the unchanged RTL
+# (the unit-check bench's both-reset run and the workload run, which must
+# pass with no collision) and on a copy of the RTL in BANK_FAULT_DIR whose
+# butterfly lane is BANK_FAULT_STAGES cycles longer, with its write slot
+# moved along and the drains left as they are. The target passes only when
+# the copy's run reports a collision.
+.PHONY: bank_collision_fault
+BANK_FAULT_DIR ?= $(BUILD)/bank_collision_fault
+BANK_FAULT_STAGES ?= 3
+BANK_FAULT_ARGS ?= +test=case +case=phases
+BANK_FAULT_BENCH := tb/port_checks.sv tb/unit_checks.sv tb/pnm_echo_tb.sv
+bank_collision_fault:
+	rm -rf $(BANK_FAULT_DIR)
+	mkdir -p $(BANK_FAULT_DIR)
+	python3 tests/cases/bank_collision/lane_stages.py rtl $(BANK_FAULT_DIR)/rtl --stages $(BANK_FAULT_STAGES)
+	status=0; \
+	for run in both_reset:phases workload:workload; do \
+	  test=$${run%%:*}; case=$${run##*:}; log=$(BANK_FAULT_DIR)/good_$$test.log; \
+	  $(call SIM_RUN,$(RTL_FILES) $(BANK_FAULT_BENCH),pnm_echo_tb) +test=$$test +case=$$case > $$log 2>&1 || status=1; \
+	  collisions=$$(grep -c '_collision_check: ' $$log || true); \
+	  echo "bank_collision_fault: unchanged RTL, +test=$$test +case=$$case:" \
+	       "$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log || echo 'no verdict'), $$collisions collisions"; \
+	  grep -qx 'BENCH PASS' $$log && test $$collisions -eq 0 || status=1; \
+	done; \
+	log=$(BANK_FAULT_DIR)/fault.log; \
+	$(call SIM_RUN,$(patsubst rtl/%,$(BANK_FAULT_DIR)/rtl/%,$(RTL_FILES)) $(BANK_FAULT_BENCH),pnm_echo_tb) \
+	  $(BANK_FAULT_ARGS) > $$log 2>&1 || true; \
+	collisions=$$(grep -c '_collision_check: working bank address [0-9]* written on port 0 and read on port 1' $$log || true); \
+	echo "bank_collision_fault: lane stages added: $(BANK_FAULT_STAGES), $(BANK_FAULT_ARGS):" \
+	     "$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log || echo 'no verdict'), $$collisions collisions"; \
+	grep -m 1 '_collision_check: ' $$log || true; \
+	test $$collisions -gt 0 || status=1; \
+	if [ $$status -eq 0 ]; then echo "BANK COLLISION FAULT PASS"; else echo "BANK COLLISION FAULT FAIL"; exit 1; fi
+
 # Run a script of one's own in the flow's settings, for trials
 .PHONY: pnr_script
 pnr_script:

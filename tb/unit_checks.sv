@@ -1,4 +1,4 @@
-// Clock gate and SRAM select checks
+// Clock gate and SRAM checks
 
 // Keep every gated clock quiet while the block is idle
 // The design plan (section Clocks) gives each unit and memory group a gate
@@ -91,7 +91,10 @@ module read_load_check (
     // load enable still high, since the wrapper's read registers have no
     // reset, so the enable is stale until the group clock runs again, and
     // the register may load a stale word at that edge, which no reader takes
-    // before its own next read.
+    // before its own next read. The exception stays because a core reset in
+    // mid report leaves such loads at port 1 of the working banks and at both
+    // ports of u_coef, and both the enable and the data test report them
+    // without it.
     if (root_edges >= 2 && in_reset_last !== 1'b1 && !$isunknown(read_before_last)) begin
       if (read_before_last && read_q_last !== 1'b1) begin
         pnm_echo_tb.unit_violations++;
@@ -136,6 +139,30 @@ module read_load_check (
 
 endmodule
 
+// Never write a working bank address in the cycle it is read
+// The macro leaves both the read word and the written word undefined when
+// port 0 writes the address that port 1 reads at the same clock edge. The
+// pins are sampled at the root clock edge, before the bank group's
+// registers take their next values.
+module bank_collision_check (
+  input logic       clk,
+  input logic       csb0,
+  input logic       web0,
+  input logic [8:0] addr0,
+  input logic       csb1,
+  input logic [8:0] addr1
+);
+
+  always @(posedge clk) begin
+    if (csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0 && (addr0 == addr1) !== 1'b0) begin
+      pnm_echo_tb.unit_violations++;
+      $display("ERROR %0t: %m: working bank address %0d written on port 0 and read on port 1 in one cycle",
+               $time, addr1);
+    end
+  end
+
+endmodule
+
 // The kit cells keep their names in the RTL and in flattened netlists
 // The layout resizes gate copies from sdlclkp_1 to sdlclkp_4, so every size
 // is bound. A build must have a model of each size, used or not.
@@ -165,4 +192,40 @@ bind sram_512x32 read_load_check u_read1_check (
   .read_q   (p1_read_q),
   .dout     (p1_dout),
   .rdata    (p1_rdata)
+);
+
+// Only the working banks are checked. Verilator, which builds this bench for
+// the sign-off, takes no bind with an instance list, so each bank's macro
+// pins are reached from the top instead.
+bind pnm_echo bank_collision_check u_work0_collision_check (
+  .clk   (core_clk),
+  .csb0  (u_work0.u_sram.csb0),
+  .web0  (u_work0.u_sram.web0),
+  .addr0 (u_work0.u_sram.addr0),
+  .csb1  (u_work0.u_sram.csb1),
+  .addr1 (u_work0.u_sram.addr1)
+);
+bind pnm_echo bank_collision_check u_work1_collision_check (
+  .clk   (core_clk),
+  .csb0  (u_work1.u_sram.csb0),
+  .web0  (u_work1.u_sram.web0),
+  .addr0 (u_work1.u_sram.addr0),
+  .csb1  (u_work1.u_sram.csb1),
+  .addr1 (u_work1.u_sram.addr1)
+);
+bind pnm_echo bank_collision_check u_work2_collision_check (
+  .clk   (core_clk),
+  .csb0  (u_work2.u_sram.csb0),
+  .web0  (u_work2.u_sram.web0),
+  .addr0 (u_work2.u_sram.addr0),
+  .csb1  (u_work2.u_sram.csb1),
+  .addr1 (u_work2.u_sram.addr1)
+);
+bind pnm_echo bank_collision_check u_work3_collision_check (
+  .clk   (core_clk),
+  .csb0  (u_work3.u_sram.csb0),
+  .web0  (u_work3.u_sram.web0),
+  .addr0 (u_work3.u_sram.addr0),
+  .csb1  (u_work3.u_sram.csb1),
+  .addr1 (u_work3.u_sram.addr1)
 );
