@@ -406,26 +406,33 @@ gate_copy_faults:
 
 # Clock-gating setup and hold at the SRAM port gates and the outbound FIFO
 # storage gate, quoted from the timing tables of the sign-off run
-# PORT_GATE_RUN; fails on a missing table or an untimed gate other than the
-# four whose enable is tied low
+# PORT_GATE_RUN in its functional and shift modes; fails on a missing table,
+# a table whose constraints leave scan_mode or scan_en free, or an untimed
+# gate other than the four whose enable is tied low
 .PHONY: port_gate_slacks
 PORT_GATE_RUN ?= $(SIGNOFF_OUT)
 port_gate_slacks:
 	python3 scripts/port_gate_slacks.py $(PORT_GATE_RUN)
 
-# Clock-gating setup and hold at the SRAM port gates, the slow corner and
-# the fast one each in a session of its own, on the placed design unless
-# GATE_CHECK_ODB names another stage. Both corners run even when one fails.
+# Clock-gating setup and hold at the SRAM port gates in each mode of the
+# sign-off, with that mode's constraints (constraints/MODE.sdc, where the
+# test controls are held), the slow corner and the fast one each in a
+# session of its own, on the placed design unless GATE_CHECK_ODB names
+# another stage. Every mode and corner runs even when one fails.
 .PHONY: gate_checks
 GATE_CHECK_ODB ?= $(BUILD)/6_clone_gates.odb
+GATE_CHECK_DIR ?= $(LOGS)
+GATE_CHECK_MODES := func shift
 GATE_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 gate_checks: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(LOGS)
+	mkdir -p $(GATE_CHECK_DIR)
 	status=0; \
-	$(foreach corner,$(GATE_CHECK_CORNERS),GATE_CHECK_CORNER=$(corner) GATE_CHECK_LIB=$(VIEW_LIB_$(corner)) \
-	  GATE_CHECK_ODB=$(GATE_CHECK_ODB) GATE_CHECK_RESULT=$(LOGS)/gate_checks_$(corner).tsv \
-	  $(PNR_RUN) scripts/report_gate_checks.tcl 2>&1 | tee $(LOGS)/gate_checks_$(corner).log || status=1; \
-	  grep -qx 'GATE CHECKS PASS' $(LOGS)/gate_checks_$(corner).log || status=1;) \
+	$(foreach mode,$(GATE_CHECK_MODES),$(foreach corner,$(GATE_CHECK_CORNERS),\
+	  GATE_CHECK_MODE=$(mode) GATE_CHECK_SDC=constraints/$(mode).sdc GATE_CHECK_CORNER=$(corner) \
+	  GATE_CHECK_LIB=$(VIEW_LIB_$(corner)) GATE_CHECK_ODB=$(GATE_CHECK_ODB) \
+	  GATE_CHECK_RESULT=$(GATE_CHECK_DIR)/gate_checks_$(mode)_$(corner).tsv \
+	  $(PNR_RUN) scripts/report_gate_checks.tcl 2>&1 | tee $(GATE_CHECK_DIR)/gate_checks_$(mode)_$(corner).log || status=1; \
+	  grep -qx 'GATE CHECKS PASS' $(GATE_CHECK_DIR)/gate_checks_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
 # Worst slew at the SRAM inputs of a sign-off run's layout and parasitics,
