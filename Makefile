@@ -694,17 +694,35 @@ clock_breakdown:
 	python3 scripts/clock_breakdown.py $(BUILD)/clock_breakdown $(POWER_RUN) 2>&1 | tee -a $(LOGS)/clock_breakdown.log
 	! grep -q 'clock_breakdown: FAIL' $(LOGS)/clock_breakdown.log
 
-# The clock tree check on a bad input: the routed database with eight extra
-# pads in front of one stand-in. The target passes only when the check fails
-# on it with the skew over its limit.
+# The clock tree check on a bad input: the routed database CLOCK_FAULT_ODB
+# with eight extra pads in front of the driver of one leaf net of core_clk,
+# found by tracing the tree from the port. The database is no prerequisite,
+# so that a missing one fails the test rather than starting the flow. The
+# target passes only when the check fails on the copy with the skew over its
+# limit.
 .PHONY: check_clock_tree_fault
-check_clock_tree_fault: $(BUILD)/11_eco.odb
-	mkdir -p $(BUILD)/clock_tree_fault
-	FAULT_SOURCE_ODB=$(BUILD)/11_eco.odb FAULT_ODB=$(BUILD)/clock_tree_fault/fault.odb \
-	  $(PNR_RUN) scripts/clock_tree_fault.tcl 2>&1 | tee $(BUILD)/clock_tree_fault/fault.log
-	grep -q '^clock_tree_fault: wrote' $(BUILD)/clock_tree_fault/fault.log
-	CHECK_ODB=$(BUILD)/clock_tree_fault/fault.odb $(PNR_RUN) scripts/check_clock_tree.tcl \
-	  > $(BUILD)/clock_tree_fault/check.log 2>&1 || true
-	grep 'check_clock_tree: \(FAIL\|core_clk: derated\|core_clk: latest\)' $(BUILD)/clock_tree_fault/check.log
-	grep -q '^check_clock_tree: FAIL: core_clk skew' $(BUILD)/clock_tree_fault/check.log
+CLOCK_FAULT_ODB ?= $(BUILD)/11_eco.odb
+CLOCK_FAULT_DIR ?= $(BUILD)/clock_tree_fault
+check_clock_tree_fault: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	test -s $(CLOCK_FAULT_ODB) || { echo "check_clock_tree_fault: $(CLOCK_FAULT_ODB) missing"; exit 1; }
+	mkdir -p $(CLOCK_FAULT_DIR)
+	rm -f $(CLOCK_FAULT_DIR)/fault.odb
+	FAULT_SOURCE_ODB=$(CLOCK_FAULT_ODB) FAULT_ODB=$(CLOCK_FAULT_DIR)/fault.odb \
+	  $(PNR_RUN) scripts/clock_tree_fault.tcl 2>&1 | tee $(CLOCK_FAULT_DIR)/fault.log
+	grep -q '^clock_tree_fault: wrote' $(CLOCK_FAULT_DIR)/fault.log
+	CHECK_ODB=$(CLOCK_FAULT_DIR)/fault.odb $(PNR_RUN) scripts/check_clock_tree.tcl \
+	  > $(CLOCK_FAULT_DIR)/check.log 2>&1 || true
+	grep 'check_clock_tree: \(FAIL\|core_clk: derated\|core_clk: latest\)' $(CLOCK_FAULT_DIR)/check.log
+	grep -q '^check_clock_tree: FAIL: core_clk skew' $(CLOCK_FAULT_DIR)/check.log
 	@echo "check_clock_tree_fault: the check fails on the bad input, as it must"
+
+# Endpoints of a layout stage under a slack, with each worst path's cell
+# delay, wire delay and span, for the speed trial (runs/speed_trial.rst)
+.PHONY: trial_paths
+TRIAL_STAGE ?= placed
+TRIAL_SLACK ?= 1.0
+TRIAL_OUT ?= $(LOGS)/trial_paths_$(TRIAL_STAGE).tsv
+trial_paths: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	TRIAL_STAGE=$(TRIAL_STAGE) TRIAL_SLACK=$(TRIAL_SLACK) TRIAL_OUT=$(TRIAL_OUT) \
+	  $(PNR_RUN) scripts/speed_trial_paths.tcl 2>&1 | tee $(LOGS)/trial_paths_$(TRIAL_STAGE).log
+	grep -q '^speed_trial_paths: [0-9]* endpoints' $(LOGS)/trial_paths_$(TRIAL_STAGE).log
