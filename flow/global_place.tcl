@@ -33,6 +33,33 @@ set units [unit_cells {
 }]
 set lower_top [expr {[lindex $row_edges 1 0] - $halo}]
 add_bound capture [list [list {*}[lrange $core_box 0 2] $lower_top]] [dict get $units capture]
+
+# Critical cone bound, a trial setting (runs/speed_trial.rst)
+# PLACE_CONE_BOUND names a lane: its product, base and sum registers and the
+# adder logic between them go into one box of the channel between rows 2
+# and 3, sized for half density, starting PLACE_CONE_X um from the west.
+if {[info exists ::env(PLACE_CONE_BOUND)] && $::env(PLACE_CONE_BOUND) ne ""} {
+    set lane $::env(PLACE_CONE_BOUND)
+    set prefix "u_fft_ctrl.g_lane\\\[$lane\\\].g_on.u_lane"
+    set cone [unit_cells [list \
+        cone "$prefix.prod_*" \
+        cone "$prefix.base_*" \
+        cone "$prefix.sum_*" \
+    ]]
+    set cone_cells {}
+    set cone_area 0.0
+    foreach inst [expr {[dict exists $cone cone] ? [dict get $cone cone] : {}}] {
+        if {[$inst getGroup] ne "NULL"} continue
+        lappend cone_cells $inst
+        set master [$inst getMaster]
+        set cone_area [expr {$cone_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set cone_south [expr {[lindex $row_edges 1 1] + $halo}]
+    set cone_north [expr {[lindex $row_edges 2 0] - $halo}]
+    set cone_west $::env(PLACE_CONE_X)
+    set cone_east [expr {$cone_west + 2.0 * $cone_area / ($cone_north - $cone_south)}]
+    add_bound cone_lane$lane [list [list $cone_west $cone_south $cone_east $cone_north]] $cone_cells
+}
 write_bounds $build/logs/bounds.tsv
 
 # Place for timing and routability
