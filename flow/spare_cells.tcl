@@ -108,11 +108,13 @@ proc outside_macros {x y} {
 }
 
 # Cells of the placement in bins of 10 um, by kind
-# Reach is planned at 140 um between bin and group centres, to leave room
+# Reach is planned at 148 um between bin and group centres, to leave room
 # for legalization and for the tree and repair cells that come later; the
-# check on the routed design allows 150 um.
+# check on the routed design allows 150 um. At 140 um release 2.2 needed 84
+# groups, 2.998% of the logic's area, against a ceiling of 3% that must
+# keep 0.2 points in hand; its worst reach after routing was 141.2 um.
 set bin [expr {round(10.0 * $dbu)}]
-set plan_reach [expr {140.0 * $dbu}]
+set plan_reach [expr {148.0 * $dbu}]
 proc collect_targets {} {
     global block bin targets registers
     set targets {all {} core_clk {} host_clk {}}
@@ -368,7 +370,10 @@ foreach domain {host_clk core_clk} {
     lassign [cover $open 0] chosen open
     lassign [cover $open 1] hot_chosen open
     if {[dict size $open]} {
-        stop_flow "[dict size $open] bins of $domain cells have no place for a group within reach"
+        set centres [lmap key [lrange [dict keys $open] 0 7] {
+            format "(%.0f, %.0f)" [expr {([lindex $key 0] + 0.5) * $bin / $dbu}] [expr {([lindex $key 1] + 0.5) * $bin / $dbu}]
+        }]
+        stop_flow "[dict size $open] bins of $domain cells have no place for a group within reach, at [join $centres {, }] um"
     }
     foreach index [concat $chosen $hot_chosen] {
         lappend groups [list $index $domain]
