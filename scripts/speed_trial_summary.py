@@ -35,12 +35,28 @@ def family(start, end):
     return "other, " + unit
 
 
+def print_table(rows):
+    heads = ["Family", "Ends", "Draws", "Worst (ns)", "Draw", "Logic", "Repeaters", "Nets", "Span (um)", "Length (um)"]
+    widths = [max(len(head), *(len(row[index]) for row in rows)) for index, head in enumerate(heads)]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: speed_trial_summary.py LIMIT DRAW=FILE...")
-    limit = float(sys.argv[1])
+    arguments = sys.argv[1:]
+    rst = bool(arguments) and arguments[0] == "--rst"
+    if rst:
+        arguments = arguments[1:]
+    if len(arguments) < 2:
+        sys.exit("usage: speed_trial_summary.py [--rst] LIMIT DRAW=FILE...")
+    limit = float(arguments[0])
     worst = {}
-    for argument in sys.argv[2:]:
+    for argument in arguments[1:]:
         draw, path = argument.split("=", 1)
         with open(path) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
@@ -57,8 +73,16 @@ def main():
             if entry["row"] is None or slack < float(entry["row"]["slack"]):
                 entry["row"] = row
                 entry["draw"] = draw
+    ordered = sorted(worst.items(), key=lambda item: float(item[1]["row"]["slack"]))
+    if not ordered:
+        sys.exit(f"speed_trial_summary: no endpoint under {limit} ns")
+    if rst:
+        print_table([[name, str(len(entry["ends"])), str(len(entry["draws"])), entry["row"]["slack"], entry["draw"],
+                      entry["row"]["logic_ns"], entry["row"]["repeater_ns"], entry["row"]["net_ns"],
+                      entry["row"]["span_um"], entry["row"]["path_um"]] for name, entry in ordered])
+        return
     print(f"family\tendpoints\tdraws\tworst_slack\tworst_draw\tlogic_ns\trepeater_ns\tnet_ns\tspan_um\tpath_um\tworst_startpoint\tworst_endpoint")
-    for name, entry in sorted(worst.items(), key=lambda item: float(item[1]["row"]["slack"])):
+    for name, entry in ordered:
         row = entry["row"]
         print(f"{name}\t{len(entry['ends'])}\t{len(entry['draws'])}\t{row['slack']}\t{entry['draw']}\t{row['logic_ns']}\t"
               f"{row['repeater_ns']}\t{row['net_ns']}\t{row['span_um']}\t{row['path_um']}\t{row['startpoint']}\t{row['endpoint']}")
