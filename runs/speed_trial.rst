@@ -44,17 +44,17 @@ therefore has to keep **0.97 ns** in hand.
 
 At 11.111 ns the six draws read at placement:
 
-=====  ==========  ============  ============  ===========  ========
-Draw   Placed (ns) Global route  Recovery at   Hold at ff   Overflow
-                   setup (ns)    route (ns)    (ns)
-=====  ==========  ============  ============  ===========  ========
-1      +0.743      -0.736        +0.772        +0.093       10,712
-2      +1.477      +0.162        +1.403        +0.112       8,250
-3      +0.776      -1.538        +0.821        +0.099       10,203
-4      +0.776      -0.946        +0.370        +0.095       9,764
-5      +0.623      +0.240        +0.520        +0.071       6,923
-6      +0.522      +0.127        +0.343        +0.096       6,268
-=====  ==========  ============  ============  ===========  ========
+=====  ===========  ============  ============  ===========  ========
+Draw   Placed (ns)  Global route  Recovery at   Hold at ff   Overflow
+                    setup (ns)    route (ns)    (ns)
+=====  ===========  ============  ============  ===========  ========
+1      +0.743       -0.736        +0.772        +0.093       10,712
+2      +1.477       +0.162        +1.403        +0.112       8,250
+3      +0.776       -1.538        +0.821        +0.099       10,203
+4      +0.776       -0.946        +0.370        +0.095       9,764
+5      +0.623       +0.240        +0.520        +0.071       6,923
+6      +0.522       +0.127        +0.343        +0.096       6,268
+=====  ===========  ============  ============  ===========  ========
 
 The draws spread 0.96 ns at placement and 1.78 ns at global route, more
 than the 1.389 ns that the new period takes. Endpoints are listed below
@@ -144,3 +144,102 @@ one on each draw: the snapshot banks' address from capture's copy grant
 (2.6 mm, draw 3), the FIFO read pointer (draw 3), a lane's ``v_q`` fan-out
 (draw 4), capture's correlation sum behind 4.1 ns of repeaters (draw 1).
 The logic-bound lane families come next, within 0.3 ns of zero.
+
+Bound on lane 0's critical cone
+-------------------------------
+
+The bound (``PLACE_CONE_BOUND=0 PLACE_CONE_X=250``) puts lane 0's product,
+base and sum registers and the adder logic between them, 1,543 cells and
+15,930 um2 found by the flow's unit query, into a 186 um wide box of the
+channel between rows 2 and 3 at half density, beside where draw 1 placed
+them. Everything else is as in the trial; the same six draws:
+
+=====  ===========  ============  ========  ======  =======================
+Draw   Placed (ns)  Global route  Overflow  Spare   Against the trial's draw
+                    setup (ns)              groups
+=====  ===========  ============  ========  ======  =======================
+1      +0.950       +0.402        6,483     82      +1.14 ns, -4,229
+2      +0.696       -1.092        7,575     78      -1.25 ns, -675
+3      +0.871       -0.105        9,997     81      +1.43 ns, -206
+4      +0.675       +0.164        8,138     80      +1.11 ns, -1,626
+5      +0.883       -0.081        9,357     74      -0.32 ns, +2,434
+6      +0.673       -0.050        7,592     78      -0.18 ns, +1,324
+=====  ===========  ============  ========  ======  =======================
+
+The bound held the spare cover on every draw and no region started above
+55% (the densest at 54.0 to 54.5%, ``CHECK_PART=regions`` of the floorplan
+check). The check's bound part failed on draws 1, 2, 4 and 5, where one
+register of lane 0's multipliers, outside the bound, was placed inside its
+box. The bound is refused: draws 3 and 5 overflow more than
+release 2.2's 9,106, and draw 2 reads 1.49 ns below the flow's draw at
+global route. Lane 0's sum is no longer the worst path once it is bound,
+so the bound moves the miss to other wires (draw 2: lane 1's butterfly sum
+behind 2.7 ns of repeaters) rather than removing it.
+
+Synthesis margin
+----------------
+
+The logic-bound families are carry networks that synthesis built as long
+chains because its own estimate of the layout left them time. The
+synthesis constraints (``constraints/synthesis.sdc``) add a margin to
+core_clk's setup uncertainty for synthesis alone. On the synthesized
+netlists, timed at ss_100C_1v60 with ideal clocks and no wires (OpenSTA,
+arrival at the endpoint including clock to output), the margin shortens
+these networks steadily:
+
+=======================================  ======  ======  ======  ======
+Endpoint                                 none    1.0 ns  2.0 ns  3.0 ns
+=======================================  ======  ======  ======  ======
+capture ``corr_q[3][22]``                8.04    7.10    6.56    5.53
+lane 1 ``prod_rr_q[31]``                 7.53    6.94    6.49    5.61
+lane 1 ``sum_vre_q[18]``                 7.85    7.26    6.24    5.50
+rotator ``y[17]``                        7.31    6.74    6.33    5.47
+peak search ``u_sq_even_im.sum_q[19]``   7.56    7.19    6.86    5.34
+cells                                    33,190  33,537  33,860  35,750
+=======================================  ======  ======  ======  ======
+
+A higher effort of synthesis with no margin left them as they were (7.68
+to 8.31 ns). At 3.0 ns synthesis reported the clock missed at the
+``dmd_ready`` port by its estimate, and it took 2,560 cells more. Two
+candidates went to global route on the six draws, each with the spare
+reach at which it ran:
+
+- A: a margin of 1.0 ns (the measured placement margin), spare reach
+  147 um;
+- S: a margin of 2.0 ns, the measured placement margin and the placement
+  spread together, spare reach 148 um (the flow of record since
+  ``155e0e1``).
+
+=====  ========================  ==============================  ========================
+Draw   Trial: placed / route     A: placed / route / overflow    S: placed / route / overflow
+=====  ========================  ==============================  ========================
+1      +0.743 / -0.736           +1.284 / +0.322 / 12,070        +0.962 / -0.811 / 8,965
+2      +1.477 / +0.162           +1.053 / -1.491 / 7,944         +1.689 / -0.103 / 5,803
+3      +0.776 / -1.538           stopped at the spare cover      +0.935 / +0.215 / 8,725
+4      +0.776 / -0.946           +0.647 / +0.079 / 7,559         +1.100 / +0.307 / 9,748
+5      +0.623 / +0.240           +1.352 / -0.694 / 10,514        +1.377 / +0.497 / 7,675
+6      +0.522 / +0.127           +0.922 / -0.737 / 11,003        +1.789 / -0.358 / 7,012
+mean   +0.82 / -0.45             +1.05 / -0.50                   +1.31 / -0.04
+=====  ========================  ==============================  ========================
+
+Route slacks are core_clk setup at ss with the functional constraints
+after the stage's repair. A's draw 3 stopped at the spare cover: four bins
+of host registers in the east strip beside row 3, beside ``u_coef``, which
+only candidates of that strip reach, and the strip's single core_clk group
+takes them all.
+
+S raises the placed slack of every draw to the margin or within 0.04 ns
+of it (+0.94 to +1.79 ns, against +0.52 to +1.48 ns) for 670 cells and 0.27 points of
+starting utilization (45.53% on draw 1, against 45.26%), and its global
+route reads 0.41 ns better on average. Its worst endpoints at global route
+are wires on one draw each (``u_coef``'s port 0 read data into its
+register 1.5 mm away on draw 1, the crossbar's write data on draw 6,
+capture's ``in_data`` fan-out on draw 2); the logic-bound families stay
+above +0.3 ns there. S is taken.
+
+One draw of A (draw 1) was taken on through detailed routing, the clock
+balance and the routed repair as a pilot: routed before the repair it read
++0.432 ns of setup at ss, and after the repair +0.365 ns with the flow's
+extraction, hold at +0.031 ns. Its detailed route closed only in the clock
+balance stage's rounds, after 529 violations were left at the end of the
+first route, at 12,070 of overflow.
