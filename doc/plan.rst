@@ -1002,3 +1002,89 @@ no edge after its read, so its ``dout`` keeps the word in simulation, and
 the bench alone can no longer show that nothing reads it late. The unit
 checks assert that a read-data register loads only in the cycle after its
 port's read.
+
+Speed grade of release 3.0
+--------------------------
+
+Release 3.0 runs core_clk at 11.111 ns (90 MHz) with release 2.2's
+function, outline, pins and limits. The period is set once, in
+``constraints/periods.sdc``, and the crossings' and resets' bounds follow
+it. Every fix below comes from the speed trial (``runs/speed_trial.rst``):
+release 2.2's RTL placed and globally routed at 11.111 ns on six draws.
+
+Margin. Release 2.2's detailed placement reads +1.39 ns at 12.5 ns and its
+run of record signs off at +0.41 ns, so placement must keep 0.97 ns in
+hand. The six draws spread 0.96 ns at placement; at 11.111 ns they read
++0.52 to +1.48 ns, and five of six are under the margin.
+
+Families. The endpoints under the margin fall into two kinds. Those bound
+by logic (7.2 to 8.0 ns in cells) are carry-propagate adders of 19 to
+33 bits: the lanes' product adders and butterfly sums, capture's
+correlation sums, the peak search's squares, the rotator, the divider and
+the extraction's product. Synthesis builds them as long carry chains, since
+its own layout estimate counts them as met. Those bound by wire (2.4 to
+6.6 ns of repeaters over 1.6 to 2.9 mm) are the reciprocal, whose cells
+spread over the capture bound, its output into the scale products, the
+inbound FIFO's read pointer into the host reply and the reset tree. At
+global route each draw's worst endpoint is a different wire.
+
+Candidates, in the order of the design review's R35 (the reciprocal's trade
+is between its seed lookup and its Newton-Raphson step):
+
+==============================  =====================  ========  ==============  ========  ================
+Candidate                       Families               Flops     Area (um2)      Power     Judged
+==============================  =====================  ========  ==============  ========  ================
+lane retiming (below)           lane product adder,    -128      about -3,500,   -0.4 mW   bench, lane
+                                butterfly sum                    lanes' region             check, six draws
+reciprocal trade                reciprocal seed,       0         0               0         not built: wire,
+                                reciprocal, inside                                         not logic
+synthesis margin of 2.0 ns      every adder above      0         +2,355 (+670    +0.2 mW   six draws, taken
+                                                                 cells), spread
+cone bound on lane 0            lane butterfly sum     0         0               0         six draws,
+                                                                                           refused
+added stage                     none needed            --        --              --        --
+==============================  =====================  ========  ==============  ========  ================
+
+Lane retiming. The butterfly keeps its 8 cycles from bank read address to
+bank write, and every stage keeps its place. The four products leave their
+trees in carry-save form, as the tree's two registered rows, built 33 bits
+wide so that the rows are exact modulo 2^33 (the true product fits in 32
+bits, so its value modulo 2^33 is its sign extension). The stage that held
+the products' carry-propagate adders forms D = rr - ii and D = ri + ir in
+carry-save form (a 4:2 compression), and for each of the four outputs the
+carry out of bits 13 to 0 of base + D, or of base - D, a value of 0 to 2.
+It registers bits 32 to 14 of the two rows of each D and of the two bases,
+and the four carries. The butterfly stage then adds 19 bits: base, the
+rows (inverted for the v outputs) and the carry. A lane's registers change
+by +8 in the trees (one bit more in each of eight rows) and by -72 in the
+middle stage (122 in place of the products' 128 and the bases' 66), so
+the two lanes lose about 128 flops, 3,500 um2 of flops in the lanes'
+channel and, at 3.1 uW a flop with its share of the tree, about 0.4 mW.
+The two long carry chains of the lane become one of 19 bits and one of
+14.
+
+Synthesis margin. The synthesis constraints (``constraints/synthesis.sdc``)
+give core_clk 2.0 ns more setup uncertainty for synthesis alone: the
+measured margin and the placement spread. On the trial's netlist it
+shortens the logic of the adders above from 7.3 to 8.0 ns to 6.2 to
+6.9 ns, for 670 cells and 2,355 um2 (0.27 points of starting utilization,
+45.53% on draw 1 against 45.26%, every region within 55%) spread over the
+units. The cells add about 0.2 mW at 90 MHz. The six draws then read +0.94
+to +1.79 ns at placement.
+
+Placement. A bound on lane 0's critical cone (1,543 cells) was tried on
+the six draws and refused: two draws overflowed more than release 2.2's
+9,106 and one lost 1.49 ns. The wire-bound families keep the floorplan and
+placement of release 2.2; with the synthesis margin they read +0.96 ns or
+more at placement on every draw.
+
+Budgets. The additions stay within the utilization and power reserves:
+the margin's 0.27 points less the lanes' 0.4 points, against one point;
+about 79.6 mW expected for the block (84.0 mW goal) and 12.3 mW for the
+clock network (14.0 mW goal), from release 2.2's 79.64 and 12.37 mW scaled
+to 90 MHz. The spare groups are planned at 148 um of reach so that the
+spare area stays 0.2 points under its 3% ceiling.
+
+Cycle budget. No unit gains a cycle, so the snapshot-to-echo count stays
+release 2.2's 24,690 cycles on the workload (274.3 us at 90 MHz, against
+308.6 us at 80 MHz), within the 45,000-cycle goal.
