@@ -213,6 +213,31 @@ port22-1      repair, routed   -3.53     --        --        9,106     0       -
 port22-2      repair, routed   +0.09     0.00      --        9,106     0       --
 port22-3      repair, routed   +0.40     0.00      +0.08     9,106     0       466,125
 release-2.2   repair, routed   +0.41     0.00      +0.08     9,106     0       466,166
+trial30-1     global route     -0.74     -0.74     +0.09     10,712    --      --
+trial30-2     global route     +0.16     0.00      +0.11     8,250     --      --
+trial30-3     global route     -1.54     -3.72     +0.10     10,203    --      --
+trial30-4     global route     -0.95     -1.56     +0.10     9,764     --      --
+trial30-5     global route     +0.24     0.00      +0.07     6,923     --      --
+trial30-6     global route     +0.13     0.00      +0.10     6,268     --      --
+cone30-1      global route     +0.40     0.00      +0.10     6,483     --      --
+cone30-2      global route     -1.09     -5.17     +0.09     7,575     --      --
+cone30-3      global route     -0.10     -0.14     +0.10     9,997     --      --
+cone30-4      global route     +0.22     -0.19     +0.09     8,138     --      --
+cone30-5      global route     -0.05     -0.05     +0.10     9,357     --      --
+cone30-6      global route     -0.42     -0.65     +0.09     7,592     --      --
+synth10-1     global route     +0.32     0.00      +0.09     12,070    --      --
+synth10-2     global route     -1.49     -21.89    +0.07     7,944     --      --
+synth10-3     spare cells      --        --        --        --        --      --
+synth10-4     global route     -1.20     -40.73    +0.09     7,559     --      --
+synth10-5     global route     -0.69     -1.66     +0.05     10,514    --      --
+synth10-6     global route     -0.74     -0.75     +0.10     11,003    --      --
+synth20-1     global route     -0.81     -4.43     +0.10     8,965     --      --
+synth20-2     global route     -0.10     -1.01     +0.09     5,803     --      --
+synth20-3     global route     +0.11     0.00      +0.10     8,725     --      --
+synth20-4     global route     +0.31     0.00      +0.10     9,748     --      --
+synth20-5     global route     +0.50     0.00      +0.10     7,675     --      --
+synth20-6     global route     -0.36     -4.05     +0.10     7,012     --      --
+pilot10-1     repair, routed   +0.36     0.00      +0.03     12,070    0       --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -280,6 +305,18 @@ but missed the aim of 142.5 ps and led to the clock balance stage's sizing
 bound of 0.20 ns; release-2.2 is its run of record
 (``signoff_release22.rst``, 136.1 ps, 74.81 mW), whose slacks are the
 sign-off's.
+
+The rows of release 3.0 ran with core_clk at 11.111 ns, 4 threads each
+(``speed_trial.rst``). The trial30 rows are release 2.2's RTL and flow
+(commit ``b021724``) with the placer's seed given by their number; the
+cone30 rows add the bound on lane 0's critical cone; the synth10 rows a
+synthesis margin of 1.0 ns and a spare reach of 147 um (synth10-3 stopped
+at the spare cell stage); the synth20 rows the margin of 2.0 ns and the
+reach of 148 um, the flow since ``af99aa5``. Their WNS, TNS and hold are
+the global route stage's own, with the flow's constraints, in which
+``scan_mode`` is free; ``speed_trial.rst`` gives the functional mode's.
+pilot10-1 is synth10-1 taken on through detailed routing, the clock
+balance and the routed repair, its slacks the flow's own.
 
 The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,
