@@ -207,10 +207,11 @@ SPARES_ODB ?= $(BUILD)/11_eco.odb
 SPARES_LIST ?= $(BUILD)/spare_cells.tsv
 SPARES_LOG ?= $(LOGS)/check_spares.log
 SPARES_CHANGE_LIST ?=
+SPARES_AREA_BAND ?= 1.2 2.8
 check_spares: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(dir $(SPARES_LOG))
 	before=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
-	SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_CHANGE_LIST=$(SPARES_CHANGE_LIST) \
+	SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_CHANGE_LIST=$(SPARES_CHANGE_LIST) SPARES_AREA_BAND="$(SPARES_AREA_BAND)" \
 	  $(PNR_RUN) scripts/check_spares.tcl 2>&1 | tee $(SPARES_LOG) || status=1; \
 	after=$$(md5sum 2>/dev/null < $(SPARES_ODB) || true); \
 	test "$$before" = "$$after" || { echo "check_spares: $(SPARES_ODB) changed during the check"; exit 1; }; \
@@ -252,6 +253,13 @@ check_spare_faults: spare_faults
 	    echo "check_spare_faults: $$fault: no line matches '$$pattern'"; status=1; \
 	  fi; \
 	done; \
+	area=$$(sed -n 's/^check_spares: spare area [0-9]* um2, \([0-9.]*\)% .*/\1/p' $(SPARE_FAULT_DIR)/good.log); \
+	band="1.2 $$(awk -v area=$$area 'BEGIN {printf "%.2f", area - 0.01}')"; \
+	if test -z "$$area" || $(MAKE) --no-print-directory check_spares SPARES_AREA_BAND="$$band" \
+	     SPARES_LOG=$(SPARE_FAULT_DIR)/area_band.log > /dev/null 2>&1; then status=1; fi; \
+	echo "check_spare_faults: area_band ($$band): $$(tail -n 1 $(SPARE_FAULT_DIR)/area_band.log)"; \
+	grep -q 'FAIL: spare area .* outside' $(SPARE_FAULT_DIR)/area_band.log || \
+	  { echo "check_spare_faults: area_band: no line names the spare area"; status=1; }; \
 	exit $$status
 
 # The spare cell check on a changed database and its change list: the test

@@ -7,6 +7,11 @@ set list_file $::env(SPARES_LIST)
 set change_file [expr {[info exists ::env(SPARES_CHANGE_LIST)] ? $::env(SPARES_CHANGE_LIST) : ""}]
 set reach_limit 150.0
 
+# Spare area band: the limits' 1% to 3% of the standard cells with 0.2
+# points kept in hand at each end. SPARES_AREA_BAND narrows it for the
+# check's own fault test.
+set area_band [expr {[info exists ::env(SPARES_AREA_BAND)] ? $::env(SPARES_AREA_BAND) : {1.2 2.8}}]
+
 set failures 0
 proc fail {message} {
     global failures
@@ -795,8 +800,13 @@ foreach inst [$block getInsts] {
         if {$distance > $reach_limit} { lappend beyond [list $kind $distance [$inst getName] $x $y $group $any] }
     }
 }
+set area_pct [expr {100.0 * $spare_area / $cell_area}]
 puts [format "check_spares: spare area %.0f um2, %.2f%% of the %.0f um2 of standard cells (taps, fill, decap and macros aside)" \
-          $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+          $spare_area $area_pct $cell_area]
+lassign $area_band area_low area_high
+if {$area_pct < $area_low || $area_pct > $area_high} {
+    fail [format "spare area %.2f%% outside %.2f%% to %.2f%%" $area_pct $area_low $area_high]
+}
 
 # Report the reach by domain and every cell beyond it
 foreach kind {all core_clk host_clk} {
