@@ -142,10 +142,10 @@ endmodule
 // Never write a working bank address in the cycle it is read
 // The macro leaves both the read word and the written word undefined when
 // port 0 writes the address that port 1 reads at the same clock edge. The
-// pins are sampled at the root clock edge, before the bank group's
-// registers take their next values.
+// pins are sampled at the bench's core_clk edge, before the bank group's
+// registers take their next values. The check binds to the macro, which a
+// flattened netlist keeps, and judges the working banks alone.
 module bank_collision_check (
-  input logic       clk,
   input logic       csb0,
   input logic       web0,
   input logic [8:0] addr0,
@@ -153,8 +153,20 @@ module bank_collision_check (
   input logic [8:0] addr1
 );
 
-  always @(posedge clk) begin
-    if (csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0 && (addr0 == addr1) !== 1'b0) begin
+  bit working;
+
+  // Find the working banks by instance name
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    working = 1'b0;
+    for (int i = 0; i + 6 <= path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_work") working = 1'b1;
+    end
+  end
+
+  always @(posedge pnm_echo_tb.core_clk) begin
+    if (working && csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0 && (addr0 == addr1) !== 1'b0) begin
       pnm_echo_tb.unit_violations++;
       $display("ERROR %0t: %m: working bank address %0d written on port 0 and read on port 1 in one cycle",
                $time, addr1);
@@ -194,38 +206,10 @@ bind sram_512x32 read_load_check u_read1_check (
   .rdata    (p1_rdata)
 );
 
-// Only the working banks are checked. Verilator, which builds this bench for
-// the sign-off, takes no bind with an instance list, so each bank's macro
-// pins are reached from the top instead.
-bind pnm_echo bank_collision_check u_work0_collision_check (
-  .clk   (core_clk),
-  .csb0  (u_work0.u_sram.csb0),
-  .web0  (u_work0.u_sram.web0),
-  .addr0 (u_work0.u_sram.addr0),
-  .csb1  (u_work0.u_sram.csb1),
-  .addr1 (u_work0.u_sram.addr1)
-);
-bind pnm_echo bank_collision_check u_work1_collision_check (
-  .clk   (core_clk),
-  .csb0  (u_work1.u_sram.csb0),
-  .web0  (u_work1.u_sram.web0),
-  .addr0 (u_work1.u_sram.addr0),
-  .csb1  (u_work1.u_sram.csb1),
-  .addr1 (u_work1.u_sram.addr1)
-);
-bind pnm_echo bank_collision_check u_work2_collision_check (
-  .clk   (core_clk),
-  .csb0  (u_work2.u_sram.csb0),
-  .web0  (u_work2.u_sram.web0),
-  .addr0 (u_work2.u_sram.addr0),
-  .csb1  (u_work2.u_sram.csb1),
-  .addr1 (u_work2.u_sram.addr1)
-);
-bind pnm_echo bank_collision_check u_work3_collision_check (
-  .clk   (core_clk),
-  .csb0  (u_work3.u_sram.csb0),
-  .web0  (u_work3.u_sram.web0),
-  .addr0 (u_work3.u_sram.addr0),
-  .csb1  (u_work3.u_sram.csb1),
-  .addr1 (u_work3.u_sram.addr1)
+bind sky130_sram_2kbyte_1rw1r_32x512_8 bank_collision_check u_collision_check (
+  .csb0  (csb0),
+  .web0  (web0),
+  .addr0 (addr0),
+  .csb1  (csb1),
+  .addr1 (addr1)
 );
