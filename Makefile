@@ -565,6 +565,18 @@ bank_collision_fault:
 	test $$collisions -gt 0 || status=1; \
 	if [ $$status -eq 0 ]; then echo "BANK COLLISION FAULT PASS"; else echo "BANK COLLISION FAULT FAIL"; exit 1; fi
 
+# The butterfly lane against release 2.2's (tests/cases/lane_retiming), both
+# driven with the same inputs and compared on every cycle. LANE_RETIMING_LANE
+# can name a copy of the lane to try instead.
+.PHONY: lane_retiming_check
+LANE_RETIMING_LANE ?= rtl/bfly_lane.sv
+LANE_RETIMING_LOG ?= $(LOGS)/lane_retiming.log
+lane_retiming_check:
+	mkdir -p $(dir $(LANE_RETIMING_LOG))
+	$(call SIM_RUN,$(LANE_RETIMING_LANE) rtl/booth_mul.sv $(wildcard tests/cases/lane_retiming/*.sv),lane_retiming_tb) \
+	  2>&1 | tee $(LANE_RETIMING_LOG)
+	grep -qx 'LANE RETIMING PASS' $(LANE_RETIMING_LOG)
+
 # Run a script of one's own in the flow's settings, for trials
 .PHONY: pnr_script
 pnr_script:

@@ -30,16 +30,24 @@ module bfly_lane (
   logic [31:0] u_q;
   logic [31:0] v_q;
   logic [31:0] u_mul_q;
-  logic [32:0] base_re_q;
-  logic [32:0] base_im_q;
-  logic [31:0] prod_rr;
-  logic [31:0] prod_ii;
-  logic [31:0] prod_ri;
-  logic [31:0] prod_ir;
-  logic [31:0] prod_rr_q;
-  logic [31:0] prod_ii_q;
-  logic [31:0] prod_ri_q;
-  logic [31:0] prod_ir_q;
+  logic [1:0][32:0] rows_rr;
+  logic [1:0][32:0] rows_ii;
+  logic [1:0][32:0] rows_ri;
+  logic [1:0][32:0] rows_ir;
+  logic [32:0] base_re;
+  logic [32:0] base_im;
+  logic [1:0][32:0] prod_re;
+  logic [1:0][32:0] prod_im;
+  logic [32:14] base_re_q;
+  logic [32:14] base_im_q;
+  logic [32:14] prod_re_sum_q;
+  logic [32:14] prod_re_carry_q;
+  logic [32:14] prod_im_sum_q;
+  logic [32:14] prod_im_carry_q;
+  logic [1:0] carry_ure_q;
+  logic [1:0] carry_uim_q;
+  logic [1:0] carry_vre_q;
+  logic [1:0] carry_vim_q;
   logic [18:0] sum_ure;
   logic [18:0] sum_uim;
   logic [18:0] sum_vre;
@@ -69,27 +77,41 @@ module bfly_lane (
     end
   endfunction
 
-  // Adds the base to a signed sum of two products with one carry-save step
-  // and one carry-propagate adder. The +1 of each negation rides in the
-  // free bit 0 of the base and of the carry row. Bits below 14 are never
-  // kept.
-  function automatic logic [18:0] product_sum(input logic [32:0] base_in, input logic [31:0] x,
-                                              input logic [31:0] y, input logic neg_x,
-                                              input logic neg_y);
-    logic [32:0] base;
-    logic [32:0] xe;
-    logic [32:0] ye;
+  // Reduces four rows to two with two levels of 3:2 counters. Bit 0 of each
+  // carry row is free and takes one of the two single-bit inputs.
+  function automatic logic [1:0][32:0] compress(input logic [32:0] a, input logic [32:0] b,
+                                                input logic [32:0] c, input logic [32:0] d,
+                                                input logic one, input logic two);
+    logic [32:0] sum;
     logic [32:0] carry;
-    logic [32:0] total;
     logic [32:0] majority;
-    base = base_in;
-    base[0] = neg_x;
-    xe = {x[31], x} ^ {33{neg_x}};
-    ye = {y[31], y} ^ {33{neg_y}};
-    majority = (base & xe) | (base & ye) | (xe & ye);
-    carry = {majority[31:0], neg_y};
-    total = (base ^ xe ^ ye) + carry;
-    product_sum = total[32:14];
+    majority = (a & b) | (a & c) | (b & c);
+    sum = a ^ b ^ c;
+    carry = {majority[31:0], one};
+    majority = (sum & carry) | (sum & d) | (carry & d);
+    compress[0] = sum ^ carry ^ d;
+    compress[1] = {majority[31:0], two};
+  endfunction
+
+  // Finds the carry out of bits 13:0 of base + sum + carry + one + two. The
+  // carry can reach 2, so it is kept as two bits, the counter's and the
+  // adder's, which the upper sum takes in its two free places.
+  function automatic logic [1:0] low_carry(input logic [13:0] base, input logic [13:0] sum,
+                                           input logic [13:0] carry, input logic one,
+                                           input logic two);
+    logic [13:0] majority;
+    logic [14:0] total;
+    majority = (base & sum) | (base & carry) | (sum & carry);
+    total = {1'b0, base ^ sum ^ carry} + {1'b0, majority[12:0], one} + {14'd0, two};
+    low_carry = {majority[13], total[14]};
+  endfunction
+
+  // add the upper bits and the carry from below
+  function automatic logic [18:0] high_sum(input logic [18:0] base, input logic [18:0] sum,
+                                           input logic [18:0] carry, input logic [1:0] low);
+    logic [18:0] majority;
+    majority = (base & sum) | (base & carry) | (sum & carry);
+    high_sum = (base ^ sum ^ carry) + {majority[17:0], low[1]} + {18'd0, low[0]};
   endfunction
 
   // shift right by the remaining 0 to 3 bits
@@ -156,28 +178,51 @@ module bfly_lane (
     v_q <= sub_q ? scale : v_in;
   end
 
-  // multiply
-  booth_mul #(.AW(16), .BW(16)) u_mul_rr (.clk(clk), .en(1'b1), .a(w_re_q), .b(v_q[15:0]), .p(prod_rr));
-  booth_mul #(.AW(16), .BW(16)) u_mul_ii (.clk(clk), .en(1'b1), .a(w_im_q), .b(v_q[31:16]), .p(prod_ii));
-  booth_mul #(.AW(16), .BW(16)) u_mul_ri (.clk(clk), .en(1'b1), .a(w_re_q), .b(v_q[31:16]), .p(prod_ri));
-  booth_mul #(.AW(16), .BW(16)) u_mul_ir (.clk(clk), .en(1'b1), .a(w_im_q), .b(v_q[15:0]), .p(prod_ir));
+  // Multiply into carry-save rows. The rows are 33 bits wide, one above the
+  // product, so that they stay exact in the 33-bit sums below.
+  booth_mul #(.AW(16), .BW(16), .PW(33), .CARRY_SAVE(1'b1)) u_mul_rr (
+    .clk(clk), .en(1'b1), .a(w_re_q), .b(v_q[15:0]), .p(rows_rr)
+  );
+  booth_mul #(.AW(16), .BW(16), .PW(33), .CARRY_SAVE(1'b1)) u_mul_ii (
+    .clk(clk), .en(1'b1), .a(w_im_q), .b(v_q[31:16]), .p(rows_ii)
+  );
+  booth_mul #(.AW(16), .BW(16), .PW(33), .CARRY_SAVE(1'b1)) u_mul_ri (
+    .clk(clk), .en(1'b1), .a(w_re_q), .b(v_q[31:16]), .p(rows_ri)
+  );
+  booth_mul #(.AW(16), .BW(16), .PW(33), .CARRY_SAVE(1'b1)) u_mul_ir (
+    .clk(clk), .en(1'b1), .a(w_im_q), .b(v_q[15:0]), .p(rows_ir)
+  );
 
-  // hold u and the products
+  // Form the complex product in carry-save rows. The real part takes the
+  // inverted rows of ii, and their two +1 go into the free carry bits.
+  assign prod_re = compress(rows_rr[0], rows_rr[1], ~rows_ii[0], ~rows_ii[1], 1'b1, 1'b1);
+  assign prod_im = compress(rows_ri[0], rows_ri[1], rows_ir[0], rows_ir[1], 1'b0, 1'b0);
+
+  // round u
+  assign base_re = round_base(u_mul_q[15:0], sub_q, shift_q);
+  assign base_im = round_base(u_mul_q[31:16], sub_q, shift_q);
+
+  // Hold u, the upper bits of the base and the product, and the carries out
+  // of bits 13:0. The v sums subtract the product as ~sum + ~carry + 2.
   always_ff @(posedge clk) begin
     u_mul_q <= u_q;
-    base_re_q <= round_base(u_mul_q[15:0], sub_q, shift_q);
-    base_im_q <= round_base(u_mul_q[31:16], sub_q, shift_q);
-    prod_rr_q <= prod_rr;
-    prod_ii_q <= prod_ii;
-    prod_ri_q <= prod_ri;
-    prod_ir_q <= prod_ir;
+    base_re_q <= base_re[32:14];
+    base_im_q <= base_im[32:14];
+    prod_re_sum_q <= prod_re[0][32:14];
+    prod_re_carry_q <= prod_re[1][32:14];
+    prod_im_sum_q <= prod_im[0][32:14];
+    prod_im_carry_q <= prod_im[1][32:14];
+    carry_ure_q <= low_carry(base_re[13:0], prod_re[0][13:0], prod_re[1][13:0], 1'b0, 1'b0);
+    carry_uim_q <= low_carry(base_im[13:0], prod_im[0][13:0], prod_im[1][13:0], 1'b0, 1'b0);
+    carry_vre_q <= low_carry(base_re[13:0], ~prod_re[0][13:0], ~prod_re[1][13:0], 1'b1, 1'b1);
+    carry_vim_q <= low_carry(base_im[13:0], ~prod_im[0][13:0], ~prod_im[1][13:0], 1'b1, 1'b1);
   end
 
   // add
-  assign sum_ure = product_sum(base_re_q, prod_rr_q, prod_ii_q, 1'b0, 1'b1);
-  assign sum_uim = product_sum(base_im_q, prod_ri_q, prod_ir_q, 1'b0, 1'b0);
-  assign sum_vre = product_sum(base_re_q, prod_rr_q, prod_ii_q, 1'b1, 1'b0);
-  assign sum_vim = product_sum(base_im_q, prod_ri_q, prod_ir_q, 1'b1, 1'b1);
+  assign sum_ure = high_sum(base_re_q, prod_re_sum_q, prod_re_carry_q, carry_ure_q);
+  assign sum_uim = high_sum(base_im_q, prod_im_sum_q, prod_im_carry_q, carry_uim_q);
+  assign sum_vre = high_sum(base_re_q, ~prod_re_sum_q, ~prod_re_carry_q, carry_vre_q);
+  assign sum_vim = high_sum(base_im_q, ~prod_im_sum_q, ~prod_im_carry_q, carry_vim_q);
 
   always_ff @(posedge clk) begin
     sum_ure_q <= sum_ure;

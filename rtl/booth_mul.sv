@@ -5,21 +5,26 @@
 // sections "Radix-4 Booth Algorithm" and "Wallace Tree Multiplier", and
 // "Microelectronics Study Notes (2): Data Path and Control Unit Design",
 // section 1.5. The tree's two rows are registered, and the carry-propagate
-// adder after them is left combinational for the caller to register.
+// adder after them is left combinational for the caller to register. With
+// CARRY_SAVE set there is no adder, and p holds the two rows, carry row
+// above sum row, for a caller that adds them into a sum of its own. A
+// product width PW above AW + BW keeps the rows exact modulo 2^PW, that is,
+// sign-extended for signed operands.
 module booth_mul #(
   parameter int AW = 16,
   parameter int BW = 16,
   parameter bit A_SIGNED = 1'b1,
-  parameter bit B_SIGNED = 1'b1
+  parameter bit B_SIGNED = 1'b1,
+  parameter int PW = AW + BW,
+  parameter bit CARRY_SAVE = 1'b0
 ) (
   input  logic clk,
   input  logic en,
   input  logic [AW-1:0] a,
   input  logic [BW-1:0] b,
-  output logic [AW+BW-1:0] p
+  output logic [(CARRY_SAVE ? 2 * PW : PW)-1:0] p
 );
 
-  localparam int PW = AW + BW;
   localparam int MW = AW + 2;
   localparam int BE = B_SIGNED ? BW : BW + 1;
   localparam int DIGITS = (BE + 1) / 2;
@@ -137,7 +142,11 @@ module booth_mul #(
     end
   end
 
-  // add the rows
-  assign p = sum_q + carry_q;
+  // add the rows, or pass them on
+  if (CARRY_SAVE) begin : g_rows
+    assign p = {carry_q, sum_q};
+  end else begin : g_sum
+    assign p = sum_q + carry_q;
+  end
 
 endmodule
