@@ -1034,7 +1034,7 @@ is between its seed lookup and its Newton-Raphson step):
 ==============================  =====================  ========  ==============  ========  ================
 Candidate                       Families               Flops     Area (um2)      Power     Judged
 ==============================  =====================  ========  ==============  ========  ================
-lane retiming (below)           lane product adder,    -128      about -3,500,   -0.4 mW   bench, lane
+lane retiming (below)           lane product adder,    -124      about -3,400,   -0.4 mW   bench, lane
                                 butterfly sum                    lanes' region             check, six draws
 reciprocal trade                reciprocal seed,       0         0               0         not built: wire,
                                 reciprocal, inside                                         not logic
@@ -1056,10 +1056,11 @@ carry out of bits 13 to 0 of base + D, or of base - D, a value of 0 to 2.
 It registers bits 32 to 14 of the two rows of each D and of the two bases,
 and the four carries. The butterfly stage then adds 19 bits: base, the
 rows (inverted for the v outputs) and the carry. A lane's registers change
-by +8 in the trees (one bit more in each of eight rows) and by -72 in the
-middle stage (122 in place of the products' 128 and the bases' 66), so
-the two lanes lose about 128 flops, 3,500 um2 of flops in the lanes'
-channel and, at 3.1 uW a flop with its share of the tree, about 0.4 mW.
+by +8 in the trees (one bit more in each of eight rows) and by -70 in the
+middle stage (122 in place of the products' 128 and the bases' 64 that are
+read), so the two lanes lose 124 flops (6,759 to 6,635 in synthesis),
+3,400 um2 of flops in the lanes' channel and, at 3.1 uW a flop with its
+share of the tree, about 0.4 mW.
 The two long carry chains of the lane become one of 19 bits and one of
 14.
 
