@@ -588,7 +588,10 @@ for {set round 1} {1} {incr round} {
         lassign [cover $wanted 0] chosen wanted
         lassign [cover $wanted 1] hot_chosen wanted
         if {[dict size $wanted]} {
-            stop_flow "[dict size $wanted] bins of $domain cells have no place for a group within reach"
+            set centres [lmap key [lrange [dict keys $wanted] 0 7] {
+                format "(%.0f, %.0f)" [expr {([lindex $key 0] + 0.5) * $bin / $dbu}] [expr {([lindex $key 1] + 0.5) * $bin / $dbu}]
+            }]
+            stop_flow "round $round: [dict size $wanted] bins of $domain cells have no place for a group within reach, at [join $centres {, }] um"
         }
         foreach index [concat $chosen $hot_chosen] { lappend added [list $index $domain] }
         puts "spare_cells: round $round: $domain groups added: [llength $chosen] outside the hot spots, [llength $hot_chosen] in them"
