@@ -48,7 +48,12 @@ if {![info exists ::env(PNR_ROUTED_REPAIR)] || $::env(PNR_ROUTED_REPAIR) eq ""} 
     stop_flow "PNR_ROUTED_REPAIR names no script of the routed repair"
 }
 source $::env(PNR_ROUTED_REPAIR)
-routed_repair $::env(RC_MAX_RULES) 0.3 10
+
+# Hold keeps 0.05 ns in hand
+# At 11.111 ns the sign-off read -0.009 ns of hold at ff_n40C_1v95 into
+# capture's input register from dmd_data[32], where this stage read
+# +0.021 ns on its own extraction.
+routed_repair $::env(RC_MAX_RULES) 0.3 10 0.05
 global_connect
 
 # Save before extraction, which drops the router's patches
