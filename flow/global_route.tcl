@@ -42,14 +42,17 @@ global_route -end_incremental
 # nets into the SRAM, whose run-time LEF carries a gate area on each input.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 
-# Repair the limits again around the antenna repeaters
+# Repair limits and timing again around the antenna repeaters
 # A repeater that the antenna repair puts at the far end of a long net
 # leaves the net's driver with the whole wire: on one draw at 11.111 ns a
 # full adder's sum drove 0.40 pF at 5.9 ns of slew into one and lost 1.6 ns
-# of setup. The nets that this repair changes get their antennas checked
-# and mended once more.
+# of setup. The limits' repair alone then buffered dmd_valid's net to the
+# capture gate copies for length, with 9.1 ns of repeaters, so timing is
+# repaired after it as in the first pass. The nets that these repairs
+# change get their antennas checked and mended once more.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 500 -case_ports
+repair_timing -setup_margin 0.2 -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
