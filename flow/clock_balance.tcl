@@ -6,6 +6,7 @@ source flow/clock_pads.tcl
 load_stage $build/10_detail_route.odb
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set roots [local_roots]
 
 # Drivers of register and SRAM clock pins whose slew at the slow corner on
@@ -19,6 +20,7 @@ set roots [local_roots]
 # plan asks (section Floorplan of release 2.1): 142.5 / 0.689 gives 0.207 ns,
 # so 0.20 ns is held here.
 set extracted_slew 0.20
+set gate_buffer_slew 0.21
 proc slow_clock_drivers {aim} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -74,8 +76,33 @@ for {set round 1} {$round <= 2} {incr round} {
 
     # Size up the slow drivers; each is freed to move to a legal place
     set db [ord::get_db]
+    set gate_buffers 0
     foreach entry $slow {
         lassign $entry inst master slew
+        if {$master eq "" && $round == 1 && $slew > $gate_buffer_slew &&
+            [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+            # Buffer a gate copy that its largest size leaves slow
+            # A copy that drives its registers straight over a long wire
+            # read 0.264 ns here and 165.8 ps at the typical corner in the
+            # sign-off, over its 150 ps. A clkbuf_16 beside the gate drives
+            # the wire; the second round balances the later arrival. Copies
+            # under 0.21 ns (about 145 ps at the typical corner) are left.
+            set gated [[$inst findITerm GCLK] getNet]
+            lassign [$inst getLocation] x y
+            set name "core_clk_cluster_gate_$gate_buffers"
+            set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$gated getName]] \
+                            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                            -buffer_name $name -net_name ${name}_net]
+            incr gate_buffers
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            $buffer_inst setPlacementStatus PLACED
+            foreach iterm [$buffer_inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend touched [$iterm getNet] }
+            }
+            puts [format "clock_balance: round %d: %s passes %.3f ns at its largest size, drives %s" $round \
+                      [$inst getName] $slew [$buffer_inst getName]]
+            continue
+        }
         if {$master eq ""} {
             puts [format "clock_balance: round %d: %s passes %.3f ns at its largest size" $round [$inst getName] $slew]
             continue
