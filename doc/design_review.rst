@@ -9,7 +9,8 @@ the spare cell section before release 1.3 the cases R12 to R16, and a review
 of the first metal-only change before release 1.4 the cases R17 to R21,
 a review of the plan of release 2.0 the cases R22 to R24, a review of
 the plan of release 2.1 the cases R25 to R29, and two readings of the
-plan of release 2.2 the cases R30 to R34. The last column names
+plan of release 2.2 the cases R30 to R34, and two readings of the plan of
+release 3.0 the cases R35 to R39. The last column names
 the testbench run (its plusargs in ``design.json``), assertion or layout
 run that covers the finding.
 
@@ -453,6 +454,64 @@ run that covers the finding.
        ``u_snap3``'s gates put back into the capture bound fails at
        placement, and one with the transform's group gate in it fails when
        routed (``runs/signoff_release22.rst``).
+   * - R35
+     - An added stage in a lane or the kernel subtraction moves the bank
+       write a cycle later, where a subtraction window ending on the last
+       taps writes a tap in the cycle the next search reads it, a read and
+       a write of one address that the macro leaves undefined.
+     - high
+     - No lane and no subtraction gains a cycle. The lanes are retimed
+       inside their stages: the products go to the butterfly in carry-save
+       form and the freed stage forms the complex product and the low
+       carries.
+     - ``bank_collision_check`` in the unit checks, on every working
+       bank's macro pins; ``make bank_collision_fault`` shows it passing on
+       the RTL and failing on a copy with added lane stages (three: with
+       one or two the write slot, timed by the read pipeline, stays clear
+       of every read in the bench's cases, and late subtraction writes are
+       dropped once the search starts); ``make lane_retiming_check``; the
+       bench's cases and workload on the new RTL
+       (``runs/signoff_release30.rst``).
+   * - R36
+     - Added stages were costed in cycles only; the outline is fixed, and
+       a cut in every lane multiplier would take the starting utilization
+       past the floorplan check's 46.5%.
+     - high
+     - Each candidate's flops, area and power are counted in the design
+       plan before the RTL changes, within one point of utilization and
+       the power reserves.
+     - The design plan's section Speed grade of release 3.0; the floorplan
+       check's starting utilization and region densities and the power
+       check's two goals on the run of record
+       (``runs/signoff_release30.rst``).
+   * - R37
+     - Whole-lane bounds were tried in release 2.1 and failed, so release
+       2.2's worst path at 11.111 ns had no remedy that works.
+     - high
+     - A bound on the critical cone alone is tried on release 2.2's RTL on
+       six draws and accepted only with spare cover, every region within
+       55% and overflow no worse than 9,106.
+     - The speed trial's cone bound on six draws, refused
+       (``runs/speed_trial.rst``, rows cone30 in ``runs/runs.rst``).
+   * - R38
+     - One draw measured the margin, but the draws spread more than the
+       1.389 ns that the new period takes, and the worst path changes with
+       the draw.
+     - medium
+     - The trial runs six draws, lists each family by its worst draw and
+       sets the listing from the measured margin plus the spread; each
+       candidate is judged on the same six draws.
+     - ``runs/speed_trial.rst``; rows trial30, cone30, synth10, synth20
+       and lane30 in ``runs/runs.rst``.
+   * - R39
+     - A stage that changes a latency seen at the ports fails a locked
+       case that cannot be corrected in the release.
+     - medium
+     - Nothing seen at the ports changes; only the time of the echo
+       reports moves with the cycle count.
+     - The locked bench's cases on the new RTL and the routed netlist and
+       ``signoff run --release`` with no bench row pending
+       (``runs/signoff_release30.rst``).
    * - D1
      - Offsets rounded to eighths take nine values, -4/8 to +4/8, but the
        kernel has eight phases; +4/8 wrapped to -4/8 subtracts the mirrored

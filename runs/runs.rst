@@ -238,6 +238,18 @@ synth20-4     global route     +0.31     0.00      +0.10     9,748     --      -
 synth20-5     global route     +0.50     0.00      +0.10     7,675     --      --
 synth20-6     global route     -0.36     -4.05     +0.10     7,012     --      --
 pilot10-1     repair, routed   +0.36     0.00      +0.03     12,070    0       --
+lane30-1      global route     +0.40     0.00      +0.09     10,211    --      --
+lane30-2      global route     +0.68     0.00      +0.10     10,761    --      --
+lane30-3      global route     -1.11     -1.16     +0.09     10,381    --      --
+lane30-4      global route     +0.81     0.00      +0.10     5,873     --      --
+lane30-5      global route     -0.34     -0.44     +0.09     11,391    --      --
+lane30-6      spare cells      --        --        --        --        --      --
+synth20g-1    global route     +0.55     0.00      +0.10     8,965     --      --
+synth20g-2    global route     -0.96     -0.96     +0.09     5,803     --      --
+synth20g-3    global route     -0.89     -1.04     +0.10     8,725     --      --
+synth20g-4    global route     +0.38     0.00      +0.10     9,748     --      --
+synth20g-5    global route     -0.94     -13.96    +0.10     7,675     --      --
+synth20g-6    global route     -1.33     -1.33     +0.10     7,012     --      --
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -316,7 +328,11 @@ reach of 148 um, the flow since ``af99aa5``. Their WNS, TNS and hold are
 the global route stage's own, with the flow's constraints, in which
 ``scan_mode`` is free; ``speed_trial.rst`` gives the functional mode's.
 pilot10-1 is synth10-1 taken on through detailed routing, the clock
-balance and the routed repair, its slacks the flow's own.
+balance and the routed repair, its slacks the flow's own. The lane30 rows
+add the lane retiming (commit ``5d31f69``), and with the synth20g rows
+(the synth20 draws) were taken again through the global route stage that
+repairs after its antenna repair (commit ``75e3aaf``), from their saved
+databases; lane30-6 stopped at the spare cell stage.
 
 The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,

@@ -243,3 +243,55 @@ balance and the routed repair as a pilot: routed before the repair it read
 extraction, hold at +0.031 ns. Its detailed route closed only in the clock
 balance stage's rounds, after 529 violations were left at the end of the
 first route, at 12,070 of overflow.
+
+Lane retiming and the global route stage
+----------------------------------------
+
+The lane retiming of the design plan (products in carry-save form, the
+complex product and the low carries in the freed stage) was built on top of
+S at commit ``5d31f69``: 124 flops fewer, 32,915 cells against S's 33,860,
+44.65% of starting utilization on draw 1. Its first six draws showed two
+faults of the global route stage rather than of the RTL:
+
+- The antenna repair ran after the stage's timing repair and put
+  repeaters at the far ends of long nets, so the nets' drivers kept the
+  whole wire: on draw 3 a full adder's sum drove 0.40 pF at 5.9 ns of slew
+  into one (lane 0's butterfly sum at -1.62 ns), and on draw 2 the
+  crossbar's write data read -5.67 ns the same way.
+- Repairing the limits alone after the antenna repair buffered
+  ``dmd_valid``'s net to capture's gate copies for length, with 9.1 ns of
+  repeaters (-5.04 ns on draw 1).
+
+The stage now repairs limits and timing again after the antenna repair and
+mends the antennas of the nets that changed (commits ``9413fb3`` and
+``75e3aaf``). S's and the retiming's draws were taken again through that
+stage alone, from their saved databases before it:
+
+=====  =======================  ======================================  ======
+Draw   S: route / overflow      S and retiming: placed / route /        Route
+                                overflow                                against S
+=====  =======================  ======================================  ======
+1      +0.551 / 8,965           +1.806 / +0.403 / 10,211                -0.15
+2      -0.956 / 5,803           +1.796 / +0.678 / 10,761                +1.63
+3      -0.885 / 8,725           +1.279 / -1.107 / 10,381                -0.22
+4      +0.375 / 9,748           +1.649 / +0.813 / 5,873                 +0.44
+5      -0.940 / 7,675           +0.687 / -0.345 / 11,391                +0.60
+6      -1.334 / 7,012           stopped at the spare cover              --
+=====  =======================  ======================================  ======
+
+Route slacks are core_clk setup at ss with the functional constraints; on
+these runs the flow's constraints read the same. No completed draw of the
+retiming is more than 0.3 ns below S's on the same draw, and it is taken.
+Draw 6 stopped at the spare stage's second round: after the groups were
+inserted and the placement was taken up again, 204 bins of host registers
+were out of reach and 21 could not be covered. A's draw 3 stopped in the
+same way in the first round. This is a weakness of the spare cover on some
+draws, not of either change, and it is left open; the flow of record's
+draw passes it. The retiming's draws overflow more at global route (5,873
+to 11,391, against S's 5,803 to 9,748), and draw 5 places at +0.687 ns,
+under the margin, with 85 spare groups.
+
+Its remaining misses at global route are wires again: the crossbar's
+write data behind 5.0 ns of repeaters on draw 3 (1.46 mm, at 10,381 of
+overflow) and lane 0's multiplier tree from ``w_re_q`` behind 6.1 ns of
+repeaters on draw 5.
