@@ -5,91 +5,91 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 126019 823d5b199e5c5412d847ee308a62b18900a15c40a3e68233af4be2583a465e04
-tile instances 0,0 1209 b59b8f181bb57db34fd444874e33a38dc80c966d1fdb120937da3e971c535c81
-tile instances 0,1 640 d7f3c1aaea4e3d480c0e807a6a992e11dcbe21abb5185a9a1c5895fb329a2a4a
-tile instances 0,2 2738 0104a4e2707ef40a3d8dce2b4b22dfaaa51249275a4030cc7707a66262f518a3
-tile instances 0,3 614 183b1d2042a410be0b22481a31584c9ac45d7523aea57743ca8aac1e212b3998
-tile instances 0,4 1137 233454fd1be3071ef9b7abe374bb2ac80d44881d73dfdb23afeaa6781957e531
-tile instances 0,5 4901 6fe0254f303bb98dc820f393ab1344c27e4e3fe6e6c763bbe259f8ac8f9fa173
-tile instances 0,6 665 ee822ad073b0a483cf6923c60c3ae2d0473f6e20bab24c3c429f1d609d7a89d9
-tile instances 0,7 954 593607d84772bdf3246c71022345e4aa53ed32fe165b11ed44118ef58166a46c
-tile instances 0,8 228 7f7a4519afcfeaae494f4278e4599186c53fb8e4353b923eef4d3b16e0f1b193
-tile instances 1,0 634 78c56e413f0c0d92734265c09407c35d7fbee69170cee50f9f6d8577e7594950
-tile instances 1,2 2386 c470e56345ecffe70578ed54eed4b3b3559f9cf13f09449b172eb3af2676c0e6
-tile instances 1,4 589 bb5e38f2c025dea29272307c686f8adfc43643beb9e14ff10d9b803e2ea5c794
-tile instances 1,5 4579 926f44fc2e2d4cdeae0f9acc3658ea3c982233574d39c7d4cdaab8ee70d235aa
-tile instances 1,7 452 b7141878f57ceae3c3305dc8a9c1bd143778221fcf95ad4c2ba1d188a29956ad
-tile instances 1,8 231 90a82d8bc32f15f5b83c496491b92070b0f8021725dfd87e9d21e91c548902c2
-tile instances 2,0 755 5807fbd6320372c6202cc6f752571aca8e846c3989d107c774e3cc1e07556ee7
-tile instances 2,2 2263 353ede5a05b66804661f0d51d862aecade5a75dd3d2bb4f397ace2859aa4ef5c
-tile instances 2,4 481 14e7926a494754c82fc7f3ad0a8efdbef50cd6ff84b9802c26e1175f42f52602
-tile instances 2,5 4477 672bb9da643fb05cd214daee3190e863af7e60f9606850e5cee0949c286e896c
-tile instances 2,7 482 6a4a435bd422e2ee8666489d1e813e0778f49b6a71e2f3b39ca3fcc1ea5d58d7
-tile instances 2,8 276 396a72c2be75357ac248d3b84fad354dc28eed1f31ce9ec023bddfcd8cd0413e
-tile instances 3,0 2079 b5bc541187fd08361cfaed6453964301e4a1665cdef24ec41a45efd1fda906ed
-tile instances 3,1 1571 d4e82dfb473eb5bd77ef2ef0ffbab19bbd27bfcb0d7cc12273fb2dbfc4521646
-tile instances 3,2 2749 3b6fb732146737f5b3f43d1ccfd0ce6eb0f5f82afb746a3d37f340b707c94a3a
-tile instances 3,3 1315 87b80a51bf58b2eab912f20f7b9ba78fc19f1fa4e18f3d47fa1a70eb16b4f43f
-tile instances 3,4 2120 5cccab635c998bdbe8bee8a6bb90ded7b6d2110238b1360c04fd1c4c9d722fb5
-tile instances 3,5 5090 4b9bbae3a8c6d1157846642a55ce3bc7808e39fa359b17e5a3077d9f7e142f38
-tile instances 3,6 1634 8cc6f3a3d253527b8d260253f01fee4cfad6600c550ca331e14ce33029bdce5f
-tile instances 3,7 2001 e820c0d27363978b3b17d26632a3446e755226100f7fa69aadd74ac6a12f7c38
-tile instances 3,8 270 81bba5fb8a3b2e0f1b365626464bb906f9723e3b25121f5d44c2ae0048b19760
-tile instances 4,0 748 4dc24de69d2e44746704bc94d72c55fad15f7b2b02edd7acdcf824d38a79837f
-tile instances 4,2 2336 0711ce5c845c7434c7ae164f4f088a6328e593b5169829dddf44afd7afa07cc7
-tile instances 4,4 597 181343cecbe11feb613e4a6facf2511d8e0069ae25a91ff6f7af234b38aa1fd0
-tile instances 4,5 4473 98d0e9317ac98f592efc1896a54bf34a4bef53d7dd73f62aabc0871a9e27c876
-tile instances 4,7 450 bf4ec5ae4b1083f962b6e02dc8cbbedd91ab947d618087cad68b51c844fc73fc
-tile instances 4,8 251 2cc3e84ee4102c5216fab80023aebb9ba85a565484989a9c98ca1e0b95e68bfd
-tile instances 5,0 722 f88ebb89a438f0f41a0e3a7054b8ba3a2a45eaa0441d5769ad2f5a22eb126515
-tile instances 5,2 2278 159bbb279f157e53af9ce1962d6d725f762f05ac7b2fc2565434a2946caa1304
-tile instances 5,4 513 4e480e566901e8c841a3771bb167e9fe20de27391379b8ae3af3ca01853bc846
-tile instances 5,5 4132 82a843e8637fd67d96d49c2475c7344b412e62a6cff9e39b4ca3b8bbb5e51d3d
-tile instances 5,7 444 0469a59ae76113d1de2c77286f032d0868bf48e1a79d297e255ec327e8150bab
-tile instances 5,8 266 e1f109b57b1b0d23a440e68053f5be10f3f14074d85915d41ee6a5980243e5a5
-tile instances 6,0 772 4d4d8c3dd74169385119ce4bc3fc35a753163da63cb4b5d0e81ac696a7504caf
-tile instances 6,2 2310 7ab5a2605a93beb0d58ee8be1b9d73a5343cb96644b04babdace39ba3984a060
-tile instances 6,4 534 5f11a47fdc2df56787b8823e6740511b581e530f953eb625a3e277c02582c2d7
-tile instances 6,5 4370 63736f13a64faf94649bb05d71bc849e8fef1d4a091901f89da7ee4e3844e633
-tile instances 6,7 388 e450d4ee801c7fd359a423886b1f88c97afef86688805e9b2ef977e04869a75d
-tile instances 6,8 235 97c21668943c47905e606ed053b4cfea6ec3fb2af98d8fa05bc2d774036acfe0
-tile instances 7,0 2044 bcc06930300771649e43518ad843fc6cf2621bd05a378e5e1fb28c8106ece8b7
-tile instances 7,1 1592 5043a07976fb4f26dce84be02f67f4ad99420f2223c6c7900d2069f7d9f72c98
-tile instances 7,2 3109 f5fa8cbc2c509337693ef209b09466b2e3a3771d8e01a2e23a5074468abf3022
-tile instances 7,3 1639 086ec52f489a971b9d983ecff3dd4850626c0e0d221c01b7e464cb949b3db016
-tile instances 7,4 2020 560b9ef42f52071c0ab240e411e3f30eaf622507460080f738a33d9b10221267
-tile instances 7,5 4982 c5fa9c98fd0941e3938ff48bda06b88d58c342bba177e1d3862513d988dc38cd
-tile instances 7,6 1410 dabe3e8964e1eb9cd02eb56157a36d57c2bf5e758cce391536c5e0badb5bc306
-tile instances 7,7 1782 b8e436499d58aff41ecaf25b825656e9d28d9b191be94c48844b354b60dcd420
-tile instances 7,8 227 00effed480fc2154462bcbe376dcea8dbcc7fe8321c2d5c74117e0322767df59
-tile instances 8,0 767 2fdbe8e82ad68382ea3136e241cdf7701f8a7d66c32b84ae0ae08b8f64ab9356
-tile instances 8,2 1970 27dbeef4eea9cf3819c53d3a8f871b7290383bf62c2ecabb7b52f84657534580
-tile instances 8,4 506 4117c1d2f960861d3990acbd38f23c56fcc8921d0c1c43db92f071b4786196ac
-tile instances 8,5 4230 ec5131740f92d1b3d187cca8b62c28726d5f44461315230bc827c6c6f4a44de9
-tile instances 8,7 433 77e1be5924a1f09bdb874bf4bc731f1d777ef5b14d654517dcdf35b74b502210
-tile instances 8,8 221 57ee6d7622143dca695e04f2232f3500c7bb3d56b03a3fd8ec5b45c26917fd89
-tile instances 9,0 776 dcbd294f95d7f9a5c0283fe4023ee7c29bba5d7c345a28bd1d8f76dfeb76ee02
-tile instances 9,2 2270 7fd45647b63d1ce8e84bf4af662f01eb7179fafa7a3739ef32a77b9a49980e20
-tile instances 9,4 533 9275be59c56dd27a3b3dc4998ee0a60d99d9764b952dbd172faa94e9e5df26f1
-tile instances 9,5 4547 cf253e46077be647361cb468018bc10b035afc2c3bd6b47a739031b7cc88084a
-tile instances 9,7 411 3f9d93be9b0a7e2ba10cdd27146a56874b18c485270051fae0b93019c3d59d8a
-tile instances 9,8 241 28fba20259ef219b1adfcff258c38d6c4ea214b572b6781599727ada8e3a0428
-tile instances 10,0 785 af52bb4547ffa34be719998b22f30c9df2ba2652132854be3c675bde06fcce28
-tile instances 10,2 2295 f9a9cfe6867e982b023c9f25bf7912df38845bf6b382bd030665eb41486a5c34
-tile instances 10,4 592 a095f9995c9c161fe63c04e9ab5a9fe66163ee3568de74acc877904ef5fafbb4
-tile instances 10,5 4356 d97c5307cca99090f452787ba09d0e77dfd090d37afef705148602c121a95311
-tile instances 10,7 403 2be13625b806a2535f1e4abb16a98b50fe1daff7f6b385cf7fe1e818fc9de141
-tile instances 10,8 225 4eb608e4268467f375064bf97e70479f8b21f78b3bbc613df305e1085a265fea
-tile instances 11,0 758 8e3337a647730c21d3d254061244423b78823048b52b5c440886fe8879e3b407
-tile instances 11,1 640 59ef6b5953e01881e9b8d1355ded45b9df229143f795f2657a60c9d022c86c93
-tile instances 11,2 927 0b5fdc3bf136b6fa87f2c058c3454d02f7112693692079a77b48a2e434c143dc
-tile instances 11,3 663 3e9efaa958ed65cd5953cfe9baa53c4ebd5eec62fb4e5cbff0c99f4eb35de54c
-tile instances 11,4 761 6b299850a7b88a3c9ff160694c78bb73454d68d53817cb53990ed2384b0a53ac
-tile instances 11,5 1372 fef9700f49832ddb82c6182eb537bde0d9e8bff3118a20a28fd532377a6a7ec0
-tile instances 11,6 550 44046aeaaa673c6fae27205d98557474e78457a93d893ade18ae803c6a2f77ff
-tile instances 11,7 593 dfe40b92f28fbd64bae50d7c0d9544f8f9aea814a3f571ff07bd1f186af8040d
-tile instances 11,8 50 5c50aa72281f6fb5476afd2dcaa1c0a5441aaf76fa371358872c7225b65dcea3
+section instances 125343 814a910017586d4235d1391922dd9480f5e17a5843bc4ec6530b05ba523ad69b
+tile instances 0,0 1165 236eb242e10e7e4b11a1f63bc6b93f33dbcdbeeb2bfceacd2496726a9991733c
+tile instances 0,1 646 a7194277cc77e0f4eba1d60c3e1dedf1a9929ee3d7468c97d986207948ec2571
+tile instances 0,2 2700 94ddf6e34be6b895aef1b8d7e12faf415b8fd91f990a10af030c86ae85eefa64
+tile instances 0,3 626 0ef6baecb5ec57f36b438448cd27ab94ecc6a05802074fbe9d5beae95668621c
+tile instances 0,4 1086 e51587eeade16ac3b55c33ed571ea8357b779e667c4ad0f05a87f2cc793bf7e9
+tile instances 0,5 4684 264fab9809caabf581dd05981810f41ae2682323bd835a5e3925c677af53774d
+tile instances 0,6 636 0c2d27ac9d087314e305c81c6f5b1eab054f7f89610a5e4f7b2e5b3e2dcc5c91
+tile instances 0,7 1052 b81d039adda9d4b4b6dad23abef575b462aec3fd1a4bbb5d02dc25962dc3055e
+tile instances 0,8 267 ac3e08e67448ee3a56c46de27de654032e99006ebaa33e4637d6429bbd078739
+tile instances 1,0 754 6ffe7652108b3717856cbbb12f46f5e25bb74ec3640e9ee60431af2ba21c2a98
+tile instances 1,2 2361 13c42ae436fc9cec734d03ddfac7fc23a2e4d2062bb6a78b7b052568f9120b61
+tile instances 1,4 662 ced4d4f3d4408c4b53abc099870d3b95e533594aa1c219626ab48ca890c5f236
+tile instances 1,5 4472 1559128eb3cea8356f312957dfc764ae0447443f5427baae972c487fd9e2864b
+tile instances 1,7 404 01d795450faa822fa5cd0fe0e2f670847ee36500b5ff46af6eddb68628da7730
+tile instances 1,8 226 bcce1fea0fa7c794ad0a6702e5719df2eb3ec77691123ba0da6ed9022a9a198a
+tile instances 2,0 772 746d2e88b704bfc33000e8c2f42c35a4ddf4bcf6bff81cc221c9a72097df025a
+tile instances 2,2 2283 7f8b881e0e133cb371508a6ac65a873c8d6c3c203fa1092410ae041c39dc4732
+tile instances 2,4 468 75aff0858e518da9260f00be9bb5aa61fb49a9a5c859592d1624b5b02a9ee04b
+tile instances 2,5 4392 f369f64956b99b8273b37e0b363ab4747a4fa9672014d6150023d41c81386f64
+tile instances 2,7 480 1fe0e8dc88b01ba6bba69e194afdc70d4f15af333902d9c56156f8b22526516b
+tile instances 2,8 251 011fc5b030d3eab79faa59e22dcc758bfd70d8517f60a8622e6921c6d87958a5
+tile instances 3,0 2116 816442c1ddb535fbd59c827ee01c1f6fc15a201e4e4dfd5adf999df3e5698253
+tile instances 3,1 1462 2d5fd8f4bdeb6817f792dab848526eb5ce583f6550476661eec20bc1e924210d
+tile instances 3,2 2727 2a19d111bc8b7bddbfc383c798c8a9a2be3a86d81b3bf462d8ca6f486d41a50f
+tile instances 3,3 1320 a49826a2956fd01b87b9d4a23cf837bfaf8101a2ac5bb921bc3c8d8d8a4831ea
+tile instances 3,4 2119 56e8712fbf6f8c5d03b3f9e614dc531683fab1ad2a5b826aaf3e166dbb017e35
+tile instances 3,5 5056 972aedd31f0096aa6e6af9b230def0f8f888606ebd1780b38019484f524a54e9
+tile instances 3,6 1568 151f5ad1c1fd510774a8d77452711f5c1e804ce12e49e54d7da77a7e53fe894e
+tile instances 3,7 1892 d4985f7634f4e680292b3a4a88eb2deab5da8b3a55d100f6f5a6474a13c4cad0
+tile instances 3,8 215 b36480cb66355410d2d92511928b5f19c4e3c8911d71d9a9ca89db0720daf41a
+tile instances 4,0 754 f2518df541b14c90978107d80103f3b6028f92440da8677483f386e1b37b6fc9
+tile instances 4,2 2287 bdf842912149f82a1c31a2e45f3bb406e15218f21f58669e5f1aa32d7fe659d5
+tile instances 4,4 623 0bc60f88cdbff12c1e877fad80593d662d336f970a6c949cc6c5b0c0a4d95965
+tile instances 4,5 4354 63bbd80454b73e807e72934bbaf336ba2dbcb904361ae855cffa5cd5728b8b9b
+tile instances 4,7 416 78b495f2f837d746d8823d8497178f3f3ac5ea757890d7b37050f2d044fbac74
+tile instances 4,8 233 a5cce5e9e303260a3b22abedba857d9fbc10bfe3f77eaa14d27aaeedeca553b5
+tile instances 5,0 719 fc9ddf84f012c6d9af78cb4b1c27d18d3aca8ff1f398936331b24dadc3fc59bb
+tile instances 5,2 2305 1cc035eac4c423dff7faa026ff99982487a567a8b97b54be8ad4303b3e6493d4
+tile instances 5,4 515 e4505ca6bbf87be16cecdab38b760b44ffe85e7a36fdef6fa9fe5c50d0f51c2e
+tile instances 5,5 4480 f613629bee9d78720019ed13ef48a6d3432aa67b2335a5c2830356897a1b997e
+tile instances 5,7 391 f45e7d2fca6054b3c6d040fad99b54ef5a7a6e96b10b5cb3114388bd7124eb3e
+tile instances 5,8 256 98ae6dcb069da1120d70fd07dda039aa26ec7894fb1ec4c88de78c257e0a13ce
+tile instances 6,0 700 7076651ff141c5d23ce127684e922d5513af51e0484ce3c4f8526d0844ef05f0
+tile instances 6,2 2201 9cdd0f5f6a40eb477571222e41403ecc2a95c766742ff3bd81a9a36528479d4c
+tile instances 6,4 563 e1165063efc5a76a980a92fe5b975519fb8c64f0f6207bb3ffea7752a0ee44aa
+tile instances 6,5 4229 7d631f86ed3f410f627917402f4400863bcb21fefeb3ca6b771825ba0f83f91c
+tile instances 6,7 453 d49b7b88f4e9be532e1e231b44fc53f2a61f43bdd24d092c55ba86ebdf9a861b
+tile instances 6,8 261 b256a01b7aca04e6a9c42c78cdb67e10fc122107117bf8d3436321562effc2c3
+tile instances 7,0 2129 3b106e4ece99f311bb67ee373dbd165b08effc793ff0f007c3e140cbfda2bdf4
+tile instances 7,1 1472 fc81141414f25f84b9450bb570073ae9c3e5d492de6fc8a9314bfb9dfeac386a
+tile instances 7,2 3003 b6243f07d887d0c87b1370b54844d39f4b752898ce66504b2297d16555f25fa1
+tile instances 7,3 1584 7c19896ec484da15b878826178cef472f95a70d968cdad9b41f1af4218e33d89
+tile instances 7,4 2030 f2a27bc26d2cff4d35a1610d69d21955eee28e73a467c99bf89d62f6ee46330a
+tile instances 7,5 5014 1bd82a7418dbdf4c7bac21d592359308c933ee07eed10a94e9f418c745d3c138
+tile instances 7,6 1325 c7fa50a52679d854ee22a6a8a0a1ec659a88d44fe5461b6e103239d46d1d8ee5
+tile instances 7,7 1867 71c9d3a6189304b63a4293644aeb0c9fc961583002f0333318199791cb28db67
+tile instances 7,8 221 36defc0bc79eb9b75f782924d2107feb4259c5c014501bc93f8acd1a92d79b46
+tile instances 8,0 746 88f079c8bce9a909c955dc9f25a6be86c1e4a812b5298110091af2887089e7b8
+tile instances 8,2 2192 97afd7316282b736f9fd63dfc8e4c3f22a6818d3699c6d89467c221d8eefbcb9
+tile instances 8,4 674 10bc0a42f332acd69b67a532f3bf7f285c552d5ee5ddde3badbd3496126a89c6
+tile instances 8,5 4399 f4fb209a4d3b3c3e3e4350502c63d0fe2f570e2fbfbcfc55fcd235d1c4f976b3
+tile instances 8,7 435 db08ab89dad297594dc48244231c1226f908d394862668c5162cc1a6b5fe8951
+tile instances 8,8 243 7e48ce6a5fd48c56c4e09d2a36ad3aa99ac2c1051c2261ed62b2f6ed74aea951
+tile instances 9,0 704 8f3ab7262352ffdfe49bbbc4493631e14d3054c8eb3485be41ac8c631526fef1
+tile instances 9,2 2311 ae47923bd32ac8c4dcfe3505a09105ba83f23f6d7593176244654308fdf366b4
+tile instances 9,4 543 35fe4bda9005f95a2ded0992bff9b1e87d0228a2bbdf3ffa60e22b9f421225ba
+tile instances 9,5 4347 0d8c161554fbb125a20c6d509bbb1d7d2b2aeba7aec89b23318be2bdac5d13c9
+tile instances 9,7 406 46b23dce5c58e8db891adb457062ba03686c8c32e640548ce3817e0fecbd7aea
+tile instances 9,8 250 ddc1923efe3f80f09d2fe998f53ac480faae900321fe89c7c725c66c7b46c0dc
+tile instances 10,0 807 6bf58d787457b82a90e8e7a9f805ecd6c133a29fd9d2197726ba8277e039b15c
+tile instances 10,2 2268 837fe26feaa1350faa9b8b8b3474a5cab5c901dab0096ece5d8c925d16719087
+tile instances 10,4 571 88ff748a64816c1cb461f13589b60bc834697d5f54e8c36d982fb7fd76ea5443
+tile instances 10,5 4326 233f1b2907367776c14fe1e6b2034a7d8e2e66a7928b3e7027a44de5cfcdcd23
+tile instances 10,7 410 4e9ee3aa38f234f2c9ae9603c17a6f3d85b18dcaf10e63d69a5d04dc7e4f5039
+tile instances 10,8 218 9f791eda072d0c38bf2732b3775821cd237031365ac7210cd9409771331b2146
+tile instances 11,0 759 e6ebe0b24880b3af5f343c401013d319cc573545659abc6181ff904a77a8e0b8
+tile instances 11,1 645 bfc025b66d0d14b209b2b6b71c8653edac0ae78df8acb9133d80f76ea4c61e67
+tile instances 11,2 941 9f067e316d2104faded202716f94735ad7fc3646e41c909e1760114aa398ad43
+tile instances 11,3 669 2f7c8e5b0e2437a9484f91b110f21a733ae2c99ae82c931e3c85b98165fd0adb
+tile instances 11,4 770 6dc4924209580048103addfd9a72b06ed0050289266496dec6fcc368dd14d322
+tile instances 11,5 1242 c170ecde9574249794c57cf4b05ac0b0d21b3f7009154dd4cceafe76ed5f7e4c
+tile instances 11,6 564 96d01085c7ab3f8f1bb36e460463f0e075dec14a3c8cfddd53ca743c9cabb1c5
+tile instances 11,7 605 dc93f2b18c7b269843ff81ee566c8125541e53e61fed93e0685d6fcb60e9deee
+tile instances 11,8 51 1497dd431ba55ea37d8d4ca91af3322c11f8c2720b561e806da368a696c4d31f
 section met5 735 06e728b18f7b284b6a1d89b78447de143b10885f83a8bcbe51cba427570da5fe
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
