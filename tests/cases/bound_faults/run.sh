@@ -3,11 +3,14 @@
 # copies of it, each against the verdict expected:
 #   good            the list that global placement wrote: the regions part
 #                   and the routed part pass
-#   port_gates      u_snap3's two port gates put into the capture bound, as
-#                   a bound found by instance name took them: the regions
-#                   part must fail on the gate that stands outside the bound
-#                   at placement, and the routed part must accept both as
-#                   clock gates at their own macro's clock pins
+#   port_gates      u_work0's two port gates put into the capture bound, as
+#                   a bound found by instance name could take a wrapper's
+#                   gates: they stand beside their macro in row 2, north of
+#                   the bound, so the regions part must fail on them at
+#                   placement, and the routed part must accept both as
+#                   clock gates at their own macro's clock pins. (u_snap3's
+#                   gates, used up to release 2.2, stand inside the bound on
+#                   some placements.)
 #   fft_gate        the transform's group gate put into the capture bound:
 #                   it drives no macro pin, so the routed part must fail
 # Every case must end with its verdict and, for a failure, name the gate.
@@ -24,7 +27,7 @@ if [[ ! -s $list ]]; then
     exit 1
 fi
 
-awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "cell" && ($2 == "u_snap3.u_cg_p0.u_icg" || $2 == "u_snap3.u_cg_p1.u_icg") {$3 = "capture"} {print}' \
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "cell" && ($2 == "u_work0.u_cg_p0.u_icg" || $2 == "u_work0.u_cg_p1.u_icg") {$3 = "capture"} {print}' \
     "$list" > "$dir/port_gates.tsv"
 awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "cell" && $2 == "u_cg_fft.u_icg" {$3 = "capture"} {print}' \
     "$list" > "$dir/fft_gate.tsv"
@@ -53,7 +56,7 @@ check() {
 
 check good regions "$list" PASS ''
 check good routed "$list" PASS ''
-check port_gates regions "$dir/port_gates.tsv" FAIL 'FAIL: .*u_snap3\.u_cg_p[01]\.u_icg'
+check port_gates regions "$dir/port_gates.tsv" FAIL 'FAIL: .*u_work0\.u_cg_p[01]\.u_icg'
 check port_gates routed "$dir/port_gates.tsv" PASS ''
 check fft_gate routed "$dir/fft_gate.tsv" FAIL 'FAIL: .*u_cg_fft\.u_icg'
 
