@@ -78,14 +78,14 @@ set_input_delay 0.0 -clock host_clk [get_ports host_rst_n]
 # The resets pass straight to the block, which asserts them asynchronously
 # and releases them through its synchronizers. Their paths keep the block's
 # bound of one functional core period in both modes and carry no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
 # The clocks are asynchronous, and every crossing lies inside the block
 # behind its synchronizers. The top keeps the block's bound of the faster
 # period on them and no hold relation, so that the block's arcs are timed as
 # the block times them.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
