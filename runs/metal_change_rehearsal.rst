@@ -217,3 +217,19 @@ nets rerouted, 0 untouched nets changed, ``WIRING PASS``. The frozen
 check's li1 item fails on the contacts' squares as in releases 1.3 and
 2.1, and the own landing check passes; the target therefore ends with
 status 2, as before.
+
+Release 3.0
+-----------
+
+``make metal_change_rehearsal`` on the clean-clone build whose routed DEF
+(``453cd9c6``) release 3.0's run of record repeats byte for byte
+(``signoff_release30.rst``), 4 threads, with congestion allowed. The list
+was written for this base by ``make rehearsal_list``: ``spare_29``
+(core_clk, 111 um) before the two loads of ``u_capture.stage[3][10]`` and
+``spare_67`` (host_clk, 57 um) before the three of
+``u_fifo_in.mem[3][5]``. The base layer check passed against release 3.0's
+digest, the change rerouted 8 nets in 5.3 s, and the wiring comparison
+read 0 untouched nets changed, ``WIRING PASS``. The sign-off's routing,
+antenna and equivalence checks passed; the frozen check's li1 item failed
+on 8 changes at the new contacts, as in the releases before, and
+``LI1 LANDINGS PASS``. The target ends with status 2, as before.

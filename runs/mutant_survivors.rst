@@ -420,3 +420,28 @@ their value, low whenever the RTL would have closed the gate, so each
 snapshot port gate, which takes its select from those enables and from the
 transform's copy read, gives the SRAM no extra edge either. These remain
 arguments, not proofs.
+
+Release 3.0's RTL
+-----------------
+
+Release 3.0 retimes the butterfly lanes (``bfly_lane``, ``booth_mul``);
+the bench is locked as it stood for release 2.2 and runs at 11.111 ns. The
+sign-off's mutants (same draw) on release 3.0's run of record:
+
+- Ordinary run: 28 of 30 and 20 of 20; survivors 8 and 27.
+- Release run: 28 of 30 with one more proved equivalent (17, as in
+  release 2.2), and 19 of 20; survivors 8, 27 and 96.
+
+8 (``bfly_lane.sv:105``) is new with the retiming: bit 4 of ``base ^ sum``
+held at 1 in the low-carry function of lane 1's ``carry_vim_q``. It moves
+the carry out of bits 13 to 0 of the imaginary v output only where that
+bit's sum bit is 0 and the low bits sit within 16 of a carry, and the
+shift that follows drops one to three low bits outside subtraction, so
+the bench's few thousand butterflies never show it at the ports. ``make
+lane_retiming_check``, which compares the lane with release 2.2's on every
+cycle, catches it: on a copy of the lane with this change alone it
+failed with 4,926 mismatches in 1,463,606 comparisons. That check is the
+case that catches it; it is not part of the sign-off's bench.
+
+27 (``extract.sv:228``) and 96 (``capture.sv:535``) survive as in releases
+2.1 and 2.2, argued equal at the ports above; neither unit's RTL changed.

@@ -250,6 +250,7 @@ synth20g-3    global route     -0.89     -1.04     +0.10     8,725     --      -
 synth20g-4    global route     +0.38     0.00      +0.10     9,748     --      --
 synth20g-5    global route     -0.94     -13.96    +0.10     7,675     --      --
 synth20g-6    global route     -1.33     -1.33     +0.10     7,012     --      --
+release-3.0   repair, routed   +0.81     0.00      +0.08     10,211    0       456,072
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -332,7 +333,9 @@ balance and the routed repair, its slacks the flow's own. The lane30 rows
 add the lane retiming (commit ``5d31f69``), and with the synth20g rows
 (the synth20 draws) were taken again through the global route stage that
 repairs after its antenna repair (commit ``75e3aaf``), from their saved
-databases; lane30-6 stopped at the spare cell stage.
+databases; lane30-6 stopped at the spare cell stage. release-3.0 is the
+run of record of release 3.0 (``signoff_release30.rst``, 130.4 ps,
+78.51 mW), whose slacks are the sign-off's.
 
 The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,
@@ -429,6 +432,12 @@ Records
 - ``signoff_release22.rst``: the run of record of release 2.2, with its
   worst paths, power groups and global route; ``release22_congestion.png``
   is its congestion map.
+- ``speed_trial.rst``: release 2.2's RTL placed and globally routed at
+  11.111 ns on six draws, the placement margin, the path families, the
+  cone bound, the synthesis margin and the lane retiming on the same draws.
+- ``signoff_release30.rst``: the run of record of release 3.0 at 90 MHz,
+  with its worst paths, power groups against release 2.2 scaled, and global
+  route; ``release30_congestion.png`` is its congestion map.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
