@@ -1086,6 +1086,8 @@ clock network (14.0 mW goal), from release 2.2's 79.64 and 12.37 mW scaled
 to 90 MHz. The spare groups are planned at 148 um of reach so that the
 spare area stays 0.2 points under its 3% ceiling.
 
-Cycle budget. No unit gains a cycle, so the snapshot-to-echo count stays
-release 2.2's 24,690 cycles on the workload (274.3 us at 90 MHz, against
-308.6 us at 80 MHz), within the 45,000-cycle goal.
+Cycle budget. No unit gains a cycle. The bench runs at the design's
+period, and on the workload it reads 24,692 cycles at 11.111 ns against
+24,690 at 12.5 ns, two cycles of the crossing to the unchanged
+``host_clk`` (release 2.2's lane gives the same count at 11.111 ns): 274.4
+us at 90 MHz against 308.6 us at 80 MHz, within the 45,000-cycle goal.
