@@ -2,7 +2,7 @@ Integrating pnm_echo
 ====================
 
 ``pnm_echo`` is the PNM echo locator of the cable field meter: it takes the
-OFDM demodulator's subcarrier stream on ``core_clk`` (80 MHz) and reports up
+OFDM demodulator's subcarrier stream on ``core_clk`` (90 MHz) and reports up
 to 16 echoes per job on a 32-bit packet port on ``host_clk`` (50 MHz). This
 guide tells you how to place it in a chip top: its views, pins, clocks,
 port budgets, resets, scan, supplies and routing rules, and what it leaves
@@ -36,12 +36,52 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. ``make
 views`` writes them from the routed block in ``build/pnm_echo/views``.
-The views of release 2.2 come from a ``make signoff`` build of its flow in
-the main checkout, whose routed DEF the run of record on a clean clone of
-``7901c2b`` rebuilt byte for byte (``runs/signoff_release22.rst``). ``make abstract_check`` places and routes
+The views of release 3.0 come from a ``make signoff`` build on a clean
+clone of ``55c4d72``, whose routed DEF the run of record on a clean clone
+of ``7086663`` rebuilt byte for byte (``runs/signoff_release30.rst``). ``make abstract_check`` places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
+
+Release 3.0 for the chip top
+----------------------------
+
+Release 3.0 is a new full mask set of release 2.2 for a ``core_clk`` of
+90 MHz (11.111 ns), with the same function, outline, floorplan, pins
+(edges, order, places and layers), supply straps, routing rules and level
+name. Inside, the butterfly lanes are retimed within their latency and
+synthesis builds faster adders. It still serves an 80 MHz chip, since the
+limits bound the period from above. What changes for the top:
+
+* The grade: sign-off at 11.111 ns in ``func`` and ``shift`` at all three
+  corners, +0.815 ns of setup and +0.076 ns of hold in hand. The timing
+  models and plain SDC are written at 11.111 ns; a top at 80 MHz reads
+  them with its own period. ``host_clk`` stays at 50 MHz and shift at
+  40 ns.
+* The port budgets are unchanged in absolute ns (5.0 ns in and 5.5 ns out
+  on the stream, 9.0 ns on the packet port), so at 90 MHz they are a
+  larger share of the period. The worst path of the block is the stream
+  input ``dmd_valid`` into capture's clock gates (+0.815 ns): a
+  demodulator that uses its whole 5.0 ns leaves the block that margin and
+  no more.
+* The crossing and reset bounds follow the period: ``set_max_delay
+  11.111`` on both resets and between the clocks (release 2.2: 12.5). Take
+  the plain SDC anew.
+* Power: the block draws 78.5 mW on the workload at 90 MHz, 11.3 mW of it
+  in its clock network (release 2.2: 74.8 and 11.0 mW at 80 MHz). Size
+  the chip's power budget and grid share to it; the static drop inside
+  the block reads 0.366%.
+* Clock latency: the mean arrival of ``core_clk`` at the registers is
+  2.615 ns at ss_100C_1v60 in the timing models (release 2.2: 2.623 ns;
+  table below), and ``host_clk`` arrives at 1.272 ns (release 2.2:
+  1.027 ns). Rebalance the demodulator's ``core_clk`` leaves to it; the
+  packet port stays timed at the ``host_clk`` pin.
+* Pins are unchanged, so the demodulator's and host's wires stay where
+  they are. Take the abstract, models, netlists and SPEF anew: the cells
+  and routes inside differ throughout. The abstract check of release 3.0,
+  with the test top's bounds at 11.111 ns, passed, every port slack of the
+  test top within 0.008 ns of the block's own in six runs (``make
+  abstract_check`` on the build named above).
 
 Release 2.2 for the chip top
 ----------------------------
@@ -167,11 +207,12 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    2.623             1.481             0.992
-host_clk    1.027             0.600             0.417
+core_clk    2.615             1.481             0.992
+host_clk    1.272             0.719             0.489
 ==========  ================  ================  ================
 
-(release 2.1: 2.519, 1.427 and 0.957 ns for ``core_clk``; 1.077, 0.620
+(release 2.2: 2.623, 1.481 and 0.992 ns for ``core_clk``; 1.027, 0.600
+and 0.417 ns for ``host_clk``. Release 2.1: 2.519, 1.427 and 0.957 ns for ``core_clk``; 1.077, 0.620
 and 0.426 ns for ``host_clk``. Release 2.0: 2.456, 1.397 and 0.940 ns;
 1.136, 0.658 and 0.451 ns.)
 
@@ -190,29 +231,29 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 2.2 (ns)
+     - Release 3.0 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 2.991 and 0.424
+     - 2.855 and 0.444
      - the latest arrival and the spread over every register clock pin of
        ``core_clk``, midway between early and late, at ss_100C_1v60 on the
        flow's own extraction of the routed wires; the gates' own clock
        pins are left out, and the 18 SRAM clock pins are reported beside
-       them (2.617 to 2.749 ns, spread 0.132 ns). This is the
+       them (2.467 to 2.613 ns, spread 0.146 ns). This is the
        specification's figure, against 3.5 and 0.6 ns. The check also
-       reports the derated spread, 0.606 ns: the late arrival of the latest sink less the
+       reports the derated spread, 0.655 ns: the late arrival of the latest sink less the
        early arrival of the earliest, with the 5% derate on the part of
        each path below their common point.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 2.838 and 0.430
+     - 2.758 and 0.472
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 2.623 at ss_100C_1v60
+     - 2.615 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
@@ -222,8 +263,9 @@ flow's. Release 1.3 read 2.864 and 0.287 ns by the project's check and
 its views; release 2.0 read 2.698 and 0.439 ns by the project's check and
 2.709 and 0.475 ns by the sign-off's, with a mean arrival of 2.456 ns. Release 2.1
 read 2.895 and 0.428 ns by the project's check and 2.756 and 0.486 ns by
-the sign-off's, with a mean arrival of 2.519 ns. Releases
-2.0 to 2.2 spend more of the skew budget and fewer balance pads than
+the sign-off's, with a mean arrival of 2.519 ns, and release 2.2 2.991 and
+0.424 ns by the project's check and 2.838 and 0.430 ns by the sign-off's,
+with a mean arrival of 2.623 ns. Releases 2.0 to 3.0 spend more of the skew budget and fewer balance pads than
 release 1.3, for less clock power.
 
 Interface timing
@@ -274,7 +316,8 @@ next packet only after ``pkt_in_ready`` has fallen and risen again. The
 full sequencing is in ``doc/interface.rst`` (section Resets).
 
 The reset inputs are timed as asynchronous inputs with a bound of one
-``core_clk`` period to their synchronizers.
+functional ``core_clk`` period (11.111 ns) to their synchronizers, in
+both modes.
 
 Scan and shift mode
 -------------------
@@ -296,8 +339,9 @@ east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
 from met1 to met4 outside its outline. The sign-off drop analysis of
-release 2.2 fed each strap at both ends and read at most 0.341% of
-1.8 V (6.1 mV) at 74.8 mW on the workload (release 2.1: 0.366% at
+release 3.0 fed each strap at both ends and read at most 0.366% of
+1.8 V (6.6 mV) at 78.5 mW on the workload at 90 MHz (release 2.2: 0.341%
+at 74.8 mW; release 2.1: 0.366% at
 87.6 mW; release 2.0: 0.353% at 86.9 mW;
 releases 1.3 and 1.4: 0.368% at 94.3 mW). The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
@@ -316,8 +360,9 @@ and the abstract's pins and blockages stay where they are. Release 1.4 used
 12 spares of the groups ``spare_47`` and ``spare_56`` beside the host
 interface on release 1.3's base (``runs/eco1.rst``); releases 2.0 to 2.2
 have the change in their RTL and all their spares unused (release 2.2:
-84 groups), and release 2.2's base digest and mask record are the start
-of its own metal-only changes.
+84 groups; release 3.0: 76 groups, 2.77% of the cell area, within about
+149 um), and release 3.0's base digest and mask record are the start of
+its own metal-only changes.
 
 Routing over the block
 ----------------------
