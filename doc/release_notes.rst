@@ -1,6 +1,96 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the next full mask set of release 2.2 for a ``core_clk`` of
+90 MHz (11.111 ns), with the same function, outline, floorplan, pins,
+level name and locked limits. ``host_clk`` stays at 50 MHz and scan shift
+at 25 MHz. It signs off at 11.111 ns with +0.815 ns of setup and draws
+78.51 mW on the workload at that period. It is built from commit
+``7086663``, on a clean checkout of which the sign-off run of record was
+made (``runs/signoff_release30.rst``); the commits after it add run
+records and documents, and one test fix each for the bound fault test and
+the abstract check's test top. Global routing still ends with overflow
+(below).
+
+What changed
+~~~~~~~~~~~~
+
+* Constraints: the functional periods are set once, in
+  ``constraints/periods.sdc``; the crossings' and resets' ``set_max_delay``
+  follow core_clk's (11.111 ns, in both modes), as does the abstract's
+  test top. ``signoff/pnm_echo.toml`` holds goals on ``period_ns``
+  (11.111), the block (84.0 mW) and the clock network (14.0 mW).
+* RTL: the butterfly lanes are retimed within their 8 cycles. The products
+  leave their trees as 33-bit carry-save rows, the middle stage forms the
+  complex product in carry-save form with the carries out of its low 14
+  bits, and the butterfly stage adds 19 bits. Outputs and latency are
+  release 2.2's bit for bit (``make lane_retiming_check``), with 124 flops
+  fewer. Nothing seen at the ports changes; the workload takes 24,692
+  cycles at 11.111 ns (24,690 at 12.5 ns).
+* Synthesis keeps the speed trial's margin, 2.0 ns of extra setup
+  uncertainty on core_clk (``constraints/synthesis.sdc``), so that its
+  carry networks are built for the time layout leaves, not for its own
+  estimate (670 cells, 0.27 points of utilization).
+* Flow: the global route stage repairs limits and timing again after its
+  antenna repair and mends the antennas of the changed nets; the routed
+  repair keeps 0.05 ns of hold in hand; the clock balance buffers a gate
+  copy that its largest size leaves over 0.21 ns of clock-pin slew; the
+  spare groups are planned at 148 um of reach (release 2.2: 140 um), 76
+  groups and 2.77% of the cell area.
+* Checks: the unit checks hold that no working bank is written at the
+  address it reads in the same cycle (``make bank_collision_fault``); the
+  spare check holds the spare area between 1.2% and 2.8%; the clock-gating
+  checks read the sign-off's mode constraints, with ``scan_mode`` held; the
+  clock tree fault test finds its leaf by tracing; ``make trial_paths``
+  and ``scripts/speed_trial_summary.py`` list and group the slow paths of
+  a stage.
+* New base digest, mask record and rehearsal list of release 3.0's layout.
+
+The speed trial behind these changes, with the candidates that were
+refused (a bound on lane 0's critical cone), is ``runs/speed_trial.rst``,
+and the design plan's section Speed grade of release 3.0 counts each
+change's flops, area and power.
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it.
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed, no
+                                   pending row on bench, coverage, mutants
+                                   or gatesim; mutants 28 of 30 and 19 of 20
+own checks of the same run         all PASS
+period                             11.111 ns, in both modes at three corners
+setup and hold slack               +0.815 ns and +0.076 ns, worst of both
+                                   modes at three corners
+power on the workload              78.51 mW (goal 84.0), 11.35 mW of it in
+                                   the clock network (goal 14.0)
+clock-pin slew, typical corner     130.4 ps
+core clock insertion and skew      2.855 ns and 0.444 ns at ss_100C_1v60;
+                                   SRAM clock pins 2.467 to 2.613 ns
+static IR drop                     0.366%
+global-route overflow              10,211
+=================================  ==========================================
+
+Open
+~~~~
+
+* Global routing ends with 10,211 of overflow (``signoff/pending``); the
+  routed stages run with congestion allowed, and detailed routing is
+  clean.
+* SRAM timing rests on a typical-only view.
+* The metal-change rehearsal's frozen check fails on li1 alone, as before.
+* On two of the trial's draws the spare cell stage stopped at its cover
+  for host registers beside ``u_coef``; the flow's draw passes it.
+
 Release 2.2
 -----------
 
