@@ -89,7 +89,7 @@ Open
 * SRAM timing rests on a typical-only view.
 * The metal-change rehearsal's frozen check fails on li1 alone, as before.
 * On two of the trial's draws the spare cell stage stopped at its cover
-  for host registers beside ``u_coef``; the flow's draw passes it.
+  for host registers; the flow's draw passes it.
 
 Release 2.2
 -----------
