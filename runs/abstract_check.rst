@@ -470,3 +470,19 @@ hold +0.097 ns at ff_n40C_1v95) and every port slack of six runs within
 ``core_clk`` arrival of 2.627 ns at ss_100C_1v60, 1.496 ns at tt_025C_1v80
 and 1.008 ns at ff_n40C_1v95, and a mean ``host_clk`` arrival of 1.222,
 0.701 and 0.482 ns.
+
+Release 3.0
+-----------
+
+``make views abstract_check`` on the clean-clone build of ``55c4d72``,
+whose routed DEF release 3.0's run of record repeats byte for byte
+(``signoff_release30.rst``). The first try failed its port comparison on
+the two reset ports alone, by exactly 1.389 ns in every run: the test
+top's SDC still bounded the resets and crossings at 12.5 ns while the
+block's views use 11.111 ns. With the test top reading the block's
+functional period from ``constraints/periods.sdc`` the check passed: the
+pin comparison, the test top's own timing (no setup or hold miss in six
+runs) and every port slack within 0.008 ns of the block's own. The models
+carry a mean ``core_clk`` arrival of 2.615 ns at ss_100C_1v60, 1.481 ns at
+tt_025C_1v80 and 0.992 ns at ff_n40C_1v95, and a mean ``host_clk``
+arrival of 1.272, 0.719 and 0.489 ns.
