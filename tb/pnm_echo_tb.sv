@@ -32,7 +32,7 @@ module pnm_echo_tb;
   localparam logic [7:0] FLAG_WAITING = 8'h10;
   localparam logic [7:0] FLAG_LOST = 8'h20;
 
-  localparam logic [32:0] ABORT_WORD = {1'b1, TYPE_ABORT, 24'h0};
+  localparam logic [32:0] ABORT_WORD = {1'b1, TYPE_ABORT, 24'hFF_FFFF};
   localparam logic [32:0] FULL_MASK = {33{1'b1}};
 
   // Inputs change this long after the clock edge
