@@ -22,6 +22,12 @@ TYPE_REPORT = 0xE1
 TYPE_JOB_END = 0xE2
 TYPE_STATUS_REPLY = 0xA5
 TYPE_ERROR = 0xEE
+TYPE_ABORT = 0xEA
+
+# Abort word that closes an outbound packet cut by a core reset
+# A report's second word has bits [15:14] clear and its third word bits
+# [15:0] clear, so neither can equal it.
+ABORT_WORD = 0xEAFF_FFFF
 
 ERROR_NOT_LOADED = 0x01
 ERROR_TYPE = 0x02
@@ -241,6 +247,13 @@ def run_job(snapshot, coef, threshold):
 
 # Packet-level block
 
+def report_words(job, exponent, index, echo):
+    """Three words of the echo report of one echo."""
+    return [(TYPE_REPORT << 24) | (job << 16) | (exponent << 8) | index,
+            (echo["amplitude"] << 16) | echo["delay"],
+            echo["angle"] << 16]
+
+
 class OrderError(Exception):
     pass
 
@@ -369,9 +382,7 @@ class Block:
         job = self.job_number
         for i, echo in enumerate(echoes):
             stamp += 1094
-            self._send([(TYPE_REPORT << 24) | (job << 16) | (exponent << 8) | i,
-                        (echo["amplitude"] << 16) | echo["delay"],
-                        echo["angle"] << 16], stamp)
+            self._send(report_words(job, exponent, i, echo), stamp)
         stamp += 1024 * reason + 100
         self._send([(TYPE_JOB_END << 24) | (job << 16) | (len(echoes) << 8) | reason], stamp)
         self.jobs.append({"job": job, "exponent": exponent, "echoes": echoes, "reason": reason,

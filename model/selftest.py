@@ -202,6 +202,19 @@ def packets():
     check("status and errors at reset", words == expected, " ".join(f"{w:08X}" for w in words))
 
 
+def abort_word():
+    # Reports whose second or third word comes nearest the abort word
+    nearest = [
+        {"amplitude": 0xEAFF, "delay": 0x3FFF, "angle": 0xEA00},
+        {"amplitude": 0xFFFF, "delay": 0x3FFF, "angle": 0xEAFF},
+        {"amplitude": 0xEA00, "delay": 0, "angle": 0xFFFF},
+    ]
+    words = [word for echo in nearest for word in m.report_words(0xEA, 22, 15, echo)[1:]]
+    clash = [f"{w:08X}" for w in words if w == m.ABORT_WORD]
+    check("abort word against report words", not clash and m.ABORT_WORD >> 24 == m.TYPE_ABORT,
+          f"abort {m.ABORT_WORD:08X}" + (f", equal report words {' '.join(clash)}" if clash else ""))
+
+
 def lost_flag():
     def bits(block):
         return [(data >> 21) & 1 for data, _ in block.out if data >> 24 == m.TYPE_STATUS_REPLY]
@@ -276,7 +289,7 @@ def cases():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bad", choices=["seed", "kernel"],
+    parser.add_argument("--bad", choices=["seed", "kernel", "abort"],
                         help="run on a corrupted seed table or kernel table, which must fail")
     parser.add_argument("--no-cases", action="store_true", help="skip the comparison of tests/cases")
     args = parser.parse_args()
@@ -284,6 +297,8 @@ def main():
 
     if args.bad == "seed":
         m.SEED[5] += 1
+    if args.bad == "abort":
+        m.ABORT_WORD = m.TYPE_ABORT << 24
     coef = tables(args.bad)
 
     constants()
@@ -295,6 +310,7 @@ def main():
     kernel(coef)
     echoes(coef)
     packets()
+    abort_word()
     lost_flag()
     leak_average()
     if not args.no_cases and not args.bad:

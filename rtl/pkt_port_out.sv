@@ -14,7 +14,8 @@ module pkt_port_out (
   input  logic        fifo_empty
 );
 
-  localparam logic [31:0] ABORT_WORD = 32'hEA00_0000;
+  // No second or third word of an echo report can equal this word
+  localparam logic [31:0] ABORT_WORD = 32'hEAFF_FFFF;
 
   logic send;
   logic free;
