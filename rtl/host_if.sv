@@ -68,6 +68,9 @@ module host_if (
   logic [7:0]   job_number;
   logic         reply_lost;
   logic         status_written;
+  logic         end_push;
+  logic         busy_now;
+  logic [7:0]   job_number_now;
 
   logic         reply_valid;
   logic [31:0]  reply_word;
@@ -253,6 +256,14 @@ module host_if (
     end
   end
 
+  // End the job with its job-end word
+  // The job is idle and its number steps in the cycle that writes the
+  // job-end word, and a reply formed in that cycle reads the new values,
+  // so a reply that follows the job-end word never reads the old job.
+  assign end_push       = out_push & (report_step == 2'd0) & ~reply_valid & rec_valid & rec_end;
+  assign busy_now       = busy & ~end_push;
+  assign job_number_now = job_number + {7'd0, end_push};
+
   // Job start, busy and job number
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,18 +277,12 @@ module host_if (
       if (accept_start) begin
         job_threshold <= threshold;
       end
-      if (accept_start) begin
-        busy <= 1'b1;
-      end else if (job_done) begin
-        busy <= 1'b0;
-      end
+      busy          <= accept_start | busy_now;
+      job_number    <= job_number_now;
       if (accept_start) begin
         start_waiting <= 1'b1;
       end else if (copy_wait | job_done) begin
         start_waiting <= 1'b0;
-      end
-      if (job_done) begin
-        job_number <= job_number + 8'd1;
       end
     end
   end
@@ -295,7 +300,7 @@ module host_if (
   // The wait flag covers the cycles before the transform control raises its
   // own copy_wait after a start.
   assign status_flags = {2'b00, reply_lost, copy_wait | start_waiting, loaded[1], loaded[0],
-                         snapshot_valid, busy};
+                         snapshot_valid, busy_now};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,7 +310,7 @@ module host_if (
       reply_valid <= 1'b0;
     end else if (reply_set) begin
       reply_valid <= 1'b1;
-      reply_word  <= reply_status ? {TYPE_REPLY, status_flags, job_number, 8'h00}
+      reply_word  <= reply_status ? {TYPE_REPLY, status_flags, job_number_now, 8'h00}
                                   : {TYPE_ERROR, reply_code, 8'h00, refused_type};
     end else if (out_push & (report_step == 2'd0) & reply_valid) begin
       reply_valid <= 1'b0;
