@@ -30,6 +30,7 @@ module pnm_echo #(
   logic core_stop;
   logic core_clear;
   logic host_port_rst_n;
+  logic host_port_open;
   logic host_fifo_rst_n;
   logic host_stop;
   logic host_clear;
@@ -152,6 +153,7 @@ module pnm_echo #(
     .core_stop       (core_stop),
     .core_clear      (core_clear),
     .host_port_rst_n (host_port_rst_n),
+    .host_port_open  (host_port_open),
     .host_fifo_rst_n (host_fifo_rst_n),
     .host_stop       (host_stop),
     .host_clear      (host_clear),
@@ -388,6 +390,8 @@ module pnm_echo #(
   pkt_port_in u_port_in (
     .clk          (host_clk),
     .rst_n        (host_port_rst_n),
+    .link_rst_n   (host_fifo_rst_n),
+    .open         (host_port_open),
     .stop         (host_stop),
     .core_flush   (host_core_flush),
     .pkt_in_valid (pkt_in_valid),
@@ -403,6 +407,8 @@ module pnm_echo #(
   pkt_port_out u_port_out (
     .clk           (host_clk),
     .rst_n         (host_port_rst_n),
+    .link_rst_n    (host_fifo_rst_n),
+    .open          (host_port_open),
     .stop          (host_stop),
     .core_flush    (host_core_flush),
     .pkt_out_valid (pkt_out_valid),

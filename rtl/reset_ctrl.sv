@@ -11,6 +11,7 @@ module reset_ctrl (
   output logic core_stop,
   output logic core_clear,
   output logic host_port_rst_n,
+  output logic host_port_open,
   output logic host_fifo_rst_n,
   output logic host_stop,
   output logic host_clear,
@@ -230,11 +231,27 @@ module reset_ctrl (
     end
   end
 
+  // See the host reset on host_clk edges
+  // The port outputs close at once, but the FIFO enables, the port's own
+  // tracking registers and the stop follow the host reset from this
+  // register, so nothing that steers a FIFO pointer or stored word changes
+  // between edges. A second stage would let the FIFO take a word that the
+  // host still offers, and saw refused, a second time.
+  always_ff @(posedge host_clk or negedge host_both_n) begin
+    if (!host_both_n) begin
+      host_port_open <= 1'b0;
+    end else begin
+      host_port_open <= host_own_n;
+    end
+  end
+
   // Open the ports after a whole round
   // The port registers leave reset before the caught host reset reaches the
   // sequencer, so they also wait for the round that it starts to end.
-  always_ff @(posedge host_clk or negedge host_own_n) begin
-    if (!host_own_n) begin
+  always_ff @(posedge host_clk or negedge host_both_n) begin
+    if (!host_both_n) begin
+      host_open <= 1'b0;
+    end else if (!host_port_open) begin
       host_open <= 1'b0;
     end else if (host_req & ~host_req_next) begin
       host_open <= 1'b1;
