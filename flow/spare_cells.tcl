@@ -485,19 +485,20 @@ puts "spare_cells: $merged pairs of groups merged, [llength $groups] left"
 # removes them; the flops are left free of it because the chains and the
 # tree must connect them.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set list_file [open $build/spare_cells.tsv w]
-puts $list_file "group\tdomain\tcell\tmaster\tx_um\ty_um\torient"
 set number 0
 set kept {}
 set kept_nets {}
+set group_prefix {}
+set group_lines {}
 proc make_groups {chosen} {
-    global candidates block db dbu scan_enable list_file number kept kept_nets
+    global candidates block db dbu scan_enable number kept kept_nets group_prefix group_lines
     foreach group [lsort -integer -index 0 $chosen] {
         lassign $group index domain
         lassign [lindex $candidates $index] cx cy hot places reached x y
         set places [fit_group $x $y 1]
         if {$places eq ""} { stop_flow "group $number no longer fits at its place" }
         set prefix "spare_$number"
+        dict set group_prefix $group $prefix
         set ties [dict create lo [odb::dbNet_create $block "${prefix}_lo"] hi [odb::dbNet_create $block "${prefix}_hi"]]
         lappend kept_nets "${prefix}_lo" "${prefix}_hi"
         foreach place $places {
@@ -522,7 +523,7 @@ proc make_groups {chosen} {
             } else {
                 lappend kept "${prefix}_$name"
             }
-            puts $list_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $prefix $domain "${prefix}_$name" \
+            dict lappend group_lines $prefix [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $prefix $domain "${prefix}_$name" \
                                  sky130_fd_sc_hd__$master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
         }
         puts [format "spare_cells: %s (%s) at (%.0f, %.0f) um%s" $prefix $domain \
@@ -604,6 +605,51 @@ for {set round 1} {1} {incr round} {
     } else {
         puts "spare_cells: round $round: the logic stays where it is; legalization alone moves it"
     }
+}
+
+# Drop groups that the later ones make redundant, the last made first
+# Each round covers only the bins that moved out of reach, so a group made
+# before it can be left reaching nothing that another group of its domain
+# does not. Without this pass the rounds of release 3.1's first layout took
+# the groups from 68 to 78, and the spare area to 2.81% of the cells, where
+# the spare check allows 2.8%.
+set counts {}
+foreach group $groups {
+    lassign $group index domain
+    foreach key [lindex $candidates $index 4] {
+        dict incr counts [list all $key]
+        dict incr counts [list $domain $key]
+    }
+}
+set late_dropped 0
+foreach group [lreverse $groups] {
+    if {[dict size [alone $group]]} continue
+    uncount $group -1
+    set prefix [dict get $group_prefix $group]
+    foreach net [$block getNets] {
+        if {[string match "${prefix}_*" [$net getName]]} { $net setDoNotTouch 0 }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match "${prefix}_*" [$inst getName]]} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match "${prefix}_*" [$net getName]]} { odb::dbNet_destroy $net }
+    }
+    set groups [lsearch -all -inline -not -exact $groups $group]
+    dict unset group_lines $prefix
+    incr late_dropped
+}
+set number [llength $groups]
+puts "spare_cells: $late_dropped groups dropped as redundant after the rounds, $number left"
+
+# List the groups and their cells
+set list_file [open $build/spare_cells.tsv w]
+puts $list_file "group\tdomain\tcell\tmaster\tx_um\ty_um\torient"
+dict for {prefix lines} $group_lines {
+    foreach line $lines { puts $list_file $line }
 }
 close $list_file
 
