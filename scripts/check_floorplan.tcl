@@ -83,7 +83,10 @@ proc at_own_pin {inst} {
 # units' registers inside a bound fail at the first placement; on the routed
 # design they are listed, since the legalizer of the later stages may put a
 # register beside a bound into its edge row (two of the transform control's
-# in release 2.2's first routed run, 3 um inside).
+# in release 2.2's first routed run, 3 um inside). On the routed design a
+# bound's own clock gate outside it is listed too: the clock stages size
+# and legalize gates as tree drivers after the bounds are dropped, and moved
+# capture's u_cg_snap 22 um out of its edge row in release 3.1's first run.
 proc check_bounds {block bounds_list {intruders_fail 1}} {
     set bound_boxes {}
     set bound_of {}
@@ -110,6 +113,7 @@ proc check_bounds {block bounds_list {intruders_fail 1}} {
     set first_stray ""
     set top_in {}
     set at_pins {}
+    set tree_moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $bound_of $name] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
@@ -122,6 +126,8 @@ proc check_bounds {block bounds_list {intruders_fail 1}} {
                 dict incr inside $bound
             } elseif {[at_own_pin $inst]} {
                 lappend at_pins "$name of $bound"
+            } elseif {!$intruders_fail && [string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+                lappend tree_moved "$name of $bound"
             } else {
                 dict incr strays $bound
                 if {$first_stray eq ""} { set first_stray " (first $name)" }
@@ -155,6 +161,9 @@ proc check_bounds {block bounds_list {intruders_fail 1}} {
     }
     puts "check_floorplan: [llength $top_in] registers of the top level inside a bound[expr {[llength $top_in] ? ": [join $top_in {, }]" : ""}]"
     puts "check_floorplan: [llength $at_pins] clock gates of a bound at their own macro's clock pin[expr {[llength $at_pins] ? ": [join $at_pins {, }]" : ""}]"
+    if {!$intruders_fail} {
+        puts "check_floorplan: [llength $tree_moved] clock gates of a bound outside it after the clock stages[expr {[llength $tree_moved] ? ": [join $tree_moved {, }]" : ""}]"
+    }
     puts "check_floorplan: $gates_in gates and buffers of no bound inside a bound"
 }
 
@@ -515,8 +524,9 @@ foreach inst [$block getInsts] {
 }
 check {![llength $weak]} "every flop a scan flop of drive 2 or more ([llength $weak] not: [lrange $weak 0 2])"
 # Scan inputs and ports that a net reaches through the buffers and inverter
-# pairs that repair added; a pin reached through an odd number of inverters
-# counts as a fork, since the chain would then invert
+# pairs that repair added (an inverting buffer counts as an inverter); a pin
+# reached through an odd number of inverters counts as a fork, since the
+# chain would then invert
 proc reached {net} {
     set flops {}
     set ports {}
@@ -541,7 +551,7 @@ proc reached {net} {
             if {$pin eq "A" && [regexp {__(buf|clkbuf)_} $master]} {
                 lappend queue [[$inst findITerm X] getNet] $parity
             }
-            if {$pin eq "A" && [regexp {__(inv|clkinv)_} $master]} {
+            if {$pin eq "A" && [regexp {__(inv|clkinv|bufinv)_} $master]} {
                 lappend queue [[$inst findITerm Y] getNet] [expr {!$parity}]
             }
         }
