@@ -130,7 +130,7 @@ reason = "FIFO words written on host_clk and read on core_clk only at read point
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo_out.mem"]
-to = ["u_port_out.pkt_out_data", "u_port_out.pkt_out_last"]
+to = ["u_port_out.pkt_out_data", "u_port_out.pkt_out_last", "u_port_out.offered_last"]
 reason = "FIFO words written on core_clk and read on host_clk only at read pointers below the write pointer that came through u_fifo_out.u_wr_gray_sync, so a word is stable while it is read"
 
 # The same testbench with checks bound to the clock gate and SRAM cells: every
