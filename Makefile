@@ -520,6 +520,34 @@ port_count:
 	grep -qx 'BENCH PASS' $(LOGS)/port_count.log
 	python3 scripts/sram_power_estimate.py $(LOGS)/port_count.log $(SRAM_LIB) $(PORT_COUNT_POWER) | tee $(LOGS)/port_estimate.rst
 
+# Port edge runs of the own testbench in the simulator: status replies swept
+# across the job end, and host resets between host_clk edges with the FIFO
+# edge check bound. PORT_EDGE_RTL takes another copy of the RTL.
+.PHONY: port_edge
+PORT_EDGE_RTL ?= $(RTL_FILES)
+PORT_EDGE_TESTS ?= status_sweep host_reset_edge
+port_edge:
+	mkdir -p $(LOGS)
+	status=0; \
+	for test in $(PORT_EDGE_TESTS); do \
+	  $(call SIM_RUN,$(PORT_EDGE_RTL) tb/port_checks.sv tb/edge_checks.sv tb/port_edge_tb.sv,port_edge_tb) \
+	    +test=$$test 2>&1 | grep -v '^ *[0-9]* \(Writing\|Reading\) ' > $(LOGS)/port_edge_$$test.log || true; \
+	  grep -m3 'ERROR' $(LOGS)/port_edge_$$test.log || true; \
+	  verdict=$$(grep -x 'BENCH PASS\|BENCH FAIL' $(LOGS)/port_edge_$$test.log | tail -n 1); \
+	  echo "port_edge: +test=$$test: $${verdict:-no verdict}"; \
+	  test "$$verdict" = "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
+
+# Port timing figures of the RTL over every bench run of design.json, with
+# the measuring module bound to the top
+.PHONY: port_bounds
+PORT_BOUNDS_PERIOD ?= 11.111
+port_bounds:
+	mkdir -p $(LOGS)
+	python3 scripts/port_bounds.py '$(call SIM_RUN,$(RTL_FILES) tb/port_checks.sv tb/pnm_echo_tb.sv scripts/port_bounds.sv,pnm_echo_tb)' \
+	  $(PORT_BOUNDS_PERIOD) | tee $(LOGS)/port_bounds.rst
+
 # Hand mutants of the RTL (tests/cases/hand_mutants), each run through every
 # bench run of design.json in the simulator; fails unless the unchanged RTL
 # passes every run and every mutant is caught

@@ -142,3 +142,12 @@ top = "pnm_echo_tb"
 files = ["tb/port_checks.sv", "tb/unit_checks.sv", "tb/pnm_echo_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=both_reset +case=phases"]
+
+# Runs that judge the packet port at the job end and at host resets between
+# host_clk edges, with the FIFO edge check bound. The bench drives its inputs
+# at the clock edges, as the edge check needs, which the main bench does not.
+[[extra_bench]]
+top = "port_edge_tb"
+files = ["tb/port_checks.sv", "tb/edge_checks.sv", "tb/port_edge_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=status_sweep", "+test=host_reset_edge"]
