@@ -540,13 +540,16 @@ port_edge:
 	exit $$status
 
 # Port timing figures of the RTL over every bench run of design.json, with
-# the measuring module bound to the top
+# the measuring module bound to the top, and over the short-symbol case. The
+# main bench counts each fall of dmd_ready at a first subcarrier as a copy,
+# so it fails that case, which counts for its figures alone.
 .PHONY: port_bounds
 PORT_BOUNDS_PERIOD ?= 11.111
 port_bounds:
 	mkdir -p $(LOGS)
+	python3 tests/cases/short_symbols/short_symbols.py $(BUILD)/port_cases
 	python3 scripts/port_bounds.py '$(call SIM_RUN,$(RTL_FILES) tb/port_checks.sv tb/pnm_echo_tb.sv scripts/port_bounds.sv,pnm_echo_tb)' \
-	  $(PORT_BOUNDS_PERIOD) | tee $(LOGS)/port_bounds.rst
+	  $(PORT_BOUNDS_PERIOD) '+test=case +case=short_symbols +cases=$(BUILD)/port_cases' | tee $(LOGS)/port_bounds.rst
 
 # Hand mutants of the RTL (tests/cases/hand_mutants), each run through every
 # bench run of design.json in the simulator; fails unless the unchanged RTL
