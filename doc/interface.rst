@@ -8,13 +8,7 @@ This document gives everything that can be seen at the ports: the port
 timing, the packets, the registers and the arithmetic of every reported
 figure. A model that follows it bit for bit lives in ``model/``.
 
-It describes release 2.0, whose function is that of release 1.4, the
-metal-only change of release 1.3. It differs from release 1.3 at the ports
-in two places: ``LEAK`` resets to 3, and status flag bit 5 reports an
-error or a lost reply. Each is marked where it appears, with the behaviour
-of release 1.3 and earlier. Release 1.4 made the change on spare cells;
-release 2.0 has it in its RTL, and the model and testbench of both are the
-same.
+It describes release 3.1, which is rated for ``core_clk`` up to 90 MHz.
 
 Ports
 -----
@@ -33,7 +27,7 @@ Ports
      - in
      -
      - west
-     - 80 MHz
+     - up to 90 MHz
    * - ``core_rst_n``
      - 1
      - in
@@ -206,11 +200,17 @@ register:
 
 The first symbol is the first whole symbol that starts after a core reset
 or after a write to ``LEAK``. L and the first-symbol state are taken at each
-symbol's ``first`` subcarrier and hold for the whole symbol. The difference is 17 bits wide and the result
-always lies between S and H, so no clamp is needed.
+symbol's ``first`` subcarrier and hold for the whole symbol. A ``first``
+subcarrier that a copy or the stall below holds counts as arriving when
+capture resumes with it, so a ``LEAK`` write or a start made meanwhile
+applies to its symbol. The difference is 17 bits wide and the result always
+lies between S and H, so no clamp is needed.
 
 After a core reset the block clears the whole snapshot to zero in 512
-cycles, with ``dmd_ready`` low. The snapshot becomes valid at the ``first``
+cycles, with ``dmd_ready`` low. ``dmd_ready`` also falls, for at most 16
+cycles, at the ``first`` subcarrier that ends a symbol of fewer than five
+subcarriers, and holds that subcarrier until capture has written the short
+symbol. The snapshot becomes valid at the ``first``
 subcarrier that ends the first whole symbol after the reset, and a copy may
 run at that same boundary. A ``LEAK`` write leaves it valid.
 
@@ -222,7 +222,8 @@ start (and a valid snapshot), ``dmd_ready`` falls, the subcarrier that
 carries ``first`` is held, the capture pipeline empties, and the snapshot is
 copied to the working memory, bin b to position ``bitrev11(b)``. Capture
 resumes with the held subcarrier when the copy ends, and goes on while the
-transform and the extraction run.
+transform and the extraction run. A copy holds ``dmd_ready`` low for at
+most 533 cycles.
 
 The transform is a 2048-point radix-2 decimation-in-time inverse FFT in
 place, in 11 passes p = 0 to 10. Pass p pairs positions i and
@@ -464,11 +465,18 @@ Outbound
        refused
    * - 0xEA
      - abort
-     - 1: ``{0xEA, 24'h0}``
+     - 1: ``{0xEA, 24'hFF_FFFF}``, closes a packet cut by a core reset
+
+No second or third word of an echo report can equal the abort word, since
+its bits [15:14] and [15:0] are set, so a packet that ends in it is always a
+cut one.
 
 The job number is 0 after a core reset and steps, modulo 256, when a job's
 job-end word is written. While busy, a status reply shows the running or
-waiting job's number, and when idle the next job's. In an echo report the
+waiting job's number, and when idle the next job's. A status reply that
+comes after a job's job-end word therefore reads idle (unless a later start
+was accepted) and the stepped number, and one that comes before it reads
+busy and the job's own number. In an echo report the
 index is the echo's order in the job (0 to 15) and X is the job's block
 exponent. The job-end count is the number of echo reports. Packets never
 interleave.
@@ -490,8 +498,7 @@ interleave.
      - start waiting for the copy, from the accepted start until the copy
        begins
    * - bit 5
-     - error or lost reply since the last status (release 1.4 on; 0 in
-       release 1.3 and earlier)
+     - error or lost reply since the last status
    * - bits 6 and 7
      - 0
 
@@ -539,7 +546,7 @@ Registers
    * - 0x01
      - ``LEAK``
      - [2:0]
-     - 3 (2 in release 1.3 and earlier)
+     - 3
      - leak shift L of the snapshot average, taken at the next ``first``;
        a write makes the next whole symbol a first symbol
 
@@ -549,9 +556,7 @@ start is accepted, so a later write applies to the next job.
 The first symbol after a core reset writes H directly whatever ``LEAK``
 holds, so the reset value first acts on the second symbol. With no
 ``LEAK`` write, symbols A and B give the snapshot H_A, then
-H_A + ((H_B - H_A) >> 3) from release 1.4 on, and H_A + ((H_B - H_A) >> 2)
-in release 1.3 and earlier. Write 2 to ``LEAK`` to get the earlier
-behaviour, from the first symbol after the write.
+H_A + ((H_B - H_A) >> 3).
 
 Operation and ordering
 ----------------------
@@ -563,6 +568,12 @@ the job's echo reports and its job-end packet. The copy runs at the first
 symbol boundary at which the snapshot is valid, so a start right after a
 reset waits for one whole symbol. The block stays busy until the job-end
 word is written.
+
+A start whose word moves while the inbound FIFO is empty, no reply waits and
+no job runs is accepted within 4 ``core_clk`` cycles. Its copy then begins at
+the first ``first`` subcarrier that moves on the demodulator port 6
+``core_clk`` cycles or more after the start's word moved, once the snapshot
+is valid.
 
 Where requests meet, the outcome is as follows.
 
@@ -601,20 +612,30 @@ Resets
 
 Both resets must be low together once at power-up, and both clocks must
 run while a reset is low. No port accepts a transfer while any logic behind
-it is in reset, and every port closes on an edge of its own clock, so the
-block and the sender always agree on which words moved.
+it is in reset. A core reset closes every port on an edge of its own clock,
+so the block and the sender always agree on which words moved.
+
+A host reset closes the packet port at once: ``pkt_in_ready`` and
+``pkt_out_valid`` fall as ``host_rst_n`` falls. The logic behind the port
+takes the host reset at the next ``host_clk`` edge. An inbound word on offer
+as ``host_rst_n`` falls is therefore written whole at that edge if
+``pkt_in_ready`` was high before the fall, and otherwise not at all, and an
+outbound word on offer is withdrawn. The host must keep ``pkt_in_valid``, ``pkt_in_last``,
+``pkt_in_data`` and ``pkt_out_ready`` to their input timing while
+``host_rst_n`` falls, as at any other time.
 
 A core reset is caught even when it is shorter than a clock period. The
 block closes ``dmd_ready`` on a ``core_clk`` edge within 4 cycles, then
 closes ``pkt_in_ready`` and ``pkt_out_valid`` on a ``host_clk`` edge, and
 only then resets the core logic behind them. The packet port closes at
 most 4 ``core_clk`` and 4 ``host_clk`` cycles after ``core_rst_n`` falls
-(130 ns at the nominal clocks), or at once if ``host_rst_n`` is low. A
-host reset closes the packet port at once. ``dmd_ready`` stays low through
-the snapshot clear that follows a core reset, and the packet port opens
-again once both sides of both FIFOs have flushed. Words taken before the
-port closed are flushed with the rest, so after a core reset the host
-should send its next packet only once ``pkt_in_ready`` has fallen.
+(130 ns at the nominal clocks), or at once if ``host_rst_n`` is low.
+``dmd_ready`` stays low through the snapshot clear that follows a core
+reset, and the packet port opens again once both sides of both FIFOs have
+flushed, within 16 ``host_clk`` cycles after the later reset ends. Words
+taken before the port closed are flushed with the rest, so after a core
+reset the host should send its next packet only once ``pkt_in_ready`` has
+fallen.
 
 .. list-table::
    :header-rows: 1
@@ -627,19 +648,27 @@ should send its next packet only once ``pkt_in_ready`` has fallen.
        snapshot cleared;
        both FIFOs flushed; the host side drops the rest of a cut inbound
        packet up to and including its ``last``, and closes a cut outbound
-       packet with one abort word
+       packet with one abort word. A packet is cut when some of its words,
+       but not its last, moved before the port closed; a packet whose first
+       word had not moved is taken whole once the port opens
    * - host alone
      - both FIFOs are flushed, so the partial inbound packet, any whole
        packet waiting in the inbound FIFO and the rest of a report packet
        in flight are dropped, and status bit 5 is set; capture,
        configuration, tables and a running job are kept, and later reports
-       go out in full
+       go out in full. The flush reaches the core side at most 6
+       ``host_clk`` cycles after ``host_rst_n`` falls, and until then the
+       block goes on taking packets. A packet whose last word moved less
+       than 6 ``host_clk`` cycles before ``host_rst_n`` fell, or was on
+       offer as it fell, may still be acted on, and so may a start or load
+       that a job end releases in that time. Read the status after a host
+       reset
    * - both
      - everything returns to its reset state
 
 After both resets, as at power-up, the host reset's flush reaches the
 core side once it has left reset, so the first status reply reads bit 5 as
-1 (release 1.4 on). This holds when both resets end together or the core
+1. This holds when both resets end together or the core
 reset ends up to about 40 ns after the host reset. A core reset
 that ends 60 ``host_clk`` cycles or more after the host reset ends after the
 flush, and bit 5 then reads 0. Between the two, either value can be read,

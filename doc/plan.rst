@@ -5,7 +5,7 @@ The PNM echo locator averages the channel response that the OFDM
 demodulator measures, transforms it into an impulse response and reports
 the strongest echoes of the cable plant. It is one flat level,
 ``pnm_echo``, in sky130_fd_sc_hd with nine 512x32 SRAMs
-(``sky130_sram_2kbyte_1rw1r_32x512_8``), clocked at 80 MHz on ``core_clk``
+(``sky130_sram_2kbyte_1rw1r_32x512_8``), clocked at up to 90 MHz on ``core_clk``
 with a 50 MHz packet port on ``host_clk``. The ports, packets, registers and
 arithmetic are specified in the interface document. This plan gives the
 units, memories, budgets, floorplan, power grid and clocking.
@@ -432,6 +432,84 @@ halves of the FIFOs.
 Clock gating is used throughout: one ``clock_gate`` (``sdlclkp``) for each
 unit, SRAM group and enabled register group, with its test enable on
 ``scan_en``. Synthesis infers no further gates.
+
+Resets and crossings
+--------------------
+
+The two clocks meet only in the packet FIFOs and the reset control. Each
+FIFO passes Gray pointers through two-stage synchronizers, and the reset
+control passes its flush requests and acknowledges as single levels in the
+same way. Each reset port is caught by a synchronizer that asserts at once
+and releases after two edges of its own clock.
+
+Three reset domains share the host side: the port outputs, reset by a host
+reset alone; the FIFO ends and the reset sequencer, reset only by both
+resets together; and the core logic, which a core reset reaches through
+registers. A register of one reset domain must not feed, through logic, a
+register of another whose reset is asynchronous and asserted at another
+time, or the second can take a changing value. The block keeps this rule
+in two ways:
+
+* The core resets (``core_unit_rst_n``, ``core_link_rst_n``) are driven from
+  registers without a reset of their own, so a core reset enters the core
+  logic on a ``core_clk`` edge, after the packet port has closed.
+* A host reset clears the packet port's outputs at once, as the
+  specification asks. Nothing that steers a FIFO pointer or a stored word
+  reads those outputs. The port keeps its own copies of ready and of the
+  offered word's valid and last, and these, the packet tracking and the
+  reset control's open flag take the host reset from ``host_port_open``, a
+  register that samples the port reset on each ``host_clk`` edge. The
+  write enable, write stop and read enable therefore change only on
+  ``host_clk`` edges.
+
+``host_port_open`` is the only register that samples an asynchronous
+assertion, and it does so with one stage. Its output has the rest of a
+``host_clk`` period, less the enable paths, to settle before the FIFO
+pointers take it. A second stage would add one more edge at which the
+FIFO takes the inbound word on offer, and a host that saw ``pkt_in_ready``
+fall still offers the same word, so the FIFO would hold it twice. With one
+stage the FIFO can take at most the word on offer as the reset falls, and
+only if ``host_rst_n`` falls inside the register's setup window can it
+take that word at the next edge too. The unit check ``edge_checks.sv``
+binds to both FIFOs and fails on any change of a write or read step
+between edges of the side's clock.
+
+Port timing bounds
+------------------
+
+The interface specification gives five bounds that a user sizes buffers or
+timeouts by. Each follows from the RTL as below, with ``core_clk`` at 80
+MHz or more and ``host_clk`` at 50 MHz. A synchronizer's output follows a
+change of its input at the second edge of its own clock after the change,
+or at the third if the change falls inside the first stage's setup window.
+
+=================================================  ======  ==========================================
+Bound                                              Value   Derivation
+=================================================  ======  ==========================================
+``dmd_ready`` low after a symbol of under five     16      The last beat taken before the held
+subcarriers                                                ``first`` leaves the 14-stage pipeline in
+                                                           14 cycles and writes at once, since no read
+                                                           follows it, then the port register empties
+                                                           and the release is registered
+``dmd_ready`` low through a copy                   533     518 cycles with the pipeline empty (copy
+                                                           and registers), plus up to 15 to drain it
+start accepted, nothing ahead                      4       2 or 3 ``core_clk`` edges for the write
+                                                           pointer, then the word is taken and busy
+                                                           set at the next edge
+host reset to the flush at the core side           6       3 or 4 ``host_clk`` edges to the flush
+                                                           request (catch, synchronizer, register),
+                                                           then 2 or 3 ``core_clk`` edges
+packet port open after the later reset             16      worst after a host reset shorter than a
+                                                           cycle: the flush request rises by edge 4,
+                                                           its acknowledge returns by edge 9 (3
+                                                           ``core_clk`` edges, a register, 3
+                                                           ``host_clk`` edges), the request falls at
+                                                           edge 10, the acknowledge's fall returns by
+                                                           edge 15, and ready rises at edge 16
+=================================================  ======  ==========================================
+
+``make port_bounds`` measures these figures on the RTL over every bench run
+(``runs/port_bounds.rst``).
 
 SRAM timing
 -----------
