@@ -612,19 +612,48 @@ for {set round 1} {1} {incr round} {
 # before it can be left reaching nothing that another group of its domain
 # does not. Without this pass the rounds of release 3.1's first layout took
 # the groups from 68 to 78, and the spare area to 2.81% of the cells, where
-# the spare check allows 2.8%.
-set counts {}
-foreach group $groups {
-    lassign $group index domain
-    foreach key [lindex $candidates $index 4] {
-        dict incr counts [list all $key]
-        dict incr counts [list $domain $key]
+# the spare check allows 2.8%. The tree, repair and pin buffers come later
+# and land anywhere, and a cell at the planned reach from a group's centre
+# can lie a few um beyond 150 um from its nearest cell. A group therefore
+# goes only if every bin of the core outside the macros that it reaches,
+# occupied or not, has another group within 140 um, of its own domain where
+# the bin holds registers of that domain. Counted over occupied bins at the
+# planned reach, the pass left five cells up to 152.5 um from a group.
+set drop_reach [expr {140.0 * $dbu}]
+proc placeable_bin {key} {
+    global bin core macros
+    set x [expr {([lindex $key 0] + 0.5) * $bin}]
+    set y [expr {([lindex $key 1] + 0.5) * $bin}]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { return 0 }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 0 }
     }
+    return 1
 }
+proc near_other {key group kind} {
+    global bin candidates groups drop_reach
+    set x [expr {([lindex $key 0] + 0.5) * $bin}]
+    set y [expr {([lindex $key 1] + 0.5) * $bin}]
+    foreach other $groups {
+        if {$other eq $group || ($kind ne "all" && [lindex $other 1] ne $kind)} continue
+        lassign [lindex $candidates [lindex $other 0]] cx cy
+        if {hypot($x - $cx, $y - $cy) <= $drop_reach} { return 1 }
+    }
+    return 0
+}
+set placeable {}
 set late_dropped 0
 foreach group [lreverse $groups] {
-    if {[dict size [alone $group]]} continue
-    uncount $group -1
+    lassign $group index domain
+    set needed 0
+    foreach key [lindex $candidates $index 4] {
+        if {![dict exists $placeable $key]} { dict set placeable $key [placeable_bin $key] }
+        if {![dict get $placeable $key]} continue
+        if {![near_other $key $group all]} { set needed 1; break }
+        if {[dict exists $targets $domain $key] && ![near_other $key $group $domain]} { set needed 1; break }
+    }
+    if {$needed} continue
     set prefix [dict get $group_prefix $group]
     foreach net [$block getNets] {
         if {[string match "${prefix}_*" [$net getName]]} { $net setDoNotTouch 0 }
