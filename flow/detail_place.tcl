@@ -63,6 +63,8 @@ repair_design -max_wire_length 500 -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+source flow/regions.tcl
+return_strays $build/logs/bounds.tsv
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -143,3 +143,49 @@ proc drop_bounds {} {
     foreach region [$block getRegions] { odb::dbRegion_destroy $region }
     puts "regions: bounds removed"
 }
+
+# Put back into its bound each cell that a repair moved out of it
+# The bounds are gone after the spare stage, and the timing repair of the
+# detailed placement stage can put a cell that it rebuilds far from its
+# bound (an inverter of capture 137 um north of it in release 3.1's third
+# layout). Each such cell goes to the nearest point 10 um inside its bound,
+# for the legalizer to take it from there. Clock gates are left where they
+# stand, as tree drivers.
+proc return_strays {path} {
+    global block dbu
+    set boxes {}
+    set bound_of {}
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        switch [lindex $fields 0] {
+            bound { dict lappend boxes [lindex $fields 1] [lmap value [lrange $fields 2 5] {expr {round($value * $dbu)}}] }
+            cell { if {[lindex $fields 2] ne "-"} { dict set bound_of [lindex $fields 1] [lindex $fields 2] } }
+            default { stop_flow "bound list line '$line' is not understood" }
+        }
+    }
+    close $channel
+    set inset [expr {round(10.0 * $dbu)}]
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $bound_of $name] || [string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        foreach bound_box [dict get $boxes [dict get $bound_of $name]] {
+            lassign $bound_box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set best ""; break }
+            set nx [expr {min(max($x, $x0 + $inset), $x1 - $inset)}]
+            set ny [expr {min(max($y, $y0 + $inset), $y1 - $inset)}]
+            set distance [expr {hypot($nx - $x, $ny - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+        }
+        if {$best eq ""} continue
+        lassign $best distance nx ny
+        $inst setLocation [expr {$nx - [$box dx] / 2}] [expr {$ny - [$box dy] / 2}]
+        lappend moved [format "%s %.1f um" $name [expr {$distance / $dbu}]]
+    }
+    puts "regions: [llength $moved] cells returned into their bounds[expr {[llength $moved] ? ": [join [lrange $moved 0 9] {, }]" : ""}]"
+}
