@@ -177,9 +177,13 @@ proc signature {source} {
 # integer of 2^n bits, so the comparison is exact. A leaf is a port or a
 # register's output pin, named alike in every netlist; a cone that reaches
 # no such leaf within the depth, or holds more than cone_width leaves,
-# fails.
+# fails. Beyond table_width leaves the leaves past it are set to each of
+# their values in turn, so no column is wider than 2^table_width bits; the
+# host interface's gate enable has 29 leaves, one more than a single table
+# of release 3.0 took.
 set cone_depth 12
-set cone_width 28
+set cone_width 34
+set table_width 24
 proc lib_function {inst pin} {
     set lib_pin [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/$pin] 0]
     if {$lib_pin eq ""} { return "" }
@@ -236,10 +240,11 @@ proc same_cone {first second} {
     set names [lsort -unique [concat [dict keys [lindex $first 1]] [dict keys [lindex $second 1]]]]
     set count [llength $names]
     if {$count > $::cone_width} { return 0 }
-    set rows [expr {1 << $count}]
+    set width [expr {min($count, $::table_width)}]
+    set rows [expr {1 << $width}]
     set mask [expr {(1 << $rows) - 1}]
     set columns {}
-    for {set position 0} {$position < $count} {incr position} {
+    for {set position 0} {$position < $width} {incr position} {
         set half [expr {1 << $position}]
         set pattern [expr {((1 << $half) - 1) << $half}]
         for {set length [expr {2 * $half}]} {$length < $rows} {set length [expr {2 * $length}]} {
@@ -247,16 +252,25 @@ proc same_cone {first second} {
         }
         lappend columns $pattern
     }
-    set values {}
-    foreach cone [list $first $second] {
-        lassign $cone expression leaves
-        array unset v
-        dict for {leaf index} $leaves {
-            set v($index) [lindex $columns [lsearch -exact $names $leaf]]
+    # Set the leaves beyond the table to each assignment in turn
+    for {set outer 0} {$outer < (1 << ($count - $width))} {incr outer} {
+        set values {}
+        foreach cone [list $first $second] {
+            lassign $cone expression leaves
+            array unset v
+            dict for {leaf index} $leaves {
+                set position [lsearch -exact $names $leaf]
+                if {$position < $width} {
+                    set v($index) [lindex $columns $position]
+                } else {
+                    set v($index) [expr {(($outer >> ($position - $width)) & 1) ? $mask : 0}]
+                }
+            }
+            lappend values [expr {[expr $expression] & $mask}]
         }
-        lappend values [expr {[expr $expression] & $mask}]
+        if {[lindex $values 0] != [lindex $values 1]} { return 0 }
     }
-    expr {[lindex $values 0] == [lindex $values 1]}
+    return 1
 }
 
 proc describe {source} {
