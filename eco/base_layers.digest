@@ -5,91 +5,91 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 125343 814a910017586d4235d1391922dd9480f5e17a5843bc4ec6530b05ba523ad69b
-tile instances 0,0 1165 236eb242e10e7e4b11a1f63bc6b93f33dbcdbeeb2bfceacd2496726a9991733c
-tile instances 0,1 646 a7194277cc77e0f4eba1d60c3e1dedf1a9929ee3d7468c97d986207948ec2571
-tile instances 0,2 2700 94ddf6e34be6b895aef1b8d7e12faf415b8fd91f990a10af030c86ae85eefa64
-tile instances 0,3 626 0ef6baecb5ec57f36b438448cd27ab94ecc6a05802074fbe9d5beae95668621c
-tile instances 0,4 1086 e51587eeade16ac3b55c33ed571ea8357b779e667c4ad0f05a87f2cc793bf7e9
-tile instances 0,5 4684 264fab9809caabf581dd05981810f41ae2682323bd835a5e3925c677af53774d
-tile instances 0,6 636 0c2d27ac9d087314e305c81c6f5b1eab054f7f89610a5e4f7b2e5b3e2dcc5c91
-tile instances 0,7 1052 b81d039adda9d4b4b6dad23abef575b462aec3fd1a4bbb5d02dc25962dc3055e
-tile instances 0,8 267 ac3e08e67448ee3a56c46de27de654032e99006ebaa33e4637d6429bbd078739
-tile instances 1,0 754 6ffe7652108b3717856cbbb12f46f5e25bb74ec3640e9ee60431af2ba21c2a98
-tile instances 1,2 2361 13c42ae436fc9cec734d03ddfac7fc23a2e4d2062bb6a78b7b052568f9120b61
-tile instances 1,4 662 ced4d4f3d4408c4b53abc099870d3b95e533594aa1c219626ab48ca890c5f236
-tile instances 1,5 4472 1559128eb3cea8356f312957dfc764ae0447443f5427baae972c487fd9e2864b
-tile instances 1,7 404 01d795450faa822fa5cd0fe0e2f670847ee36500b5ff46af6eddb68628da7730
-tile instances 1,8 226 bcce1fea0fa7c794ad0a6702e5719df2eb3ec77691123ba0da6ed9022a9a198a
-tile instances 2,0 772 746d2e88b704bfc33000e8c2f42c35a4ddf4bcf6bff81cc221c9a72097df025a
-tile instances 2,2 2283 7f8b881e0e133cb371508a6ac65a873c8d6c3c203fa1092410ae041c39dc4732
-tile instances 2,4 468 75aff0858e518da9260f00be9bb5aa61fb49a9a5c859592d1624b5b02a9ee04b
-tile instances 2,5 4392 f369f64956b99b8273b37e0b363ab4747a4fa9672014d6150023d41c81386f64
-tile instances 2,7 480 1fe0e8dc88b01ba6bba69e194afdc70d4f15af333902d9c56156f8b22526516b
-tile instances 2,8 251 011fc5b030d3eab79faa59e22dcc758bfd70d8517f60a8622e6921c6d87958a5
-tile instances 3,0 2116 816442c1ddb535fbd59c827ee01c1f6fc15a201e4e4dfd5adf999df3e5698253
-tile instances 3,1 1462 2d5fd8f4bdeb6817f792dab848526eb5ce583f6550476661eec20bc1e924210d
-tile instances 3,2 2727 2a19d111bc8b7bddbfc383c798c8a9a2be3a86d81b3bf462d8ca6f486d41a50f
-tile instances 3,3 1320 a49826a2956fd01b87b9d4a23cf837bfaf8101a2ac5bb921bc3c8d8d8a4831ea
-tile instances 3,4 2119 56e8712fbf6f8c5d03b3f9e614dc531683fab1ad2a5b826aaf3e166dbb017e35
-tile instances 3,5 5056 972aedd31f0096aa6e6af9b230def0f8f888606ebd1780b38019484f524a54e9
-tile instances 3,6 1568 151f5ad1c1fd510774a8d77452711f5c1e804ce12e49e54d7da77a7e53fe894e
-tile instances 3,7 1892 d4985f7634f4e680292b3a4a88eb2deab5da8b3a55d100f6f5a6474a13c4cad0
-tile instances 3,8 215 b36480cb66355410d2d92511928b5f19c4e3c8911d71d9a9ca89db0720daf41a
-tile instances 4,0 754 f2518df541b14c90978107d80103f3b6028f92440da8677483f386e1b37b6fc9
-tile instances 4,2 2287 bdf842912149f82a1c31a2e45f3bb406e15218f21f58669e5f1aa32d7fe659d5
-tile instances 4,4 623 0bc60f88cdbff12c1e877fad80593d662d336f970a6c949cc6c5b0c0a4d95965
-tile instances 4,5 4354 63bbd80454b73e807e72934bbaf336ba2dbcb904361ae855cffa5cd5728b8b9b
-tile instances 4,7 416 78b495f2f837d746d8823d8497178f3f3ac5ea757890d7b37050f2d044fbac74
-tile instances 4,8 233 a5cce5e9e303260a3b22abedba857d9fbc10bfe3f77eaa14d27aaeedeca553b5
-tile instances 5,0 719 fc9ddf84f012c6d9af78cb4b1c27d18d3aca8ff1f398936331b24dadc3fc59bb
-tile instances 5,2 2305 1cc035eac4c423dff7faa026ff99982487a567a8b97b54be8ad4303b3e6493d4
-tile instances 5,4 515 e4505ca6bbf87be16cecdab38b760b44ffe85e7a36fdef6fa9fe5c50d0f51c2e
-tile instances 5,5 4480 f613629bee9d78720019ed13ef48a6d3432aa67b2335a5c2830356897a1b997e
-tile instances 5,7 391 f45e7d2fca6054b3c6d040fad99b54ef5a7a6e96b10b5cb3114388bd7124eb3e
-tile instances 5,8 256 98ae6dcb069da1120d70fd07dda039aa26ec7894fb1ec4c88de78c257e0a13ce
-tile instances 6,0 700 7076651ff141c5d23ce127684e922d5513af51e0484ce3c4f8526d0844ef05f0
-tile instances 6,2 2201 9cdd0f5f6a40eb477571222e41403ecc2a95c766742ff3bd81a9a36528479d4c
-tile instances 6,4 563 e1165063efc5a76a980a92fe5b975519fb8c64f0f6207bb3ffea7752a0ee44aa
-tile instances 6,5 4229 7d631f86ed3f410f627917402f4400863bcb21fefeb3ca6b771825ba0f83f91c
-tile instances 6,7 453 d49b7b88f4e9be532e1e231b44fc53f2a61f43bdd24d092c55ba86ebdf9a861b
-tile instances 6,8 261 b256a01b7aca04e6a9c42c78cdb67e10fc122107117bf8d3436321562effc2c3
-tile instances 7,0 2129 3b106e4ece99f311bb67ee373dbd165b08effc793ff0f007c3e140cbfda2bdf4
-tile instances 7,1 1472 fc81141414f25f84b9450bb570073ae9c3e5d492de6fc8a9314bfb9dfeac386a
-tile instances 7,2 3003 b6243f07d887d0c87b1370b54844d39f4b752898ce66504b2297d16555f25fa1
-tile instances 7,3 1584 7c19896ec484da15b878826178cef472f95a70d968cdad9b41f1af4218e33d89
-tile instances 7,4 2030 f2a27bc26d2cff4d35a1610d69d21955eee28e73a467c99bf89d62f6ee46330a
-tile instances 7,5 5014 1bd82a7418dbdf4c7bac21d592359308c933ee07eed10a94e9f418c745d3c138
-tile instances 7,6 1325 c7fa50a52679d854ee22a6a8a0a1ec659a88d44fe5461b6e103239d46d1d8ee5
-tile instances 7,7 1867 71c9d3a6189304b63a4293644aeb0c9fc961583002f0333318199791cb28db67
-tile instances 7,8 221 36defc0bc79eb9b75f782924d2107feb4259c5c014501bc93f8acd1a92d79b46
-tile instances 8,0 746 88f079c8bce9a909c955dc9f25a6be86c1e4a812b5298110091af2887089e7b8
-tile instances 8,2 2192 97afd7316282b736f9fd63dfc8e4c3f22a6818d3699c6d89467c221d8eefbcb9
-tile instances 8,4 674 10bc0a42f332acd69b67a532f3bf7f285c552d5ee5ddde3badbd3496126a89c6
-tile instances 8,5 4399 f4fb209a4d3b3c3e3e4350502c63d0fe2f570e2fbfbcfc55fcd235d1c4f976b3
-tile instances 8,7 435 db08ab89dad297594dc48244231c1226f908d394862668c5162cc1a6b5fe8951
-tile instances 8,8 243 7e48ce6a5fd48c56c4e09d2a36ad3aa99ac2c1051c2261ed62b2f6ed74aea951
-tile instances 9,0 704 8f3ab7262352ffdfe49bbbc4493631e14d3054c8eb3485be41ac8c631526fef1
-tile instances 9,2 2311 ae47923bd32ac8c4dcfe3505a09105ba83f23f6d7593176244654308fdf366b4
-tile instances 9,4 543 35fe4bda9005f95a2ded0992bff9b1e87d0228a2bbdf3ffa60e22b9f421225ba
-tile instances 9,5 4347 0d8c161554fbb125a20c6d509bbb1d7d2b2aeba7aec89b23318be2bdac5d13c9
-tile instances 9,7 406 46b23dce5c58e8db891adb457062ba03686c8c32e640548ce3817e0fecbd7aea
-tile instances 9,8 250 ddc1923efe3f80f09d2fe998f53ac480faae900321fe89c7c725c66c7b46c0dc
-tile instances 10,0 807 6bf58d787457b82a90e8e7a9f805ecd6c133a29fd9d2197726ba8277e039b15c
-tile instances 10,2 2268 837fe26feaa1350faa9b8b8b3474a5cab5c901dab0096ece5d8c925d16719087
-tile instances 10,4 571 88ff748a64816c1cb461f13589b60bc834697d5f54e8c36d982fb7fd76ea5443
-tile instances 10,5 4326 233f1b2907367776c14fe1e6b2034a7d8e2e66a7928b3e7027a44de5cfcdcd23
-tile instances 10,7 410 4e9ee3aa38f234f2c9ae9603c17a6f3d85b18dcaf10e63d69a5d04dc7e4f5039
-tile instances 10,8 218 9f791eda072d0c38bf2732b3775821cd237031365ac7210cd9409771331b2146
-tile instances 11,0 759 e6ebe0b24880b3af5f343c401013d319cc573545659abc6181ff904a77a8e0b8
-tile instances 11,1 645 bfc025b66d0d14b209b2b6b71c8653edac0ae78df8acb9133d80f76ea4c61e67
-tile instances 11,2 941 9f067e316d2104faded202716f94735ad7fc3646e41c909e1760114aa398ad43
-tile instances 11,3 669 2f7c8e5b0e2437a9484f91b110f21a733ae2c99ae82c931e3c85b98165fd0adb
-tile instances 11,4 770 6dc4924209580048103addfd9a72b06ed0050289266496dec6fcc368dd14d322
-tile instances 11,5 1242 c170ecde9574249794c57cf4b05ac0b0d21b3f7009154dd4cceafe76ed5f7e4c
-tile instances 11,6 564 96d01085c7ab3f8f1bb36e460463f0e075dec14a3c8cfddd53ca743c9cabb1c5
-tile instances 11,7 605 dc93f2b18c7b269843ff81ee566c8125541e53e61fed93e0685d6fcb60e9deee
-tile instances 11,8 51 1497dd431ba55ea37d8d4ca91af3322c11f8c2720b561e806da368a696c4d31f
+section instances 125756 905b527c6afc2efbc40d105de48d7eb8e6824ab498192fa2647d5bc3fb1e6666
+tile instances 0,0 1222 3daeff58c61e3ab60b73bf156f0f1641137328bf68f332d289a504a6c93d40d4
+tile instances 0,1 635 79fa19abe1e7ec6fffd04fd4ecaa6771844b60b736da0cf93b9989ca7c6e4f67
+tile instances 0,2 2673 3402671ab6d9cc66da55a461938f535525237625d9843cdd9edac5024a006eec
+tile instances 0,3 666 65da906ce040b1f9c822b2facebec48d65c3bc25b5372ada6846527a2025caa3
+tile instances 0,4 1186 5346555fea007a6c10660131d1a3826b836cca2dddb4ea6c9eb486cd3ae301e8
+tile instances 0,5 4566 bcd063aeadf49e0249708bd916cc1f71bf73323ef8db50b137173b829241460b
+tile instances 0,6 708 bc8a2ecc44dc4d9c5792d732e825c70c7a8c88969062495932859ec17c257a9a
+tile instances 0,7 972 c134aa25b977087070aecf900490949e97a71eb8297ee3ca9dba817aec57345a
+tile instances 0,8 244 af86118e153a90716e7e627b0dbcbc8f9acacdbc5188ad73aee49acc6f053151
+tile instances 1,0 622 2d8299b95bdb1c324328c4dc704e19ba097f9e3721dd520a9c6f126dcbcab429
+tile instances 1,2 2395 5dbfa31a5d7e2510ad25b48323f836c7269f465996044d848c86f866b543874e
+tile instances 1,4 647 dec859e3de86c3fbbb23f210f63e3eba6062561eafb96c41270fb0e55901c0a2
+tile instances 1,5 4433 7e06c51529a18cd117650145aa7f1a859f75c436c2be2518f15f9bfea77c7006
+tile instances 1,7 416 4773d7140c3148bfeff9b0d356c9ce105d40e800f12991d8d09136bf92473fda
+tile instances 1,8 226 a896b427e21845e15768ca9270ccc14e93a5f2a348ce3ce07ff185ebae46e760
+tile instances 2,0 757 4fe7fe2ed7a1440680dec561ce2e14c42b2737765209043711d4b93f75533b5c
+tile instances 2,2 2257 b21d0bbe7a09adc14aa50ab45fb780d830f643bf9dd412e4f5f3f26057c19f47
+tile instances 2,4 536 d92e8bbbcdfc6e08210838558b9f2a4c0d5e48046895088aacb9e7a1c541b61a
+tile instances 2,5 4538 3aa9ff36203f35ddaa80d40ef3dea8f185478e1740a598d64345f01cf3e4a1ce
+tile instances 2,7 415 ff76d3f23837792a8a48aaf3ab5017893af961303ed61f7165e18980ca7c5c4c
+tile instances 2,8 232 b5af5eb5112ac6615106eb876a9c0af4aff7a5926e972fb3945fa5605e845e93
+tile instances 3,0 2127 413e09adec8e6ac1e544c2b95ab898fdaa55877c18e281cb8d80b7764b1c6f02
+tile instances 3,1 1517 0db3ee222273322777bd18483c454b117d5a7782946ffef2a7ad5b7ffa5a79e2
+tile instances 3,2 2924 63ee4ad9d7b8f9465481d91ce4bb2cd229dfc665fb112c2f2264797ac5f0216d
+tile instances 3,3 1466 8e060ffdc96c6e5107fef216bebb4a64b19c34ce0c62ab5d90d38189cdc65bbf
+tile instances 3,4 2132 b3ad8b004ef3084b948b7577233aa01a99e9ec612d70e1d64caa6534c018ac2f
+tile instances 3,5 4657 17002672ef2e7ba8305db7437725ad4265d196395c4a594a35a1cae0a14103a6
+tile instances 3,6 1547 e4ee2ae4158cc24feb08a52f3bb73639c5f079e7b3603d2ba2d3e90317808314
+tile instances 3,7 1806 3e148cee468c461507b06b1cead03dba7249cab4b0258b075da307851f7d4dda
+tile instances 3,8 232 ee1d5ab778b015746bf1f633b718dcf75923973d65a9ffd34208c27542f8dc6c
+tile instances 4,0 717 75576a9b7198a8fe4d21b81aaa2419fa939c073ce5b4a7e2891b2e39af3d99a4
+tile instances 4,2 2345 b825235aea66cd33076950c328e299ff7a20ef147de2cc49d253379af82200fa
+tile instances 4,4 581 54073aab57215cccb7a33f28d34de726f8f86ed7b46e59d063e3b8fe3c1f6bbc
+tile instances 4,5 4222 c7f3618fc83b5544b291b2821633f8f0081cbee838078964ea33fce3c87ec24e
+tile instances 4,7 360 4c4bc7bf023071d22e14e8c11889fad35d0fa35726347599ba21fcf62a575ec2
+tile instances 4,8 255 c4d25c368a4fcba54a3d7df484cdb4589b06fab1d5eaf769ed2a29173ad4377b
+tile instances 5,0 766 585148df882f7c0feb32ab38dbaca0d2ead2d641d6fea65e80378f49168fcb8b
+tile instances 5,2 2284 55e79c86caa53bde428c1866828615718445625897be2342ad671fffecbeda4b
+tile instances 5,4 587 14323490ecbf1e8947f2ec636bf64c3661abe89a4cd0044857bc2fa500dd7a0e
+tile instances 5,5 4328 9bd0ca06ff7177f430c07a11de0439089eb083dac68fbc255c9f20c0c7475df0
+tile instances 5,7 396 29740cb001e9f3f0e1e18ade6a7bb25ea7bb2ecfa9098e4f9d5620ab8a72a990
+tile instances 5,8 233 c5ff9fc6281da1eae1e30b0328516d5fe83105086c90d9e76152bb9491ad465b
+tile instances 6,0 753 1d3aa979c3b76d426b88d0456b222c9c2eca3bcd1609bb4d5ba8df48eb26bd31
+tile instances 6,2 2352 73a4075a230f4676dfed6552b183eb67d35497a5e9462fa6679438e050c6f918
+tile instances 6,4 559 a4b0ddb8feb66407ba3c406ab024fce9918a62dcbb4df5ed3ac019f0c4663dc1
+tile instances 6,5 4566 f4a842731e7e1af7873bbf766587e3656a8dfe7a59053ce27725fcafd00da5b1
+tile instances 6,7 430 78fce588b978d3e6d3e9c2db7fd94cb42783b8c3aa9a84bdb5e10bf7253509dc
+tile instances 6,8 253 0f7f6f6f5361c7295764597e681d17922671c0c12d910ab64632f6f0214ddeec
+tile instances 7,0 2031 3cef717cf14a97e3a65c6d402b69c4064c91ffb4890fce60f031e9b91733eaf2
+tile instances 7,1 1509 071ad4e60532cd4736c713402e781d6a71e0941aa694dd1ea5aceef09c2bc626
+tile instances 7,2 3194 33b24505142e9bb77f99de6adf176ac5037936160b1fcc1be0146fbfcc116d80
+tile instances 7,3 1604 724c4279c89f6557bd241f9560bcbc704f8947f6539df5fac4e7961e231a6ffa
+tile instances 7,4 1935 e6e2bddd49e4254b7843a04f243b4bacc9a78ba10153b5241eb77ce7e1f13171
+tile instances 7,5 4735 8573a1e9d31f78d3371524dc480922abd320b2fa4bbd9c9a42c6607885aeb4a6
+tile instances 7,6 1366 d301231c4a3c075a3a7513c6d06396a6b16f56b68121e8d855f67497bc670173
+tile instances 7,7 1690 08d6421a94a1ee55f3db348d409b87241f962f2e9dc296c5593896cff01e7aa9
+tile instances 7,8 280 7cd9006b66e1033d7b65868ec97a3ce9f8c7c2defbe6fd8787a874972420308f
+tile instances 8,0 741 e6aacb4279cc0b84c6c95daa642b17b70da65b9694b00920ee711d5158477ff4
+tile instances 8,2 1999 1292795012e0c48a4dffa6ed49afd4e0590e5b9cc6e32eae9f4fd4bad0983816
+tile instances 8,4 442 aaa6ba18a73ac1eb096e1d902cac110748aa46933296ffcd8875e39d0b4e3bfa
+tile instances 8,5 4824 34102a40380136b7ad079d7e27d5f1dadfe3d6a32253587652d13b6c8800a473
+tile instances 8,7 399 83f61f74105aaaa21d3a8f11d0f75f40d9fe232498a7f979a2cb5244837d3e62
+tile instances 8,8 229 1a545734ad9d1e98be28249bb560cf8eb6a5b82649efe4e40ff7bfe13b1d3b8a
+tile instances 9,0 706 a4f3efe6385b20a500690e49d401a8662598aca7c83feedcc427e445a54b736e
+tile instances 9,2 2095 5fae8d36ba2bcede5b4c645422cc7e421820c5643d74d1c842287ed9dd6c3091
+tile instances 9,4 494 9217fc809b0b25118aacd7b780a780cb468c7ba8c61a7d892ede434368a861f9
+tile instances 9,5 4325 9c3547165270fabe6f15e518a208c55fa21119400222e9a6613aa3f6b536feab
+tile instances 9,7 437 b3975187b85bcf9b414f6352bebf5c43243c977cbe8cab367c4da8c381611126
+tile instances 9,8 220 aec8d52d0afa93d6d33679c9bc0acb38d205237c22539242dc7d36b6b5d0c848
+tile instances 10,0 762 285d981187e36b8cfcc3e612428fe301bf527ead5ce65d67a93bb8993e92a601
+tile instances 10,2 2389 6b982da014e18357d4c5502cac607a934d51bc4d999695966f7fd57f3a8a3729
+tile instances 10,4 620 8182bd7ab003d07cd4075cf166fb2020c18908ade618ba677a763e81f303b4e0
+tile instances 10,5 4775 43be005fe44bb314735ca031783646671ef25c47588e8447786a2cc6ae601986
+tile instances 10,7 435 a2f8060f3b2cd8ecac0bcc6c69a96ea6c5b511e0ad98f56949d8c991feabb8f0
+tile instances 10,8 241 8fd1817d2f9d8cb935f8e92546c2fa20166bb4c6052fd06dd2709ca8defc175f
+tile instances 11,0 763 1ffdacca3c947c61fb306cb6c1941004a2064f663298d992bae0e74941ef5044
+tile instances 11,1 682 39a4a1e26da5fcb51f33e21ee7b51cbd95eff6fe5ec81a15c1586bbd6097d501
+tile instances 11,2 854 598c1944d326b9c4536186ec087e623af1aaf6b84a076be0d18ad73db355efa3
+tile instances 11,3 696 632e0c0b6a8d013bfec78c7ffa5e9efd2efbb2a38d27777e707c9db3ebb9fcf4
+tile instances 11,4 777 95e47d630c6b6e0f28611fd31224088f4b664eeaeebfdd4ea341375f92f966d2
+tile instances 11,5 1467 3b3c0c3ef4f5b9b122526500f543d2be65887bb5a649bdbe2087c632097ebda2
+tile instances 11,6 614 4340827d7f5e14364b13d0eb849e4978b98cb5d8cfd230ef1aa2b475b14a9cc5
+tile instances 11,7 632 ee0034aed717987054a9b74403d6d3b66d19faa5eab09359a6d831332b435546
+tile instances 11,8 53 9c10a39357213646d23c810bfb84f166d14ce5690f08a5bda48f2243aaa90823
 section met5 735 06e728b18f7b284b6a1d89b78447de143b10885f83a8bcbe51cba427570da5fe
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5
