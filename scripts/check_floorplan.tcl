@@ -84,9 +84,21 @@ proc at_own_pin {inst} {
 # design they are listed, since the legalizer of the later stages may put a
 # register beside a bound into its edge row (two of the transform control's
 # in release 2.2's first routed run, 3 um inside). On the routed design a
-# bound's own clock gate outside it is listed too: the clock stages size
-# and legalize gates as tree drivers after the bounds are dropped, and moved
-# capture's u_cg_snap 22 um out of its edge row in release 3.1's first run.
+# bound's own clock gate up to 40 um outside it is listed too: the clock
+# stages size and legalize gates as tree drivers after the bounds are
+# dropped, and moved capture's u_cg_snap 22 um out of its edge row in
+# release 3.1's first run.
+proc bound_distance {boxes x y} {
+    set best ""
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+        set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    return $best
+}
 proc check_bounds {block bounds_list {intruders_fail 1}} {
     set bound_boxes {}
     set bound_of {}
@@ -126,8 +138,10 @@ proc check_bounds {block bounds_list {intruders_fail 1}} {
                 dict incr inside $bound
             } elseif {[at_own_pin $inst]} {
                 lappend at_pins "$name of $bound"
-            } elseif {!$intruders_fail && [string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-                lappend tree_moved "$name of $bound"
+            } elseif {!$intruders_fail && [string match *__sdlclkp_* [[$inst getMaster] getName]]
+                      && [bound_distance [dict get $bound_boxes $bound] $x $y] <= 40.0 * [$block getDbUnitsPerMicron]} {
+                lappend tree_moved [format "%s of %s, %.1f um out" $name $bound \
+                                        [expr {[bound_distance [dict get $bound_boxes $bound] $x $y] / [$block getDbUnitsPerMicron]}]]
             } else {
                 dict incr strays $bound
                 if {$first_stray eq ""} { set first_stray " (first $name)" }
