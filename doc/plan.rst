@@ -622,7 +622,12 @@ registers sit side by side, so the stage measures the reach again on the
 new placement and adds groups for what no group of the right domain
 reaches. An incremental placement follows each of the first two such
 rounds; the groups of a third round are added without one, so that only
-legalization moves the logic after them.
+legalization moves the logic after them. From release 3.1 the stage then
+drops, last made first, each group whose every bin of the core outside the
+macros has another group within 140 um, of its own domain where the bin
+holds its registers. The later rounds cover only the bins that moved, so
+earlier groups can become redundant; release 3.1's layout keeps 73 groups
+(2.64% of the cell area) where it would keep 78 (2.81%).
 
 The combinational spares, the diodes, the tie cells and the tie nets are
 ``dont_touch``, so that no repair uses, resizes or removes them. The spare
