@@ -486,3 +486,33 @@ runs) and every port slack within 0.008 ns of the block's own. The models
 carry a mean ``core_clk`` arrival of 2.615 ns at ss_100C_1v60, 1.481 ns at
 tt_025C_1v80 and 0.992 ns at ff_n40C_1v95, and a mean ``host_clk``
 arrival of 1.272, 0.719 and 0.489 ns.
+
+Release 3.1
+-----------
+
+``make views abstract_check`` on the main checkout's build of ``90a7969``,
+whose routed DEF release 3.1's run of record repeats byte for byte
+(``signoff_release31.rst``), ended in ABSTRACT CHECK FAIL. The pin
+comparison passed, and the test top's own timing had no setup or hold
+miss in six runs. Every port slack but one lay within 0.028 ns of the
+block's own; ``host_rst_n`` in ``shift`` at ss_100C_1v60 did not::
+
+   compare: shift_ss_100C_1v60 host_rst_n         setup  top    8.420  block    8.536  difference  -0.116 over 0.050 ns
+   PORT SLACKS FAIL (1 port slacks apart by more than 0.050 ns or not compared)
+
+In scan mode the reset synchronizers' bypass drives the port registers'
+resets from ``host_rst_n`` itself, so ``u_reset.host_port_open``, new in
+release 3.1, samples ``host_rst_n`` as data under its ``set_max_delay
+11.111``. That path sets the port's worst slack in ``shift``: read flat in
+the place-and-route tool on the block's plain constraints, it ends at
+``u_reset.host_port_open/D`` through the bypass mux (``_29492_``,
+``mux2_4``) with +8.615 ns, where every other ``host_rst_n`` endpoint is a
+recovery check (+8.720 ns and more). The timing model carries the path as
+a setup arc against ``host_clk``, and the test top reads it 0.116 ns
+earlier than the block at ss_100C_1v60 (0.028 ns at tt_025C_1v80, none at
+ff_n40C_1v95). The model is the pessimistic side, and the path has
+8.4 ns in hand, but the check's limit of 0.050 ns is not met, and the
+release leaves it open. The models carry a mean ``core_clk`` arrival of
+2.585 ns at ss_100C_1v60, 1.464 ns at tt_025C_1v80 and 0.984 ns at
+ff_n40C_1v95, and a mean ``host_clk`` arrival of 1.617, 0.914 and
+0.613 ns.

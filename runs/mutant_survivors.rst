@@ -445,3 +445,21 @@ case that catches it; it is not part of the sign-off's bench.
 
 27 (``extract.sv:228``) and 96 (``capture.sv:535``) survive as in releases
 2.1 and 2.2, argued equal at the ports above; neither unit's RTL changed.
+
+Release 3.1's RTL
+-----------------
+
+Release 3.1 changes ``host_if``, ``pkt_port_in``, ``pkt_port_out`` and
+``reset_ctrl``, and the locked bench now expects the new abort word. The
+sign-off's draw renumbers the mutants: release 3.0's survivor 27 is 26.
+The ordinary run of release 3.1's run of record gives 28 of 30 and 20 of
+20 (survivors 8 and 26); the release run gives 28 of 30, with mutants 16
+and 30 proved equivalent and replaced, and 19 of 20 (survivors 8, 26 and
+96). The survivors are the mutants argued
+above (8, caught by ``make lane_retiming_check``; 26, ``extract.sv:228``, and
+96, ``capture.sv:535``, equal at the ports), and none of the changed units
+has one.
+
+``make hand_mutants`` on the changed host interface gives 9 of 10, with
+``flag_on_status`` surviving as before (argued above); the lines that the
+list edits were not touched by the change.

@@ -251,6 +251,10 @@ synth20g-4    global route     +0.38     0.00      +0.10     9,748     --      -
 synth20g-5    global route     -0.94     -13.96    +0.10     7,675     --      --
 synth20g-6    global route     -1.33     -1.33     +0.10     7,012     --      --
 release-3.0   repair, routed   +0.81     0.00      +0.08     10,211    0       456,072
+pilot31-1     repair, routed   +0.53     0.00      +0.09     10,277    0       462,007
+pilot31-2     repair, routed   +0.31     0.00      +0.06     10,050    0       458,865
+pilot31-3     repair, routed   +0.56     0.00      +0.09     10,245    0       459,240
+release-3.1   repair, routed   +0.36     0.00      +0.06     10,224    0       460,749
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -336,6 +340,29 @@ repairs after its antenna repair (commit ``75e3aaf``), from their saved
 databases; lane30-6 stopped at the spare cell stage. release-3.0 is the
 run of record of release 3.0 (``signoff_release30.rst``, 130.4 ps,
 78.51 mW), whose slacks are the sign-off's.
+
+The pilot31 and release-3.1 rows are whole ``make signoff`` runs of
+release 3.1's RTL (``rtl_release31.rst``), their slacks the routed repair's
+own at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) and their overflow the
+final global route's. Each pilot passed every sign-off check but the
+record, and each failed own checks that the next changed:
+
+- pilot31-1 (commit ``e6b9555``): the crossings check found the port's new
+  copy of last unlisted; the floorplan check's chain walk stopped at a
+  ``bufinv_16`` in chain 1; capture's ``u_cg_snap`` stood 22 um out of its
+  bound after the clock stages; 78 spare groups took 2.81% of the cell
+  area. Sign-off setup +0.612 ns.
+- pilot31-2 (``7e68895``): the spare stage dropped 8 groups after its
+  rounds, and five tree, repair and pin buffer cells then stood 150.2 to
+  152.5 um from a group. Sign-off setup +0.333 ns.
+- pilot31-3 (``0fadeef``): with a 140 um rule for the drop, 73 groups, 2.65%
+  and 149.9 um passed; a capture inverter stood 137 um out of its bound
+  after the detailed placement's repair, and the gate copy check could not
+  prove the host interface's rebuilt gate enable (29 leaves against 28).
+  Sign-off setup +0.429 ns.
+- release-3.1 is the flow of ``90a7969``, whose clean-clone rebuild at
+  ``f87e8af`` is the run of record (``signoff_release31.rst``; sign-off
+  setup +0.428 ns).
 
 The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,
