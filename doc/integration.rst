@@ -36,12 +36,58 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. ``make
 views`` writes them from the routed block in ``build/pnm_echo/views``.
-The views of release 3.0 come from a ``make signoff`` build on a clean
-clone of ``55c4d72``, whose routed DEF the run of record on a clean clone
-of ``7086663`` rebuilt byte for byte (``runs/signoff_release30.rst``). ``make abstract_check`` places and routes
+The views of release 3.1 come from a ``make signoff`` build of ``90a7969``,
+whose routed DEF the run of record on a clean clone of ``f87e8af`` rebuilt
+byte for byte (``runs/signoff_release31.rst``). ``make abstract_check``
+places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
+
+Release 3.1 for the chip top
+----------------------------
+
+Release 3.1 is a new full mask set of release 3.0 for the same 90 MHz
+grade, with the same outline, floorplan, pins (edges, order, places and
+layers), supply straps, routing rules and level name. It mends three
+faults at the packet port. What changes for the top:
+
+* The abort word is ``{0xEA, 24'hFF_FFFF}`` (release 3.0: ``{0xEA,
+  24'h0}``). Host software that looks for the abort word must take the new
+  value; a packet that ends in it is always a cut one.
+* A status reply written after a job's job-end word reads idle and the
+  next job's number. Host software that worked round the old reply (busy
+  with the old number right after the job end) can drop that work-round.
+* A host reset still closes ``pkt_in_ready`` and ``pkt_out_valid`` at once,
+  but an inbound word on offer as ``host_rst_n`` falls, with
+  ``pkt_in_ready`` high before the fall, is now written whole at the next
+  ``host_clk`` edge, and a packet that it ends may be acted on. Keep
+  ``pkt_in_valid``, ``pkt_in_last``, ``pkt_in_data`` and ``pkt_out_ready``
+  to their input timing while ``host_rst_n`` falls: a host whose port
+  registers take ``host_rst_n`` asynchronously must register it first. Read
+  the status after a host reset.
+* Timing: +0.428 ns of setup and +0.059 ns of hold in hand at 11.111 ns.
+  The worst setup path is now inside the block (the coefficient SRAM's
+  read data into its read register); the stream input ``dmd_valid`` into
+  capture's gate copies reads +0.468 ns, and the worst hold is the stream
+  input ``dmd_data`` into capture's input register, +0.059 ns at
+  ff_n40C_1v95. The port budgets are unchanged.
+* Power: 78.6 mW on the workload at 90 MHz, 11.7 mW of it in the clock
+  network; the static drop inside the block reads 0.363%.
+* Clock latency: the mean arrival of ``core_clk`` at the registers is
+  2.585 ns at ss_100C_1v60 in the timing models (release 3.0: 2.615 ns;
+  table below), and ``host_clk`` arrives at 1.617 ns (release 3.0:
+  1.272 ns). Rebalance the demodulator's ``core_clk`` leaves to it.
+* Pins are unchanged. Take the abstract, models, netlists and SPEF anew:
+  the cells and routes inside differ throughout. The abstract check of
+  release 3.1 places and times its test top without a miss in six runs,
+  and every port slack but one lies within 0.028 ns of the block's own.
+  The exception is ``host_rst_n`` in ``shift`` at ss_100C_1v60: the test
+  top reads 8.420 ns where the block reads 8.536 ns, 0.116 ns apart
+  against the check's 0.050 ns. In scan mode the reset bypass makes
+  ``host_rst_n`` the data input of ``u_reset.host_port_open`` under its
+  ``set_max_delay``, and the model's arc for that path is the pessimistic
+  one, so the check fails on it (``runs/abstract_check.rst``).
 
 Release 3.0 for the chip top
 ----------------------------
@@ -207,12 +253,13 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    2.615             1.481             0.992
-host_clk    1.272             0.719             0.489
+core_clk    2.585             1.464             0.984
+host_clk    1.617             0.914             0.613
 ==========  ================  ================  ================
 
-(release 2.2: 2.623, 1.481 and 0.992 ns for ``core_clk``; 1.027, 0.600
-and 0.417 ns for ``host_clk``. Release 2.1: 2.519, 1.427 and 0.957 ns for ``core_clk``; 1.077, 0.620
+(release 3.0: 2.615, 1.481 and 0.992 ns for ``core_clk``; 1.272, 0.719
+and 0.489 ns for ``host_clk``. Release 2.2: 2.623, 1.481 and 0.992 ns for
+``core_clk``; 1.027, 0.600 and 0.417 ns for ``host_clk``. Release 2.1: 2.519, 1.427 and 0.957 ns for ``core_clk``; 1.077, 0.620
 and 0.426 ns for ``host_clk``. Release 2.0: 2.456, 1.397 and 0.940 ns;
 1.136, 0.658 and 0.451 ns.)
 
@@ -231,29 +278,29 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 3.0 (ns)
+     - Release 3.1 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 2.855 and 0.444
+     - 2.779 and 0.430
      - the latest arrival and the spread over every register clock pin of
        ``core_clk``, midway between early and late, at ss_100C_1v60 on the
        flow's own extraction of the routed wires; the gates' own clock
        pins are left out, and the 18 SRAM clock pins are reported beside
-       them (2.467 to 2.613 ns, spread 0.146 ns). This is the
+       them (2.398 to 2.577 ns, spread 0.179 ns). This is the
        specification's figure, against 3.5 and 0.6 ns. The check also
-       reports the derated spread, 0.655 ns: the late arrival of the latest sink less the
+       reports the derated spread, 0.556 ns: the late arrival of the latest sink less the
        early arrival of the earliest, with the 5% derate on the part of
        each path below their common point.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 2.758 and 0.472
+     - 2.732 and 0.449
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 2.615 at ss_100C_1v60
+     - 2.585 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
@@ -309,7 +356,9 @@ Resets
 low together once at power-up, with both clocks running. A core reset
 closes ``dmd_ready`` within 4 ``core_clk`` cycles and the packet port within
 4 ``core_clk`` and 4 ``host_clk`` cycles, before any logic behind them is
-reset; a host reset closes the packet port at once. After a core reset
+reset; a host reset closes the packet port at once, and the logic behind
+it takes the reset at the next ``host_clk`` edge (the word on offer as
+``host_rst_n`` falls is written whole or not at all). After a core reset
 ``dmd_ready`` stays low while the block clears its snapshot (512 cycles),
 and the packet port opens again once both FIFOs have flushed. Send the
 next packet only after ``pkt_in_ready`` has fallen and risen again. The
@@ -339,19 +388,17 @@ east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
 from met1 to met4 outside its outline. The sign-off drop analysis of
-release 3.0 fed each strap at both ends and read at most 0.366% of
-1.8 V (6.6 mV) at 78.5 mW on the workload at 90 MHz (release 2.2: 0.341%
-at 74.8 mW; release 2.1: 0.366% at
-87.6 mW; release 2.0: 0.353% at 86.9 mW;
-releases 1.3 and 1.4: 0.368% at 94.3 mW). The block's own limit is 3% on each rail; in a chip the drop
+release 3.1 fed each strap at both ends and read at most 0.363% of
+1.8 V (6.5 mV) at 78.6 mW on the workload at 90 MHz (release 3.0: 0.366%
+at 78.5 mW). The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
 grid and the block's 3%.
 
 Spare cells
 -----------
 
-From release 1.3 the block holds 83 groups of spare cells, each within
-about 150 um of the logic that it may serve, so that a later functional
+The block holds 73 groups of spare cells (2.64% of the cell area), each
+within about 150 um of the logic that it may serve, so that a later functional
 change can be made in the block's metal alone (``doc/plan.rst``, section
 Spare cells). They are unused, tied off and fixed; their flops sit in the
 scan chains. Such a change keeps the block's outline, pins, met5 straps
@@ -359,10 +406,9 @@ and every placed cell; the views are written again from the changed block,
 and the abstract's pins and blockages stay where they are. Release 1.4 used
 12 spares of the groups ``spare_47`` and ``spare_56`` beside the host
 interface on release 1.3's base (``runs/eco1.rst``); releases 2.0 to 2.2
-have the change in their RTL and all their spares unused (release 2.2:
-84 groups; release 3.0: 76 groups, 2.77% of the cell area, within about
-149 um), and release 3.0's base digest and mask record are the start of
-its own metal-only changes.
+have the change in their RTL and all their spares unused, and release
+3.1's base digest and mask record are the start of its own metal-only
+changes.
 
 Routing over the block
 ----------------------
@@ -403,13 +449,12 @@ release 2.1's.
 Open items
 ----------
 
-The sign-off command passes on release 2.2, but the block is not signed
+The sign-off command passes on release 3.1, but the block is not signed
 off at every target. The items that you inherit:
 
-* Global routing inside the block reports overflow (9,106), though the
+* Global routing inside the block reports overflow (10,224), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).
 * The mutant check leaves survivors argued to change nothing at the
-  ports (27 in the ordinary run; 27 and 96 at the release;
-  ``runs/mutant_survivors.rst``).
+  ports, or caught by an own check (``runs/mutant_survivors.rst``).

@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 is the next full mask set of release 3.0, for the same 90 MHz
+grade, outline, floorplan, pins, level name and locked limits. It mends
+three faults at the packet port and signs off at 11.111 ns with +0.428 ns
+of setup, drawing 78.58 mW on the workload. It is built from commit
+``f87e8af``, on a clean checkout of which the sign-off run of record was
+made (``runs/signoff_release31.rst``); the commits after it add run
+records, documents and one check fix. Global routing still ends with
+overflow (below).
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The abort word that closes an outbound packet cut by a core reset is
+  ``{0xEA, 24'hFF_FFFF}`` (release 3.0: ``{0xEA, 24'h0}``, which equals the
+  last word of a whole echo report of phase 0xEA00). No second or third
+  report word can equal the new word, so a packet that ends in it is always
+  a cut one.
+* A status reply that follows a job's job-end word reads idle and the
+  stepped job number. In release 3.0 a status request taken in the cycle
+  of the job-end word's write, or the next, was answered after the job-end
+  word with busy set and the old number.
+* At a host reset, the FIFO enables behind the packet port change only on
+  ``host_clk`` edges. ``pkt_in_ready`` and ``pkt_out_valid`` still fall at
+  once. An inbound word on offer as ``host_rst_n`` falls, with
+  ``pkt_in_ready`` high before the fall, is written whole at the next edge;
+  in release 3.0 the enable could switch inside the setup window of the
+  FIFO's pointer and storage and tear the word.
+* The interface specification now gives bounds for the short-symbol stall
+  (16 cycles), the copy's stall (533 cycles), a start's acceptance (4
+  ``core_clk`` cycles), the flush window after a host reset (6 ``host_clk``
+  cycles) and the port's opening after the later reset (16 ``host_clk``
+  cycles). The design plan derives them, and ``runs/port_bounds.rst``
+  measures them.
+
+What changed inside
+~~~~~~~~~~~~~~~~~~~
+
+* RTL: ``pkt_port_out`` (abort word, and copies of valid and last that steer
+  the read enable), ``host_if`` (busy and job number on the job-end push),
+  ``pkt_port_in`` (a copy of ready, and the tracking registers, on the open
+  flag) and ``reset_ctrl`` (``host_port_open``, which takes the port reset
+  on ``host_clk``, and the open flag on it). The reasons are in
+  ``runs/rtl_release31.rst``.
+* Tests: the locked bench's new abort word; ``port_edge_tb``, a bench of
+  the packet port's edges with the FIFO edge check bound, which fails on
+  release 3.0's RTL (``make port_edge``); the model's abort word and its
+  self-test; ``make port_bounds``.
+* Flow: the spare stage drops groups that its later rounds made redundant
+  (73 groups, 2.64% of the cell area, against 78 and 2.81% without); the
+  detailed placement stage returns into its bound a cell that its timing
+  repair rebuilt outside it.
+* Checks: the floorplan check's chain walk passes an inverting buffer, and
+  on the routed block it lists a bound's own clock gate up to 40 um out of
+  its bound; the gate copy check compares cones of up to 34 leaves; the
+  crossings configuration names the port's copy of last.
+* New base digest, mask record and rehearsal list of release 3.1's layout.
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it.
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed, no
+                                   pending row on bench, coverage, mutants
+                                   or gatesim; mutants 28 of 30 and 19 of 20
+own checks of the same run         all PASS
+period                             11.111 ns, in both modes at three corners
+setup and hold slack               +0.428 ns and +0.059 ns, worst of both
+                                   modes at three corners
+power on the workload              78.58 mW (goal 84.0), 11.73 mW of it in
+                                   the clock network (goal 14.0)
+clock-pin slew, typical corner     123.0 ps
+core clock insertion and skew      2.779 ns and 0.430 ns at ss_100C_1v60;
+                                   SRAM clock pins 2.398 to 2.577 ns
+static IR drop                     0.363%
+global-route overflow              10,224
+=================================  ==========================================
+
+Open
+~~~~
+
+* Global routing ends with 10,224 of overflow (``signoff/pending``); the
+  routed stages run with congestion allowed, and detailed routing is
+  clean.
+* SRAM timing rests on a typical-only view.
+* The metal-change rehearsal's frozen check fails on li1 alone, as before.
+* The register that samples the port reset, ``host_port_open``, is a single
+  stage: if ``host_rst_n`` falls inside its setup window, the FIFO can take
+  the word on offer at the next edge too (design plan, section Resets and
+  crossings).
+
 Release 3.0
 -----------
 
