@@ -36,7 +36,11 @@ two words (``signoff run --only bench``)::
    ERROR 456893.0 ns: after the core reset expected the rest of the cut report or an abort word, got ea000000 last
 
 The old word ``EA000000`` equals the third word of a whole echo report of
-phase 0xEA00, so a host could not tell a cut report from a whole one. With
+phase 0xEA00, so a host could not tell a cut report from a whole one. The
+other outbound packets (job end, status, error) are one word long, so no
+core reset cuts them; a report can be cut after its first word, where the
+abort word's ``last`` already shows the cut, or after its second, where
+only the word's value can. With
 the new word all 16 runs of the locked bench pass. The model gives the word,
 and its self-test fails on the old value (``python3 model/selftest.py --bad
 abort``: ``abort EA000000, equal report words EA000000 EA000000``).
