@@ -85,15 +85,26 @@ spares                             SPARES PASS; reach 149.9 um (any cell),
                                    12,148 um2, 2.64% of the cell area
                                    (band 1.2 to 2.8%)
 spare check on bad inputs (main)   ``make check_spare_faults`` status 0, the
-                                   narrowed band (1.2 to 2.63%) failing
+                                   narrowed band (1.2 to 2.63%) failing;
+                                   ``make spare_change_faults`` status 0,
+                                   with the test change's reset net named
+                                   for release 3.1's base (``ae24938``)
 base layers                        BASE LAYERS PASS against the new digest;
                                    (main) ``make base_digest_test`` PASS
-masks                              MASKS PASS against the new record
+masks                              MASKS PASS against the new record;
+                                   (main) ``make mask_record_test`` MASK
+                                   RECORD TESTS PASS, 459 s
 metal-change rehearsal (main)      routing, antenna, equivalence PASS;
                                    frozen fails on li1 alone (6 changes at
                                    the new contacts), LI1 LANDINGS PASS
 clock tree bad input (main)        ``make check_clock_tree_fault``: the check
                                    fails (skew 1.394 ns), as it must
+clock-gating checks (main)         ``make gate_checks``: GATE CHECKS PASS at
+                                   placement; ``make port_gate_slacks`` from
+                                   the sign-off run: port gates +2.847 ns
+                                   setup, +0.469 ns hold over 14 timed
+                                   gates, PORT GATE SLACKS PASS
+SRAM input slew (main)             SRAM SLEW PASS
 abstract check (main)              ABSTRACT CHECK FAIL on one port slack
                                    (``abstract_check.rst``, below)
 port edge runs                     ``make port_edge``: both runs BENCH PASS
@@ -210,6 +221,4 @@ Not run or left open
   ss_100C_1v60 by 0.066 ns over its limit (``abstract_check.rst``).
 - The metal-change rehearsal's frozen check fails on li1 alone, as
   before; the own landing check passes.
-- ``make spare_change_faults``, ``make mask_record_test``, ``make
-  gate_checks``, ``make port_gate_slacks`` and ``make sram_slew`` were not
-  run on release 3.1's build.
+
