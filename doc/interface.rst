@@ -570,10 +570,10 @@ reset waits for one whole symbol. The block stays busy until the job-end
 word is written.
 
 A start whose word moves while the inbound FIFO is empty, no reply waits and
-no job runs is accepted within 4 ``core_clk`` cycles. Its copy then begins at
-the first ``first`` subcarrier that moves on the demodulator port 6
-``core_clk`` cycles or more after the start's word moved, once the snapshot
-is valid.
+no job runs is accepted within 4 ``core_clk`` cycles. Its copy then begins,
+once the snapshot is valid, at a ``first`` subcarrier that moves on the
+demodulator port more than 4 ``core_clk`` cycles after the start's word
+moved, at the latest at the first one that moves 6 cycles or more after.
 
 Where requests meet, the outcome is as follows.
 
@@ -661,8 +661,10 @@ fallen.
        block goes on taking packets. A packet whose last word moved less
        than 6 ``host_clk`` cycles before ``host_rst_n`` fell, or was on
        offer as it fell, may still be acted on, and so may a start or load
-       that a job end releases in that time. Read the status after a host
-       reset
+       that a job end releases in that time, or a packet that the block can
+       take because the outbound FIFO frees a place at the first
+       ``host_clk`` edge after the fall, when ``pkt_out_ready`` is high
+       there. Read the status after a host reset
    * - both
      - everything returns to its reset state
 

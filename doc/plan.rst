@@ -477,7 +477,7 @@ between edges of the side's clock.
 Port timing bounds
 ------------------
 
-The interface specification gives five bounds that a user sizes buffers or
+The interface specification gives six bounds that a user sizes buffers or
 timeouts by. Each follows from the RTL as below, with ``core_clk`` at 80
 MHz or more and ``host_clk`` at 50 MHz. A synchronizer's output follows a
 change of its input at the second edge of its own clock after the change,
@@ -496,6 +496,15 @@ subcarriers                                                ``first`` leaves the 
 start accepted, nothing ahead                      4       2 or 3 ``core_clk`` edges for the write
                                                            pointer, then the word is taken and busy
                                                            set at the next edge
+a start's copy begins, nothing ahead               4 to 6  after more than 4 cycles: the start is
+                                                           taken at edge 3 at the earliest,
+                                                           ``copy_req`` rises at the next edge, and
+                                                           capture holds the first ``first`` accepted
+                                                           at a later edge, the 5th at the earliest;
+                                                           at the latest at the first ``first`` that
+                                                           moves 6 cycles or more after, since the
+                                                           start is taken by edge 4 and ``copy_req``
+                                                           rises by edge 5
 host reset to the flush at the core side           6       3 or 4 ``host_clk`` edges to the flush
                                                            request (catch, synchronizer, register),
                                                            then 2 or 3 ``core_clk`` edges
@@ -508,8 +517,9 @@ packet port open after the later reset             16      worst after a host re
                                                            edge 15, and ready rises at edge 16
 =================================================  ======  ==========================================
 
-``make port_bounds`` measures these figures on the RTL over every bench run
-(``runs/port_bounds.rst``).
+``make port_bounds`` measures the other five figures on the RTL over every
+bench run (``runs/port_bounds.rst``); the bounds of a copy's beginning rest
+on the derivation alone.
 
 SRAM timing
 -----------
