@@ -43,6 +43,7 @@ module reset_ctrl (
 
   logic        host_catch_n;
   logic        host_own_n;
+  logic        host_own_sync_n;
   logic        host_both_n;
   logic        host_seen_n;
   logic        core_req_host;
@@ -63,17 +64,19 @@ module reset_ctrl (
 
   // Catch the core reset, however short, and see it on core_clk
   reset_sync u_core_catch (
-    .clk       (core_clk),
-    .arst_n    (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_catch_n)
+    .clk        (core_clk),
+    .arst_n     (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (core_catch_n),
+    .sync_rst_n ()
   );
 
   reset_sync u_core_both (
-    .clk       (core_clk),
-    .arst_n    (both_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_both_n)
+    .clk        (core_clk),
+    .arst_n     (both_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (core_both_n),
+    .sync_rst_n ()
   );
 
   sync_2ff u_core_seen (
@@ -166,25 +169,28 @@ module reset_ctrl (
 
   // Catch the host reset, however short, and see it on host_clk
   reset_sync u_host_catch (
-    .clk       (host_clk),
-    .arst_n    (host_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (host_catch_n)
+    .clk        (host_clk),
+    .arst_n     (host_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (host_catch_n),
+    .sync_rst_n ()
   );
 
   // Reset the port registers at once
   reset_sync u_host_own (
-    .clk       (host_clk),
-    .arst_n    (host_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (host_own_n)
+    .clk        (host_clk),
+    .arst_n     (host_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (host_own_n),
+    .sync_rst_n (host_own_sync_n)
   );
 
   reset_sync u_host_both (
-    .clk       (host_clk),
-    .arst_n    (both_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (host_both_n)
+    .clk        (host_clk),
+    .arst_n     (both_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (host_both_n),
+    .sync_rst_n ()
   );
 
   sync_2ff u_host_seen (
@@ -236,12 +242,14 @@ module reset_ctrl (
   // tracking registers and the stop follow the host reset from this
   // register, so nothing that steers a FIFO pointer or stored word changes
   // between edges. A second stage would let the FIFO take a word that the
-  // host still offers, and saw refused, a second time.
+  // host still offers, and saw refused, a second time. The register samples
+  // the synchronizer's own stage, not its scan bypass, so that in scan mode
+  // host_rst_n drives reset pins alone.
   always_ff @(posedge host_clk or negedge host_both_n) begin
     if (!host_both_n) begin
       host_port_open <= 1'b0;
     end else begin
-      host_port_open <= host_own_n;
+      host_port_open <= host_own_sync_n;
     end
   end
 
