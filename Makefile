@@ -388,6 +388,7 @@ signoff:
 	$(MAKE) check_spares || status=1; \
 	$(MAKE) check_base || status=1; \
 	$(MAKE) check_masks || status=1; \
+	$(MAKE) views abstract_check || status=1; \
 	exit $$status
 
 # Clock, enable and test enable of every clock gate copy in the map traced to
