@@ -613,9 +613,12 @@ Groups are placed by the spare stage after the first global placement,
 from the places that it gave. Reach is measured by clock domain: every
 standard cell must have a whole group within 150 um of its centre, every
 ``core_clk`` register a ``core_clk`` group and every ``host_clk`` register a
-``host_clk`` group. The stage plans at 140 um, from the cells' places in
-bins of 10 um, to leave room for legalization and for the cells that the
-tree and the repairs add later. It first puts one ``core_clk`` group at the
+``host_clk`` group. The stage plans from the cells' places in bins of
+10 um, at 148 um for every cell and the ``core_clk`` registers and at
+140 um for the ``host_clk`` registers, to leave room for legalization and
+for the cells that the tree and the repairs add later. A ``host_clk``
+register often rests on a single ``host_clk`` group, so it has the larger
+allowance. It first puts one ``core_clk`` group at the
 middle of each edge strip beside a macro row, because those strips are
 416 um tall and 20 um wide and a group at one end leaves the other end out
 of reach. It then covers the ``host_clk`` registers with ``host_clk``

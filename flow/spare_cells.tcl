@@ -115,6 +115,13 @@ proc outside_macros {x y} {
 # keep 0.2 points in hand; its worst reach after routing was 141.2 um.
 set bin [expr {round(10.0 * $dbu)}]
 set plan_reach [expr {148.0 * $dbu}]
+# A host_clk register rests on few host_clk groups, often on one, so it has
+# no second group to fall back on when legalization moves it outward:
+# release 3.2's first layout moved u_port_out.pkt_out_data[18] 5.9 um, from
+# 147.8 um of its only host_clk group at the end of this stage to 152.8 um
+# (99% of the registers moved 5.6 um or less). The host_clk registers'
+# bins are therefore planned at 140 um, the reach that the drop below keeps.
+set host_reach [expr {140.0 * $dbu}]
 proc collect_targets {} {
     global block bin targets registers
     set targets {all {} core_clk {} host_clk {}}
@@ -237,37 +244,51 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
         set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ends]) / 2}]
         set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] + $row_height) / 2}]
         set reached {}
+        set reached_host {}
         set low_x [expr {int(($cx - $plan_reach) / $bin)}]
         set high_x [expr {int(($cx + $plan_reach) / $bin)}]
         set low_y [expr {int(($cy - $plan_reach) / $bin)}]
         set high_y [expr {int(($cy + $plan_reach) / $bin)}]
         for {set bx $low_x} {$bx <= $high_x} {incr bx} {
             for {set by $low_y} {$by <= $high_y} {incr by} {
-                if {hypot(($bx + 0.5) * $bin - $cx, ($by + 0.5) * $bin - $cy) <= $plan_reach} {
+                set distance [expr {hypot(($bx + 0.5) * $bin - $cx, ($by + 0.5) * $bin - $cy)}]
+                if {$distance <= $plan_reach} {
                     lappend reached [list $bx $by]
+                }
+                if {$distance <= $host_reach} {
+                    lappend reached_host [list $bx $by]
                 }
             }
         }
-        lappend candidates [list $cx $cy [in_hot_spot $cx $cy] $places $reached $x $y]
+        lappend candidates [list $cx $cy [in_hot_spot $cx $cy] $places $reached $x $y $reached_host]
     }
 }
 puts "spare_cells: [llength $candidates] candidate places"
 
+# Bins that a candidate's group reaches for a kind of target: every cell
+# (all) and core_clk registers at the planned reach, host_clk registers at
+# the host reach
+proc reach_of {index kind} {
+    global candidates
+    return [lindex $candidates $index [expr {$kind eq "host_clk" ? 7 : 4}]]
+}
+
 # Greedy cover: the group that reaches most bins still open, hot spots
 # last. Only the gains of candidates near a chosen group change.
-proc gain {candidate open} {
+proc gain {candidate open list_index} {
     set count 0
-    foreach key [lindex $candidate 4] {
+    foreach key [lindex $candidate $list_index] {
         if {[dict exists $open $key]} { incr count }
     }
     return $count
 }
-proc cover {open hot_allowed} {
+proc cover {open hot_allowed kind} {
     global candidates taken plan_reach
+    set list_index [expr {$kind eq "host_clk" ? 7 : 4}]
     set gains {}
     set index 0
     foreach candidate $candidates {
-        lappend gains [expr {[dict exists $taken $index] || ([lindex $candidate 2] && !$hot_allowed) ? -1 : [gain $candidate $open]}]
+        lappend gains [expr {[dict exists $taken $index] || ([lindex $candidate 2] && !$hot_allowed) ? -1 : [gain $candidate $open $list_index]}]
         incr index
     }
     set chosen {}
@@ -281,13 +302,13 @@ proc cover {open hot_allowed} {
         }
         if {$best < 0} break
         lappend chosen $best
-        foreach key [lindex $candidates $best 4] { dict unset open $key }
+        foreach key [lindex $candidates $best $list_index] { dict unset open $key }
         lassign [lindex $candidates $best] cx cy
         set index 0
         foreach candidate $candidates {
             if {[lindex $gains $index] > 0 && abs([lindex $candidate 0] - $cx) < 2 * $plan_reach + $::bin &&
                 abs([lindex $candidate 1] - $cy) < 2 * $plan_reach + $::bin} {
-                lset gains $index [gain $candidate $open]
+                lset gains $index [gain $candidate $open $list_index]
             }
             incr index
         }
@@ -367,8 +388,8 @@ foreach domain {host_clk core_clk} {
             if {![dict exists $covered $key]} { dict set open $key 1 }
         }
     }
-    lassign [cover $open 0] chosen open
-    lassign [cover $open 1] hot_chosen open
+    lassign [cover $open 0 $domain] chosen open
+    lassign [cover $open 1 $domain] hot_chosen open
     if {[dict size $open]} {
         set centres [lmap key [lrange [dict keys $open] 0 7] {
             format "(%.0f, %.0f)" [expr {([lindex $key 0] + 0.5) * $bin / $dbu}] [expr {([lindex $key 1] + 0.5) * $bin / $dbu}]
@@ -384,28 +405,28 @@ foreach domain {host_clk core_clk} {
 
 # Drop groups that others make redundant, the last chosen first
 set counts {}
-foreach group $groups {
+proc uncount {group step} {
+    global counts
     lassign $group index domain
-    foreach key [lindex $candidates $index 4] {
-        dict incr counts [list all $key]
-        dict incr counts [list $domain $key]
+    foreach kind [list all $domain] {
+        foreach key [reach_of $index $kind] {
+            dict incr counts [list $kind $key] $step
+        }
     }
 }
+foreach group $groups { uncount $group 1 }
 set dropped 0
 foreach group [lreverse $groups] {
     lassign $group index domain
     set needed 0
-    foreach key [lindex $candidates $index 4] {
-        foreach kind [list all $domain] {
+    foreach kind [list all $domain] {
+        foreach key [reach_of $index $kind] {
             if {[dict exists $targets $kind $key] && [dict get $counts [list $kind $key]] < 2} { set needed 1; break }
         }
         if {$needed} break
     }
     if {$needed} continue
-    foreach key [lindex $candidates $index 4] {
-        dict incr counts [list all $key] -1
-        dict incr counts [list $domain $key] -1
-    }
+    uncount $group -1
     set groups [lsearch -all -inline -not -exact $groups $group]
     incr dropped
 }
@@ -417,20 +438,12 @@ proc alone {group} {
     global candidates counts targets
     lassign $group index domain
     set needed {}
-    foreach key [lindex $candidates $index 4] {
-        foreach kind [list all $domain] {
+    foreach kind [list all $domain] {
+        foreach key [reach_of $index $kind] {
             if {[dict exists $targets $kind $key] && [dict get $counts [list $kind $key]] < 2} { dict set needed [list $kind $key] 1 }
         }
     }
     return $needed
-}
-proc uncount {group step} {
-    global candidates counts
-    lassign $group index domain
-    foreach key [lindex $candidates $index 4] {
-        dict incr counts [list all $key] $step
-        dict incr counts [list $domain $key] $step
-    }
 }
 set merged 0
 set changed 1
@@ -451,10 +464,12 @@ while {$changed} {
                 if {abs([lindex $candidate 0] - ($x1 + $x2) / 2) < $plan_reach && abs([lindex $candidate 1] - ($y1 + $y2) / 2) < $plan_reach
                     && [dict exists $taken $index] == 0 && (![lindex $candidate 2] || [lindex $first 1] eq "host_clk" || [in_hot_spot $x1 $y1] || [in_hot_spot $x2 $y2])} {
                     set reached {}
-                    foreach key [lindex $candidate 4] { dict set reached $key 1 }
+                    foreach kind [list all [lindex $first 1]] {
+                        foreach key [reach_of $index $kind] { dict set reached [list $kind $key] 1 }
+                    }
                     set covers 1
                     foreach entry [dict keys $needed] {
-                        if {![dict exists $reached [lindex $entry 1]]} { set covers 0; break }
+                        if {![dict exists $reached $entry]} { set covers 0; break }
                     }
                     if {$covers} { set found $index; break }
                 }
@@ -553,16 +568,14 @@ global_placement -random_seed $::env(PLACE_SEED) -timing_driven -routability_dri
 # right domain reaches on the new placement, and the logic is placed again
 # incrementally around them, twice at most, since each placement moves some
 # registers again. Groups of a third round are added without placing again,
-# so that the reach planned at 140 um holds up to legalization.
+# so that the planned reach holds up to legalization.
 proc open_bins {} {
     global targets groups candidates
     set reached {all {} core_clk {} host_clk {}}
     foreach group $groups {
         lassign $group index domain
-        foreach key [lindex $candidates $index 4] {
-            dict set reached all $key 1
-            dict set reached $domain $key 1
-        }
+        foreach key [reach_of $index all] { dict set reached all $key 1 }
+        foreach key [reach_of $index $domain] { dict set reached $domain $key 1 }
     }
     set open {}
     foreach kind {all core_clk host_clk} {
@@ -586,8 +599,8 @@ for {set round 1} {1} {incr round} {
         set wanted [dict get $open $domain]
         if {$domain eq "core_clk"} { set wanted [dict merge $wanted [dict get $open all]] }
         if {[dict size $wanted] == 0} continue
-        lassign [cover $wanted 0] chosen wanted
-        lassign [cover $wanted 1] hot_chosen wanted
+        lassign [cover $wanted 0 $domain] chosen wanted
+        lassign [cover $wanted 1 $domain] hot_chosen wanted
         if {[dict size $wanted]} {
             set centres [lmap key [lrange [dict keys $wanted] 0 7] {
                 format "(%.0f, %.0f)" [expr {([lindex $key 0] + 0.5) * $bin / $dbu}] [expr {([lindex $key 1] + 0.5) * $bin / $dbu}]
