@@ -41,6 +41,10 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -gui
 # worked on in $(BUILD)/equivalence_$(1)
 EQUIV_RUN = bash tools/equivalence.sh $(1) $(2)
 
+# Equivalence of commit $(1)'s RTL against netlist copy $(2) in functional
+# mode, or with scan_mode left free when $(3) is 'free'
+EQUIV_RTL_RUN = bash tools/equivalence_rtl.sh $(1) $(2) $(3)
+
 # Simulation runs four-state, from unknown values, and exits 1 on $error or
 # $fatal. Cell models are the kit's functional ones, with the SRAM's own model.
 SIM_CELLS = -DFUNCTIONAL $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
