@@ -27,7 +27,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: congestion_picture clock_picture signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
-        placed picture check_floorplan equivalence equivalence_routed early ci power_sources clean \
+        placed picture check_floorplan equivalence equivalence_routed equivalence_rtl early ci power_sources clean \
         spare_cells clone_gates clock_tree repair_hold global_route detail_route clock_balance eco gds routed_picture \
         check_clock_tree check_routed
 
@@ -355,6 +355,15 @@ EQUIV_ROUTED_NETLIST ?= $(BUILD)/11_eco.v
 equivalence_routed: $(EQUIV_ROUTED_NETLIST)
 	mkdir -p $(LOGS)
 	$(call EQUIV_RUN,routed,$(EQUIV_ROUTED_NETLIST)) 2>&1 | tee $(LOGS)/equivalence_routed.log
+
+# An earlier release's RTL against the routed netlist in functional mode,
+# for an RTL change that must not be seen there; EQUIV_RTL_SCAN=free leaves
+# scan_mode free, which fails where the change is in scan mode
+EQUIV_RTL_COMMIT ?= f87e8af
+EQUIV_RTL_SCAN ?= low
+equivalence_rtl: $(BUILD)/equivalence_routed/in/net.v
+	mkdir -p $(LOGS)
+	$(call EQUIV_RTL_RUN,$(EQUIV_RTL_COMMIT),$<,$(EQUIV_RTL_SCAN)) 2>&1 | tee $(LOGS)/equivalence_rtl_$(EQUIV_RTL_SCAN).log
 
 # Constraints and taps of the placed design
 early: $(BUILD)/6_clone_gates.odb
