@@ -63,12 +63,15 @@ module reset_ctrl (
   // Core domain
 
   // Catch the core reset, however short, and see it on core_clk
+  // The caught reset is data to u_core_seen, so it is taken from the
+  // synchronizer's own stage, not its scan bypass: in scan mode the reset
+  // ports then drive reset pins alone.
   reset_sync u_core_catch (
     .clk        (core_clk),
     .arst_n     (core_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n      (core_catch_n),
-    .sync_rst_n ()
+    .rst_n      (),
+    .sync_rst_n (core_catch_n)
   );
 
   reset_sync u_core_both (
@@ -168,12 +171,13 @@ module reset_ctrl (
   // Host domain
 
   // Catch the host reset, however short, and see it on host_clk
+  // Taken from the synchronizer's own stage, as for the core reset
   reset_sync u_host_catch (
     .clk        (host_clk),
     .arst_n     (host_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n      (host_catch_n),
-    .sync_rst_n ()
+    .rst_n      (),
+    .sync_rst_n (host_catch_n)
   );
 
   // Reset the port registers at once
@@ -243,8 +247,7 @@ module reset_ctrl (
   // register, so nothing that steers a FIFO pointer or stored word changes
   // between edges. A second stage would let the FIFO take a word that the
   // host still offers, and saw refused, a second time. The register samples
-  // the synchronizer's own stage, not its scan bypass, so that in scan mode
-  // host_rst_n drives reset pins alone.
+  // the synchronizer's own stage, not its scan bypass, as u_host_seen does.
   always_ff @(posedge host_clk or negedge host_both_n) begin
     if (!host_both_n) begin
       host_port_open <= 1'b0;
