@@ -29,7 +29,7 @@ SHELL := bash
 .PHONY: congestion_picture clock_picture signoff all cells macros synth floorplan pdn scan_swap global_place scan_stitch detail_place \
         placed picture check_floorplan equivalence equivalence_routed equivalence_rtl early ci power_sources clean \
         spare_cells clone_gates clock_tree repair_hold global_route detail_route clock_balance eco gds routed_picture \
-        check_clock_tree check_routed
+        check_clock_tree check_routed check_reset_ends
 
 # Included files may hold rules, so the default goal is named
 .DEFAULT_GOAL := all
@@ -101,6 +101,13 @@ check_routed: $(BUILD)/11_eco.odb
 	$(PNR_RUN) scripts/audit_cells.tcl 2>&1 | tee $(LOGS)/audit_cells.log
 	$(PNR_RUN) scripts/check_hold_area.tcl 2>&1 | tee $(LOGS)/check_hold_area.log
 	CHECK_ODB=$(BUILD)/11_eco.odb $(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree_routed.log
+	$(MAKE) check_reset_ends
+
+# The reset ports reach only asynchronous set and reset pins in scan mode
+RESET_ENDS_ODB ?= $(BUILD)/11_eco.odb
+check_reset_ends: $(CELLS)/flow_dont_use.txt $(CELL_LEF) $(SRAM_LIB) $(SRAM_LEF)
+	CHECK_ODB=$(RESET_ENDS_ODB) $(PNR_RUN) scripts/check_reset_ends.tcl 2>&1 | tee $(LOGS)/check_reset_ends.log
+	grep -qx 'RESET ENDS PASS' $(LOGS)/check_reset_ends.log
 
 # Metal-only change on a routed base: the connections of CHANGE_LIST made and
 # broken, only the nets that they touch routed again, and the wiring of every
