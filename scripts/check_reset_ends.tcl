@@ -22,8 +22,12 @@ foreach port {core_rst_n host_rst_n} {
     foreach path $paths {
         set end [get_full_name [get_property $path endpoint]]
         set pin [lindex [split $end /] end]
+        set master [get_property [get_cells -of_objects [get_pins $end]] ref_name]
+        # An antenna diode on the reset net is an endpoint of the bound
+        # alone: it has no check
+        if {[string match *__diode_* $master]} { set pin "$pin(antenna)" }
         dict incr counts $pin
-        if {$pin ni $reset_pins} {
+        if {$pin ni $reset_pins && ![string match *__diode_* $master]} {
             puts [format "check_reset_ends: FAIL: %s reaches the data pin %s in shift, slack %.3f ns" \
                       $port $end [get_property $path slack]]
             incr failures
