@@ -5,91 +5,91 @@ units 1000
 die 0 0 2271940 1632000
 core 10120 10880 2261820 1621120
 tile_size 200000
-section instances 125756 905b527c6afc2efbc40d105de48d7eb8e6824ab498192fa2647d5bc3fb1e6666
-tile instances 0,0 1222 3daeff58c61e3ab60b73bf156f0f1641137328bf68f332d289a504a6c93d40d4
-tile instances 0,1 635 79fa19abe1e7ec6fffd04fd4ecaa6771844b60b736da0cf93b9989ca7c6e4f67
-tile instances 0,2 2673 3402671ab6d9cc66da55a461938f535525237625d9843cdd9edac5024a006eec
-tile instances 0,3 666 65da906ce040b1f9c822b2facebec48d65c3bc25b5372ada6846527a2025caa3
-tile instances 0,4 1186 5346555fea007a6c10660131d1a3826b836cca2dddb4ea6c9eb486cd3ae301e8
-tile instances 0,5 4566 bcd063aeadf49e0249708bd916cc1f71bf73323ef8db50b137173b829241460b
-tile instances 0,6 708 bc8a2ecc44dc4d9c5792d732e825c70c7a8c88969062495932859ec17c257a9a
-tile instances 0,7 972 c134aa25b977087070aecf900490949e97a71eb8297ee3ca9dba817aec57345a
-tile instances 0,8 244 af86118e153a90716e7e627b0dbcbc8f9acacdbc5188ad73aee49acc6f053151
-tile instances 1,0 622 2d8299b95bdb1c324328c4dc704e19ba097f9e3721dd520a9c6f126dcbcab429
-tile instances 1,2 2395 5dbfa31a5d7e2510ad25b48323f836c7269f465996044d848c86f866b543874e
-tile instances 1,4 647 dec859e3de86c3fbbb23f210f63e3eba6062561eafb96c41270fb0e55901c0a2
-tile instances 1,5 4433 7e06c51529a18cd117650145aa7f1a859f75c436c2be2518f15f9bfea77c7006
-tile instances 1,7 416 4773d7140c3148bfeff9b0d356c9ce105d40e800f12991d8d09136bf92473fda
-tile instances 1,8 226 a896b427e21845e15768ca9270ccc14e93a5f2a348ce3ce07ff185ebae46e760
-tile instances 2,0 757 4fe7fe2ed7a1440680dec561ce2e14c42b2737765209043711d4b93f75533b5c
-tile instances 2,2 2257 b21d0bbe7a09adc14aa50ab45fb780d830f643bf9dd412e4f5f3f26057c19f47
-tile instances 2,4 536 d92e8bbbcdfc6e08210838558b9f2a4c0d5e48046895088aacb9e7a1c541b61a
-tile instances 2,5 4538 3aa9ff36203f35ddaa80d40ef3dea8f185478e1740a598d64345f01cf3e4a1ce
-tile instances 2,7 415 ff76d3f23837792a8a48aaf3ab5017893af961303ed61f7165e18980ca7c5c4c
-tile instances 2,8 232 b5af5eb5112ac6615106eb876a9c0af4aff7a5926e972fb3945fa5605e845e93
-tile instances 3,0 2127 413e09adec8e6ac1e544c2b95ab898fdaa55877c18e281cb8d80b7764b1c6f02
-tile instances 3,1 1517 0db3ee222273322777bd18483c454b117d5a7782946ffef2a7ad5b7ffa5a79e2
-tile instances 3,2 2924 63ee4ad9d7b8f9465481d91ce4bb2cd229dfc665fb112c2f2264797ac5f0216d
-tile instances 3,3 1466 8e060ffdc96c6e5107fef216bebb4a64b19c34ce0c62ab5d90d38189cdc65bbf
-tile instances 3,4 2132 b3ad8b004ef3084b948b7577233aa01a99e9ec612d70e1d64caa6534c018ac2f
-tile instances 3,5 4657 17002672ef2e7ba8305db7437725ad4265d196395c4a594a35a1cae0a14103a6
-tile instances 3,6 1547 e4ee2ae4158cc24feb08a52f3bb73639c5f079e7b3603d2ba2d3e90317808314
-tile instances 3,7 1806 3e148cee468c461507b06b1cead03dba7249cab4b0258b075da307851f7d4dda
-tile instances 3,8 232 ee1d5ab778b015746bf1f633b718dcf75923973d65a9ffd34208c27542f8dc6c
-tile instances 4,0 717 75576a9b7198a8fe4d21b81aaa2419fa939c073ce5b4a7e2891b2e39af3d99a4
-tile instances 4,2 2345 b825235aea66cd33076950c328e299ff7a20ef147de2cc49d253379af82200fa
-tile instances 4,4 581 54073aab57215cccb7a33f28d34de726f8f86ed7b46e59d063e3b8fe3c1f6bbc
-tile instances 4,5 4222 c7f3618fc83b5544b291b2821633f8f0081cbee838078964ea33fce3c87ec24e
-tile instances 4,7 360 4c4bc7bf023071d22e14e8c11889fad35d0fa35726347599ba21fcf62a575ec2
-tile instances 4,8 255 c4d25c368a4fcba54a3d7df484cdb4589b06fab1d5eaf769ed2a29173ad4377b
-tile instances 5,0 766 585148df882f7c0feb32ab38dbaca0d2ead2d641d6fea65e80378f49168fcb8b
-tile instances 5,2 2284 55e79c86caa53bde428c1866828615718445625897be2342ad671fffecbeda4b
-tile instances 5,4 587 14323490ecbf1e8947f2ec636bf64c3661abe89a4cd0044857bc2fa500dd7a0e
-tile instances 5,5 4328 9bd0ca06ff7177f430c07a11de0439089eb083dac68fbc255c9f20c0c7475df0
-tile instances 5,7 396 29740cb001e9f3f0e1e18ade6a7bb25ea7bb2ecfa9098e4f9d5620ab8a72a990
-tile instances 5,8 233 c5ff9fc6281da1eae1e30b0328516d5fe83105086c90d9e76152bb9491ad465b
-tile instances 6,0 753 1d3aa979c3b76d426b88d0456b222c9c2eca3bcd1609bb4d5ba8df48eb26bd31
-tile instances 6,2 2352 73a4075a230f4676dfed6552b183eb67d35497a5e9462fa6679438e050c6f918
-tile instances 6,4 559 a4b0ddb8feb66407ba3c406ab024fce9918a62dcbb4df5ed3ac019f0c4663dc1
-tile instances 6,5 4566 f4a842731e7e1af7873bbf766587e3656a8dfe7a59053ce27725fcafd00da5b1
-tile instances 6,7 430 78fce588b978d3e6d3e9c2db7fd94cb42783b8c3aa9a84bdb5e10bf7253509dc
-tile instances 6,8 253 0f7f6f6f5361c7295764597e681d17922671c0c12d910ab64632f6f0214ddeec
-tile instances 7,0 2031 3cef717cf14a97e3a65c6d402b69c4064c91ffb4890fce60f031e9b91733eaf2
-tile instances 7,1 1509 071ad4e60532cd4736c713402e781d6a71e0941aa694dd1ea5aceef09c2bc626
-tile instances 7,2 3194 33b24505142e9bb77f99de6adf176ac5037936160b1fcc1be0146fbfcc116d80
-tile instances 7,3 1604 724c4279c89f6557bd241f9560bcbc704f8947f6539df5fac4e7961e231a6ffa
-tile instances 7,4 1935 e6e2bddd49e4254b7843a04f243b4bacc9a78ba10153b5241eb77ce7e1f13171
-tile instances 7,5 4735 8573a1e9d31f78d3371524dc480922abd320b2fa4bbd9c9a42c6607885aeb4a6
-tile instances 7,6 1366 d301231c4a3c075a3a7513c6d06396a6b16f56b68121e8d855f67497bc670173
-tile instances 7,7 1690 08d6421a94a1ee55f3db348d409b87241f962f2e9dc296c5593896cff01e7aa9
-tile instances 7,8 280 7cd9006b66e1033d7b65868ec97a3ce9f8c7c2defbe6fd8787a874972420308f
-tile instances 8,0 741 e6aacb4279cc0b84c6c95daa642b17b70da65b9694b00920ee711d5158477ff4
-tile instances 8,2 1999 1292795012e0c48a4dffa6ed49afd4e0590e5b9cc6e32eae9f4fd4bad0983816
-tile instances 8,4 442 aaa6ba18a73ac1eb096e1d902cac110748aa46933296ffcd8875e39d0b4e3bfa
-tile instances 8,5 4824 34102a40380136b7ad079d7e27d5f1dadfe3d6a32253587652d13b6c8800a473
-tile instances 8,7 399 83f61f74105aaaa21d3a8f11d0f75f40d9fe232498a7f979a2cb5244837d3e62
-tile instances 8,8 229 1a545734ad9d1e98be28249bb560cf8eb6a5b82649efe4e40ff7bfe13b1d3b8a
-tile instances 9,0 706 a4f3efe6385b20a500690e49d401a8662598aca7c83feedcc427e445a54b736e
-tile instances 9,2 2095 5fae8d36ba2bcede5b4c645422cc7e421820c5643d74d1c842287ed9dd6c3091
-tile instances 9,4 494 9217fc809b0b25118aacd7b780a780cb468c7ba8c61a7d892ede434368a861f9
-tile instances 9,5 4325 9c3547165270fabe6f15e518a208c55fa21119400222e9a6613aa3f6b536feab
-tile instances 9,7 437 b3975187b85bcf9b414f6352bebf5c43243c977cbe8cab367c4da8c381611126
-tile instances 9,8 220 aec8d52d0afa93d6d33679c9bc0acb38d205237c22539242dc7d36b6b5d0c848
-tile instances 10,0 762 285d981187e36b8cfcc3e612428fe301bf527ead5ce65d67a93bb8993e92a601
-tile instances 10,2 2389 6b982da014e18357d4c5502cac607a934d51bc4d999695966f7fd57f3a8a3729
-tile instances 10,4 620 8182bd7ab003d07cd4075cf166fb2020c18908ade618ba677a763e81f303b4e0
-tile instances 10,5 4775 43be005fe44bb314735ca031783646671ef25c47588e8447786a2cc6ae601986
-tile instances 10,7 435 a2f8060f3b2cd8ecac0bcc6c69a96ea6c5b511e0ad98f56949d8c991feabb8f0
-tile instances 10,8 241 8fd1817d2f9d8cb935f8e92546c2fa20166bb4c6052fd06dd2709ca8defc175f
-tile instances 11,0 763 1ffdacca3c947c61fb306cb6c1941004a2064f663298d992bae0e74941ef5044
-tile instances 11,1 682 39a4a1e26da5fcb51f33e21ee7b51cbd95eff6fe5ec81a15c1586bbd6097d501
-tile instances 11,2 854 598c1944d326b9c4536186ec087e623af1aaf6b84a076be0d18ad73db355efa3
-tile instances 11,3 696 632e0c0b6a8d013bfec78c7ffa5e9efd2efbb2a38d27777e707c9db3ebb9fcf4
-tile instances 11,4 777 95e47d630c6b6e0f28611fd31224088f4b664eeaeebfdd4ea341375f92f966d2
-tile instances 11,5 1467 3b3c0c3ef4f5b9b122526500f543d2be65887bb5a649bdbe2087c632097ebda2
-tile instances 11,6 614 4340827d7f5e14364b13d0eb849e4978b98cb5d8cfd230ef1aa2b475b14a9cc5
-tile instances 11,7 632 ee0034aed717987054a9b74403d6d3b66d19faa5eab09359a6d831332b435546
-tile instances 11,8 53 9c10a39357213646d23c810bfb84f166d14ce5690f08a5bda48f2243aaa90823
+section instances 125214 aa0df8ed980f39233eb452a3812fcbc090f324e03e28ad11cac5d0ed71cc78b0
+tile instances 0,0 1133 77eac24a0c3f8e8a6564aeda542603eef60b4e54f10ed03fa486fd7425c8e74b
+tile instances 0,1 606 649ca19d1bf53e4dd6fc7a948c6ed07f649117a8eb7ddf4e199ec55430e2b1ce
+tile instances 0,2 2689 5e78454569e219840866b85b2b7f4c667b88f4ac9f113a41149bd9ef22cdf686
+tile instances 0,3 630 c43de28574bd8635365caa8dad13b5ad1f3893a16bab7fcecb4728c634d9412d
+tile instances 0,4 1054 b4a96f6dbeee53fe2d146dd1554597f7195729b70fe3ca61b20d5a1233baa27a
+tile instances 0,5 4934 973b63b00066e86f073fc9be30f1f752507e869e98953761293081a188c9fa3a
+tile instances 0,6 665 86372b31a2471764312c66b55a2687d2e5302f385c9b1b9420874397e5f62584
+tile instances 0,7 982 5f4939e69468f90497fb984fbe32100561147277205835b88be4730bad079686
+tile instances 0,8 259 2e6f35c333eeff13d74e7e688a0290230ed2ea566249ede321eb1c151fe623c3
+tile instances 1,0 728 52e1cdf9130a95d4e5d5c0cc6993279c600820a11a3ba7415df6788815feeec1
+tile instances 1,2 2358 5b3cd9b5c2c9eabaad0115a3b1fcfaccf5ae607375d9d80344de51b06d52d463
+tile instances 1,4 629 bfd1928db43d1643c0a73dd5bb407178e0208b6c9cdc6760795f84efdc34f14c
+tile instances 1,5 4455 cb6d2056273cc3c4685cc2bcf9c48dfb10caec72df37f934889ae25c0abaff7b
+tile instances 1,7 418 c18d0bb507b73df829ced7017f0b0af976e0630f32408c6c39a4c6326286d68e
+tile instances 1,8 245 c8687b543b77b40bb289075382f9b4b22215ef8077e5972d1786ecd493a87cbc
+tile instances 2,0 766 84791ca5106da7eb7a69be3dba5661fa38f1a4248f2f9af2da05f6e213bcd1d9
+tile instances 2,2 2341 6f699e0fd35268b8643201dc5352b83d67e1d9bea8cbc8a33a321407fc470a2c
+tile instances 2,4 480 77a043b9e5b4fdaf458f9ea094a02d01fdbdefeabf274f6d6091fc3501c33a95
+tile instances 2,5 4178 52e9ede617c8314120e261d97d12d53048a87fe7a7008a20a2f3f0e6aa2545cd
+tile instances 2,7 461 74f3983c4e150377c735e61a5327483c20a2d74c359e5cacba79833f190cd057
+tile instances 2,8 240 724ea3de08d0346facb9811817959802cc7312074c86e537a6610d9f9d9223a3
+tile instances 3,0 2138 d87af231b792486631276a613fb02d4b55256f498eb4d64f675381c01c4aec84
+tile instances 3,1 1393 2a7b7d9180ba6f126cde462133c96cd417a40b92cc6c40d288f740b056760545
+tile instances 3,2 2857 0e162e7f518636beca51da8329d44a5a1ad54c96731d2da9304ceb0b51d3d16b
+tile instances 3,3 1325 968dc91f44d9105ff363e776e0626b8531b58ef349279ddc9c87cee9d0656aed
+tile instances 3,4 2168 f897ed6bf74cd446bfa7d82dff57c3ee8ce658eaaaad2078a9d766fc34a23c1a
+tile instances 3,5 5218 f738b4b224035a4db8500a77630ff90d8ee8019ec3341e7383723966636d08a0
+tile instances 3,6 1550 eeb232eb789861da5fb841d22aeb7092bf5c131f4194bcae3e494a31de961e26
+tile instances 3,7 1899 b83df80eb0670c494268d664230938b68527e27ae87a0cc6abad9b84e0a984fe
+tile instances 3,8 259 22b67c92c7e6b016323047712f926a3b21a9ea33542f45da3bfc78481204882c
+tile instances 4,0 712 cec0e308f9ef59c1e6201ab95c7880d41ff3f19842748347224e4fb23baccc3c
+tile instances 4,2 2337 4217fb9b6e5cdb7cacdad6600d7a06b857dec55f135fc223a06de7ed47216814
+tile instances 4,4 579 c644db8556760e4fdd85b270149009d926e3bd11af0c1e7b2e38ae4adc57a7cc
+tile instances 4,5 4232 ce51ea9a91718129e606821cf6018bb0f9bd1599092d17d8f9691bcf09888a29
+tile instances 4,7 444 caa28ed4503907208522f05d326981980531db50066970924c3ffed87e887f4d
+tile instances 4,8 219 6496c28d6a85e7e5cdbf4938b9662077a09b07d792b4fa2d4c243c39ed2f4202
+tile instances 5,0 770 e3c6c94dc52b6c89d5604820c71467d0a3684b46b86f7a81d8d55d3db2eb6677
+tile instances 5,2 2250 5e885d5b6f2ebea6c52dd0b7bd82deb012c3fb06444c63b293975fd9b722673e
+tile instances 5,4 537 ba8a85c5766263cb4b10e88d0fe007ee0548f14709ff017c0016b4fc0c5c16cf
+tile instances 5,5 4435 beb4a86a7c0b19eb77ad73735cb4d2786d81c2151d833ba1135fe333327af203
+tile instances 5,7 428 8378de639ad0c55fabb9c0c3c4c0cd7a8a5b7ec1e64c57b7b8017fcbe4762dcb
+tile instances 5,8 236 f163f3292d34f197d75f88dca305bc0478ac6615bd6b330543257d05389b1fc7
+tile instances 6,0 769 812da6198d1898a26f29ce70c3bea6147e97f17889d6e661a174a1a01e28b0cb
+tile instances 6,2 2388 8aeca7a7d799af08c813ef07fdcdfede5fe69af3e6c70c6c8de4d521eed36ac2
+tile instances 6,4 594 959915b946f9a12cfd3a92ae04dba86e2cb0b2660b3f35291502f968ff834883
+tile instances 6,5 4458 bc7b06daede8094e0f1743549de23ce6fb46804285bf7c0d343a4e9b965adec0
+tile instances 6,7 407 cc636c65346f4562234b8da131b24e5107e7b146ffdf5686ee6437e81fb29d10
+tile instances 6,8 257 10dfbccf1881391dc73c64853369efb39680dca3000fcf9292a3ec606c55be39
+tile instances 7,0 2042 1c9754b7c69bb8fea8a2f6283f1635b5161be044f949099c9d1a63a3c369f309
+tile instances 7,1 1575 869756e03e314daa656d37a90abd73ce837922efefea91de5eff6fbd0af42707
+tile instances 7,2 3224 47312e5d337d85cc137f51e1f09ed8cfb6411bc23e2de757fa590673933deb06
+tile instances 7,3 1656 89b85611a6ea69e6f72a27fd2b336b8a029f8c872be94c9296c93ec5ad0f63a9
+tile instances 7,4 2079 f7b0534b9a1662cf266ce41735aadd3ac86a52bf329124fa77a7d872bf6f9c1a
+tile instances 7,5 4842 22a5d0979ef56fecb114460da33e43663f4168bd929b9571301864fba971cc26
+tile instances 7,6 1322 c6e3fbea8861728aedf3f9454fc8ab53620c9c7da1fc9b999e13a6f1c7afa2d1
+tile instances 7,7 1834 cc9e7bf1de034e79971adfce36e477daed4be43ff4c66b1842d66c0547db0183
+tile instances 7,8 259 af13290be5f1f0fd808bededf16f65c8a50f1a4c98708c85d7338a33126d8732
+tile instances 8,0 690 7857965b729f916a10a99ba42166b3966a1c5838977f09390ab8f603dd2d8918
+tile instances 8,2 1957 7b7c5fbcea2bd25fb01172825fa38753e65ffd3d1b1f41dfdeba39dd52fcdc1f
+tile instances 8,4 570 d515d0b2c5c673f934ce94a1d2a4e94c07fac40404a3d0558b7ca33809342476
+tile instances 8,5 4170 c89c1ebb3552890d2d219db8f7605085c39cf327b03043be0ad855659ed288b9
+tile instances 8,7 436 68dfaac7ca47cd7e36f345c927ab99d4cff6f0e4dfc155d270811b75f50785eb
+tile instances 8,8 233 29fc62f5ab7293a804cb30cc15920bf5af622004ec64b6baad1fcd79bd6c6ae8
+tile instances 9,0 595 3f17fabb92270673296ca575ae14bcf02afc44a4f5c7f367d593267e3c04ef6f
+tile instances 9,2 2297 ee822ce87bbbc2abaa2947e02530e0b3addf59d4adb2a49de2cc1ea5da3a8ac0
+tile instances 9,4 533 24fd80efd9c3eadf92d1b097a77233cd300918dcf756ede55d5e1b68cd06d17d
+tile instances 9,5 4286 4b88db8f49797ba8252f67b4f9c59295ee940155a4777fd912ee1491874b1f09
+tile instances 9,7 390 29240ba39f7fa1e85b724b91826d6030105ee85c029f233a125a086a055edb52
+tile instances 9,8 244 e4061600a6bca50d4e6cb8902dc2470b15f74b56fa55d80c88233bf0db9b38b9
+tile instances 10,0 708 6528e54c529b3fe85c94afb3bf5dfb61dc807596dac087d8dd3a1474ad0cabb9
+tile instances 10,2 2273 cdaf00b80175e1994d1cb571dd9a0c7a8a63fc30852d25a15aa2752c67db330b
+tile instances 10,4 641 c5e9ab62873f9ad604ffd7dd3cc6913f89ea0223300a877e607ec7b4f6964ea5
+tile instances 10,5 4246 1c60be226422d6e3a25a220e41d6288a74b0719cabf38c929ed7e274dfe18f1d
+tile instances 10,7 394 a7d8ff6f5f453b12d2407a4a66a800c5943a82d15ea729180ab358f82db8a4fc
+tile instances 10,8 232 8e2c44028ce86c12cc326a5cd03702f7fe89c9f6b0c4a81eba92d338254d979d
+tile instances 11,0 784 1ba7057209b4f49d627a78b3b81fc7da6596545afc435021b37f8b671151c04f
+tile instances 11,1 640 c69688300ba0f951857e86928855f153c98c62374e1effe37bcaafb77249896f
+tile instances 11,2 953 93416571dfbe64156b8d7008a65d5585c5530de47c0d96b9cc487c1cffb2072f
+tile instances 11,3 570 2294e1c1c7e9199b7cb0d0e255303bba8cea7716e4edef66c5817fe8f3d1fe7c
+tile instances 11,4 710 e45627048d766216d5747a0b80e18e38a09b42d0197bd501e63abb91d8d5dd06
+tile instances 11,5 1435 b2d6b5dceee4d309cd331aa9ea9fcafe5d770b48cad0bdb17f320ee983d22e17
+tile instances 11,6 611 eaa5a60ebbd901afe69cd9cca1d9fc5fee54ae330ff399681ff06622945c6df0
+tile instances 11,7 618 4b0731c1de6e55b62b5a585218e68e9c84b9942065e3cb13f63443115262fe90
+tile instances 11,8 55 013af0058f8502f6006166708ca91ce8ebab9ae43666def152315694c171fe4b
 section met5 735 06e728b18f7b284b6a1d89b78447de143b10885f83a8bcbe51cba427570da5fe
 tile met5 -1,0 4 de34218ab2ec7bcba08bd772863d59053da0668ab12f6944ea8bd8372b614d1d
 tile met5 -1,1 4 939577a65fe1151004b8f47d4563879ab219ae276525a002a0c41de7941e73c5

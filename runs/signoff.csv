@@ -1,18 +1,18 @@
 name,figure,value
 pnm_echo,bench_echo_cycles,24692
-pnm_echo,cell_area_um2,460749
+pnm_echo,cell_area_um2,457261
 pnm_echo,core_area_um2,3.62578e+06
 pnm_echo,die_area_um2,3.70781e+06
-pnm_echo,excepted_endpoints,1982
+pnm_echo,excepted_endpoints,2016
 pnm_echo,exceptions,8
-pnm_echo,hold_slack_ns,0.05901
+pnm_echo,hold_slack_ns,0.063313
 pnm_echo,max_delays_ns,11.111
 pnm_echo,period_ns,11.111
-pnm_echo,power_mw,78.576
-pnm_echo,setup_slack_ns,0.427794
-pnm_echo,synth_cells,32990
-pnm_echo,timed_endpoints,29022
-pnm_echo,wire_length_um,3.18409e+06
+pnm_echo,power_mw,78.9915
+pnm_echo,setup_slack_ns,0.713174
+pnm_echo,synth_cells,33003
+pnm_echo,timed_endpoints,29044
+pnm_echo,wire_length_um,3.1549e+06
 pnm_echo_eco1,bench_echo_cycles,24690
 pnm_echo_eco1,cell_area_um2,479546
 pnm_echo_eco1,core_area_um2,3.62578e+06
