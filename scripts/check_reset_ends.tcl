@@ -25,7 +25,7 @@ foreach port {core_rst_n host_rst_n} {
         set master [get_property [get_cells -of_objects [get_pins $end]] ref_name]
         # An antenna diode on the reset net is an endpoint of the bound
         # alone: it has no check
-        if {[string match *__diode_* $master]} { set pin "$pin(antenna)" }
+        if {[string match *__diode_* $master]} { set pin "${pin}_antenna_diode" }
         dict incr counts $pin
         if {$pin ni $reset_pins && ![string match *__diode_* $master]} {
             puts [format "check_reset_ends: FAIL: %s reaches the data pin %s in shift, slack %.3f ns" \
