@@ -516,3 +516,32 @@ release leaves it open. The models carry a mean ``core_clk`` arrival of
 2.585 ns at ss_100C_1v60, 1.464 ns at tt_025C_1v80 and 0.984 ns at
 ff_n40C_1v95, and a mean ``host_clk`` arrival of 1.617, 0.914 and
 0.613 ns.
+
+Release 3.2
+-----------
+
+Release 3.2 mends the miss of release 3.1 in the RTL (``rtl_release32.rst``):
+the registers that sample a reset as data take it from the synchronizers'
+own stages, so that in scan mode the reset ports reach asynchronous set and
+reset pins alone, and ``make check_reset_ends`` holds that on the routed
+block. From release 3.2 ``make signoff`` writes the views and runs this
+check, so the figures below come from the run of record itself
+(``signoff_release32.rst``, clean clone of ``65e9702``). The pin
+comparison passed, the test top had no setup or hold miss in six runs
+(worst hold +0.094 ns at ff_n40C_1v95), and every one of the 306 port
+slacks in each run lay within 0.007 ns of the block's own (``dmd_ready``
+hold at func ss_100C_1v60). ``host_rst_n`` now reads the same on both
+sides, its worst path a recovery check (release 3.1: 8.420 against
+8.536 ns)::
+
+   compare: shift_ss_100C_1v60, 306 port slacks compared
+     group            check  ports   top (ns) block (ns)   worst diff
+     core_rst_n       setup      1      3.644      3.643       +0.001
+     host_rst_n       setup      1      8.872      8.872       +0.000
+   TOP TIMING PASS (no setup or hold miss in the test top in 6 runs)
+   PORT SLACKS PASS (every port slack within 0.050 ns in 6 runs)
+   ABSTRACT CHECK PASS
+
+The models carry a mean ``core_clk`` arrival of 2.542 ns at ss_100C_1v60,
+1.438 ns at tt_025C_1v80 and 0.966 ns at ff_n40C_1v95, and a mean
+``host_clk`` arrival of 1.050, 0.609 and 0.422 ns.

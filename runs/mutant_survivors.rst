@@ -463,3 +463,14 @@ has one.
 ``make hand_mutants`` on the changed host interface gives 9 of 10, with
 ``flag_on_status`` surviving as before (argued above); the lines that the
 list edits were not touched by the change.
+
+Release 3.2's RTL
+-----------------
+
+Release 3.2 changes ``reset_ctrl`` and ``reset_sync`` for scan mode alone.
+The sign-off's draw keeps release 3.1's numbering: the ordinary run of
+release 3.2's run of record gives 28 of 30 and 20 of 20 (survivors 8 and
+26), and the release run 28 of 30, with mutants 16 and 30 proved
+equivalent and replaced, and 19 of 20 (survivors 8, 26 and 96), the
+mutants argued above. ``make hand_mutants`` was not run again: the host
+interface did not change.

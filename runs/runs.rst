@@ -255,6 +255,9 @@ pilot31-1     repair, routed   +0.53     0.00      +0.09     10,277    0       4
 pilot31-2     repair, routed   +0.31     0.00      +0.06     10,050    0       458,865
 pilot31-3     repair, routed   +0.56     0.00      +0.09     10,245    0       459,240
 release-3.1   repair, routed   +0.36     0.00      +0.06     10,224    0       460,749
+pilot32-1     repair, routed   +0.41     0.00      +0.05     7,574     0       454,150
+pilot32-2     repair, routed   +0.67     0.00      +0.06     10,238    0       457,280
+release-3.2   repair, routed   +0.56     0.00      +0.08     9,989     0       457,261
 ============  ===============  ========  ========  ========  ========  ======  ==========
 
 The route rows have propagated clocks; route-1 and route-2 ran on the RTL of
@@ -364,6 +367,30 @@ record, and each failed own checks that the next changed:
   ``f87e8af`` is the run of record (``signoff_release31.rst``; sign-off
   setup +0.428 ns).
 
+The pilot32 and release-3.2 rows are whole ``make signoff`` runs of
+release 3.2's RTL changes (``rtl_release32.rst``), counted as the pilot31
+rows are:
+
+- pilot32-1 (commit ``49c2c97``, ``host_port_open`` on the synchronizer's
+  own stage): ABSTRACT CHECK PASS, every ``host_rst_n`` slack within
+  0.003 ns; the spare check failed on one ``host_clk`` register 152.8 um
+  from its only ``host_clk`` group, moved 5.9 um outward by the detailed
+  placement. Sign-off setup +0.821 ns, hold +0.066 ns.
+- pilot32-2 (``99f607f``, ``host_clk`` registers planned at 140 um):
+  SPARES PASS (``host_clk`` reach 131.4 um); a timing query of the routed
+  block in shift found both reset ports still reaching one data pin each
+  (``u_core_seen`` and ``u_host_seen``), which became ``make
+  check_reset_ends``. Sign-off setup +0.660 ns, hold +0.003 ns.
+- release-3.2 (``e605d4b``, the seen synchronizers on their catch
+  synchronizers' own stages): every own check passed but the reset
+  endpoint check, which counted an antenna diode on ``host_rst_n`` as a
+  data pin (mended in ``8323e13``; the check then passed on that build).
+  The record, base digest, mask record and rehearsal list were written
+  from this build. Its clean-clone rebuild at ``65e9702`` is the run of
+  record (``signoff_release32.rst``; sign-off setup +0.713 ns); a first
+  rebuild at ``2120a84`` gave the same DEF but stopped the reset endpoint
+  check on a Tcl error in its diode line.
+
 The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,
 trial, r13draw, tree13 and candidate rows stop at global routing (or at
@@ -465,10 +492,20 @@ Records
 - ``signoff_release30.rst``: the run of record of release 3.0 at 90 MHz,
   with its worst paths, power groups against release 2.2 scaled, and global
   route; ``release30_congestion.png`` is its congestion map.
+- ``rtl_release31.rst``: the three packet-port mends of release 3.1 and
+  the tests that failed before them; ``port_bounds.rst``: the port timing
+  figures of the interface measured on the RTL.
+- ``signoff_release31.rst``: the run of record of release 3.1;
+  ``release31_congestion.png`` is its congestion map.
+- ``rtl_release32.rst``: release 3.2's change for the reset ports in scan
+  mode, the check that found the second part, and the proof that
+  functional mode is unchanged.
+- ``signoff_release32.rst``: the run of record of release 3.2, the views
+  and abstract check among its own checks; ``release32_congestion.png`` is
+  its congestion map.
 
 placement-3 is the run of ``.ci/run``. placement-5 has the met5 pitch of the
 design plan, 100 um in place of 60 um (``power_grid_sizing.rst``). The
 picture ``placed_layout.png`` shows the detailed placement of placement-5,
-and ``routed_layout.png`` the routed design of release 1.3 with the spare
-groups highlighted; ``clock_tree_map.png`` maps its core clock
-distribution.
+and ``routed_layout.png`` the routed design of release 3.2's run of record;
+``clock_tree_map.png`` maps its core clock distribution.
