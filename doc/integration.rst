@@ -36,13 +36,43 @@ File                                Contents
 
 Each file names the script that wrote it in its first lines. ``make
 views`` writes them from the routed block in ``build/pnm_echo/views``.
-The views of release 3.1 come from a ``make signoff`` build of ``90a7969``,
-whose routed DEF the run of record on a clean clone of ``f87e8af`` rebuilt
-byte for byte (``runs/signoff_release31.rst``). ``make abstract_check``
-places and routes
+The views of release 3.2 come from the run of record itself, ``make
+signoff`` on a clean clone of ``65e9702`` (``runs/signoff_release32.rst``),
+which writes them and runs ``make abstract_check``: that places and routes
 a small test top with the abstract, with constraints and a hold repair of
 its own, and compares its port timing with the block's own
 (``runs/abstract_check.rst``).
+
+Release 3.2 for the chip top
+----------------------------
+
+Release 3.2 is a new full mask set of release 3.1 for the same 90 MHz
+grade, with the same function at the ports, outline, floorplan, pins
+(edges, order, places and layers), supply straps, routing rules and level
+name. What changes for the top:
+
+* The abstract check passes again: the test top places and times the
+  abstract without a miss in six runs, and every port slack lies within
+  0.007 ns of the block's own. In scan mode the reset ports now reach
+  asynchronous set and reset pins alone, so the models carry
+  ``core_rst_n`` and ``host_rst_n`` as recovery arcs only; release 3.1's
+  models carried ``host_rst_n`` into ``u_reset.host_port_open`` as a setup
+  arc, 0.116 ns apart from the block at ss_100C_1v60 in ``shift``.
+* Nothing changes in functional mode (proved against release 3.1's RTL).
+  Host software needs no change.
+* Timing: +0.713 ns of setup and +0.063 ns of hold in hand at 11.111 ns.
+  The worst setup path is inside capture's reciprocal (its energy register
+  into the seed register); the worst hold is the stream input ``dmd_data``
+  into capture's input register, +0.063 ns at ff_n40C_1v95. The port
+  budgets are unchanged.
+* Power: 79.0 mW on the workload at 90 MHz, 11.8 mW of it in the clock
+  network; the static drop inside the block reads 0.376%.
+* Clock latency: the mean arrival of ``core_clk`` at the registers is
+  2.542 ns at ss_100C_1v60 in the timing models (release 3.1: 2.585 ns;
+  table below), and ``host_clk`` arrives at 1.050 ns (release 3.1:
+  1.617 ns). Rebalance the demodulator's ``core_clk`` leaves to it.
+* Pins are unchanged. Take the abstract, models, netlists and SPEF anew:
+  the cells and routes inside differ throughout.
 
 Release 3.1 for the chip top
 ----------------------------
@@ -253,11 +283,12 @@ clock pin:
 ==========  ================  ================  ================
 Clock       ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ==========  ================  ================  ================
-core_clk    2.585             1.464             0.984
-host_clk    1.617             0.914             0.613
+core_clk    2.542             1.438             0.966
+host_clk    1.050             0.609             0.422
 ==========  ================  ================  ================
 
-(release 3.0: 2.615, 1.481 and 0.992 ns for ``core_clk``; 1.272, 0.719
+(release 3.1: 2.585, 1.464 and 0.984 ns for ``core_clk``; 1.617, 0.914
+and 0.613 ns for ``host_clk``. Release 3.0: 2.615, 1.481 and 0.992 ns for ``core_clk``; 1.272, 0.719
 and 0.489 ns for ``host_clk``. Release 2.2: 2.623, 1.481 and 0.992 ns for
 ``core_clk``; 1.027, 0.600 and 0.417 ns for ``host_clk``. Release 2.1: 2.519, 1.427 and 0.957 ns for ``core_clk``; 1.077, 0.620
 and 0.426 ns for ``host_clk``. Release 2.0: 2.456, 1.397 and 0.940 ns;
@@ -278,29 +309,29 @@ The block reports its clock in three ways, which count different things:
    :header-rows: 1
 
    * - Figure
-     - Release 3.1 (ns)
+     - Release 3.2 (ns)
      - What it counts
    * - insertion and skew of ``scripts/check_clock_tree.tcl``
-     - 2.779 and 0.430
+     - 2.851 and 0.442
      - the latest arrival and the spread over every register clock pin of
        ``core_clk``, midway between early and late, at ss_100C_1v60 on the
        flow's own extraction of the routed wires; the gates' own clock
        pins are left out, and the 18 SRAM clock pins are reported beside
-       them (2.398 to 2.577 ns, spread 0.179 ns). This is the
+       them (2.416 to 2.614 ns, spread 0.198 ns). This is the
        specification's figure, against 3.5 and 0.6 ns. The check also
-       reports the derated spread, 0.556 ns: the late arrival of the latest sink less the
+       reports the derated spread, 0.607 ns: the late arrival of the latest sink less the
        early arrival of the earliest, with the 5% derate on the part of
        each path below their common point.
    * - ``clock_latency_ns`` and ``clock_skew_ns`` in the sign-off's
        ``report.json``
-     - 2.732 and 0.449
+     - 2.777 and 0.483
      - the sign-off's own extraction, with its port drivers, at each mode
        and corner: the **mean** arrival over the registers (SRAM pins left
        out), and the spread over the same registers, each midway between
        early and late with its 5% derate; the report keeps the largest of
        the six sessions, at ss_100C_1v60.
    * - mean arrival in the table above
-     - 2.585 at ss_100C_1v60
+     - 2.542 at ss_100C_1v60
      - the mean over the registers, as the views are written, without a
        driver on the clock port
 
@@ -377,7 +408,8 @@ Every flip-flop is a scan flip-flop. The block has 16 chains, 0 to 13 on
 shift each clock domain's chains with its own clock. Hold ``scan_mode``
 high and ``scan_en`` high to shift, with both clocks at 40 ns or slower
 (the ``shift`` mode of the views). ``scan_mode`` lets the raw reset ports
-drive the reset pins and holds every SRAM chip select inactive. Keep both
+drive the reset pins, and no data input, and holds every SRAM chip select
+inactive. Keep both
 low in normal operation; the plain SDC of ``func`` holds them at 0.
 
 Supplies
@@ -388,16 +420,16 @@ east to west over the whole block, ``vccd1`` and ``vssd1`` alternating.
 Continue them with the chip's met5 straps at the west and east edges, or
 drop vias from a met5 grid of your own onto them; the block takes nothing
 from met1 to met4 outside its outline. The sign-off drop analysis of
-release 3.1 fed each strap at both ends and read at most 0.363% of
-1.8 V (6.5 mV) at 78.6 mW on the workload at 90 MHz (release 3.0: 0.366%
-at 78.5 mW). The block's own limit is 3% on each rail; in a chip the drop
+release 3.2 fed each strap at both ends and read at most 0.376% of
+1.8 V (6.8 mV) at 79.0 mW on the workload at 90 MHz (release 3.1: 0.363%
+at 78.6 mW). The block's own limit is 3% on each rail; in a chip the drop
 of your grid adds to the block's, so share the chip's budget between your
 grid and the block's 3%.
 
 Spare cells
 -----------
 
-The block holds 73 groups of spare cells (2.64% of the cell area), each
+The block holds 71 groups of spare cells (2.58% of the cell area), each
 within about 150 um of the logic that it may serve, so that a later functional
 change can be made in the block's metal alone (``doc/plan.rst``, section
 Spare cells). They are unused, tied off and fixed; their flops sit in the
@@ -407,7 +439,7 @@ and the abstract's pins and blockages stay where they are. Release 1.4 used
 12 spares of the groups ``spare_47`` and ``spare_56`` beside the host
 interface on release 1.3's base (``runs/eco1.rst``); releases 2.0 to 2.2
 have the change in their RTL and all their spares unused, and release
-3.1's base digest and mask record are the start of its own metal-only
+3.2's base digest and mask record are the start of its own metal-only
 changes.
 
 Routing over the block
@@ -449,10 +481,10 @@ release 2.1's.
 Open items
 ----------
 
-The sign-off command passes on release 3.1, but the block is not signed
+The sign-off command passes on release 3.2, but the block is not signed
 off at every target. The items that you inherit:
 
-* Global routing inside the block reports overflow (10,224), though the
+* Global routing inside the block reports overflow (9,989), though the
   detailed route is clean and the sign-off run finds no routing, DRC or
   LVS fault.
 * SRAM timing rests on the typical-only view (section SRAM timing).

@@ -8,7 +8,7 @@ This document gives everything that can be seen at the ports: the port
 timing, the packets, the registers and the arithmetic of every reported
 figure. A model that follows it bit for bit lives in ``model/``.
 
-It describes release 3.1, which is rated for ``core_clk`` up to 90 MHz.
+It describes release 3.2, which is rated for ``core_clk`` up to 90 MHz.
 
 Ports
 -----

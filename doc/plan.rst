@@ -458,9 +458,9 @@ in two ways:
   reads those outputs. The port keeps its own copies of ready and of the
   offered word's valid and last, and these, the packet tracking and the
   reset control's open flag take the host reset from ``host_port_open``, a
-  register that samples the port reset on each ``host_clk`` edge. The
-  write enable, write stop and read enable therefore change only on
-  ``host_clk`` edges.
+  register that samples the port reset's synchronizer on each ``host_clk``
+  edge. The write enable, write stop and read enable therefore change only
+  on ``host_clk`` edges.
 
 ``host_port_open`` is the only register that samples an asynchronous
 assertion, and it does so with one stage. Its output has the rest of a
@@ -545,7 +545,14 @@ placement. Chains 0 to 13 run on ``core_clk`` and 14 and 15 on
 mixes domains, because the approved list has no lockup latch, and never
 ends on a synchronizer's first stage. ``scan_mode`` lets the raw reset
 ports drive the reset pins through the reset synchronizers' bypass, and
-holds every SRAM chip select inactive.
+holds every SRAM chip select inactive. A register that samples a reset as
+data (``host_port_open``, and the first stages of ``u_core_seen`` and
+``u_host_seen``) takes it from the synchronizer's own second stage, never
+from the bypass, so that in scan mode the reset ports reach asynchronous
+set and reset pins alone. A reset port that reached a data input would be
+a setup arc in the timing models, which the chip top reads differently
+from the block; ``make check_reset_ends`` fails any such endpoint on the
+routed block.
 
 Spare cells
 -----------

@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 is the next full mask set of release 3.1, for the same 90 MHz
+grade, outline, floorplan, pins, level name and locked limits, with the
+same function at the ports. It mends the chip top's acceptance of the
+abstract, which release 3.1 missed on one port slack, and signs off at
+11.111 ns with +0.713 ns of setup, drawing 78.99 mW on the workload. It is
+built from commit ``65e9702``, on a clean checkout of which the
+sign-off run of record was made (``runs/signoff_release32.rst``); the
+commits after it add run records and documents. Global routing still ends
+with overflow (below).
+
+What changes
+~~~~~~~~~~~~
+
+* Scan mode: the reset ports reach asynchronous set and reset pins alone.
+  In release 3.1 the bypass of the reset synchronizers made ``host_rst_n``
+  the data input of ``u_reset.host_port_open``, and both reset ports the
+  data inputs of ``u_reset.u_host_seen`` and ``u_reset.u_core_seen``; those
+  registers now take the synchronizers' own second stages. The timing
+  models then carry the reset ports as the block times them, and the
+  abstract check passes again, every port slack within 0.007 ns.
+  Functional mode is unchanged, proved against release 3.1's RTL
+  (``make equivalence_rtl``).
+* Checks: ``make check_reset_ends`` (part of ``make check_routed``) fails a
+  data pin among the reset ports' endpoints in scan mode; ``make signoff``
+  now also writes the views and runs the abstract check.
+* Flow: the spare stage plans the ``host_clk`` registers' reach at 140 um
+  (every cell and the ``core_clk`` registers stay at 148 um), since a
+  ``host_clk`` register often has a single group of its domain near.
+* Documents: the interface specification bounds a start's copy from below
+  too (more than 4 ``core_clk`` cycles after its word) and names a packet
+  that a host reset may still let through when the outbound FIFO frees a
+  place at the first ``host_clk`` edge after the fall.
+* New base digest, mask record and rehearsal list of release 3.2's layout.
+
+Figures
+~~~~~~~
+
+From the run of record, made in a checkout with the locked limits beside
+it.
+
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+``make signoff``, sign-off         SIGNOFF PASS, 30 checks passed
+``--release``                      SIGNOFF PASS, 30 checks passed, no
+                                   pending row on bench, coverage, mutants
+                                   or gatesim; mutants 28 of 30 and 19 of 20
+own checks of the same run         all PASS, the abstract check among them
+period                             11.111 ns, in both modes at three corners
+setup and hold slack               +0.713 ns and +0.063 ns, worst of both
+                                   modes at three corners
+power on the workload              78.99 mW (goal 84.0), 11.84 mW of it in
+                                   the clock network (goal 14.0)
+clock-pin slew, typical corner     126.4 ps
+core clock insertion and skew      2.851 ns and 0.442 ns at ss_100C_1v60;
+                                   SRAM clock pins 2.416 to 2.614 ns
+static IR drop                     0.376%
+global-route overflow              9,989
+=================================  ==========================================
+
+Open
+~~~~
+
+* Global routing ends with 9,989 of overflow (``signoff/pending``); the
+  routed stages run with congestion allowed, and detailed routing is
+  clean.
+* SRAM timing rests on a typical-only view.
+* The metal-change rehearsal's frozen check fails on li1 alone, as before.
+* The register that samples the port reset, ``host_port_open``, is a single
+  stage: if ``host_rst_n`` falls inside its setup window, the FIFO can take
+  the word on offer at the next edge too (design plan, section Resets and
+  crossings).
+
 Release 3.1
 -----------
 
