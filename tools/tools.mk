@@ -55,6 +55,9 @@ SIM_SEED ?= 1
 # RTL run of sources $(1) with top $(2)
 SIM_RUN = poppy sim $(SIM_CELLS) $(1) --top $(2) --seed $(SIM_SEED)
 
+# The same with every register starting at 0, as the sign-off's bench starts
+SIM_RUN_ZERO = poppy sim --x-initial 0 $(SIM_CELLS) $(1) --top $(2) --seed $(SIM_SEED)
+
 # Netlist run of sources $(1) with top $(2), without timing. Each flop model
 # gets one unit of delay, so that a flop behind a clock buffer or gate never
 # takes the new value of a flop ahead of it at the same edge.
