@@ -67,7 +67,7 @@
       "+test=case +case=backtoback",
       "+test=reload +case=reload",
       "+test=case +case=errors",
-      "+test=case +case=shortfirst",
+      "+test=case +case=shortfirst +then=reciprocal",
       "+test=core_reset +case=phases",
       "+test=host_reset +case=phases",
       "+test=both_reset +case=phases",

@@ -10,7 +10,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pnm_model import BINS, LEAK_RESET, Block, TYPE_LOAD, TYPE_START, TYPE_STATUS, TYPE_WRITE  # noqa: E402
+from pnm_model import (BINS, LEAK_RESET, SEED, TYPE_LOAD, TYPE_START, TYPE_STATUS, TYPE_WRITE,  # noqa: E402
+                       Block, reciprocal, response, run_job, signed)
 from tables import kernel_table, twiddle_table  # noqa: E402
 
 CORE_PER_HOST = 20.0 / 12.5
@@ -716,6 +717,119 @@ def case_lostreply():
     return case, sequence
 
 
+# Seed table cases
+
+def seed_entry_words(count):
+    """Subcarrier values that show a change of 1 in each seed table entry.
+
+    For each entry j and change d of +1 and -1, the reference words (ri, rq)
+    whose reciprocal x1 that change alters, and for those the received
+    values (xi, xq) of -96 to 96 whose Hi the change raises by exactly 1
+    while Hq stays. Returns a dict keyed by (j, d) of the count of these with
+    the least |Hi| + |Hq| (then the lowest ri, rq, xi, xq). Every reference
+    word is tried, so an (j, d) that is absent alters no reciprocal.
+    """
+    span = np.arange(-96, 97)
+    xi, xq = [grid.ravel() for grid in np.meshgrid(span, span, indexing="ij")]
+    found = {}
+    for ri in range(-64, 64):
+        for rq in range(-64, 64):
+            power = ri * ri + rq * rq
+            if power == 0:
+                continue
+            shift, x1 = reciprocal(power)
+            entry = ((power << shift) >> 8) & 31
+            s = 23 - shift
+            for change in (1, -1):
+                with seed_changed(entry, change):
+                    changed = reciprocal(power)[1]
+                if changed == x1:
+                    continue
+                values = found.setdefault((entry, change), [])
+                pi = xi * ri + xq * rq
+                pq = xq * ri - xi * rq
+                hi, hi2, hq, hq2 = [np.clip((p * x + (1 << (s - 1))) >> s, -32768, 32767)
+                                    for p, x in ((pi, x1), (pi, changed), (pq, x1), (pq, changed))]
+                for k in np.flatnonzero((hi2 - hi == 1) & (hq2 == hq)):
+                    values.append((abs(int(hi[k])) + abs(int(hq[k])), ri, rq, int(xi[k]), int(xq[k])))
+    for key, values in found.items():
+        assert len(values) >= count, f"SEED[{key[0]}] {key[1]:+d}: only {len(values)} subcarriers"
+    return {key: [value[1:] for value in sorted(values)[:count]] for key, values in found.items()}
+
+
+class seed_changed:
+    """Change seed table entry j by d inside a with block."""
+
+    def __init__(self, entry, change):
+        self.entry = entry
+        self.change = change
+
+    def __enter__(self):
+        SEED[self.entry] += self.change
+
+    def __exit__(self, *_):
+        SEED[self.entry] -= self.change
+
+
+def case_reciprocal():
+    groups = seed_entry_words(4)
+    case = Case("reciprocal", "-",
+                "A change of 1 in any seed table entry that a reference word can show changes the reports",
+                f"The first symbol after reset carries, in bins 0 to {4 * len(groups) - 1}, four subcarriers for\n"
+                "each seed table entry j and each change of +1 and -1 of SEED[j] that alters the\n"
+                "reciprocal of some reference word: each subcarrier's Hi rises by exactly 1 under\n"
+                "that change, and Hq stays. The other bins stay at zero from the clear after reset,\n"
+                "and every |H| is small, so the transform makes no block floating point shift and a\n"
+                "change of 1 in one bin moves every tap.", 10)
+    words = []
+    for key in sorted(groups):
+        assert len(groups[key]) == 4, key
+        for ri, rq, xi, xq in groups[key]:
+            words += [(xi & 0xFFFF) | ((xq & 0xFFFF) << 16) | ((ri & 0x7F) << 32) | ((rq & 0x7F) << 39), 0]
+    words[0] |= 1 << 47
+    sequence = []
+
+    case.load_tables()
+    case.start()
+    case.handshake(1)
+    sequence.append("host: both tables, start (job 0), status (flags 0x1D), mark 1")
+
+    case.dmd_wait(1)
+    case.beats(words)
+    copy = [0] * 4096
+    copy[0] = 1 << 47
+    case.beats(copy)
+    sequence.append(f"dmd: a symbol of {len(words)} subcarriers (the bins above, odd subcarriers zero),")
+    sequence.append("     a symbol of 4096 zero subcarriers (copy)")
+
+    case.end_job()
+    case.wait_packets()
+    sequence.append("host: wait for the end of job 0")
+
+    # the job's reports change under each change of one entry that has
+    # subcarriers here; seed_entry_words tried every reference word, so the
+    # other changes alter no reciprocal
+    def snapshot():
+        bins = [response(signed(word, 16), signed(word >> 16, 16), signed(word >> 32, 7), signed(word >> 39, 7))[1]
+                for word in words[::2]]
+        return bins + [(0, 0)] * (BINS - len(bins))
+
+    job = case.model.jobs[0]
+    figures = (job["exponent"], job["echoes"], job["reason"])
+    assert job["exponent"] == 0 and len(job["echoes"]) == 16, job
+    assert run_job(snapshot(), case.model.coef, job["threshold"]) == figures
+    for change in sorted(groups):
+        with seed_changed(*change):
+            assert run_job(snapshot(), case.model.coef, job["threshold"]) != figures, change
+    hidden = [(j, d) for j in range(32) for d in (1, -1) if (j, d) not in groups]
+    case.notes.append("The generator checks that the reports of job 0 change under each of the "
+                      f"{len(groups)} changes\n"
+                      "of one seed table entry by +1 or -1 that have subcarriers here. The other changes,\n"
+                      + ", ".join(f"SEED[{j}] {d:+d}" for j, d in hidden) + ", alter the reciprocal of no reference\n"
+                      "word (ri and rq of -64 to 63), so no input shows them.")
+    return case, sequence
+
+
 CASES = {
     "workload": case_workload,
     "phases": case_phases,
@@ -726,6 +840,7 @@ CASES = {
     "shortfirst": case_shortfirst,
     "leak": case_leak,
     "lostreply": case_lostreply,
+    "reciprocal": case_reciprocal,
 }
 
 
