@@ -579,6 +579,18 @@ hand_mutants:
 	  '$(call SIM_RUN,{files},pnm_echo_tb) {args}' 2>&1 | tee $(LOGS)/hand_mutants.log
 	grep -qx 'HAND MUTANTS PASS' $(LOGS)/hand_mutants.log
 
+# Core resets stepped over one echo period of a job, each followed by a job
+# that must run (tb/core_reset_sweep_tb.sv), on the RTL from unknown values
+.PHONY: core_reset_sweep
+SWEEP_PERIOD ?= 11.111
+core_reset_sweep:
+	mkdir -p $(LOGS)
+	$(call SIM_RUN,$(RTL_FILES) tb/port_checks.sv tb/core_reset_sweep_tb.sv,core_reset_sweep_tb) \
+	  +period_ns=$(SWEEP_PERIOD) 2>&1 | grep -v '^ *[0-9]* \(Writing\|Reading\) ' > $(LOGS)/core_reset_sweep.log || true
+	grep -m3 'ERROR' $(LOGS)/core_reset_sweep.log || true
+	grep 'core resets \|jobs ended\|^BENCH ' $(LOGS)/core_reset_sweep.log || true
+	grep -qx 'BENCH PASS' $(LOGS)/core_reset_sweep.log
+
 # The working bank collision check of the unit checks, on the unchanged RTL
 # (the unit-check bench's both-reset run and the workload run, which must
 # pass with no collision) and on a copy of the RTL in BANK_FAULT_DIR whose
