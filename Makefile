@@ -376,15 +376,17 @@ equivalence_rtl: $(BUILD)/equivalence_routed/in/net.v
 early: $(BUILD)/6_clone_gates.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/6_clone_gates.def
 
-# Continuous integration: the lock, sources, bench, coverage and mutants, the
-# four-state reset simulation of the RTL, then the flow to placement with its
+# Continuous integration: the lock, sources, bench, coverage, mutants and
+# planted faults, the four-state reset simulation of the RTL, the core reset
+# sweep, then the flow to placement with its
 # own checks, the equivalence check and the early sign-off run. Every part
 # runs even when an earlier one fails, and the target fails if any did.
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 ci:
 	status=0; \
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) || status=1; \
 	$(MAKE) reset_sim || status=1; \
+	$(MAKE) core_reset_sweep || status=1; \
 	$(MAKE) -k placed equivalence early || status=1; \
 	$(MAKE) check_floorplan || { grep -q '^check_floorplan ' signoff/pending \
 	  && echo "ci: check_floorplan fails, listed open in signoff/pending"; } || status=1; \
@@ -580,12 +582,14 @@ hand_mutants:
 	grep -qx 'HAND MUTANTS PASS' $(LOGS)/hand_mutants.log
 
 # Core resets stepped over one echo period of a job, each followed by a job
-# that must run (tb/core_reset_sweep_tb.sv), on the RTL from unknown values
+# that must run (tb/core_reset_sweep_tb.sv), on the RTL from unknown values;
+# SWEEP_RUN=SIM_RUN_ZERO starts every register at zero instead
 .PHONY: core_reset_sweep
 SWEEP_PERIOD ?= 11.111
+SWEEP_RUN ?= SIM_RUN
 core_reset_sweep:
 	mkdir -p $(LOGS)
-	$(call SIM_RUN,$(RTL_FILES) tb/port_checks.sv tb/core_reset_sweep_tb.sv,core_reset_sweep_tb) \
+	$(call $(SWEEP_RUN),$(RTL_FILES) tb/port_checks.sv tb/core_reset_sweep_tb.sv,core_reset_sweep_tb) \
 	  +period_ns=$(SWEEP_PERIOD) 2>&1 | grep -v '^ *[0-9]* \(Writing\|Reading\) ' > $(LOGS)/core_reset_sweep.log || true
 	grep -m3 'ERROR' $(LOGS)/core_reset_sweep.log || true
 	grep 'core resets \|jobs ended\|^BENCH ' $(LOGS)/core_reset_sweep.log || true

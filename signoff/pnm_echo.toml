@@ -151,3 +151,20 @@ top = "port_edge_tb"
 files = ["tb/port_checks.sv", "tb/edge_checks.sv", "tb/port_edge_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=status_sweep", "+test=host_reset_edge"]
+
+# Faults that a test must catch, each planted in a copy of the project. A
+# seed table entry of the reciprocal one above the specification's changes
+# the reports of the reciprocal case, which the shortfirst run plays. The
+# fetch wait left out of the core reset keeps the extraction from fetching
+# after a core reset that fell in a wait; the core reset sweep, with every
+# register starting at zero as the sign-off's bench starts, stops at the
+# watchdog after such a reset. From unknown values the first job would stop
+# before any reset, so the message names the reset.
+[[fault]]
+patch = "tests/faults/seed_20_plus_1.patch"
+fails = "bench:run/test=case,case=shortfirst,then=reciprocal"
+
+[[fault]]
+patch = "tests/faults/fetch_wait_no_reset.patch"
+command = "make core_reset_sweep SWEEP_RUN=SIM_RUN_ZERO"
+says = "after core reset"

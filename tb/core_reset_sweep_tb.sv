@@ -238,6 +238,9 @@ module core_reset_sweep_tb;
   int          replies = 0;
   realtime     last_word_time = 0.0;
 
+  // Where the run stands, for the watchdog's message
+  string       stage = "power-up";
+
   function automatic void take_word(input logic [31:0] word, input bit last);
     last_word_time = $realtime;
     if ($isunknown({last, word})) begin
@@ -325,9 +328,9 @@ module core_reset_sweep_tb;
     forever begin
       #(10_000.0);
       if ((running || status_flags.size() > 0) && $realtime - last_word_time > QUIET_LIMIT_NS) begin
-        fail($sformatf("no outbound word for %0.0f us while %s", QUIET_LIMIT_NS / 1000.0,
+        fail($sformatf("no outbound word for %0.0f us while %s, %s", QUIET_LIMIT_NS / 1000.0,
                        running ? $sformatf("job %0d waits for report %0d", job_number, next_index)
-                               : "a status reply is expected"));
+                               : "a status reply is expected", stage));
         finish_run();
       end
       if ($realtime > RUN_LIMIT_NS) begin
@@ -395,6 +398,7 @@ module core_reset_sweep_tb;
     $display("run core reset sweep, core_clk %0.3f ns, host_clk %0.3f ns", core_period, host_period);
 
     // Echo period from a whole job
+    stage = "in the calibration job";
     run_whole_job(FLAGS_POWER_UP, "calibration");
     period_least = 0;
     period_most = 0;
@@ -426,6 +430,7 @@ module core_reset_sweep_tb;
       resets++;
       $display("%0t: core reset %0d at %0d core_clk cycles after the header of report 0", $realtime, resets,
                offset);
+      stage = $sformatf("after core reset %0d at %0d core_clk cycles", resets, offset);
     end
 
     // A whole job after the last reset
