@@ -52,7 +52,7 @@ run that covers the finding.
      - medium
      - The snapshot is cleared after a core reset, and a start waits for
        one whole symbol.
-     - Run ``+test=case +case=shortfirst``.
+     - Run ``+test=case +case=shortfirst +then=reciprocal``.
    * - R4
      - Back-to-back symbols of 4,089 to 4,095 subcarriers make a snapshot
        read meet a write on one bank.
