@@ -474,3 +474,43 @@ release 3.2's run of record gives 28 of 30 and 20 of 20 (survivors 8 and
 equivalent and replaced, and 19 of 20 (survivors 8, 26 and 96), the
 mutants argued above. ``make hand_mutants`` was not run again: the host
 interface did not change.
+
+Seed table and fetch wait faults
+--------------------------------
+
+Two one-line changes of release 3.2's RTL passed every bench run and every
+check of CI, though each shows at the ports:
+
+- ``rtl/recip.sv``, ``SEED[20]`` = 39947 in place of the specification's
+  39946;
+- ``rtl/extract.sv``, ``fetch_wait`` left out of the core reset.
+
+The sign-off's draw has neither. Each now has a test, and each is a
+``[[fault]]`` of the sign-off configuration, planted in a copy of the
+project by the faults check in every whole run and in CI
+(``tests/faults/``):
+
+- The reciprocal case, played by the shortfirst run, makes the job's
+  reports change under each of the 61 changes of one seed entry by +1 or
+  -1 that alter the reciprocal of some reference word; the generator checks
+  each with the model. The other three (``SEED[30]`` +1 and -1,
+  ``SEED[31]`` -1) alter no reciprocal that any reference word reaches, so
+  no output can show them (``tb/README.rst``, section Seed table). With
+  ``SEED[20]`` = 39947 the shortfirst run fails on an echo report of the
+  case; the other eleven runs pass.
+- The core reset sweep (``tb/core_reset_sweep_tb.sv``, ``make
+  core_reset_sweep``) cuts 193 jobs with core resets 6 ``core_clk`` cycles
+  apart over one echo period, and requires the next job to report after
+  each. The main bench's core resets fall in mid table load and just after
+  a report header, never in the 7-cycle waits for a fetched word, and the
+  sign-off's bench starts registers at zero, so the missing reset did not
+  show there. Started at zero, the sweep fails on the changed RTL after
+  reset 178, 1062 cycles after the header of report 0, in the first wait
+  of echo 1; from unknown values it fails in its first job, before any
+  reset.
+
+On the run of record of ``7949d0f`` (``signoff_release32.rst``) the faults
+check passed both, and the sign-off's mutant figures were those of
+``65e9702``: the reciprocal case catches none of the draw's survivors,
+which stay 8 and 26 (and 96 at the release). The core reset sweep is not a
+bench of the sign-off, so its mutant check does not run it.

@@ -389,7 +389,9 @@ rows are:
   from this build. Its clean-clone rebuild at ``65e9702`` is the run of
   record (``signoff_release32.rst``; sign-off setup +0.713 ns); a first
   rebuild at ``2120a84`` gave the same DEF but stopped the reset endpoint
-  check on a Tcl error in its diode line.
+  check on a Tcl error in its diode line. A clean-clone rebuild at
+  ``7949d0f``, which adds the seed table case, the core reset sweep and the
+  sign-off's faults, gave the same DEF again (SIGNOFF PASS, 31 checks).
 
 The candidate rows ran with
 release 2.0's leaf slew aim of 0.22 ns unless named otherwise. The draw,

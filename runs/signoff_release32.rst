@@ -179,3 +179,49 @@ Not run or left open
   before; the own landing check passes.
 - ``make port_bounds`` and ``make hand_mutants`` were not run again: the
   functional RTL did not change (``make equivalence_rtl``).
+
+Run on ``7949d0f``: the seed table case and the core reset sweep
+-----------------------------------------------------------------
+
+``7949d0f`` adds tests and changes no RTL, constraint or flow file: the
+reciprocal case played by the shortfirst run, the core reset sweep bench
+with ``make core_reset_sweep``, and two ``[[fault]]`` entries of the
+sign-off configuration (``tb/README.rst``, sections Seed table and Core
+reset sweep; ``mutant_survivors.rst``, section Seed table and fetch wait
+faults). ``make signoff`` was run on a clean clone of it, placed and linked
+as above, 8 threads, in 21.3 minutes; ``make`` ended with status 0. The
+release run then read the same build in 13.8 minutes.
+
+The routed DEF is again ``d43cd873b5012e8b...``, byte for byte the one
+above, so every layout figure of this record stands: setup +0.713 ns, hold
++0.063 ns, 78.99 mW with 11.84 mW in the clock network, clock-pin slew
+126.4 ps, IR drop 0.376%, spare reach 148.6, 147.5 and 135.1 um, and every
+port slack of the abstract check within 0.007 ns of the block's
+(``dmd_ready`` hold, 2.919 against 2.926 ns).
+
+::
+
+   SIGNOFF PASS pnm_echo: 31 passed; not applicable: frozen, rebuilt, levels   (make signoff)
+   SIGNOFF PASS pnm_echo: 31 passed; not applicable: frozen, rebuilt, levels   (--release)
+   PASS  faults       2 of 2 items passed, 37 s
+   RESET ENDS PASS
+   SPARES PASS
+   ABSTRACT CHECK PASS
+
+The faults check, not applicable before, now judges its two entries in
+both runs:
+
+::
+
+   seed_20_plus_1       caught by bench:run/test=case,case=shortfirst,then=reciprocal: BENCH FAIL,
+                        after: ERROR 279313.0 ns: outbound word 18 is 07c93fa4, expected 07ce005c
+   fetch_wait_no_reset  the command exited with 2 and printed 'after core reset'
+
+The bench passed its 16 items with the shortfirst run playing the
+reciprocal case. Mutants and coverage are as on ``65e9702``: 28 of 30 and
+20 of 20 in the ordinary run (survivors 8 and 26); 28 of 30 with 16 and 30
+proved equivalent and 19 of 20 at the release (survivors 8, 26 and 96);
+97.8% of lines and 97.2% of branches by the design's own bench alone
+(97.4% of branches with the extra benches in the ordinary run). The record
+check passed its 16 items against ``runs/signoff.csv``, which was not
+written again. The pending list holds the overflow row alone.
