@@ -11,8 +11,17 @@ abstract, which release 3.1 missed on one port slack, and signs off at
 11.111 ns with +0.713 ns of setup, drawing 78.99 mW on the workload. It is
 built from commit ``65e9702``, on a clean checkout of which the
 sign-off run of record was made (``runs/signoff_release32.rst``); the
-commits after it add run records and documents. Global routing still ends
-with overflow (below).
+commits after it add run records, documents and tests. Global routing
+still ends with overflow (below).
+
+Commit ``7949d0f`` adds tests alone, with no change to the RTL, the
+constraints, the flow or the hand-off: the reciprocal case, in which a
+change of 1 in any seed table entry that an input can show changes the
+reports; the core reset sweep, a core reset at every sixth cycle of one
+echo period, each followed by a job that must run; and the sign-off's
+faults check, which plants one fault for each in a copy of the project.
+A clean-clone run of it rebuilt release 3.2's routed DEF byte for byte and
+passed the sign-off with 31 checks in both modes.
 
 What changes
 ~~~~~~~~~~~~
